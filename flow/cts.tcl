@@ -1,19 +1,24 @@
 # ===========================================================================
-# cts.tcl : clock trunk on M6 and M7 ahead of the leaf trees
+# cts.tcl : core clock tree and static net buffering
 # ===========================================================================
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-set trunk_master     BUFx24_ASAP7_75t_SL
-set rib_master       BUFx16f_ASAP7_75t_SL
-set tap_master       BUFx12f_ASAP7_75t_SL
-set gate_master      ICGx5_ASAP7_75t_SL
-set rib_count        8
-set ribs_per_branch  4
-set tap_sinks        400
-set root_segment     120.0
+set trunk_master   BUFx24_ASAP7_75t_SL
+set tap_master     BUFx24_ASAP7_75t_SL
+set leaf_master    BUFx12f_ASAP7_75t_SL
+set gate_master    ICGx5_ASAP7_75t_SL
+set delay_master   BUFx12f_ASAP7_75t_SL
+set rib_count      8
+set tap_fanout     12
+set leaf_sinks     20
+set gate_sinks     12
+set leaf_span      16.0
+set gate_span      24.0
+set spine_segment  110.0
+set balance_step   12.0
 
 proc to_microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -25,20 +30,28 @@ proc trunk_net {name} {
   return $net
 }
 
-# A buffer is centred on (x, y) in microns and snapped to a row. The
-# detailed placer in the clock stage legalizes it with the tree buffers.
-proc trunk_buffer {name master_name x y input} {
+# A cell is centred on (x, y) in microns and snapped to a row. The detailed
+# placer of the clock stage legalizes it.
+proc place_at {inst x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  set row_height [[lindex [$block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set core_bottom [[$block getCoreArea] yMin]
-  set x_dbu [expr {round($x * $dbu) - [$master getWidth] / 2}]
+  set x_dbu [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}]
   set y_dbu [expr {$core_bottom + round(($y * $dbu - $core_bottom) / $row_height) * $row_height}]
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus PLACED
+}
+
+proc new_cell {name master_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  place_at $inst $x $y
+  return $inst
+}
+
+proc buffer_driving {name master_name x y input} {
+  set inst [new_cell $name $master_name $x $y]
   if {$input ne ""} {
     [$inst findITerm A] connect $input
   }
@@ -51,19 +64,41 @@ proc output_net {inst name} {
   return $net
 }
 
-proc instance_x {inst} {
-  set box [$inst getBBox]
-  return [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc instance_y {inst} {
-  set box [$inst getBBox]
-  return [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  set count [llength $items]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# Clock wires are estimated as M6, where the trunk runs at double width.
-# The kit's M5 estimate put 30 to 40 ps more on the arrivals here, nearly
-# all of it on the long trunk nets.
+# Items are {x y object}. The set is cut at the median of its wider side
+# until each part has at most max_count items within max_span microns.
+proc bisect {items max_count max_span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $max_count && max($width, $height) <= $max_span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+                 [bisect [lrange $sorted $half end] $max_count $max_span]]
+}
+
+# Clock wires are estimated as M6, where the trunk runs at double width
 set_wire_rc -clock -layer M6
 
 # ---------------------------------------------------------------------------
@@ -75,43 +110,102 @@ set registers {}
 set gates {}
 set srams {}
 foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK"} {
     lappend srams $iterm
   } elseif {[string match ICG* [$master getName]]} {
-    lappend gates $iterm
+    lappend gates $inst
   } else {
-    lappend registers $iterm
+    lappend registers [concat [iterm_centre $iterm] $iterm]
   }
 }
 
 # SRAM clock pins leave the tree here and join a register leaf after it
-# (post_cts.tcl), so that the tree builder does not give them a macro tree
-# of their own, clocked apart from their registers.
+# (post_cts.tcl), so that they are clocked with the registers around them
 foreach iterm $srams {
   $iterm disconnect
-}
-
-# The RTL gates are the weakest RVT cell of their kind. A gate drives a
-# trunk net of its own to its gated taps, so it takes a strong SLVT cell of
-# the same function and pins.
-set gate_cell [[ord::get_db] findMaster $gate_master]
-foreach iterm $gates {
-  [$iterm getInst] swapMaster $gate_cell
 }
 
 utl::info FLW 961 "Core clock: [llength $registers] registers, [llength $gates] clock gates,\
  [llength $srams] SRAM clock pins set aside"
 
 # ---------------------------------------------------------------------------
-# Ribs and taps
+# Leaf drivers
 # ---------------------------------------------------------------------------
-# The strip is cut into columns, one M7 rib each. A column's registers are
-# split by height into groups of about tap_sinks, and each group gets a tap
-# buffer on the rib. Clock gates hang one level higher, on the branch net
-# that feeds their column's rib driver, so that a gate and its gated taps
-# stand level with a rib driver and its taps.
+# Every register hangs on a leaf driver within a few microns, so that all
+# sinks see the same number of stages. Free registers get a buffer for each
+# cluster. A gated cluster gets a copy of its clock gate in place of the
+# buffer, with the same enable and test enable, so the gate costs no stage
+# and its registers need no trunk of their own.
+set leaf_drivers {}
+set leaf_index 0
+foreach cluster [bisect $registers $leaf_sinks $leaf_span] {
+  lassign [centroid $cluster] x y
+  set buffer [buffer_driving clk_leaf_$leaf_index $leaf_master $x $y ""]
+  set net [output_net $buffer clk_leaf_$leaf_index]
+  foreach sink $cluster {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend leaf_drivers [list $x $y [$buffer findITerm A]]
+  incr leaf_index
+}
+set buffer_leaves $leaf_index
+
+set gate_copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      utl::error FLW 963 "[$gate getName] drives [[$iterm getInst] getName], which is not a register"
+    }
+    lappend loads [concat [iterm_centre $iterm] $iterm]
+  }
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  set copy 0
+  foreach cluster [bisect $loads $gate_sinks $gate_span] {
+    lassign [centroid $cluster] x y
+    if {$copy == 0} {
+      set driver $gate
+      place_at $gate $x $y
+    } else {
+      set driver [new_cell [$gate getName]_copy_$copy $gate_master $x $y]
+      [$driver findITerm ENA] connect $enable
+      [$driver findITerm SE] connect $test_enable
+      set net [trunk_net [$gated_net getName]_copy_$copy]
+      [$driver findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    lappend leaf_drivers [list $x $y [$driver findITerm CLK]]
+    incr copy
+  }
+}
+
+utl::info FLW 964 "Leaf drivers: $buffer_leaves buffers, [llength $gates] clock gates and $gate_copies gate copies"
+
+# ---------------------------------------------------------------------------
+# Columns and taps
+# ---------------------------------------------------------------------------
+# The strip is cut into columns, each with an M7 rib from the spine. The
+# leaf drivers of a column are split by height into groups of tap_fanout,
+# and each group gets a tap buffer on the rib.
 set core_left [to_microns [$core xMin]]
 set core_right [to_microns [$core xMax]]
 set core_low [to_microns [$core yMin]]
@@ -128,47 +222,39 @@ foreach inst [$block getInsts] {
 set spine_y [expr {($core_low + $macro_bottom) / 2.0}]
 
 for {set column 0} {$column < $rib_count} {incr column} {
-  set column_registers($column) {}
-  set column_gates($column) {}
+  set column_leaves($column) {}
 }
-foreach iterm $registers {
-  set column [expr {int(([instance_x [$iterm getInst]] - $core_left) / $column_width)}]
+foreach driver $leaf_drivers {
+  set column [expr {int(([lindex $driver 0] - $core_left) / $column_width)}]
   set column [expr {max(0, min($rib_count - 1, $column))}]
-  lappend column_registers($column) [list [instance_y [$iterm getInst]] $iterm]
-}
-foreach iterm $gates {
-  set column [expr {int(([instance_x [$iterm getInst]] - $core_left) / $column_width)}]
-  set column [expr {max(0, min($rib_count - 1, $column))}]
-  lappend column_gates($column) $iterm
+  lappend column_leaves($column) $driver
 }
 
-set ribs {}
-set tap_nets {}
 set trunk_nets [list $clock_net]
+set ribs {}
+set taps 0
 for {set column 0} {$column < $rib_count} {incr column} {
   set rib_x [expr {$core_left + ($column + 0.5) * $column_width}]
   set rib_net [trunk_net clk_rib_$column]
   lappend trunk_nets $rib_net
 
-  set sorted [lsort -real -index 0 $column_registers($column)]
+  set sorted [lsort -real -index 1 $column_leaves($column)]
   set count [llength $sorted]
-  set groups [expr {max(1, round(double($count) / $tap_sinks))}]
+  set groups [expr {max(1, int(ceil(double($count) / $tap_fanout)))}]
   for {set group 0} {$group < $groups} {incr group} {
-    set first [expr {$count * $group / $groups}]
-    set last [expr {$count * ($group + 1) / $groups - 1}]
-    set members [lrange $sorted $first $last]
+    set members [lrange $sorted [expr {$count * $group / $groups}] \
+                   [expr {$count * ($group + 1) / $groups - 1}]]
     if {[llength $members] == 0} {
       continue
     }
-    set tap_y [lindex $members [expr {[llength $members] / 2}] 0]
-    set tap [trunk_buffer clk_tap_${column}_$group $tap_master $rib_x $tap_y $rib_net]
+    lassign [centroid $members] x y
+    set tap [buffer_driving clk_tap_${column}_$group $tap_master $rib_x $y $rib_net]
     set tap_net [output_net $tap clk_tap_${column}_$group]
-    lappend tap_nets [$tap_net getName]
+    lappend trunk_nets $tap_net
     foreach member $members {
-      set iterm [lindex $member 1]
-      $iterm disconnect
-      $iterm connect $tap_net
+      [lindex $member 2] connect $tap_net
     }
+    incr taps
   }
   lappend ribs [list $rib_x $rib_net]
 }
@@ -176,72 +262,105 @@ for {set column 0} {$column < $rib_count} {incr column} {
 # ---------------------------------------------------------------------------
 # Spine
 # ---------------------------------------------------------------------------
-# Rib drivers sit on the spine. Each branch buffer drives ribs_per_branch
-# of them along its own stretch of spine, and a balanced binary tree joins
-# the branch buffers, so that every rib sees the same number of stages and
-# about the same length of spine.
-set level {}
-foreach rib $ribs {
-  lassign $rib rib_x rib_net
-  set column [llength $level]
-  set driver [trunk_buffer clk_rib_driver_$column $rib_master $rib_x $spine_y ""]
-  [$driver findITerm Y] connect $rib_net
-  lappend level [list $rib_x $driver]
-}
-
-set depth 0
-while {[llength $level] > 1} {
-  set next {}
-  set index 0
-  set group [expr {$depth == 0 ? $ribs_per_branch : 2}]
-  for {set first 0} {$first < [llength $level]} {incr first $group} {
-    set loads [lrange $level $first [expr {$first + $group - 1}]]
-    set x [expr {([lindex $loads 0 0] + [lindex $loads end 0]) / 2.0}]
-    set net [trunk_net clk_spine_${depth}_$index]
-    set driver [trunk_buffer clk_spine_${depth}_$index $trunk_master $x $spine_y ""]
-    [$driver findITerm Y] connect $net
-    foreach load $loads {
-      [[lindex $load 1] findITerm A] connect $net
-    }
-    if {$depth == 0} {
-      for {set column $first} {$column < $first + $group} {incr column} {
-        foreach iterm $column_gates($column) {
-          $iterm disconnect
-          $iterm connect $net
-        }
-      }
-    }
-    lappend trunk_nets $net
-    lappend next [list $x $driver]
-    incr index
-  }
-  set level $next
-  incr depth
-}
-lassign [lindex $level 0] center_x center
-
-# ---------------------------------------------------------------------------
-# Root
-# ---------------------------------------------------------------------------
-# The root buffer stands by the clock port, and repeaters carry the clock
-# along the spine to its centre.
+# The clock enters at the west end, so the spine runs east from a root
+# buffer by the port, with a repeater every spine_segment microns, and each
+# rib driver hangs on the segment that passes its column. Ribs nearer the
+# port are delayed to match the far end below.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_y [to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set root_x [expr {$core_left + 2.0}]
-set root [trunk_buffer clk_root $trunk_master $root_x $port_y $clock_net]
+set root [buffer_driving clk_root $trunk_master $root_x $port_y $clock_net]
 
-set length [expr {$center_x - $root_x + abs($port_y - $spine_y)}]
-set segments [expr {max(1, int(ceil($length / $root_segment)))}]
+set spine_end [lindex $ribs end 0]
+set segments [expr {max(1, int(ceil(($spine_end - $root_x) / $spine_segment)))}]
+set segment_length [expr {($spine_end - $root_x) / $segments}]
+set segment_nets {}
 set driver $root
-for {set repeater 1} {$repeater < $segments} {incr repeater} {
-  set x [expr {$root_x + ($center_x - $root_x) * $repeater / $segments}]
-  set net [output_net $driver clk_root_$repeater]
+for {set segment 0} {$segment < $segments} {incr segment} {
+  set net [output_net $driver clk_spine_$segment]
   lappend trunk_nets $net
-  set driver [trunk_buffer clk_repeater_$repeater $trunk_master $x $spine_y $net]
+  lappend segment_nets $net
+  if {$segment < $segments - 1} {
+    set x [expr {$root_x + ($segment + 1) * $segment_length}]
+    set driver [buffer_driving clk_repeater_[expr {$segment + 1}] $trunk_master $x $spine_y $net]
+  }
 }
-set net [output_net $driver clk_root_$segments]
-[$center findITerm A] connect $net
-lappend trunk_nets $net
+
+set rib_drivers {}
+foreach rib $ribs {
+  lassign $rib rib_x rib_net
+  set segment [expr {min($segments - 1, int(($rib_x - $root_x) / $segment_length))}]
+  set column [llength $rib_drivers]
+  set driver [buffer_driving clk_rib_driver_$column $trunk_master $rib_x $spine_y \
+    [lindex $segment_nets $segment]]
+  [$driver findITerm Y] connect $rib_net
+  lappend rib_drivers $driver
+}
+
+# ---------------------------------------------------------------------------
+# Balance
+# ---------------------------------------------------------------------------
+# Each driver whose output sees the clock more than balance_step ahead of
+# the latest one gets a chain of delay buffers in front of it, about one
+# for every 16 ps of lag, in rounds, first at the rib drivers and then at
+# the taps.
+proc balance {drivers master step rounds prefix} {
+  set block [ord::get_db_block]
+  set unit 16.0
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach driver $drivers {
+      lassign $driver inst input output
+      lappend arrivals [get_property [get_pins [$inst getName]/$output] arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    utl::info FLW 967 [format "%s balance round %d: %.1f to %.1f ps" $prefix $round $earliest $latest]
+    set inserted 0
+    foreach driver $drivers arrival $arrivals {
+      set lag [expr {$latest - $arrival}]
+      if {$lag <= $step} {
+        continue
+      }
+      lassign $driver inst input_name
+      set input [$inst findITerm $input_name]
+      set box [$inst getBBox]
+      for {set count 0} {$count < max(1, int($lag / $unit))} {incr count} {
+        set feed [$input getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$added]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${prefix}_$added]
+        $net setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $input connect $net
+        incr added
+        incr inserted
+      }
+    }
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $added
+}
+
+set_propagated_clock [get_clocks clk]
+set rib_delays [balance [lmap inst $rib_drivers {list $inst A Y}] $delay_master $balance_step 4 clk_rib_delay]
+
+# Leaves are left as built. Balancing them took about 2,200 buffers and
+# raised the latest arrival by 13 ps on a trial placement.
+set tap_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clk_tap_* [$inst getName]]} {
+    lappend tap_drivers [list $inst A Y]
+  }
+}
+set tap_delays [balance $tap_drivers $delay_master $balance_step 4 clk_tap_delay]
 
 # The RAS clock reaches its registers from the far end of the west edge, so
 # it gets a root buffer by its port as well
@@ -254,91 +373,9 @@ foreach iterm [$ras_net getITerms] {
   $iterm disconnect
   $iterm connect $ras_tree
 }
-trunk_buffer clk_ras_root $trunk_master $root_x $ras_y $ras_net
+buffer_driving clk_ras_root $trunk_master $root_x $ras_y $ras_net
 [[$block findInst clk_ras_root] findITerm Y] connect $ras_tree
 lappend trunk_nets $ras_net
-
-# ---------------------------------------------------------------------------
-# Gated taps
-# ---------------------------------------------------------------------------
-# A gate's registers can spread over much of the strip, and one tree from
-# the gate then spreads its arrivals by up to 110 ps. The gate output instead runs
-# as trunk to a gated tap in each column that holds its registers, and the
-# tree builder works below each gated tap as below a plain tap. A column
-# with fewer than gated_sinks registers joins its nearest neighbour.
-set gated_sinks 48
-set gated_taps {}
-set gate_index 0
-foreach iterm $gates {
-  set gate [$iterm getInst]
-  set old_net [[$gate findITerm GCLK] getNet]
-  set groups {}
-  foreach load [$old_net getITerms] {
-    if {[$load isOutputSignal]} {
-      continue
-    }
-    set column [expr {int(([instance_x [$load getInst]] - $core_left) / $column_width)}]
-    set column [expr {max(0, min($rib_count - 1, $column))}]
-    dict lappend groups $column [list [instance_y [$load getInst]] $load]
-  }
-
-  # Small groups join the nearest column that remains
-  set columns [lsort -integer [dict keys $groups]]
-  while {[llength $columns] > 1} {
-    set smallest ""
-    foreach column $columns {
-      set size [llength [dict get $groups $column]]
-      if {$size < $gated_sinks && ($smallest eq "" || $size < [llength [dict get $groups $smallest]])} {
-        set smallest $column
-      }
-    }
-    if {$smallest eq ""} {
-      break
-    }
-    set nearest ""
-    foreach column $columns {
-      if {$column != $smallest && ($nearest eq "" || abs($column - $smallest) < abs($nearest - $smallest))} {
-        set nearest $column
-      }
-    }
-    dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups $smallest]]
-    dict unset groups $smallest
-    set columns [lsort -integer [dict keys $groups]]
-  }
-
-  set gate_net [trunk_net clk_gated_$gate_index]
-  foreach load [$old_net getITerms] {
-    $load disconnect
-  }
-  odb::dbNet_destroy $old_net
-  [$gate findITerm GCLK] connect $gate_net
-  lappend trunk_nets $gate_net
-
-  set tap_x_sum 0.0
-  set tap_y_sum 0.0
-  dict for {column members} $groups {
-    set members [lsort -real -index 0 $members]
-    set rib_x [expr {$core_left + ($column + 0.5) * $column_width}]
-    set tap_y [lindex $members [expr {[llength $members] / 2}] 0]
-    set name clk_gated_tap_${gate_index}_$column
-    set tap [trunk_buffer $name $tap_master $rib_x $tap_y $gate_net]
-    set tap_net [output_net $tap $name]
-    foreach member $members {
-      [lindex $member 1] connect $tap_net
-    }
-    lappend gated_taps $name
-    set tap_x_sum [expr {$tap_x_sum + $rib_x}]
-    set tap_y_sum [expr {$tap_y_sum + $tap_y}]
-  }
-
-  # The gate moves to the middle of its gated taps, which shortens its
-  # trunk net at the cost of a longer enable wire
-  set taps [dict size $groups]
-  set gate_x [expr {round($tap_x_sum / $taps * $dbu) - [[$gate getMaster] getWidth] / 2}]
-  set gate_y [expr {round($tap_y_sum / $taps * $dbu)}]
-  $gate setLocation $gate_x $gate_y
-  incr gate_index
-}
 
 # ---------------------------------------------------------------------------
 # Non-default rule
@@ -362,19 +399,27 @@ foreach net $trunk_nets {
   $net setNonDefaultRule $rule
 }
 
-utl::info FLW 962 [format "Clock trunk: spine at y %.2f um, %d ribs, %d taps, %d gated taps, %d root segments" \
-  $spine_y [llength $ribs] [llength $tap_nets] [llength $gated_taps] $segments]
+utl::info FLW 962 [format "Clock trunk: spine at y %.2f um in %d segments, %d ribs, %d taps, %d leaf drivers,\
+ %d rib and %d tap delay buffers" $spine_y $segments [llength $ribs] $taps \
+  [llength $leaf_drivers] $rib_delays $tap_delays]
 
 # ---------------------------------------------------------------------------
-# Leaf trees
+# Static nets
 # ---------------------------------------------------------------------------
-# The tree builder works below the taps and the RAS root only, so that the
-# trunk above is kept as built.
+# scan_en and test_mode are constant in both modes, so repair skips them,
+# and they get buffer trees here to meet the slew limit.
+source [file join [file dirname [info script]] buffer_static_nets.tcl]
+
+# ---------------------------------------------------------------------------
+# RAS clock tree
+# ---------------------------------------------------------------------------
+# The tree builder works below the RAS root only. The core tree above is
+# complete.
 set ::env(CTS_ARGS) [list \
-  -clk_nets [concat $tap_nets $gated_taps clk_ras_tree] \
-  -buf_list $tap_master \
-  -root_buf $tap_master \
+  -clk_nets clk_ras_tree \
+  -buf_list $leaf_master \
+  -root_buf $leaf_master \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 20 \
   -apply_ndr none]

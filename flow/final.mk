@@ -10,7 +10,7 @@ FLOW_VIEWS_DIR    := $(FLOW_WORK_DIR)/views
 FLOW_VIEWS_LOGS   := $(FLOW_LOGS_DIR)/views
 FLOW_VARS         := $(FLOW_OBJECTS_DIR)/vars.tcl
 
-FLOW_CTS_INPUTS    = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk cts.tcl post_cts.tcl)
+FLOW_CTS_INPUTS    = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk cts.tcl buffer_static_nets.tcl post_cts.tcl)
 FLOW_GROUTE_INPUTS = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk route.tcl)
 FLOW_DROUTE_INPUTS = $(FLOW_PROJECT_DIR)/flow/config.mk
 FLOW_FINAL_INPUTS  = $(FLOW_PROJECT_DIR)/flow/config.mk

@@ -6,10 +6,13 @@ include = "signoff/stash_engine.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+layout = "build/flow/results/6_final"
+
 [files]
 synth = "build/flow/results/1_2_yosys_noscan.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+odb   = "$layout.odb"
+gds   = "$layout.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -97,3 +100,37 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "rst_*"
 modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# ---------------------------------------------------------------------------
+# Clock and reset crossings
+# ---------------------------------------------------------------------------
+
+# The event FIFO from clk to clk_ras. Synthesis merges each pointer's top
+# bit with the top bit of its Gray code, so the synchronized Gray code
+# appears partly under the binary pointer's name.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ras_events.u_fifo.delivered_gray", "u_ras_events.u_fifo.delivered_pointer[3]",
+          "u_ras_events.u_fifo.run_acknowledge", "u_ras_events.u_fifo.run_request",
+          "u_ras_events.u_fifo.write_gray", "u_ras_events.u_fifo.write_pointer[3]"]
+reason = "Gray-coded FIFO pointers and the restart handshake, two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ras_events.u_fifo.storage"]
+to     = ["u_ras_events.u_fifo.read_data"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_ras_events.u_core_reset_ras.u_sync.chain", "u_reset_core.u_sync.chain"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ras_n"]
+to     = ["u_ras_events.u_ras_reset.u_sync.chain", "u_ras_events.u_ras_reset_clk.u_sync.chain"]
+modes  = ["func"]
+reason = "RAS reset, asserted asynchronously and released through a synchronizer in each domain"
