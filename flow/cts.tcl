@@ -411,6 +411,43 @@ utl::info FLW 962 [format "Clock trunk: spine at y %.2f um in %d segments, %d ri
 source [file join [file dirname [info script]] buffer_static_nets.tcl]
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Scan inputs stitched after placement reach their first flop directly, and
+# one flit bit is driven by a tie cell. Such ports get a buffer beside the
+# pin, which also gives hold repair a place to add delay.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 \
+      && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([to_microns [$box xMin]], $core_left + 1.0), $core_right - 1.0)}]
+  set y [expr {min(max([to_microns [$box yMin]], $core_low + 1.0), $core_high - 1.0)}]
+  set buffer [new_cell port_buffer_$port_buffers BUFx4f_ASAP7_75t_R $x $y]
+  set inner [odb::dbNet_create $block port_buffer_$port_buffers]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  incr port_buffers
+}
+utl::info FLW 968 "$port_buffers ports buffered"
+
+# ---------------------------------------------------------------------------
 # RAS clock tree
 # ---------------------------------------------------------------------------
 # The tree builder works below the RAS root only. The core tree above is

@@ -17,7 +17,7 @@ FLOW_FINAL_INPUTS  = $(FLOW_PROJECT_DIR)/flow/config.mk
 FLOW_VIEWS_INPUTS  = $(addprefix $(FLOW_PROJECT_DIR)/flow/, views.tcl report_clock.tcl) \
                      $(wildcard $(FLOW_PROJECT_DIR)/constraints/*.sdc)
 
-.PHONY: cts route route-global final views
+.PHONY: cts route route-global final views route-picture
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -64,3 +64,22 @@ views: final
 	  VIEW_CORNER=slow VIEW_MODE=shift $(FLOW_VIEW) > $(FLOW_VIEWS_LOGS)/slow_shift.log 2>&1 && \
 	  VIEW_CORNER=fast VIEW_MODE=shift $(FLOW_VIEW) > $(FLOW_VIEWS_LOGS)/fast_shift.log 2>&1 && \
 	  cp $(FLOW_RESULTS_DIR)/6_final.gds $(FLOW_VIEWS_DIR)/stash_engine.gds,)
+
+# ---------------------------------------------------------------------------
+# Picture of the routed block
+# ---------------------------------------------------------------------------
+FLOW_ROUTED_PICTURE = $(FLOW_REPORTS_DIR)/stash_engine_routed.png
+
+route-picture:
+	@mkdir -p $(FLOW_REPORTS_DIR)
+	echo 'read_db $(FLOW_RESULTS_DIR)/6_final.odb; \
+	  set names [open $(FLOW_REPORTS_DIR)/clock_nets.txt w]; \
+	  foreach net [[ord::get_db_block] getNets] { \
+	    if {[$$net getSigType] eq "CLOCK"} { puts $$names [$$net getName] } }; \
+	  close $$names' \
+	  | openroad -no_init -no_splash -exit > $(FLOW_REPORTS_DIR)/clock_nets.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx \
+	  -rd def_file=$(FLOW_RESULTS_DIR)/6_final.def -rd lefs="$(FLOW_PICTURE_LEFS)" \
+	  -rd clock_nets=$(FLOW_REPORTS_DIR)/clock_nets.txt \
+	  -rd png_file=$(FLOW_ROUTED_PICTURE) -rd width=2400 \
+	  -r $(FLOW_PROJECT_DIR)/flow/save_routed_picture.py > $(FLOW_REPORTS_DIR)/routed_picture.log 2>&1

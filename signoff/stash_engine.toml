@@ -134,3 +134,12 @@ from   = ["rst_ras_n"]
 to     = ["u_ras_events.u_ras_reset.u_sync.chain", "u_ras_events.u_ras_reset_clk.u_sync.chain"]
 modes  = ["func"]
 reason = "RAS reset, asserted asynchronously and released through a synchronizer in each domain"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["mesh_req_flit[2]"]
+reason = "the top opcode bit is always 0, since the opcodes are 1 to 3"
