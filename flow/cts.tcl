@@ -13,12 +13,14 @@ set gate_master    ICGx5_ASAP7_75t_SL
 set delay_master   BUFx12f_ASAP7_75t_SL
 set rib_count      8
 set tap_fanout     12
+set rib_taps       16
 set leaf_sinks     20
 set gate_sinks     12
 set leaf_span      16.0
 set gate_span      24.0
 set spine_segment  110.0
 set balance_step   12.0
+set leaf_step      20.0
 
 proc to_microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -230,17 +232,23 @@ foreach driver $leaf_drivers {
   lappend column_leaves($column) $driver
 }
 
+# A column with more than rib_taps taps, such as the flit registers at the
+# east edge, gets a second rib driver for its upper taps.
 set trunk_nets [list $clock_net]
 set ribs {}
 set taps 0
 for {set column 0} {$column < $rib_count} {incr column} {
   set rib_x [expr {$core_left + ($column + 0.5) * $column_width}]
-  set rib_net [trunk_net clk_rib_$column]
-  lappend trunk_nets $rib_net
-
   set sorted [lsort -real -index 1 $column_leaves($column)]
   set count [llength $sorted]
   set groups [expr {max(1, int(ceil(double($count) / $tap_fanout)))}]
+  set rib_parts [expr {int(ceil(double($groups) / $rib_taps))}]
+  for {set part 0} {$part < $rib_parts} {incr part} {
+    set rib_net [trunk_net clk_rib_${column}_$part]
+    lappend trunk_nets $rib_net
+    lappend ribs [list $rib_x $rib_net]
+    set rib_nets($part) $rib_net
+  }
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $sorted [expr {$count * $group / $groups}] \
                    [expr {$count * ($group + 1) / $groups - 1}]]
@@ -248,6 +256,7 @@ for {set column 0} {$column < $rib_count} {incr column} {
       continue
     }
     lassign [centroid $members] x y
+    set rib_net $rib_nets([expr {$group * $rib_parts / $groups}])
     set tap [buffer_driving clk_tap_${column}_$group $tap_master $rib_x $y $rib_net]
     set tap_net [output_net $tap clk_tap_${column}_$group]
     lappend trunk_nets $tap_net
@@ -256,7 +265,6 @@ for {set column 0} {$column < $rib_count} {incr column} {
     }
     incr taps
   }
-  lappend ribs [list $rib_x $rib_net]
 }
 
 # ---------------------------------------------------------------------------
@@ -290,54 +298,62 @@ set rib_drivers {}
 foreach rib $ribs {
   lassign $rib rib_x rib_net
   set segment [expr {min($segments - 1, int(($rib_x - $root_x) / $segment_length))}]
-  set column [llength $rib_drivers]
-  set driver [buffer_driving clk_rib_driver_$column $trunk_master $rib_x $spine_y \
-    [lindex $segment_nets $segment]]
+  set name clk_rib_driver_[llength $rib_drivers]
+  set driver [buffer_driving $name $trunk_master $rib_x $spine_y [lindex $segment_nets $segment]]
   [$driver findITerm Y] connect $rib_net
   lappend rib_drivers $driver
+  dict lappend segment_drivers $segment [list $driver A Y]
 }
 
 # ---------------------------------------------------------------------------
 # Balance
 # ---------------------------------------------------------------------------
-# Each driver whose output sees the clock more than balance_step ahead of
-# the latest one gets a chain of delay buffers in front of it, about one
-# for every 16 ps of lag, in rounds, first at the rib drivers and then at
-# the taps.
-proc balance {drivers master step rounds prefix} {
+# Each group of drivers whose output sees the clock more than a step ahead
+# of the latest one gets a chain of delay buffers in front of it, about one
+# for every 16 ps of lag. The rib drivers of a spine segment share their
+# chain, so that neighbouring columns keep a common clock path. Taps and
+# leaves follow, leaves with a wider step.
+proc balance {groups master step rounds prefix} {
   set block [ord::get_db_block]
   set unit 16.0
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set arrivals {}
-    foreach driver $drivers {
-      lassign $driver inst input output
-      lappend arrivals [get_property [get_pins [$inst getName]/$output] arrival_max_rise]
+    foreach group $groups {
+      set arrival 0.0
+      foreach driver $group {
+        lassign $driver inst input output
+        set arrival [expr {max($arrival, [get_property [get_pins [$inst getName]/$output] arrival_max_rise])}]
+      }
+      lappend arrivals $arrival
     }
     set latest [tcl::mathfunc::max {*}$arrivals]
     set earliest [tcl::mathfunc::min {*}$arrivals]
     utl::info FLW 967 [format "%s balance round %d: %.1f to %.1f ps" $prefix $round $earliest $latest]
     set inserted 0
-    foreach driver $drivers arrival $arrivals {
+    foreach group $groups arrival $arrivals {
       set lag [expr {$latest - $arrival}]
       if {$lag <= $step} {
         continue
       }
-      lassign $driver inst input_name
-      set input [$inst findITerm $input_name]
+      lassign [lindex $group 0] inst input_name
       set box [$inst getBBox]
       for {set count 0} {$count < max(1, int($lag / $unit))} {incr count} {
-        set feed [$input getNet]
+        set feed [[$inst findITerm $input_name] getNet]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$added]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${prefix}_$added]
         $net setSigType CLOCK
-        $input disconnect
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
-        $input connect $net
+        foreach driver $group {
+          lassign $driver member member_input
+          set input [$member findITerm $member_input]
+          $input disconnect
+          $input connect $net
+        }
         incr added
         incr inserted
       }
@@ -350,17 +366,29 @@ proc balance {drivers master step rounds prefix} {
 }
 
 set_propagated_clock [get_clocks clk]
-set rib_delays [balance [lmap inst $rib_drivers {list $inst A Y}] $delay_master $balance_step 4 clk_rib_delay]
+set rib_delays [balance [dict values $segment_drivers] $delay_master $balance_step 3 clk_rib_delay]
 
-# Leaves are left as built. Balancing them took about 2,200 buffers and
-# raised the latest arrival by 13 ps on a trial placement.
-set tap_drivers {}
+set taps {}
 foreach inst [$block getInsts] {
   if {[string match clk_tap_* [$inst getName]]} {
-    lappend tap_drivers [list $inst A Y]
+    lappend taps [list [list $inst A Y]]
   }
 }
-set tap_delays [balance $tap_drivers $delay_master $balance_step 4 clk_tap_delay]
+set tap_delays [balance $taps $delay_master $balance_step 3 clk_tap_delay]
+
+set leaves {}
+foreach driver $leaf_drivers {
+  set input [lindex $driver 2]
+  set input_name [[$input getMTerm] getName]
+  lappend leaves [list [list [$input getInst] $input_name [expr {$input_name eq "A" ? "Y" : "GCLK"}]]]
+}
+set leaf_delays [balance $leaves $delay_master $leaf_step 2 clk_leaf_delay]
+
+foreach net [$block getNets] {
+  if {[string match clk_*_delay_* [$net getName]]} {
+    lappend trunk_nets $net
+  }
+}
 
 # The RAS clock reaches its registers from the far end of the west edge, so
 # it gets a root buffer by its port as well
@@ -400,8 +428,8 @@ foreach net $trunk_nets {
 }
 
 utl::info FLW 962 [format "Clock trunk: spine at y %.2f um in %d segments, %d ribs, %d taps, %d leaf drivers,\
- %d rib and %d tap delay buffers" $spine_y $segments [llength $ribs] $taps \
-  [llength $leaf_drivers] $rib_delays $tap_delays]
+ %d rib, %d tap and %d leaf delay buffers" $spine_y $segments [llength $ribs] [llength $taps] \
+  [llength $leaf_drivers] $rib_delays $tap_delays $leaf_delays]
 
 # ---------------------------------------------------------------------------
 # Static nets
