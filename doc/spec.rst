@@ -643,41 +643,58 @@ from the M7 pins.
 =============
 
 The clock enters at the middle of the west edge. A root buffer beside the pin
-drives an M6 trunk to the middle of the strip, where an M6 spine divides into
-an east and a west half. Both ends of the strip thus see the same wire
-length, and no delay has to be added at the west end to match the east. M7
-ribs leave the spine at each pin channel and at about 30 um spacing in the
-west and east zones, and reach north over the macros and south to the core
-edge. The trunk, spine and ribs use a non-default rule of double width and
-double spacing. Only the leaf nets, from the last buffer to the registers and
-the SRAM clock pins, use M2 to M5.
+drives an M6 spine that runs east along the middle of the band under the
+macro row, with a repeater about every 94 um (four segments). The core is
+divided into eight columns of about 50 um. Each column has a rib driver on the
+spine and an M7 rib that carries the clock north and south to its taps, and a
+column with more than 16 taps gets a second rib driver for its upper taps.
+Each tap drives up to 12 leaf drivers. The spine, ribs and tap nets form the
+trunk. They use a non-default rule of double width and double spacing and
+route on M6 and M7 only, while the leaf nets, from the leaf drivers to the
+registers and the SRAM clock pins, use M2 to M5.
+
+Every register hangs on a leaf driver within about 16 um, so that all
+registers see the same stages: root, up to three repeaters, rib driver, tap
+and leaf driver. Free-running registers are clustered by location, up to 20
+to a leaf buffer. A gated register's leaf driver is a copy of its clock gate,
+with the gate's enable and test enable, serving up to 12 registers. Gating
+thus costs no stage, and a gate whose registers spread along the strip needs
+no trunk of its own. The RTL's 277 gates become about 1,300 gate instances.
+
+Ribs nearer the port see the clock earlier. The rib drivers of each spine
+segment share a chain of small delay buffers (about one for every 16 ps of
+lag) that brings them level with the last segment. The chain is shared, so
+that neighbouring columns keep a common clock path, which limits the hold
+pessimism of the aging and OCV derates on paths between columns. Taps along a
+rib, and leaf drivers that are more than 20 ps early, are evened out in the
+same way.
 
 The SRAM clock pins sit at the north end of each pin channel. They are taken
-off any separate macro tree and joined to the register tree as leaves of the
-rib in their channel, because the write from W and the capture in RC both run
-between registers and SRAMs, and a separate tree would add its skew to
-both paths.
+off any separate macro tree, and each gets a buffer beside its pin, driven
+from the tap net of the nearest free-running leaf buffer, so that the SRAMs
+are clocked at the same stage as their registers. ``scan_en`` and
+``test_mode`` are constant in both modes, so timing repair never buffers
+them. They get buffer trees of their own, clustered by location in the same
+way.
 
 Skew must stay within 80 ps and insertion delay within 350 ps at every
-corner. Clock slew is limited to 45 ps, which sets buffer spacing on the
-trunk and spine at about 60 um. The insertion delay at SS is estimated below.
+corner, and clock slew within 45 ps. The estimate on the placed design (M6
+resistance for all clock wire, without the double width of the trunk) is
+listed below. The routed figures are given in the run records.
 
-=======================================================  ==========
-Stage                                                    ps
-=======================================================  ==========
-root buffer                                              25
-trunk and half spine, 385 um in about six LVT stages     160
-rib, up to 47 um                                         25
-clock gate                                               45
-last buffer and leaf net                                 40
-total at SS before aging                                 about 295
-with the aging factor and 5% late OCV on clock cells     about 330
-=======================================================  ==========
+==========================================  ==========  ==========
+Figure at the slow corner, aged             Estimate    Limit
+==========================================  ==========  ==========
+rib drivers, after balancing                241-244 ps
+taps, after balancing                       280-294 ps
+leaf drivers                                316-336 ps
+register clock pins (insertion)             259-339 ps  350 ps
+skew                                        80 ps       80 ps
+==========================================  ==========  ==========
 
-The margin to the 350 ps limit is about 20 ps, which is why the trunk, spine
-and rib buffers are LVT or SLVT. ``clk_ras`` drives about 100 registers in the
-south-west corner beside its pin, through at most two buffer levels, and its
-non-leaf net also routes on M6 and M7.
+``clk_ras`` drives about 100 registers in the south-west corner beside its
+pin, through a root buffer and one level of tree, and its non-leaf net also
+routes on M6 and M7.
 
 9. Clocks, resets and modes
 ===========================

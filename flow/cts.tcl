@@ -45,6 +45,20 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A root buffer goes hard against the core edge at its port's height and is
+# held there, because the port's driver sees the wire to it: 14 um put 50
+# ps of slew on the RAS root's input.
+proc place_beside_port {inst port_y} {
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set row_height [[$row getSite] getHeight]
+  set core_bottom [[$block getCoreArea] yMin]
+  set x_dbu [[$row getBBox] xMin]
+  set y_dbu [expr {$core_bottom + round(($port_y * [$block getDbUnitsPerMicron] - $core_bottom) / $row_height) * $row_height}]
+  $inst setLocation $x_dbu $y_dbu
+  $inst setPlacementStatus FIRM
+}
+
 proc new_cell {name master_name x y} {
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
@@ -278,6 +292,7 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_y [to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set root_x [expr {$core_left + 2.0}]
 set root [buffer_driving clk_root $trunk_master $root_x $port_y $clock_net]
+place_beside_port $root $port_y
 
 set spine_end [lindex $ribs end 0]
 set segments [expr {max(1, int(ceil(($spine_end - $root_x) / $spine_segment)))}]
@@ -401,8 +416,9 @@ foreach iterm [$ras_net getITerms] {
   $iterm disconnect
   $iterm connect $ras_tree
 }
-buffer_driving clk_ras_root $trunk_master $root_x $ras_y $ras_net
-[[$block findInst clk_ras_root] findITerm Y] connect $ras_tree
+set ras_root [buffer_driving clk_ras_root $trunk_master $root_x $ras_y $ras_net]
+place_beside_port $ras_root $ras_y
+[$ras_root findITerm Y] connect $ras_tree
 lappend trunk_nets $ras_net
 
 # ---------------------------------------------------------------------------

@@ -24,6 +24,7 @@ P3    between   detailed place    -69.5       -5,642     not run   --    --     
 P4    e6edd22   detailed place    +35.9       0.0        not run   --    --        4.7%  79,447      p4_placement_met
 P5    9efd7c9   detailed place    +21.3       0.0        not run   --    --        6.3%  78,091      p5_queues_96
 C1    between   global route      -407        --         -75.9     0     not run   --    --          c1_first_clock_tree
+C2    a38608a   clock tree only   --          --         --        --    --        --    --          c2_clock_tree_trials
 ====  ========  ================  ==========  =========  ========  ====  ========  ===  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
