@@ -45,15 +45,16 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# A root buffer goes hard against the core edge at its port's height and is
-# held there, because the port's driver sees the wire to it: 14 um put 50
-# ps of slew on the RAS root's input.
+# A root buffer goes 20 sites inside the row start, clear of the end cap,
+# at its port's height, and is held there, because the port's driver sees
+# the wire to it: 14 um put 50 ps of slew on the RAS root's input.
 proc place_beside_port {inst port_y} {
   set block [ord::get_db_block]
   set row [lindex [$block getRows] 0]
   set row_height [[$row getSite] getHeight]
   set core_bottom [[$block getCoreArea] yMin]
-  set x_dbu [[$row getBBox] xMin]
+  set site_width [[$row getSite] getWidth]
+  set x_dbu [expr {[[$row getBBox] xMin] + 20 * $site_width}]
   set y_dbu [expr {$core_bottom + round(($port_y * [$block getDbUnitsPerMicron] - $core_bottom) / $row_height) * $row_height}]
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM
