@@ -649,9 +649,12 @@ divided into eight columns of about 50 um. Each column has a rib driver on the
 spine and an M7 rib that carries the clock north and south to its taps, and a
 column with more than 16 taps gets a second rib driver for its upper taps.
 Each tap drives up to 12 leaf drivers. The spine, ribs and tap nets form the
-trunk. They use a non-default rule of double width and double spacing and
-route on M6 and M7 only, while the leaf nets, from the leaf drivers to the
-registers and the SRAM clock pins, use M2 to M5.
+trunk and route on M6 and M7 only, while the leaf nets, from the leaf
+drivers to the registers and the SRAM clock pins, use M2 to M5. The root,
+spine and rib nets use a non-default rule of double width and double
+spacing. The tap nets keep the default rule, since with it, and with delay
+chains at taps and leaves, global routing overflowed on M6 and M7 around
+the taps (run C2).
 
 Every register hangs on a leaf driver within about 16 um, so that all
 registers see the same stages: root, up to three repeaters, rib driver, tap
@@ -665,9 +668,8 @@ Ribs nearer the port see the clock earlier. The rib drivers of each spine
 segment share a chain of small delay buffers (about one for every 16 ps of
 lag) that brings them level with the last segment. The chain is shared, so
 that neighbouring columns keep a common clock path, which limits the hold
-pessimism of the aging and OCV derates on paths between columns. Taps along a
-rib, and leaf drivers that are more than 20 ps early, are evened out in the
-same way.
+pessimism of the aging and OCV derates on paths between columns. Taps and
+leaf drivers are not balanced.
 
 The SRAM clock pins sit at the north end of each pin channel. They are taken
 off any separate macro tree, and each gets a buffer beside its pin, driven

@@ -20,7 +20,6 @@ set leaf_span      16.0
 set gate_span      24.0
 set spine_segment  110.0
 set balance_step   12.0
-set leaf_step      20.0
 
 proc to_microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -274,7 +273,6 @@ for {set column 0} {$column < $rib_count} {incr column} {
     set rib_net $rib_nets([expr {$group * $rib_parts / $groups}])
     set tap [buffer_driving clk_tap_${column}_$group $tap_master $rib_x $y $rib_net]
     set tap_net [output_net $tap clk_tap_${column}_$group]
-    lappend trunk_nets $tap_net
     foreach member $members {
       [lindex $member 2] connect $tap_net
     }
@@ -324,14 +322,16 @@ foreach rib $ribs {
 # ---------------------------------------------------------------------------
 # Balance
 # ---------------------------------------------------------------------------
-# Each group of drivers whose output sees the clock more than a step ahead
-# of the latest one gets a chain of delay buffers in front of it, about one
-# for every 16 ps of lag. The rib drivers of a spine segment share their
-# chain, so that neighbouring columns keep a common clock path. Taps and
-# leaves follow, leaves with a wider step.
+# The rib drivers of each spine segment that sees the clock more than a
+# step ahead of the last one get a chain of delay buffers in front of
+# them, about one for every 16 ps of lag, 1 um apart along the row. They
+# share the chain, so that neighbouring columns keep a common clock path.
+# Taps and leaves are not balanced: their chains, each link a trunk net on
+# M6 and M7, overflowed global routing where they stood.
 proc balance {groups master step rounds prefix} {
   set block [ord::get_db_block]
   set unit 16.0
+  set chain_pitch [[ord::get_db_block] micronsToDbu 1.0]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
@@ -358,7 +358,7 @@ proc balance {groups master step rounds prefix} {
       for {set count 0} {$count < max(1, int($lag / $unit))} {incr count} {
         set feed [[$inst findITerm $input_name] getNet]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$added]
-        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setLocation [expr {[$box xMin] - ($count + 1) * $chain_pitch}] [$box yMin]
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${prefix}_$added]
         $net setSigType CLOCK
@@ -384,24 +384,8 @@ proc balance {groups master step rounds prefix} {
 set_propagated_clock [get_clocks clk]
 set rib_delays [balance [dict values $segment_drivers] $delay_master $balance_step 3 clk_rib_delay]
 
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match clk_tap_* [$inst getName]]} {
-    lappend taps [list [list $inst A Y]]
-  }
-}
-set tap_delays [balance $taps $delay_master $balance_step 3 clk_tap_delay]
-
-set leaves {}
-foreach driver $leaf_drivers {
-  set input [lindex $driver 2]
-  set input_name [[$input getMTerm] getName]
-  lappend leaves [list [list [$input getInst] $input_name [expr {$input_name eq "A" ? "Y" : "GCLK"}]]]
-}
-set leaf_delays [balance $leaves $delay_master $leaf_step 2 clk_leaf_delay]
-
 foreach net [$block getNets] {
-  if {[string match clk_*_delay_* [$net getName]]} {
+  if {[string match clk_rib_delay_* [$net getName]]} {
     lappend trunk_nets $net
   }
 }
@@ -425,11 +409,13 @@ lappend trunk_nets $ras_net
 # ---------------------------------------------------------------------------
 # Non-default rule
 # ---------------------------------------------------------------------------
-# Trunk nets get double width and spacing on M6 and M7, the only layers
-# that global routing gives them (route.tcl). The rule also names every
-# lower layer at its default width and spacing, because the parasitic
-# estimate after global routing crashes on a pin-access segment whose
-# layer the rule leaves out.
+# The root, spine, rib and chain nets get double width and spacing on M6
+# and M7. Tap nets, which reach up to 12 leaf drivers each, keep the
+# default rule to leave room on M6 and M7, where global routing keeps every
+# non-leaf clock net (route.tcl). The rule also names every lower layer at
+# its default width and spacing, because the parasitic estimate after
+# global routing crashes on a pin-access segment whose layer the rule
+# leaves out.
 set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} {
@@ -445,8 +431,7 @@ foreach net $trunk_nets {
 }
 
 utl::info FLW 962 [format "Clock trunk: spine at y %.2f um in %d segments, %d ribs, %d taps, %d leaf drivers,\
- %d rib, %d tap and %d leaf delay buffers" $spine_y $segments [llength $ribs] [llength $taps] \
-  [llength $leaf_drivers] $rib_delays $tap_delays $leaf_delays]
+ %d delay buffers" $spine_y $segments [llength $ribs] $taps [llength $leaf_drivers] $rib_delays]
 
 # ---------------------------------------------------------------------------
 # Static nets
