@@ -44,18 +44,30 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# A root buffer goes 20 sites inside the row start, clear of the end cap,
-# at its port's height, and is held there, because the port's driver sees
-# the wire to it: 14 um put 50 ps of slew on the RAS root's input.
+# A root buffer goes 20 sites inside the start of the nearest row to its
+# port, clear of the end cap, and is held there, because the port's driver
+# sees the wire to it: 14 um put 50 ps of slew on the RAS root's input.
+# Short row pieces beside the macro halo get no supply strap, so only rows
+# of 50 um or more that start at the core edge are taken.
 proc place_beside_port {inst port_y} {
   set block [ord::get_db_block]
-  set row [lindex [$block getRows] 0]
-  set row_height [[$row getSite] getHeight]
-  set core_bottom [[$block getCoreArea] yMin]
-  set site_width [[$row getSite] getWidth]
-  set x_dbu [expr {[[$row getBBox] xMin] + 20 * $site_width}]
-  set y_dbu [expr {$core_bottom + round(($port_y * [$block getDbUnitsPerMicron] - $core_bottom) / $row_height) * $row_height}]
-  $inst setLocation $x_dbu $y_dbu
+  set dbu [$block getDbUnitsPerMicron]
+  set best ""
+  set core_left [[$block getCoreArea] xMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] < 50 * $dbu || [$box xMin] > $core_left + 2 * $dbu} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $port_y * $dbu)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  set box [$best getBBox]
+  $inst setLocation [expr {[$box xMin] + 20 * [[$best getSite] getWidth]}] [$box yMin]
+  $inst setOrient [$best getOrient]
   $inst setPlacementStatus FIRM
 }
 
@@ -248,7 +260,7 @@ foreach driver $leaf_drivers {
 
 # A column with more than rib_taps taps, such as the flit registers at the
 # east edge, gets a second rib driver for its upper taps.
-set trunk_nets [list $clock_net]
+set trunk_nets {}
 set ribs {}
 set taps 0
 for {set column 0} {$column < $rib_count} {incr column} {
@@ -404,13 +416,13 @@ foreach iterm [$ras_net getITerms] {
 set ras_root [buffer_driving clk_ras_root $trunk_master $root_x $ras_y $ras_net]
 place_beside_port $ras_root $ras_y
 [$ras_root findITerm Y] connect $ras_tree
-lappend trunk_nets $ras_net
 
 # ---------------------------------------------------------------------------
 # Non-default rule
 # ---------------------------------------------------------------------------
-# The root, spine, rib and chain nets get double width and spacing on M6
-# and M7. Tap nets, which reach up to 12 leaf drivers each, keep the
+# The spine, rib and chain nets get double width and spacing on M6 and M7.
+# The port nets to the root buffers keep the default rule, since a double
+# width wire on the M6 pin of clk_ras made three RectOnly violations. Tap nets, which reach up to 12 leaf drivers each, keep the
 # default rule to leave room on M6 and M7, where global routing keeps every
 # non-leaf clock net (route.tcl). The rule also names every lower layer at
 # its default width and spacing, because the parasitic estimate after

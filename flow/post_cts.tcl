@@ -88,6 +88,16 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Enable nets of the gate copies
+# ---------------------------------------------------------------------------
+# Each copy of a clock gate adds a load to the gate's enable, up to 76 on
+# the flit gate, spread along the strip. Unbuffered, that enable had 1.7 ns
+# of slew and missed setup by 78 ps at global routing.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 # The setup repair can be capped (CTS_SETUP_ITERATIONS) while the design

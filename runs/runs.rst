@@ -25,6 +25,11 @@ P4    e6edd22   detailed place    +35.9       0.0        not run   --    --     
 P5    9efd7c9   detailed place    +21.3       0.0        not run   --    --        6.3%  78,091      p5_queues_96
 C1    between   global route      -407        --         -75.9     0     not run   --    --          c1_first_clock_tree
 C2    a38608a   clock tree only   --          --         --        --    --        --    --          c2_clock_tree_trials
+R1    476a477   clock, stopped    --          --         -45.1     --    --        --    --          r1_r5_flow_attempts
+R2    54e3cd1   clock, stopped    --          --         -22.0     --    --        --    --          r1_r5_flow_attempts
+R3    cf24f5f   clock, failed     --          --         -27.7     --    --        --    --          r1_r5_flow_attempts
+R4    77c322f   clock, failed     --          --         +3.1      --    --        --    --          r1_r5_flow_attempts
+R5    4cda514   global route      +0.3        0.0        +2.9      22    --        --    --          r1_r5_flow_attempts
 ====  ========  ================  ==========  =========  ========  ====  ========  ===  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
