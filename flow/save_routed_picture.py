@@ -38,13 +38,22 @@ for index in layout.layer_indexes():
         if shape.property("net") in clocks:
             top.shapes(target).insert(shape)
 
+# Macros from the cell outlines, by size, without the die outline
+macros = layout.layer(pya.LayerInfo(302, 0, "MACRO"))
+outline = layout.find_layer(pya.LayerInfo(200, 0, "OUTLINE"))
+if outline is not None:
+    for shape in top.shapes(outline).each():
+        box = shape.bbox()
+        if 10.0 / layout.dbu < box.width() < 200.0 / layout.dbu and box.height() > 10.0 / layout.dbu:
+            top.shapes(macros).insert(box)
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
 
-shown = {"OUTLINE": (0xb0b0b0, 1), "CLOCK_LEAF": (0x3070d0, 0), "CLOCK_TRUNK": (0xd03020, 0)}
+shown = {"MACRO": (0xc8c8c8, 0), "CLOCK_LEAF": (0x3070d0, 0), "CLOCK_TRUNK": (0xd03020, 0)}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

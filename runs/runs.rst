@@ -11,9 +11,11 @@ Stash engine runs
 
 Every run that reached placement is listed below. Timing is setup at SS
 (0.63 V, 100 C) with the project SDC (aging and OCV derates, 35 ps
-uncertainty), before the clock tree, with estimated parasitics. Hold,
-overflow and DRC are given once the run reaches the clock tree and routing.
-Area is standard-cell area after placement, macros and taps excluded.
+uncertainty), with estimated parasitics: before the clock tree for the P
+runs, after it for R runs that ended in the clock stage, and at global
+routing for R6. Hold is the worst of SS and FF. OVF counts overflowing
+gcells, DRC the violations left by detailed routing. Cells count placed
+standard cells without taps.
 
 ====  ========  ================  ==========  =========  ========  ====  ========  ===  ==========  =======================
 Run   RTL       Stage reached     WNS (ps)    TNS (ps)   Hold      OVF   DRC       SLVT  Cells       Record
@@ -30,6 +32,7 @@ R2    54e3cd1   clock, stopped    --          --         -22.0     --    --     
 R3    cf24f5f   clock, failed     --          --         -27.7     --    --        --    --          r1_r5_flow_attempts
 R4    77c322f   clock, failed     --          --         +3.1      --    --        --    --          r1_r5_flow_attempts
 R5    4cda514   global route      +0.3        0.0        +2.9      22    --        --    --          r1_r5_flow_attempts
+R6    2045fa2   detailed route    -77.9       -5,874     -15.9     0     3         --    87,737      r6_first_routed
 ====  ========  ================  ==========  =========  ========  ====  ========  ===  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
