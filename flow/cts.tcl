@@ -45,10 +45,11 @@ proc place_at {inst x y} {
 }
 
 # A root buffer goes 20 sites inside the start of the nearest row to its
-# port, clear of the end cap, and is held there, because the port's driver
-# sees the wire to it: 14 um put 50 ps of slew on the RAS root's input.
-# Short row pieces beside the macro halo get no supply strap, so only rows
-# of 50 um or more that start at the core edge are taken.
+# port, clear of the end cap, because the port's driver sees the wire to
+# it: 14 um put 50 ps of slew on the RAS root's input. Only rows of 50 um
+# or more that start at the core edge are taken. The legalizer may still
+# move it. Held in place (FIRM), the clk root ended up mirrored against
+# its row, with its supply pin off the rail (PSM-0069, run R7).
 proc place_beside_port {inst port_y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -68,7 +69,7 @@ proc place_beside_port {inst port_y} {
   set box [$best getBBox]
   $inst setLocation [expr {[$box xMin] + 20 * [[$best getSite] getWidth]}] [$box yMin]
   $inst setOrient [$best getOrient]
-  $inst setPlacementStatus FIRM
+  $inst setPlacementStatus PLACED
 }
 
 proc new_cell {name master_name x y} {
