@@ -38,7 +38,7 @@ foreach port_name {scan_en test_mode} {
       lassign [centroid $cluster] x y
       set name ${port_name}_tree_${depth}_$buffers
       set buffer [new_cell $name $master $x $y]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm Y] connect $net
       foreach member $cluster {
         set iterm [lindex $member 2]
@@ -66,7 +66,7 @@ foreach port_name {scan_en test_mode} {
     set name ${port_name}_root_$segment
     set buffer [new_cell $name $static_upper_master $x $y]
     [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block $name]
+    set driver_net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $driver_net
     incr buffers
   }

@@ -87,8 +87,10 @@ proc buffer_driving {name master_name x y input} {
   return $inst
 }
 
+# Net names carry a suffix, since a net and an instance of one name
+# cannot stand in the same Verilog module.
 proc output_net {inst name} {
-  set net [trunk_net $name]
+  set net [trunk_net ${name}_net]
   [$inst findITerm Y] connect $net
   return $net
 }
@@ -373,7 +375,7 @@ proc balance {groups master step rounds prefix} {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$added]
         $buffer setLocation [expr {[$box xMin] - ($count + 1) * $chain_pitch}] [$box yMin]
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${prefix}_$added]
+        set net [odb::dbNet_create $block ${prefix}_${added}_net]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
@@ -474,7 +476,7 @@ foreach bterm [$block getBTerms] {
   set x [expr {min(max([to_microns [$box xMin]], $core_left + 1.0), $core_right - 1.0)}]
   set y [expr {min(max([to_microns [$box yMin]], $core_low + 1.0), $core_high - 1.0)}]
   set buffer [new_cell port_buffer_$port_buffers BUFx4f_ASAP7_75t_R $x $y]
-  set inner [odb::dbNet_create $block port_buffer_$port_buffers]
+  set inner [odb::dbNet_create $block port_buffer_${port_buffers}_net]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $inner

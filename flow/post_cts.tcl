@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
   $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block clk_sram_$joined]
+  set net [odb::dbNet_create $block clk_sram_${joined}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
