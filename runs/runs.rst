@@ -12,8 +12,8 @@ Stash engine runs
 Every run that reached placement is listed below. Timing is setup at SS
 (0.63 V, 100 C) with the project SDC (aging and OCV derates, 35 ps
 uncertainty), with estimated parasitics: before the clock tree for the P
-runs, after it for R runs that ended in the clock stage, and at global
-routing for R6. Hold is the worst of SS and FF. OVF counts overflowing
+runs, after it for R runs that ended in the clock stage, at global
+routing for R6, and from signoff's extraction for R7. Hold is the worst of SS and FF. OVF counts overflowing
 gcells, DRC the violations left by detailed routing. Cells count placed
 standard cells without taps.
 
@@ -33,6 +33,7 @@ R3    cf24f5f   clock, failed     --          --         -27.7     --    --     
 R4    77c322f   clock, failed     --          --         +3.1      --    --        --    --          r1_r5_flow_attempts
 R5    4cda514   global route      +0.3        0.0        +2.9      22    --        --    --          r1_r5_flow_attempts
 R6    2045fa2   detailed route    -77.9       -5,874     -15.9     0     3         --    87,737      r6_first_routed
+R7    44d689c   routed, signoff   -83.0       --         -14.9     0     0         8.0%  88,127      r7_first_signoff
 ====  ========  ================  ==========  =========  ========  ====  ========  ===  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it

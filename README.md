@@ -9,44 +9,59 @@ entries retire in order, and completion records leave only after every
 earlier line has retired. It is one flat block in ASAP7 at 875 MHz with
 eleven SRAM macros, delivered as a hard macro (two instances per chip).
 
-![Placed stash engine, run P5](runs/pictures/p5_placed.png)
+![Clock wiring of run R7](runs/pictures/r7_clock_routed.png)
 
-The picture shows run P5 after detailed placement: the macro row along the
-north edge in facing pairs with blocked pin channels, and the M7 supply
-straps.
+The picture shows the clock wiring of the routed block in run R7: trunk on
+M6 and M7 in red (spine, ribs, tap nets and the branches up to the SRAM
+clock buffers in the pin channels), leaf nets in blue.
 
 ## Status
 
-The design is **not signed off**. It has been placed at full size on its
-designed floorplan with setup met at the slow corner before the clock tree.
-A first clock tree and global route ran on an earlier placement (run C1,
-global route without overflow), but detailed routing, GDS and the full
-sign-off run have not been completed.
-Figures below come from run P5 (RTL 9efd7c9, QUEUES = 96) and the sign-off
-function runs of the same RTL, unless the row says otherwise.
+The design is **not signed off**. The full block has been routed without a
+routing violation (run R7, 44d689c), and `signoff` and the project's own
+checks ran on that layout. No complete `make signoff` has finished yet: the
+final report of R7 stopped on one unpowered root buffer, and its sign-off
+run showed a netlist naming error that kept five checks from running. Both
+are fixed at 9f036e5, whose run (R8) had not finished when this page was
+written. Open items stand in signoff/pending.
+
+Figures below come from run R7 and the sign-off function runs, unless the
+row says otherwise. Timing is at SS (0.63 V, 100 C) and FF with the aging and
+OCV derates of the SDC, on extracted parasitics.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, 1 KB messages, 5% declined | at least 400 Gb/s | 407.8 Gb/s | bench test=workload, signoff function |
+| Throughput, 1 KB messages, 5% declined | at least 400 Gb/s | 407.8 Gb/s | bench test=workload, signoff bench |
 | Stash latency | at most 6 cycles | 6 cycles | bench test=workload |
-| Setup at SS, aged, OCV, 35 ps uncertainty | 0 ps | +21.3 ps after detailed placement, before CTS | P5 |
-| Hold at SS and FF | 0 ps | not met in a trial: -75.9 ps without hold repair | C1 |
-| Max transition | 70 ps data, 45 ps clock | clock: 331 tree pins over 45 ps (worst 134 ps) in a trial tree; data not run | C1 |
-| Clock skew, insertion delay | 80 ps, 350 ps | 41.1 ps, 437.0 ps at SS in a trial tree | C1 |
-| Clock trunk layers | M6 and M7 only | rule set on M6 and M7; wire by layer not measured | C1 |
-| SLVT share | at most 28% | 6.3% after placement | P5 |
-| Outline | 4:1, 46% starting utilization | 414.7 x 103.7 um die, 4.000:1, 46.0% | P5, check_floorplan |
-| Pin edges | DMA and RAS west, mesh east | passed | P5, check_floorplan |
-| Routing layers | M1 to M7 | M2 to M7 set | P5, check_floorplan |
-| Static IR drop | 2% per rail | not run | |
-| Placed cells | about 50,000 | 78,091 and 4,630 taps (62,900 synthesized) | P5 |
+| Setup at SS | 0 ps | -83.0 ps, 20 endpoints (dma_cpl_valid to the completion store address) | R7, signoff slack |
+| Hold at SS and FF | 0 ps | -14.9 ps at FF, 43 endpoints on scan links | R7, signoff slack |
+| Max transition, data | 70 ps | 2,585 pins over at SS, worst 281 ps | R7, signoff electrical |
+| Max transition, clock | 45 ps | 30 tree pins over at SS, worst 61.3 ps | R7, check_clock_tree |
+| Clock skew | 80 ps | 58.4 ps SS, 64.1 ps FF | R7, check_clock_tree |
+| Clock insertion delay | 350 ps | 334.7 ps SS, 244.3 ps FF | R7, check_clock_tree |
+| Clock trunk layers | M6 and M7 only | 482.8 um of 4,698 um trunk wire below M6 away from pins | R7, report_clock_wire |
+| SLVT share | at most 28% | 7.97% | R7, check_slvt |
+| Routing | no violation | 0 after detailed routing, 805,329 um | R7 |
+| Outline | 4:1, 46% starting utilization | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | P5, check_floorplan |
+| Static IR drop | 2% per rail | not run (netlist error) | R7 |
+| DRC, LVS | clean | LVS: the root buffer's supply open; DRC not finished | R7 |
+| Placed cells | about 50,000 | 88,127 after routing, 4,630 taps (62,900 synthesized) | R7 |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | signoff mutants |
-| Coverage | 90% lines and branches | passed | signoff coverage |
-| Four-state reset check, scan shift | no unknown control output, all chains shift | both pass | scripts/check_x_reset.sh, check_scan_shift.sh on P5 |
+| Coverage | 90% lines and branches | passed | signoff coverage, R7 |
+| Four-state reset check | no unknown control output | passed | R7, check_x_reset |
+| Scan shift through every chain | all chains shift | not run (netlist error) | R7, check_scan_shift |
 
 QUEUES is set to 96, the low end of the accepted range, to come nearest the
 planned cell count. No value in the range reaches it: 128 entries placed
-79,447 cells (run P4), 96 entries 78,091 (doc/spec.rst section 1.1).
+79,447 cells (run P4), 96 entries 78,091 (doc/spec.rst section 1.1). The
+clock gate copies, hold buffers and clock and scan_en trees add about
+10,000 more.
+
+## RTL freeze
+
+The RTL is frozen at its state of 9efd7c9, unchanged since. Any later RTL
+change needs a reason from a report, a review or a failing test, recorded
+with it. The die is 414.72 x 103.68 um (42,998 um2).
 
 ## Closed and open
 
@@ -54,9 +69,16 @@ Closed: interface specification, plan, review table and integration notes
 (doc/); Murphi models of the message protocol and the pipeline (make model);
 the full RTL; the testbench with its reference model (twelve runs, every
 protocol counterexample as a directed case); proofs of both SEC-DED codes;
-constraints for the func and shift modes; the flow through detailed
-placement with its floorplan, pin, power grid and scan scripts; the
-floorplan check in CI.
+constraints for the func and shift modes; the flow from synthesis to GDS
+with its floorplan, pin, power grid, scan and clock tree scripts (doc/spec.rst
+section 8); the crossing entries; coverage in CI; the floorplan check in CI.
+
+Open, with their figures in signoff/pending: setup and hold after routing
+(no ECO stage yet), data slew after routing (the flow does no repair after
+global routing), clock slew on the east rib, trunk wire below M6 on some rib
+and tap nets, and every check that the R7 netlist error kept from running
+(power, IR, equivalence, RTL match, structure, crossings, scan shift). The
+hand-off views (`make views`) have not been built from a routed database.
 
 Known weaknesses: three control mutants survive (the event FIFO's restart
 handshake after resets shorter than the minimum, and a write pointer left
@@ -64,13 +86,11 @@ uncleared from one power-up state, which only a random-start run shows).
 Two deliberate faults in the RTL were not caught by the bench: removing the
 completion tag's forwarding, and dropping the carry of the event FIFO's
 held count (reached only with a loss record of 1,024 or more in the FIFO at
-a RAS reset). Scan shift paths get no hold repair in the flow, because the
-functional SDC holds scan_en at 0.
-
-Open: clock tree, routing, fill and GDS; the hand-off views; the project's
-own clock, SLVT, scan shift and four-state checks on the final layout; IR
-drop; the full sign-off run; the placed cell count above plan. Open sign-off
-items are listed in signoff/pending once a full run has been made.
+a RAS reset). Scan links get hold repair in the flow only through the
+functional SDC, whose hold arcs on SI stay live with scan_en held at 0.
+Hold repair works to a 5 ps margin (post_cts.tcl), not the 20 ps of the
+placement settings. The trunk's double-width rule was dropped by global
+routing on three rib nets.
 
 ## Use
 
@@ -83,6 +103,9 @@ protocol models.
 |---|---|
 | `make test` | the CI test: signoff lock, design, bench, coverage and mutants; the flow through global placement; signoff's early run; the floorplan check |
 | `make place` | flow to detailed placement in build/flow/ |
+| `make final` | flow to the routed database and GDS |
+| `make signoff` | the flow to GDS, then `signoff run` and the project's own checks (make own-checks) |
+| `make route-picture` | picture of the routed clock wiring |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make formal` | the SEC-DED proofs |
 | `make unit` | the RAS event path unit bench |
