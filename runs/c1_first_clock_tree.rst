@@ -29,15 +29,15 @@ The tree meets skew but misses insertion delay and clock slew. Figures are
 late arrivals with the 1.113 aging derate, on the placement's estimated
 wires.
 
-==============================  ==========  ==========  ==========
-Figure                          SS          FF          Limit
-==============================  ==========  ==========  ==========
-clk insertion                   437.0 ps    302.5 ps    350 ps
-clk skew (13,775 sinks)         41.1 ps     49.5 ps     80 ps
-clk_ras insertion / skew        115.4 / 2.0 66.9 / 1.9  350 / 80
-Worst tree slew                 134 ps      124 ps      45 ps
-Tree pins over 45 ps            331         110         0
-==============================  ==========  ==========  ==========
+==============================  ============  ============  ==========
+Figure                          SS            FF            Limit
+==============================  ============  ============  ==========
+clk insertion                   437.0 ps      302.5 ps      350 ps
+clk skew (13,775 sinks)         41.1 ps       49.5 ps       80 ps
+clk_ras insertion / skew        115.4 / 2.0   66.9 / 1.9    350 / 80
+Worst tree slew                 134 ps        124 ps        45 ps
+Tree pins over 45 ps            331           110           0
+==============================  ============  ============  ==========
 
 The trunk alone takes 190 to 220 ps to reach the taps, and the latest
 subtree sits behind a clock gate that drives a long trunk net. Balancing

@@ -17,9 +17,9 @@ routing for R6, and from signoff's extraction for R7. Hold is the worst of SS an
 gcells, DRC the violations left by detailed routing. Cells count placed
 standard cells without taps.
 
-====  ========  ================  ==========  =========  ========  ====  ========  ===  ==========  =======================
+====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 Run   RTL       Stage reached     WNS (ps)    TNS (ps)   Hold      OVF   DRC       SLVT  Cells       Record
-====  ========  ================  ==========  =========  ========  ====  ========  ===  ==========  =======================
+====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 P1    38993e9   detailed place    -81.7       -11,546    not run   --    --        6.5%  88,507      p1_p3_first_placements
 P2    between   detailed place    -414.3      -318,279   not run   --    --        2.4%  96,136      p1_p3_first_placements
 P3    between   detailed place    -69.5       -5,642     not run   --    --        2.1%  84,012      p1_p3_first_placements
@@ -34,7 +34,7 @@ R4    77c322f   clock, failed     --          --         +3.1      --    --     
 R5    4cda514   global route      +0.3        0.0        +2.9      22    --        --    --          r1_r5_flow_attempts
 R6    2045fa2   detailed route    -77.9       -5,874     -15.9     0     3         --    87,737      r6_first_routed
 R7    44d689c   routed, signoff   -83.0       --         -14.9     0     0         8.0%  88,127      r7_first_signoff
-====  ========  ================  ==========  =========  ========  ====  ========  ===  ==========  =======================
+====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
 matches no commit. P1 to P3 are kept because they decided the RTL changes
