@@ -125,7 +125,8 @@ Table  Name          Index        Value                                  Reset v
 2      HOME          0..15        [6:0] node ID of home slice            node 0
 3      NODE          0            [6:0] own node ID,                     0, 0
                                   [14:8] completion target node
-4      RAS_MASK      0            [15:0] enable of event code n in bit n 16'hffff
+4      RAS_MASK      0            [15:0] enable of event code n in       16'hffff
+                                  bit n
 5      INJECT        0..9         [63:0] XOR mask for buffer word index  0
 6      INJECT_ARM    0            none                                   not armed
 =====  ============  ===========  =====================================  ===============
