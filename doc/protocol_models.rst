@@ -22,15 +22,15 @@ builds and runs them outside CI (section 7).
 The table below gives the size of each model and the figures printed by its
 verifier in the ``make model`` run recorded here.
 
-==================  ===========================================  ==========  ============  ========
-Model               Size                                         States      Rules fired   Time
-==================  ===========================================  ==========  ============  ========
-``stash_messages``  2 entries, 1 generation bit, 2 line           2,206,408   10,932,278    107 s
+==================  =============================================  ==========  ============  ========
+Model               Size                                           States      Rules fired   Time
+==================  =============================================  ==========  ============  ========
+``stash_messages``  2 entries, 1 generation bit, 2 line            2,206,408   10,932,278    107 s
                     addresses, 1 record, stash limit 1, 2
                     request link credits, 2 cores, 1 home slice
-``stash_pipeline``  3 entries, 2 record slots, stash limit 1,    1,031,557   9,913,688     173 s
+``stash_pipeline``  3 entries, 2 record slots, stash limit 1,      1,031,557   9,913,688     173 s
                     2 request link credits, 4-edge credit return
-==================  ===========================================  ==========  ============  ========
+==================  =============================================  ==========  ============  ========
 
 Both runs end with ``No error found``. About two thirds of each run time is
 rumur's liveness pass, which proves that every state can reach quiescence.
