@@ -55,6 +55,7 @@ antenna       N/A      the kit has no antenna rules
 slack         FAIL     setup -83.0 ps at SS (20 endpoints), hold -14.9 ps at FF (43)
 electrical    FAIL     2,585 pins over 70 ps slew at SS, worst 281 ps
 parasitics    FAIL     1,524 nets named like an instance had no parasitics
+routing       FAIL     one VDD to VSS short on M1 at the clk root buffer
 grid, lvs     FAIL     the clk root buffer's supply pins off the rails
 power, ir     ERROR    Yosys stopped on the netlist: net and instance both clk_leaf_0
 equiv, rtl    ERROR    the same netlist error
