@@ -647,14 +647,15 @@ drives an M6 spine that runs east along the middle of the band under the
 macro row, with a repeater about every 94 um (four segments). The core is
 divided into eight columns of about 50 um. Each column has a rib driver on the
 spine and an M7 rib that carries the clock north and south to its taps, and a
-column with more than 16 taps gets a second rib driver for its upper taps.
+column with more than 10 taps gets a further rib driver for each further
+ten taps.
 Each tap drives up to 12 leaf drivers. The spine, ribs and tap nets form the
 trunk and route on M6 and M7 only, while the leaf nets, from the leaf
-drivers to the registers and the SRAM clock pins, use M2 to M5. The root,
-spine and rib nets use a non-default rule of double width and double
-spacing. The tap nets keep the default rule, since with it, and with delay
-chains at taps and leaves, global routing overflowed on M6 and M7 around
-the taps (run C2).
+drivers to the registers and the SRAM clock pins, use M2 to M5. The spine
+and rib nets use a non-default rule of double spacing. Double width broke
+the kit's M6.W.3 rule on vertical M6 (run R7). The tap nets keep the default
+rule, since with it, and with delay chains at taps and leaves, global
+routing overflowed on M6 and M7 around the taps (runs R5 and R6).
 
 Every register hangs on a leaf driver within about 16 um, so that all
 registers see the same stages: root, up to three repeaters, rib driver, tap
@@ -681,7 +682,7 @@ way.
 
 Skew must stay within 80 ps and insertion delay within 350 ps at every
 corner, and clock slew within 45 ps. The estimate on the placed design (M6
-resistance for all clock wire, without the double width of the trunk) is
+resistance for all clock wire) is
 listed below. The routed figures are given in the run records.
 
 ==========================================  ==========  ==========

@@ -13,7 +13,7 @@ set gate_master    ICGx5_ASAP7_75t_SL
 set delay_master   BUFx12f_ASAP7_75t_SL
 set rib_count      8
 set tap_fanout     12
-set rib_taps       16
+set rib_taps       10
 set leaf_sinks     20
 set gate_sinks     12
 set leaf_span      16.0
@@ -262,7 +262,8 @@ foreach driver $leaf_drivers {
 }
 
 # A column with more than rib_taps taps, such as the flit registers at the
-# east edge, gets a second rib driver for its upper taps.
+# east edge, gets a rib driver for each rib_taps of them, by height. With
+# 16, the east rib's last taps saw 61 ps of slew in run R7.
 set trunk_nets {}
 set ribs {}
 set taps 0
@@ -423,13 +424,15 @@ place_beside_port $ras_root $ras_y
 # ---------------------------------------------------------------------------
 # Non-default rule
 # ---------------------------------------------------------------------------
-# The spine, rib and chain nets get double width and spacing on M6 and M7.
-# The port nets to the root buffers keep the default rule, since a double
-# width wire on the M6 pin of clk_ras made three RectOnly violations. Tap nets, which reach up to 12 leaf drivers each, keep the
-# default rule to leave room on M6 and M7, where global routing keeps every
-# non-leaf clock net (route.tcl). The rule also names every lower layer at
-# its default width and spacing, because the parasitic estimate after
-# global routing crashes on a pin-access segment whose layer the rule
+# The spine, rib and chain nets get double spacing on M6 and M7. Double
+# width broke the kit's M6.W.3 rule (no even multiple of the minimum width
+# on vertical M6) 78 times in run R7. The port nets to the root buffers
+# keep the default rule, since a wide wire on the M6 pin of clk_ras made
+# three RectOnly violations. Tap nets, which reach up to 12 leaf drivers
+# each, keep it too, to leave room on M6 and M7, where global routing keeps
+# every non-leaf clock net (route.tcl). The rule also names every lower
+# layer at its default width and spacing, because the parasitic estimate
+# after global routing crashes on a pin-access segment whose layer the rule
 # leaves out.
 set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -438,7 +441,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
   set factor [expr {[$layer getName] in {M6 M7} ? 2 : 1}]
   set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-  $layer_rule setWidth [expr {$factor * [$layer getWidth]}]
+  $layer_rule setWidth [$layer getWidth]
   $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
 }
 foreach net $trunk_nets {
