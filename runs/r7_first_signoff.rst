@@ -37,8 +37,9 @@ SLVT share                       7.97%
 3. Sign-off results
 ===================
 
-The table lists the checks that had finished when this record was written.
-``slack`` reads the SPEF that signoff extracts itself.
+The run ended SIGNOFF FAIL: 14 checks passed, 15 failed, 5 had nothing to
+judge. ``slack`` reads the SPEF that signoff extracts itself. The DRC deck
+ran on 93 of the die's 462 windows.
 
 ============  =======  ============================================================
 Check         Result   Figure or cause
@@ -51,7 +52,20 @@ size          PASS
 placement     PASS
 macros        PASS     11 of 11
 corners       PASS     11 of 11
+mutants       PASS
+clocks        PASS     16 of 16
+sdc           PASS
+constrained   PASS     19 of 19
+exceptions    PASS
+goals         PASS     throughput 407.8 Gb/s, latency 6 cycles
 antenna       N/A      the kit has no antenna rules
+frozen        N/A      nothing frozen
+rebuilt       N/A      no view listed
+levels        N/A      no hardened block
+faults        N/A      none listed
+drc           FAIL     78 M6.W.3: vertical M6 at an even multiple of its minimum width
+gatesim       ERROR    12 of 13: the final netlist was not read (name clash below)
+record        ERROR    no runs/signoff.csv
 slack         FAIL     setup -83.0 ps at SS (20 endpoints), hold -14.9 ps at FF (43)
 electrical    FAIL     2,585 pins over 70 ps slew at SS, worst 281 ps
 parasitics    FAIL     1,524 nets named like an instance had no parasitics
@@ -117,8 +131,12 @@ which the flow skips (``SKIP_INCREMENTAL_REPAIR``) and which is next. The
 trunk wire below M6 sits on rib and tap nets where global routing dropped
 the double-width rule or detailed routing left the guides.
 
+The M6.W.3 violations lie on the trunk's double-width wire. From 72ff710 the
+trunk rule is double spacing only, and each ten taps get a rib driver.
+
 6. Not checked
 ==============
 
-drc, gatesim, mutants, clocks, sdc, constrained, exceptions, goals and
-faults had not finished when this record was written (see section 3).
+Power, IR drop, equivalence, the RTL match, structure, crossings and the
+final-netlist simulations did not run on this layout (netlist error). The
+DRC deck ran on a sample of windows, as signoff does for a block this size.

@@ -19,11 +19,13 @@ clock buffers in the pin channels), leaf nets in blue.
 
 The design is **not signed off**. The full block has been routed without a
 routing violation (run R7, 44d689c), and `signoff` and the project's own
-checks ran on that layout. No complete `make signoff` has finished yet: the
-final report of R7 stopped on one unpowered root buffer, and its sign-off
-run showed a netlist naming error that kept five checks from running. Both
-are fixed at 9f036e5, whose run (R8) had not finished when this page was
-written. Open items stand in signoff/pending.
+checks ran on that layout: SIGNOFF FAIL, 14 checks passed and 15 failed. No
+complete `make signoff` has finished yet: the final report of R7 stopped on
+one unpowered root buffer, and its sign-off run showed a netlist naming
+error that kept seven checks from reading the netlist. These, the trunk's
+M6 width violations and the east rib's clock slew are fixed at 72ff710,
+whose run (R9) had not finished when this page was written. Open items
+stand in signoff/pending.
 
 Figures below come from run R7 and the sign-off function runs, unless the
 row says otherwise. Timing is at SS (0.63 V, 100 C) and FF with the aging and
@@ -44,7 +46,8 @@ OCV derates of the SDC, on extracted parasitics.
 | Routing | no violation | 0 after detailed routing, 805,329 um | R7 |
 | Outline | 4:1, 46% starting utilization | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | P5, check_floorplan |
 | Static IR drop | 2% per rail | not run (netlist error) | R7 |
-| DRC, LVS | clean | LVS: the root buffer's supply open; DRC not finished | R7 |
+| DRC | no class of error beyond a stock block's | 78 M6.W.3 on the double-width trunk | R7, signoff drc |
+| LVS | clean | the root buffer's supply open | R7, signoff lvs |
 | Placed cells | about 50,000 | 88,127 after routing, 4,630 taps (62,900 synthesized) | R7 |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | passed | signoff coverage, R7 |
