@@ -34,6 +34,7 @@ R4    77c322f   clock, failed     --          --         +3.1      --    --     
 R5    4cda514   global route      +0.3        0.0        +2.9      22    --        --    --          r1_r5_flow_attempts
 R6    2045fa2   detailed route    -77.9       -5,874     -15.9     0     3         --    87,737      r6_first_routed
 R7    44d689c   routed, signoff   -83.0       --         -14.9     0     0         8.0%  88,127      r7_first_signoff
+R8    9f036e5   global, stopped   --          --         --        --    --        --    --          r7_first_signoff
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
