@@ -35,6 +35,7 @@ R5    4cda514   global route      +0.3        0.0        +2.9      22    --     
 R6    2045fa2   detailed route    -77.9       -5,874     -15.9     0     3         --    87,737      r6_first_routed
 R7    44d689c   routed, signoff   -83.0       --         -14.9     0     0         8.0%  88,127      r7_first_signoff
 R8    9f036e5   global, stopped   --          --         --        --    --        --    --          r7_first_signoff
+R9    72ff710   signoff, full     -62.5       --         -2.8      0     0         8.0%  87,761      r9_complete_signoff
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it

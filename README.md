@@ -17,19 +17,12 @@ clock buffers in the pin channels), leaf nets in blue.
 
 ## Status
 
-The design is **not signed off**. The full block has been routed without a
-routing violation (run R7, 44d689c), and `signoff` and the project's own
-checks ran on that layout: SIGNOFF FAIL, 14 checks passed and 15 failed. No
-complete `make signoff` has finished yet: the final report of R7 stopped on
-one unpowered root buffer, and its sign-off run showed a netlist naming
-error that kept seven checks from reading the netlist. These, the trunk's
-M6 width violations and the east rib's clock slew are fixed at 72ff710,
-whose run (R9) had not finished when this page was written. Open items
-stand in signoff/pending.
-
-Figures below come from run R7 and the sign-off function runs, unless the
-row says otherwise. Timing is at SS (0.63 V, 100 C) and FF with the aging and
-OCV derates of the SDC, on extracted parasitics.
+The design is **not signed off**. Run R9 (72ff710) is the first complete
+`make signoff`: routed with no violation, and every sign-off check passes
+but slack (setup -62.5 ps at SS, 24 endpoints; hold -2.8 ps at FF, 12),
+electrical (2,455 slew pins over at SS), rtl (random-run mismatches, not
+analysed) and record; see runs/r9_complete_signoff.rst and signoff/pending.
+The table below still gives the figures of run R7 where R9 is not named.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
