@@ -130,10 +130,10 @@ set_false_path -hold -from [get_ports {rst_n rst_ras_n}]
 set fifo u_ras_events.u_fifo
 
 # The Gray write pointer enters its clk_ras synchronizer. The bound is
-# taken from clk rather than from the pointer register, because synthesis
-# may merge the pointer's top bit with the binary count. One clk period
-# keeps the skew between its bits under one write, so that the far side
-# never sees two bits move at once.
+# taken from clk rather than from the Gray register, because the code's top
+# bit comes from the binary pointer. One clk period keeps the skew between
+# its bits under one write, so that the far side never sees two bits move
+# at once.
 set_max_delay 1142.857 -ignore_clock_latency -from [get_clocks clk] -to [get_cells "$fifo.g_write_gray_sync*.u_sync.chain\[0\]*"]
 # The synchronizer samples at any phase, so hold does not apply
 set_false_path -hold -from [get_clocks clk] -to [get_cells "$fifo.g_write_gray_sync*.u_sync.chain\[0\]*"]

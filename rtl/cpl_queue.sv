@@ -15,8 +15,9 @@ module cpl_queue
   input  logic [RECORD_W-1:0] dma_cpl_data,
 
   input  logic                line_accept,
-  input  logic                retired_valid,
-  input  logic [ENTRY_W:0]    retired_count,
+  input  logic                input_line,
+  input  logic                retire_seen,
+  input  logic [ENTRY_W:0]    retire_amount,
 
   input  logic                assign_record,
   input  logic [1:0]          select_kind,
@@ -32,36 +33,20 @@ module cpl_queue
   // --------------------------------------------------------------------------
 
   logic               record_accept;
-  logic               line_seen;
   logic [COUNT_W-1:0] lines_accepted;
   logic [COUNT_W-1:0] lines_retired;
-  logic               retire_seen;
-  logic [ENTRY_W:0]   retire_amount;
 
   assign record_accept = dma_cpl_valid && dma_cpl_ready;
 
-  // The accepted count runs one edge behind, so that the late line
-  // handshake enters no adder
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      line_seen   <= 1'b0;
-      retire_seen <= 1'b0;
-    end else begin
-      line_seen   <= line_accept;
-      retire_seen <= retired_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    retire_amount <= retired_count;
-  end
-
+  // The accepted count runs one edge behind on ingress's input_line, so
+  // that the late line handshake enters no adder. The retire count is also
+  // taken registered from ingress.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       lines_accepted <= '0;
       lines_retired  <= '0;
     end else begin
-      lines_accepted <= lines_accepted + COUNT_W'(line_seen);
+      lines_accepted <= lines_accepted + COUNT_W'(input_line);
       if (retire_seen) begin
         lines_retired <= lines_retired + COUNT_W'(retire_amount);
       end
@@ -115,7 +100,7 @@ module cpl_queue
   always_ff @(posedge clk) begin
     if (record_accept) begin
       stage_slot  <= write_pointer[SLOT_W-1:0];
-      stage_count <= lines_accepted + COUNT_W'(line_seen);
+      stage_count <= lines_accepted + COUNT_W'(input_line);
       stage_line  <= line_accept;
     end
   end

@@ -19,6 +19,8 @@ module ingress
   input  logic [1:0]          line_slot_ok,
   input  logic                retired_valid,
   input  logic [ENTRY_W:0]    retired_count,
+  output logic                retire_seen,
+  output logic [ENTRY_W:0]    retire_amount,
 
   output logic                line_accept,
   output logic                quiet,
@@ -108,8 +110,7 @@ module ingress
   // Free entries already count the line accepted at this edge, so a ready
   // line always finds an entry and nothing stalls after it. Both outcomes of
   // the handshake are prepared, and the late dma_line_valid selects one.
-  logic               retire_seen;
-  logic [ENTRY_W:0]   retire_amount;
+  // The registered retire count also serves cpl_queue.
   logic [ENTRY_W:0]   free_entries;
   logic [ENTRY_W:0]   free_base;
   logic [ENTRY_W:0]   free_next [2];
@@ -213,7 +214,6 @@ module ingress
   logic       node_write;
   logic       late_inject;
   logic       late_arm;
-  logic [3:0] late_index;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -229,10 +229,10 @@ module ingress
     end
   end
 
+  // The injection word index is the low bits of the same register
   always_ff @(posedge clk) begin
     if (config_packet) begin
       core_index <= packet_index[CORE_W-1:0];
-      late_index <= packet_index[3:0];
     end
   end
 
@@ -261,7 +261,7 @@ module ingress
   end
 
   always_ff @(posedge clk) begin
-    inject_index <= late_index;
+    inject_index <= core_index[3:0];
   end
 
 endmodule

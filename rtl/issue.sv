@@ -134,7 +134,7 @@ module issue
 
   req_head_t         head_next;
   logic [TXN_W-1:0]  record_txn;
-  logic [HEAD_W-1:0] write_head;
+  req_head_t         write_head;
   logic [CORE_W-1:0] write_core;
 
   assign record_txn = TXN_W'(select_slot);
@@ -170,10 +170,14 @@ module issue
   end
 
   always_ff @(posedge clk) begin
-    write_entry <= select_entry;
-    write_head  <= head_next;
-    write_core  <= core;
+    write_head <= head_next;
+    write_core <= core;
   end
+
+  // The transaction field holds the entry in every slot (a record's slot
+  // number is loaded into select_entry, zero-extended), so the buffer
+  // address is taken from the head instead of a second register.
+  assign write_entry = write_head.txn[ENTRY_W-1:0];
 
   // Configuration packets load the payload too, because INJECT takes its
   // mask from data word 0 in W.

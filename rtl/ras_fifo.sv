@@ -121,13 +121,19 @@ module ras_fifo (
   // Pointers and storage
   // ---------------------------------------------------------------------------
 
+  // The top bit of a Gray code equals the top bit of its binary count, so
+  // only the three low Gray bits are registered and each code takes its top
+  // bit from its pointer.
   logic [31:0] storage [DEPTH];
   logic [3:0]  write_pointer;
-  logic [3:0]  write_gray;
+  logic [2:0]  write_gray;
+  logic [3:0]  write_code;
   logic [3:0]  read_pointer;
-  logic [3:0]  read_gray;
+  logic [2:0]  read_gray;
+  logic [3:0]  read_code;
   logic [3:0]  delivered_pointer;
-  logic [3:0]  delivered_gray;
+  logic [2:0]  delivered_gray;
+  logic [3:0]  delivered_code;
   logic [3:0]  write_gray_synced;
   logic [3:0]  delivered_gray_synced;
   logic [3:0]  write_count;
@@ -136,6 +142,10 @@ module ras_fifo (
   logic        port_load;
   logic        port_attached;
   logic        delivered;
+
+  assign write_code     = {write_pointer[3], write_gray};
+  assign read_code      = {read_pointer[3], read_gray};
+  assign delivered_code = {delivered_pointer[3], delivered_gray};
 
   // ---------------------------------------------------------------------------
   // Write side
@@ -146,7 +156,7 @@ module ras_fifo (
       .STAGES (2)
     ) u_sync (
       .clk (write_clk),
-      .d   (delivered_gray[i]),
+      .d   (delivered_code[i]),
       .q   (delivered_gray_synced[i])
     );
   end
@@ -221,7 +231,7 @@ module ras_fifo (
       write_gray    <= '0;
     end else if (write_enable) begin
       write_pointer <= write_pointer + 4'd1;
-      write_gray    <= to_gray(write_pointer + 4'd1);
+      write_gray    <= 3'(to_gray(write_pointer + 4'd1));
     end
   end
 
@@ -240,7 +250,7 @@ module ras_fifo (
       .STAGES (2)
     ) u_sync (
       .clk (read_clk),
-      .d   (write_gray[i]),
+      .d   (write_code[i]),
       .q   (write_gray_synced[i])
     );
   end
@@ -249,7 +259,7 @@ module ras_fifo (
   // FIFO only when it is taken. A RAS reset then clears the port without
   // losing the entry from the count. An event still offered when the
   // acknowledge falls is detached and leaves on its own.
-  assign head_valid = run_acknowledge && request_synced && !read_stop && read_gray != write_gray_synced;
+  assign head_valid = run_acknowledge && request_synced && !read_stop && read_code != write_gray_synced;
   assign port_load  = !read_valid || read_ready;
   assign delivered  = read_valid && read_ready && port_attached && run_acknowledge;
 
@@ -262,11 +272,11 @@ module ras_fifo (
     end else begin
       if (port_load && head_valid) begin
         read_pointer <= read_pointer + 4'd1;
-        read_gray    <= to_gray(read_pointer + 4'd1);
+        read_gray    <= 3'(to_gray(read_pointer + 4'd1));
       end
       if (delivered) begin
         delivered_pointer <= delivered_pointer + 4'd1;
-        delivered_gray    <= to_gray(delivered_pointer + 4'd1);
+        delivered_gray    <= 3'(to_gray(delivered_pointer + 4'd1));
       end
     end
   end

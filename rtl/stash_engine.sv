@@ -118,6 +118,8 @@ module stash_engine
   logic [ENTRY_W-1:0]   head;
   logic                 retired_valid;
   logic [ENTRY_W:0]     retired_count;
+  logic                 retire_seen;
+  logic [ENTRY_W:0]     retire_amount;
 
   logic                 retry_candidate;
   logic [ENTRY_W-1:0]   retry_entry;
@@ -161,6 +163,8 @@ module stash_engine
     .line_slot_ok   (line_slot_ok),
     .retired_valid  (retired_valid),
     .retired_count  (retired_count),
+    .retire_seen    (retire_seen),
+    .retire_amount  (retire_amount),
     .line_accept    (line_accept),
     .quiet          (quiet),
     .link_started   (link_started),
@@ -218,8 +222,9 @@ module stash_engine
     .dma_cpl_ready    (dma_cpl_ready),
     .dma_cpl_data     (dma_cpl_data),
     .line_accept      (line_accept),
-    .retired_valid    (retired_valid),
-    .retired_count    (retired_count),
+    .input_line       (input_line),
+    .retire_seen      (retire_seen),
+    .retire_amount    (retire_amount),
     .assign_record    (assign_record),
     .select_kind      (select_kind),
     .select_slot      (select_slot),

@@ -131,10 +131,12 @@ module steer
   // Core table
   // --------------------------------------------------------------------------
 
-  logic               core_clk;
-  logic [NODE_W-1:0]  core_node  [CORES];
-  logic [LIMIT_W-1:0] core_limit [CORES];
-  logic [LIMIT_W-1:0] core_count [CORES];
+  // The limit and count are packed, so that synthesis infers no memory and
+  // keeps one register name for every bit.
+  logic                          core_clk;
+  logic [NODE_W-1:0]             core_node [CORES];
+  logic [CORES-1:0][LIMIT_W-1:0] core_limit;
+  logic [CORES-1:0][LIMIT_W-1:0] core_count;
 
   clock_gate u_gate_core (
     .clk         (clk),

@@ -142,9 +142,11 @@ module tracker
   // The entry is read straight from the east register and checked in the
   // next cycle. Writes made at the edge that ends the read are forwarded
   // into it, so the check sees the entry exactly as it stands at its start.
-  logic [2:0]         entry_state [ENTRIES];
-  logic [NODE_W-1:0]  entry_node  [ENTRIES];
-  logic [CORE_W-1:0]  entry_core  [ENTRIES];
+  // The state is packed so that synthesis infers no memory, which would
+  // take the east register into its read port as an unnamed copy.
+  logic [ENTRIES-1:0][2:0] entry_state;
+  logic [NODE_W-1:0]       entry_node [ENTRIES];
+  logic [CORE_W-1:0]       entry_core [ENTRIES];
 
   logic [ENTRY_W-1:0] east_entry;
   logic [2:0]         state_forward;

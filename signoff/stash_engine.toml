@@ -105,9 +105,9 @@ driver = "BUFx2_ASAP7_75t_R"
 # Clock and reset crossings
 # ---------------------------------------------------------------------------
 
-# The event FIFO from clk to clk_ras. Synthesis merges each pointer's top
-# bit with the top bit of its Gray code, so the synchronized Gray code
-# appears partly under the binary pointer's name.
+# The event FIFO from clk to clk_ras. Each Gray code takes its top bit from
+# the binary pointer, so the synchronized code starts partly at the
+# pointer's register.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ras_events.u_fifo.delivered_gray", "u_ras_events.u_fifo.delivered_pointer[3]",

@@ -55,9 +55,21 @@ clock gate copies, hold buffers and clock and scan_en trees add about
 
 ## RTL freeze
 
-The RTL is frozen at its state of 9efd7c9, unchanged since. Any later RTL
-change needs a reason from a report, a review or a failing test, recorded
-with it. The die is 414.72 x 103.68 um (42,998 um2).
+The RTL is frozen at its state of 9efd7c9, with the one change below. Any
+later RTL change needs a reason from a report, a review or a failing test,
+recorded with it. The die is 414.72 x 103.68 um (42,998 um2).
+
+The change removes registers that the sign-off rtl check of run R9 left
+without a partner. Synthesis merged registers that held equal values and
+kept one name for each pair, and it inferred a memory for the credit limit
+and count of the core table and named their bits differently from the RTL.
+Each of these values now has one register: cpl_queue takes the registered
+retire count and `input_line` from ingress, the injection index is the low
+part of `core_index`, the buffer address is the head's transaction field,
+and each Gray pointer of the RAS event FIFO takes its top bit from the
+binary count. `core_limit` and `core_count` in steer and `entry_state` in
+the tracker are packed arrays, so that no memory is inferred. Behaviour is
+unchanged.
 
 ## Closed and open
 
