@@ -6,6 +6,9 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/stash_engine.toml
 SIGNOFF_J ?= 8
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a complete run
+SIGNOFF_ARGS ?=
+
 .PHONY: test function mutants early formal unit model signoff clean
 
 # ---------------------------------------------------------------------------
@@ -50,7 +53,7 @@ include scripts/checks.mk
 # The own checks run even when signoff fails, and either failure fails make
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_J) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -61,7 +61,7 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY       = 0.50
-export HOLD_SLACK_MARGIN   = 20
+export HOLD_SLACK_MARGIN   = 5
 
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/stitch_scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_detailed_place.tcl
@@ -86,13 +86,23 @@ export CTS_SETUP_ITERATIONS   = 30
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/route.tcl
 export TRUNK_ROUTING_LAYERS   = M6-M7
 
-# Repair at global route works on every failing endpoint, which takes hours
-# while setup misses by hundreds of ps. Hold is repaired after the tree
-# with HOLD_SLACK_MARGIN. Set back to 0 once the RTL closes setup.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing repairs slew, setup and hold on its own parasitics. Long
+# nets that detailed routing lays in M2 and M3 staircases still come out
+# slower, so slew is repaired with a margin.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SLEW_MARGIN            = 20
 
 # The stage reports time every path again, about a minute a stage here
 export SKIP_REPORT_METRICS    = 1
+
+# ---------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ---------------------------------------------------------------------------
+# eco.tcl runs between detailed routing and fill
+export ECO_SLEW_MARGIN        = 10
+export ECO_SETUP_MARGIN       = 10
+export ECO_SETUP_ITERATIONS   = 30
+export ECO_HOLD_MARGIN        = 5
 
 # The kit has no antenna rules, and the check and legalization around the
 # repair took minutes at global route without inserting anything

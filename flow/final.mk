@@ -13,11 +13,12 @@ FLOW_VARS         := $(FLOW_OBJECTS_DIR)/vars.tcl
 FLOW_CTS_INPUTS    = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk cts.tcl buffer_static_nets.tcl post_cts.tcl)
 FLOW_GROUTE_INPUTS = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk route.tcl)
 FLOW_DROUTE_INPUTS = $(FLOW_PROJECT_DIR)/flow/config.mk
+FLOW_ECO_INPUTS    = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk eco.tcl)
 FLOW_FINAL_INPUTS  = $(FLOW_PROJECT_DIR)/flow/config.mk
 FLOW_VIEWS_INPUTS  = $(addprefix $(FLOW_PROJECT_DIR)/flow/, views.tcl report_clock.tcl) \
                      $(wildcard $(FLOW_PROJECT_DIR)/constraints/*.sdc)
 
-.PHONY: cts route route-global final views route-picture
+.PHONY: cts route route-global eco final views route-picture
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -30,14 +31,22 @@ route-global: cts
 	$(call flow_stage,groute,$(FLOW_GROUTE_INPUTS),cts,$(FLOW_RESULTS_DIR)/5_1_grt.odb, \
 	  $(FLOW_ORFS) do-5_1_grt,$(FLOW_ORFS_ARGS))
 
-# Detailed routing, then filler cells
+# Detailed routing. Its database is kept as 5_2_route_dr.odb, which the
+# repair below reads, so that the repair can run again on its own.
 route: route-global
-	$(call flow_stage,route,$(FLOW_DROUTE_INPUTS),groute,$(FLOW_RESULTS_DIR)/5_route.odb, \
-	  $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_ORFS_ARGS))
+	$(call flow_stage,route,$(FLOW_DROUTE_INPUTS),groute,$(FLOW_RESULTS_DIR)/5_2_route_dr.odb, \
+	  $(FLOW_ORFS) do-5_2_route && \
+	  cp $(FLOW_RESULTS_DIR)/5_2_route.odb $(FLOW_RESULTS_DIR)/5_2_route_dr.odb,$(FLOW_ORFS_ARGS))
+
+# Repair on extracted parasitics, then filler cells
+eco: route
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),route,$(FLOW_RESULTS_DIR)/5_route.odb, \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+	  $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_ORFS_ARGS))
 
 # 6_final.odb and its DEF come from the final report, the GDS from the DEF
-final: route
-	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),route,$(FLOW_RESULTS_DIR)/6_final.gds, \
+final: eco
+	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),eco,$(FLOW_RESULTS_DIR)/6_final.gds, \
 	  $(FLOW_ORFS) do-finish && $(FLOW_ORFS) do-gds,$(FLOW_ORFS_ARGS))
 
 # ---------------------------------------------------------------------------

@@ -109,12 +109,10 @@ if {[env_var_exists_and_non_empty CTS_SETUP_ITERATIONS]} {
 }
 repair_timing_helper -setup {*}$setup_cap
 
-# Hold repair works to 5 ps here, not to the 20 ps of the placement
-# settings. On the trial tree, 15,511 endpoints (12,895 scan inputs) were
-# under 20 ps and 2,639 under 0, and repair to 20 ps ran into its limit
-# of 17,000 buffers.
-set ::env(HOLD_SLACK_MARGIN) 5
-
+# Hold repair works to 5 ps (HOLD_SLACK_MARGIN). On the trial tree,
+# 15,511 endpoints (12,895 scan inputs) were under 20 ps and 2,639 under 0,
+# and repair to 20 ps ran into its limit of 17,000 buffers.
+#
 # Hold repair stops with an error at its buffer limit. The flow goes on
 # from there, and what is left shows at sign-off.
 if {[catch {repair_timing_helper -hold} message]} {

@@ -1,0 +1,123 @@
+# ===========================================================================
+# eco.tcl : repair on extracted parasitics after detailed routing
+# ===========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_dr.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+# The kit's via resistances (setRC.tcl, in ohms a cut) are not in its
+# technology LEF, so they are set on the cut layers before extraction.
+# Without them each via counts as a short, and long M2 and M3 staircases
+# looked 40 ps faster than they are.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+# Placement estimates come first, so that the nets that repair creates or
+# changes are estimated. The extracted parasitics then replace them on
+# every other net. Without an estimate, repair falls back to wire load
+# models for them (EST-0027).
+proc extract {name} {
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc report_state {label} {
+  set slew_pins [sta::max_slew_violation_count]
+  utl::info FLW 980 [format "%s: setup %.1f ps, hold %.1f ps, %d slew pins over" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew_pins]
+}
+
+extract 5_2_route_dr
+set_propagated_clock [all_clocks]
+report_state "Routed"
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Every instance is recorded first, so that the nets of new, moved or
+# resized cells can be found afterwards and routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells may move in legalization, so that routed
+# neighbours keep their wires
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $before $name] location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------------------
+# Routing of changed nets
+# ---------------------------------------------------------------------------
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set same 0
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    set same [expr {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]}]
+  }
+  if {$same} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set unwired 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+utl::info FLW 981 "ECO: [dict size $changed] nets of new, moved or resized cells, $unwired wires removed"
+
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+extract 5_2_route
+report_state "After ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
