@@ -46,23 +46,19 @@ report_state "Routed"
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# Every instance is recorded first, so that the nets of new, moved or
-# resized cells can be found afterwards and routed again.
+# Every instance is recorded first, so that only new and resized cells move
+# in legalization afterwards.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Only new and resized cells may move in legalization, so that routed
-# neighbours keep their wires
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,39 +74,37 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# ---------------------------------------------------------------------------
-# Routing of changed nets
-# ---------------------------------------------------------------------------
-set changed [dict create]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set same 0
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] location master
-    set same [expr {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]}]
-  }
-  if {$same} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
+    if {$location ne [$inst getLocation] || $master ne [[$inst getMaster] getName]} {
+      incr changed
     }
   }
 }
-set unwired 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
+utl::info FLW 981 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
+ $changed resized or moved"
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Every net is routed again from new guides. With incremental global
+# routing in a fresh session, detailed routing found 1,455 nets with pins
+# that no guide reached and crashed, and repair stopped on GRT-0703.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 981 "ECO: [dict size $changed] nets of new, moved or resized cells, $unwired wires removed"
 
-global_route -end_incremental
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
