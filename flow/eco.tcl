@@ -25,7 +25,7 @@ define_process_corner -ext_model_index 0 X
 # changes are estimated. The extracted parasitics then replace them on
 # every other net. Without an estimate, repair falls back to wire load
 # models for them (EST-0027).
-proc extract {name} {
+proc eco_extract {name} {
   estimate_parasitics -placement
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
@@ -34,15 +34,15 @@ proc extract {name} {
   }
 }
 
-proc report_state {label} {
+proc eco_summary {label} {
   set slew_pins [sta::max_slew_violation_count]
   utl::info FLW 980 [format "%s: setup %.1f ps, hold %.1f ps, %d slew pins over" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew_pins]
 }
 
-extract 5_2_route_dr
+eco_extract 5_2_route_dr
 set_propagated_clock [all_clocks]
-report_state "Routed"
+eco_summary "Routed"
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -112,7 +112,13 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 
-extract 5_2_route
-report_state "After ECO"
-
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+eco_extract 5_2_route
+
+# The summary is for the log only, and sign-off judges the result. A run on
+# the R9 database stopped here with a wrong argument count after routing,
+# so a failure is reported and the written database stands.
+if {[catch {eco_summary "After ECO"} message]} {
+  utl::warn FLW 982 "ECO summary not reported: $message"
+}
