@@ -97,9 +97,14 @@ proc place_edge {block ports x_um clock layers} {
   set count [expr {[llength $ports] + ($clock ne "" ? 1 : 0)}]
   set pitch [expr {($y_high - $y_low) / $count}]
 
+  # The clock takes the slot nearest the middle of the die edge, not of
+  # the core. The core can start up to seven rows above its bottom margin
+  # (size_core.tcl), which put the core's middle slot 1.02 um away.
   set clock_slot -1
   if {$clock ne ""} {
-    set clock_slot [expr {int(($y_high - $y_low) / 2.0 / $pitch)}]
+    set die [$block getDieArea]
+    set middle [expr {double([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+    set clock_slot [expr {int(($middle - $y_low) / $pitch)}]
   }
 
   set index 0
