@@ -15,7 +15,8 @@ CHECKS_SPEF    ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_THREADS ?= 2
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit
 
-CHECKS_TARGETS = check-slvt check-clock-tree report-clock-wire check-x-reset check-scan-shift
+CHECKS_TARGETS = check-slvt check-clock-tree report-clock-wire check-x-reset check-scan-shift \
+                 check-floorplan-built
 
 .PHONY: own-checks own-checks-cases $(CHECKS_TARGETS)
 
@@ -65,6 +66,13 @@ check-x-reset:
 check-scan-shift:
 	$(call checks_run,scan_shift,CHECK_DB=$(CHECKS_ODB) CHECK_OUT=$(CHECKS_OUT)/scan_shift \
 	  $(CHECKS_ROOT)/scripts/check_scan_shift.sh)
+
+# The floorplan check of CI, on the floorplan and placement of the build
+check-floorplan-built:
+	$(call checks_run,floorplan,CHECK_FLOORPLAN_DB=$(CHECKS_RESULTS)/2_1_floorplan.odb \
+	  CHECK_PLACED_DB=$(CHECKS_RESULTS)/3_place.odb \
+	  CHECK_SETTINGS=$(CHECKS_ROOT)/build/flow/objects/vars.tcl \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/check_floorplan.tcl)
 
 # ---------------------------------------------------------------------------
 # Bad inputs
