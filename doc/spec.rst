@@ -649,13 +649,15 @@ divided into eight columns of about 50 um. Each column has a rib driver on the
 spine and an M7 rib that carries the clock north and south to its taps, and a
 column with more than 10 taps gets a further rib driver for each further
 ten taps.
-Each tap drives up to 12 leaf drivers. The spine, ribs and tap nets form the
+Each tap drives up to 10 leaf drivers. The spine, ribs and tap nets form the
 trunk and route on M6 and M7 only, while the leaf nets, from the leaf
 drivers to the registers and the SRAM clock pins, use M2 to M5. The spine
-and rib nets use a non-default rule of double spacing. Double width broke
-the kit's M6.W.3 rule on vertical M6 (run R7). The tap nets keep the default
-rule, since with it, and with delay chains at taps and leaves, global
-routing overflowed on M6 and M7 around the taps (runs R5 and R6).
+and rib nets use a non-default rule of double spacing, and the spine is
+three times the minimum width on M6. Double width broke the kit's M6.W.3
+rule, which bars even multiples of the minimum width on M6 (run R7). The
+tap nets keep the default rule, since with it, and with delay chains at
+taps and leaves, global routing overflowed on M6 and M7 around the taps
+(runs R5 and R6).
 
 Every register hangs on a leaf driver within about 16 um, so that all
 registers see the same stages: root, up to three repeaters, rib driver, tap
@@ -674,8 +676,8 @@ leaf drivers are not balanced.
 
 The SRAM clock pins sit at the north end of each pin channel. They are taken
 off any separate macro tree, and each gets a buffer beside its pin, driven
-from the tap net of the nearest free-running leaf buffer, so that the SRAMs
-are clocked at the same stage as their registers. ``scan_en`` and
+by a tap of its own on the rib of the nearest free-running leaf buffer, so
+that the SRAMs are clocked at the same stage as their registers. ``scan_en`` and
 ``test_mode`` are constant in both modes, so timing repair never buffers
 them. They get buffer trees of their own, clustered by location in the same
 way.

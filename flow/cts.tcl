@@ -12,7 +12,7 @@ set leaf_master    BUFx12f_ASAP7_75t_SL
 set gate_master    ICGx5_ASAP7_75t_SL
 set delay_master   BUFx12f_ASAP7_75t_SL
 set rib_count      8
-set tap_fanout     12
+set tap_fanout     10
 set rib_taps       10
 set leaf_sinks     20
 set gate_sinks     12
@@ -446,6 +446,23 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 foreach net $trunk_nets {
   $net setNonDefaultRule $rule
+}
+
+# The spine segments carry up to six rib drivers over 94 um, and their far
+# ends saw 66 ps of slew in run R9. They get three times the M6 width, an
+# odd multiple of the minimum, which M6.W.3 allows.
+set spine_rule [odb::dbTechNonDefaultRule_create $block clock_spine]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set name [$layer getName]
+  set layer_rule [odb::dbTechLayerRule_create $spine_rule $layer]
+  $layer_rule setWidth [expr {$name eq "M6" ? 3 * [$layer getWidth] : [$layer getWidth]}]
+  $layer_rule setSpacing [expr {$name in {M6 M7} ? 2 * [$layer getSpacing] : [$layer getSpacing]}]
+}
+foreach net $segment_nets {
+  $net setNonDefaultRule $spine_rule
 }
 
 utl::info FLW 962 [format "Clock trunk: spine at y %.2f um in %d segments, %d ribs, %d taps, %d leaf drivers,\

@@ -24,9 +24,10 @@ foreach inst [$block getInsts] {
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 # Each SRAM clock pin, set aside before the tree was built, gets a buffer of
-# its own beside the pin. The buffer hangs on the same net as the nearest
-# free-running leaf buffer, so the macro is clocked at the same stage as
-# the registers around it and its leaf wire stays short.
+# its own beside the pin, and that buffer a tap of its own on the rib of the
+# nearest free-running leaf buffer. The macro is then clocked at the same
+# stage as the registers around it. Hung on a register tap, the 60 to 80 um
+# wire to the macro gave that tap up to 64 ps of slew in run R9.
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set joined 0
@@ -53,7 +54,25 @@ foreach inst [$block getInsts] {
   if {$best eq ""} {
     utl::error FLW 971 "No free-running register leaf for [$inst getName]"
   }
-  set parent [[[$best getInst] findITerm A] getNet]
+  set tap_net [[[$best getInst] findITerm A] getNet]
+  set tap ""
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  set rib_net [[$tap findITerm A] getNet]
+
+  # A tap of its own on the rib, beside the leaf's tap, so that the wire to
+  # the macro loads no register tap
+  set tap_box [$tap getBBox]
+  set sram_tap [odb::dbInst_create $block [$tap getMaster] clk_sram_tap_$joined]
+  $sram_tap setLocation [$tap_box xMax] [$tap_box yMin]
+  $sram_tap setPlacementStatus PLACED
+  [$sram_tap findITerm A] connect $rib_net
+  set parent [odb::dbNet_create $block clk_sram_tap_${joined}_net]
+  $parent setSigType CLOCK
+  [$sram_tap findITerm Y] connect $parent
 
   # Outside the macro edge that carries the pin
   set box [$inst getBBox]
