@@ -13,7 +13,7 @@ Every run that reached placement is listed below. Timing is setup at SS
 (0.63 V, 100 C) with the project SDC (aging and OCV derates, 35 ps
 uncertainty), with estimated parasitics: before the clock tree for the P
 runs, after it for R runs that ended in the clock stage, at global
-routing for R6, and from signoff's extraction for R7. Hold is the worst of SS and FF. OVF counts overflowing
+routing for R6 and C3, and from signoff's extraction for R7, R9 and R10. Hold is the worst of SS and FF. OVF counts overflowing
 gcells, DRC the violations left by detailed routing. Cells count placed
 standard cells without taps.
 
@@ -36,6 +36,9 @@ R6    2045fa2   detailed route    -77.9       -5,874     -15.9     0     3      
 R7    44d689c   routed, signoff   -83.0       --         -14.9     0     0         8.0%  88,127      r7_first_signoff
 R8    9f036e5   global, stopped   --          --         --        --    --        --    --          r7_first_signoff
 R9    72ff710   signoff, full     -62.5       --         -2.8      0     0         8.0%  87,761      r9_complete_signoff
+E1    72ff710   ECO, stopped      --          --         --        --    --        --    --          e1_eco_trials
+C3    72ff710   global route      -55.5       --         -5.9      0     not run   --    --          c3_clock_tree_trial
+R10   376d7b4   signoff, full     -13.4       -38.3      +0.0      0     0         8.0%  94,090      r10_repair_after_routing
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
