@@ -13,9 +13,10 @@ Every run that reached placement is listed below. Timing is setup at SS
 (0.63 V, 100 C) with the project SDC (aging and OCV derates, 35 ps
 uncertainty), with estimated parasitics: before the clock tree for the P
 runs, after it for R runs that ended in the clock stage, at global
-routing for R6 and C3, and from signoff's extraction for R7, R9 and R10. Hold is the worst of SS and FF. OVF counts overflowing
-gcells, DRC the violations left by detailed routing. Cells count placed
-standard cells without taps.
+routing for R6 and C3, and from signoff's extraction for R7, R9 and R10.
+Hold is the worst of SS and FF. OVF counts overflowing gcells, DRC the
+violations left by detailed routing. Cells count placed standard cells
+without taps. E1 ran the repair stage on R9's routed database.
 
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 Run   RTL       Stage reached     WNS (ps)    TNS (ps)   Hold      OVF   DRC       SLVT  Cells       Record
