@@ -41,7 +41,8 @@ route: route-global
 # Repair on extracted parasitics, then filler cells
 eco: route
 	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),route,$(FLOW_RESULTS_DIR)/5_route.odb, \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco1 ECO_ROUND=1 && \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco2 ECO_ROUND=2 && \
 	  $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_ORFS_ARGS))
 
 # 6_final.odb and its DEF come from the final report, the GDS from the DEF
