@@ -96,6 +96,42 @@ foreach net [$block getNets] {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# ---------------------------------------------------------------------------
+# Clock rebalance (round 1)
+# ---------------------------------------------------------------------------
+# The tree step balances the spine segments on placement estimates in
+# rounds, and its second round delays even the far segment, which sets the
+# insertion delay: in run R11 every segment had a delay chain (10, 7, 4 and
+# 1 buffers), the rib drivers' outputs lay between 245.8 and 264.0 ps, and
+# the latest register clock pin at 352.5 ps at SS, over the 350 ps limit.
+# The first buffer of each chain (about 15 ps, 28 ps on the far segment)
+# is removed, which shifts every segment earlier and keeps their order.
+# remove_buffers takes the names one by one: given an empty or unmatched
+# list it removes every buffer of the design.
+if {$round == 1} {
+  set chain_heads {}
+  foreach net [$block getNets] {
+    if {![string match clk_spine_*_net [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clk_rib_delay_* [$inst getName]]} {
+        lappend chain_heads [$inst getName]
+      }
+    }
+  }
+  if {[llength $chain_heads] > 0} {
+    remove_buffers {*}$chain_heads
+  }
+  foreach name $chain_heads {
+    if {[$block findInst $name] ne "NULL"} {
+      utl::error FLW 987 "clock delay buffer $name was not removed"
+    }
+  }
+  utl::info FLW 988 "ECO round 1: clock delay buffers removed: $chain_heads"
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 
 # repair_design skips nets whose value case analysis fixes, so the trees
