@@ -106,8 +106,8 @@ global_route -start_incremental
 # the latest register clock pin at 352.5 ps at SS, over the 350 ps limit.
 # The first buffer of each chain (about 15 ps, 28 ps on the far segment)
 # is removed, which shifts every segment earlier and keeps their order.
-# remove_buffers takes the names one by one: given an empty or unmatched
-# list it removes every buffer of the design.
+# Its loads move to the spine net by odb: the resizer's remove_buffers
+# stopped with GRT-0703 here, as buffer removal did in setup repair.
 if {$round == 1} {
   set chain_heads {}
   foreach net [$block getNets] {
@@ -117,19 +117,30 @@ if {$round == 1} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match clk_rib_delay_* [$inst getName]]} {
-        lappend chain_heads [$inst getName]
+        lappend chain_heads [list $inst $net]
       }
     }
   }
-  if {[llength $chain_heads] > 0} {
-    remove_buffers {*}$chain_heads
-  }
-  foreach name $chain_heads {
-    if {[$block findInst $name] ne "NULL"} {
-      utl::error FLW 987 "clock delay buffer $name was not removed"
+  set removed {}
+  foreach head $chain_heads {
+    lassign $head inst spine
+    set chain_net [[$inst findITerm Y] getNet]
+    foreach iterm [$chain_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $spine
+      }
     }
+    lappend removed [$inst getName]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $chain_net
   }
-  utl::info FLW 988 "ECO round 1: clock delay buffers removed: $chain_heads"
+  if {[llength $removed] == 0} {
+    utl::error FLW 987 "no clock delay chain found on the spine nets"
+  }
+  utl::info FLW 988 "ECO round 1: clock delay buffers removed: $removed"
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
