@@ -56,42 +56,12 @@ proc eco_summary {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew_pins]
 }
 
-eco_extract $input
-set_propagated_clock [all_clocks]
-eco_summary "Round $round, before repair"
-
 # ---------------------------------------------------------------------------
-# Repair
+# Incremental global routing
 # ---------------------------------------------------------------------------
-# Every instance is recorded first, so that only new and resized cells move
-# in legalization afterwards.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# The connections of every signal net, so that a net whose pins change
-# without a cell change (pin swaps) counts as changed too.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
-
-# Global routing runs incrementally around the repair: the guides of
-# unchanged nets stay the routing stage's own, and new and changed nets get
-# new ones. Buffer removal is left out of setup repair, since it stopped
+# Global routing runs incrementally from here to the end of the repair: the
+# guides of unchanged nets stay the routing stage's own, and new and changed
+# nets get new ones. Buffer removal is left out of setup repair, since it stopped
 # with GRT-0703 (no route segment at a pin) on a database loaded this way.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -141,6 +111,43 @@ if {$round == 1} {
     utl::error FLW 987 "no clock delay chain found on the spine nets"
   }
   utl::info FLW 988 "ECO round 1: clock delay buffers removed: $removed"
+}
+
+# The clock edits come before extraction, so that the parasitics match the
+# netlist: after them, repair stopped with EST-0104 (inconsistent
+# parasitics state).
+
+eco_extract $input
+set_propagated_clock [all_clocks]
+eco_summary "Round $round, before repair"
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Every instance is recorded first, so that only new and resized cells move
+# in legalization afterwards.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# The connections of every signal net, so that a net whose pins change
+# without a cell change (pin swaps) counts as changed too.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_pins $net]
+  }
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
