@@ -16,7 +16,9 @@ runs, after it for R runs that ended in the clock stage, at global
 routing for R6 and C3, and from signoff's extraction for R7, R9 and R10.
 Hold is the worst of SS and FF. OVF counts overflowing gcells, DRC the
 violations left by detailed routing. Cells count placed standard cells
-without taps. E1 ran the repair stage on R9's routed database.
+without taps. E1 ran the repair stage on R9's routed database, E2 on
+R10's. E2 and R11 give the repair stage's own extraction, which matched
+sign-off's on R9 and R10.
 
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 Run   RTL       Stage reached     WNS (ps)    TNS (ps)   Hold      OVF   DRC       SLVT  Cells       Record
@@ -40,6 +42,8 @@ R9    72ff710   signoff, full     -62.5       --         -2.8      0     0      
 E1    72ff710   ECO, stopped      --          --         --        --    --        --    --          e1_eco_trials
 C3    72ff710   global route      -55.5       --         -5.9      0     not run   --    --          c3_clock_tree_trial
 R10   376d7b4   signoff, full     -13.4       -38.3      +0.0      0     0         8.0%  94,090      r10_repair_after_routing
+E2    376d7b4   ECO, routed       -14.7       --         +2.6      --    0         --    --          e2_eco_guides_trial
+R11   ba18913   ECO, failed       -7.7        --         -0.1      0     0         --    --          r11_c3_tree_routed
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
