@@ -568,6 +568,13 @@ nearest track of its layer. Each layer thus holds a pin about every 0.2 um,
 which is about every fourth M4 track and every third M6 track. The long
 edges carry no pins.
 
+The mesh request registers sit up to about 110 um from the east edge, and
+slew repair leaves a net into an output port as it is, however long
+(mesh_req_flit[106] had 131 ps at its port in trial E2). The repair stage
+after detailed routing therefore puts a ``BUFx4f`` at each output port whose
+driver stands more than 40 um away, and repairs the net behind it like any
+other (285 ports in run R12).
+
 6.5 Routing under the row
 -------------------------
 
@@ -672,7 +679,13 @@ segment share a chain of small delay buffers (about one for every 16 ps of
 lag) that brings them level with the last segment. The chain is shared, so
 that neighbouring columns keep a common clock path, which limits the hold
 pessimism of the aging and OCV derates on paths between columns. Taps and
-leaf drivers are not balanced.
+leaf drivers are not balanced. The balance runs in rounds on placement
+estimates, and its second round also delays the far segment, so that every
+segment carried a chain in run R11 (10, 7, 4 and 1 buffers) and the tree was
+later than it needed to be (352.5 ps of insertion at SS). The repair stage
+after detailed routing (flow/eco.tcl) therefore removes the first buffer of
+each chain, which moves every segment earlier by 15 to 28 ps and keeps
+their order.
 
 The SRAM clock pins sit at the north end of each pin channel. They are taken
 off any separate macro tree, and each gets a buffer beside its pin, driven
@@ -680,7 +693,9 @@ by a tap of its own on the rib of the nearest free-running leaf buffer, so
 that the SRAMs are clocked at the same stage as their registers. ``scan_en`` and
 ``test_mode`` are constant in both modes, so timing repair never buffers
 them. They get buffer trees of their own, clustered by location in the same
-way.
+way. Since slew repair also skips nets that case analysis holds constant,
+the repair stage lifts the case analysis of both ports for its slew repair
+(run R10 and trial E2 left up to 172 ps on the scan_en tree).
 
 Skew must stay within 80 ps and insertion delay within 350 ps at every
 corner, and clock slew within 45 ps. The estimate on the placed design (M6
