@@ -13,12 +13,13 @@ Every run that reached placement is listed below. Timing is setup at SS
 (0.63 V, 100 C) with the project SDC (aging and OCV derates, 35 ps
 uncertainty), with estimated parasitics: before the clock tree for the P
 runs, after it for R runs that ended in the clock stage, at global
-routing for R6 and C3, and from signoff's extraction for R7, R9 and R10.
+routing for R6 and C3, and from signoff's extraction for R7, R9, R10 and R12.
 Hold is the worst of SS and FF. OVF counts overflowing gcells, DRC the
 violations left by detailed routing. Cells count placed standard cells
 without taps. E1 ran the repair stage on R9's routed database, E2 on
 R10's. E2 and R11 give the repair stage's own extraction, which matched
-sign-off's on R9 and R10.
+sign-off's on R9 and R10. R12's cell count is the instance count of its
+SLVT check, which may include cells that the earlier counts left out.
 
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 Run   RTL       Stage reached     WNS (ps)    TNS (ps)   Hold      OVF   DRC       SLVT  Cells       Record
@@ -44,6 +45,7 @@ C3    72ff710   global route      -55.5       --         -5.9      0     not run
 R10   376d7b4   signoff, full     -13.4       -38.3      +0.0      0     0         8.0%  94,090      r10_repair_after_routing
 E2    376d7b4   ECO, routed       -14.7       --         +2.6      --    0         --    --          e2_eco_guides_trial
 R11   ba18913   ECO, failed       -7.7        --         -0.1      0     0         --    --          r11_c3_tree_routed
+R12   036e8b0   signoff, full     -6.8        -6.8       +3.1      0     0         7.9%  94,898      r12_two_round_repair
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
