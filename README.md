@@ -86,7 +86,10 @@ the full RTL; the testbench with its reference model (twelve runs, every
 protocol counterexample as a directed case); proofs of both SEC-DED codes;
 constraints for the func and shift modes; the flow from synthesis to GDS
 with its floorplan, pin, power grid, scan and clock tree scripts (doc/spec.rst
-section 8); the crossing entries; coverage in CI; the floorplan check in CI.
+section 8); the repair stage after detailed routing, in two rounds that keep
+the routing guides (flow/eco.tcl, runs/e2_eco_guides_trial.rst); the clock
+insertion delay; the crossing entries; coverage in CI; the floorplan check
+in CI.
 
 Open, with their figures in signoff/pending: one setup endpoint (-6.8 ps)
 and six data slew pins after the repair stage; clock slew at the far spine
