@@ -967,6 +967,89 @@ module stash_engine_tb;
              model.total_records, same_edge_records);
     if (same_edge_records == 0)
       bench_error("no record was accepted on the edge of its last line");
+
+    retire_behind_wrap();
+  endtask
+
+  // The retire head waits at entry 255 while the first unfinished entry lies
+  // behind the wrap, in another group and at another index in each lap. The
+  // record behind the line just before that entry then leaves a fixed number
+  // of edges after the head line finishes. The search runs in two cycles, so
+  // the count is compared only between finishes on edges of one parity.
+  task automatic retire_behind_wrap();
+    localparam int LAPS = 16;
+    stash_line   holder;
+    stash_line   blocker;
+    stash_line   last;
+    stash_record covered;
+    int          position;
+    int          parity;
+    int          waited;
+    longint      delay;
+    longint      first_delay [2];
+    int          first_position [2];
+
+    mesh.round_trip_min  = 1;
+    mesh.round_trip_max  = 4;
+    mesh.decline_percent = 0.0;
+    first_delay = '{-1, -1};
+    wait_idle("retire behind the wrap");
+
+    // group 5 * lap + 1 visits every group once, at index lap
+    for (int lap = 0; lap < LAPS; lap++) begin
+      position = 16 * ((5 * lap + 1) % 16) + lap;
+
+      // lines up to entry 254, the held head line, then lines up to the blocker
+      repeat (ENTRIES - 1 - model.lines.size() % ENTRIES)
+        void'(push_line(35));
+      holder      = push_line(35);
+      holder.hold = 1;
+      last        = holder;
+      for (int i = 0; i < position; i++)
+        last = push_line(35);
+      covered      = push_record();
+      blocker      = push_line(35);
+      blocker.hold = 1;
+      void'(push_record());
+      wait_lines_taken();
+      while (last.entry == null || last.entry.finish_edge < 0)
+        cycles(1);
+      cycles(20);
+      if (holder.entry == null || blocker.entry == null || blocker.entry.index != position ||
+          holder.entry.index != ENTRIES - 1)
+        bench_error($sformatf("retire behind the wrap: lap %0d holds entries %0d and %0d, not %0d and %0d",
+                              lap, holder.entry == null ? -1 : holder.entry.index,
+                              blocker.entry == null ? -1 : blocker.entry.index, ENTRIES - 1,
+                              position));
+      if (covered.release_edge >= 0)
+        bench_error($sformatf("retire behind the wrap: lap %0d record left with the head line waiting",
+                              lap));
+
+      // release the head line and time the record
+      holder.hold = 0;
+      waited      = 0;
+      while (covered.release_edge < 0 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      if (covered.release_edge < 0 || holder.entry.finish_edge < 0) begin
+        bench_error($sformatf("retire behind the wrap: lap %0d record not released", lap));
+        stop_failed();
+      end
+      delay  = covered.release_edge - holder.entry.finish_edge;
+      parity = int'(holder.entry.finish_edge % 2);
+      if (first_delay[parity] < 0) begin
+        first_delay[parity]    = delay;
+        first_position[parity] = position;
+      end else if (delay != first_delay[parity])
+        bench_error($sformatf("retire behind the wrap: first unfinished entry %0d, record left %0d edges after the head finished, %0d with entry %0d",
+                              position, delay, first_delay[parity], first_position[parity]));
+
+      blocker.hold = 0;
+      wait_idle("retire behind the wrap");
+    end
+    $display("NOTE  retire behind the wrap: record %0d or %0d edges after the head line finished",
+             first_delay[0], first_delay[1]);
   endtask
 
   // ===========================================================================

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# run.sh : run every SymbiYosys proof in this folder
+# run.sh : run every proof in this folder
 # ===========================================================================
 set -u
 
@@ -28,6 +28,18 @@ for job in *.sby; do
     echo "PASS $name"
   else
     echo "FAIL $name (sby exit $status, log $output/$name.log)"
+    failed=$((failed + 1))
+  fi
+done
+
+for job in equiv_*.sh; do
+  [ -e "$job" ] || continue
+  name=${job%.sh}
+  count=$((count + 1))
+  if ./"$job" "$output" > "$output/$name.log" 2>&1; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name (log $output/$name.log)"
     failed=$((failed + 1))
   fi
 done

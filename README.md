@@ -109,12 +109,13 @@ global routing laid on M5, and on clk_rib_7_5; the insertion delay, 1.1 ps
 over at a column-4 register that the balance left late; trunk wire below
 M6.
 
-Known weaknesses: in R13's draw, general mutant 28 (retirement one search
-later) survives, since the interface sets no time for it, and control
-mutants 91, 93 and 98 survive in the bench (91 is caught by the four-state
-reset check and listed as a fault, 93 and 98 are not observable with resets
-of the minimum length; runs/t1_test_work.rst). General mutant 10 is
-equivalent by a proof that is not committed. The balance of the clock
+Known weaknesses: in R13's draw, control mutants 91, 93 and 98 survive in
+the bench (91 is caught by the four-state reset check and listed as a
+fault, 93 and 98 are not observable with resets of the minimum length;
+runs/t1_test_work.rst). General mutant 10 survives signoff's own proof and
+is shown equivalent by tests/formal/equiv_singles_lost.sh, and mutant 28 is
+caught by the retirement case of test=completions
+(runs/t2_retire_wrap_test.rst). The balance of the clock
 columns works on placement estimates and leaves some columns 5 to 10 ps
 late. Global routing treats a tap net that reaches a clock gate copy as a
 leaf net and may lay it below M6, and the detailed router leaves the
