@@ -1,0 +1,164 @@
+# ===========================================================================
+# eco_vt.tcl : last slew and setup misses mended by threshold swaps
+# ===========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_repaired.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Parasitics of the second repair round's own extraction. Filler cells
+# came after it and changed no wire.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
+set_propagated_clock [all_clocks]
+
+proc worst {kind} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
+
+# ---------------------------------------------------------------------------
+# Slew misses
+# ---------------------------------------------------------------------------
+# The second round's reroute is followed by no repair, so a few inputs end
+# up over the limit. The driver of each such net takes the next lower
+# threshold of the same cell, which has the same footprint and pins, so no
+# cell moves and no wire changes.
+proc slew_misses {} {
+  set misses [dict create]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin limit]} {
+      dict set misses $pin $limit
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 991 "Unparsed slew report line: $line"
+    }
+  }
+  return $misses
+}
+
+proc lower_threshold {master_name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master_name]} {
+      return "[string range $master_name 0 end-[string length $from]]$to"
+    }
+  }
+  return ""
+}
+
+set hold_before [worst min]
+set setup_before [worst max]
+set misses [slew_misses]
+utl::info FLW 992 [format "Threshold swaps: %d slew misses, setup %.1f ps, hold %.1f ps before" \
+  [dict size $misses] $setup_before $hold_before]
+
+# ---------------------------------------------------------------------------
+# Swaps
+# ---------------------------------------------------------------------------
+# A swap stays only if worst setup and hold stay at or above the lesser of
+# their level before and the repair margins, since the faster cell also
+# shortens hold paths through it.
+set hold_floor [expr {min($hold_before, $::env(ECO_HOLD_MARGIN))}]
+set setup_floor [expr {min($setup_before, $::env(ECO_SETUP_MARGIN))}]
+set swapped 0
+dict for {pin_name limit} $misses {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set inst_name [get_property [get_cells -of_objects $drivers] full_name]
+  set inst [$block findInst $inst_name]
+  set first_master [[$inst getMaster] getName]
+  while {1} {
+    set old_master [[$inst getMaster] getName]
+    set new_master [lower_threshold $old_master]
+    if {$new_master eq "" || [$db findMaster $new_master] eq "NULL"} {
+      break
+    }
+    replace_cell $inst_name $new_master
+    if {[worst min] < $hold_floor || [worst max] < $setup_floor} {
+      replace_cell $inst_name $old_master
+      break
+    }
+    if {[get_property $pin slew_max] <= $limit} {
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $first_master} {
+    incr swapped
+    utl::info FLW 993 [format "%s: %s now %s, %.1f ps at %s" $inst_name $first_master \
+      [[$inst getMaster] getName] [get_property $pin slew_max] $pin_name]
+  }
+}
+
+set remaining [slew_misses]
+utl::info FLW 994 [format "Threshold swaps: %d drivers swapped, %d slew misses left, setup %.1f ps, hold %.1f ps" \
+  $swapped [dict size $remaining] [worst max] [worst min]]
+foreach pin_name [dict keys $remaining] {
+  utl::info FLW 995 "Still over the slew limit: $pin_name"
+}
+
+# ---------------------------------------------------------------------------
+# Setup
+# ---------------------------------------------------------------------------
+# The reroute can also leave the worst path a few picoseconds short. The
+# cell with the largest delay on it that has a faster threshold is swapped,
+# one path at a time, as long as the path's endpoint gains, no other path
+# falls below it and hold stays above its floor. setup_goal leaves room for the difference between this extraction
+# and sign-off's.
+set setup_goal 1.0
+set setup_swaps 0
+set tried [dict create]
+while {[worst max] < $setup_goal && $setup_swaps < 50} {
+  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set stages {}
+  set input_arrival ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "input"} {
+      set input_arrival $arrival
+    } elseif {$input_arrival ne ""} {
+      lappend stages [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $input_arrival}]]
+      set input_arrival ""
+    }
+  }
+  set endpoint [get_property $path_end endpoint]
+  set before [get_property $path_end slack]
+  set improved 0
+  foreach stage [lsort -real -decreasing -index 1 $stages] {
+    set inst_name [lindex $stage 0]
+    set inst [$block findInst $inst_name]
+    set old_master [[$inst getMaster] getName]
+    set new_master [lower_threshold $old_master]
+    if {$new_master eq "" || [$db findMaster $new_master] eq "NULL" || [dict exists $tried $inst_name]} {
+      continue
+    }
+    dict set tried $inst_name 1
+    replace_cell $inst_name $new_master
+    if {[worst min] < $hold_floor || [worst max] < $before
+        || [get_property $endpoint slack_max] <= $before} {
+      replace_cell $inst_name $old_master
+      continue
+    }
+    utl::info FLW 996 [format "%s: %s now %s, setup %.1f ps" $inst_name $old_master $new_master [worst max]]
+    incr setup_swaps
+    set improved 1
+    break
+  }
+  if {!$improved} {
+    break
+  }
+}
+utl::info FLW 997 [format "Threshold swaps: %d for setup, setup %.1f ps, hold %.1f ps after" \
+  $setup_swaps [worst max] [worst min]]
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
