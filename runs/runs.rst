@@ -13,8 +13,8 @@ Every run that reached placement is listed below. Timing is setup at SS
 (0.63 V, 100 C) with the project SDC (aging and OCV derates, 35 ps
 uncertainty), with estimated parasitics: before the clock tree for the P
 runs, after it for R runs that ended in the clock stage, at global
-routing for R6 and C3, and from signoff's extraction for R7, R9, R10, R12
-and R13.
+routing for R6 and C3, and from signoff's extraction for R7, R9, R10, R12,
+R13 and R14.
 Hold is the worst of SS and FF. OVF counts overflowing gcells, DRC the
 violations left by detailed routing. Cells count placed standard cells
 without taps. E1 ran the repair stage on R9's routed database, E2 on
@@ -54,6 +54,8 @@ E3    036e8b0   detailed route    --          --         --        0     0      
 G1    f0f3c75   global route      --          --         --        0     not run   --    --          g1_spine_width_trials
 R13   1f64380   signoff, full     +6.3        0.0        +1.6      0     0         9.3%  94,791      r13_column_tree
 E4    1f64380+  detailed route    --          --         --        0     0         --    --          e4_trunk_guides_moved_trial
+R14   27e3954   signoff, full     -0.3        -0.3       +1.1      0     0         9.9%  98,210      r14_balance_window
+E5    1f64380+  ECO, routed       +9.6        --         +1.8      --    --        --    --          e5_threshold_swap_trial
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -61,6 +63,7 @@ matches no commit, and "6653123+" flow scripts edited on top of that commit
 (the trial's record gives the edit). F3's WNS is that of a scan link after
 detailed placement, which the clock stage repairs. E3 routed R12's global
 routing database again, E4 R13's, and G1 variant A is the one of its
-four that routed. P1 to P3 are kept because they decided the RTL changes
+four that routed. E5 swapped thresholds on R13's routed database with a
+setup goal of 8 ps for the trial. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).
