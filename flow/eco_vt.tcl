@@ -74,8 +74,9 @@ dict for {pin_name limit} $misses {
   if {[llength $drivers] != 1} {
     continue
   }
-  set inst_name [get_property [get_cells -of_objects $drivers] full_name]
-  set inst [$block findInst $inst_name]
+  set cell [get_cells -of_objects $drivers]
+  set inst_name [get_full_name $cell]
+  set inst [sta::sta_to_db_inst $cell]
   set first_master [[$inst getMaster] getName]
   while {1} {
     set old_master [[$inst getMaster] getName]
@@ -83,9 +84,9 @@ dict for {pin_name limit} $misses {
     if {$new_master eq "" || [$db findMaster $new_master] eq "NULL"} {
       break
     }
-    replace_cell $inst_name $new_master
+    replace_cell $cell $new_master
     if {[worst min] < $hold_floor || [worst max] < $setup_floor} {
-      replace_cell $inst_name $old_master
+      replace_cell $cell $old_master
       break
     }
     if {[get_property $pin slew_max] <= $limit} {
@@ -109,44 +110,50 @@ foreach pin_name [dict keys $remaining] {
 # ---------------------------------------------------------------------------
 # Setup
 # ---------------------------------------------------------------------------
-# The reroute can also leave the worst path a few picoseconds short. The
-# cell with the largest delay on it that has a faster threshold is swapped,
-# one path at a time, as long as the path's endpoint gains, no other path
-# falls below it and hold stays above its floor. setup_goal leaves room for the difference between this extraction
+# The reroute can also leave the worst path a few picoseconds short. Its
+# capturing and launching registers, and then its cells by falling delay,
+# take a faster threshold, one path at a time, as long as the path's
+# endpoint gains, no other path falls below it and hold stays above its
+# floor. The registers come first, since the repair leaves their threshold
+# as mapped while the logic between them is mostly SLVT already (R14). setup_goal leaves room for the difference between this extraction
 # and sign-off's.
 set setup_goal 1.0
 set setup_swaps 0
 set tried [dict create]
 while {[worst max] < $setup_goal && $setup_swaps < 50} {
   set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set endpoint [get_property $path_end endpoint]
+  set points [get_property $path_end points]
+  set registers [list [get_cells -of_objects $endpoint] \
+    [get_cells -of_objects [get_property [lindex $points 0] pin]]]
   set stages {}
   set input_arrival ""
-  foreach point [get_property $path_end points] {
+  foreach point $points {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
     if {[get_property $pin direction] eq "input"} {
       set input_arrival $arrival
     } elseif {$input_arrival ne ""} {
-      lappend stages [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $input_arrival}]]
+      lappend stages [list [get_cells -of_objects $pin] [expr {$arrival - $input_arrival}]]
       set input_arrival ""
     }
   }
-  set endpoint [get_property $path_end endpoint]
   set before [get_property $path_end slack]
   set improved 0
-  foreach stage [lsort -real -decreasing -index 1 $stages] {
-    set inst_name [lindex $stage 0]
-    set inst [$block findInst $inst_name]
+  set candidates [concat $registers [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]]
+  foreach cell $candidates {
+    set inst_name [get_full_name $cell]
+    set inst [sta::sta_to_db_inst $cell]
     set old_master [[$inst getMaster] getName]
     set new_master [lower_threshold $old_master]
     if {$new_master eq "" || [$db findMaster $new_master] eq "NULL" || [dict exists $tried $inst_name]} {
       continue
     }
     dict set tried $inst_name 1
-    replace_cell $inst_name $new_master
+    replace_cell $cell $new_master
     if {[worst min] < $hold_floor || [worst max] < $before
         || [get_property $endpoint slack_max] <= $before} {
-      replace_cell $inst_name $old_master
+      replace_cell $cell $old_master
       continue
     }
     utl::info FLW 996 [format "%s: %s now %s, setup %.1f ps" $inst_name $old_master $new_master [worst max]]

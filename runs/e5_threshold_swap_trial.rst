@@ -50,11 +50,23 @@ setup swap, goal 8 ps                     _092404_ XNOR2x2 from RVT to LVT, setu
                                           +6.3 to +9.6 ps, hold +1.8 ps unchanged
 ========================================  =========================================
 
+On R14's repaired database the first version of the setup step swapped
+nothing: every cell of the worst path (u_pend_buf.capture_data[455] to
+u_retry.ecc_info[23], 32 stages) was SLVT already, while the registers
+keep the threshold they are mapped to. The step now tries the capturing
+and launching registers first. So run on R14, it gave:
+
+.. code-block:: text
+
+   [INFO FLW-0996] u_retry.ecc_info[23]$_DFFE_PP_: SDFHx1_ASAP7_75t_L now SDFHx1_ASAP7_75t_SL, setup 2.6 ps
+   [INFO FLW-0997] Threshold swaps: 1 for setup, setup 2.6 ps, hold 1.1 ps after
+
 4. Outcome
 ==========
 
 The swaps mend setup misses of a few picoseconds and slew misses up to
 about 10% over the limit. Larger slew misses need a stronger or an extra
 buffer, which moves cells and wires and so needs another routing pass. The
-stage is in the flow from commit e7a6a42. Sign-off of a database with the
-swaps was not part of this trial.
+stage is in the flow from commit e7a6a42, with the registers tried first
+from the commit after it. Sign-off of a database with the swaps was not
+part of this trial.
