@@ -541,6 +541,36 @@ the mesh request channel leaves about 400 ps for its path from T after the 570
 ps output delay. Neither is close, provided the port registers stay at the
 edges and near the mean clock arrival.
 
+5.7 Repair after routing
+------------------------
+
+The routed design is repaired on its own extraction in two rounds
+(flow/eco.tcl). Each round repairs slew, setup and hold, legalizes only the
+new and resized cells, and routes every signal net again within the kept
+guides. The last reroute is followed by no repair, and it moves some nets
+out of the margin they were repaired to, so the last slew and setup misses
+are mended by threshold swaps (flow/eco_vt.tcl). A swap keeps the cell's
+footprint and pins, so no cell moves and no wire changes. The driver of each
+net over the slew limit is swapped first, and then the registers and cells
+of the worst path while setup is under 1 ps. A swap is kept only while hold
+stays above the lesser of its value before and 5 ps. The margins of each
+step are listed below.
+
+==================  ===========  ============  ===========================
+Step                Slew margin  Setup margin  Hold
+==================  ===========  ============  ===========================
+repair round 1      20%          15 ps         5 ps margin
+repair round 2      30%          15 ps         5 ps margin
+threshold swaps     the limit    1 ps          no lower than before or
+                                               5 ps
+==================  ===========  ============  ===========================
+
+In run R14 the second round's reroute left no slew miss and setup at
+-0.3 ps, and one swap of the capturing register to SLVT took setup to
++2.6 ps with hold unchanged (trial E5). A slew miss more than about 10%
+over the limit needs a stronger or an extra buffer, which the swaps cannot
+give.
+
 6. Floorplan
 ============
 
@@ -929,27 +959,52 @@ corner, and clock slew within 45 ps. The insertion delay of the far column's
 path at the slow corner, aged, is budgeted stage by stage below. The
 estimate is that of the tree stage of run R13, on the placement with M6
 resistance for all clock wire (the trunk's wider rules are not seen by it).
-The routed figures are those of R13's final database.
+The routed figures are those of R13's and R14's final databases, R14's to
+the flit register that set its insertion delay.
 
-==================================  ==================  ==========  ==========
-Stage, far column                   Cells               Estimate    Routed
-==================================  ==================  ==========  ==========
-port and root                       BUFx24              44.8 ps     41.0 ps
-four spine segments and repeaters   4 x BUFx24          171.3 ps    175.0 ps
-last segment and rib driver         BUFx24              44.2 ps     43.2 ps
-rib, tap, tap net and leaf driver   BUFx24, BUFx12f or  85.0 ps     86.5 ps
+==================================  ==================  ==========  ==========  ==========
+Stage, far column                   Cells               Estimate    R13         R14
+==================================  ==================  ==========  ==========  ==========
+port and root                       BUFx24              44.8 ps     41.0 ps     41.0 ps
+four spine segments and repeaters   4 x BUFx24          171.3 ps    175.0 ps    180.4 ps
+last segment and rib driver         BUFx24              44.2 ps     43.2 ps     43.3 ps
+rib, tap, tap net and leaf driver   BUFx24, BUFx12f or  85.0 ps     86.5 ps     87.9 ps
                                     ICGx5
-far column, latest register                             345.3 ps    345.7 ps
-any column, latest register                             345.3 ps    351.1 ps
-limit                                                   350 ps      350 ps
-==================================  ==================  ==========  ==========
+far column, latest register                             345.3 ps    345.7 ps    352.6 ps
+any column, latest register                             345.3 ps    351.1 ps    352.6 ps
+limit                                                   350 ps      350 ps      350 ps
+==================================  ==================  ==========  ==========  ==========
 
 The far column met its budget in R13, but the balance left columns 2, 4 and
 6 about 5 to 10 ps later than the far one at their rib drivers, since it
 works on placement estimates, and a column-4 register set the insertion
-delay at 351.1 ps, 1.1 ps over the limit. The spine's repeater inputs saw 34
-to 43 ps of slew. Two ribs missed the slew limit: clk_rib_0_3, which global
-routing laid on M5 at the minimum width (51.3 ps), and clk_rib_7_5 (49.7 ps).
+delay at 351.1 ps, 1.1 ps over the limit. Two ribs missed the slew limit:
+clk_rib_0_3, which global routing laid on M5 at the minimum width (51.3 ps),
+and clk_rib_7_5 (49.7 ps).
+
+R14 aimed every column 0 to 20 ps ahead of the far one, and the far column
+then set the insertion delay. clk_rib_0_3 ran on M7 (41.4 ps). Two nets
+missed the slew limit, and both grew through the repair rounds, which route
+the clock nets again with the signal nets (R14's routed database before
+repair, and its final one):
+
+=================  ===========================  ===========  ===========
+Net                Worst pin                    Routed       Final
+=================  ===========================  ===========  ===========
+clk_spine_3_net    clk_repeater_4/A             47.7 ps      52.4 ps
+clk_rib_7_5        clk_tap_7_44/A               53.7 ps      52.2 ps
+clk_tap_4_4_net    clk_leaf_183/A               43.2 ps      48.2 ps
+=================  ===========================  ===========  ===========
+
+The fourth spine segment carries the BUFx24 column drivers of columns 5 and
+6, and its slow edge also added 5 ps to the last repeater's delay.
+clk_rib_7_5 runs 70 um up the east column to taps spread from 27 to 66 um
+from the spine, and the register behind its tap clk_tap_7_43 set the
+insertion delay. Wider rules than three times the minimum stop global
+routing (GRT-0228 on the spine, GRT-0229 on a rib, trials G1 and T3), and a
+fifth repeater costs about 20 ps. Trial T3 therefore moves the taps of a
+rib that lie more than 40 um from the spine to a rib of their own, makes
+the column drivers BUFx8, and shortens the last segment.
 
 ``clk_ras`` drives about 100 registers in the south-west corner beside its
 pin, through a root buffer and one level of tree, and its non-leaf net also
