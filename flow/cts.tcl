@@ -8,6 +8,7 @@ set core [$block getCoreArea]
 
 set trunk_master   BUFx24_ASAP7_75t_SL
 set tap_master     BUFx24_ASAP7_75t_SL
+set column_master  BUFx8_ASAP7_75t_SL
 set leaf_master    BUFx12f_ASAP7_75t_SL
 set gate_master    ICGx5_ASAP7_75t_SL
 set delay_master   BUFx12f_ASAP7_75t_SL
@@ -18,7 +19,8 @@ set leaf_sinks     20
 set gate_sinks     12
 set leaf_span      16.0
 set gate_span      24.0
-set spine_segment  90.0
+set spine_segment  92.0
+set long_rib       40.0
 set balance_step   20.0
 
 proc to_microns {value} {
@@ -325,9 +327,14 @@ foreach driver $leaf_drivers {
 
 # A column with more than rib_taps taps, such as the flit registers at the
 # east edge, gets a rib driver for each rib_taps of them, by height. With
-# 16, the east rib's last taps saw 61 ps of slew in run R7.
+# 16, the east rib's last taps saw 61 ps of slew in run R7. The taps of a
+# rib that lie more than long_rib microns from the spine then move to a rib
+# of their own, since the far taps of clk_rib_7_5, spread from 27 to 66 um
+# up the east column, saw 53.7 ps (run R14).
 set trunk_nets {}
 set rib_nets {}
+set taps_of_rib [dict create]
+set split_ribs 0
 set tap_nets {}
 set taps 0
 for {set column 0} {$column < $rib_count} {incr column} {
@@ -359,9 +366,36 @@ for {set column 0} {$column < $rib_count} {incr column} {
     foreach member $members {
       [lindex $member 2] connect $tap_net
     }
+    dict lappend taps_of_rib $rib_net [list $tap $y]
     incr taps
   }
+
+  set part $rib_parts
+  foreach rib_net $column_ribs($column) {
+    set far {}
+    foreach item [dict get $taps_of_rib $rib_net] {
+      lassign $item tap y
+      if {abs($y - $spine_y) > $long_rib} {
+        lappend far $tap
+      }
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength [dict get $taps_of_rib $rib_net]]} {
+      continue
+    }
+    set far_net [trunk_net clk_rib_${column}_$part]
+    lappend trunk_nets $far_net
+    lappend rib_nets $far_net
+    lappend column_ribs($column) $far_net
+    foreach tap $far {
+      set input [$tap findITerm A]
+      $input disconnect
+      $input connect $far_net
+    }
+    incr part
+    incr split_ribs
+  }
 }
+utl::info FLW 966 "$split_ribs ribs split at $long_rib um from the spine"
 
 # ---------------------------------------------------------------------------
 # Spine
@@ -369,12 +403,15 @@ for {set column 0} {$column < $rib_count} {incr column} {
 # The clock enters at the west end, so the spine runs east from a root
 # buffer by the port through a chain of repeaters. The far column sets the
 # insertion delay, so its rib drivers hang directly on the last segment,
-# which the last repeater starts just past the column before it. Every other
-# column has a column driver on the spine, which drives the column's rib
-# drivers beside it, and is delayed to match the far one. A segment thus
-# carries at most three loads besides the next repeater: with the rib
-# drivers of two columns on it, the far segment carried seven, and their
-# inputs saw 69.5 ps of slew in run R12.
+# which the last repeater starts a third of the way from the column before
+# it. Every other column has a column driver on the spine, which drives the
+# column's rib drivers beside it, and is delayed to match the far one. A
+# segment thus carries at most three loads besides the next repeater: with
+# the rib drivers of two columns on it, the far segment carried seven, and
+# their inputs saw 69.5 ps of slew in run R12. Column drivers are BUFx8,
+# whose input load is a third of that of BUFx24, and the last segment is
+# shorter than before, since the last repeater's input saw 47.7 ps with
+# two BUFx24 column drivers on its segment (run R14).
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_y [to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set root_x [expr {$core_left + 2.0}]
@@ -384,7 +421,8 @@ place_beside_port $root $port_y
 # Repeaters are spaced evenly along the path from the root to the last one,
 # which drops from the port's height to the spine first
 set far_column [expr {$rib_count - 1}]
-set last_x [expr {$column_x([expr {$far_column - 1}]) + 5.0}]
+set last_x [expr {$column_x([expr {$far_column - 1}]) \
+  + ($column_x($far_column) - $column_x([expr {$far_column - 1}])) / 3.0}]
 set drop [expr {abs($port_y - $spine_y)}]
 set path_length [expr {$drop + $last_x - $root_x}]
 set repeaters [expr {max(1, int(ceil($path_length / $spine_segment)))}]
@@ -413,7 +451,7 @@ for {set column 0} {$column < $rib_count} {incr column} {
     set feed [lindex $segment_nets $segment]
   } else {
     set segment [expr {min($repeaters - 1, int(($drop + $rib_x - $root_x) / $segment_length))}]
-    set column_driver [buffer_driving clk_column_$column $trunk_master $rib_x $spine_y \
+    set column_driver [buffer_driving clk_column_$column $column_master $rib_x $spine_y \
       [lindex $segment_nets $segment]]
     set feed [output_net $column_driver clk_column_$column]
     lappend trunk_nets $feed
@@ -594,10 +632,12 @@ proc trunk_rule {name widths spacings} {
   return $rule
 }
 
-# Spine segments: three times the M6 width, and a repeater every 80 um or
-# so. At three times the width, 94 um segments gave the repeater inputs 48
-# to 54 ps of slew (run R11), and at five times global routing stopped with
-# GRT-0228 (a horizontal edge usage of 65448 against a limit of 3300).
+# Spine segments: three times the M6 width, and four repeaters at about
+# 90 um. A fifth repeater adds about 20 ps to the insertion delay. At three
+# times the width, 94 um segments gave the repeater inputs 48 to 54 ps of
+# slew (run R11), and at five times global routing stopped with GRT-0228 (a
+# horizontal edge usage of 65448 against a limit of 3300), as did five
+# times the M7 width on a rib (GRT-0229, trial T3).
 set spine_rule [trunk_rule clock_spine {M6 3} {M6 2 M7 2}]
 foreach net $segment_nets {
   $net setNonDefaultRule $spine_rule

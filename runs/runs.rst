@@ -56,6 +56,8 @@ R13   1f64380   signoff, full     +6.3        0.0        +1.6      0     0      
 E4    1f64380+  detailed route    --          --         --        0     0         --    --          e4_trunk_guides_moved_trial
 R14   27e3954   signoff, full     -0.3        -0.3       +1.1      0     0         9.9%  98,210      r14_balance_window
 E5    1f64380+  ECO, routed       +9.6        --         +1.8      --    --        --    --          e5_threshold_swap_trial
+T3a   1381a54+  global, failed    --          --         --        --    --        --    --          t3_far_rib_trials
+T3b   1381a54+  detailed route    --          --         --        0     0         --    --          t3_far_rib_trials
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -64,6 +66,8 @@ matches no commit, and "6653123+" flow scripts edited on top of that commit
 detailed placement, which the clock stage repairs. E3 routed R12's global
 routing database again, E4 R13's, and G1 variant A is the one of its
 four that routed. E5 swapped thresholds on R13's routed database with a
-setup goal of 8 ps for the trial. P1 to P3 are kept because they decided the RTL changes
+setup goal of 8 ps for the trial. T3a and T3b ran the clock tree stage
+again on R14's placement with the tree changes of their record, and T3b
+was judged on its clock figures after detailed routing. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).
