@@ -1004,7 +1004,11 @@ insertion delay. Wider rules than three times the minimum stop global
 routing (GRT-0228 on the spine, GRT-0229 on a rib, trials G1 and T3), and a
 fifth repeater costs about 20 ps. Trial T3 therefore moves the taps of a
 rib that lie more than 40 um from the spine to a rib of their own, makes
-the column drivers BUFx8, and shortens the last segment.
+the column drivers BUFx8, and shortens the last segment. On R14's
+placement, routed without repair, that left 2 tree pins over 45 ps at SS
+(46.0 ps at spine repeater inputs) and none at FF, with an insertion delay
+of 340.9 ps at SS. flow/cts.tcl holds these changes from commit edb1889,
+and no complete run has used them yet.
 
 ``clk_ras`` drives about 100 registers in the south-west corner beside its
 pin, through a root buffer and one level of tree, and its non-leaf net also
