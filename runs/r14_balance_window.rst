@@ -82,10 +82,41 @@ and it grew by 3.9 ps from the routed database before repair to the final
 one. The slew misses sit on clk_rib_7_5 and on the spine segment that
 carries the column drivers of columns 5 and 6 (trial T3).
 
-3. Open
+3. R14b: threshold swaps and sign-off
+=====================================
+
+``make signoff SIGNOFF_J=4`` on commit 8f3c21d, in the same build, kept
+every stage up to the repair stage and ran the new threshold-swap stage,
+the final stage and sign-off (without --record). The swap stage gave::
+
+   [INFO FLW-0992] Threshold swaps: 0 slew misses, setup -0.3 ps, hold 1.1 ps before
+   [INFO FLW-0996] u_retry.ecc_info[23]$_DFFE_PP_: SDFHx1_ASAP7_75t_L now SDFHx1_ASAP7_75t_SL, setup 2.6 ps
+   [INFO FLW-0997] Threshold swaps: 1 for setup, setup 2.6 ps, hold 1.1 ps after
+
+Sign-off gave SIGNOFF PASS with 30 checks passed (frozen, antenna, rebuilt
+and levels not applicable). Its figures are listed below.
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+slack                       setup +2.6 ps SS (u_pend_buf.capture_data[455] to
+                            u_retry.ecc_info[23]), +186.3 ps TT, +254.6 ps
+                            FF; hold +19.7 ps SS, +7.4 ps TT, +1.1 ps FF
+electrical                  no pin over 70 ps (worst data pin 63.9 ps at SS)
+ir                          0.79% VDD, 0.81% VSS
+mutants                     29 of 30, 17 of 20
+faults, coverage            4 of 4; 100% lines, 98.5% branches
+figures                     cell area 13,373 um2, wire 783,224 um, power
+                            97.76 mW, throughput 407.8 Gb/s, stash latency
+                            6 cycles
+==========================  ==================================================
+
+The own checks repeat R14's results, since the swap changed one register's
+flavour and no clock cell or wire.
+
+4. Open
 =======
 
-- Setup at SS by 0.27 ps, which the threshold-swap stage (trial E5) is
-  meant to mend.
-- Clock slew on clk_rib_7_5 and clk_spine_3_net, and the insertion delay.
+- Clock slew on clk_rib_7_5, clk_spine_3_net and clk_tap_4_4_net, and the
+  insertion delay (trial T3).
 - Trunk wire below M6.

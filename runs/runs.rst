@@ -55,6 +55,7 @@ G1    f0f3c75   global route      --          --         --        0     not run
 R13   1f64380   signoff, full     +6.3        0.0        +1.6      0     0         9.3%  94,791      r13_column_tree
 E4    1f64380+  detailed route    --          --         --        0     0         --    --          e4_trunk_guides_moved_trial
 R14   27e3954   signoff, full     -0.3        -0.3       +1.1      0     0         9.9%  98,210      r14_balance_window
+R14b  8f3c21d   signoff, full     +2.6        0.0        +1.1      0     0         9.9%  98,210      r14_balance_window
 E5    1f64380+  ECO, routed       +9.6        --         +1.8      --    --        --    --          e5_threshold_swap_trial
 T3a   1381a54+  global, failed    --          --         --        --    --        --    --          t3_far_rib_trials
 T3b   1381a54+  detailed route    --          --         --        0     0         --    --          t3_far_rib_trials

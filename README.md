@@ -9,60 +9,72 @@ entries retire in order, and completion records leave only after every
 earlier line has retired. It is one flat block in ASAP7 at 875 MHz with
 eleven SRAM macros, delivered as a hard macro (two instances per chip).
 
-![Routed layout of run R13](runs/pictures/r13_layout.png)
+![Routed layout of run R14](runs/pictures/r14_layout.png)
 
-The picture shows the routed block of run R13: the eleven SRAM macros along
-the north edge (dark grey), the placed standard cells (light grey) and the clock trunk
-on M6 and M7 (red). The clock wiring alone, leaf nets included, is in
-runs/pictures/r13_clock_routed.png.
+The picture shows the routed block of run R14: the eleven SRAM macros along
+the north edge (dark grey), the placed standard cells (light grey) and the
+clock trunk on M6 and M7 (red). The clock wiring alone, leaf nets included,
+is in runs/pictures/r14_clock_routed.png.
 
 ## Status
 
-The design is **not signed off**. Run R13 (1f64380) is a complete
-`make signoff` with the column-driver clock tree, the flit register held
-beside the east-edge pins, and the trunk's routing guides widened. Sign-off
-gave SIGNOFF FAIL with 27 checks passed: setup and hold are met at every
-corner (setup +6.3 ps at SS, hold +1.6 ps at FF), and the one failed item of
-slack was the stale pending row of R12's setup miss, since removed (a
-partial run of slack and electrical is in runs/r13_column_tree.rst).
-Electrical stays open with 4 data pins over the 70 ps slew limit at SS. The
-own checks miss clock slew on two ribs (10 pins at SS, worst 51.3 ps), the
-insertion delay by 1.1 ps (351.1 ps at SS) and trunk wire below M6
-(436.6 um). Every figure below is R13's unless the table says otherwise.
-The commits after 1f64380 change documents and run records, and three flow
-steps that R13 ran in their earlier form: the trunk guide step
-(flow/trunk_guides.tcl, trial E4), and the clock balance window and the
-last repair round's slew margin (27e3954), which no run has used yet.
+Sign-off passes: `make signoff` gave **SIGNOFF PASS** (30 checks passed) on
+run R14b, which is run R14's repaired database taken through the
+threshold-swap stage, the final stage and sign-off at commit 8f3c21d
+(runs/r14_balance_window.rst). R14 itself, on the flow of 27e3954, missed
+setup at SS by 0.27 ps on one endpoint, and the swap of that endpoint's
+register to SLVT gave +2.6 ps. The project's own checks still miss three
+items, listed in signoff/pending: clock slew (9 tree pins over 45 ps at SS,
+worst 52.4 ps, and 8 at FF), the insertion delay (352.6 ps at SS, 2.6 ps
+over) and trunk wire below M6 (308.3 um). The block is therefore not
+closed.
 
-The targets are listed below against the measured results.
+A rebuild from a clean checkout, run R15, was started on 1381a54 and
+continued at 68c2e55 (documents, tests and the threshold-swap stage, no
+input of an earlier flow stage changed). Its first repair round was
+stopped by the kernel's out-of-memory killer while three runs shared the
+machine, and it was restarted from the repair stage. It had not finished
+at this commit, and the release section says what it gives.
+
+Trial T3 changed the clock tree after R14 (commit edb1889): far taps on a
+rib of their own, smaller column drivers and a shorter last spine segment.
+On R14's placement, routed without repair, it left 2 tree pins over the
+limit (46.0 ps) against 7, and 340.9 ps of insertion delay against 348.7
+ps. No complete run has used it yet.
+
+The targets are listed below against the measured results. Every figure
+is R14b's unless the table says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, 1 KB messages, 5% declined | at least 400 Gb/s | 407.8 Gb/s | R13, signoff bench |
-| Stash latency | at most 6 cycles | 6 cycles | R13, signoff bench |
-| Setup at SS, TT, FF | 0 ps | met, +6.3 ps at SS (retry read to flit register) | R13, signoff slack |
-| Hold at SS, TT and FF | 0 ps | met, +1.6 ps at FF | R13, signoff slack |
-| Max transition, data | 70 ps | 4 pins over at SS (worst 81.4 ps), none at TT and FF | R13, signoff electrical |
-| Max transition, clock | 45 ps | 10 tree pins over at SS (worst 51.3 ps), 11 at FF, on two ribs | R13, check_clock_tree |
-| Clock skew | 80 ps | 40.6 ps SS, 46.9 ps FF | R13, check_clock_tree |
-| Clock insertion delay | 350 ps | 351.1 ps SS (1.1 ps over), 254.9 ps FF | R13, check_clock_tree |
-| Clock trunk layers | M6 and M7 only | 436.6 um of trunk wire below M6 away from pins | R13, report_clock_wire |
-| SLVT share | at most 28% | 9.32% | R13, check_slvt |
-| Routing | no violation | 0 after detailed routing, 782,731 um | R13 |
-| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | R13, check_floorplan and signoff goals |
-| Units in their floorplan regions | every unit | all 11 units | R13, check_floorplan (global placement) |
-| Clock pin at the west edge's middle | within 1 um | met | R13, check_floorplan |
-| Static IR drop | 2% per rail | 0.79% VDD, 0.84% VSS | R13, signoff ir |
-| DRC | no class of error beyond a stock block's | passed | R13, signoff drc |
-| LVS | clean | passed | R13, signoff lvs |
-| RTL against the netlist | match | passed | R13, signoff rtl |
-| Placed cells | about 50,000 | 80,413 standard cells at detailed placement and 94,791 after routing, taps, end caps and fill not counted (61,660 synthesized) | R13, make cell-counts |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | R13, signoff mutants |
-| Deliberate faults | each caught | 4 of 4 | R13, signoff faults |
-| Coverage | 90% lines and branches | passed | R13, signoff coverage |
-| Four-state reset check | no unknown control output | passed | R13, check_x_reset |
-| Scan shift through every chain | all chains shift | all 16 chains | R13, check_scan_shift |
-| Hand-off views read back | models match the block | setup and hold to 0.00 ps, clock-to-output within 1.04 ps | R13, make views-check |
+| Throughput, 1 KB messages, 5% declined | at least 400 Gb/s | 407.8 Gb/s | R14b, signoff bench |
+| Stash latency | at most 6 cycles | 6 cycles | R14b, signoff bench |
+| Setup at SS, TT, FF | 0 ps | met, +2.6 ps at SS (retry read to the ECC record), +186.3 ps TT, +254.6 ps FF | R14b, signoff slack |
+| Hold at SS, TT and FF | 0 ps | met, +1.1 ps at FF | R14b, signoff slack |
+| Max transition, data | 70 ps | met at SS, TT and FF (worst 63.9 ps at SS) | R14b, signoff electrical |
+| Max transition, clock | 45 ps | 9 tree pins over at SS (worst 52.4 ps), 8 at FF (54.2 ps), on the fourth spine segment, clk_rib_7_5 and one tap net | R14, check_clock_tree |
+| Clock skew | 80 ps | 57.9 ps SS, 64.4 ps FF | R14, check_clock_tree |
+| Clock insertion delay | 350 ps | 352.6 ps SS (2.6 ps over), 261.6 ps FF | R14, check_clock_tree |
+| Clock trunk layers | M6 and M7 only | 308.3 um of trunk wire below M6 away from pins | R14, report_clock_wire |
+| SLVT share | at most 28% | 9.94% | R14b, check_slvt |
+| Routing | no violation | 0 after detailed routing, 783,224 um | R14b |
+| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | R14b, check_floorplan and signoff goals |
+| Units in their floorplan regions | every unit | all 11 units | R13 and R14 (one placement), check_floorplan |
+| Clock pin at the west edge's middle | within 1 um | met | R14, check_floorplan |
+| Static IR drop | 2% per rail | 0.79% VDD, 0.81% VSS | R14b, signoff ir |
+| DRC | no class of error beyond a stock block's | passed | R14b, signoff drc |
+| LVS | clean | passed | R14b, signoff lvs |
+| RTL against the netlist | match | passed | R14b, signoff rtl |
+| Placed cells | about 50,000 | 80,413 standard cells at detailed placement and 98,210 after routing, taps and fill not counted (61,660 synthesized) | R14b, make cell-counts |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R14b, signoff mutants |
+| Deliberate faults | each caught | 4 of 4 | R14b, signoff faults |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | R14b, signoff coverage |
+| Four-state reset check | no unknown control output | passed | R14b, check_x_reset |
+| Scan shift through every chain | all chains shift | all 16 chains | R14b, check_scan_shift |
+| Hand-off views read back | models match the block | see the release section | R14b, make views-check |
+
+The clock rows are R14's own checks, which R14b repeats: the threshold
+swap changed one register's flavour and no clock cell or wire.
 
 The planned cell count was set before the first synthesis. QUEUES is 96,
 the low end of the accepted range, and no value in the range reaches the
@@ -93,36 +105,38 @@ the tracker are packed arrays, so that no memory is inferred.
 Closed: interface specification, plan, review table and integration notes
 (doc/); Murphi models of the message protocol and the pipeline (make model);
 the full RTL; the testbench with its reference model (twelve runs, every
-protocol counterexample as a directed case, directed cases for R12's
-surviving mutants 1 and 23 and for two faults the bench had missed);
-proofs of both SEC-DED codes; constraints for the func and shift modes with
-every exception listed (doc/spec.rst section 9.5); the flow from synthesis
-to GDS with its floorplan, pin, power grid, scan and clock tree scripts;
-the repair stage after detailed routing; setup and hold at every corner;
-clock skew; the unit placement check in CI (doc/spec.rst section 6.3); the
-hand-off views and their read-back, built from R12's and R13's databases
-(runs/v1_views_r12.rst, runs/r13_column_tree.rst).
+protocol counterexample as a directed case, directed cases for surviving
+mutants and for the faults the bench had missed); proofs of both SEC-DED
+codes and of mutant 10's equivalence; constraints for the func and shift
+modes with every exception listed (doc/spec.rst section 9.5); the flow from
+synthesis to GDS with its floorplan, pin, power grid, scan and clock tree
+scripts; the repair stage after detailed routing and the threshold-swap
+stage after it (doc/spec.rst section 5.7); sign-off (SIGNOFF PASS, R14b),
+with setup, hold and data slew met at every corner; clock skew; the unit
+placement check in CI (doc/spec.rst section 6.3); the hand-off views and
+their read-back.
 
-Open, with their figures in signoff/pending: four data slew pins at SS
-after the repair stage's last reroute; clock slew on clk_rib_0_3, which
-global routing laid on M5, and on clk_rib_7_5; the insertion delay, 1.1 ps
-over at a column-4 register that the balance left late; trunk wire below
-M6.
+Open, with their figures in signoff/pending: clock slew on the fourth spine
+segment, on clk_rib_7_5 and on one tap net; the insertion delay, 2.6 ps
+over at a flit register behind clk_rib_7_5; trunk wire below M6, in short
+pieces between cells of one trunk net that stand 1 to 2 um apart. The tree
+of trial T3 addresses the first two and has not been through a complete
+run.
 
-Known weaknesses: in R13's draw, control mutants 91, 93 and 98 survive in
-the bench (91 is caught by the four-state reset check and listed as a
-fault, 93 and 98 are not observable with resets of the minimum length;
-runs/t1_test_work.rst). General mutant 10 survives signoff's own proof and
-is shown equivalent by tests/formal/equiv_singles_lost.sh, and mutant 28 is
-caught by the retirement case of test=completions
-(runs/t2_retire_wrap_test.rst). The balance of the clock
-columns works on placement estimates and leaves some columns 5 to 10 ps
-late. Global routing treats a tap net that reaches a clock gate copy as a
-leaf net and may lay it below M6, and the detailed router leaves the
-trunk's guides where it finds that cheaper (trials E3 and E4). A placement
-region for a unit stops global placement (trials F1 and F2), so the
-scheduler is placed by its output registers only. Hold is repaired to a
-5 ps margin, and the FF corner closed at +1.6 ps.
+Known weaknesses: in the sign-off draw, general mutant 10 and control
+mutants 91, 93 and 98 survive. Mutant 10 is shown equivalent by
+tests/formal/equiv_singles_lost.sh, since signoff's own proof stops
+undecided. 91, 93 and 98 show only with resets shorter than the minimum
+(runs/t1_test_work.rst, runs/t2_retire_wrap_test.rst), and the write
+pointer fault of an earlier draw is caught by the four-state reset check. The repair rounds
+route the clock nets again with the signal nets, which added about 5 ps to
+the slowest clock edges in R14. The balance of the clock columns works on
+placement estimates. Global routing treats a tap net that reaches a clock
+gate copy as a leaf net and may lay it below M6, and the detailed router
+leaves the trunk's guides where it finds that cheaper (trials E3 and E4).
+A placement region for a unit stops global placement (trials F1 and F2),
+so the scheduler is placed by its output registers only. Hold is repaired
+to a 5 ps margin, and the FF corner closed at +1.1 ps.
 
 ## Use
 
@@ -158,19 +172,15 @@ and `VIEW_DIR` point it at another routed build.
 
 ## Release 1.0
 
-Release 1.0 carries the design of commit 1f64380, the commit of its closure
-run R13. The commits after it change documents, run records, the trunk
-guide step, the clock balance window and the last repair round's slew
-margin, as the status above says. The block
-is **not signed off**: R13's sign-off verdict is SIGNOFF FAIL, from the
-stale slack row, with electrical open, and `signoff run --release` was not
-run, since it needs SIGNOFF PASS. The open items and their best figures
-are those of signoff/pending: 4 data slew pins (worst 81.4 ps), clock slew
-on two ribs (worst 51.3 ps at SS), insertion 351.1 ps at SS, and 436.6 um of
-trunk wire below M6. The release goes on from R13's routed database, whose
-views were built with `make views VIEW_RESULTS=build/r13/results
-VIEW_DIR=build/r13/views` and read back with `make views-check`
-(PASS: setup and hold of 65 ports agree to 0.00 ps at both corners,
-clock-to-output within 1.04 ps; runs/r13_column_tree.rst). A rebuild of
-the release from a clean checkout (make signoff, then make views) has not
-been run; it takes about five hours at 8 threads.
+Release 1.0 is to be built by run R15 from a clean checkout: `make signoff
+SIGNOFF_ARGS=--record`, then `make views` and `make views-check`, and
+`signoff run --release` if its verdict is SIGNOFF PASS. At this commit R15
+had not finished (see the status above), so the release is not yet made,
+and this section will name its commit, verdict and views when it is.
+
+Until then the best database is R14b's, at commit 8f3c21d: SIGNOFF PASS,
+with the own checks' three misses of signoff/pending (clock slew, worst
+52.4 ps at SS; insertion delay 352.6 ps at SS; 308.3 um of trunk wire below
+M6). Its views were built with `make views VIEW_RESULTS=build/r14b/results
+VIEW_DIR=build/r14b/views`. The block is not closed while those three
+items stay open.
