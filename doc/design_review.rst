@@ -15,10 +15,11 @@ that covers it. Runs are given by their ``test`` plusarg, and ``make model``
 runs the two protocol models. A covering run is listed as planned until it
 has been run, and the status column then gives its result.
 
-The status is taken from run R12 (036e8b0). The later complete sign-off,
-run R13 (1f64380), gives the same verdict on every row. Its figures differ
-only where noted in its record (runs/r13_column_tree.rst): IR drop 0.79% on
-VDD and 0.84% on VSS, 94,791 cells after routing.
+The status is taken from run R12 (036e8b0). The later complete sign-offs,
+runs R13 (1f64380) and R14b (8f3c21d, SIGNOFF PASS), give the same verdict
+on every row. Their figures differ only where noted in their records
+(runs/r13_column_tree.rst, runs/r14_balance_window.rst): in R14b, IR drop
+0.79% on VDD and 0.81% on VSS and 98,210 cells after routing.
 "Passes in R12" means that the bench runs named passed in its bench check on
 the RTL and in its gatesim check on the synthesized and the final netlist.
 The protocol models are those of the ``make model`` run recorded in

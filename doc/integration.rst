@@ -18,9 +18,10 @@ given in the interface specification, and these notes add what the chip needs
 to place, connect, supply and time the macro.
 
 The figures below come from the routed databases and sign-off runs of runs
-R12 and R13, and each names its run. Neither run is signed off (README). R13
+R12 and R14b, and each names its run. R14b passes sign-off, while the
+project's own clock tree and trunk layer checks still miss (README). R14b
 keeps R12's outline, pins and power grid, and its clock figures replace
-R12's. The scan chains are stitched by location, so their lengths in R13
+R12's. The scan chains are stitched by location, so their lengths in R14b
 differ from the R12 figures given here.
 
 The hand-off views are listed below. ``make views`` builds them from the
@@ -105,7 +106,7 @@ the SRAMs' typical-only views and are estimates.
 
 ``clk`` and ``clk_ras`` are asynchronous to each other, and each pin drives
 the block's own tree. The chip's tree drives both pins as ordinary sinks. The
-insertion delay from each pin to the register clock pins in run R13 is listed
+insertion delay from each pin to the register clock pins in run R14b is listed
 below, with the SDC's aging and OCV derates. The mean is the arrival that
 the sign-off clocks check reports and that the port budgets count from. The
 latest arrival and the skew come from the project's clock tree check. That check does not run at TT.
@@ -113,17 +114,18 @@ latest arrival and the skew come from the project's clock tree check. That check
 ===========  ======  ==========  ===========  ==========
 Clock        Corner  Mean (ps)   Latest (ps)  Skew (ps)
 ===========  ======  ==========  ===========  ==========
-``clk``      SS      301.2       351.1        40.6
-``clk``      TT      241.4
-``clk``      FF      210.8       254.9        46.9
-``clk_ras``  SS      87.0        97.3         2.2
-``clk_ras``  TT      64.4
-``clk_ras``  FF      52.6        58.7         2.4
+``clk``      SS      290.4       352.6        57.9
+``clk``      TT      233.4
+``clk``      FF      204.3       261.6        64.4
+``clk_ras``  SS      87.2        97.7         2.4
+``clk_ras``  TT      64.6
+``clk_ras``  FF      52.8        59.0         2.6
 ===========  ======  ==========  ===========  ==========
 
-The clock slew inside the tree still misses its 45 ps limit at 10 pins at SS
-in run R13 (worst 51.3 ps, on two ribs), and the latest arrival at SS is
-1.1 ps over the 350 ps limit. Both are listed in signoff/pending.
+The clock slew inside the tree still misses its 45 ps limit at 9 pins at SS
+in run R14b (worst 52.4 ps, on the fourth spine segment, one rib and one
+tap net), and the latest arrival at SS is 2.6 ps over the 350 ps limit.
+Both are listed in signoff/pending.
 
 The Liberty models are written from the routed block with the functional
 SDC's derates already in their delays: 1.113 late and 0.95 early on cells,
