@@ -114,6 +114,15 @@ figures                     cell area 13,373 um2, wire 783,224 um, power
 The own checks repeat R14's results, since the swap changed one register's
 flavour and no clock cell or wire.
 
+The views were built from R14b's database with ``make views
+VIEW_RESULTS=build/r14b/results VIEW_DIR=build/r14b/views`` and read back
+with ``make views-check``: PASS, with the models' setup and hold at 65
+ports within 0.00 ps of the block's own timing at SS and FF and
+clock-to-output within 1.02 ps at SS and 0.85 ps at FF. With the clock
+driven and the outputs loaded as in the block's SDC, the figures differ by
+up to 28.5 ps at SS, which the check records and does not judge, since the
+models leave the clock driver and the load to the chip.
+
 4. Open
 =======
 

@@ -71,7 +71,7 @@ is R14b's unless the table says otherwise.
 | Coverage | 90% lines and branches | 100% lines, 98.5% branches | R14b, signoff coverage |
 | Four-state reset check | no unknown control output | passed | R14b, check_x_reset |
 | Scan shift through every chain | all chains shift | all 16 chains | R14b, check_scan_shift |
-| Hand-off views read back | models match the block | see the release section | R14b, make views-check |
+| Hand-off views read back | models match the block | setup and hold of 65 ports to 0.00 ps at SS and FF, clock-to-output within 1.02 ps | R14b, make views-check |
 
 The clock rows are R14's own checks, which R14b repeats: the threshold
 swap changed one register's flavour and no clock cell or wire.
@@ -182,5 +182,7 @@ Until then the best database is R14b's, at commit 8f3c21d: SIGNOFF PASS,
 with the own checks' three misses of signoff/pending (clock slew, worst
 52.4 ps at SS; insertion delay 352.6 ps at SS; 308.3 um of trunk wire below
 M6). Its views were built with `make views VIEW_RESULTS=build/r14b/results
-VIEW_DIR=build/r14b/views`. The block is not closed while those three
-items stay open.
+VIEW_DIR=build/r14b/views` and read back with `make views-check` (PASS:
+setup and hold of 65 ports within 0.00 ps of the block's own timing at SS
+and FF, clock-to-output within 1.02 ps). The block is not closed while
+those three items stay open.
