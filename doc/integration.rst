@@ -27,7 +27,9 @@ differ from the R12 figures given here.
 The hand-off views are listed below. ``make views`` builds them from the
 routed database into build/flow/views/, one corner to an OpenROAD session,
 and ``make views-check`` reads each one back and compares the models with
-the block's own timing (runs/v1_views_r12.rst, on R12's database).
+the block's own timing (runs/v1_views_r12.rst on R12's database, and
+runs/r14_balance_window.rst on R14b's, where every model figure agreed
+within 0.00 ps for setup and hold and 1.02 ps for clock-to-output).
 
 =======================  ==============================  ==================================
 View                     Corners or modes                Content
