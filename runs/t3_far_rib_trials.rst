@@ -113,4 +113,7 @@ the repair rounds adding about 5 ps to clock slew, since they route the
 clock nets again. The change is committed to flow/cts.tcl for the next
 complete run, which has not been made. The next steps are a smaller first
 link for the delay chains on the spine (2.3 fF of input now) and keeping
-the clock nets' wires through the repair rounds.
+the clock nets' wires through the repair rounds. On T3b's clock tree
+database with placement estimates, BUFx4 delay links in place of BUFx12f
+took the repeater inputs from 38.6 to 40.8 ps down to 37.6 to 40.7 ps and
+the far column's rib drivers 3.6 ps earlier, a small gain.
