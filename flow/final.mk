@@ -26,11 +26,11 @@ FLOW_VIEWS_INPUTS  = $(addprefix $(FLOW_PROJECT_DIR)/flow/, views.tcl report_clo
 # ---------------------------------------------------------------------------
 cts: place
 	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),place,$(FLOW_RESULTS_DIR)/4_cts.odb, \
-	  $(FLOW_ORFS) do-cts,$(FLOW_ORFS_ARGS))
+	  $(FLOW_ORFS) do-cts,$(FLOW_STAGE_SETTINGS))
 
 route-global: cts
 	$(call flow_stage,groute,$(FLOW_GROUTE_INPUTS),cts,$(FLOW_RESULTS_DIR)/5_1_grt.odb, \
-	  $(FLOW_ORFS) do-5_1_grt,$(FLOW_ORFS_ARGS))
+	  $(FLOW_ORFS) do-5_1_grt,$(FLOW_STAGE_SETTINGS))
 
 # Detailed routing, with the trunk's guides widened first. Its database is
 # kept as 5_2_route_dr.odb, which the repair below reads, so that the repair
@@ -38,7 +38,7 @@ route-global: cts
 route: route-global
 	$(call flow_stage,route,$(FLOW_DROUTE_INPUTS),groute,$(FLOW_RESULTS_DIR)/5_2_route_dr.odb, \
 	  $(FLOW_ORFS) do-5_2_route PRE_DETAIL_ROUTE_TCL=$(FLOW_PROJECT_DIR)/flow/trunk_guides.tcl && \
-	  cp $(FLOW_RESULTS_DIR)/5_2_route.odb $(FLOW_RESULTS_DIR)/5_2_route_dr.odb,$(FLOW_ORFS_ARGS))
+	  cp $(FLOW_RESULTS_DIR)/5_2_route.odb $(FLOW_RESULTS_DIR)/5_2_route_dr.odb,$(FLOW_STAGE_SETTINGS))
 
 # Repair on extracted parasitics, then filler cells
 eco: route
@@ -46,7 +46,7 @@ eco: route
 	  rm -f $(FLOW_RESULTS_DIR)/5_route_repaired.odb && \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco1 ECO_ROUND=1 && \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco2 ECO_ROUND=2 && \
-	  $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_ORFS_ARGS))
+	  $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_STAGE_SETTINGS))
 
 # Threshold swaps for the last slew and setup misses. The cells keep their
 # footprints, so no wire changes. The repair stage's database is kept as
@@ -55,12 +55,12 @@ eco-vt: eco
 	$(call flow_stage,eco_vt,$(FLOW_ECO_VT_INPUTS),eco,$(FLOW_RESULTS_DIR)/5_route_repaired.odb, \
 	  { [ -e $(FLOW_RESULTS_DIR)/5_route_repaired.odb ] || \
 	    cp $(FLOW_RESULTS_DIR)/5_route.odb $(FLOW_RESULTS_DIR)/5_route_repaired.odb; } && \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt,$(FLOW_ORFS_ARGS))
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt,$(FLOW_STAGE_SETTINGS))
 
 # 6_final.odb and its DEF come from the final report, the GDS from the DEF
 final: eco-vt
 	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),eco_vt,$(FLOW_RESULTS_DIR)/6_final.gds, \
-	  $(FLOW_ORFS) do-finish && $(FLOW_ORFS) do-gds,$(FLOW_ORFS_ARGS))
+	  $(FLOW_ORFS) do-finish && $(FLOW_ORFS) do-gds,$(FLOW_STAGE_SETTINGS))
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -41,6 +41,11 @@ FLOW_ORFS_ARGS    = DESIGN_CONFIG=$(FLOW_PROJECT_DIR)/flow/config.mk \
 FLOW_ORFS         = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory \
                     -C $(FLOW_HOME) $(FLOW_ORFS_ARGS)
 
+# The settings that a stage's hash covers. The thread count is left out:
+# runs at 8, 7 and 2 threads gave identical databases and figures (runs
+# R14 and R15), and a view build at another count started the flow again.
+FLOW_STAGE_SETTINGS = $(filter-out NUM_CORES=%,$(FLOW_ORFS_ARGS))
+
 FLOW_KIT_INPUTS      = $(FLOW_PROJECT_DIR)/flow/setup_kit.sh
 FLOW_SYNTH_INPUTS    = $(FLOW_VERILOG) $(FLOW_SDC) \
                        $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk swap_scan_flops.tcl)
@@ -86,15 +91,15 @@ synth: kit
 	  $(FLOW_ORFS) $(FLOW_RESULTS_DIR)/1_2_yosys.v && \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/swap_scan_flops.tcl \
 	    RUN_LOG_NAME_STEM=1_3_swap_scan_flops && \
-	  $(FLOW_ORFS) synth,$(FLOW_ORFS_ARGS))
+	  $(FLOW_ORFS) synth,$(FLOW_STAGE_SETTINGS))
 
 floorplan: synth
 	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),synth,$(FLOW_RESULTS_DIR)/2_floorplan.odb, \
-	  $(FLOW_ORFS) do-floorplan && $(FLOW_ORFS) vars,$(FLOW_ORFS_ARGS))
+	  $(FLOW_ORFS) do-floorplan && $(FLOW_ORFS) vars,$(FLOW_STAGE_SETTINGS))
 
 place: floorplan
 	$(call flow_stage,place,$(FLOW_PLACE_INPUTS),floorplan,$(FLOW_RESULTS_DIR)/3_place.odb, \
-	  $(FLOW_ORFS) do-place,$(FLOW_ORFS_ARGS))
+	  $(FLOW_ORFS) do-place,$(FLOW_STAGE_SETTINGS))
 
 # ---------------------------------------------------------------------------
 # Checks and views
@@ -107,7 +112,7 @@ GLOBAL_PLACED_ODB := $(FLOW_RESULTS_DIR)/3_3_place_gp.odb
 
 global-place: floorplan
 	$(call flow_stage,global_place,$(FLOW_PLACE_INPUTS),floorplan,$(GLOBAL_PLACED_ODB), \
-	  $(FLOW_ORFS) $(GLOBAL_PLACED_ODB),$(FLOW_ORFS_ARGS))
+	  $(FLOW_ORFS) $(GLOBAL_PLACED_ODB),$(FLOW_STAGE_SETTINGS))
 
 ci-flow: global-place
 
