@@ -14,7 +14,7 @@ Every run that reached placement is listed below. Timing is setup at SS
 uncertainty), with estimated parasitics: before the clock tree for the P
 runs, after it for R runs that ended in the clock stage, at global
 routing for R6 and C3, and from signoff's extraction for R7, R9, R10, R12,
-R13 and R14.
+R13, R14, R14b and R15.
 Hold is the worst of SS and FF. OVF counts overflowing gcells, DRC the
 violations left by detailed routing. Cells count placed standard cells
 without taps. E1 ran the repair stage on R9's routed database, E2 on
@@ -56,6 +56,7 @@ R13   1f64380   signoff, full     +6.3        0.0        +1.6      0     0      
 E4    1f64380+  detailed route    --          --         --        0     0         --    --          e4_trunk_guides_moved_trial
 R14   27e3954   signoff, full     -0.3        -0.3       +1.1      0     0         9.9%  98,210      r14_balance_window
 R14b  8f3c21d   signoff, full     +2.6        0.0        +1.1      0     0         9.9%  98,210      r14_balance_window
+R15   68c2e55   signoff, full     +2.6        0.0        +1.1      0     0         9.9%  98,210      r15_release
 E5    1f64380+  ECO, routed       +9.6        --         +1.8      --    --        --    --          e5_threshold_swap_trial
 T3a   1381a54+  global, failed    --          --         --        --    --        --    --          t3_far_rib_trials
 T3b   1381a54+  detailed route    --          --         --        0     0         --    --          t3_far_rib_trials

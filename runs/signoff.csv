@@ -10,8 +10,8 @@ stash_engine,exceptions,28
 stash_engine,hold_slack_ns,0.001064
 stash_engine,max_delays_ns,11.1429
 stash_engine,period_ns,1.14286
-stash_engine,power_mw,97.7578
-stash_engine,setup_slack_ns,-0.000272
+stash_engine,power_mw,97.7579
+stash_engine,setup_slack_ns,0.002594
 stash_engine,synth_cells,61660
 stash_engine,timed_endpoints,59986
 stash_engine,wire_length_um,783224

@@ -11,70 +11,63 @@ eleven SRAM macros, delivered as a hard macro (two instances per chip).
 
 ![Routed layout of run R14](runs/pictures/r14_layout.png)
 
-The picture shows the routed block of run R14: the eleven SRAM macros along
-the north edge (dark grey), the placed standard cells (light grey) and the
-clock trunk on M6 and M7 (red). The clock wiring alone, leaf nets included,
-is in runs/pictures/r14_clock_routed.png.
+The picture shows the routed block of run R14, whose picture is the same
+file as R15's: the eleven SRAM macros along the north edge (dark grey), the
+placed standard cells (light grey) and the clock trunk on M6 and M7 (red).
+The clock wiring alone, leaf nets included, is in
+runs/pictures/r14_clock_routed.png.
 
 ## Status
 
-Sign-off passes: `make signoff` gave **SIGNOFF PASS** (30 checks passed) on
-run R14b, which is run R14's repaired database taken through the
-threshold-swap stage, the final stage and sign-off at commit 8f3c21d
-(runs/r14_balance_window.rst). R14 itself, on the flow of 27e3954, missed
-setup at SS by 0.27 ps on one endpoint, and the swap of that endpoint's
-register to SLVT gave +2.6 ps. The project's own checks still miss three
-items, listed in signoff/pending: clock slew (9 tree pins over 45 ps at SS,
-worst 52.4 ps, and 8 at FF), the insertion delay (352.6 ps at SS, 2.6 ps
-over) and trunk wire below M6 (308.3 um). The block is therefore not
-closed.
+Sign-off passes: run R15, the release build from a clean checkout, gave
+**SIGNOFF PASS** with 28 checks passed (runs/r15_release.rst). The clone
+started on 1381a54 and was pulled to 68c2e55 before its repair stage, with
+no input of an earlier stage changed. Its figures equal those of R14 and
+R14b in the project's own checkout (runs/r14_balance_window.rst), where
+R14 missed setup by 0.27 ps and the new threshold-swap stage mended it
+(+2.6 ps). The project's own checks still miss three items, listed in
+signoff/pending: clock slew (9 tree pins over 45 ps at SS, worst 52.4 ps,
+and 8 at FF), the insertion delay (352.6 ps at SS, 2.6 ps over) and trunk
+wire below M6 (308.3 um). The block is therefore not closed.
 
-A rebuild from a clean checkout, run R15, was started on 1381a54 and
-continued at 68c2e55 (documents, tests and the threshold-swap stage, no
-input of an earlier flow stage changed). Its first repair round was
-stopped by the kernel's out-of-memory killer while three runs shared the
-machine, and it was restarted from the repair stage. It had not finished
-at this commit, and the release section says what it gives.
+Trial T3 changed the clock tree after the release (commit edb1889): far
+taps on a rib of their own, smaller column drivers and a shorter last spine
+segment. On R14's placement, routed without repair, it left 2 tree pins
+over the limit (46.0 ps) against 7, and 340.9 ps of insertion delay
+against 348.7 ps. No complete run has used it yet, and main differs from
+the release in that script, in the thread count being left out of the
+stage hashes, and in documents.
 
-Trial T3 changed the clock tree after R14 (commit edb1889): far taps on a
-rib of their own, smaller column drivers and a shorter last spine segment.
-On R14's placement, routed without repair, it left 2 tree pins over the
-limit (46.0 ps) against 7, and 340.9 ps of insertion delay against 348.7
-ps. No complete run has used it yet.
-
-The targets are listed below against the measured results. Every figure
-is R14b's unless the table says otherwise.
+The targets are listed below against the measured results of R15. R14b
+gave the same figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, 1 KB messages, 5% declined | at least 400 Gb/s | 407.8 Gb/s | R14b, signoff bench |
-| Stash latency | at most 6 cycles | 6 cycles | R14b, signoff bench |
-| Setup at SS, TT, FF | 0 ps | met, +2.6 ps at SS (retry read to the ECC record), +186.3 ps TT, +254.6 ps FF | R14b, signoff slack |
-| Hold at SS, TT and FF | 0 ps | met, +1.1 ps at FF | R14b, signoff slack |
-| Max transition, data | 70 ps | met at SS, TT and FF (worst 63.9 ps at SS) | R14b, signoff electrical |
-| Max transition, clock | 45 ps | 9 tree pins over at SS (worst 52.4 ps), 8 at FF (54.2 ps), on the fourth spine segment, clk_rib_7_5 and one tap net | R14, check_clock_tree |
-| Clock skew | 80 ps | 57.9 ps SS, 64.4 ps FF | R14, check_clock_tree |
-| Clock insertion delay | 350 ps | 352.6 ps SS (2.6 ps over), 261.6 ps FF | R14, check_clock_tree |
-| Clock trunk layers | M6 and M7 only | 308.3 um of trunk wire below M6 away from pins | R14, report_clock_wire |
-| SLVT share | at most 28% | 9.94% | R14b, check_slvt |
-| Routing | no violation | 0 after detailed routing, 783,224 um | R14b |
-| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | R14b, check_floorplan and signoff goals |
-| Units in their floorplan regions | every unit | all 11 units | R13 and R14 (one placement), check_floorplan |
-| Clock pin at the west edge's middle | within 1 um | met | R14, check_floorplan |
-| Static IR drop | 2% per rail | 0.79% VDD, 0.81% VSS | R14b, signoff ir |
-| DRC | no class of error beyond a stock block's | passed | R14b, signoff drc |
-| LVS | clean | passed | R14b, signoff lvs |
-| RTL against the netlist | match | passed | R14b, signoff rtl |
-| Placed cells | about 50,000 | 80,413 standard cells at detailed placement and 98,210 after routing, taps and fill not counted (61,660 synthesized) | R14b, make cell-counts |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R14b, signoff mutants |
-| Deliberate faults | each caught | 4 of 4 | R14b, signoff faults |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | R14b, signoff coverage |
-| Four-state reset check | no unknown control output | passed | R14b, check_x_reset |
-| Scan shift through every chain | all chains shift | all 16 chains | R14b, check_scan_shift |
-| Hand-off views read back | models match the block | setup and hold of 65 ports to 0.00 ps at SS and FF, clock-to-output within 1.02 ps | R14b, make views-check |
-
-The clock rows are R14's own checks, which R14b repeats: the threshold
-swap changed one register's flavour and no clock cell or wire.
+| Throughput, 1 KB messages, 5% declined | at least 400 Gb/s | 407.8 Gb/s | R15, signoff bench |
+| Stash latency | at most 6 cycles | 6 cycles | R15, signoff bench |
+| Setup at SS, TT, FF | 0 ps | met, +2.6 ps at SS (retry read to the ECC record), +186.3 ps TT, +254.6 ps FF | R15, signoff slack |
+| Hold at SS, TT and FF | 0 ps | met, +1.1 ps at FF | R15, signoff slack |
+| Max transition, data | 70 ps | met at SS, TT and FF (worst 63.9 ps at SS) | R15, signoff electrical |
+| Max transition, clock | 45 ps | 9 tree pins over at SS (worst 52.4 ps), 8 at FF (54.2 ps), on the fourth spine segment, clk_rib_7_5 and one tap net | R15, check_clock_tree |
+| Clock skew | 80 ps | 57.9 ps SS, 64.4 ps FF | R15, check_clock_tree |
+| Clock insertion delay | 350 ps | 352.6 ps SS (2.6 ps over), 261.6 ps FF | R15, check_clock_tree |
+| Clock trunk layers | M6 and M7 only | 308.3 um of trunk wire below M6 away from pins | R15, report_clock_wire |
+| SLVT share | at most 28% | 9.94% | R15, check_slvt |
+| Routing | no violation | 0 after detailed routing, 783,224 um | R15 |
+| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | R15, check_floorplan and signoff goals |
+| Units in their floorplan regions | every unit | all 11 units | R15, check_floorplan |
+| Clock pin at the west edge's middle | within 1 um | met | R15, check_floorplan |
+| Static IR drop | 2% per rail | 0.79% VDD, 0.81% VSS | R15, signoff ir |
+| DRC | no class of error beyond a stock block's | passed | R15, signoff drc |
+| LVS | clean | passed | R15, signoff lvs |
+| RTL against the netlist | match | passed | R15, signoff rtl |
+| Placed cells | about 50,000 | 80,413 standard cells at detailed placement and 98,210 after routing, taps and fill not counted (61,660 synthesized) | R15, make cell-counts |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R15, signoff mutants |
+| Deliberate faults | each caught | 4 of 4 | R15, signoff faults |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | R15, signoff coverage |
+| Four-state reset check | no unknown control output | passed | R15, check_x_reset |
+| Scan shift through every chain | all chains shift | all 16 chains | R15, check_scan_shift |
+| Hand-off views read back | models match the block | setup and hold of 65 ports to 0.00 ps at SS and FF, clock-to-output within 1.02 ps | R15, make views-check |
 
 The planned cell count was set before the first synthesis. QUEUES is 96,
 the low end of the accepted range, and no value in the range reaches the
@@ -111,7 +104,7 @@ codes and of mutant 10's equivalence; constraints for the func and shift
 modes with every exception listed (doc/spec.rst section 9.5); the flow from
 synthesis to GDS with its floorplan, pin, power grid, scan and clock tree
 scripts; the repair stage after detailed routing and the threshold-swap
-stage after it (doc/spec.rst section 5.7); sign-off (SIGNOFF PASS, R14b),
+stage after it (doc/spec.rst section 5.7); sign-off (SIGNOFF PASS, R15),
 with setup, hold and data slew met at every corner; clock skew; the unit
 placement check in CI (doc/spec.rst section 6.3); the hand-off views and
 their read-back.
@@ -172,17 +165,23 @@ and `VIEW_DIR` point it at another routed build.
 
 ## Release 1.0
 
-Release 1.0 is to be built by run R15 from a clean checkout: `make signoff
-SIGNOFF_ARGS=--record`, then `make views` and `make views-check`, and
-`signoff run --release` if its verdict is SIGNOFF PASS. At this commit R15
-had not finished (see the status above), so the release is not yet made,
-and this section will name its commit, verdict and views when it is.
+Release 1.0 is the design of commit 68c2e55, built by run R15 from a clean
+checkout (runs/r15_release.rst). Its sign-off verdict is SIGNOFF PASS. The
+open items and their best figures are those of signoff/pending, from the
+project's own checks: clock slew (9 tree pins over 45 ps at SS, worst
+52.4 ps at clk_repeater_4/A), the insertion delay (352.6 ps at SS against
+350 ps) and trunk wire below M6 (308.3 um). The block is signed off by the
+sign-off command but is not closed against those three targets.
 
-Until then the best database is R14b's, at commit 8f3c21d: SIGNOFF PASS,
-with the own checks' three misses of signoff/pending (clock slew, worst
-52.4 ps at SS; insertion delay 352.6 ps at SS; 308.3 um of trunk wire below
-M6). Its views were built with `make views VIEW_RESULTS=build/r14b/results
-VIEW_DIR=build/r14b/views` and read back with `make views-check` (PASS:
-setup and hold of 65 ports within 0.00 ps of the block's own timing at SS
-and FF, clock-to-output within 1.02 ps). The block is not closed while
-those three items stay open.
+The views were built from R15's final database with `make views
+VIEW_RESULTS=build/release/results VIEW_DIR=build/release/views` in the
+clone, after its results were copied to build/release/results, and read
+back with `make views-check`: PASS, with setup and hold of 65 ports within
+0.00 ps of the block's own timing at SS and FF, and clock-to-output within
+1.02 ps at SS and 0.85 ps at FF. The views are not committed. `make views`
+writes them as listed under Use.
+
+`signoff run --release` was started on R15's build after its SIGNOFF PASS
+and had not finished at this commit. A first start, beside the stray view
+build of runs/r15_release.rst section 3, stopped with an error and was
+ended.
