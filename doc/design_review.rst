@@ -16,10 +16,11 @@ runs the two protocol models. A covering run is listed as planned until it
 has been run, and the status column then gives its result.
 
 The status is taken from run R12 (036e8b0). The later complete sign-offs,
-runs R13 (1f64380) and R14b (8f3c21d, SIGNOFF PASS), give the same verdict
-on every row. Their figures differ only where noted in their records
-(runs/r13_column_tree.rst, runs/r14_balance_window.rst): in R14b, IR drop
-0.79% on VDD and 0.81% on VSS and 98,210 cells after routing.
+runs R13 (1f64380), R14b (8f3c21d) and the release build R15 (68c2e55),
+give the same verdict on every row, and R14b and R15 pass sign-off. Their
+figures differ only where noted in their records (runs/r13_column_tree.rst,
+runs/r15_release.rst): in R15, IR drop 0.79% on VDD and 0.81% on VSS and
+98,210 cells after routing.
 "Passes in R12" means that the bench runs named passed in its bench check on
 the RTL and in its gatesim check on the synthesized and the final netlist.
 The protocol models are those of the ``make model`` run recorded in

@@ -18,18 +18,19 @@ given in the interface specification, and these notes add what the chip needs
 to place, connect, supply and time the macro.
 
 The figures below come from the routed databases and sign-off runs of runs
-R12 and R14b, and each names its run. R14b passes sign-off, while the
-project's own clock tree and trunk layer checks still miss (README). R14b
-keeps R12's outline, pins and power grid, and its clock figures replace
-R12's. The scan chains are stitched by location, so their lengths in R14b
-differ from the R12 figures given here.
+R12 and R15, and each names its run. R15 is the release build, and its
+figures equal those of R14b. It passes sign-off, while the project's own
+clock tree and trunk layer checks still miss (README). R15 keeps R12's
+outline, pins and power grid, and its clock figures replace R12's. The
+scan chains are stitched by location, so their lengths in R15 differ from
+the R12 figures given here.
 
 The hand-off views are listed below. ``make views`` builds them from the
 routed database into build/flow/views/, one corner to an OpenROAD session,
 and ``make views-check`` reads each one back and compares the models with
 the block's own timing (runs/v1_views_r12.rst on R12's database, and
-runs/r14_balance_window.rst on R14b's, where every model figure agreed
-within 0.00 ps for setup and hold and 1.02 ps for clock-to-output).
+runs/r15_release.rst on R15's, where every model figure agreed within
+0.00 ps for setup and hold and 1.02 ps for clock-to-output).
 
 =======================  ==============================  ==================================
 View                     Corners or modes                Content
@@ -108,7 +109,7 @@ the SRAMs' typical-only views and are estimates.
 
 ``clk`` and ``clk_ras`` are asynchronous to each other, and each pin drives
 the block's own tree. The chip's tree drives both pins as ordinary sinks. The
-insertion delay from each pin to the register clock pins in run R14b is listed
+insertion delay from each pin to the register clock pins in run R15 is listed
 below, with the SDC's aging and OCV derates. The mean is the arrival that
 the sign-off clocks check reports and that the port budgets count from. The
 latest arrival and the skew come from the project's clock tree check. That check does not run at TT.
@@ -125,7 +126,7 @@ Clock        Corner  Mean (ps)   Latest (ps)  Skew (ps)
 ===========  ======  ==========  ===========  ==========
 
 The clock slew inside the tree still misses its 45 ps limit at 9 pins at SS
-in run R14b (worst 52.4 ps, on the fourth spine segment, one rib and one
+in run R15 (worst 52.4 ps, on the fourth spine segment, one rib and one
 tap net), and the latest arrival at SS is 2.6 ps over the 350 ps limit.
 Both are listed in signoff/pending.
 
