@@ -106,3 +106,22 @@ agree with the block's own timing within 0.00 ps at SS and FF, and their
 clock-to-output within 1.02 ps at SS and 0.85 ps at FF. The layout
 pictures of R15's final database are the same files as R14's
 (runs/pictures/r14_layout.png and r14_clock_routed.png).
+
+5. Release run
+==============
+
+``signoff run signoff/stash_engine.toml -j 4 --release --out
+build/signoff/release`` in the clone, after the view build, gave::
+
+   SIGNOFF PASS stash_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+with the same figures as the sign-off above (setup_slack_ns=0.002594,
+power_mw=97.758) and report.json marking it a release run. Its faults check
+noted that the project is over 3 GB, so the faults' copies lacked 78 built
+files of over 1 MB, and it passed 4 of 4.
+
+6. Open
+=======
+
+- Clock slew, the insertion delay and trunk wire below M6 (own checks,
+  signoff/pending).

@@ -181,7 +181,9 @@ back with `make views-check`: PASS, with setup and hold of 65 ports within
 1.02 ps at SS and 0.85 ps at FF. The views are not committed. `make views`
 writes them as listed under Use.
 
-`signoff run --release` was started on R15's build after its SIGNOFF PASS
-and had not finished at this commit. A first start, beside the stray view
-build of runs/r15_release.rst section 3, stopped with an error and was
-ended.
+`signoff run signoff/stash_engine.toml --release --out build/signoff/release`
+on R15's build, after its SIGNOFF PASS, gave SIGNOFF PASS with the release
+bars (29 checks passed; lock, frozen, antenna, rebuilt and levels not
+applicable). A first start, beside the stray view build of
+runs/r15_release.rst section 3, stopped with an error and was ended before
+its verdict.
