@@ -28,7 +28,8 @@ R14 missed setup by 0.27 ps and the new threshold-swap stage mended it
 (+2.6 ps). The project's own checks still miss three items, listed in
 signoff/pending: clock slew (9 tree pins over 45 ps at SS, worst 52.4 ps,
 and 8 at FF), the insertion delay (352.6 ps at SS, 2.6 ps over) and trunk
-wire below M6 (308.3 um). The block is therefore not closed.
+wire below M6 (308.3 um). The block is therefore not closed. `signoff run
+--release` on R15's build also gave SIGNOFF PASS (release section).
 
 Trial T3 changed the clock tree after the release (commit edb1889): far
 taps on a rib of their own, smaller column drivers and a shorter last spine
@@ -121,8 +122,9 @@ mutants 91, 93 and 98 survive. Mutant 10 is shown equivalent by
 tests/formal/equiv_singles_lost.sh, since signoff's own proof stops
 undecided. 91, 93 and 98 show only with resets shorter than the minimum
 (runs/t1_test_work.rst, runs/t2_retire_wrap_test.rst), and the write
-pointer fault of an earlier draw is caught by the four-state reset check. The repair rounds
-route the clock nets again with the signal nets, which added about 5 ps to
+pointer fault of an earlier draw is caught by the four-state reset check.
+The repair rounds route the clock nets again with the signal nets, which
+added about 5 ps to
 the slowest clock edges in R14. The balance of the clock columns works on
 placement estimates. Global routing treats a tap net that reaches a clock
 gate copy as a leaf net and may lay it below M6, and the detailed router
