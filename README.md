@@ -124,9 +124,8 @@ undecided. 91, 93 and 98 show only with resets shorter than the minimum
 (runs/t1_test_work.rst, runs/t2_retire_wrap_test.rst), and the write
 pointer fault of an earlier draw is caught by the four-state reset check.
 The repair rounds route the clock nets again with the signal nets, which
-added about 5 ps to
-the slowest clock edges in R14. The balance of the clock columns works on
-placement estimates. Global routing treats a tap net that reaches a clock
+added about 5 ps to the slowest clock edges in R14. The balance of the
+clock columns works on placement estimates. Global routing treats a tap net that reaches a clock
 gate copy as a leaf net and may lay it below M6, and the detailed router
 leaves the trunk's guides where it finds that cheaper (trials E3 and E4).
 A placement region for a unit stops global placement (trials F1 and F2),
