@@ -7,11 +7,13 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 set trunk_master   BUFx24_ASAP7_75t_SL
+set repeater_master INVx13_ASAP7_75t_SL
+set column_inverter INVx6_ASAP7_75t_SL
 set tap_master     BUFx24_ASAP7_75t_SL
 set column_master  BUFx8_ASAP7_75t_SL
 set leaf_master    BUFx12f_ASAP7_75t_SL
 set gate_master    ICGx5_ASAP7_75t_SL
-set delay_master   BUFx12f_ASAP7_75t_SL
+set delay_master   BUFx4_ASAP7_75t_SL
 set rib_count      8
 set tap_fanout     8
 set rib_taps       8
@@ -19,7 +21,7 @@ set leaf_sinks     20
 set gate_sinks     12
 set leaf_span      16.0
 set gate_span      24.0
-set spine_segment  92.0
+set spine_segment  40.0
 set long_rib       40.0
 set balance_step   20.0
 
@@ -401,17 +403,21 @@ utl::info FLW 966 "$split_ribs ribs split at $long_rib um from the spine"
 # Spine
 # ---------------------------------------------------------------------------
 # The clock enters at the west end, so the spine runs east from a root
-# buffer by the port through a chain of repeaters. The far column sets the
-# insertion delay, so its rib drivers hang directly on the last segment,
-# which the last repeater starts a third of the way from the column before
-# it. Every other column has a column driver on the spine, which drives the
-# column's rib drivers beside it, and is delayed to match the far one. A
-# segment thus carries at most three loads besides the next repeater: with
-# the rib drivers of two columns on it, the far segment carried seven, and
-# their inputs saw 69.5 ps of slew in run R12. Column drivers are BUFx8,
-# whose input load is a third of that of BUFx24, and the last segment is
-# shorter than before, since the last repeater's input saw 47.7 ps with
-# two BUFx24 column drivers on its segment (run R14).
+# buffer by the port through an even number of inverting repeaters about
+# 38 um apart. The far column sets the insertion delay, so its rib drivers
+# hang directly on the last segment, which the last repeater starts two
+# thirds of the way from the column before it. Every other column has a
+# column driver on the spine, which drives the column's rib drivers beside
+# it, and is delayed to match the far one. A column on an inverted segment
+# gets an inverter as its column driver.
+#
+# The extraction gives a wide wire the resistance of a minimum one (11.9
+# ohm/um on M6), so only shorter segments cut the spine's slew. Four
+# BUFx24 repeaters at 90 um left 42.6 to 46.0 ps at their inputs (trial
+# T3), and a fifth cost about 20 ps of insertion delay. An INVx13 stage
+# takes half the delay of a BUFx24, so ten of them reach the far column as
+# early as four buffers, with under 30 ps at every repeater input on
+# placement estimates.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_y [to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set root_x [expr {$core_left + 2.0}]
@@ -422,10 +428,13 @@ place_beside_port $root $port_y
 # which drops from the port's height to the spine first
 set far_column [expr {$rib_count - 1}]
 set last_x [expr {$column_x([expr {$far_column - 1}]) \
-  + ($column_x($far_column) - $column_x([expr {$far_column - 1}])) / 3.0}]
+  + ($column_x($far_column) - $column_x([expr {$far_column - 1}])) * 2.0 / 3.0}]
 set drop [expr {abs($port_y - $spine_y)}]
 set path_length [expr {$drop + $last_x - $root_x}]
-set repeaters [expr {max(1, int(ceil($path_length / $spine_segment)))}]
+set repeaters [expr {max(2, int(ceil($path_length / $spine_segment)))}]
+if {$repeaters % 2} {
+  incr repeaters
+}
 set segment_length [expr {$path_length / $repeaters}]
 set segment_nets {}
 set driver $root
@@ -435,7 +444,7 @@ for {set segment 0} {$segment <= $repeaters} {incr segment} {
   lappend segment_nets $net
   if {$segment < $repeaters} {
     set x [expr {$root_x + ($segment + 1) * $segment_length - $drop}]
-    set driver [buffer_driving clk_repeater_[expr {$segment + 1}] $trunk_master $x $spine_y $net]
+    set driver [buffer_driving clk_repeater_[expr {$segment + 1}] $repeater_master $x $spine_y $net]
   }
 }
 
@@ -451,7 +460,8 @@ for {set column 0} {$column < $rib_count} {incr column} {
     set feed [lindex $segment_nets $segment]
   } else {
     set segment [expr {min($repeaters - 1, int(($drop + $rib_x - $root_x) / $segment_length))}]
-    set column_driver [buffer_driving clk_column_$column $column_master $rib_x $spine_y \
+    set master [expr {$segment % 2 ? $column_inverter : $column_master}]
+    set column_driver [buffer_driving clk_column_$column $master $rib_x $spine_y \
       [lindex $segment_nets $segment]]
     set feed [output_net $column_driver clk_column_$column]
     lappend trunk_nets $feed
@@ -632,12 +642,9 @@ proc trunk_rule {name widths spacings} {
   return $rule
 }
 
-# Spine segments: three times the M6 width, and four repeaters at about
-# 90 um. A fifth repeater adds about 20 ps to the insertion delay. At three
-# times the width, 94 um segments gave the repeater inputs 48 to 54 ps of
-# slew (run R11), and at five times global routing stopped with GRT-0228 (a
-# horizontal edge usage of 65448 against a limit of 3300), as did five
-# times the M7 width on a rib (GRT-0229, trial T3).
+# Spine segments: three times the M6 width. At five times global routing
+# stopped with GRT-0228 (a horizontal edge usage of 65448 against a limit
+# of 3300), as did five times the M7 width on a rib (GRT-0229, trial T3).
 set spine_rule [trunk_rule clock_spine {M6 3} {M6 2 M7 2}]
 foreach net $segment_nets {
   $net setNonDefaultRule $spine_rule
@@ -728,3 +735,14 @@ set ::env(CTS_ARGS) [list \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 20 \
   -apply_ndr none]
+
+# ---------------------------------------------------------------------------
+# Clock inverters
+# ---------------------------------------------------------------------------
+# The clock stage clones every clock inverter next to its loads before the
+# tree builder runs, which would merge the inverting spine repeaters into
+# one. That step is skipped, since every inverter of this tree is placed.
+rename ::repair_clock_inverters ::flow_repair_clock_inverters
+proc ::repair_clock_inverters {} {
+  utl::info FLW 957 "Clock inverters kept as placed"
+}
