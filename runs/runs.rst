@@ -60,6 +60,10 @@ R15   68c2e55   signoff, full     +2.6        0.0        +1.1      0     0      
 E5    1f64380+  ECO, routed       +9.6        --         +1.8      --    --        --    --          e5_threshold_swap_trial
 T3a   1381a54+  global, failed    --          --         --        --    --        --    --          t3_far_rib_trials
 T3b   1381a54+  detailed route    --          --         --        0     0         --    --          t3_far_rib_trials
+E6    24ecaaf+  ECO, failed       --          --         --        --    --        --    --          e6_clock_wires_kept_trial
+T4a   24ecaaf+  clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
+T4b   8d768e8   clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
+T4c   8d768e8+  clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -70,6 +74,8 @@ routing database again, E4 R13's, and G1 variant A is the one of its
 four that routed. E5 swapped thresholds on R13's routed database with a
 setup goal of 8 ps for the trial. T3a and T3b ran the clock tree stage
 again on R14's placement with the tree changes of their record, and T3b
-was judged on its clock figures after detailed routing. P1 to P3 are kept because they decided the RTL changes
+was judged on its clock figures after detailed routing. E6 ran R15's first
+repair round again with the clock nets' wires kept. T4a to T4c ran the
+clock stage on R15's placement with the spine variants of their record. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).
