@@ -553,7 +553,12 @@ are mended by threshold swaps (flow/eco_vt.tcl). A swap keeps the cell's
 footprint and pins, so no cell moves and no wire changes. The driver of each
 net over the slew limit is swapped first, and then the registers and cells
 of the worst path while setup is under 1 ps. A swap is kept only while hold
-stays above the lesser of its value before and 5 ps. The margins of each
+stays above the lesser of its value before and 5 ps. While hold is under
+1 ps, the cells of the worst hold path then take a slower threshold, as
+long as setup stays above the lesser of its value and 1 ps. A slew miss
+that no swap mends lies on a net that the last reroute took far round. Its
+buffer driver is resized (flow/eco_net.tcl), and only the nets of that
+driver are routed again, with every other wire kept. The margins of each
 step are listed below.
 
 ==================  ===========  ============  ===========================
@@ -562,14 +567,18 @@ Step                Slew margin  Setup margin  Hold
 repair round 1      20%          15 ps         5 ps margin
 repair round 2      30%          15 ps         5 ps margin
 threshold swaps     the limit    1 ps          no lower than before or
-                                               5 ps
+                                               5 ps, then 1 ps goal
+driver resizing     80% of the   no lower      no lower than before or
+                    limit        than before   1 ps
+                                 or 1 ps
 ==================  ===========  ============  ===========================
 
 In run R14 the second round's reroute left no slew miss and setup at
 -0.3 ps, and one swap of the capturing register to SLVT took setup to
-+2.6 ps with hold unchanged (trial E5). A slew miss more than about 10%
-over the limit needs a stronger or an extra buffer, which the swaps cannot
-give.
++2.6 ps with hold unchanged (trial E5). In run R16 the reroute left hold
+at -0.4 ps and one net with 97 um of wire between cells 32 um apart
+(93.0 ps at its load at SS), which sign-off failed. The hold swaps and the
+driver resizing were added for such misses (run R16's record).
 
 6. Floorplan
 ============
@@ -871,7 +880,8 @@ from the M7 pins.
 
 The clock enters at the middle of the west edge. A root buffer beside the pin
 drives an M6 spine that runs east along the band under the macro row, between
-two M6 strap pairs, through four repeaters about 87 um apart. The core is
+two M6 strap pairs, through ten inverting repeaters (INVx13) about 38 um
+apart. The core is
 divided into eight columns of about 50 um. Each column has an M7 rib that
 carries the clock north and south to its taps, with a rib driver for every
 eight taps. Each rib runs in the middle of a gap between two M7 strap pairs:
@@ -880,11 +890,25 @@ global routing dropped the rule of clk_rib_0_2 and laid it on M5. Each tap
 drives up to eight leaf drivers.
 
 The far column sets the insertion delay, so its rib drivers hang directly on
-the last spine segment, which the last repeater starts just past column 6.
-Every other column has a column driver on the spine, which drives the
-column's rib drivers beside it. A spine segment thus carries at most three
-loads besides the next repeater. With the rib drivers of two columns on it,
-R12's far segment carried seven, and their inputs saw 69.5 ps of slew.
+the last spine segment, which the last repeater starts two thirds of the
+way from column 6 to the far column. Every other column has a column driver
+on the spine, which drives the column's rib drivers beside it. A column
+driver is a BUFx8, or an INVx6 where its segment carries the inverted
+clock, so that every register sees an even number of inversions. A spine
+segment carries at most two loads besides the next repeater. With the rib
+drivers of two columns on it, R12's far segment carried seven, and their
+inputs saw 69.5 ps of slew.
+
+The extraction rules hold one resistance per layer, that of the minimum
+width, so a wide trunk wire gains nothing in the checked figures. R15's
+clk_spine_2_net, 0.096 um wide on M6, was extracted at 11.9 ohm/um by the
+flow and by sign-off alike (trial T4). Only shorter segments cut the
+spine's slew, and an INVx13 stage takes about half the delay of a BUFx24
+at these loads. Ten inverting repeaters therefore reach the far column as
+early as four BUFx24 about 90 um apart did, which left 42.6 to 46.0 ps at
+their inputs (trial T3). The flow's clock stage clones every clock
+inverter next to its loads ahead of the tree builder, which would merge
+the repeaters, so flow/cts.tcl replaces that step.
 
 Every register hangs on a leaf driver within about 16 um. Free-running
 registers are clustered by location, up to 20 to a leaf buffer. A gated
@@ -927,7 +951,8 @@ A trunk net is one that a clock port drives or that feeds a buffer or
 inverter of the tree. This rule is fixed and is not changed from now on.
 
 The column drivers of each segment ahead of the far one share a chain of
-small delay buffers in front of them, 1 um apart along the row. Without it,
+BUFx4 delay buffers in front of them, 1 um apart along the row. With
+segments of about 38 um, each segment carries one column driver at most. Without it,
 column 0's rib drivers would see the clock about 170 ps before the far
 column's, over twice the skew limit. Within a column, taps and leaves
 already spread the register clock pins by 30 to 40 ps, so each column is
@@ -938,9 +963,10 @@ a link, later rounds the delay that the segment's own links were measured
 to add, it takes links out again where a segment ends up late, and its last
 round only measures. It never delays the far column. Run R13 balanced each
 column to within 12 ps of the far one either way, and three columns came
-out 5 to 10 ps behind it on the routed database. The chain is shared, so that neighbouring columns keep a common
-clock path, which limits the hold pessimism of the aging and OCV derates on
-paths between columns. Taps and leaves are not balanced, since their chains,
+out 5 to 10 ps behind it on the routed database. The balance works at SS
+only. Its links are cells without wire, which speed up more from SS to FF
+than the wire-heavy spine does, so the near columns come out further ahead
+of the far one at FF, and the skew at FF is the wider one. Taps and leaves are not balanced, since their chains,
 each link a trunk net on M6 and M7, overflowed global routing where they
 stood (runs R5 and R6).
 

@@ -168,4 +168,61 @@ while {[worst max] < $setup_goal && $setup_swaps < 50} {
 utl::info FLW 997 [format "Threshold swaps: %d for setup, setup %.1f ps, hold %.1f ps after" \
   $setup_swaps [worst max] [worst min]]
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+# The last reroute can also leave a hold path short by a fraction of a
+# picosecond (R16). The cells of the worst hold path take a slower
+# threshold, one at a time, as long as its endpoint gains, worst hold does
+# not fall and setup stays above the lesser of its level and setup_goal.
+proc higher_threshold {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master_name]} {
+      return "[string range $master_name 0 end-[string length $from]]$to"
+    }
+  }
+  return ""
+}
+
+set hold_goal 1.0
+set hold_swaps 0
+set setup_floor [expr {min([worst max], $setup_goal)}]
+while {[worst min] < $hold_goal && $hold_swaps < 50} {
+  set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  set endpoint [get_property $path_end endpoint]
+  set before [get_property $path_end slack]
+  set worst_before [worst min]
+  set improved 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst_name [get_full_name $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    set old_master [[$inst getMaster] getName]
+    set new_master [higher_threshold $old_master]
+    if {$new_master eq "" || [$db findMaster $new_master] eq "NULL" || [dict exists $tried $inst_name]} {
+      continue
+    }
+    dict set tried $inst_name 1
+    replace_cell $cell $new_master
+    if {[worst min] < $worst_before || [worst max] < $setup_floor
+        || [get_property $endpoint slack_min] <= $before} {
+      replace_cell $cell $old_master
+      continue
+    }
+    utl::info FLW 998 [format "%s: %s now %s, hold %.1f ps" $inst_name $old_master $new_master [worst min]]
+    incr hold_swaps
+    set improved 1
+    break
+  }
+  if {!$improved} {
+    break
+  }
+}
+utl::info FLW 999 [format "Threshold swaps: %d for hold, setup %.1f ps, hold %.1f ps after" \
+  $hold_swaps [worst max] [worst min]]
+
+orfs_write_db $::env(RESULTS_DIR)/5_route_swapped.odb
