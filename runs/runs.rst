@@ -64,6 +64,7 @@ E6    24ecaaf+  ECO, failed       --          --         --        --    --     
 T4a   24ecaaf+  clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
 T4b   8d768e8   clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
 T4c   8d768e8+  clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
+R16   24ecaaf   signoff, full     +2.0        0.0        -0.4      0     0         9.6%  98,178      r16_far_rib_tree
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
