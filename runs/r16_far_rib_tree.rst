@@ -73,3 +73,32 @@ sign-off misses led to the hold swaps in flow/eco_vt.tcl and to the net
 repair stage flow/eco_net.tcl (commit 52dc8d1). On R16's repaired database
 the hold swaps moved entry_state[734] and [742] to RVT, and hold went from
 -0.4 to +3.1 ps with setup at +2.0 ps on the flow's extraction.
+
+4. R16b: the new repair stages on R16's database
+================================================
+
+R16b is ``make signoff FLOW_CORES=5 SIGNOFF_J=5`` in R16's clone after its
+branch took commit 52dc8d1 on top of 24ecaaf (as commit 332cfa9, which is
+not on main, since main had the tree of T4 by then). The stages up to the
+repair rounds kept their hashes, so the run started at the threshold swaps::
+
+   [INFO FLW-0998] u_tracker.entry_state[734]$_SDFFE_PP0P_: SDFHx1_ASAP7_75t_L now SDFHx1_ASAP7_75t_R, hold 0.9 ps
+   [INFO FLW-0998] u_tracker.entry_state[742]$_SDFFE_PP0P_: SDFHx1_ASAP7_75t_L now SDFHx1_ASAP7_75t_R, hold 3.1 ps
+   [INFO FLW-0999] Threshold swaps: 2 for hold, setup 2.0 ps, hold 3.1 ps after
+   [INFO FLW-0955] place65013: BUFx5_ASAP7_75t_SL now BUFx24_ASAP7_75t_SL, 77.6 ps at place65012/A on the old wire
+   [INFO FLW-0958] Net repair: 1 drivers resized, 2 nets routed again
+
+The driver was sized on the old 97 um wire, which no size brings under
+80% of the limit, so it went to BUFx24. Detailed routing of the two nets,
+with every other wire kept, ended with 21 violations after its first pass
+and none after its fourth, and took about 25 minutes at 5 threads.
+Sign-off then passed::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PASS stash_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Setup was +2.2 ps at SS, +170.2 ps at TT and +247.0 ps at FF, hold +3.1 ps
+at FF, IR drop 0.84% and power 97.61 mW. The clock and trunk figures are
+R16's, since no clock net changed: 3 tree pins over 45 ps at SS (47.5 ps at
+clk_repeater_4/A), 1 at FF, and 269.80 um of trunk wire below M6.

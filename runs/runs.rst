@@ -65,6 +65,7 @@ T4a   24ecaaf+  clock tree only   --          --         --        --    --     
 T4b   8d768e8   clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
 T4c   8d768e8+  clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
 R16   24ecaaf   signoff, full     +2.0        0.0        -0.4      0     0         9.6%  98,178      r16_far_rib_tree
+R16b  332cfa9   signoff, full     +2.2        0.0        +3.1      0     0         9.6%  98,178      r16_far_rib_tree
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -77,6 +78,8 @@ setup goal of 8 ps for the trial. T3a and T3b ran the clock tree stage
 again on R14's placement with the tree changes of their record, and T3b
 was judged on its clock figures after detailed routing. E6 ran R15's first
 repair round again with the clock nets' wires kept. T4a to T4c ran the
-clock stage on R15's placement with the spine variants of their record. P1 to P3 are kept because they decided the RTL changes
+clock stage on R15's placement with the spine variants of their record.
+R16b is R16's database through the repair stages of 52dc8d1, on a branch
+commit (332cfa9) that keeps the T3 tree. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).
