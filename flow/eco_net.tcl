@@ -33,12 +33,14 @@ proc slew_misses {} {
   return $misses
 }
 
+# The script ends early where there is nothing to repair. A return at the
+# top level stops OpenROAD with an error, so it exits instead.
 set misses [slew_misses]
 utl::info FLW 952 [format "Net repair: %d slew misses, setup %.1f ps, hold %.1f ps before" \
   [dict size $misses] [worst max] [worst min]]
 if {[dict size $misses] == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  return
+  exit
 }
 
 # Global routing runs incrementally from here, so that it sees the moved
@@ -93,7 +95,7 @@ if {[llength $resized] == 0} {
   utl::warn FLW 956 "Net repair: no driver resized, database unchanged"
   global_route -end_incremental
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  return
+  exit
 }
 
 # ---------------------------------------------------------------------------
