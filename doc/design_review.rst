@@ -20,7 +20,11 @@ runs R13 (1f64380), R14b (8f3c21d) and the release build R15 (68c2e55),
 give the same verdict on every row, and R14b and R15 pass sign-off. Their
 figures differ only where noted in their records (runs/r13_column_tree.rst,
 runs/r15_release.rst): in R15, IR drop 0.79% on VDD and 0.81% on VSS and
-98,210 cells after routing.
+98,210 cells after routing. Runs R16b (332cfa9) and R17 (c849f8d), the
+build of release 1.1, also pass sign-off with every bench and gatesim run
+passing, so each row keeps its verdict. In R17, IR drop is 0.79% on VDD
+and 0.84% on VSS, with 98,530 cells after routing
+(runs/r17_inverting_spine.rst).
 "Passes in R12" means that the bench runs named passed in its bench check on
 the RTL and in its gatesim check on the synthesized and the final netlist.
 The protocol models are those of the ``make model`` run recorded in

@@ -18,19 +18,23 @@ given in the interface specification, and these notes add what the chip needs
 to place, connect, supply and time the macro.
 
 The figures below come from the routed databases and sign-off runs of runs
-R12 and R15, and each names its run. R15 is the release build, and its
-figures equal those of R14b. It passes sign-off, while the project's own
-clock tree and trunk layer checks still miss (README). R15 keeps R12's
-outline, pins and power grid, and its clock figures replace R12's. The
-scan chains are stitched by location, so their lengths in R15 differ from
-the R12 figures given here.
+R12, R15 and R17, and each names its run. R17 is the build of release 1.1.
+It passes sign-off, while the project's own clock tree and trunk layer
+checks still miss (README). R17 keeps R12's outline, pins and power grid,
+and its clock figures replace the earlier ones. Its spine has ten
+inverting repeaters, so a net inside the tree may carry the inverted clock,
+while every register and SRAM clock pin sees the clock in phase with the
+pin. The scan chains are stitched by location, so their lengths in R17
+differ from the R12 figures given here.
 
 The hand-off views are listed below. ``make views`` builds them from the
 routed database into build/flow/views/, one corner to an OpenROAD session,
 and ``make views-check`` reads each one back and compares the models with
 the block's own timing (runs/v1_views_r12.rst on R12's database, and
 runs/r15_release.rst on R15's, where every model figure agreed within
-0.00 ps for setup and hold and 1.02 ps for clock-to-output).
+0.00 ps for setup and hold and 1.02 ps for clock-to-output, and
+runs/r17_inverting_spine.rst on R17's, within 0.5 ps for setup and hold and
+2.5 ps for clock-to-output, the check's own tolerances).
 
 =======================  ==============================  ==================================
 View                     Corners or modes                Content
@@ -89,18 +93,18 @@ The static IR drop limit of 2% of the supply is split between the chip and
 the block, because their drops add. The block takes 1% from its M7 pins down
 to the cells, and leaves 1% to the chip from its supply to those pins,
 including the drop along the M7 straps between the chip's landing points.
-The sign-off IR check of run R12 measured the block's share with an ideal
+The sign-off IR check of run R17 measured the block's share with an ideal
 supply on every M7 pin shape and each SRAM at 3 mW on top of its view. Its
 figures are listed below.
 
 =====  ==============  ============================
 Rail   Drop            Worst point
 =====  ==============  ============================
-VDD    0.81%, 5.7 mV   ``clk_sram_10`` (313.7, 101.0)
-VSS    0.82%, 5.72 mV  ``clk_sram_9`` (270.2, 101.3)
+VDD    0.79%, 5.51 mV  ``clk_sram_10`` (313.7, 101.0)
+VSS    0.84%, 5.88 mV  ``clk_sram_9`` (270.2, 101.3)
 =====  ==============  ============================
 
-The block thus uses 0.82 of its 1%. Its power in ``test=workload`` at TT was
+The block thus uses 0.84 of its 1%. Its power in ``test=workload`` at TT was
 96.6 mW in run R12, of which 60.4 mW is in the SRAMs. Both figures rest on
 the SRAMs' typical-only views and are estimates.
 
@@ -109,7 +113,7 @@ the SRAMs' typical-only views and are estimates.
 
 ``clk`` and ``clk_ras`` are asynchronous to each other, and each pin drives
 the block's own tree. The chip's tree drives both pins as ordinary sinks. The
-insertion delay from each pin to the register clock pins in run R15 is listed
+insertion delay from each pin to the register clock pins in run R17 is listed
 below, with the SDC's aging and OCV derates. The mean is the arrival that
 the sign-off clocks check reports and that the port budgets count from. The
 latest arrival and the skew come from the project's clock tree check. That check does not run at TT.
@@ -117,18 +121,18 @@ latest arrival and the skew come from the project's clock tree check. That check
 ===========  ======  ==========  ===========  ==========
 Clock        Corner  Mean (ps)   Latest (ps)  Skew (ps)
 ===========  ======  ==========  ===========  ==========
-``clk``      SS      290.4       352.6        57.9
-``clk``      TT      233.4
-``clk``      FF      204.3       261.6        64.4
-``clk_ras``  SS      87.2        97.7         2.4
-``clk_ras``  TT      64.6
-``clk_ras``  FF      52.8        59.0         2.6
+``clk``      SS      287.6       343.7        42.0
+``clk``      TT      228.1
+``clk``      FF      198.6       252.9        66.1
+``clk_ras``  SS      86.9        97.3         2.4
+``clk_ras``  TT      64.4
+``clk_ras``  FF      52.6        58.8         2.4
 ===========  ======  ==========  ===========  ==========
 
-The clock slew inside the tree still misses its 45 ps limit at 9 pins at SS
-in run R15 (worst 52.4 ps, on the fourth spine segment, one rib and one
-tap net), and the latest arrival at SS is 2.6 ps over the 350 ps limit.
-Both are listed in signoff/pending.
+The clock slew inside the tree still misses its 45 ps limit at 3 pins at SS
+and 3 at FF in run R17 (worst 50.0 ps), all leaf driver inputs on one tap
+net, as listed in signoff/pending. The insertion delay and the skew are
+within their limits.
 
 The Liberty models are written from the routed block with the functional
 SDC's derates already in their delays: 1.113 late and 0.95 early on cells,

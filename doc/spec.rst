@@ -1033,8 +1033,35 @@ rib that lie more than 40 um from the spine to a rib of their own, makes
 the column drivers BUFx8, and shortens the last segment. On R14's
 placement, routed without repair, that left 2 tree pins over 45 ps at SS
 (46.0 ps at spine repeater inputs) and none at FF, with an insertion delay
-of 340.9 ps at SS. flow/cts.tcl holds these changes from commit edb1889,
-and no complete run has used them yet.
+of 340.9 ps at SS. Run R16 took these changes through the complete flow.
+Its insertion delay was 342.3 ps at SS, but three spine repeater inputs
+stayed over the limit after repair (47.5 ps at clk_repeater_4/A).
+
+The inverting spine of trial T4 replaced the four buffers (commit 8d768e8).
+In run R17 every tree pin was within the limit on the routed database
+before repair (41.5 ps at SS), and the spine repeaters' inputs were at 23.3
+to 31.8 ps after it. The far column's path at SS in R17 is listed below,
+from the final database.
+
+=====================================  ============  ==========
+Stage, far column                      Cells         R17
+=====================================  ============  ==========
+port and root, to the first repeater   BUFx24        46.4 ps
+ten spine segments and repeaters       10 x INVx13   179.3 ps
+rib driver, rib, tap and tap net       2 x BUFx24    75.1 ps
+gate copy and leaf net                 ICGx5         30.2 ps
+mesh_req_flit[663], far column                       331.0 ps
+any column, latest register                          343.7 ps
+limit                                                350 ps
+=====================================  ============  ==========
+
+The latest register is in column 3 (u_issue.select_addr[17]), whose rib
+drivers see the clock 3 ps after the far column's. After the
+repair rounds, three leaf driver inputs on clk_tap_4_4_net were over the
+limit (50.0 ps at clk_leaf_183/A), since the second round's reroute moved
+9.4 um of that net from M6 and M7 to M2 to M5, where it runs along the
+crowded spine in column 4. The skew at FF was 66.1 ps, against 52.5 ps
+with the buffered spine, for the reason given with the balance above.
 
 ``clk_ras`` drives about 100 registers in the south-west corner beside its
 pin, through a root buffer and one level of tree, and its non-leaf net also

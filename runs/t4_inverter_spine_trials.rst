@@ -85,3 +85,12 @@ input of an SRAM clock buffer 21 um from its tap on a net that the spine
 change leaves as it was. The check's estimate gives it 47.7 ps, and the
 spine script's (M6 resistance for clock wire) 36.4 ps in both T3 and T4b.
 The routed figures are those of R17.
+
+5. Routed figures
+=================
+
+Run R17 took T4b through the complete flow. On its routed database before
+repair, every tree pin was within 41.5 ps at SS and 40.3 ps at FF, with
+341.2 ps of insertion delay at SS and a skew of 39.0 ps at SS and 66.5 ps
+at FF. After the repair rounds the spine repeaters' inputs were at 23.3 to
+31.8 ps at SS, and only one tap net missed the limit (runs/r17_inverting_spine.rst).

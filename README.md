@@ -9,66 +9,55 @@ entries retire in order, and completion records leave only after every
 earlier line has retired. It is one flat block in ASAP7 at 875 MHz with
 eleven SRAM macros, delivered as a hard macro (two instances per chip).
 
-![Routed layout of run R14](runs/pictures/r14_layout.png)
+![Routed layout of run R17](runs/pictures/r17_layout.png)
 
-The picture shows the routed block of run R14, whose picture is the same
-file as R15's: the eleven SRAM macros along the north edge (dark grey), the
-placed standard cells (light grey) and the clock trunk on M6 and M7 (red).
-The clock wiring alone, leaf nets included, is in
-runs/pictures/r14_clock_routed.png.
+The picture shows the routed block of run R17, the release build: the
+eleven SRAM macros along the north edge (dark grey), the placed standard
+cells (light grey) and the clock wiring above the leaf level (red). The
+clock wiring alone is in runs/pictures/r17_clock_routed.png.
 
 ## Status
 
-Sign-off passes: run R15, the release build from a clean checkout, gave
-**SIGNOFF PASS** with 28 checks passed (runs/r15_release.rst). The clone
-started on 1381a54 and was pulled to 68c2e55 before its repair stage, with
-no input of an earlier stage changed. Its figures equal those of R14 and
-R14b in the project's own checkout (runs/r14_balance_window.rst), where
-R14 missed setup by 0.27 ps and the new threshold-swap stage mended it
-(+2.6 ps). The project's own checks still miss three items, listed in
-signoff/pending: clock slew (9 tree pins over 45 ps at SS, worst 52.4 ps,
-and 8 at FF), the insertion delay (352.6 ps at SS, 2.6 ps over) and trunk
-wire below M6 (308.3 um). The block is therefore not closed. `signoff run
---release` on R15's build also gave SIGNOFF PASS (release section).
+Sign-off passes: run R17, a build from a clean checkout, gave **SIGNOFF
+PASS** with 28 checks passed (runs/r17_inverting_spine.rst). It started on
+8d768e8 and was pulled to c849f8d before its threshold swaps, with no input
+of an earlier stage changed, and it is release 1.1. Its clock spine has ten
+inverting repeaters in place of four buffers, which met the insertion delay
+(343.7 ps at SS) and took the spine's slowest input from 47.5 to 31.8 ps.
+The project's own checks still miss two items, listed in signoff/pending:
+clock slew on one tap net (3 pins over 45 ps, worst 50.0 ps, after the
+repair rounds routed it again partly below M6) and trunk wire below M6
+(330.25 um). The block is therefore not closed against those two targets.
 
-Trial T3 changed the clock tree after the release (commit edb1889): far
-taps on a rib of their own, smaller column drivers and a shorter last spine
-segment. On R14's placement, routed without repair, it left 2 tree pins
-over the limit (46.0 ps) against 7, and 340.9 ps of insertion delay
-against 348.7 ps. No complete run has used it yet, and main differs from
-the release in that script, in the thread count being left out of the
-stage hashes, and in documents.
-
-The targets are listed below against the measured results of R15. R14b
-gave the same figures.
+The targets are listed below against the measured results of R17.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, 1 KB messages, 5% declined | at least 400 Gb/s | 407.8 Gb/s | R15, signoff bench |
-| Stash latency | at most 6 cycles | 6 cycles | R15, signoff bench |
-| Setup at SS, TT, FF | 0 ps | met, +2.6 ps at SS (retry read to the ECC record), +186.3 ps TT, +254.6 ps FF | R15, signoff slack |
-| Hold at SS, TT and FF | 0 ps | met, +1.1 ps at FF | R15, signoff slack |
-| Max transition, data | 70 ps | met at SS, TT and FF (worst 63.9 ps at SS) | R15, signoff electrical |
-| Max transition, clock | 45 ps | 9 tree pins over at SS (worst 52.4 ps), 8 at FF (54.2 ps), on the fourth spine segment, clk_rib_7_5 and one tap net | R15, check_clock_tree |
-| Clock skew | 80 ps | 57.9 ps SS, 64.4 ps FF | R15, check_clock_tree |
-| Clock insertion delay | 350 ps | 352.6 ps SS (2.6 ps over), 261.6 ps FF | R15, check_clock_tree |
-| Clock trunk layers | M6 and M7 only | 308.3 um of trunk wire below M6 away from pins | R15, report_clock_wire |
-| SLVT share | at most 28% | 9.94% | R15, check_slvt |
-| Routing | no violation | 0 after detailed routing, 783,224 um | R15 |
-| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | R15, check_floorplan and signoff goals |
-| Units in their floorplan regions | every unit | all 11 units | R15, check_floorplan |
-| Clock pin at the west edge's middle | within 1 um | met | R15, check_floorplan |
-| Static IR drop | 2% per rail | 0.79% VDD, 0.81% VSS | R15, signoff ir |
-| DRC | no class of error beyond a stock block's | passed | R15, signoff drc |
-| LVS | clean | passed | R15, signoff lvs |
-| RTL against the netlist | match | passed | R15, signoff rtl |
-| Placed cells | about 50,000 | 80,413 standard cells at detailed placement and 98,210 after routing, taps and fill not counted (61,660 synthesized) | R15, make cell-counts |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R15, signoff mutants |
-| Deliberate faults | each caught | 4 of 4 | R15, signoff faults |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | R15, signoff coverage |
-| Four-state reset check | no unknown control output | passed | R15, check_x_reset |
-| Scan shift through every chain | all chains shift | all 16 chains | R15, check_scan_shift |
-| Hand-off views read back | models match the block | setup and hold of 65 ports to 0.00 ps at SS and FF, clock-to-output within 1.02 ps | R15, make views-check |
+| Throughput, 1 KB messages, 5% declined | at least 400 Gb/s | 407.8 Gb/s | R17, signoff bench |
+| Stash latency | at most 6 cycles | 6 cycles | R17, signoff bench |
+| Setup at SS, TT, FF | 0 ps | met, +3.5 ps at SS, +174.5 ps TT, +247.3 ps FF | R17, signoff slack |
+| Hold at SS, TT and FF | 0 ps | met, +1.7 ps at FF | R17, signoff slack |
+| Max transition, data | 70 ps | met at SS, TT and FF (worst 62.0 ps at SS) | R17, signoff electrical |
+| Max transition, clock | 45 ps | 3 tree pins over at SS (worst 50.0 ps) and 3 at FF (50.6 ps), all on clk_tap_4_4_net; every other tree pin within 41.7 ps; register clock pins 32.1 ps at TT | R17, check_clock_tree and signoff clocks |
+| Clock skew | 80 ps | 42.0 ps SS, 66.1 ps FF | R17, check_clock_tree |
+| Clock insertion delay | 350 ps | 343.7 ps SS, 252.9 ps FF | R17, check_clock_tree |
+| Clock trunk layers | M6 and M7 only | 330.25 um of trunk wire below M6 away from pins | R17, report_clock_wire |
+| SLVT share | at most 28% | 9.91% | R17, check_slvt |
+| Routing | no violation | 0 after detailed routing, 781,527 um | R17 |
+| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | R17, check_floorplan and signoff goals |
+| Units in their floorplan regions | every unit | all 11 units | R17, check_floorplan |
+| Clock pin at the west edge's middle | within 1 um | met | R17, check_floorplan |
+| Static IR drop | 2% per rail | 0.79% VDD, 0.84% VSS | R17, signoff ir |
+| DRC | no class of error beyond a stock block's | passed | R17, signoff drc |
+| LVS | clean | passed | R17, signoff lvs |
+| RTL against the netlist | match | passed | R17, signoff rtl |
+| Placed cells | about 50,000 | 80,413 standard cells at detailed placement and 98,530 after routing, taps and fill not counted (61,660 synthesized) | R17, make cell-counts |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R17, signoff mutants |
+| Deliberate faults | each caught | 4 of 4 | R17, signoff faults |
+| Coverage | 90% lines and branches | 100% lines, 98.5% branches | R17, signoff coverage |
+| Four-state reset check | no unknown control output | passed | R17, check_x_reset |
+| Scan shift through every chain | all chains shift | all 16 chains | R17, check_scan_shift |
+| Hand-off views read back | models match the block | 202 figures of 65 ports within 0.5 ps setup and hold and 2.5 ps clock-to-output, at SS and FF | R17, make views-check |
 
 The planned cell count was set before the first synthesis. QUEUES is 96,
 the low end of the accepted range, and no value in the range reaches the
@@ -101,36 +90,39 @@ Closed: interface specification, plan, review table and integration notes
 the full RTL; the testbench with its reference model (twelve runs, every
 protocol counterexample as a directed case, directed cases for surviving
 mutants and for the faults the bench had missed); proofs of both SEC-DED
-codes and of mutant 10's equivalence; constraints for the func and shift
-modes with every exception listed (doc/spec.rst section 9.5); the flow from
-synthesis to GDS with its floorplan, pin, power grid, scan and clock tree
-scripts; the repair stage after detailed routing and the threshold-swap
-stage after it (doc/spec.rst section 5.7); sign-off (SIGNOFF PASS, R15),
-with setup, hold and data slew met at every corner; clock skew; the unit
-placement check in CI (doc/spec.rst section 6.3); the hand-off views and
-their read-back.
+codes, of mutant 10's equivalence and of control mutants 93 and 98 under
+the reset rule; constraints for the func and shift modes with every
+exception listed (doc/spec.rst section 9.5); the flow from synthesis to GDS
+with its floorplan, pin, power grid, scan and clock tree scripts; the
+repair stage after detailed routing, the threshold swaps and the net repair
+stage after it (doc/spec.rst section 5.7); sign-off (SIGNOFF PASS, R17),
+with setup, hold and data slew met at every corner; clock skew and
+insertion delay; the unit placement check in CI (doc/spec.rst section
+6.3); the hand-off views and their read-back.
 
-Open, with their figures in signoff/pending: clock slew on the fourth spine
-segment, on clk_rib_7_5 and on one tap net; the insertion delay, 2.6 ps
-over at a flit register behind clk_rib_7_5; trunk wire below M6, in short
-pieces between cells of one trunk net that stand 1 to 2 um apart. The tree
-of trial T3 addresses the first two and has not been through a complete
-run.
+Open, with their figures in signoff/pending: clock slew on one tap net
+(clk_tap_4_4_net), whose wire the second repair round routed again partly
+on M2 to M5; trunk wire below M6, in short pieces between cells of one
+trunk net that stand 1 to 2 um apart.
 
 Known weaknesses: in the sign-off draw, general mutant 10 and control
 mutants 91, 93 and 98 survive. Mutant 10 is shown equivalent by
-tests/formal/equiv_singles_lost.sh, since signoff's own proof stops
-undecided. 91, 93 and 98 show only with resets shorter than the minimum
-(runs/t1_test_work.rst, runs/t2_retire_wrap_test.rst), and the write
-pointer fault of an earlier draw is caught by the four-state reset check.
-The repair rounds route the clock nets again with the signal nets, which
-added about 5 ps to the slowest clock edges in R14. The balance of the
-clock columns works on placement estimates. Global routing treats a tap net that reaches a clock
-gate copy as a leaf net and may lay it below M6, and the detailed router
-leaves the trunk's guides where it finds that cheaper (trials E3 and E4).
-A placement region for a unit stops global placement (trials F1 and F2),
-so the scheduler is placed by its output registers only. Hold is repaired
-to a 5 ps margin, and the FF corner closed at +1.1 ps.
+tests/formal/equiv_singles_lost.sh, and 93 and 98 by
+tests/formal/equiv_reset_mutants.sh under the 30 ns reset rule, since
+signoff's own proof starts from zeros with any inputs. Mutant 91 is not
+equivalent: from a power-up state with the RAS FIFO's write pointer not
+zero and its acknowledge low, a legal 57.6 ns trace makes its RAS port
+offer an event never written (runs/t5_reset_mutant_proofs.rst). The
+mutants run starts the design from zeros and the bench may not reach
+inside it, so no bench run can show it, and the four-state reset check
+fails on it. The repair rounds route the clock nets again with the signal
+nets, which in R17 moved one tap net partly below M6 (trial E6 showed that
+keeping the clock wires through the rounds breaks detailed routing). The
+balance of the clock columns works on placement estimates at SS only, so
+the skew at FF (66.1 ps) is wider than at SS. A placement region for a unit
+stops global placement (trials F1 and F2), so the scheduler is placed by
+its output registers only. Hold is repaired to a 5 ps margin, and the FF
+corner closed at +1.7 ps.
 
 ## Use
 
@@ -151,7 +143,7 @@ for the protocol models.
 | `make unit-picture` | placement picture coloured by unit |
 | `make unit-sizes`, `make cell-counts`, `make exception-table` | unit sizes, cell counts and the exception table |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make formal` | the SEC-DED proofs |
+| `make formal` | the SEC-DED proofs and the mutant equivalence proofs (tests/formal/) |
 | `make unit` | the RAS event path unit bench |
 
 `make views` writes build/flow/views/: stash_engine.odb, stash_engine.gds,
@@ -164,9 +156,30 @@ and `VIEW_DIR` point it at another routed build.
 
 `.ci/run` installs what it needs and calls `make test`.
 
+## Release 1.1
+
+Release 1.1 is the design of commit c849f8d, built by run R17 from a clean
+checkout (runs/r17_inverting_spine.rst). Its sign-off verdict is SIGNOFF
+PASS. The open items and their best figures are those of signoff/pending,
+from the project's own checks: clock slew on one tap net (3 tree pins over
+45 ps at SS, worst 50.0 ps at clk_leaf_183/A) and trunk wire below M6
+(330.25 um). The block is signed off by the sign-off command but is not
+closed against those two targets.
+
+The views were built by `make views` in the clone once the final stage
+was done, and read back by `make views-check`: PASS, with 202 figures of 65
+ports within 0.5 ps of the block's own setup and hold and within 2.5 ps of
+its clock-to-output at SS and FF. The views are not committed. `make views`
+writes them as listed under Use.
+
+`signoff run signoff/stash_engine.toml --release --out build/signoff/release`
+on R17's build, started beside its sign-off run, gave SIGNOFF PASS with the
+release bars (29 checks passed, the record of runs/signoff.csv included;
+lock, frozen, antenna, rebuilt and levels not applicable).
+
 ## Release 1.0
 
-Release 1.0 is the design of commit 68c2e55, built by run R15 from a clean
+Release 1.1 supersedes it. Release 1.0 is the design of commit 68c2e55, built by run R15 from a clean
 checkout (runs/r15_release.rst). Its sign-off verdict is SIGNOFF PASS. The
 open items and their best figures are those of signoff/pending, from the
 project's own checks: clock slew (9 tree pins over 45 ps at SS, worst
