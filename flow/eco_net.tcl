@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco_net.tcl : last slew misses of data and clock nets, rerouted
+# eco_net.tcl : slew misses left by the swaps, rerouted one net at a time
 # ===========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -33,35 +33,12 @@ proc slew_misses {} {
   return $misses
 }
 
-# Clock nets with a pin over the tree's slew limit. The repair rounds route
-# the clock nets again with the signal nets, and R17's second round moved
-# part of clk_tap_4_4_net from M6 and M7 to M2 to M5 (50.0 ps at SS).
-set clock_slew_limit 45.0
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin ne "" && [get_property $pin slew_max] > $clock_slew_limit} {
-      lappend clock_nets $net
-      utl::info FLW 959 [format "%s: %.1f ps at %s" [$net getName] [get_property $pin slew_max] \
-        [get_full_name $pin]]
-      break
-    }
-  }
-}
-
 # The script ends early where there is nothing to repair. A return at the
 # top level stops OpenROAD with an error, so it exits instead.
 set misses [slew_misses]
-utl::info FLW 952 [format "Net repair: %d slew misses, %d clock nets over %.0f ps, setup %.1f ps, hold %.1f ps before" \
-  [dict size $misses] [llength $clock_nets] $clock_slew_limit [worst max] [worst min]]
-if {[dict size $misses] == 0 && [llength $clock_nets] == 0} {
+utl::info FLW 952 [format "Net repair: %d slew misses, setup %.1f ps, hold %.1f ps before" \
+  [dict size $misses] [worst max] [worst min]]
+if {[dict size $misses] == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -114,7 +91,7 @@ dict for {pin_name limit} $misses {
       $first_master [[$inst getMaster] getName] [get_property $pin slew_max] $pin_name]
   }
 }
-if {[llength $resized] == 0 && [llength $clock_nets] == 0} {
+if {[llength $resized] == 0} {
   utl::warn FLW 956 "Net repair: no driver resized, database unchanged"
   global_route -end_incremental
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -126,31 +103,28 @@ if {[llength $resized] == 0 && [llength $clock_nets] == 0} {
 # ---------------------------------------------------------------------------
 # Fillers leave no site free, so they come out around the legalization and
 # go back after it. Every other cell is held in place.
-if {[llength $resized] > 0} {
-  remove_fillers
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
 }
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-# Only the nets of the resized drivers and the clock nets over their limit
-# lose their wires. Every other net keeps its routing, and the router works
-# around it. The trunk's guides are moved to M6 and M7 first.
-set touched $clock_nets
+# Only the nets of the resized drivers lose their wires. Every other net
+# keeps its routing, and the router works around it.
+set touched {}
 foreach inst $resized {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -165,7 +139,6 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-source [file join [file dirname [info script]] trunk_guides.tcl]
 utl::info FLW 958 "Net repair: [llength $resized] drivers resized, [llength $touched] nets routed again"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_net_drc.rpt -verbose 1]
