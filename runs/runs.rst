@@ -67,6 +67,7 @@ T4c   8d768e8+  clock tree only   --          --         --        --    --     
 R16   24ecaaf   signoff, full     +2.0        0.0        -0.4      0     0         9.6%  98,178      r16_far_rib_tree
 R16b  332cfa9   signoff, full     +2.2        0.0        +3.1      0     0         9.6%  98,178      r16_far_rib_tree
 R17   c849f8d   signoff, full     +3.5        0.0        +1.7      0     0         9.9%  98,530      r17_inverting_spine
+E7    47591a2   ECO, routed       --          --         --        --    0         --    --          e7_clock_net_reroute_trial
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -82,6 +83,7 @@ repair round again with the clock nets' wires kept. T4a to T4c ran the
 clock stage on R15's placement with the spine variants of their record.
 R16b is R16's database through the repair stages of 52dc8d1, on a branch
 commit (332cfa9) that keeps the T3 tree. R17 started on 8d768e8 and was
-pulled to c849f8d before its threshold swaps, as its record gives. P1 to P3 are kept because they decided the RTL changes
+pulled to c849f8d before its threshold swaps, as its record gives. E7
+routed one clock net of R17's final database again in R17's clone. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).
