@@ -116,8 +116,9 @@ offer an event never written (runs/t5_reset_mutant_proofs.rst). The
 mutants run starts the design from zeros and the bench may not reach
 inside it, so no bench run can show it, and the four-state reset check
 fails on it. The repair rounds route the clock nets again with the signal
-nets, which in R17 moved one tap net partly below M6 (trial E6 showed that
-keeping the clock wires through the rounds breaks detailed routing). The
+nets, which in R17 moved one tap net partly below M6. Keeping the clock
+wires through the rounds broke detailed routing (trial E6), and routing
+that net again alone afterwards took it further below M6 (trial E7). The
 balance of the clock columns works on placement estimates at SS only, so
 the skew at FF (66.1 ps) is wider than at SS. A placement region for a unit
 stops global placement (trials F1 and F2), so the scheduler is placed by
