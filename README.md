@@ -21,9 +21,11 @@ clock wiring alone is in runs/pictures/r17_clock_routed.png.
 Sign-off passes: run R17, a build from a clean checkout, gave **SIGNOFF
 PASS** with 28 checks passed (runs/r17_inverting_spine.rst). It started on
 8d768e8 and was pulled to c849f8d before its threshold swaps, with no input
-of an earlier stage changed, and it is release 1.1. Its clock spine has ten
-inverting repeaters in place of four buffers, which met the insertion delay
-(343.7 ps at SS) and took the spine's slowest input from 47.5 to 31.8 ps.
+of an earlier stage changed, and it is release 1.1. Its clock tree splits
+the far taps onto ribs of their own (trial T3), which met the insertion
+delay (343.7 ps at SS), and its spine has ten inverting repeaters in place
+of four buffers, which took the spine's slowest input from 47.5 ps (run
+R16) to 31.8 ps.
 The project's own checks still miss two items, listed in signoff/pending:
 clock slew on one tap net (3 pins over 45 ps, worst 50.0 ps, after the
 repair rounds routed it again partly below M6) and trunk wire below M6
