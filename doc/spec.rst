@@ -1305,9 +1305,9 @@ selected by the plusarg ``test``. They are listed below.
 =====================  ==========================================================
 Run                    What it exercises
 =====================  ==========================================================
-``workload``           400 Gb/s with 1 KB messages and 5% declined, the mesh
-                       model at the credit and round-trip limits, throughput and
-                       stash latency figures, activity for power
+``workload``           throughput at the load of section 5.1 with three
+                       patterns of declines (section 11.1), stash latency
+                       figure, activity for power
 ``long_rtt``           round trip above the limit, admission falling back
                        without loss
 ``credit_exhaust``     stash credits and link credits run out and return
@@ -1340,3 +1340,35 @@ every chain, a four-state simulation in which no control output is unknown
 after reset, the SLVT share, clock wire by layer, skew and insertion delay,
 the clock-tree slew at every tree pin in every corner and mode, and the
 floorplan against section 6.
+
+11.1 Workload run
+-----------------
+
+The workload run measures the throughput at the load of section 5.1. The DMA
+offers a line in every cycle, in 1 KB messages that are each followed by
+their completion record. Each message goes to a random queue from 0 to 7,
+other than the queues of the three messages before it. Queue ``q`` stashes
+to core ``q`` with a credit limit of 63. No core then holds more than 48
+credits, and every line is stashed. The mesh model grants 15 request credits
+and returns each exactly 5 cycles after it samples a flit. It answers every
+request, the write of each retry included, with one response per cycle in
+request order, and the block samples each response exactly 130 cycles after
+the mesh sampled the request.
+
+Exactly 5% of the stashes are declined, in the three patterns below, which
+follow each other in one run. Each pattern is measured in a window of 15,000
+cycles after a warm-up of 3,000 cycles.
+
+=================  ===================================
+Pattern            Stashes declined
+=================  ===================================
+spread             the 1st of every 20
+in pairs           the 1st and 2nd of every 40
+in runs of 16      the 1st to 16th of every 320
+=================  ===================================
+
+Each window must reach 400 Gb/s, and the throughput figure is the lowest of
+the three. A window also fails if a line goes home as a write, a response or
+credit is late, the DMA leaves a cycle without a line, or the declines depart
+from the pattern. It fails as well above the ceiling of section 5.1, with an
+allowance of one run of retries and one record at the window's edges.

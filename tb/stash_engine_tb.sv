@@ -124,6 +124,8 @@ module stash_engine_tb;
   bit  traffic_on;
   int  traffic_depth;
   int  traffic_queues [$];
+  int  traffic_spacing;
+  int  traffic_recent [$];
   int  traffic_lines_min;
   int  traffic_lines_max;
   real traffic_bad_percent;
@@ -133,6 +135,7 @@ module stash_engine_tb;
   bit     window_open;
   longint window_start;
   int     window_lines;
+  int     window_gaps;
   int     in_flight_max;
   int     same_edge_records;
 
@@ -247,6 +250,9 @@ module stash_engine_tb;
 
   function automatic void sample_dma();
     int in_flight;
+
+    if (window_open && !dma_line_valid)
+      window_gaps++;
 
     if (dma_line_valid && dma_line_ready) begin
       line_taken = 1;
@@ -586,15 +592,37 @@ module stash_engine_tb;
       cfg_queue(q, q % 16, q < 32);
   endfunction
 
+  // a random traffic queue, none of those of the last traffic_spacing messages
+  function automatic int traffic_queue();
+    int queue;
+    bit recent;
+    do begin
+      queue  = traffic_queues[random.range(0, traffic_queues.size() - 1)];
+      recent = 0;
+      foreach (traffic_recent[i])
+        if (traffic_recent[i] == queue)
+          recent = 1;
+    end while (recent);
+    if (traffic_spacing > 0) begin
+      traffic_recent.push_back(queue);
+      if (traffic_recent.size() > traffic_spacing)
+        void'(traffic_recent.pop_front());
+    end
+    return queue;
+  endfunction
+
   task automatic traffic();
+    int count;
+    int queue;
     forever begin
       @(negedge clk);
       if (traffic_on && !core_in_reset && line_queue.size() < traffic_depth) begin
         if (random.chance(traffic_bad_percent))
           void'(push_packet(2'(random.range(1, 3)), random.range(7, 15), random.range(0, 255),
                             random.word()));
-        void'(push_message(traffic_queues[random.range(0, traffic_queues.size() - 1)],
-                           random.range(traffic_lines_min, traffic_lines_max)));
+        count = random.range(traffic_lines_min, traffic_lines_max);
+        queue = traffic_queue();
+        void'(push_message(queue, count));
       end
       if (traffic_on && !core_in_reset && random.chance(traffic_stray_percent))
         stray_response();
@@ -738,41 +766,116 @@ module stash_engine_tb;
   // Test 1: sustained workload
   // ===========================================================================
 
-  task automatic test_workload();
-    real    throughput;
+  localparam int  WARM_UP_CYCLES = 3000;
+  localparam int  WINDOW_CYCLES  = 15000;
+  localparam real LINE_SHARE     = 16.0 / 17.8;
+
+  // one decline pattern, measured after its warm-up
+  task automatic measure_pattern(string name, int run, int period, output real throughput);
     longint window_edges;
+    int     stashes;
+    int     writes;
+    int     retries;
+    int     declines;
+    int     late_responses;
+    int     late_credits;
+    real    ceiling;
+
+    mesh.decline_run    = run;
+    mesh.decline_period = period;
+    mesh.stash_number   = 0;
+    cycles(WARM_UP_CYCLES);
+
+    stashes        = mesh.stash_flits;
+    writes         = model.total_writes;
+    retries        = model.total_retries;
+    declines       = mesh.declines;
+    late_responses = mesh.late_responses;
+    late_credits   = mesh.late_credits;
+    window_lines   = 0;
+    window_gaps    = 0;
+    window_start   = edge_count;
+    window_open    = 1;
+    cycles(WINDOW_CYCLES);
+    window_open    = 0;
+    window_edges   = edge_count - window_start;
+    stashes        = mesh.stash_flits - stashes;
+    writes         = model.total_writes - writes;
+    retries        = model.total_retries - retries;
+    declines       = mesh.declines - declines;
+    late_responses = mesh.late_responses - late_responses;
+    late_credits   = mesh.late_credits - late_credits;
+
+    throughput = window_lines * 512.0 / (window_edges * period_ns);
+    $display("NOTE  declines %s: %0.1f Gb/s, %0d lines in %0d cycles, %0d of %0d stashes declined, %0d retries",
+             name, throughput, window_lines, window_edges, declines, stashes, retries);
+
+    // load checks
+    if (writes != 0)
+      bench_error($sformatf("declines %s: %0d lines sent home as writes", name, writes));
+    if (window_gaps != 0)
+      bench_error($sformatf("declines %s: no line offered in %0d cycles", name, window_gaps));
+    if (late_responses != 0 || late_credits != 0)
+      bench_error($sformatf("declines %s: %0d responses and %0d credits late", name,
+                            late_responses, late_credits));
+    if (declines * period < stashes * run - run * period ||
+        declines * period > stashes * run + run * period)
+      bench_error($sformatf("declines %s: %0d of %0d stashes declined, not %0d of %0d", name,
+                            declines, stashes, run, period));
+
+    // A window can hold one run of retries and one record fewer than its share
+    // of slots, so the ceiling allows that many lines more.
+    ceiling = (window_edges * LINE_SHARE + run + 1) * 512.0 / (window_edges * period_ns);
+    if (throughput > ceiling)
+      bench_error($sformatf("declines %s: %0.1f Gb/s is above the ceiling of %0.1f", name,
+                            throughput, ceiling));
+    if (throughput < 400.0)
+      bench_error($sformatf("declines %s: throughput %0.1f Gb/s is below 400", name, throughput));
+  endtask
+
+  task automatic test_workload();
+    string names   [3] = '{"spread", "in pairs", "in runs of 16"};
+    int    runs    [3] = '{1, 2, 16};
+    int    periods [3] = '{20, 40, 320};
+    real   throughput;
+    real   worst;
 
     mesh.credit_delay_min = 5;
     mesh.credit_delay_max = 5;
-    mesh.round_trip_min   = 85;
-    mesh.round_trip_max   = 115;
-    mesh.decline_period   = 20;
-    program_tables(24);
+    mesh.round_trip_min   = 130;
+    mesh.round_trip_max   = 130;
+
+    // queues 0 to 7 stash to cores 0 to 7
+    cfg_node(random.range(0, 127), random.range(0, 127));
+    for (int s = 0; s < SLICES; s++)
+      cfg_home(s, random.range(0, 127));
+    for (int c = 0; c < 8; c++) begin
+      cfg_core(c, random.range(0, 127), 63);
+      cfg_queue(c, c, 1);
+    end
     wait_lines_taken();
 
-    for (int q = 0; q < 40; q++)
+    // Each message avoids the queues of the three before it. No core then
+    // holds more than 48 stash credits, and every line is stashed.
+    for (int q = 0; q < 8; q++)
       traffic_queues.push_back(q);
+    traffic_spacing   = 3;
     traffic_lines_min = 16;
     traffic_lines_max = 16;
     traffic_depth     = 48;
     traffic_on        = 1;
 
-    cycles(1500);
-    window_lines = 0;
-    window_start = edge_count;
-    window_open  = 1;
-    cycles(6000);
-    window_open  = 0;
-    window_edges = edge_count - window_start;
-    traffic_on   = 0;
+    worst = 0.0;
+    foreach (names[k]) begin
+      measure_pattern(names[k], runs[k], periods[k], throughput);
+      if (k == 0 || throughput < worst)
+        worst = throughput;
+    end
+    traffic_on = 0;
     wait_idle("workload");
 
-    throughput = window_lines * 512.0 / (window_edges * period_ns);
-    $display("FIGURE throughput_gbps %0.1f", throughput);
+    $display("FIGURE throughput_gbps %0.1f", worst);
     $display("FIGURE stash_latency_cycles %0d", model.latency_max);
-    $display("NOTE  %0d lines accepted in a window of %0d cycles", window_lines, window_edges);
-    if (throughput < 400.0)
-      bench_error($sformatf("throughput %0.1f Gb/s is below 400", throughput));
     if (model.latency_max > STASH_LATENCY || model.latency_count == 0)
       bench_error($sformatf("stash latency %0d cycles", model.latency_max));
   endtask
@@ -2187,7 +2290,7 @@ module stash_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    time_limit_ns = 60000.0;
+    time_limit_ns = test_name == "workload" ? 100000.0 : 60000.0;
     verbose       = $test$plusargs("verbose");
 
     random = new(seed);
@@ -2227,11 +2330,13 @@ module stash_engine_tb;
     traffic_depth          = 16;
     traffic_lines_min      = 1;
     traffic_lines_max      = 16;
+    traffic_spacing        = 0;
     traffic_bad_percent    = 0.0;
     traffic_stray_percent  = 0.0;
     window_open            = 0;
     window_start           = 0;
     window_lines           = 0;
+    window_gaps            = 0;
     in_flight_max          = 0;
     same_edge_records      = 0;
 

@@ -33,6 +33,7 @@ package stash_mesh_pkg;
     int  round_trip_max;
     real decline_percent;
     int  decline_period;
+    int  decline_run;
     real duplicate_percent;
     bit  hold_credits;
     int  hold_allowance;
@@ -66,6 +67,9 @@ package stash_mesh_pkg;
     int credit_pulses;
     int rsp_credit_pulses;
     int max_block_credits;
+    int declines;
+    int late_responses;
+    int late_credits;
 
     function new(stash_ref_model model_handle, stash_random random_handle);
       model             = model_handle;
@@ -77,6 +81,7 @@ package stash_mesh_pkg;
       round_trip_max    = 110;
       decline_percent   = 5.0;
       decline_period    = 0;
+      decline_run       = 0;
       duplicate_percent = 0.0;
       hold_credits      = 0;
       hold_allowance    = 0;
@@ -97,6 +102,9 @@ package stash_mesh_pkg;
       credit_pulses     = 0;
       rsp_credit_pulses = 0;
       max_block_credits = 0;
+      declines          = 0;
+      late_responses    = 0;
+      late_credits      = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -188,17 +196,24 @@ package stash_mesh_pkg;
       waiting.push_back(response);
     endfunction
 
+    // with decline_run set, the first decline_run stashes of every decline_period
+    // are declined, else one stash at a random place in every decline_period
     function bit [1:0] decide_stash(stash_line line);
       bit decline;
       if (line != null && line.decline >= 0)
         decline = line.decline != 0;
-      else if (decline_period > 0) begin
+      else if (decline_period > 0 && decline_run > 0) begin
+        decline = stash_number % decline_period < decline_run;
+        stash_number++;
+      end else if (decline_period > 0) begin
         if (stash_number % decline_period == 0)
           decline_offset = random.range(0, decline_period - 1);
         decline = stash_number % decline_period == decline_offset;
         stash_number++;
       end else
         decline = random.chance(decline_percent);
+      if (decline)
+        declines++;
       return decline ? RSP_DECLINE : RSP_ACCEPT;
     endfunction
 
@@ -219,6 +234,8 @@ package stash_mesh_pkg;
         return 1;
       end
       if (credit_due.size() > 0 && credit_due[0] <= edge_next) begin
+        if (credit_due[0] < edge_next)
+          late_credits++;
         void'(credit_due.pop_front());
         if (hold_credits)
           hold_allowance--;
@@ -276,6 +293,8 @@ package stash_mesh_pkg;
         return 0;
 
       flit = waiting[choice].flit;
+      if (waiting[choice].due < edge_next)
+        late_responses++;
       if (flit[17:16] == RSP_ACCEPT)
         memory[waiting[choice].addr] = waiting[choice].data;
       if (duplicate_percent > 0 && !waiting[choice].old && random.chance(duplicate_percent))
