@@ -13,7 +13,7 @@ module retry
   input  logic [ENTRY_W:0]     alloc_tail,
   input  logic                 assign_retry,
 
-  output logic                 candidate_valid,
+  output logic [1:0]           candidate_count,
   output logic [ENTRY_W-1:0]   candidate_entry,
   output logic                 candidate_gen,
 
@@ -36,82 +36,128 @@ module retry
   localparam int GROUPS = ENTRIES / 16;
 
   // --------------------------------------------------------------------------
-  // Search, first cycle: per group of sixteen
+  // Find-first helpers
   // --------------------------------------------------------------------------
 
-  logic [GROUPS-1:0] group_after;
-  logic [GROUPS-1:0] group_any;
-  logic [3:0]        group_first_after [GROUPS];
-  logic [3:0]        group_first       [GROUPS];
-  logic [GROUPS-1:0] groups_past_head;
-  logic [GROUPS-1:0] group_of_head;
+  // Oldest set bit counted from the head
+  function automatic logic [ENTRY_W-1:0] oldest(input logic [ENTRIES-1:0] bits,
+                                               input logic [ENTRY_W-1:0] from);
+    logic [GROUPS-1:0] group_after;
+    logic [GROUPS-1:0] group_any;
+    logic [3:0]        first_after [GROUPS];
+    logic [3:0]        first_any   [GROUPS];
+    logic [15:0]       from_head;
+    logic [3:0]        group;
 
-  assign groups_past_head = {GROUPS{1'b1}} << head[ENTRY_W-1:4] << 1;
-  assign group_of_head    = GROUPS'(1) << head[ENTRY_W-1:4];
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [15:0] bits;
-    logic [15:0] from_head;
-    logic [15:0] bits_after;
-
-    assign bits = entry_declined[16 * g +: 16];
-
-    assign from_head = groups_past_head[g] ? 16'hffff : (group_of_head[g] ? 16'hffff << head[3:0] : 16'h0000);
-
-    assign bits_after = bits & from_head;
-
-    always_ff @(posedge clk) begin
-      group_after[g]       <= |bits_after;
-      group_any[g]         <= |bits;
-      group_first_after[g] <= first_set16(bits_after);
-      group_first[g]       <= first_set16(bits);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g > int'(from[ENTRY_W-1:4])) begin
+        from_head = 16'hffff;
+      end else if (g == int'(from[ENTRY_W-1:4])) begin
+        from_head = 16'hffff << from[3:0];
+      end else begin
+        from_head = 16'h0000;
+      end
+      group_after[g] = |(bits[16 * g +: 16] & from_head);
+      group_any[g]   = |bits[16 * g +: 16];
+      first_after[g] = first_set16(bits[16 * g +: 16] & from_head);
+      first_any[g]   = first_set16(bits[16 * g +: 16]);
     end
-  end
 
-  // --------------------------------------------------------------------------
-  // Search, second cycle: oldest declined entry
-  // --------------------------------------------------------------------------
-
-  logic [3:0]         group_index_after;
-  logic [3:0]         group_index;
-  logic [ENTRY_W-1:0] position;
-  logic               found;
-  logic [1:0]         holdoff;
-
-  assign group_index_after = first_set16(group_after);
-  assign group_index       = first_set16(group_any);
-  assign found             = |group_any;
-
-  always_comb begin
     if (|group_after) begin
-      position = {group_index_after, group_first_after[group_index_after]};
-    end else begin
-      position = {group_index, group_first[group_index]};
+      group = first_set16(group_after);
+      return {group, first_after[group]};
     end
+    group = first_set16(group_any);
+    return {group, first_any[group]};
+  endfunction
+
+  // Number of set bits up to four, as a thermometer code
+  function automatic logic [3:0] count_to_four(input logic [ENTRIES-1:0] bits);
+    logic [3:0] level [ENTRIES];
+    logic [3:0] a;
+    logic [3:0] b;
+
+    for (int i = 0; i < ENTRIES; i++) begin
+      level[i] = {3'b000, bits[i]};
+    end
+    for (int width = ENTRIES; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        a = level[2 * i];
+        b = level[2 * i + 1];
+        level[i] = {a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]),
+                    a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]),
+                    a[1] | b[1] | (a[0] & b[0]),
+                    a[0] | b[0]};
+      end
+    end
+    return level[0];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Declined entries not yet booked
+  // --------------------------------------------------------------------------
+
+  // The tracker marks a booked entry RETRYING two edges after its booking,
+  // so the last two bookings are masked here until its state shows them.
+  logic [ENTRIES-1:0] declined;
+  logic [1:0]         booked_valid;
+  logic [ENTRY_W-1:0] booked_entry [2];
+  logic [ENTRIES-1:0] booked_mask  [2];
+  logic [ENTRIES-1:0] waiting;
+  logic [ENTRIES-1:0] waiting_left;
+
+  for (genvar k = 0; k < 2; k++) begin : g_booked
+    assign booked_mask[k] = booked_valid[k] ? one_hot256(booked_entry[k]) : '0;
   end
 
-  // A booked entry reaches the tracker as RETRYING two edges after its
-  // booking and the search takes two more, so three results are discarded.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      candidate_valid <= 1'b0;
-      holdoff         <= '0;
-    end else if (assign_retry) begin
-      candidate_valid <= 1'b0;
-      holdoff         <= 2'd3;
-    end else if (holdoff != '0) begin
-      candidate_valid <= 1'b0;
-      holdoff         <= holdoff - 1'b1;
-    end else begin
-      candidate_valid <= found;
-    end
+    declined <= entry_declined & ~booked_mask[0] & ~booked_mask[1];
   end
+
+  assign waiting      = declined & ~booked_mask[0];
+  assign waiting_left = waiting & ~one_hot256(candidate_entry);
+
+  // --------------------------------------------------------------------------
+  // Candidate for the next edge
+  // --------------------------------------------------------------------------
+
+  // Both outcomes of this edge's booking are searched, and assign_retry only
+  // selects between them, so that a booking can follow in every cycle.
+  logic [ENTRY_W-1:0] oldest_kept;
+  logic [ENTRY_W-1:0] oldest_left;
+  logic [3:0]         count;
+  logic [1:0]         count_kept;
+  logic [1:0]         count_left;
+  logic               gen_kept;
+  logic               gen_left;
+
+  assign oldest_kept = oldest(waiting, head);
+  assign oldest_left = oldest(waiting_left, head);
+  assign count       = count_to_four(waiting);
+
+  assign count_kept = count[2] ? 2'd3 : (count[1] ? 2'd2 : (count[0] ? 2'd1 : 2'd0));
+  assign count_left = count[3] ? 2'd3 : (count[2] ? 2'd2 : (count[1] ? 2'd1 : 2'd0));
 
   // The generation of an outstanding entry follows from the allocation
   // pointer: entries below it were assigned in its current lap.
+  assign gen_kept = (oldest_kept < alloc_tail[ENTRY_W-1:0]) ? alloc_tail[ENTRY_W] : !alloc_tail[ENTRY_W];
+  assign gen_left = (oldest_left < alloc_tail[ENTRY_W-1:0]) ? alloc_tail[ENTRY_W] : !alloc_tail[ENTRY_W];
+
   always_ff @(posedge clk) begin
-    candidate_entry <= position;
-    candidate_gen   <= (position < alloc_tail[ENTRY_W-1:0]) ? alloc_tail[ENTRY_W] : !alloc_tail[ENTRY_W];
+    if (core_reset) begin
+      candidate_count <= '0;
+      booked_valid    <= '0;
+    end else begin
+      candidate_count <= assign_retry ? count_left : count_kept;
+      booked_valid    <= {booked_valid[0], assign_retry};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_entry <= assign_retry ? oldest_left : oldest_kept;
+    candidate_gen   <= assign_retry ? gen_left : gen_kept;
+    booked_entry[0] <= candidate_entry;
+    booked_entry[1] <= booked_entry[0];
   end
 
   // --------------------------------------------------------------------------

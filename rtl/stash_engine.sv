@@ -121,7 +121,7 @@ module stash_engine
   logic                 retire_seen;
   logic [ENTRY_W:0]     retire_amount;
 
-  logic                 retry_candidate;
+  logic [1:0]           retry_count;
   logic [ENTRY_W-1:0]   retry_entry;
   logic                 retry_gen;
   logic [PAYLOAD_W-1:0] retry_payload;
@@ -340,7 +340,7 @@ module stash_engine
     .head            (head),
     .alloc_tail      (alloc_tail),
     .assign_retry    (assign_retry),
-    .candidate_valid (retry_candidate),
+    .candidate_count (retry_count),
     .candidate_entry (retry_entry),
     .candidate_gen   (retry_gen),
     .capture_valid   (x2_kind == SLOT_RETRY),
@@ -365,7 +365,7 @@ module stash_engine
     .line_valid       (dma_line_valid),
     .line_kind        (dma_line_hdr[HDR_KIND_LSB +: 2]),
     .input_slot_open  (!input_line),
-    .retry_candidate  (retry_candidate),
+    .retry_count      (retry_count),
     .record_candidate (record_candidate),
     .line_slot_ok     (line_slot_ok),
     .assign_retry     (assign_retry),

@@ -13,7 +13,7 @@ module tx_sched
   input  logic                 line_valid,
   input  logic [1:0]           line_kind,
   input  logic                 input_slot_open,
-  input  logic                 retry_candidate,
+  input  logic [1:0]           retry_count,
   input  logic                 record_candidate,
 
   output logic [1:0]           line_slot_ok,
@@ -76,7 +76,7 @@ module tx_sched
   logic [CREDIT_W-1:0] credits;
   logic                book_next;
   logic                booked_input;
-  logic [1:0]          work;
+  logic [2:0]          work;
   logic [CREDIT_W:0]   held;
   logic                assign_any;
   logic                free_take;
@@ -84,7 +84,9 @@ module tx_sched
   logic [CREDIT_W:0]   base;
   logic                line_accept;
 
-  assign work = 2'(retry_candidate) + 2'(record_candidate);
+  // Retries waiting are counted up to three, which covers the input slot
+  // and both booked slots, so that bookings can follow in every cycle.
+  assign work = 3'(retry_count) + 3'(record_candidate);
   assign held = (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(returned);
 
   // An open slot that was not booked takes work only beyond what the slot
@@ -97,12 +99,12 @@ module tx_sched
     end else if (booked_input) begin
       assign_any = 1'b1;
     end else begin
-      assign_any = held > (CREDIT_W + 1)'(line_ready) && work > 2'(book_next);
+      assign_any = held > (CREDIT_W + 1)'(line_ready) && work > 3'(book_next);
     end
   end
 
-  assign assign_retry  = assign_any && retry_candidate;
-  assign assign_record = assign_any && !retry_candidate;
+  assign assign_retry  = assign_any && retry_count != '0;
+  assign assign_record = assign_any && retry_count == '0;
   assign free_take     = assign_any && !booked_input;
   assign booked_spare  = booked_input && !assign_any;
   assign base          = held - (CREDIT_W + 1)'(free_take) + (CREDIT_W + 1)'(booked_spare);
@@ -119,7 +121,7 @@ module tx_sched
 
     // Book a slot for work that neither the input slot nor the slot now
     // being accepted will take.
-    assign book[accept]         = work > 2'(assign_any) + 2'(1 - accept) && available != '0;
+    assign book[accept]         = work > 3'(assign_any) + 3'(1 - accept) && available != '0;
     assign line_slot_ok[accept] = !book[accept] && available != '0;
     assign credits_next[accept] = CREDIT_W'(available - (CREDIT_W + 1)'(book[accept]));
   end
