@@ -9,11 +9,15 @@ module retry
   input  logic                 core_reset,
 
   input  logic [ENTRIES-1:0]   entry_declined,
+  input  logic                 decline_offered,
+  input  logic                 decline_seen,
+  input  logic [ENTRY_W-1:0]   decline_entry,
   input  logic [ENTRY_W-1:0]   head,
   input  logic [ENTRY_W:0]     alloc_tail,
   input  logic                 assign_retry,
 
   output logic [1:0]           candidate_count,
+  output logic [1:0]           booking_count,
   output logic [ENTRY_W-1:0]   candidate_entry,
   output logic                 candidate_gen,
 
@@ -114,7 +118,8 @@ module retry
     declined <= entry_declined & ~booked_mask[0] & ~booked_mask[1];
   end
 
-  assign waiting      = declined & ~booked_mask[0];
+  // An entry declined at the last edge is not in the copy yet
+  assign waiting      = (declined & ~booked_mask[0]) | (decline_seen ? one_hot256(decline_entry) : '0);
   assign waiting_left = waiting & ~one_hot256(candidate_entry);
 
   // --------------------------------------------------------------------------
@@ -152,6 +157,14 @@ module retry
       booked_valid    <= {booked_valid[0], assign_retry};
     end
   end
+
+  // A decline is counted for booking from the cycle in which its response
+  // is checked, so that its bubble arrives as the entry becomes a candidate.
+  // A response that fails the check leaves its bubble empty.
+  logic [2:0] booking_sum;
+
+  assign booking_sum   = 3'(candidate_count) + 3'(decline_offered) + 3'(decline_seen);
+  assign booking_count = (booking_sum > 3'd3) ? 2'd3 : booking_sum[1:0];
 
   always_ff @(posedge clk) begin
     candidate_entry <= assign_retry ? oldest_left : oldest_kept;

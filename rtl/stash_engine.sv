@@ -122,6 +122,10 @@ module stash_engine
   logic [ENTRY_W:0]     retire_amount;
 
   logic [1:0]           retry_count;
+  logic [1:0]           retry_booking;
+  logic                 decline_offered;
+  logic                 decline_seen;
+  logic [ENTRY_W-1:0]   decline_entry;
   logic [ENTRY_W-1:0]   retry_entry;
   logic                 retry_gen;
   logic [PAYLOAD_W-1:0] retry_payload;
@@ -312,6 +316,9 @@ module stash_engine
     .sent_core        (sent_core),
     .entry_done       (entry_done),
     .entry_declined   (entry_declined),
+    .decline_offered  (decline_offered),
+    .decline_seen     (decline_seen),
+    .decline_entry    (decline_entry),
     .sent_tail        (sent_tail),
     .credit_return    (credit_return),
     .credit_core      (credit_core),
@@ -337,10 +344,14 @@ module stash_engine
     .clk             (clk),
     .core_reset      (core_reset),
     .entry_declined  (entry_declined),
+    .decline_offered (decline_offered),
+    .decline_seen    (decline_seen),
+    .decline_entry   (decline_entry),
     .head            (head),
     .alloc_tail      (alloc_tail),
     .assign_retry    (assign_retry),
     .candidate_count (retry_count),
+    .booking_count   (retry_booking),
     .candidate_entry (retry_entry),
     .candidate_gen   (retry_gen),
     .capture_valid   (x2_kind == SLOT_RETRY),
@@ -366,6 +377,7 @@ module stash_engine
     .line_kind        (dma_line_hdr[HDR_KIND_LSB +: 2]),
     .input_slot_open  (!input_line),
     .retry_count      (retry_count),
+    .retry_booking    (retry_booking),
     .record_candidate (record_candidate),
     .line_slot_ok     (line_slot_ok),
     .assign_retry     (assign_retry),

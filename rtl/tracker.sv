@@ -30,6 +30,9 @@ module tracker
 
   output logic [ENTRIES-1:0]  entry_done,
   output logic [ENTRIES-1:0]  entry_declined,
+  output logic                decline_offered,
+  output logic                decline_seen,
+  output logic [ENTRY_W-1:0]  decline_entry,
   output logic [ENTRY_W:0]    sent_tail,
 
   output logic                credit_return,
@@ -263,14 +266,19 @@ module tracker
   always_ff @(posedge clk) begin
     if (core_reset) begin
       credit_return    <= 1'b0;
+      decline_seen     <= 1'b0;
       unexpected_valid <= 1'b0;
     end else begin
       credit_return    <= response_apply && check_opcode != RSP_WRITE_COMPLETE;
+      decline_seen     <= response_apply && check_opcode == RSP_STASH_DECLINE;
       unexpected_valid <= check_valid && !response_apply;
     end
   end
 
+  assign decline_offered = check_valid && check_opcode == RSP_STASH_DECLINE;
+
   always_ff @(posedge clk) begin
+    decline_entry   <= check_entry;
     credit_core     <= core_read;
     unexpected_info <= DETAIL_W'({reason, check_flit});
   end

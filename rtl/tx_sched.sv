@@ -14,6 +14,7 @@ module tx_sched
   input  logic [1:0]           line_kind,
   input  logic                 input_slot_open,
   input  logic [1:0]           retry_count,
+  input  logic [1:0]           retry_booking,
   input  logic                 record_candidate,
 
   output logic [1:0]           line_slot_ok,
@@ -77,6 +78,7 @@ module tx_sched
   logic                book_next;
   logic                booked_input;
   logic [2:0]          work;
+  logic [2:0]          work_ahead;
   logic [CREDIT_W:0]   held;
   logic                assign_any;
   logic                free_take;
@@ -84,9 +86,12 @@ module tx_sched
   logic [CREDIT_W:0]   base;
   logic                line_accept;
 
-  // Retries waiting are counted up to three, which covers the input slot
-  // and both booked slots, so that bookings can follow in every cycle.
-  assign work = 3'(retry_count) + 3'(record_candidate);
+  // Retries are counted up to three, which covers the input slot and both
+  // booked slots, so that bookings can follow in every cycle. Bookings count
+  // a declined line from its response check on, two cycles before it can
+  // be assigned, which is the booking's own lead.
+  assign work       = 3'(retry_count) + 3'(record_candidate);
+  assign work_ahead = 3'(retry_booking) + 3'(record_candidate);
   assign held = (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(returned);
 
   // An open slot that was not booked takes work only beyond what the slot
@@ -121,7 +126,7 @@ module tx_sched
 
     // Book a slot for work that neither the input slot nor the slot now
     // being accepted will take.
-    assign book[accept]         = work > 3'(assign_any) + 3'(1 - accept) && available != '0;
+    assign book[accept]         = work_ahead > 3'(assign_any) + 3'(1 - accept) && available != '0;
     assign line_slot_ok[accept] = !book[accept] && available != '0;
     assign credits_next[accept] = CREDIT_W'(available - (CREDIT_W + 1)'(book[accept]));
   end
