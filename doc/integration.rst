@@ -157,6 +157,9 @@ reaches the logic two or three edges after the pin changes. Each instance
 synchronizes its own resets, and the two instances may share clock and reset
 sources. The rules that the chip and the mesh stop must meet are listed
 below. They are given in sections 11 and 12 of the interface specification.
+Edges after a core reset are counted from the first rising ``clk`` edge
+after ``rst_n`` rises, which is edge 1, and each edge figure is one edge
+later if the synchronizer misses an edge.
 
 ======================================================  ==============================
 Rule                                                    Figure
@@ -165,6 +168,7 @@ low time of ``rst_n`` and ``rst_ras_n``, both clocks    at least 30 ns
 running
 quiet time after the release of a core reset, with      ``QUIET_CYCLES`` = 1024 clk
 both ready outputs low and responses dropped            cycles
+first transfer on either DMA stream                     at edge 1028
 delivery or discard by the mesh of every request sent   within 1000 clk cycles of the
 before a core reset, and of every response to one       release of ``rst_n``
 reset of the mesh stop's link layer                     with ``rst_n`` of the same
@@ -172,8 +176,9 @@ reset of the mesh stop's link layer                     with ``rst_n`` of the sa
 release of the mesh stop against the rise of ``rst_n``  at most 4 clk cycles apart
 first ``mesh_req_crd`` pulse from the mesh stop         at least 16 cycles after its
                                                         own release
-first ``mesh_rsp_crd`` pulse from the block             ``LINK_START_CYCLES`` = 16
-                                                        cycles after its release
+first ``mesh_rsp_crd`` pulse from the block             sampled at edge 20
+                                                        (``LINK_START_CYCLES`` = 16
+                                                        cycles after its release)
 ======================================================  ==============================
 
 In functional mode the reset pins are timed only by a bound of one ``clk``

@@ -138,13 +138,20 @@ the packet's acceptance, and to none sampled before the packet's acceptance.
 Requests in between may carry the old or the new value. A limit below the current count stops stashing to that core until the
 count falls below the limit.
 
+A RAS_MASK packet applies to the ``BAD_PACKET`` events of packets accepted
+after it. It applies to the events of responses and retries sampled more than
+two edges after its acceptance, and not to those sampled more than two edges
+before it. In between, the old or the new mask may apply. A retry whose
+metadata word is uncorrectable sends no write, and is counted as sampled at
+the edge at which its slot would have been sampled.
+
 The INJECT masks are for testing the error correction. Buffer word index 0 to
 7 is data word 0 to 7, index 8 is the check word (byte k holds the check bits
-of data word k) and index 9 is the metadata word (section 7). After an
-INJECT_ARM packet, the next data line accepted is written to the pending
-buffer with every mask XORed into the words written. The masks and the arm
-then clear. The request sent from the pipeline is never altered, so the
-injected errors become visible only if the line is retried.
+of data word k, check bit j in bit j of the byte) and index 9 is the metadata
+word (section 7). After an INJECT_ARM packet, the next data line accepted is
+written to the pending buffer with every mask XORed into the words written.
+The masks and the arm then clear. The request sent from the pipeline is never
+altered, so the injected errors become visible only if the line is retried.
 
 5. Request channel
 ==================
@@ -169,7 +176,8 @@ Bits       Field        Meaning
 =========  ===========  =========================================================
 
 Code word k holds data word k (``dma_line_data[64k+63:64k]``) in bits 63:0
-and its eight check bits in bits 71:64 (section 7).
+and its eight check bits in bits 71:64, check bit j in bit 64 + j
+(section 7).
 
 5.1 First request of a line
 ---------------------------
@@ -266,15 +274,18 @@ unexpected          dropped and reported as an ``UNEXPECTED_RESPONSE`` event
 A response is unexpected if its generation bit differs from the entry's
 (reason 1), if the entry does not expect its opcode now (reason 2), or if its
 source node differs from the node the entry's last request went to (reason
-3). The first reason that applies is reported. The core credited is the one
-recorded when the STASH was sent, whatever the configuration says since.
+3). The first reason that applies is reported. A response is checked against
+its entry as it stood before any line accepted or request sampled at the same
+edge. The core credited is the one recorded when the STASH was sent, whatever
+the configuration says since.
 
 7. Pending buffer and retirement
 ================================
 
 Each entry holds the coded line in ten SRAM words: data words 0 to 7, the
 check word, and the metadata word. The metadata word holds ``addr`` in bits
-49:0, the home node in bits 56:50 and seven check bits in bits 63:57.
+49:0, the home node in bits 56:50 and seven check bits in bits 63:57 (check
+bit ``j`` in bit 57 + ``j``).
 
 The data words use a (72,64) Hsiao code. The check bits ``c[7:0]`` of a data
 word ``d[63:0]`` are defined by the columns ``h[i]`` of data bit ``i``: the
@@ -301,18 +312,20 @@ counts as one retired line.
 Events are recorded in the ``clk`` domain, pass through an event FIFO to
 ``clk_ras``, and are offered on a valid/ready stream timed by ``clk_ras``.
 An event is offered until ``ras_evt_ready`` is sampled high with it. An
-event whose code is disabled in RAS_MASK is discarded. Each event record
+event whose code is disabled in RAS_MASK is discarded, and a discarded
+``EVENTS_LOST`` record takes its count with it. Each event record
 holds a code in bits 31:28 and details in bits 27:0, as listed below.
 
 ====  =======================  ==================================================
 Code  Name                     Details
 ====  =======================  ==================================================
-1     ``RETRY_ECC``            [7:0] entry, [15:8] data words corrected,
-                               [23:16] data words uncorrectable,
-                               [24] metadata corrected, [25] metadata
-                               uncorrectable
+1     ``RETRY_ECC``            [7:0] entry, [15:8] bit k: data word k
+                               corrected, [23:16] bit k: data word k
+                               uncorrectable, [24] metadata corrected,
+                               [25] metadata uncorrectable
 2     ``UNEXPECTED_RESPONSE``  [17:0] the response flit, [19:18] reason
 3     ``BAD_PACKET``           [13:12] kind, [11:8] table, [7:0] index
+                               (for every kind, header bits 11:8 and 7:0)
 15    ``EVENTS_LOST``          [15:0] events lost since the last such record,
                                saturating at 16'hffff
 ====  =======================  ==================================================
@@ -388,9 +401,13 @@ holds ``dma_line_ready``, ``dma_cpl_ready``, ``mesh_req_valid`` and
 
 After release, a quiet time of ``QUIET_CYCLES`` (1024) cycles follows, in
 which ``dma_line_ready`` and ``dma_cpl_ready`` stay low and every response
-is dropped. Its response link credit is still returned. The block counts
-request credits from its release, and grants its first response credit
-``LINK_START_CYCLES`` (16) cycles after it.
+is dropped without an event. Its response link credit is still returned.
+The block counts request credits from its release, and grants its first
+response credit ``LINK_START_CYCLES`` (16) cycles after it. Counting the
+first rising ``clk`` edge after ``rst_n`` rises as edge 1, the first
+transfer on either DMA stream can take place at edge 1028 and the block's
+first ``mesh_rsp_crd`` pulse is sampled at edge 20. Each is one edge later
+if the synchronizer misses an edge.
 
 A RAS reset (``rst_ras_n``) alone clears the RAS port (``ras_evt_valid``
 low) and the event FIFO. Events in the FIFO and events detected while it is
@@ -408,10 +425,10 @@ The block relies on its neighbours for the rules below.
   cycles after its own release.
 - The mesh grants at least 15 request credits and returns each within five
   cycles of sampling a flit, and never holds more than 31 ungranted.
-- Every response to a request reaches the block within 130 cycles at 400
-  Gb/s (section 7 of the plan gives the budget), and always before its entry
-  has been reused twice. Every request sent before a core reset, and every
-  response to one, is delivered or discarded by the mesh within 1000 cycles
-  after ``rst_n`` is released. A request delivered later could overwrite a
-  newer write of the same line at its home slice.
+- Every response to a request reaches the block within 130 cycles at 400 Gb/s
+  (section 5.3 of the specification gives the budget), and always before its
+  entry has been reused twice. Every request sent before a core reset, and
+  every response to one, is delivered or discarded by the mesh within 1000
+  cycles after ``rst_n`` is released. A request delivered later could
+  overwrite a newer write of the same line at its home slice.
 - The DMA keeps the completion and write-order rules of sections 9 and 10.
