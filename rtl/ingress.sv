@@ -19,8 +19,6 @@ module ingress
   input  logic [1:0]          line_slot_ok,
   input  logic                retired_valid,
   input  logic [ENTRY_W:0]    retired_count,
-  output logic                retire_seen,
-  output logic [ENTRY_W:0]    retire_amount,
 
   output logic                line_accept,
   output logic                quiet,
@@ -110,25 +108,12 @@ module ingress
   // Free entries already count the line accepted at this edge, so a ready
   // line always finds an entry and nothing stalls after it. Both outcomes of
   // the handshake are prepared, and the late dma_line_valid selects one.
-  // The registered retire count also serves cpl_queue.
   logic [ENTRY_W:0]   free_entries;
   logic [ENTRY_W:0]   free_base;
   logic [ENTRY_W:0]   free_next [2];
   logic [1:0]         ready_next;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      retire_seen <= 1'b0;
-    end else begin
-      retire_seen <= retired_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    retire_amount <= retired_count;
-  end
-
-  assign free_base = free_entries + (retire_seen ? retire_amount : '0);
+  assign free_base = free_entries + (retired_valid ? retired_count : '0);
 
   for (genvar accept = 0; accept < 2; accept++) begin : g_outcome
     assign free_next[accept]  = free_base - (ENTRY_W + 1)'(accept);

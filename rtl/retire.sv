@@ -22,19 +22,9 @@ module retire
 
   assign head_entry = head[ENTRY_W-1:0];
 
-  // The search takes two cycles. The first snapshots the entry states and
-  // the head, the second moves the head, so the head is steady while its
-  // snapshot is searched.
-  logic phase;
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= !phase;
-    end
-  end
-
+  // The search takes two cycles and runs in every cycle. A snapshot taken
+  // from an older head is still right, because the entries that the head
+  // has passed since then stay FINISHED.
   // --------------------------------------------------------------------------
   // Search, first cycle: per group of sixteen
   // --------------------------------------------------------------------------
@@ -64,19 +54,15 @@ module retire
     assign bits_after = bits & from_head;
 
     always_ff @(posedge clk) begin
-      if (!phase) begin
-        group_after[g]       <= |bits_after;
-        group_any[g]         <= |bits;
-        group_first_after[g] <= first_set16(bits_after);
-        group_first[g]       <= first_set16(bits);
-      end
+      group_after[g]       <= |bits_after;
+      group_any[g]         <= |bits;
+      group_first_after[g] <= first_set16(bits_after);
+      group_first[g]       <= first_set16(bits);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!phase) begin
-      sent_snapshot <= sent_tail;
-    end
+    sent_snapshot <= sent_tail;
   end
 
   // --------------------------------------------------------------------------
@@ -118,18 +104,14 @@ module retire
     if (core_reset) begin
       head          <= (ENTRY_W + 1)'(ENTRIES);
       retired_valid <= 1'b0;
-    end else if (phase) begin
+    end else begin
       head          <= head_next;
       retired_valid <= found ? position != head[ENTRY_W-1:0] : sent_snapshot != head;
-    end else begin
-      retired_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase) begin
-      retired_count <= advance;
-    end
+    retired_count <= advance;
   end
 
 endmodule

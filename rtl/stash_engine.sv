@@ -118,8 +118,6 @@ module stash_engine
   logic [ENTRY_W-1:0]   head;
   logic                 retired_valid;
   logic [ENTRY_W:0]     retired_count;
-  logic                 retire_seen;
-  logic [ENTRY_W:0]     retire_amount;
 
   logic [1:0]           retry_count;
   logic [1:0]           retry_booking;
@@ -167,8 +165,6 @@ module stash_engine
     .line_slot_ok   (line_slot_ok),
     .retired_valid  (retired_valid),
     .retired_count  (retired_count),
-    .retire_seen    (retire_seen),
-    .retire_amount  (retire_amount),
     .line_accept    (line_accept),
     .quiet          (quiet),
     .link_started   (link_started),
@@ -227,8 +223,8 @@ module stash_engine
     .dma_cpl_data     (dma_cpl_data),
     .line_accept      (line_accept),
     .input_line       (input_line),
-    .retire_seen      (retire_seen),
-    .retire_amount    (retire_amount),
+    .retire_seen      (retired_valid),
+    .retire_amount    (retired_count),
     .assign_record    (assign_record),
     .select_kind      (select_kind),
     .select_slot      (select_slot),
