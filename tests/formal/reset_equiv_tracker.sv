@@ -21,7 +21,8 @@ module reset_equiv_tracker
   input  logic                 line_valid,
   input  logic [1:0]           line_kind,
   input  logic                 input_slot_open,
-  input  logic                 retry_candidate,
+  input  logic [1:0]           retry_count,
+  input  logic [1:0]           retry_booking,
   input  logic                 record_candidate,
   input  logic                 mesh_req_crd,
   input  logic [1:0]           x2_kind,
@@ -103,7 +104,8 @@ module reset_equiv_tracker
     .line_valid       (line_valid),
     .line_kind        (line_kind),
     .input_slot_open  (input_slot_open),
-    .retry_candidate  (retry_candidate),
+    .retry_count      (retry_count),
+    .retry_booking    (retry_booking),
     .record_candidate (record_candidate),
     .line_slot_ok     (line_slot_ok),
     .assign_retry     (assign_retry),
@@ -140,6 +142,9 @@ module reset_equiv_tracker
   logic [CORE_W-1:0]   gold_credit_core;
   logic                gold_unexpected;
   logic [DETAIL_W-1:0] gold_info;
+  logic                gold_offered;
+  logic                gold_seen;
+  logic [ENTRY_W-1:0]  gold_entry;
   logic                gate_crd;
   logic [ENTRIES-1:0]  gate_done;
   logic [ENTRIES-1:0]  gate_declined;
@@ -148,6 +153,9 @@ module reset_equiv_tracker
   logic [CORE_W-1:0]   gate_credit_core;
   logic                gate_unexpected;
   logic [DETAIL_W-1:0] gate_info;
+  logic                gate_offered;
+  logic                gate_seen;
+  logic [ENTRY_W-1:0]  gate_entry;
 
   tracker gold (
     .clk              (clk),
@@ -170,6 +178,9 @@ module reset_equiv_tracker
     .sent_core        (sent_core),
     .entry_done       (gold_done),
     .entry_declined   (gold_declined),
+    .decline_offered  (gold_offered),
+    .decline_seen     (gold_seen),
+    .decline_entry    (gold_entry),
     .sent_tail        (gold_tail),
     .credit_return    (gold_credit),
     .credit_core      (gold_credit_core),
@@ -198,6 +209,9 @@ module reset_equiv_tracker
     .sent_core        (sent_core),
     .entry_done       (gate_done),
     .entry_declined   (gate_declined),
+    .decline_offered  (gate_offered),
+    .decline_seen     (gate_seen),
+    .decline_entry    (gate_entry),
     .sent_tail        (gate_tail),
     .credit_return    (gate_credit),
     .credit_core      (gate_credit_core),
