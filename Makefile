@@ -60,3 +60,25 @@ signoff: final
 
 clean:
 	rm -rf build/*
+
+# ---------------------------------------------------------------------------
+# Workload at other decline patterns
+# ---------------------------------------------------------------------------
+
+# Runs of declines (length/period in stashes), outside CI. Each pattern must
+# reach 400 Gb/s in the workload run, and the target fails on any that does
+# not.
+WORKLOAD_PATTERNS ?= 4/80 6/120 7/140 8/160 9/180 10/200 12/240 32/640
+
+.PHONY: workload-patterns
+workload-patterns:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_J) --only bench --out build/signoff/patterns
+	status=0; \
+	for pattern in $(WORKLOAD_PATTERNS); do \
+	  build/signoff/patterns/bench/obj/bench +test=workload +seed=1 \
+	    +decline_run=$${pattern%/*} +decline_period=$${pattern#*/} +period_ns=1.142857 \
+	    > build/signoff/patterns/run_$${pattern%/*}.log 2>&1; \
+	  grep -h "NOTE  declines" build/signoff/patterns/run_$${pattern%/*}.log; \
+	  grep -q "^BENCH PASS" build/signoff/patterns/run_$${pattern%/*}.log || status=1; \
+	done; \
+	exit $$status

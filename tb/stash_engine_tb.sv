@@ -834,11 +834,20 @@ module stash_engine_tb;
   endtask
 
   task automatic test_workload();
-    string names   [3] = '{"spread", "in pairs", "in runs of 16"};
-    int    runs    [3] = '{1, 2, 16};
-    int    periods [3] = '{20, 40, 320};
+    string names   [$] = '{"spread", "in pairs", "in runs of 16"};
+    int    runs    [$] = '{1, 2, 16};
+    int    periods [$] = '{20, 40, 320};
+    int    run_length;
+    int    run_period;
     real   throughput;
     real   worst;
+
+    // one pattern from the command line in place of the three
+    if ($value$plusargs("decline_run=%d", run_length) && $value$plusargs("decline_period=%d", run_period)) begin
+      names   = '{$sformatf("in runs of %0d per %0d", run_length, run_period)};
+      runs    = '{run_length};
+      periods = '{run_period};
+    end
 
     mesh.credit_delay_min = 5;
     mesh.credit_delay_max = 5;
