@@ -205,7 +205,7 @@ plus the mesh's own return time, and the mesh must return each credit within
 five cycles of sampling a flit (section 5.2 of the specification). Every
 response must reach the block within 130 cycles at 400 Gb/s, and always
 before its entry has been reused twice. That bound is set by the pending
-buffer with no spare cycle (section 5.3 of the specification). A slower mesh
+buffer with 5 cycles to spare (section 5.3 of the specification). A slower mesh
 costs throughput and loses no data, but a response that arrives after its
 entry has been reused twice is taken as valid.
 

@@ -216,11 +216,11 @@ transaction ID, to the home node stored for it. The data and metadata are read
 from the pending buffer and corrected. Each code word is sent as corrected,
 check bits included. A data word with an uncorrectable error is sent as read,
 with its poison bit set. ``tag`` is zero in a retry. Each declined entry is
-retried exactly once. The retry scan takes the oldest declined entry (nearest
-the retire head) that it has seen, and it sees a decline a few edges after the
-response, so two retries whose declines are sampled within eight edges of
-each other may leave in either order. The time between the decline and the
-retry is not fixed.
+retried exactly once. The retry search takes the oldest declined entry
+(nearest the retire head) that it has seen, and it sees a decline three edges
+after the response, so a retry may leave ahead of the retry of an older line
+whose decline is sampled later. Retries can leave in consecutive cycles. The
+time between the decline and the retry is not fixed.
 
 If the metadata word is uncorrectable, no write is sent. The entry is
 finished, a ``RETRY_ECC`` event reports it, and every completion record that

@@ -70,9 +70,10 @@ Module            Function
 ``tracker``       256 entries (state, node, core), response decode and checks,
                   stash credit return, response link credits
 ``retire``        retire head, two-cycle find-first of the first unfinished
-                  entry, retired-line count
-``retry``         two-cycle find-first of the oldest declined entry, buffer read
-                  request, poison and ``RETRY_ECC`` records
+                  entry, started in every cycle, retired-line count
+``retry``         copy of the declined bits, find-first of the oldest declined
+                  entry and count of waiting retries, buffer read request,
+                  poison and ``RETRY_ECC`` records
 ``secded_dec72``  (72,64) decoder with its own encoder for the syndrome,
                   single-bit correction and double-bit detection, eight
                   instances in ``retry``
@@ -269,6 +270,15 @@ configuration packet also leaves its slot empty, but this is known only after
 the header is decoded at edge 1. Its slot can therefore carry a retry but not
 a record. Its reserved link credit returns to the count when no retry takes it.
 
+``tx_sched`` books one bubble for each waiting retry or record beyond the
+slots that already take work, which are the input slot, the slot of the next
+edge and the two booked slots in flight. Bookings can therefore follow in
+every cycle, and a run of declines leaves one retry per cycle. A decline is
+counted for booking from the cycle in which its response is checked, two
+cycles before its entry can be assigned, so that the bubble reaches stage I
+as the entry becomes a candidate. A response that fails the check leaves its
+bubble empty, and the bubble's link credit returns to the count.
+
 The single-port SRAMs are written only from W. In the cycle after an empty W
 they are free, and a retry reads the buffer then. The read timing of a retry
 booked for edge ``b`` is listed below.
@@ -356,7 +366,7 @@ corrected metadata word. The check compares a response with the stored node
 and not with the current tables, so a configuration change while a request
 is outstanding cannot cause a valid response to be dropped. The core credited
 by an accept or a decline is likewise the stored core. ``RETRYING`` keeps the
-retry scan from choosing an entry again while its retry is on its way to T.
+retry search from choosing an entry again while its retry is on its way to T.
 Free entries, and entries assigned but not yet sent, read as ``FINISHED``. The
 retire head is kept from passing the newest sent entry, so the state alone
 never lets an unsent line retire.
@@ -366,8 +376,21 @@ never lets an unsent line retire.
 
 ``retire`` moves the head to the first entry that is not ``FINISHED``, found
 by a two-cycle find-first over the 256 state bits, and adds each entry it
-passes to the retired-line count. ``retry`` finds the oldest ``DECLINED``
-entry from the head in the same way. Both loops tolerate the second cycle.
+passes to the retired-line count. The search starts in every cycle from the
+head of that cycle. A result found from an older head is still right, because
+the entries that the head has passed since then stay ``FINISHED``. Admission
+and ``cpl_queue`` take the retired count from ``retire``'s registers.
+
+``retry`` registers the 256 ``DECLINED`` bits in every cycle, and adds the
+entry whose decline the tracker applied at the last edge, which the copy does
+not hold yet. The tracker marks a booked entry ``RETRYING`` two edges after
+its booking, so the entries booked at the last two edges are masked out of
+the copy. In each cycle ``retry`` searches the result for the oldest entry
+from the head twice, once as it stands and once without the current
+candidate, and ``assign_retry`` selects the result for the next edge. It also
+counts the waiting retries up to three for ``tx_sched``. A candidate is thus
+ready after every booking, and a declined entry becomes a candidate three
+edges after its response is sampled.
 
 A completion record accepted at edge ``k`` is tagged with the number of data
 lines accepted at or before edge ``k``, the line accepted at ``k`` included.
@@ -451,22 +474,59 @@ Step                                                    Edge
 ======================================================  ==================
 request sampled by the mesh                             ``a`` + 6
 decline sampled                                         ``a`` + 6 + R
+decline checked, bubble booked                          ``a`` + 7 + R
 entry marked ``DECLINED``                               ``a`` + 8 + R
-oldest declined entry found                             ``a`` + 10 + R
-bubble booked at admission, edge without accept         ``a`` + 13 + R
-retry sampled by the mesh                               ``a`` + 19 + R
-write complete sampled                                  ``a`` + 19 + 2R
-entry ``FINISHED``                                      ``a`` + 21 + 2R
-entry retired                                           ``a`` + 23 + 2R
-free entry seen by admission, next accept on it         ``a`` + 26 + 2R
+bubble at admission (edge without accept), entry a      ``a`` + 9 + R
+retry candidate
+retry sampled by the mesh                               ``a`` + 15 + R
+write complete sampled                                  ``a`` + 15 + 2R
+entry ``FINISHED``                                      ``a`` + 17 + 2R
+entry retired, free entry seen by admission             ``a`` + 19 + 2R
+next accept on the entry                                ``a`` + 21 + 2R
 ======================================================  ==================
 
-The entry is thus reused every 2R + 26 cycles. At 0.893 accepts per cycle,
-256 entries last 286.7 cycles, so 2R + 26 <= 286.7 and R is at most 130
-cycles. The round-trip limit of section 12 of the interface specification
-meets this with no spare cycle. Any stage added to the decline, retry or
-retire path lowers the round trip that the mesh must meet. No stage may
-therefore be added there without changing that requirement.
+The entry is thus reused every 2R + 21 cycles. At 0.893 accepts per cycle,
+256 entries last 286.7 cycles, so 2R + 21 <= 286.7 and R is at most 132
+cycles. The round-trip limit of 130 cycles in section 12 of the interface
+specification meets this with 5 cycles to spare. Any stage added to the
+decline, retry or retire path takes from that margin.
+
+The budget assumes declines spread over the buffer, as in the average of
+section 5.1. When declines come together, the head waits on one entry for the
+whole 2R + 21 cycles, and no completion record behind it can be released
+meanwhile. The bubbles that those records would take go to lines instead, so
+the buffer fills sooner than the average rate suggests. The retries of a run
+of declines leave one per cycle (section 3.2), so the head then moves on as
+fast as the declines arrived.
+
+The worst case is a run of declines that recurs at a period between half the
+hold and the hold itself. The head then never moves freely, and the lines
+accepted while one entry is held meet the bubbles of only one run of retries
+and of one group of records. With ``k`` declines in every ``20k`` stashes,
+that is about ``2.25k`` bubbles against the 26 that the hold leaves over 255
+accepts, which puts runs of about 7 to 11 declines at risk. The workload run
+(section 11.1) and ``make workload-patterns`` measured the throughput below
+at the mesh limits of section 12, with 5% of stashes declined, on the RTL of
+7c3058e.
+
+==========================  ============  ==========================
+Declined stashes            Throughput    Run
+==========================  ============  ==========================
+1 of every 20               402.7 Gb/s    workload run
+2 in a row of every 40      402.7 Gb/s    workload run
+16 in a row of every 320    401.4 Gb/s    workload run
+4 in a row of every 80      402.8 Gb/s    ``make workload-patterns``
+6 in a row of every 120     402.8 Gb/s    ``make workload-patterns``
+7 in a row of every 140     391.1 Gb/s    ``make workload-patterns``
+8 in a row of every 160     394.8 Gb/s    ``make workload-patterns``
+9 in a row of every 180     397.7 Gb/s    ``make workload-patterns``
+10 in a row of every 200    400.0 Gb/s    ``make workload-patterns``
+12 in a row of every 240    402.8 Gb/s    ``make workload-patterns``
+32 in a row of every 640    402.5 Gb/s    ``make workload-patterns``
+==========================  ============  ==========================
+
+Runs of 7 to 9 declines therefore miss 400 Gb/s at a round trip of 130
+cycles. Meeting them would need about 10 cycles less hold, or more entries.
 
 5.4 Completion store
 --------------------
