@@ -43,9 +43,12 @@ module retry
   // Find-first helpers
   // --------------------------------------------------------------------------
 
-  // Oldest set bit counted from the head
+  // Oldest set bit counted from the head, given as the groups past it, its
+  // own group and the bits of that group from it on
   function automatic logic [ENTRY_W-1:0] oldest(input logic [ENTRIES-1:0] bits,
-                                               input logic [ENTRY_W-1:0] from);
+                                               input logic [GROUPS-1:0]  past_head,
+                                               input logic [GROUPS-1:0]  head_group,
+                                               input logic [15:0]        in_group);
     logic [GROUPS-1:0] group_after;
     logic [GROUPS-1:0] group_any;
     logic [3:0]        first_after [GROUPS];
@@ -54,13 +57,7 @@ module retry
     logic [3:0]        group;
 
     for (int g = 0; g < GROUPS; g++) begin
-      if (g > int'(from[ENTRY_W-1:4])) begin
-        from_head = 16'hffff;
-      end else if (g == int'(from[ENTRY_W-1:4])) begin
-        from_head = 16'hffff << from[3:0];
-      end else begin
-        from_head = 16'h0000;
-      end
+      from_head      = past_head[g] ? 16'hffff : (head_group[g] ? in_group : 16'h0000);
       group_after[g] = |(bits[16 * g +: 16] & from_head);
       group_any[g]   = |bits[16 * g +: 16];
       first_after[g] = first_set16(bits[16 * g +: 16] & from_head);
@@ -123,6 +120,24 @@ module retry
   assign waiting_left = waiting & ~one_hot256(candidate_entry);
 
   // --------------------------------------------------------------------------
+  // Head for the search
+  // --------------------------------------------------------------------------
+
+  // The search counts age from the head one edge old, to keep the head's
+  // decode out of the search. The entries that the head passed at that edge
+  // are free and cannot be declined again within a round trip, so declined
+  // entries keep their order.
+  logic [GROUPS-1:0] past_head;
+  logic [GROUPS-1:0] head_group;
+  logic [15:0]       in_group;
+
+  always_ff @(posedge clk) begin
+    past_head  <= {GROUPS{1'b1}} << head[ENTRY_W-1:4] << 1;
+    head_group <= GROUPS'(1) << head[ENTRY_W-1:4];
+    in_group   <= 16'hffff << head[3:0];
+  end
+
+  // --------------------------------------------------------------------------
   // Candidate for the next edge
   // --------------------------------------------------------------------------
 
@@ -133,20 +148,13 @@ module retry
   logic [3:0]         count;
   logic [1:0]         count_kept;
   logic [1:0]         count_left;
-  logic               gen_kept;
-  logic               gen_left;
 
-  assign oldest_kept = oldest(waiting, head);
-  assign oldest_left = oldest(waiting_left, head);
+  assign oldest_kept = oldest(waiting, past_head, head_group, in_group);
+  assign oldest_left = oldest(waiting_left, past_head, head_group, in_group);
   assign count       = count_to_four(waiting);
 
   assign count_kept = count[2] ? 2'd3 : (count[1] ? 2'd2 : (count[0] ? 2'd1 : 2'd0));
   assign count_left = count[3] ? 2'd3 : (count[2] ? 2'd2 : (count[1] ? 2'd1 : 2'd0));
-
-  // The generation of an outstanding entry follows from the allocation
-  // pointer: entries below it were assigned in its current lap.
-  assign gen_kept = (oldest_kept < alloc_tail[ENTRY_W-1:0]) ? alloc_tail[ENTRY_W] : !alloc_tail[ENTRY_W];
-  assign gen_left = (oldest_left < alloc_tail[ENTRY_W-1:0]) ? alloc_tail[ENTRY_W] : !alloc_tail[ENTRY_W];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -166,9 +174,13 @@ module retry
   assign booking_sum   = 3'(candidate_count) + 3'(decline_offered) + 3'(decline_seen);
   assign booking_count = (booking_sum > 3'd3) ? 2'd3 : booking_sum[1:0];
 
+  // The generation of an outstanding entry follows from the allocation
+  // pointer: entries below it were assigned in its current lap. It stays
+  // the same while the entry is outstanding, so it is taken at the booking.
+  assign candidate_gen = (candidate_entry < alloc_tail[ENTRY_W-1:0]) ? alloc_tail[ENTRY_W] : !alloc_tail[ENTRY_W];
+
   always_ff @(posedge clk) begin
     candidate_entry <= assign_retry ? oldest_left : oldest_kept;
-    candidate_gen   <= assign_retry ? gen_left : gen_kept;
     booked_entry[0] <= candidate_entry;
     booked_entry[1] <= booked_entry[0];
   end
