@@ -25,11 +25,13 @@ verifier in the ``make model`` run recorded here.
 ==================  =============================================  ==========  ============  ========
 Model               Size                                           States      Rules fired   Time
 ==================  =============================================  ==========  ============  ========
-``stash_messages``  2 entries, 1 generation bit, 2 line            2,206,408   10,932,278    107 s
+``stash_messages``  2 entries, 1 generation bit, 2 line            2,206,408   10,932,278    105 s
                     addresses, 1 record, stash limit 1, 2
                     request link credits, 2 cores, 1 home slice
-``stash_pipeline``  3 entries, 2 record slots, stash limit 1,      1,031,557   9,913,688     173 s
-                    2 request link credits, 4-edge credit return
+``stash_pipeline``  3 entries, 2 record slots with one record      645,457     6,018,160     106 s
+                    waiting, stash limit 1, 2 request link
+                    credits, stash credit return 2 edges after
+                    the response check
 ==================  =============================================  ==========  ============  ========
 
 Both runs end with ``No error found``. About two thirds of each run time is
@@ -136,9 +138,10 @@ The model leaves out the following, to stay within five minutes:
 
 One rule is one rising ``clk`` edge. Its parameters are the inputs at that
 edge: line valid, completion record valid, a request credit pulse, and at
-most one response, naming the entry and whether a stash is accepted. Every
-register is loaded from the values before the edge, so each rule first takes
-a copy of the old state.
+most one response in the tracker's check register. A response names the
+entry and whether a stash is accepted, or is a stray decline that fails the
+check. Every register is loaded from the values before the edge, so each
+rule first takes a copy of the old state.
 
 The timing follows the plan's pipeline, with a line accepted at edge 0. The
 table below gives what the model does at each edge, counted from the edge at
@@ -148,23 +151,53 @@ which a line is accepted or a bubble is booked.
 Edge  Line                    Retry bubble (booked at edge 0)
 ====  ======================  ================================================
 0     accepted into I         ``dma_line_ready`` low, link credit reserved
-1     S, credit check         bubble in I
-2     W, entry assigned,      bubble in S
+1     S, credit check         bubble in I, takes the retry candidate
+2     W, entry assigned,      retry in S, its entry masked in the search
       stash count updated
-3     X1                      bubble in W, buffer not written
-4     X2                      read address taken, W must still hold the bubble
+3     X1                      retry in W, buffer not written
+4     X2                      read address taken while W holds the retry,
+                              entry marked RETRYING in the tracker
 5     T                       read data captured beside the macros
-6     sampled by the mesh     data selected into T in the bubble's slot
+6     sampled by the mesh     data selected into T in the retry's slot
 ====  ======================  ================================================
 
-A completion record bubble is read from the record store while it is in S
-and loads W at edge 3. ``dma_cpl_ready`` is low for the edge whose record
-write would fall in that read cycle. A stash credit returned by a response
-sampled at edge r is applied to the count at edge r + 4, so that a line
-accepted at edge a sees exactly the returns of responses sampled at or before
-a - 3 (interface section 5.1). The retire find-first is started at every
-edge and applied one edge later, as an absolute index. The retry find-first
-takes two edges and holds one entry at a time.
+The response in the check register was sampled from the mesh two edges
+before the edge that applies it. For a response sampled at edge r, a stash
+credit it returns reaches the count at edge r + 4, so that a line accepted
+at edge a sees exactly the returns of responses sampled at or before a - 3
+(interface section 5.1). A response can be applied at the edge after the
+mesh samples its request, two edges sooner than the block allows.
+
+An entry is booked for a retry when an open slot in I takes it, and its
+state changes from DECLINED to RETRYING two edges later, as the slot leaves
+W. The retry unit therefore loads a copy of the tracker's declined bits at
+every edge with the entries booked at the last two edges masked. The entry
+whose decline was applied at the last edge is added to the set searched,
+because the copy does not hold it yet. At every edge the oldest entry from
+the retire head is found both with and without the current candidate, and
+the booking at that edge selects between them, so that a new candidate is
+ready after every booking. The number of retries waiting is counted up to
+three.
+
+Slots are booked and filled as in ``tx_sched``. A slot in I that holds no
+line takes a waiting retry, or else the oldest record once its tag has been
+reached. A booked slot takes any work that is there. A slot that was not
+booked takes work only if more link credits are held than ``dma_line_ready``
+can claim, and only work beyond what the slot booked at the last edge will
+take. A bubble is booked at an edge when more work waits than the slots
+already taking work will take, which are the slot in I and the slot entering
+I at that edge unless a line is accepted into it. One bubble can be booked
+at every edge, so bookings follow back to back while work waits. The work
+counted for booking includes a decline in the check register and the decline
+applied at the last edge. The bubble for a decline sampled at edge r
+therefore reaches I at r + 3, the edge at which its entry becomes a
+candidate. A booked slot that finds no work, as after a stray decline, is
+left empty and its link credit returns to the count.
+
+A record is read from the record store while its slot is in S, and
+``dma_cpl_ready`` is low for the edge whose record write would fall in that
+read cycle. The retire find-first is started at every edge and applied one
+edge later, as an absolute index.
 
 3.2 Properties
 --------------
@@ -178,8 +211,13 @@ Property                          Check
 One sender per slot               a line is never accepted in a booked bubble,
                                   and retry data reaches T only in its own
                                   bubble, never beside a line or record
+Retry booking                     an entry is booked for a retry only while
+                                  it is declined, and never again while its
+                                  retry is in the pipeline or waits for a
+                                  response
 Retry read                        the buffer is read only in the cycle in
-                                  which W holds the retry's bubble
+                                  which W holds the retry, two edges after
+                                  its entry was booked
 Latency                           every flit is sampled six edges after
                                   entering I
 Retirement                        only finished and delivered entries are
@@ -194,18 +232,35 @@ Record store                      never written and read in one cycle, and a
 ================================  ============================================
 
 The latency check cannot fail in this model, because no stage stalls. It is
-kept so that any stall added later is caught.
+kept so that any stall added later is caught. The check that a bubble is
+booked only with a link credit repeats the credit term of the booking rule
+of ``tx_sched`` and is kept for the same reason.
 
 3.3 Left out
 ------------
 
 The pipeline model is cut down as follows:
 
-- three entries instead of four. At four entries the search passed 8.8
-  million states in 231 s and was stopped, with its liveness pass still to
-  come;
-- responses are always expected ones. Duplicates, late responses and
-  resets are covered by the message model only;
+- three entries instead of four. At four entries the search passed 4.46
+  million states in 281 s and was stopped by the 300-second limit, with its
+  liveness pass still to come;
+- one completion record waiting at a time. The DMA offers a record only
+  while no other record waits for release. Without this bound the search
+  explores 2,855,833 states in 238 s with the liveness property removed,
+  which leaves no time for the liveness pass. A record can still be
+  offered in the cycle in which the one before it is read, so the record
+  store check is exercised;
+- a third retry in flight. With two request link credits no more than two
+  slots hold work at once. The retry count never reaches three in the run,
+  so the third booked slot that ``tx_sched`` provides for is not used. Two
+  retries waiting, booked in consecutive cycles and in flight together, are
+  reached (section 4);
+- unexpected responses other than the stray decline, which changes no
+  entry but is counted for booking. Duplicates, late responses and resets
+  are covered by the message model only;
+- the ``record_candidate`` register of ``cpl_queue``. A record is taken as
+  a candidate from the record store and the retired count directly, one
+  edge before ``cpl_queue`` reports it;
 - configuration bubbles, error injection and the retry holding register;
 - data values. Data is checked in the message model.
 
@@ -213,8 +268,8 @@ The pipeline model is cut down as follows:
 ==========================
 
 Each model was run once on a scratch copy with one rule broken, to show that
-its checks can fail. The copies and logs stay under ``build/model/``. The
-results are listed below.
+its checks can fail. The copies and their logs are kept outside the
+repository. The results are listed below.
 
 ==================  ==============================  =========================================
 Model               Change                          Result
@@ -227,7 +282,10 @@ Model               Change                          Result
 ``stash_messages``  stash source compared with the  "response to the awaited request dropped"
                     core's current node             after 293 states
 ``stash_pipeline``  ``dma_line_ready`` not          "line accepted without a link credit"
-                    withheld for a bubble           after 37 states
+                    withheld for a bubble           after 91 states
+``stash_pipeline``  entry booked two edges before   "entry booked for retry twice" after
+                    not masked in the copy of the   8,035 states
+                    declined bits
 ==================  ==============================  =========================================
 
 The quiet-time trace runs as follows. Address A is stashed to entry 0 and
@@ -237,10 +295,45 @@ response dropped. A new line to B is accepted into entry 0, stashed and
 accepted, and then the stale write of B reaches the home slice, which
 replaces the newer data in the core.
 
-The pipeline trace runs as follows. A completion record is accepted at the
-second edge with one link credit held, and its bubble is booked at the third
-edge, taking that credit. ``dma_line_ready`` stays high, and the line offered
+The first pipeline trace runs as follows. Two link credits arrive and
+``dma_line_ready`` rises. At the third edge a line is accepted while a stray
+decline is in the check register, and a bubble is booked for the decline
+with the second credit. ``dma_line_ready`` stays high, and the line offered
 at the fourth edge is accepted with no credit left.
+
+The second pipeline trace begins as follows:
+
+::
+
+   The following is the error trace for the error:
+
+           Assertion failed: /var/cache/stash_engine/model_work/broken/mask/stash_pipeline.m:486.7-490.38: entry booked for retry twice
+
+The stash of entry 0 is declined, a link credit returns, and entry 0 becomes
+the candidate and is taken by a free slot at the next edge. Two edges later
+the tracker marks it RETRYING, but the copy of the declined bits loaded at
+that edge is taken from the state before it, and without the mask it holds
+entry 0 again. Entry 0 becomes the candidate a second time while its first
+retry is in X2, and the next free slot takes it.
+
+Each situation below was made a failing check in a scratch copy of the
+pipeline model, to show that the run reaches it. The state counts vary a
+little from run to run, because two threads share the search.
+
+===============================================  =============================
+Situation                                        Result
+===============================================  =============================
+two retries in the pipeline at once              reached after 22,827 states
+retries booked in consecutive cycles             reached after 29,660 states
+two retries waiting                              reached after 7,156 states
+three retries waiting                            not reached (645,457 states)
+bubble booked from a decline in the check alone  reached after 20 states
+retry taken by the bubble booked from its check  reached after 1,726 states
+booked bubble left empty after a stray decline   reached after 82 states
+retry taken by a slot that was not booked        reached after 260 states
+retry booked while a record is a candidate       reached after 506 states
+record offered while the one before it is read   reached after 31 states
+===============================================  =============================
 
 5. Findings
 ===========
@@ -279,11 +372,13 @@ A retire can free several entries at one edge, so the retired count can pass
 a record's tag without ever equalling it. The model keeps line counts and
 tags modulo twice the number of entries and releases the oldest record once
 the retired count is at most ``ENTRIES`` - 1 past its tag. A copy that
-compares for equality was run and stopped after 9.1 million states with its
-liveness pass unfinished, so the stall this predicts was not shown by a
-trace. A copy with counts modulo ``ENTRIES`` released a record at the edge after
-it was accepted, with its one earlier line still outstanding ("record
-released before every earlier line retired", after 91 states).
+compares for equality reaches a retired count past a waiting record's tag,
+yet ends with ``No error found`` (819,349 states in 143 s). The record is
+released only once later lines bring the retired count round to its tag
+again, which keeps quiescence reachable, so the liveness check cannot show
+this stall. A copy with counts modulo ``ENTRIES`` released a record at the
+edge after it was accepted, with its one earlier line still outstanding
+("record released before every earlier line retired", after 48 states).
 
 6. Decisions
 ============
@@ -297,16 +392,21 @@ Point                                  Choice in the models
 Source checked for a response          node of the entry's last request, kept per entry
 Width of line counts and record tags   modulo 2 x ``ENTRIES`` (9 bits at 256 entries)
 Record release test                    retired count 0 to ``ENTRIES`` - 1 past the tag
-Retry selection                        one retry in flight, the entry held from the scan
-                                       until its flit is in T, and no new scan meanwhile
-Booking priority                       a retry bubble before a record bubble
+Retry selection                        oldest declined entry not yet booked, counted from
+                                       the retire head and found at every edge for both
+                                       outcomes of that edge's booking, so that a retry
+                                       can be booked in every cycle
+Retry bubble booking                   one bubble for each retry waiting beyond the slots
+                                       already taking work, counting a decline from its
+                                       response check
+Booking priority                       an open slot takes a retry before a record
 Ready computation                      ``dma_line_ready`` and ``dma_cpl_ready`` assume a
                                        handshake at the current edge, and ignore credits
                                        and retirements arriving at it
 Record store slot                      freed when the record is read into W
 Record with no new line                accepted, and released as soon as it is oldest
-Entry state while a retry is booked    leaves the declined state at booking, so the scan
-                                       cannot pick it again
+Entry state while a retry is booked    declined until its slot leaves W, two edges after
+                                       the booking, and masked in the search until then
 =====================================  ====================================================
 
 7. Running

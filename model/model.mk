@@ -25,7 +25,7 @@ $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 # error trace, a crash or a run past MODEL_TIMEOUT seconds fails it.
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	rm -f $@
-	timeout $(MODEL_TIMEOUT) ./$< > $@.run 2>&1 || { tail -n 60 $@.run; exit 1; }
+	timeout $(MODEL_TIMEOUT) $(abspath $<) > $@.run 2>&1 || { tail -n 60 $@.run; exit 1; }
 	grep -q 'No error found' $@.run || { tail -n 20 $@.run; exit 1; }
 	mv $@.run $@
 	grep -E 'states, .* rules fired' $@

@@ -12,8 +12,10 @@ const
   SLOTS        : 2;     -- completion record slots
   REQ_CREDITS  : 2;     -- request link credits
   STASH_LIMIT  : 1;     -- stash credit limit of the one core
-  RETURN_DEPTH : 4;     -- stash credit return, response edge to count update
+  RETURN_DEPTH : 2;     -- stash credit return, check edge to count update
+  RETRY_LIMIT  : 3;     -- retries waiting are counted up to this
   NO_RESPONSE  : ENTRIES;
+  STRAY        : ENTRIES + 1;   -- a decline that fails the check
 
   -- pipeline stages, loaded at edges 0 to 5 of a line
   STAGE_I      : 0;
@@ -29,16 +31,18 @@ const
 
 type
   entry_t    : 0..ENTRIES-1;
-  response_t : 0..ENTRIES;
+  response_t : 0..ENTRIES+1;
   count_t    : 0..COUNT_MOD-1;
   used_t     : 0..ENTRIES;
   slot_t     : 0..SLOTS-1;
   stage_t    : 0..5;
-  timer_t    : 0..6;
+  waiting_t  : 0..RETRY_LIMIT;
+  entries_t  : array [entry_t] of boolean;
 
-  kind_t     : enum { EMPTY, LINE, RETRY, COMPLETION };
+  -- BUBBLE is a booked slot in I that has not been given its work yet
+  kind_t     : enum { EMPTY, BUBBLE, LINE, RETRY, COMPLETION };
   state_t    : enum { FREE, STASH_PIPE, STASH_WAIT, WRITE_PIPE, WRITE_WAIT,
-                      DECLINED, RETRY_BOOKED, RETRY_WAIT, FINISHED };
+                      DECLINED, RETRYING, RETRY_WAIT, FINISHED };
   slot_state_t : enum { UNUSED, WAITING, BOOKED };
 
   -- age is checker state
@@ -62,46 +66,50 @@ type
 
 var
   -- ingress and issue
-  pipe           : array [stage_t] of flit_t;
-  line_ready     : boolean;
-  cpl_ready      : boolean;
-  accepted       : count_t;
-  allocated      : count_t;
+  pipe             : array [stage_t] of flit_t;
+  line_ready       : boolean;
+  cpl_ready        : boolean;
+  accepted         : count_t;
+  allocated        : count_t;
 
   -- steer
-  stash_count    : 0..STASH_LIMIT;
-  returns        : array [0..RETURN_DEPTH-1] of boolean;
+  stash_count      : 0..STASH_LIMIT;
+  returns          : array [0..RETURN_DEPTH-1] of boolean;
 
   -- tracker and retire
-  state          : array [entry_t] of state_t;
-  retired        : count_t;
-  retire_next    : count_t;
+  state            : array [entry_t] of state_t;
+  decline_seen     : boolean;
+  decline_entry    : entry_t;
+  retired          : count_t;
+  retire_next      : count_t;
 
   -- retry
-  scan_valid     : boolean;
-  scan_entry     : entry_t;
-  retry_valid    : boolean;
-  retry_entry    : entry_t;
-  retry_booked   : boolean;
-  retry_timer    : timer_t;
-  capture_valid  : boolean;
-  capture_entry  : entry_t;
+  declined         : entries_t;
+  booked_valid     : array [0..1] of boolean;
+  booked_entry     : array [0..1] of entry_t;
+  candidate_count  : waiting_t;
+  candidate_entry  : entry_t;
+
+  -- pend_buf
+  read_valid       : boolean;
+  read_entry       : entry_t;
+  capture_valid    : boolean;
+  capture_entry    : entry_t;
 
   -- cpl_queue
-  records        : array [slot_t] of record_t;
-  cpl_write      : slot_t;
-  cpl_book       : slot_t;
+  records          : array [slot_t] of record_t;
+  cpl_write        : slot_t;
+  cpl_book         : slot_t;
 
   -- tx_sched
-  credits        : 0..REQ_CREDITS;
-  booked_kind    : kind_t;
-  booked_slot    : slot_t;
+  credits          : 0..REQ_CREDITS;
+  book_next        : boolean;
 
   -- mesh
-  mesh_owed      : 0..REQ_CREDITS;
+  mesh_owed        : 0..REQ_CREDITS;
 
   -- checker
-  delivered      : array [entry_t] of boolean;
+  delivered        : array [entry_t] of boolean;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -117,6 +125,34 @@ end;
 function tag_reached(tag : count_t; count : count_t) : boolean;
 begin
   return distance(count, tag) < ENTRIES;
+end;
+
+function members(set : entries_t) : used_t;
+var n : used_t;
+begin
+  n := 0;
+  for e : entry_t do
+    if set[e] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Oldest member counted from the retire head
+function oldest(set : entries_t; head : entry_t) : entry_t;
+var found : boolean;
+    first : entry_t;
+begin
+  found := false;
+  first := head;
+  for k := 0 to ENTRIES - 1 do
+    if !found & set[(head + k) % ENTRIES] then
+      first := (head + k) % ENTRIES;
+      found := true;
+    endif;
+  endfor;
+  return first;
 end;
 
 function stashes_out() : 0..ENTRIES+RETURN_DEPTH;
@@ -145,7 +181,7 @@ begin
       n := n + 1;
     endif;
   endfor;
-  if booked_kind != EMPTY then
+  if book_next then
     n := n + 1;
   endif;
   return n;
@@ -157,8 +193,9 @@ begin
        & forall s : stage_t do pipe[s].kind = EMPTY endforall
        & forall r : slot_t do records[r].state = UNUSED endforall
        & forall d : 0..RETURN_DEPTH-1 do !returns[d] endforall
-       & !scan_valid & !retry_valid & !capture_valid & booked_kind = EMPTY
-       & retire_next = retired;
+       & forall e : entry_t do !declined[e] endforall
+       & candidate_count = 0 & !decline_seen & !read_valid & !capture_valid
+       & !book_next & retire_next = retired;
 end;
 
 procedure empty_flit(var f : flit_t);
@@ -187,18 +224,24 @@ begin
   endfor;
 
   for e : entry_t do
-    state[e] := FREE;
+    state[e]    := FREE;
+    declined[e] := false;
     undefine delivered[e];
   endfor;
+  decline_seen := false;
+  undefine decline_entry;
   retired     := 0;
   retire_next := 0;
 
-  scan_valid    := false;
-  undefine scan_entry;
-  retry_valid   := false;
-  undefine retry_entry;
-  retry_booked  := false;
-  undefine retry_timer;
+  for k := 0 to 1 do
+    booked_valid[k] := false;
+    undefine booked_entry[k];
+  endfor;
+  candidate_count := 0;
+  undefine candidate_entry;
+
+  read_valid    := false;
+  undefine read_entry;
   capture_valid := false;
   undefine capture_entry;
 
@@ -209,10 +252,9 @@ begin
   cpl_write := 0;
   cpl_book  := 0;
 
-  credits     := 0;
-  booked_kind := EMPTY;
-  undefine booked_slot;
-  mesh_owed   := REQ_CREDITS;
+  credits   := 0;
+  book_next := false;
+  mesh_owed := REQ_CREDITS;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -220,50 +262,105 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- Every register below is loaded at one edge from the values it had before
--- it, so each step reads the copies taken at the top of the rule.
+-- it, so each step reads the copies taken at the top of the rule. The
+-- response is the one in the tracker's check register, and its verdict is
+-- applied at this edge.
+--
+-- The DMA offers a completion record only while no other record waits for
+-- release, which keeps the search within the run limit.
 ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
         response : response_t; take : boolean do
   rule "clock edge"
     (!credit_pulse | mesh_owed > 0)
+    & (!cpl_valid | forall r : slot_t do records[r].state != WAITING endforall)
     & (response = NO_RESPONSE & take
-       | response != NO_RESPONSE
+       | response = STRAY & !take
+       | response < NO_RESPONSE
          & (state[response] = STASH_WAIT
             | (state[response] = WRITE_WAIT | state[response] = RETRY_WAIT) & take))
   ==>
-  var old_pipe      : array [stage_t] of flit_t;
-      old_state     : array [entry_t] of state_t;
-      old_retired   : count_t;
-      old_credits   : 0..REQ_CREDITS;
-      old_ready     : boolean;
-      old_cpl_ready : boolean;
-      old_stash     : 0..STASH_LIMIT;
-      old_return    : boolean;
-      old_records   : array [slot_t] of record_t;
-      old_retry     : boolean;
-      old_booked    : boolean;
-      line_accept   : boolean;
-      cpl_accept    : boolean;
-      freed         : used_t;
-      first_open    : count_t;
-      found         : boolean;
-      e             : entry_t;
-      stash         : boolean;
-      book          : kind_t;
-      used_old      : used_t;
-      slots_used    : 0..SLOTS;
-      reserve       : 0..1;
+  var old_pipe          : array [stage_t] of flit_t;
+      old_state         : array [entry_t] of state_t;
+      old_retired       : count_t;
+      old_credits       : 0..REQ_CREDITS;
+      old_ready         : boolean;
+      old_cpl_ready     : boolean;
+      old_stash         : 0..STASH_LIMIT;
+      old_return        : boolean;
+      old_records       : array [slot_t] of record_t;
+      old_cpl_book      : slot_t;
+      record_candidate  : boolean;
+      old_book          : boolean;
+      old_seen          : boolean;
+      old_seen_entry    : entry_t;
+      old_declined      : entries_t;
+      old_booked        : array [0..1] of boolean;
+      old_booked_entry  : array [0..1] of entry_t;
+      old_count         : waiting_t;
+      old_candidate     : entry_t;
+      old_read          : boolean;
+      old_read_entry    : entry_t;
+      old_capture       : boolean;
+      old_capture_entry : entry_t;
+      line_accept       : boolean;
+      cpl_accept        : boolean;
+      decline_offered   : boolean;
+      freed             : used_t;
+      first_open        : count_t;
+      found             : boolean;
+      e                 : entry_t;
+      stash             : boolean;
+      work              : 0..RETRY_LIMIT+1;
+      booking           : 0..RETRY_LIMIT+2;
+      work_ahead        : 0..RETRY_LIMIT+1;
+      booked_input      : boolean;
+      assign_any        : boolean;
+      assign_retry      : boolean;
+      assign_record     : boolean;
+      base              : 0..REQ_CREDITS;
+      book              : boolean;
+      waiting           : entries_t;
+      search            : entries_t;
+      waiting_count     : used_t;
+      used_old          : used_t;
+      slots_used        : 0..SLOTS;
+      reserve           : 0..1;
   begin
-    old_pipe      := pipe;
-    old_state     := state;
-    old_retired   := retired;
-    old_credits   := credits;
-    old_ready     := line_ready;
-    old_cpl_ready := cpl_ready;
-    old_stash     := stash_count;
-    old_return    := returns[RETURN_DEPTH - 1];
-    old_records   := records;
-    old_retry     := retry_valid;
-    old_booked    := retry_booked;
+    old_pipe          := pipe;
+    old_state         := state;
+    old_retired       := retired;
+    old_credits       := credits;
+    old_ready         := line_ready;
+    old_cpl_ready     := cpl_ready;
+    old_stash         := stash_count;
+    old_return        := returns[RETURN_DEPTH - 1];
+    old_records       := records;
+    old_cpl_book      := cpl_book;
+    old_book          := book_next;
+    old_seen          := decline_seen;
+    old_declined      := declined;
+    old_booked        := booked_valid;
+    old_booked_entry  := booked_entry;
+    old_count         := candidate_count;
+    old_read          := read_valid;
+    old_capture       := capture_valid;
+    used_old          := distance(accepted, old_retired);
+    undefine old_seen_entry;
+    undefine old_candidate;
+    undefine old_read_entry;
+    undefine old_capture_entry;
+    if decline_seen then
+      old_seen_entry := decline_entry;
+    endif;
+    if candidate_count != 0 then
+      old_candidate := candidate_entry;
+    endif;
+    if read_valid then
+      old_read_entry := read_entry;
+    endif;
+    if capture_valid then
+      old_capture_entry := capture_entry;
+    endif;
 
     -- mesh samples T
     if old_pipe[STAGE_T].kind != EMPTY then
@@ -280,7 +377,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
           endif;
         case RETRY:
           e := old_pipe[STAGE_T].entry;
-          assert state[e] = RETRY_BOOKED "retry sent for an entry not booked";
+          assert state[e] = RETRYING "retry sent for an entry not booked";
           state[e] := RETRY_WAIT;
       endswitch;
     endif;
@@ -288,15 +385,17 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     -- mesh link credit
     if credit_pulse then
       mesh_owed := mesh_owed - 1;
-      credits   := credits + 1;
     endif;
 
-    -- response from the mesh
+    -- response check
     for d := RETURN_DEPTH - 1 to 1 by -1 do
       returns[d] := returns[d - 1];
     endfor;
     returns[0] := false;
-    if response != NO_RESPONSE then
+    decline_offered := response = STRAY;
+    decline_seen    := false;
+    undefine decline_entry;
+    if response < NO_RESPONSE then
       e := response;
       switch old_state[e]
         case STASH_WAIT:
@@ -307,6 +406,9 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
             state[e] := FINISHED;
           else
             state[e] := DECLINED;
+            decline_offered := true;
+            decline_seen    := true;
+            decline_entry   := e;
           endif;
         case WRITE_WAIT, RETRY_WAIT:
           assert !delivered[e] "line delivered twice";
@@ -359,77 +461,137 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     endfor;
     retire_next := first_open;
 
-    -- retry find-first on the old table, one entry in flight at a time
-    if scan_valid then
-      retry_valid  := true;
-      retry_entry  := scan_entry;
-      scan_valid   := false;
-      undefine scan_entry;
-    elsif !retry_valid then
-      for k := ENTRIES - 1 to 0 by -1 do
-        if k < distance(allocated, old_retired)
-           & old_state[(old_retired + k) % ENTRIES] = DECLINED then
-          scan_valid := true;
-          scan_entry := (old_retired + k) % ENTRIES;
-        endif;
-      endfor;
+    -- tracker marks the retry in W
+    if old_pipe[STAGE_W].kind = RETRY then
+      state[old_pipe[STAGE_W].entry] := RETRYING;
     endif;
 
-    -- retry read and capture, timed from the booking edge
-    if retry_booked then
-      retry_timer := retry_timer + 1;
-      if retry_timer = 4 then
-        assert old_pipe[STAGE_W].kind = RETRY & old_pipe[STAGE_W].entry = retry_entry
-          "retry read in a cycle that writes the buffer";
-      endif;
-      if retry_timer = 5 then
-        capture_valid := true;
-        capture_entry := retry_entry;
-      endif;
+    -- work for the slot in I
+    record_candidate := old_records[old_cpl_book].state = WAITING
+                      & tag_reached(old_records[old_cpl_book].tag, old_retired);
+    work := old_count + (record_candidate ? 1 : 0);
+    booked_input := old_pipe[STAGE_I].kind = BUBBLE;
+    if old_pipe[STAGE_I].kind = LINE | work = 0 then
+      assign_any := false;
+    elsif booked_input then
+      assign_any := true;
+    else
+      assign_any := old_credits > (old_ready ? 1 : 0) & work > (old_book ? 1 : 0);
+    endif;
+    assign_retry  := assign_any & old_count != 0;
+    assign_record := assign_any & old_count = 0;
+
+    if assign_retry then
+      e := old_candidate;
+      assert old_state[e] != RETRYING & old_state[e] != RETRY_WAIT
+             & !exists s : stage_t do
+                  old_pipe[s].kind = RETRY & old_pipe[s].entry = e
+                endexists
+        "entry booked for retry twice";
+      assert old_state[e] = DECLINED "retry slot for an entry not declined";
+    endif;
+    if assign_record then
+      assert old_records[old_cpl_book].remaining = 0
+        "record released before every earlier line retired";
     endif;
 
     -- slot booking
-    used_old := distance(accepted, old_retired);
-    reserve  := old_ready ? 1 : 0;
-    book := EMPTY;
-    if old_credits >= reserve + 1 then
-      if old_retry & !old_booked then
-        book := RETRY;
-      elsif old_records[cpl_book].state = WAITING
-            & tag_reached(old_records[cpl_book].tag, old_retired) then
-        book := COMPLETION;
-      endif;
+    line_accept := old_ready & line_valid;
+    booking := old_count + (decline_offered ? 1 : 0) + (old_seen ? 1 : 0);
+    if booking > RETRY_LIMIT then
+      booking := RETRY_LIMIT;
     endif;
+    work_ahead := booking + (record_candidate ? 1 : 0);
+    base := old_credits - ((assign_any & !booked_input) ? 1 : 0)
+                        + ((booked_input & !assign_any) ? 1 : 0);
+    book := work_ahead > (assign_any ? 1 : 0) + (line_accept ? 0 : 1)
+          & base > (line_accept ? 1 : 0);
+
+    -- link credits
+    credits := base;
+    if line_accept then
+      assert credits >= 1 "line accepted without a link credit";
+      credits := credits - 1;
+    endif;
+    if book then
+      assert credits >= 1 "bubble booked without a link credit";
+      credits := credits - 1;
+    endif;
+    if credit_pulse then
+      credits := credits + 1;
+    endif;
+    book_next := book;
 
     -- ingress handshakes
-    line_accept := old_ready & line_valid;
-    cpl_accept  := old_cpl_ready & cpl_valid;
+    cpl_accept := old_cpl_ready & cpl_valid;
     if line_accept then
-      assert old_credits >= 1 "line accepted without a link credit";
-      credits  := credits - 1;
       accepted := (accepted + 1) % COUNT_MOD;
     endif;
     assert distance(accepted, retired) <= ENTRIES "line accepted without a free entry";
+
+    -- retry search over both outcomes of this edge's booking
+    for x : entry_t do
+      waiting[x] := old_declined[x] & !(old_booked[0] & old_booked_entry[0] = x)
+                  | old_seen & old_seen_entry = x;
+    endfor;
+    waiting_count := members(waiting);
+    search := waiting;
+    if assign_retry then
+      search[old_candidate] := false;
+      waiting_count := (waiting_count > 0) ? waiting_count - 1 : 0;
+    endif;
+    candidate_count := (waiting_count > RETRY_LIMIT) ? RETRY_LIMIT : waiting_count;
+    if candidate_count != 0 then
+      candidate_entry := oldest(search, old_retired % ENTRIES);
+    else
+      undefine candidate_entry;
+    endif;
+
+    -- copy of the declined bits, the last two bookings masked
+    for x : entry_t do
+      declined[x] := old_state[x] = DECLINED
+                   & !(old_booked[0] & old_booked_entry[0] = x)
+                   & !(old_booked[1] & old_booked_entry[1] = x);
+    endfor;
+    booked_valid[1] := old_booked[0];
+    booked_valid[0] := assign_retry;
+    undefine booked_entry;
+    if old_booked[0] then
+      booked_entry[1] := old_booked_entry[0];
+    endif;
+    if assign_retry then
+      booked_entry[0] := old_candidate;
+    endif;
+
+    -- buffer read two edges after the booking, capture one edge later
+    if old_booked[1] then
+      assert old_pipe[STAGE_W].kind = RETRY & old_pipe[STAGE_W].entry = old_booked_entry[1]
+        "retry read in a cycle that writes the buffer";
+    endif;
+    read_valid    := old_booked[1];
+    capture_valid := old_read;
+    undefine read_entry;
+    undefine capture_entry;
+    if old_booked[1] then
+      read_entry := old_booked_entry[1];
+    endif;
+    if old_read then
+      capture_entry := old_read_entry;
+    endif;
 
     -- pipeline shift
     e := allocated % ENTRIES;
     pipe[STAGE_T] := old_pipe[STAGE_X2];
     switch old_pipe[STAGE_X2].kind
       case EMPTY:
-        assert !capture_valid | retry_timer != 6 "retry data with no slot";
+        assert !old_capture "retry data with no slot";
       case LINE, COMPLETION:
-        assert !(capture_valid & retry_timer = 6) "two senders in one slot";
+        assert !old_capture "two senders in one slot";
       case RETRY:
-        assert capture_valid & retry_timer = 6 & capture_entry = old_pipe[STAGE_X2].entry
+        assert old_capture & old_capture_entry = old_pipe[STAGE_X2].entry
           "retry slot without its data";
-        capture_valid := false;
-        undefine capture_entry;
-        retry_valid   := false;
-        retry_booked  := false;
-        undefine retry_entry;
-        undefine retry_timer;
     endswitch;
-    for s := STAGE_X2 to STAGE_S by -1 do
+    for s := STAGE_X2 to STAGE_W by -1 do
       pipe[s] := old_pipe[s - 1];
       if pipe[s].kind != EMPTY then
         pipe[s].age := old_pipe[s - 1].age + 1;
@@ -437,6 +599,26 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     endfor;
     if pipe[STAGE_T].kind != EMPTY then
       pipe[STAGE_T].age := old_pipe[STAGE_X2].age + 1;
+    endif;
+
+    -- slot contents into S
+    if old_pipe[STAGE_I].kind = LINE then
+      pipe[STAGE_S] := old_pipe[STAGE_I];
+    elsif assign_retry then
+      pipe[STAGE_S].kind  := RETRY;
+      pipe[STAGE_S].entry := old_candidate;
+      undefine pipe[STAGE_S].slot;
+    elsif assign_record then
+      pipe[STAGE_S].kind := COMPLETION;
+      undefine pipe[STAGE_S].entry;
+      pipe[STAGE_S].slot := old_cpl_book;
+      records[old_cpl_book].state := BOOKED;
+      cpl_book := (old_cpl_book + 1) % SLOTS;
+    else
+      empty_flit(pipe[STAGE_S]);
+    endif;
+    if pipe[STAGE_S].kind != EMPTY then
+      pipe[STAGE_S].age := 1;
     endif;
 
     -- entry allocation as the line leaves S
@@ -461,24 +643,19 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       undefine pipe[STAGE_I].entry;
       undefine pipe[STAGE_I].slot;
       pipe[STAGE_I].age := 0;
-    elsif booked_kind != EMPTY then
-      pipe[STAGE_I].kind := booked_kind;
-      if booked_kind = RETRY then
-        pipe[STAGE_I].entry := retry_entry;
-        undefine pipe[STAGE_I].slot;
-      else
-        undefine pipe[STAGE_I].entry;
-        pipe[STAGE_I].slot := booked_slot;
-      endif;
+    elsif old_book then
+      pipe[STAGE_I].kind := BUBBLE;
+      undefine pipe[STAGE_I].entry;
+      undefine pipe[STAGE_I].slot;
       pipe[STAGE_I].age := 0;
     else
       empty_flit(pipe[STAGE_I]);
     endif;
-    assert !(line_accept & booked_kind != EMPTY) "line accepted in a booked bubble";
+    assert !(line_accept & old_book) "line accepted in a booked bubble";
 
     -- completion record write
     if cpl_accept then
-      assert !(pipe[STAGE_S].kind = COMPLETION) "record store written and read in one cycle";
+      assert old_pipe[STAGE_S].kind != COMPLETION "record store written and read in one cycle";
       assert records[cpl_write].state = UNUSED "record slot written while in use";
       records[cpl_write].state     := WAITING;
       records[cpl_write].tag       := accepted;
@@ -486,38 +663,18 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       cpl_write := (cpl_write + 1) % SLOTS;
     endif;
 
-    -- booking takes effect
-    booked_kind := book;
-    undefine booked_slot;
-    if book != EMPTY then
-      assert credits >= 1 "bubble booked without a link credit";
-      credits := credits - 1;
-    endif;
-    if book = RETRY then
-      retry_booked := true;
-      retry_timer  := 0;
-      state[retry_entry] := RETRY_BOOKED;
-    endif;
-    if book = COMPLETION then
-      assert old_records[cpl_book].remaining = 0
-        "record released before every earlier line retired";
-      records[cpl_book].state := BOOKED;
-      booked_slot := cpl_book;
-      cpl_book := (cpl_book + 1) % SLOTS;
-    endif;
-
     -- ready for the next edge, assuming a handshake at this one
-    line_ready := book = EMPTY
+    reserve := old_ready ? 1 : 0;
+    line_ready := !book
                 & used_old + reserve + 1 <= ENTRIES
-                & old_credits >= reserve + 1;
+                & base >= reserve + 1;
     slots_used := 0;
     for r : slot_t do
       if old_records[r].state != UNUSED then
         slots_used := slots_used + 1;
       endif;
     endfor;
-    cpl_ready := slots_used + (old_cpl_ready ? 1 : 0) + 1 <= SLOTS
-               & pipe[STAGE_I].kind != COMPLETION;
+    cpl_ready := slots_used + (old_cpl_ready ? 1 : 0) + 1 <= SLOTS & !assign_record;
   end;
 endruleset;
 
