@@ -1386,6 +1386,20 @@ Run                    What it exercises
 ``same_address``       two writes to one line address within the DMA's rule
 =====================  ==========================================================
 
+Two checks hold retirement to the edges of section 5.3. In the
+``workload``, ``long_rtt``, ``heavy_decline`` and ``completion_order`` runs,
+a response that finishes the oldest line while all 256 entries are in flight
+must let the next offered line in 6 edges later. Until a line is accepted,
+every edge that withholds an offered line must carry a bubble, which the mesh
+samples 6 edges later, or find no link credit, counting the credits sampled up
+to 4 edges before. Only the first freed entry is needed at once, so a
+retirement that frees several entries and is late only for the last of them
+passes this check. The ``completion_order`` run therefore also holds the retire head
+at entry 255 while the first unfinished entry lies behind the wrap, at each
+entry from 0 to 254 in turn. The record behind the entry before it takes the
+bubble of the edge at which a line could first take a freed entry, and the
+mesh must sample it exactly 12 edges after the head line's response.
+
 The ordering and replay rules of sections 3.3 and 3.4 are model-checked in
 Murphi by two models run by ``make model``. ``model/stash_messages.m`` checks
 the messages between an entry, the mesh and the retire head.

@@ -139,6 +139,18 @@ module stash_engine_tb;
   int     in_flight_max;
   int     same_edge_records;
 
+  // admission with the buffer full
+  bit     full_check_on;
+  longint full_response_edge;
+  longint full_withheld [$];
+  longint full_withheld_response [$];
+  longint credit_history [16];
+  longint flit_history [16];
+  int     full_retirements;
+  int     full_on_time;
+  int     full_bubbles;
+  int     full_no_credit;
+
   // ===========================================================================
   // Clocks
   // ===========================================================================
@@ -210,6 +222,7 @@ module stash_engine_tb;
       sample_resets();
       sample_mesh();
       sample_dma();
+      check_full_admission();
       check_handshakes();
       if (error_count >= error_limit)
         stop_failed();
@@ -232,6 +245,8 @@ module stash_engine_tb;
 
   function automatic void sample_mesh();
     stash_entry entry;
+    int         in_flight;
+    int         retired;
 
     if (!mesh.in_reset) begin
       if (mesh_req_valid) begin
@@ -244,8 +259,15 @@ module stash_engine_tb;
       if (mesh_rsp_crd)
         mesh.rsp_credit(edge_count);
     end
-    if (mesh_rsp_valid)
+    if (mesh_rsp_valid) begin
+      in_flight = model.lines.size() - model.retired;
+      retired   = model.retired;
       void'(model.response(edge_count, mesh_rsp_flit));
+      if (full_check_on && in_flight == ENTRIES && model.retired > retired) begin
+        full_response_edge = edge_count;
+        full_retirements++;
+      end
+    end
   endfunction
 
   function automatic void sample_dma();
@@ -323,6 +345,58 @@ module stash_engine_tb;
     if (edge_count == release_edge + QUIET_CYCLES + 12 && !accepted_since_release &&
         dma_line_valid && line_offer_edge <= release_edge + QUIET_CYCLES)
       bench_error("no line accepted 12 cycles after the quiet time, with a line offered");
+  endfunction
+
+  // A response that finishes the oldest line with every entry in flight frees
+  // its entry for the line offered RESPONSE_TO_ACCEPT edges later. Until a
+  // line is accepted, each edge that withholds an offered line must carry a
+  // bubble, which the mesh samples STASH_LATENCY edges on, or find no link
+  // credit.
+  localparam int RESPONSE_TO_ACCEPT = 6;
+  localparam int CREDIT_TO_ACCEPT   = 4;
+
+  function automatic void check_full_admission();
+    longint offered_edge;
+    longint response_edge;
+    longint credits;
+
+    credit_history[edge_count % 16] = mesh.credit_pulses;
+    flit_history[edge_count % 16]   = mesh.flits;
+    if (core_in_reset || model.in_reset) begin
+      full_response_edge = -1;
+      full_withheld.delete();
+      full_withheld_response.delete();
+      return;
+    end
+
+    // withheld edges, judged once their slot reaches the mesh
+    if (full_withheld.size() > 0 && full_withheld[0] + STASH_LATENCY == edge_count) begin
+      offered_edge  = full_withheld.pop_front();
+      response_edge = full_withheld_response.pop_front();
+      credits       = credit_history[(offered_edge - CREDIT_TO_ACCEPT) % 16] -
+                      flit_history[(edge_count - 1) % 16];
+      if (mesh_req_valid)
+        full_bubbles++;
+      else if (credits <= 0)
+        full_no_credit++;
+      else
+        bench_error($sformatf("buffer full: line offered %0d edges after the response at edge %0d that freed an entry, withheld with no bubble and %0d link credits",
+                              offered_edge - response_edge, response_edge, credits));
+    end
+
+    if (full_response_edge < 0)
+      return;
+    if (line_taken) begin
+      if (edge_count < full_response_edge + RESPONSE_TO_ACCEPT)
+        bench_error($sformatf("buffer full: line accepted %0d edges after the response at edge %0d that freed an entry",
+                              edge_count - full_response_edge, full_response_edge));
+      else if (edge_count == full_response_edge + RESPONSE_TO_ACCEPT)
+        full_on_time++;
+      full_response_edge = -1;
+    end else if (dma_line_valid && edge_count >= full_response_edge + RESPONSE_TO_ACCEPT) begin
+      full_withheld.push_back(edge_count);
+      full_withheld_response.push_back(full_response_edge);
+    end
   endfunction
 
   // ===========================================================================
@@ -853,6 +927,7 @@ module stash_engine_tb;
     mesh.credit_delay_max = 5;
     mesh.round_trip_min   = 130;
     mesh.round_trip_max   = 130;
+    full_check_on         = 1;
 
     // queues 0 to 7 stash to cores 0 to 7
     cfg_node(random.range(0, 127), random.range(0, 127));
@@ -900,6 +975,7 @@ module stash_engine_tb;
     mesh.round_trip_min = 280;
     mesh.round_trip_max = 320;
     mesh.decline_period = 20;
+    full_check_on       = 1;
     program_tables(40);
     wait_lines_taken();
 
@@ -928,6 +1004,8 @@ module stash_engine_tb;
                             in_flight_max));
     if (throughput >= 400.0)
       bench_error("admission did not fall back with a 300 cycle round trip");
+    if (full_retirements == 0)
+      bench_error("no line retired with every entry in flight");
   endtask
 
   // ===========================================================================
@@ -1014,6 +1092,7 @@ module stash_engine_tb;
     mesh.round_trip_min  = 120;
     mesh.round_trip_max  = 260;
     mesh.decline_percent = 50.0;
+    full_check_on        = 1;
     mesh.initial_left   += REQ_CREDITS_MAX - mesh.grant_credits;
     mesh.grant_credits   = REQ_CREDITS_MAX;
     ras_ready_percent    = 60.0;
@@ -1034,6 +1113,8 @@ module stash_engine_tb;
     if (in_flight_max < ENTRIES - 16)
       bench_error($sformatf("pending buffer never filled: at most %0d lines in flight",
                             in_flight_max));
+    if (full_retirements == 0)
+      bench_error("no line retired with every entry in flight");
   endtask
 
   // ===========================================================================
@@ -1046,6 +1127,7 @@ module stash_engine_tb;
     mesh.round_trip_min  = 10;
     mesh.round_trip_max  = 120;
     mesh.decline_percent = 10.0;
+    full_check_on        = 1;
     program_tables(8);
     wait_lines_taken();
 
@@ -1084,58 +1166,67 @@ module stash_engine_tb;
   endtask
 
   // The retire head waits at entry 255 while the first unfinished entry lies
-  // behind the wrap, in another group and at another index in each lap. The
-  // record behind the line just before that entry then leaves a fixed number
-  // of edges after the head line finishes. The search runs in two cycles, so
-  // the count is compared only between finishes on edges of one parity.
+  // behind the wrap, at a new entry in each lap, so that the wrapped search
+  // finds every entry from 0 to 254 once. The record behind the line just
+  // before that entry takes the bubble of the edge at which a line could
+  // first take a freed entry, so the mesh samples it RECORD_AFTER_HEAD edges
+  // after the head line's response.
+  localparam int RECORD_AFTER_HEAD = RESPONSE_TO_ACCEPT + STASH_LATENCY;
+
   task automatic retire_behind_wrap();
-    localparam int LAPS = 16;
     stash_line   holder;
     stash_line   blocker;
     stash_line   last;
+    stash_line   previous;
+    stash_line   newest;
     stash_record covered;
-    int          position;
-    int          parity;
     int          waited;
+    int          mistimed;
     longint      delay;
-    longint      first_delay [2];
-    int          first_position [2];
 
     mesh.round_trip_min  = 1;
     mesh.round_trip_max  = 4;
     mesh.decline_percent = 0.0;
-    first_delay = '{-1, -1};
     wait_idle("retire behind the wrap");
 
-    // group 5 * lap + 1 visits every group once, at index lap
-    for (int lap = 0; lap < LAPS; lap++) begin
-      position = 16 * ((5 * lap + 1) % 16) + lap;
+    blocker  = null;
+    mistimed = 0;
+    for (int position = 0; position < ENTRIES - 1; position++) begin
 
-      // lines up to entry 254, the held head line, then lines up to the blocker
+      // lines up to entry 254 and the held head line, then the last blocker let go
+      newest = null;
       repeat (ENTRIES - 1 - model.lines.size() % ENTRIES)
-        void'(push_line(35));
+        newest = push_line(35);
       holder      = push_line(35);
       holder.hold = 1;
-      last        = holder;
+      previous    = blocker;
+      if (previous != null)
+        previous.hold = 0;
+
+      // lines up to the new blocker, with a record on each side of it
+      last = holder;
       for (int i = 0; i < position; i++)
         last = push_line(35);
+      if (position > 0)
+        newest = last;
       covered      = push_record();
       blocker      = push_line(35);
       blocker.hold = 1;
       void'(push_record());
       wait_lines_taken();
-      while (last.entry == null || last.entry.finish_edge < 0)
+      while ((newest != null && newest.entry.finish_edge < 0) ||
+             (previous != null && previous.entry.finish_edge < 0))
         cycles(1);
       cycles(20);
       if (holder.entry == null || blocker.entry == null || blocker.entry.index != position ||
           holder.entry.index != ENTRIES - 1)
         bench_error($sformatf("retire behind the wrap: lap %0d holds entries %0d and %0d, not %0d and %0d",
-                              lap, holder.entry == null ? -1 : holder.entry.index,
+                              position, holder.entry == null ? -1 : holder.entry.index,
                               blocker.entry == null ? -1 : blocker.entry.index, ENTRIES - 1,
                               position));
       if (covered.release_edge >= 0)
         bench_error($sformatf("retire behind the wrap: lap %0d record left with the head line waiting",
-                              lap));
+                              position));
 
       // release the head line and time the record
       holder.hold = 0;
@@ -1145,23 +1236,20 @@ module stash_engine_tb;
         waited++;
       end
       if (covered.release_edge < 0 || holder.entry.finish_edge < 0) begin
-        bench_error($sformatf("retire behind the wrap: lap %0d record not released", lap));
+        bench_error($sformatf("retire behind the wrap: lap %0d record not released", position));
         stop_failed();
       end
-      delay  = covered.release_edge - holder.entry.finish_edge;
-      parity = int'(holder.entry.finish_edge % 2);
-      if (first_delay[parity] < 0) begin
-        first_delay[parity]    = delay;
-        first_position[parity] = position;
-      end else if (delay != first_delay[parity])
-        bench_error($sformatf("retire behind the wrap: first unfinished entry %0d, record left %0d edges after the head finished, %0d with entry %0d",
-                              position, delay, first_delay[parity], first_position[parity]));
-
-      blocker.hold = 0;
-      wait_idle("retire behind the wrap");
+      delay = covered.release_edge - holder.entry.finish_edge;
+      if (delay != RECORD_AFTER_HEAD) begin
+        mistimed++;
+        bench_error($sformatf("retire behind the wrap: first unfinished entry %0d, record left %0d edges after the head line's response, not %0d",
+                              position, delay, RECORD_AFTER_HEAD));
+      end
     end
-    $display("NOTE  retire behind the wrap: record %0d or %0d edges after the head line finished",
-             first_delay[0], first_delay[1]);
+    blocker.hold = 0;
+    wait_idle("retire behind the wrap");
+    $display("NOTE  retire behind the wrap: %0d of %0d records left %0d edges after the head line's response",
+             ENTRIES - 1 - mistimed, ENTRIES - 1, RECORD_AFTER_HEAD);
   endtask
 
   // ===========================================================================
@@ -2299,7 +2387,11 @@ module stash_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    time_limit_ns = test_name == "workload" ? 100000.0 : 60000.0;
+    case (test_name)
+      "workload":    time_limit_ns = 100000.0;
+      "completions": time_limit_ns = 120000.0;
+      default:       time_limit_ns = 60000.0;
+    endcase
     verbose       = $test$plusargs("verbose");
 
     random = new(seed);
@@ -2348,6 +2440,12 @@ module stash_engine_tb;
     window_gaps            = 0;
     in_flight_max          = 0;
     same_edge_records      = 0;
+    full_check_on          = 0;
+    full_response_edge     = -1;
+    full_retirements       = 0;
+    full_on_time           = 0;
+    full_bubbles           = 0;
+    full_no_credit         = 0;
 
     // ports
     clk            = 0;
@@ -2420,6 +2518,9 @@ module stash_engine_tb;
              mesh.credit_pulses, mesh.max_block_credits, mesh.rsp_credit_pulses);
     $display("NOTE  first requests %0d, latency %0d to %0d edges", model.latency_count,
              model.latency_min, model.latency_max);
+    if (full_retirements > 0)
+      $display("NOTE  buffer full at %0d retirements: %0d lines accepted %0d edges after the response, %0d edges held by bubbles, %0d by link credits",
+               full_retirements, full_on_time, RESPONSE_TO_ACCEPT, full_bubbles, full_no_credit);
     $display("FIGURE cycles %0d", edge_count);
     if (error_count != 0) begin
       $display("ERROR %0d mismatches", error_count);
