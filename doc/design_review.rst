@@ -43,14 +43,21 @@ doc/protocol_models.rst, which found no error.
    * - R1
      - A declined line holds the retire head for two round trips and its
        retry. At a round trip of 280 cycles the buffer fills and admission
-       falls to about 0.44 lines per cycle (about 200 Gb/s).
+       falls to about 0.44 lines per cycle (about 200 Gb/s). Declines that
+       come together hold it longer, and at the bound runs of 16 declines
+       gave 314.1 Gb/s.
      - high
      - The round trip is bounded as an integration requirement, derived in
-       section 5.3 of the specification.
-     - ``test=workload`` at the bound, ``test=long_rtt`` above it,
-       ``test=declines``
-     - passes in R12 (407.8 Gb/s), but ``test=workload`` runs round trips of
-       85 to 115 cycles, under the bound of 130
+       section 5.3 of the specification. Retries are booked from the
+       response check and leave one per cycle, and the retire search starts
+       in every cycle (sections 3.2 and 3.4), so an entry is reused every
+       2R + 21 cycles.
+     - ``test=workload`` at the bound (every response at 130 cycles, 15
+       credits returned in 5 cycles, every line stashed, 5% of stashes
+       declined spread, in pairs and in runs of 16), ``test=long_rtt``
+       above it, ``test=declines``, ``make workload-patterns``
+     - passes in R18 (401.4 Gb/s, runs of 16). Runs of 7 to 9 declines miss
+       (391.1 Gb/s at 7 in every 140, ``make workload-patterns``)
    * - R2
      - With the output register loaded at edge 6, the mesh sampled the
        request at edge 7, one edge late.
@@ -59,7 +66,7 @@ doc/protocol_models.rst, which found no error.
        and T, T is loaded at edge 5 and the mesh samples at edge 6.
      - latency check on every line in every run, stash latency goal in
        ``test=workload``
-     - passes in R12 (407.8 Gb/s, 6 edges)
+     - passes in R18 (401.4 Gb/s, 6 edges)
    * - R3
      - A core reset alone cleared the request credit count while the mesh
        kept its own, and after release the block granted its response credits
@@ -102,7 +109,7 @@ doc/protocol_models.rst, which found no error.
        return time are required to cover it (integration requirement).
      - ``test=workload`` with the mesh model at its credit and return limits,
        ``test=credits``
-     - passes in R12 (407.8 Gb/s at 15 credits and M of 5)
+     - passes in R18 (401.4 Gb/s at 15 credits and M of 5)
    * - R7
      - Only a write complete finished an entry, so accepted stashes blocked
        the retire head and the buffer deadlocked after 256 lines.

@@ -18,25 +18,27 @@ clock wiring alone is in runs/pictures/r17_clock_routed.png.
 
 ## Status
 
-Sign-off passes: run R17, a build from a clean checkout, gave **SIGNOFF
-PASS** with 28 checks passed (runs/r17_inverting_spine.rst). It started on
-8d768e8 and was pulled to c849f8d before its threshold swaps, with no input
-of an earlier stage changed, and it is release 1.1. Its clock tree splits
-the far taps onto ribs of their own (trial T3), which met the insertion
-delay (343.7 ps at SS), and its spine has ten inverting repeaters in place
-of four buffers, which took the spine's slowest input from 47.5 ps (run
-R16) to 31.8 ps.
-The project's own checks still miss two items, listed in signoff/pending:
-clock slew on one tap net (3 pins over 45 ps, worst 50.0 ps, after the
-repair rounds routed it again partly below M6) and trunk wire below M6
-(330.25 um). The block is therefore not closed against those two targets.
+The RTL changed after release 1.1. The workload run at the required load
+failed (314.1 Gb/s with declines in runs of 16), and commits b58b37c to
+8fa02a2 let retries leave one per cycle and shorten the decline and retire
+loop (runs/t6_clustered_declines.rst). On the RTL of 8fa02a2 and the bench
+of 9fccd24, the function checks pass: the workload run gives 401.4 Gb/s at
+its worst pattern, coverage passes and the mutants draw catches 29 of 30 and
+17 of 20. Run R18, a complete build of 8fa02a2 from a clean checkout, is in
+progress, so the layout rows below are still those of R17 (c849f8d,
+release 1.1, SIGNOFF PASS with 28 checks, runs/r17_inverting_spine.rst),
+whose RTL is older. Declines in runs of 7 to 9 miss 400 Gb/s (391.1 Gb/s at
+7 in every 140 stashes), listed in signoff/pending. R17's own checks missed
+clock slew on one tap net (3 pins over 45 ps, worst 50.0 ps) and trunk wire
+below M6 (330.25 um).
 
-The targets are listed below against the measured results of R17.
+The targets are listed below against the measured results.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, 1 KB messages, 5% declined | at least 400 Gb/s | 407.8 Gb/s | R17, signoff bench |
-| Stash latency | at most 6 cycles | 6 cycles | R17, signoff bench |
+| Throughput, 1 KB messages offered in every cycle, 5% of stashes declined spread, in pairs and in runs of 16, every line stashed, 15 request credits returned in 5 cycles, every response at 130 cycles | at least 400 Gb/s | 401.4 Gb/s (runs of 16; spread and pairs 402.7 Gb/s) | 9fccd24, signoff bench |
+| Throughput, the same load with declines in runs of 4 to 32 | at least 400 Gb/s | missed for runs of 7 to 9: 391.1 Gb/s (7 in every 140), 394.8 (8 in 160), 397.7 (9 in 180); 400.0 to 402.8 Gb/s for the others | 7c3058e, make workload-patterns |
+| Stash latency | at most 6 cycles | 6 cycles | 9fccd24, signoff bench |
 | Setup at SS, TT, FF | 0 ps | met, +3.5 ps at SS, +174.5 ps TT, +247.3 ps FF | R17, signoff slack |
 | Hold at SS, TT and FF | 0 ps | met, +1.7 ps at FF | R17, signoff slack |
 | Max transition, data | 70 ps | met at SS, TT and FF (worst 62.0 ps at SS) | R17, signoff electrical |
@@ -54,9 +56,9 @@ The targets are listed below against the measured results of R17.
 | LVS | clean | passed | R17, signoff lvs |
 | RTL against the netlist | match | passed | R17, signoff rtl |
 | Placed cells | about 50,000 | 80,413 standard cells at detailed placement and 98,530 after routing, taps and fill not counted (61,660 synthesized) | R17, make cell-counts |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R17, signoff mutants |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | 9fccd24, signoff mutants |
 | Deliberate faults | each caught | 4 of 4 | R17, signoff faults |
-| Coverage | 90% lines and branches | 100% lines, 98.5% branches | R17, signoff coverage |
+| Coverage | 90% lines and branches | 100% lines, 98.1% branches | 9fccd24, signoff coverage |
 | Four-state reset check | no unknown control output | passed | R17, check_x_reset |
 | Scan shift through every chain | all chains shift | all 16 chains | R17, check_scan_shift |
 | Hand-off views read back | models match the block | 202 figures of 65 ports within 0.5 ps setup and hold and 2.5 ps clock-to-output, at SS and FF | R17, make views-check |
@@ -69,31 +71,46 @@ from its estimate.
 
 ## RTL freeze
 
-The RTL is frozen at its state of 9efd7c9, with the one change below. Any
+The RTL is frozen at its state of 9efd7c9, with the two changes below. Any
 later RTL change needs a reason from a report, a review or a failing test,
-recorded with it. No RTL change was made after that one. The die is
-414.72 x 103.68 um (42,998 um2), fixed by the locked die-area goal.
+recorded with it. The die is 414.72 x 103.68 um (42,998 um2), fixed by the
+locked die-area goal.
 
-The change removes registers that the sign-off rtl check of run R9 left
-without a partner. Synthesis merged registers that held equal values and
-kept one name for each pair, and it inferred a memory for the credit limit
-and count of the core table and named their bits differently from the RTL.
-Each of these values now has one register: cpl_queue takes the registered
-retire count and `input_line` from ingress, the injection index is the low
-part of `core_index`, the buffer address is the head's transaction field,
-and each Gray pointer of the RAS event FIFO takes its top bit from the
-binary count. `core_limit` and `core_count` in steer and `entry_state` in
-the tracker are packed arrays, so that no memory is inferred.
+The first change removes registers that the sign-off rtl check of run R9
+left without a partner. Synthesis merged registers that held equal values
+and kept one name for each pair, and it inferred a memory for the credit
+limit and count of the core table and named their bits differently from the
+RTL. Each of these values now has one register: cpl_queue takes the retire
+count and `input_line` without copies of its own, the injection index is the
+low part of `core_index`, the buffer address is the head's transaction
+field, and each Gray pointer of the RAS event FIFO takes its top bit from
+the binary count. `core_limit` and `core_count` in steer and `entry_state`
+in the tracker are packed arrays, so that no memory is inferred.
+
+The second change (b58b37c to 8fa02a2) follows the workload run at the
+required load, which failed: with every response at 130 cycles and 5% of
+stashes declined in runs of 16, the block gave 314.1 Gb/s, because retries
+left at most one every 7 cycles and the records behind a held run filled
+the buffer with lines (runs/t6_clustered_declines.rst). Retries now leave
+one per cycle, a decline is booked from its response check, the retire
+search starts in every cycle and admission takes the retire count directly,
+so an entry is reused every 2R + 21 cycles (doc/spec.rst sections 3.2, 3.4
+and 5.3). The retry search takes the head's decode from registers one edge
+old, because run R18a put the first form of the search at -143.9 ps after
+placement.
 
 ## Closed and open
 
 Closed: interface specification, plan, review table and integration notes
 (doc/); Murphi models of the message protocol and the pipeline (make model);
-the full RTL; the testbench with its reference model (twelve runs, every
-protocol counterexample as a directed case, directed cases for surviving
-mutants and for the faults the bench had missed); proofs of both SEC-DED
-codes, of mutant 10's equivalence and of control mutants 93 and 98 under
-the reset rule; constraints for the func and shift modes with every
+the full RTL, with retries leaving one per cycle and the shortened decline
+and retire loop (b58b37c to 8fa02a2); the testbench with its reference model
+(twelve runs, the workload run at the required load of doc/spec.rst section
+11.1 with declines spread, in pairs and in runs of 16, every protocol
+counterexample as a directed case, directed cases for surviving mutants and
+for the faults the bench had missed, and the retirement timing checks of
+section 11); proofs of both SEC-DED codes, of the equivalence of the
+singles_lost mutant and of control mutants 93 and 98 under the reset rule; constraints for the func and shift modes with every
 exception listed (doc/spec.rst section 9.5); the flow from synthesis to GDS
 with its floorplan, pin, power grid, scan and clock tree scripts; the
 repair stage after detailed routing, the threshold swaps and the net repair
@@ -102,13 +119,17 @@ with setup, hold and data slew met at every corner; clock skew and
 insertion delay; the unit placement check in CI (doc/spec.rst section
 6.3); the hand-off views and their read-back.
 
-Open, with their figures in signoff/pending: clock slew on one tap net
+Open, with their figures in signoff/pending: throughput with declines in
+runs of 7 to 9 in every 140 to 180 stashes (391.1 Gb/s at 7 in every 140,
+`make workload-patterns`), whose period keeps the retire head held without
+a break (doc/spec.rst section 5.3); clock slew on one tap net
 (clk_tap_4_4_net), whose wire the second repair round routed again partly
 on M2 to M5; trunk wire below M6, in short pieces between cells of one
 trunk net that stand 1 to 2 um apart.
 
-Known weaknesses: in the sign-off draw, general mutant 10 and control
-mutants 91, 93 and 98 survive. Mutant 10 is shown equivalent by
+Known weaknesses: in the sign-off draw, general mutant 11 (bit 1 of
+singles_lost in ras_events, numbered 10 in the draws up to R17) and control
+mutants 91, 93 and 98 survive. Mutant 11 is shown equivalent by
 tests/formal/equiv_singles_lost.sh, and 93 and 98 by
 tests/formal/equiv_reset_mutants.sh under the 30 ns reset rule, since
 signoff's own proof starts from zeros with any inputs. Mutant 91 is not
@@ -125,7 +146,16 @@ balance of the clock columns works on placement estimates at SS only, so
 the skew at FF (66.1 ps) is wider than at SS. A placement region for a unit
 stops global placement (trials F1 and F2), so the scheduler is placed by
 its output registers only. Hold is repaired to a 5 ps margin, and the FF
-corner closed at +1.7 ps.
+corner closed at +1.7 ps in R17.
+The workload run fills the pending buffer only once, so the check of
+admission with the buffer full rests mostly on the long_rtt and declines
+runs, and its branch for an edge held by a lack of link credit was never
+reached. The pipeline model lets only one completion record wait at a time
+and never reaches three retries waiting, and its decision row on the ready
+computation keeps a more cautious rule than the RTL, which selects by the
+actual handshake (doc/protocol_models.rst). Section 8 of the interface
+specification says that every event detected is delivered or counted,
+while an event whose code RAS_MASK disables is discarded without a count.
 
 ## Use
 
@@ -148,6 +178,7 @@ for the protocol models.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make formal` | the SEC-DED proofs and the mutant equivalence proofs (tests/formal/) |
 | `make unit` | the RAS event path unit bench |
+| `make workload-patterns` | the workload run at other decline patterns (runs of 4 to 32 declines), failing on any below 400 Gb/s (outside CI) |
 
 `make views` writes build/flow/views/: stash_engine.odb, stash_engine.gds,
 stash_engine.lef, stash_engine_ss_0p63v_100c.lib and
