@@ -56,7 +56,8 @@ doc/protocol_models.rst, which found no error.
        credits returned in 5 cycles, every line stashed, 5% of stashes
        declined spread, in pairs and in runs of 16), ``test=long_rtt``
        above it, ``test=declines``, ``make workload-patterns``
-     - passes in R18 (401.4 Gb/s, runs of 16). Runs of 7 to 9 declines miss
+     - passes in the bench check of 9fccd24 (401.4 Gb/s, runs of 16). Runs
+       of 7 to 9 declines miss
        (391.1 Gb/s at 7 in every 140, ``make workload-patterns``)
    * - R2
      - With the output register loaded at edge 6, the mesh sampled the
@@ -66,7 +67,7 @@ doc/protocol_models.rst, which found no error.
        and T, T is loaded at edge 5 and the mesh samples at edge 6.
      - latency check on every line in every run, stash latency goal in
        ``test=workload``
-     - passes in R18 (401.4 Gb/s, 6 edges)
+     - passes in the bench check of 9fccd24 (401.4 Gb/s, 6 edges)
    * - R3
      - A core reset alone cleared the request credit count while the mesh
        kept its own, and after release the block granted its response credits
@@ -109,7 +110,8 @@ doc/protocol_models.rst, which found no error.
        return time are required to cover it (integration requirement).
      - ``test=workload`` with the mesh model at its credit and return limits,
        ``test=credits``
-     - passes in R18 (401.4 Gb/s at 15 credits and M of 5)
+     - passes in the bench check of 9fccd24 (401.4 Gb/s at 15 credits and
+       M of 5)
    * - R7
      - Only a write complete finished an entry, so accepted stashes blocked
        the retire head and the buffer deadlocked after 256 lines.
