@@ -724,34 +724,38 @@ The design is synthesized flat, so only registers, clock gates and macros
 keep their unit's instance prefix (``u_steer.``, ``u_tracker.`` and so on),
 and a unit's place is judged by these named cells. The encoders and decoders
 hold no registers and are not checked by name. The region of each unit is
-listed below, in um from the die's south-west corner. The core spans x 6.156
-to 408.564 and y 4.050 to 101.520, ``u_cpl_store`` stands from y 54.720, the
-buffer macros from y 59.520, and the first pin channel ends at x 142.236.
-The table quotes ``scripts/unit_regions.txt``, the file that the floorplan
-check reads.
+listed below, in um from the die's south-west corner. The core's rows span
+x 2.700 to 412.020 and y 2.430 to 101.520, ``u_cpl_store`` stands from
+y 54.720, the buffer macros from y 59.520, and the first pin channel ends at
+x 142.236. The table quotes ``scripts/unit_regions.txt``, the file that the
+floorplan check reads. ``retire`` and ``retry`` take the south two thirds of
+the band under the buffer macros, up to y 40.000 um, where the read capture
+registers of ``pend_buf`` begin, so their regions overlap that of
+``pend_buf``. The copy of the declined bits in ``retry`` puts about a fifth
+of the named cells of both units above y 31.8 um.
 
 ================  ==================  =================  ===============================================
 Unit              x (um)              y (um)             Reason
 ================  ==================  =================  ===============================================
-``u_ingress``     6.156 to 142.236    4.050 to 101.520   I stands against the west edge behind the DMA
+``u_ingress``     2.700 to 142.236    2.430 to 101.520   I stands against the west edge behind the DMA
                                                          pins. The west end reaches the first pin
                                                          channel, where W makes its first write branch.
-``u_steer``       6.156 to 142.236    4.050 to 101.520   The tables are read from I and written at S,
+``u_steer``       2.700 to 142.236    2.430 to 101.520   The tables are read from I and written at S,
                                                          and S feeds W at the west end of the row. The
                                                          credit return arrives already pipelined.
-``u_ras_events``  6.156 to 142.236    4.050 to 52.785    The RAS, ``clk_ras`` and reset pins are at the
+``u_ras_events``  2.700 to 142.236    2.430 to 52.785    The RAS, ``clk_ras`` and reset pins are at the
                                                          south end of the west edge. The event FIFO and
                                                          the ``clk_ras`` logic stay in the south half
                                                          to keep the crossing and the ``clk_ras`` tree
                                                          short.
-``u_reset_core``  6.156 to 142.236    4.050 to 52.785    The ``clk`` reset synchronizer stands beside
+``u_reset_core``  2.700 to 142.236    2.430 to 52.785    The ``clk`` reset synchronizer stands beside
                                                          ``rst_n``.
-``u_cpl_queue``   82.188 to 207.360   4.050 to 59.520    The store's records go straight into W at the
+``u_cpl_queue``   82.188 to 207.360   2.430 to 59.520    The store's records go straight into W at the
                                                          west end. The release tags and pointers are
                                                          compared with the retired count and booked by
                                                          ``tx_sched``, so they sit in the south band
                                                          between the store and the middle of the strip.
-``u_issue``       6.156 to 333.052    22.540 to 101.520  W is at the west end of the row and X1 at its
+``u_issue``       2.700 to 333.052    22.540 to 101.520  W is at the west end of the row and X1 at its
                                                          east end, with the payload bus between them
                                                          along the row's south face. The entry and
                                                          select registers also feed ``retire`` and
@@ -761,18 +765,20 @@ Unit              x (um)              y (um)             Reason
                                                          capture registers of each pair sit at the mouth
                                                          of its pin channel, in the north half of the
                                                          band under the buffer macros.
-``u_retire``      115.452 to 333.052  4.050 to 31.785    The retire head reads the tracker's 256
+``u_retire``      115.452 to 333.052  2.430 to 40.000    The retire head reads the tracker's 256
                                                          finished bits under the middle of the row and
                                                          sends its count west, below the payload bus.
-``u_retry``       115.452 to 333.052  4.050 to 31.785    The find-first over the declined bits stands
+``u_retry``       115.452 to 333.052  2.430 to 40.000    The find-first over the declined bits stands
                                                          beside that of ``retire``, and its candidate
-                                                         addresses the buffer along the row.
-``u_tracker``     207.360 to 408.564  4.050 to 101.520   Entries are written from T and read by the
+                                                         addresses the buffer along the row. The copy
+                                                         of the declined bits stands between the
+                                                         tracker and the search.
+``u_tracker``     207.360 to 412.020  2.430 to 101.520   Entries are written from T and read by the
                                                          response decode at the east edge, and their
                                                          finished and declined bits feed ``retire`` and
                                                          ``retry`` in the middle. The tracker takes the
                                                          east half of the core around the row's end.
-``u_tx_sched``    333.052 to 408.564  4.050 to 101.520   X2 and T stand in the east zone past the row,
+``u_tx_sched``    333.052 to 412.020  2.430 to 101.520   X2 and T stand in the east zone past the row,
                                                          with T against the east edge. The
                                                          ``mesh_req_*`` pins fill that edge's full
                                                          height, so T does too, east of the buffer

@@ -68,6 +68,7 @@ R16   24ecaaf   signoff, full     +2.0        0.0        -0.4      0     0      
 R16b  332cfa9   signoff, full     +2.2        0.0        +3.1      0     0         9.6%  98,178      r16_far_rib_tree
 R17   c849f8d   signoff, full     +3.5        0.0        +1.7      0     0         9.9%  98,530      r17_inverting_spine
 E7    47591a2   ECO, routed       --          --         --        --    0         --    --          e7_clock_net_reroute_trial
+R18a  7c3058e   clock, stopped    -381.5      -994.9     --        --    --        4.5%  92,507      r18_retries_back_to_back
 ====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -84,6 +85,9 @@ clock stage on R15's placement with the spine variants of their record.
 R16b is R16's database through the repair stages of 52dc8d1, on a branch
 commit (332cfa9) that keeps the T3 tree. R17 started on 8d768e8 and was
 pulled to c849f8d before its threshold swaps, as its record gives. E7
-routed one clock net of R17's final database again in R17's clone. P1 to P3 are kept because they decided the RTL changes
+routed one clock net of R17's final database again in R17's clone. R18a
+was stopped in its clock stage, and its WNS is that of a scan link after
+detailed placement; its record gives the functional paths that decided
+8fa02a2. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).
