@@ -24,7 +24,12 @@ runs/r15_release.rst): in R15, IR drop 0.79% on VDD and 0.81% on VSS and
 build of release 1.1, also pass sign-off with every bench and gatesim run
 passing, so each row keeps its verdict. In R17, IR drop is 0.79% on VDD
 and 0.84% on VSS, with 98,530 cells after routing
-(runs/r17_inverting_spine.rst).
+(runs/r17_inverting_spine.rst). Run R18 (8fa02a2), the build of the retry
+and retire change, passes sign-off with every bench and gatesim run passing
+on the bench of ac097fd, whose workload run has the required load. Rows R1,
+R2 and R6 give its figures, and the other rows keep their verdicts. In R18,
+IR drop is 0.66% on VDD and 0.58% on VSS, with 106,378 cells after routing
+(runs/r18_retries_back_to_back.rst).
 "Passes in R12" means that the bench runs named passed in its bench check on
 the RTL and in its gatesim check on the synthesized and the final netlist.
 The protocol models are those of the ``make model`` run recorded in
@@ -56,8 +61,8 @@ doc/protocol_models.rst, which found no error.
        credits returned in 5 cycles, every line stashed, 5% of stashes
        declined spread, in pairs and in runs of 16), ``test=long_rtt``
        above it, ``test=declines``, ``make workload-patterns``
-     - passes in the bench check of 9fccd24 (401.4 Gb/s, runs of 16). Runs
-       of 7 to 9 declines miss
+     - passes in R18 (401.4 Gb/s, runs of 16). Runs of 7 to 9 declines
+       miss
        (391.1 Gb/s at 7 in every 140, ``make workload-patterns``)
    * - R2
      - With the output register loaded at edge 6, the mesh sampled the
@@ -67,7 +72,7 @@ doc/protocol_models.rst, which found no error.
        and T, T is loaded at edge 5 and the mesh samples at edge 6.
      - latency check on every line in every run, stash latency goal in
        ``test=workload``
-     - passes in the bench check of 9fccd24 (401.4 Gb/s, 6 edges)
+     - passes in R18 (401.4 Gb/s, 6 edges)
    * - R3
      - A core reset alone cleared the request credit count while the mesh
        kept its own, and after release the block granted its response credits
@@ -110,8 +115,7 @@ doc/protocol_models.rst, which found no error.
        return time are required to cover it (integration requirement).
      - ``test=workload`` with the mesh model at its credit and return limits,
        ``test=credits``
-     - passes in the bench check of 9fccd24 (401.4 Gb/s at 15 credits and
-       M of 5)
+     - passes in R18 (401.4 Gb/s at 15 credits and M of 5)
    * - R7
      - Only a write complete finished an entry, so accepted stashes blocked
        the retire head and the buffer deadlocked after 256 lines.

@@ -507,7 +507,7 @@ that is about ``2.25k`` bubbles against the 26 that the hold leaves over 255
 accepts, which puts runs of about 7 to 11 declines at risk. The workload run
 (section 11.1) and ``make workload-patterns`` measured the throughput below
 at the mesh limits of section 12, with 5% of stashes declined, on the RTL of
-7c3058e.
+8fa02a2 and the bench of ac097fd.
 
 ==========================  ============  ==========================
 Declined stashes            Throughput    Run

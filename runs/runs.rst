@@ -22,54 +22,55 @@ R10's. E2 and R11 give the repair stage's own extraction, which matched
 sign-off's on R9 and R10. R12's cell count is the instance count of its
 SLVT check, which may include cells that the earlier counts left out.
 
-====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
-Run   RTL       Stage reached     WNS (ps)    TNS (ps)   Hold      OVF   DRC       SLVT  Cells       Record
-====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
-P1    38993e9   detailed place    -81.7       -11,546    not run   --    --        6.5%  88,507      p1_p3_first_placements
-P2    between   detailed place    -414.3      -318,279   not run   --    --        2.4%  96,136      p1_p3_first_placements
-P3    between   detailed place    -69.5       -5,642     not run   --    --        2.1%  84,012      p1_p3_first_placements
-P4    e6edd22   detailed place    +35.9       0.0        not run   --    --        4.7%  79,447      p4_placement_met
-P5    9efd7c9   detailed place    +21.3       0.0        not run   --    --        6.3%  78,091      p5_queues_96
-C1    between   global route      -407        --         -75.9     0     not run   --    --          c1_first_clock_tree
-C2    a38608a   clock tree only   --          --         --        --    --        --    --          c2_clock_tree_trials
-R1    476a477   clock, stopped    --          --         -45.1     --    --        --    --          r1_r5_flow_attempts
-R2    54e3cd1   clock, stopped    --          --         -22.0     --    --        --    --          r1_r5_flow_attempts
-R3    cf24f5f   clock, failed     --          --         -27.7     --    --        --    --          r1_r5_flow_attempts
-R4    77c322f   clock, failed     --          --         +3.1      --    --        --    --          r1_r5_flow_attempts
-R5    4cda514   global route      +0.3        0.0        +2.9      22    --        --    --          r1_r5_flow_attempts
-R6    2045fa2   detailed route    -77.9       -5,874     -15.9     0     3         --    87,737      r6_first_routed
-R7    44d689c   routed, signoff   -83.0       --         -14.9     0     0         8.0%  88,127      r7_first_signoff
-R8    9f036e5   global, stopped   --          --         --        --    --        --    --          r7_first_signoff
-R9    72ff710   signoff, full     -62.5       --         -2.8      0     0         8.0%  87,761      r9_complete_signoff
-E1    72ff710   ECO, stopped      --          --         --        --    --        --    --          e1_eco_trials
-C3    72ff710   global route      -55.5       --         -5.9      0     not run   --    --          c3_clock_tree_trial
-R10   376d7b4   signoff, full     -13.4       -38.3      +0.0      0     0         8.0%  94,090      r10_repair_after_routing
-E2    376d7b4   ECO, routed       -14.7       --         +2.6      --    0         --    --          e2_eco_guides_trial
-R11   ba18913   ECO, failed       -7.7        --         -0.1      0     0         --    --          r11_c3_tree_routed
-R12   036e8b0   signoff, full     -6.8        -6.8       +3.1      0     0         7.9%  94,898      r12_two_round_repair
-F1    6653123+  global, failed    --          --         --        --    --        --    --          f1_unit_placement_trials
-F2    6653123+  global, failed    --          --         --        --    --        --    --          f1_unit_placement_trials
-F3    6653123+  detailed place    -336.5      -467.8     not run   --    --        5.7%  85,034      f1_unit_placement_trials
-E3    036e8b0   detailed route    --          --         --        0     0         --    --          e3_trunk_guides_trial
-G1    f0f3c75   global route      --          --         --        0     not run   --    --          g1_spine_width_trials
-R13   1f64380   signoff, full     +6.3        0.0        +1.6      0     0         9.3%  94,791      r13_column_tree
-E4    1f64380+  detailed route    --          --         --        0     0         --    --          e4_trunk_guides_moved_trial
-R14   27e3954   signoff, full     -0.3        -0.3       +1.1      0     0         9.9%  98,210      r14_balance_window
-R14b  8f3c21d   signoff, full     +2.6        0.0        +1.1      0     0         9.9%  98,210      r14_balance_window
-R15   68c2e55   signoff, full     +2.6        0.0        +1.1      0     0         9.9%  98,210      r15_release
-E5    1f64380+  ECO, routed       +9.6        --         +1.8      --    --        --    --          e5_threshold_swap_trial
-T3a   1381a54+  global, failed    --          --         --        --    --        --    --          t3_far_rib_trials
-T3b   1381a54+  detailed route    --          --         --        0     0         --    --          t3_far_rib_trials
-E6    24ecaaf+  ECO, failed       --          --         --        --    --        --    --          e6_clock_wires_kept_trial
-T4a   24ecaaf+  clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
-T4b   8d768e8   clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
-T4c   8d768e8+  clock tree only   --          --         --        --    --        --    --          t4_inverter_spine_trials
-R16   24ecaaf   signoff, full     +2.0        0.0        -0.4      0     0         9.6%  98,178      r16_far_rib_tree
-R16b  332cfa9   signoff, full     +2.2        0.0        +3.1      0     0         9.6%  98,178      r16_far_rib_tree
-R17   c849f8d   signoff, full     +3.5        0.0        +1.7      0     0         9.9%  98,530      r17_inverting_spine
-E7    47591a2   ECO, routed       --          --         --        --    0         --    --          e7_clock_net_reroute_trial
-R18a  7c3058e   clock, stopped    -381.5      -994.9     --        --    --        4.5%  92,507      r18_retries_back_to_back
-====  ========  ================  ==========  =========  ========  ====  ========  ====  ==========  =======================
+====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
+Run   RTL       Stage reached     WNS (ps)    TNS (ps)   Hold      OVF   DRC       SLVT   Cells       Record
+====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
+P1    38993e9   detailed place    -81.7       -11,546    not run   --    --        6.5%   88,507      p1_p3_first_placements
+P2    between   detailed place    -414.3      -318,279   not run   --    --        2.4%   96,136      p1_p3_first_placements
+P3    between   detailed place    -69.5       -5,642     not run   --    --        2.1%   84,012      p1_p3_first_placements
+P4    e6edd22   detailed place    +35.9       0.0        not run   --    --        4.7%   79,447      p4_placement_met
+P5    9efd7c9   detailed place    +21.3       0.0        not run   --    --        6.3%   78,091      p5_queues_96
+C1    between   global route      -407        --         -75.9     0     not run   --     --          c1_first_clock_tree
+C2    a38608a   clock tree only   --          --         --        --    --        --     --          c2_clock_tree_trials
+R1    476a477   clock, stopped    --          --         -45.1     --    --        --     --          r1_r5_flow_attempts
+R2    54e3cd1   clock, stopped    --          --         -22.0     --    --        --     --          r1_r5_flow_attempts
+R3    cf24f5f   clock, failed     --          --         -27.7     --    --        --     --          r1_r5_flow_attempts
+R4    77c322f   clock, failed     --          --         +3.1      --    --        --     --          r1_r5_flow_attempts
+R5    4cda514   global route      +0.3        0.0        +2.9      22    --        --     --          r1_r5_flow_attempts
+R6    2045fa2   detailed route    -77.9       -5,874     -15.9     0     3         --     87,737      r6_first_routed
+R7    44d689c   routed, signoff   -83.0       --         -14.9     0     0         8.0%   88,127      r7_first_signoff
+R8    9f036e5   global, stopped   --          --         --        --    --        --     --          r7_first_signoff
+R9    72ff710   signoff, full     -62.5       --         -2.8      0     0         8.0%   87,761      r9_complete_signoff
+E1    72ff710   ECO, stopped      --          --         --        --    --        --     --          e1_eco_trials
+C3    72ff710   global route      -55.5       --         -5.9      0     not run   --     --          c3_clock_tree_trial
+R10   376d7b4   signoff, full     -13.4       -38.3      +0.0      0     0         8.0%   94,090      r10_repair_after_routing
+E2    376d7b4   ECO, routed       -14.7       --         +2.6      --    0         --     --          e2_eco_guides_trial
+R11   ba18913   ECO, failed       -7.7        --         -0.1      0     0         --     --          r11_c3_tree_routed
+R12   036e8b0   signoff, full     -6.8        -6.8       +3.1      0     0         7.9%   94,898      r12_two_round_repair
+F1    6653123+  global, failed    --          --         --        --    --        --     --          f1_unit_placement_trials
+F2    6653123+  global, failed    --          --         --        --    --        --     --          f1_unit_placement_trials
+F3    6653123+  detailed place    -336.5      -467.8     not run   --    --        5.7%   85,034      f1_unit_placement_trials
+E3    036e8b0   detailed route    --          --         --        0     0         --     --          e3_trunk_guides_trial
+G1    f0f3c75   global route      --          --         --        0     not run   --     --          g1_spine_width_trials
+R13   1f64380   signoff, full     +6.3        0.0        +1.6      0     0         9.3%   94,791      r13_column_tree
+E4    1f64380+  detailed route    --          --         --        0     0         --     --          e4_trunk_guides_moved_trial
+R14   27e3954   signoff, full     -0.3        -0.3       +1.1      0     0         9.9%   98,210      r14_balance_window
+R14b  8f3c21d   signoff, full     +2.6        0.0        +1.1      0     0         9.9%   98,210      r14_balance_window
+R15   68c2e55   signoff, full     +2.6        0.0        +1.1      0     0         9.9%   98,210      r15_release
+E5    1f64380+  ECO, routed       +9.6        --         +1.8      --    --        --     --          e5_threshold_swap_trial
+T3a   1381a54+  global, failed    --          --         --        --    --        --     --          t3_far_rib_trials
+T3b   1381a54+  detailed route    --          --         --        0     0         --     --          t3_far_rib_trials
+E6    24ecaaf+  ECO, failed       --          --         --        --    --        --     --          e6_clock_wires_kept_trial
+T4a   24ecaaf+  clock tree only   --          --         --        --    --        --     --          t4_inverter_spine_trials
+T4b   8d768e8   clock tree only   --          --         --        --    --        --     --          t4_inverter_spine_trials
+T4c   8d768e8+  clock tree only   --          --         --        --    --        --     --          t4_inverter_spine_trials
+R16   24ecaaf   signoff, full     +2.0        0.0        -0.4      0     0         9.6%   98,178      r16_far_rib_tree
+R16b  332cfa9   signoff, full     +2.2        0.0        +3.1      0     0         9.6%   98,178      r16_far_rib_tree
+R17   c849f8d   signoff, full     +3.5        0.0        +1.7      0     0         9.9%   98,530      r17_inverting_spine
+E7    47591a2   ECO, routed       --          --         --        --    0         --     --          e7_clock_net_reroute_trial
+R18a  7c3058e   clock, stopped    -381.5      -994.9     --        --    --        4.5%   92,507      r18_retries_back_to_back
+R18   8fa02a2   signoff, full     +2.4        0.0        +2.5      0     0         10.3%  106,378    r18_retries_back_to_back
+====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
 matches no commit, and "6653123+" flow scripts edited on top of that commit
@@ -87,7 +88,8 @@ commit (332cfa9) that keeps the T3 tree. R17 started on 8d768e8 and was
 pulled to c849f8d before its threshold swaps, as its record gives. E7
 routed one clock net of R17's final database again in R17's clone. R18a
 was stopped in its clock stage, and its WNS is that of a scan link after
-detailed placement; its record gives the functional paths that decided
-8fa02a2. P1 to P3 are kept because they decided the RTL changes
+detailed placement. Its record gives the functional paths that decided
+8fa02a2. R18 was pulled to ac097fd during global routing, as its record
+gives, with no input of a flow stage changed. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).

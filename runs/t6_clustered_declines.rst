@@ -2,9 +2,9 @@
 .. t6_clustered_declines.rst : throughput with declines that come together
 .. ===========================================================================
 
-==================================================
+===================================================
 Run T6: throughput with declines that come together
-==================================================
+===================================================
 
 1. What ran
 ===========
@@ -83,6 +83,8 @@ stashes::
    NOTE  declines in runs of 32 per 640: 402.5 Gb/s, 13476 lines in 15000 cycles
 
 The runs of 6 (402.8 Gb/s), 5 (402.6), 11 (402.2) and 14 (400.7) also pass.
+``make workload-patterns`` on ac097fd, with the RTL of 8fa02a2 and the
+retirement timing checks in the bench, gave the same figures.
 The signoff bench check on 7c3058e gave bench_throughput_gbps 401.4 and
 bench_cycles 55,450, and the twelve bench runs, coverage and the mutants
 draw passed.

@@ -9,59 +9,60 @@ entries retire in order, and completion records leave only after every
 earlier line has retired. It is one flat block in ASAP7 at 875 MHz with
 eleven SRAM macros, delivered as a hard macro (two instances per chip).
 
-![Routed layout of run R17](runs/pictures/r17_layout.png)
+![Routed layout of run R18](runs/pictures/r18_layout.png)
 
-The picture shows the routed block of run R17, the release build: the
-eleven SRAM macros along the north edge (dark grey), the placed standard
-cells (light grey) and the clock wiring above the leaf level (red). The
-clock wiring alone is in runs/pictures/r17_clock_routed.png.
+The picture shows the routed block of run R18, the build of the current
+RTL: the eleven SRAM macros along the north edge (dark grey), the placed
+standard cells (light grey) and the clock wiring above the leaf level (red).
+The clock wiring alone is in runs/pictures/r18_clock_routed.png.
 
 ## Status
 
-The RTL changed after release 1.1. The workload run at the required load
-failed (314.1 Gb/s with declines in runs of 16), and commits b58b37c to
+Sign-off passes: run R18, a build of 8fa02a2 from a clean checkout, gave
+**SIGNOFF PASS** with 28 checks passed (runs/r18_retries_back_to_back.rst).
+The RTL changed after release 1.1, because the workload run at the required
+load failed (314.1 Gb/s with declines in runs of 16). Commits b58b37c to
 8fa02a2 let retries leave one per cycle and shorten the decline and retire
-loop (runs/t6_clustered_declines.rst). On the RTL of 8fa02a2 and the bench
-of 9fccd24, the function checks pass: the workload run gives 401.4 Gb/s at
-its worst pattern, coverage passes and the mutants draw catches 29 of 30 and
-17 of 20. Run R18, a complete build of 8fa02a2 from a clean checkout, is in
-progress, so the layout rows below are still those of R17 (c849f8d,
-release 1.1, SIGNOFF PASS with 28 checks, runs/r17_inverting_spine.rst),
-whose RTL is older. Declines in runs of 7 to 9 miss 400 Gb/s (391.1 Gb/s at
-7 in every 140 stashes), listed in signoff/pending. R17's own checks missed
-clock slew on one tap net (3 pins over 45 ps, worst 50.0 ps) and trunk wire
-below M6 (330.25 um).
+loop (runs/t6_clustered_declines.rst), and R18 meets 401.4 Gb/s at the
+worst required pattern. During its global routing the clone was pulled to
+ac097fd, which changes only the bench, documents, models and unit regions,
+so its sign-off judged the bench of ac097fd on the layout of 8fa02a2.
 
-The targets are listed below against the measured results.
+Declines in runs of 7 to 9 still miss 400 Gb/s (391.1 Gb/s at 7 in every
+140 stashes), and the project's own checks miss clock slew on one pin at
+FF (45.3 ps) and trunk wire below M6 (328.31 um). All three are listed in
+signoff/pending, and the block is not closed against them.
+
+The targets are listed below against the measured results of R18.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, 1 KB messages offered in every cycle, 5% of stashes declined spread, in pairs and in runs of 16, every line stashed, 15 request credits returned in 5 cycles, every response at 130 cycles | at least 400 Gb/s | 401.4 Gb/s (runs of 16; spread and pairs 402.7 Gb/s) | 9fccd24, signoff bench |
-| Throughput, the same load with declines in runs of 4 to 32 | at least 400 Gb/s | missed for runs of 7 to 9: 391.1 Gb/s (7 in every 140), 394.8 (8 in 160), 397.7 (9 in 180); 400.0 to 402.8 Gb/s for the others | 7c3058e, make workload-patterns |
-| Stash latency | at most 6 cycles | 6 cycles | 9fccd24, signoff bench |
-| Setup at SS, TT, FF | 0 ps | met, +3.5 ps at SS, +174.5 ps TT, +247.3 ps FF | R17, signoff slack |
-| Hold at SS, TT and FF | 0 ps | met, +1.7 ps at FF | R17, signoff slack |
-| Max transition, data | 70 ps | met at SS, TT and FF (worst 62.0 ps at SS) | R17, signoff electrical |
-| Max transition, clock | 45 ps | 3 tree pins over at SS (worst 50.0 ps) and 3 at FF (50.6 ps), all on clk_tap_4_4_net; every other tree pin within 41.7 ps; register clock pins 32.1 ps at TT | R17, check_clock_tree and signoff clocks |
-| Clock skew | 80 ps | 42.0 ps SS, 66.1 ps FF | R17, check_clock_tree |
-| Clock insertion delay | 350 ps | 343.7 ps SS, 252.9 ps FF | R17, check_clock_tree |
-| Clock trunk layers | M6 and M7 only | 330.25 um of trunk wire below M6 away from pins | R17, report_clock_wire |
-| SLVT share | at most 28% | 9.91% | R17, check_slvt |
-| Routing | no violation | 0 after detailed routing, 781,527 um | R17 |
-| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | R17, check_floorplan and signoff goals |
-| Units in their floorplan regions | every unit | all 11 units | R17, check_floorplan |
-| Clock pin at the west edge's middle | within 1 um | met | R17, check_floorplan |
-| Static IR drop | 2% per rail | 0.79% VDD, 0.84% VSS | R17, signoff ir |
-| DRC | no class of error beyond a stock block's | passed | R17, signoff drc |
-| LVS | clean | passed | R17, signoff lvs |
-| RTL against the netlist | match | passed | R17, signoff rtl |
-| Placed cells | about 50,000 | 80,413 standard cells at detailed placement and 98,530 after routing, taps and fill not counted (61,660 synthesized) | R17, make cell-counts |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | 9fccd24, signoff mutants |
-| Deliberate faults | each caught | 4 of 4 | R17, signoff faults |
-| Coverage | 90% lines and branches | 100% lines, 98.1% branches | 9fccd24, signoff coverage |
-| Four-state reset check | no unknown control output | passed | R17, check_x_reset |
-| Scan shift through every chain | all chains shift | all 16 chains | R17, check_scan_shift |
-| Hand-off views read back | models match the block | 202 figures of 65 ports within 0.5 ps setup and hold and 2.5 ps clock-to-output, at SS and FF | R17, make views-check |
+| Throughput, 1 KB messages offered in every cycle, 5% of stashes declined spread, in pairs and in runs of 16, every line stashed, 15 request credits returned in 5 cycles, every response at 130 cycles | at least 400 Gb/s | 401.4 Gb/s (runs of 16; spread and pairs 402.7 Gb/s) | R18, signoff bench |
+| Throughput, the same load with declines in runs of 4 to 32 | at least 400 Gb/s | missed for runs of 7 to 9: 391.1 Gb/s (7 in every 140), 394.8 (8 in 160), 397.7 (9 in 180); 400.0 to 402.8 Gb/s for the others | ac097fd, make workload-patterns |
+| Stash latency | at most 6 cycles | 6 cycles | R18, signoff bench |
+| Setup at SS, TT, FF | 0 ps | met, +2.4 ps at SS, +162.5 ps TT, +242.5 ps FF | R18, signoff slack |
+| Hold at SS, TT and FF | 0 ps | met, +2.5 ps at FF | R18, signoff slack |
+| Max transition, data | 70 ps | met at SS, TT and FF (worst 61.0 ps at SS) | R18, signoff electrical |
+| Max transition, clock | 45 ps | 1 tree pin over at FF (45.3 ps at clk_tap_6_30/A); every tree pin within 44.1 ps at SS; register clock pins 29.3 ps at TT | R18, check_clock_tree and signoff clocks |
+| Clock skew | 80 ps | 39.6 ps SS, 71.8 ps FF | R18, check_clock_tree |
+| Clock insertion delay | 350 ps | 346.7 ps SS, 262.7 ps FF | R18, check_clock_tree |
+| Clock trunk layers | M6 and M7 only | 328.31 um of trunk wire below M6 away from pins | R18, report_clock_wire |
+| SLVT share | at most 28% | 10.29% | R18, check_slvt |
+| Routing | no violation | 0 after detailed routing, 844,587 um | R18, signoff routing |
+| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | R18, check_floorplan and signoff goals |
+| Units in their floorplan regions | every unit | all 11 units | R18, check_floorplan |
+| Clock pin at the west edge's middle | within 1 um | met | R18, check_floorplan |
+| Static IR drop | 2% per rail | 0.66% VDD, 0.58% VSS | R18, signoff ir |
+| DRC | no class of error beyond a stock block's | passed | R18, signoff drc |
+| LVS | clean | passed | R18, signoff lvs |
+| RTL against the netlist | match | passed | R18, signoff rtl |
+| Placed cells | about 50,000 | 86,900 standard cells at detailed placement and 106,378 after routing, taps and fill not counted (66,981 synthesized) | R18, make cell-counts |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R18, signoff mutants |
+| Deliberate faults | each caught | 4 of 4 | R18, signoff faults |
+| Coverage | 90% lines and branches | 100% lines, 98.1% branches | R18, signoff coverage |
+| Four-state reset check | no unknown control output | passed | R18, check_x_reset |
+| Scan shift through every chain | all chains shift | all 16 chains | R18, check_scan_shift |
+| Hand-off views read back | models match the block | R18's views being built; R17's: 202 figures of 65 ports within 0.5 ps setup and hold and 2.5 ps clock-to-output, at SS and FF | R17, make views-check |
 
 The planned cell count was set before the first synthesis. QUEUES is 96,
 the low end of the accepted range, and no value in the range reaches the
@@ -110,11 +111,11 @@ and retire loop (b58b37c to 8fa02a2); the testbench with its reference model
 counterexample as a directed case, directed cases for surviving mutants and
 for the faults the bench had missed, and the retirement timing checks of
 section 11); proofs of both SEC-DED codes, of the equivalence of the
-singles_lost mutant and of control mutants 93 and 98 under the reset rule; constraints for the func and shift modes with every
-exception listed (doc/spec.rst section 9.5); the flow from synthesis to GDS
+singles_lost mutant and of control mutants 93 and 98 under the reset rule;
+constraints for the func and shift modes with every exception listed (doc/spec.rst section 9.5); the flow from synthesis to GDS
 with its floorplan, pin, power grid, scan and clock tree scripts; the
 repair stage after detailed routing, the threshold swaps and the net repair
-stage after it (doc/spec.rst section 5.7); sign-off (SIGNOFF PASS, R17),
+stage after it (doc/spec.rst section 5.7); sign-off (SIGNOFF PASS, R18),
 with setup, hold and data slew met at every corner; clock skew and
 insertion delay; the unit placement check in CI (doc/spec.rst section
 6.3); the hand-off views and their read-back.
@@ -122,10 +123,9 @@ insertion delay; the unit placement check in CI (doc/spec.rst section
 Open, with their figures in signoff/pending: throughput with declines in
 runs of 7 to 9 in every 140 to 180 stashes (391.1 Gb/s at 7 in every 140,
 `make workload-patterns`), whose period keeps the retire head held without
-a break (doc/spec.rst section 5.3); clock slew on one tap net
-(clk_tap_4_4_net), whose wire the second repair round routed again partly
-on M2 to M5; trunk wire below M6, in short pieces between cells of one
-trunk net that stand 1 to 2 um apart.
+a break (doc/spec.rst section 5.3); clock slew at FF on one tap driver
+input (clk_tap_6_30/A, 45.3 ps); trunk wire below M6, in short pieces
+between cells of one trunk net that stand 1 to 2 um apart.
 
 Known weaknesses: in the sign-off draw, general mutant 11 (bit 1 of
 singles_lost in ras_events, numbered 10 in the draws up to R17) and control
@@ -143,10 +143,10 @@ nets, which in R17 moved one tap net partly below M6. Keeping the clock
 wires through the rounds broke detailed routing (trial E6), and routing
 that net again alone afterwards took it further below M6 (trial E7). The
 balance of the clock columns works on placement estimates at SS only, so
-the skew at FF (66.1 ps) is wider than at SS. A placement region for a unit
+the skew at FF (71.8 ps in R18) is wider than at SS. A placement region for a unit
 stops global placement (trials F1 and F2), so the scheduler is placed by
 its output registers only. Hold is repaired to a 5 ps margin, and the FF
-corner closed at +1.7 ps in R17.
+corner closed at +2.5 ps in R18.
 The workload run fills the pending buffer only once, so the check of
 admission with the buffer full rests mostly on the long_rtt and declines
 runs, and its branch for an edge held by a lack of link credit was never
