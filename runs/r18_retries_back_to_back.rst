@@ -130,3 +130,16 @@ again.
 The floorplan check passed on the final database with every unit in its
 region (u_retire 99.5%, u_retry and u_ingress above 96%), and the scan
 shift check passed on all 16 chains.
+
+6. Views
+========
+
+``make views FLOW_CORES=2`` in the clone, started when the sign-off run had
+ended, built every view, and ``make views-check`` read them back::
+
+   PASS views slow: 202 figures of 65 ports within 0.5 ps setup, 0.5 ps hold, 2.5 ps clock_to_output
+   PASS views fast: 202 figures of 65 ports within 0.5 ps setup, 0.5 ps hold, 2.5 ps clock_to_output
+   PASS check_views: every view read back, model figures within tolerance at both corners
+
+The clock wire report that ``make views`` writes beside them repeats the
+trunk figure of section 4.

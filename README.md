@@ -62,7 +62,7 @@ The targets are listed below against the measured results of R18.
 | Coverage | 90% lines and branches | 100% lines, 98.1% branches | R18, signoff coverage |
 | Four-state reset check | no unknown control output | passed | R18, check_x_reset |
 | Scan shift through every chain | all chains shift | all 16 chains | R18, check_scan_shift |
-| Hand-off views read back | models match the block | R18's views being built; R17's: 202 figures of 65 ports within 0.5 ps setup and hold and 2.5 ps clock-to-output, at SS and FF | R17, make views-check |
+| Hand-off views read back | models match the block | 202 figures of 65 ports within 0.5 ps setup and hold and 2.5 ps clock-to-output, at SS and FF | R18, make views-check |
 
 The planned cell count was set before the first synthesis. QUEUES is 96,
 the low end of the accepted range, and no value in the range reaches the
