@@ -143,3 +143,24 @@ ended, built every view, and ``make views-check`` read them back::
 
 The clock wire report that ``make views`` writes beside them repeats the
 trunk figure of section 4.
+
+7. Release run
+==============
+
+``signoff run signoff/stash_engine.toml -j 4 --release --out
+build/signoff/release`` ran in the clone beside the views, once the
+sign-off run had ended::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS stash_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+8. Open
+=======
+
+- Throughput with declines in runs of 7 to 9 in every 140 to 180 stashes,
+  391.1 to 397.7 Gb/s (runs/t6_clustered_declines.rst).
+- Clock slew on one tree pin at FF, 45.3 ps at clk_tap_6_30/A.
+- Trunk wire below M6, 328.31 um.
+- The skew at FF is 71.8 ps, within its limit, and the balance does not
+  look at FF.
+- runs/signoff.csv is that of R18's ``--record``.

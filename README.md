@@ -190,12 +190,36 @@ and `VIEW_DIR` point it at another routed build.
 
 `.ci/run` installs what it needs and calls `make test`.
 
+## Release 1.2
+
+Release 1.2 is the RTL of commit 8fa02a2 with the bench, unit regions and
+documents of ac097fd, built by run R18 from a clean checkout
+(runs/r18_retries_back_to_back.rst). Its sign-off verdict is SIGNOFF PASS
+with 28 checks. The open items and their figures are those of
+signoff/pending: throughput with declines in runs of 7 to 9 (391.1 Gb/s at
+7 in every 140 stashes), clock slew on one tree pin at FF (45.3 ps at
+clk_tap_6_30/A) and trunk wire below M6 (328.31 um). The block is signed
+off by the sign-off command but is not closed against those three targets.
+
+The views were built by `make views` in R18's clone once its sign-off had
+ended, and read back by `make views-check`: PASS, with 202 figures of 65
+ports within 0.5 ps of the block's own setup and hold and within 2.5 ps of
+its clock-to-output at SS and FF. The views are not committed. `make views`
+writes them as listed under Use.
+
+`signoff run signoff/stash_engine.toml --release --out build/signoff/release`
+on R18's build, started beside the views, gave SIGNOFF PASS with the
+release bars (29 checks passed, the record of runs/signoff.csv included;
+lock, frozen, antenna, rebuilt and levels not applicable).
+
 ## Release 1.1
 
-Release 1.1 is the design of commit c849f8d, built by run R17 from a clean
-checkout (runs/r17_inverting_spine.rst). Its sign-off verdict is SIGNOFF
-PASS. The open items and their best figures are those of signoff/pending,
-from the project's own checks: clock slew on one tap net (3 tree pins over
+Release 1.2 supersedes it. Its RTL gives 314.1 Gb/s in the workload run at
+the required load (runs/t6_clustered_declines.rst), below the 400 Gb/s
+target. Release 1.1 is the design of commit c849f8d, built by run R17 from a
+clean checkout (runs/r17_inverting_spine.rst). Its sign-off verdict, with
+the bench of its time, is SIGNOFF PASS. Its open items were then listed in
+signoff/pending, from the project's own checks: clock slew on one tap net (3 tree pins over
 45 ps at SS, worst 50.0 ps at clk_leaf_183/A) and trunk wire below M6
 (330.25 um). The block is signed off by the sign-off command but is not
 closed against those two targets.
