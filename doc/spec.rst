@@ -1376,32 +1376,34 @@ Run                    What it exercises
                        figure, activity for power
 ``long_rtt``           round trip above the limit, admission falling back
                        without loss
-``credit_exhaust``     stash credits and link credits run out and return
-``heavy_decline``      many declines at once, retry order and buffer full
-``completion_order``   records on the same edge as a line and in bubbles,
+``credits``            stash credits and link credits run out and return
+``declines``           many declines at once, retry order and buffer full
+``completions``        records on the same edge as a line and in bubbles,
                        release order
-``ecc_inject``         single and double errors in data, check and metadata
+``ecc``                single and double errors in data, check and metadata
                        words of declined lines
 ``unexpected``         duplicate, late, wrong-opcode and wrong-source responses
-``config_traffic``     configuration packets between lines of the same queue and
+``config``             configuration packets between lines of the same queue and
                        core, node changes with stashes outstanding
-``reset_core``         ``rst_n`` alone in mid-traffic, with old responses after
+``core_reset``         ``rst_n`` alone in mid-traffic, with old responses after
                        release and an access in the first cycle after it
-``reset_ras``          ``rst_ras_n`` alone, in each cycle of an event's transfer
-``reset_both``         both resets at the minimum length from a random state
-``same_address``       two writes to one line address within the DMA's rule
+``ras_reset``          ``rst_ras_n`` alone, in each cycle of an event's transfer
+``both_resets``        both resets at the minimum length from a random state
+``directed``           two writes to one line address within the DMA's rule,
+                       records with no lines, the protocol models'
+                       counterexamples and the retirement and retry cases
 =====================  ==========================================================
 
 Two checks hold retirement to the edges of section 5.3. In the
-``workload``, ``long_rtt``, ``heavy_decline`` and ``completion_order`` runs,
+``workload``, ``long_rtt``, ``declines`` and ``completions`` runs,
 a response that finishes the oldest line while all 256 entries are in flight
 must let the next offered line in 6 edges later. Until a line is accepted,
 every edge that withholds an offered line must carry a bubble, which the mesh
 samples 6 edges later, or find no link credit, counting the credits sampled up
 to 4 edges before. Only the first freed entry is needed at once, so a
 retirement that frees several entries and is late only for the last of them
-passes this check. The ``completion_order`` run therefore also holds the retire head
-at entry 255 while the first unfinished entry lies behind the wrap, at each
+passes this check. The ``completions`` run therefore also holds the retire
+head at entry 255 while the first unfinished entry lies behind the wrap, at each
 entry from 0 to 254 in turn. The record behind the entry before it takes the
 bubble of the edge at which a line could first take a freed entry, and the
 mesh must sample it exactly 12 edges after the head line's response.
