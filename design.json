@@ -18,6 +18,7 @@
     "rtl/issue.sv",
     "rtl/pend_buf.sv",
     "rtl/tracker.sv",
+    "rtl/head_search.sv",
     "rtl/retire.sv",
     "rtl/retry.sv",
     "rtl/cpl_queue.sv",

@@ -17,7 +17,7 @@ module cpl_queue
   input  logic                line_accept,
   input  logic                input_line,
   input  logic                retire_seen,
-  input  logic [ENTRY_W:0]    retire_amount,
+  input  logic [TRACK_W:0]    retire_amount,
 
   input  logic                assign_record,
   input  logic [1:0]          select_kind,

@@ -91,12 +91,13 @@ module stash_engine
   logic [NODE_W-1:0]    home;
   logic [CORE_W-1:0]    core;
 
-  logic [ENTRY_W:0]     alloc_tail;
+  logic [TRACK_W:0]     alloc_tail;
   logic [1:0]           select_kind;
   logic [SLOT_W-1:0]    select_slot;
   logic [WORD_W-1:0]    select_value;
   logic [1:0]           write_kind;
   logic [ENTRY_W-1:0]   write_entry;
+  logic [TRACK_W-1:0]   write_track;
   logic [PAYLOAD_W-1:0] write_payload;
   logic [META_W-1:0]    write_meta;
   logic [1:0]           x2_kind;
@@ -107,17 +108,20 @@ module stash_engine
   logic [WORD_W-1:0]    capture_check;
   logic [META_W-1:0]    capture_meta;
 
-  logic [ENTRIES-1:0]   entry_done;
+  logic [TRACKS-1:0]    track_done;
+  logic [ENTRIES-1:0]   entry_busy;
   logic [ENTRIES-1:0]   entry_declined;
-  logic [ENTRY_W:0]     sent_tail;
+  logic [TRACK_W:0]     sent_tail;
   logic                 credit_return;
   logic [CORE_W-1:0]    credit_core;
   logic                 unexpected_valid;
   logic [DETAIL_W-1:0]  unexpected_info;
 
-  logic [ENTRY_W-1:0]   head;
+  logic [ENTRY_W-1:0]   free_head;
   logic                 retired_valid;
-  logic [ENTRY_W:0]     retired_count;
+  logic [TRACK_W:0]     retired_count;
+  logic                 freed_valid;
+  logic [ENTRY_W:0]     freed_count;
 
   logic [1:0]           retry_count;
   logic [1:0]           retry_booking;
@@ -144,7 +148,7 @@ module stash_engine
   logic                 sent_first;
   logic                 sent_stash;
   logic                 sent_finish;
-  logic [ENTRY_W-1:0]   sent_entry;
+  logic [TRACK_W-1:0]   sent_track;
   logic [NODE_W-1:0]    sent_node;
   logic [CORE_W-1:0]    sent_core;
 
@@ -165,6 +169,8 @@ module stash_engine
     .line_slot_ok   (line_slot_ok),
     .retired_valid  (retired_valid),
     .retired_count  (retired_count),
+    .freed_valid    (freed_valid),
+    .freed_count    (freed_count),
     .line_accept    (line_accept),
     .quiet          (quiet),
     .link_started   (link_started),
@@ -264,6 +270,7 @@ module stash_engine
     .select_value  (select_value),
     .write_kind    (write_kind),
     .write_entry   (write_entry),
+    .write_track   (write_track),
     .write_payload (write_payload),
     .write_meta    (write_meta),
     .x2_kind       (x2_kind),
@@ -302,15 +309,16 @@ module stash_engine
     .mesh_rsp_crd     (mesh_rsp_crd),
     .alloc_tail       (alloc_tail),
     .book_valid       (write_kind == SLOT_RETRY),
-    .book_entry       (write_entry),
+    .book_track       (write_track),
     .sent_valid       (sent_valid),
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_entry       (sent_entry),
+    .sent_track       (sent_track),
     .sent_node        (sent_node),
     .sent_core        (sent_core),
-    .entry_done       (entry_done),
+    .track_done       (track_done),
+    .entry_busy       (entry_busy),
     .entry_declined   (entry_declined),
     .decline_offered  (decline_offered),
     .decline_seen     (decline_seen),
@@ -325,11 +333,14 @@ module stash_engine
   retire u_retire (
     .clk           (clk),
     .core_reset    (core_reset),
-    .entry_done    (entry_done),
+    .track_done    (track_done),
+    .entry_busy    (entry_busy),
     .sent_tail     (sent_tail),
-    .head_entry    (head),
+    .free_head     (free_head),
     .retired_valid (retired_valid),
-    .retired_count (retired_count)
+    .retired_count (retired_count),
+    .freed_valid   (freed_valid),
+    .freed_count   (freed_count)
   );
 
   // --------------------------------------------------------------------------
@@ -343,7 +354,7 @@ module stash_engine
     .decline_offered (decline_offered),
     .decline_seen    (decline_seen),
     .decline_entry   (decline_entry),
-    .head            (head),
+    .free_head       (free_head),
     .alloc_tail      (alloc_tail),
     .assign_retry    (assign_retry),
     .candidate_count (retry_count),
@@ -393,7 +404,7 @@ module stash_engine
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_entry       (sent_entry),
+    .sent_track       (sent_track),
     .sent_node        (sent_node),
     .sent_core        (sent_core)
   );

@@ -15,25 +15,26 @@ module tracker
   input  logic [RSP_W-1:0]    mesh_rsp_flit,
   output logic                mesh_rsp_crd,
 
-  input  logic [ENTRY_W:0]    alloc_tail,
+  input  logic [TRACK_W:0]    alloc_tail,
 
   input  logic                book_valid,
-  input  logic [ENTRY_W-1:0]  book_entry,
+  input  logic [TRACK_W-1:0]  book_track,
 
   input  logic                sent_valid,
   input  logic                sent_first,
   input  logic                sent_stash,
   input  logic                sent_finish,
-  input  logic [ENTRY_W-1:0]  sent_entry,
+  input  logic [TRACK_W-1:0]  sent_track,
   input  logic [NODE_W-1:0]   sent_node,
   input  logic [CORE_W-1:0]   sent_core,
 
-  output logic [ENTRIES-1:0]  entry_done,
+  output logic [TRACKS-1:0]   track_done,
+  output logic [ENTRIES-1:0]  entry_busy,
   output logic [ENTRIES-1:0]  entry_declined,
   output logic                decline_offered,
   output logic                decline_seen,
   output logic [ENTRY_W-1:0]  decline_entry,
-  output logic [ENTRY_W:0]    sent_tail,
+  output logic [TRACK_W:0]    sent_tail,
 
   output logic                credit_return,
   output logic [CORE_W-1:0]   credit_core,
@@ -90,7 +91,7 @@ module tracker
   logic               event_first [2];
   logic               event_stash [2];
   logic               event_finish[2];
-  logic [ENTRY_W-1:0] event_entry [2];
+  logic [TRACK_W-1:0] event_track [2];
   logic [NODE_W-1:0]  event_node  [2];
   logic [CORE_W-1:0]  event_core  [2];
   logic [2:0]         event_state;
@@ -109,13 +110,13 @@ module tracker
     event_first[0]  <= sent_first;
     event_stash[0]  <= sent_stash;
     event_finish[0] <= sent_finish;
-    event_entry[0]  <= sent_entry;
+    event_track[0]  <= sent_track;
     event_node[0]   <= sent_node;
     event_core[0]   <= sent_core;
     event_first[1]  <= event_first[0];
     event_stash[1]  <= event_stash[0];
     event_finish[1] <= event_finish[0];
-    event_entry[1]  <= event_entry[0];
+    event_track[1]  <= event_track[0];
     event_node[1]   <= event_node[0];
     event_core[1]   <= event_core[0];
   end
@@ -132,7 +133,7 @@ module tracker
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      sent_tail <= (ENTRY_W + 1)'(ENTRIES);
+      sent_tail <= (TRACK_W + 1)'(ENTRIES);
     end else if (event_valid[1] && event_first[1]) begin
       sent_tail <= sent_tail + 1'b1;
     end
@@ -142,53 +143,58 @@ module tracker
   // Response read
   // --------------------------------------------------------------------------
 
-  // The entry is read straight from the east register and checked in the
-  // next cycle. Writes made at the edge that ends the read are forwarded
-  // into it, so the check sees the entry exactly as it stands at its start.
-  // The state is packed so that synthesis infers no memory, which would
-  // take the east register into its read port as an unnamed copy.
-  logic [ENTRIES-1:0][2:0] entry_state;
-  logic [NODE_W-1:0]       entry_node [ENTRIES];
+  // The track named by the transaction field is read straight from the
+  // east register and checked in the next cycle. Writes made at the edge
+  // that ends the read are forwarded into it, so the check sees the track
+  // exactly as it stands at its start. The state is packed so that
+  // synthesis infers no memory, which would take the east register into its
+  // read port as an unnamed copy.
+  logic [TRACKS-1:0][2:0]  track_state;
+  logic [NODE_W-1:0]       track_node [TRACKS];
   logic [CORE_W-1:0]       entry_core [ENTRIES];
 
-  logic [ENTRY_W-1:0] east_entry;
+  logic [TRACK_W-1:0] east_track;
   logic [2:0]         state_forward;
   logic [NODE_W-1:0]  node_forward;
   logic [CORE_W-1:0]  core_forward;
   logic               event_send;
+  logic               event_line;
 
-  logic [ENTRY_W-1:0] check_entry;
+  logic [TRACK_W-1:0] check_track;
   logic               response_apply;
   logic [2:0]         response_state;
 
-  assign east_entry = east_flit[ENTRY_W-1:0];
+  assign east_track = east_flit[TRACK_W-1:0];
   assign event_send = event_valid[1] && !event_finish[1];
+  assign event_line = event_valid[1] && event_first[1];
 
   always_comb begin
-    if (response_apply && check_entry == east_entry) begin
+    if (response_apply && check_track == east_track) begin
       state_forward = response_state;
-    end else if (event_valid[1] && event_entry[1] == east_entry) begin
+    end else if (event_valid[1] && event_track[1] == east_track) begin
       state_forward = event_state;
-    end else if (book_valid && book_entry == east_entry) begin
+    end else if (book_valid && book_track == east_track) begin
       state_forward = ENTRY_RETRYING;
     end else begin
-      state_forward = entry_state[east_entry];
+      state_forward = track_state[east_track];
     end
   end
 
   always_comb begin
-    if (event_send && event_entry[1] == east_entry) begin
+    if (event_send && event_track[1] == east_track) begin
       node_forward = event_node[1];
     end else begin
-      node_forward = entry_node[east_entry];
+      node_forward = track_node[east_track];
     end
   end
 
+  // The core belongs to the entry and is loaded by the first send of each
+  // line. A stash response comes while the line still holds its entry.
   always_comb begin
-    if (event_send && event_entry[1] == east_entry) begin
+    if (event_line && event_track[1][ENTRY_W-1:0] == east_track[ENTRY_W-1:0]) begin
       core_forward = event_core[1];
     end else begin
-      core_forward = entry_core[east_entry];
+      core_forward = entry_core[east_track[ENTRY_W-1:0]];
     end
   end
 
@@ -203,7 +209,7 @@ module tracker
   logic [2:0]         state_read;
   logic [NODE_W-1:0]  node_read;
   logic [CORE_W-1:0]  core_read;
-  logic [ENTRY_W:0]   tail_seen;
+  logic [TRACK_W:0]   tail_seen;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -228,6 +234,7 @@ module tracker
     tail_seen <= alloc_tail;
   end
 
+  logic [ENTRY_W-1:0] check_entry;
   logic               check_gen;
   logic               entry_gen;
   logic [1:0]         check_opcode;
@@ -238,8 +245,13 @@ module tracker
   logic               wrong_source;
   logic [1:0]         reason;
 
-  assign check_entry = check_flit.txn[ENTRY_W-1:0];
-  assign check_gen   = check_flit.txn[ENTRY_W];
+  // entry_gen is the generation of the line last assigned to the entry. A
+  // response for the other generation is taken only while that track still
+  // waits for it, which is the case of a retry whose write completes after
+  // the entry was assigned again.
+  assign check_track = check_flit.txn[TRACK_W-1:0];
+  assign check_entry = check_track[ENTRY_W-1:0];
+  assign check_gen   = check_track[ENTRY_W];
   assign entry_gen   = (check_entry < tail_seen[ENTRY_W-1:0]) ? tail_seen[ENTRY_W] : !tail_seen[ENTRY_W];
 
   assign check_opcode    = check_flit.opcode;
@@ -247,10 +259,10 @@ module tracker
   assign opcode_expected = stash_opcode ? state_read == ENTRY_WAIT_STASH :
                            (check_opcode == RSP_WRITE_COMPLETE && state_read == ENTRY_WAIT_WRITE);
 
-  assign wrong_generation = check_gen != entry_gen;
+  assign wrong_generation = check_gen != entry_gen && state_read == ENTRY_FINISHED;
   assign wrong_opcode     = !opcode_expected;
   assign wrong_source     = check_flit.src != node_read;
-  assign response_apply   = check_valid && !wrong_generation && !wrong_opcode && !wrong_source;
+  assign response_apply   = check_valid && !wrong_opcode && !wrong_source;
   assign response_state   = (check_opcode == RSP_STASH_DECLINE) ? ENTRY_DECLINED : ENTRY_FINISHED;
 
   always_comb begin
@@ -284,61 +296,92 @@ module tracker
   end
 
   // --------------------------------------------------------------------------
-  // Entry table
+  // Track table
   // --------------------------------------------------------------------------
 
-  logic [ENTRIES-1:0] response_hit;
-  logic [ENTRIES-1:0] event_hit;
-  logic [ENTRIES-1:0] book_hit;
+  logic [TRACKS-1:0] response_hit;
+  logic [TRACKS-1:0] event_hit;
+  logic [TRACKS-1:0] book_hit;
 
-  assign response_hit = one_hot256(check_entry);
-  assign event_hit    = one_hot256(event_entry[1]);
-  assign book_hit     = one_hot256(book_entry);
+  assign response_hit = one_hot512(check_track);
+  assign event_hit    = one_hot512(event_track[1]);
+  assign book_hit     = one_hot512(book_track);
 
-  // A response, a send and a retry booking never meet on one entry in one
-  // cycle: an entry is sent or booked only while it expects no response.
+  // A response, a send and a retry booking never meet on one track in one
+  // cycle: a track is sent or booked only while it expects no response.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
+    for (int t = 0; t < TRACKS; t++) begin
       if (core_reset) begin
-        entry_state[e] <= ENTRY_FINISHED;
-      end else if (response_apply && response_hit[e]) begin
-        entry_state[e] <= response_state;
-      end else if (event_valid[1] && event_hit[e]) begin
-        entry_state[e] <= event_state;
-      end else if (book_valid && book_hit[e]) begin
-        entry_state[e] <= ENTRY_RETRYING;
+        track_state[t] <= ENTRY_FINISHED;
+      end else if (response_apply && response_hit[t]) begin
+        track_state[t] <= response_state;
+      end else if (event_valid[1] && event_hit[t]) begin
+        track_state[t] <= event_state;
+      end else if (book_valid && book_hit[t]) begin
+        track_state[t] <= ENTRY_RETRYING;
       end
     end
   end
 
-  // Node and core are loaded together by every send, through a clock gate
-  // per entry. The core matters only while the entry waits for a stash
-  // response, and the stash send that started the wait loaded it.
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_target
-    logic target_clk;
+  // The node is loaded by every send into its track, through a clock gate
+  // per track, since a retry's write can complete after the entry was
+  // assigned to the next line.
+  for (genvar t = 0; t < TRACKS; t++) begin : g_node
+    logic node_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (event_send && event_hit[e]),
+      .enable      (event_send && event_hit[t]),
       .test_enable (scan_en),
-      .gated_clk   (target_clk)
+      .gated_clk   (node_clk)
     );
 
     logic [NODE_W-1:0] node;
+
+    always_ff @(posedge node_clk) begin
+      node <= event_node[1];
+    end
+
+    assign track_node[t] = node;
+  end
+
+  // The core matters only while a line waits for a stash response, and the
+  // stash send that started the wait loaded it. The entry is not assigned
+  // again before that response.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_core
+    logic core_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (event_line && (event_hit[e] || event_hit[ENTRIES + e])),
+      .test_enable (scan_en),
+      .gated_clk   (core_clk)
+    );
+
     logic [CORE_W-1:0] core;
 
-    always_ff @(posedge target_clk) begin
-      node <= event_node[1];
+    always_ff @(posedge core_clk) begin
       core <= event_core[1];
     end
 
-    assign entry_node[e] = node;
     assign entry_core[e] = core;
   end
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_vector
-    assign entry_done[e]     = entry_state[e] == ENTRY_FINISHED;
-    assign entry_declined[e] = entry_state[e] == ENTRY_DECLINED;
+  // An entry is busy while one of its lines may still be read for a retry:
+  // from the first send until a stash accept, or until its retry is sent.
+  // Only one of its two lines can be busy at a time, because the entry is
+  // assigned again only when it is free.
+  logic [TRACKS-1:0] track_busy;
+  logic [TRACKS-1:0] track_declined;
+
+  for (genvar t = 0; t < TRACKS; t++) begin : g_vector
+    assign track_done[t]     = track_state[t] == ENTRY_FINISHED;
+    assign track_declined[t] = track_state[t] == ENTRY_DECLINED;
+    assign track_busy[t]     = track_state[t] == ENTRY_WAIT_STASH || track_state[t] == ENTRY_DECLINED ||
+                               track_state[t] == ENTRY_RETRYING;
   end
+
+  assign entry_busy     = track_busy[ENTRIES-1:0] | track_busy[TRACKS-1:ENTRIES];
+  assign entry_declined = track_declined[ENTRIES-1:0] | track_declined[TRACKS-1:ENTRIES];
 
 endmodule
