@@ -136,20 +136,24 @@ module stash_engine_tb;
   longint window_start;
   int     window_lines;
   int     window_gaps;
-  int     in_flight_max;
+  int     entries_held_max;
+  int     tracks_held_max;
   int     same_edge_records;
 
-  // admission with the buffer full
+  // admission with every entry or every track held
   bit     full_check_on;
   longint full_response_edge;
   longint full_withheld [$];
   longint full_withheld_response [$];
+  bit     full_withheld_held [$];
   longint credit_history [16];
   longint flit_history [16];
+  int     full_releases;
   int     full_retirements;
   int     full_on_time;
   int     full_bubbles;
   int     full_no_credit;
+  int     full_still_held;
 
   // ===========================================================================
   // Clocks
@@ -245,9 +249,15 @@ module stash_engine_tb;
 
   function automatic void sample_mesh();
     stash_entry entry;
-    int         in_flight;
+    int         entries_held;
+    int         tracks_held;
+    int         freed;
     int         retired;
 
+    entries_held = model.entries_held();
+    tracks_held  = model.tracks_held();
+    freed        = model.freed;
+    retired      = model.retired;
     if (!mesh.in_reset) begin
       if (mesh_req_valid) begin
         entry = model.request(edge_count, mesh_req_flit);
@@ -259,11 +269,16 @@ module stash_engine_tb;
       if (mesh_rsp_crd)
         mesh.rsp_credit(edge_count);
     end
-    if (mesh_rsp_valid) begin
-      in_flight = model.lines.size() - model.retired;
-      retired   = model.retired;
+    if (mesh_rsp_valid)
       void'(model.response(edge_count, mesh_rsp_flit));
-      if (full_check_on && in_flight == ENTRIES && model.retired > retired) begin
+
+    // an entry freed with every entry held, or a line retired with every track held
+    if (full_check_on && !model.in_reset) begin
+      if (entries_held == ENTRIES && model.freed > freed) begin
+        full_response_edge = edge_count;
+        full_releases++;
+      end
+      if (tracks_held == TRACKS && model.retired > retired) begin
         full_response_edge = edge_count;
         full_retirements++;
       end
@@ -271,8 +286,6 @@ module stash_engine_tb;
   endfunction
 
   function automatic void sample_dma();
-    int in_flight;
-
     if (window_open && !dma_line_valid)
       window_gaps++;
 
@@ -286,9 +299,10 @@ module stash_engine_tb;
         if (line_current.kind() == KIND_DATA) begin
           if (window_open)
             window_lines++;
-          in_flight = model.lines.size() - model.retired;
-          if (in_flight > in_flight_max)
-            in_flight_max = in_flight;
+          if (model.entries_held() > entries_held_max)
+            entries_held_max = model.entries_held();
+          if (model.tracks_held() > tracks_held_max)
+            tracks_held_max = model.tracks_held();
         end
       end
     end
@@ -347,18 +361,19 @@ module stash_engine_tb;
       bench_error("no line accepted 12 cycles after the quiet time, with a line offered");
   endfunction
 
-  // A response that finishes the oldest line with every entry in flight frees
-  // its entry for the line offered RESPONSE_TO_ACCEPT edges later. Until a
-  // line is accepted, each edge that withholds an offered line must carry a
-  // bubble, which the mesh samples STASH_LATENCY edges on, or find no link
-  // credit.
-  localparam int RESPONSE_TO_ACCEPT = 6;
-  localparam int CREDIT_TO_ACCEPT   = 4;
+  // An entry freed with every entry held, or a track freed with every track
+  // held, lets in the line offered FREE_TO_ACCEPT edges after the response or
+  // retry that freed it. Until a line is accepted, each edge that withholds
+  // an offered line must carry a bubble, which the mesh samples
+  // STASH_LATENCY edges on, find no link credit, or find every entry or
+  // every track still held as admission sees them.
+  localparam int CREDIT_TO_ACCEPT = 4;
 
   function automatic void check_full_admission();
     longint offered_edge;
     longint response_edge;
     longint credits;
+    bit     still_held;
 
     credit_history[edge_count % 16] = mesh.credit_pulses;
     flit_history[edge_count % 16]   = mesh.flits;
@@ -366,6 +381,7 @@ module stash_engine_tb;
       full_response_edge = -1;
       full_withheld.delete();
       full_withheld_response.delete();
+      full_withheld_held.delete();
       return;
     end
 
@@ -373,29 +389,35 @@ module stash_engine_tb;
     if (full_withheld.size() > 0 && full_withheld[0] + STASH_LATENCY == edge_count) begin
       offered_edge  = full_withheld.pop_front();
       response_edge = full_withheld_response.pop_front();
+      still_held    = full_withheld_held.pop_front();
       credits       = credit_history[(offered_edge - CREDIT_TO_ACCEPT) % 16] -
                       flit_history[(edge_count - 1) % 16];
       if (mesh_req_valid)
         full_bubbles++;
       else if (credits <= 0)
         full_no_credit++;
+      else if (still_held)
+        full_still_held++;
       else
-        bench_error($sformatf("buffer full: line offered %0d edges after the response at edge %0d that freed an entry, withheld with no bubble and %0d link credits",
+        bench_error($sformatf("buffer full: line offered %0d edges after the edge %0d that freed an entry or track, withheld with no bubble, %0d link credits and a free entry and track",
                               offered_edge - response_edge, response_edge, credits));
     end
 
     if (full_response_edge < 0)
       return;
     if (line_taken) begin
-      if (edge_count < full_response_edge + RESPONSE_TO_ACCEPT)
-        bench_error($sformatf("buffer full: line accepted %0d edges after the response at edge %0d that freed an entry",
+      if (edge_count < full_response_edge + FREE_TO_ACCEPT)
+        bench_error($sformatf("buffer full: line accepted %0d edges after the edge %0d that freed an entry or track",
                               edge_count - full_response_edge, full_response_edge));
-      else if (edge_count == full_response_edge + RESPONSE_TO_ACCEPT)
+      else if (edge_count == full_response_edge + FREE_TO_ACCEPT)
         full_on_time++;
       full_response_edge = -1;
-    end else if (dma_line_valid && edge_count >= full_response_edge + RESPONSE_TO_ACCEPT) begin
+    end else if (dma_line_valid && edge_count >= full_response_edge + FREE_TO_ACCEPT) begin
       full_withheld.push_back(edge_count);
       full_withheld_response.push_back(full_response_edge);
+      full_withheld_held.push_back(
+          model.lines.size() - model.freed_by(edge_count - FREE_TO_ACCEPT) >= ENTRIES ||
+          model.lines.size() - model.retired_by(edge_count - FREE_TO_ACCEPT) >= TRACKS);
     end
   endfunction
 
@@ -997,15 +1019,15 @@ module stash_engine_tb;
     wait_idle("long round trip");
 
     throughput = window_lines * 512.0 / (window_edges * period_ns);
-    $display("NOTE  long round trip: %0.1f Gb/s, at most %0d lines in flight", throughput,
-             in_flight_max);
-    if (in_flight_max < ENTRIES - 16)
-      bench_error($sformatf("pending buffer never filled: at most %0d lines in flight",
-                            in_flight_max));
+    $display("NOTE  long round trip: %0.1f Gb/s, at most %0d entries and %0d tracks held",
+             throughput, entries_held_max, tracks_held_max);
+    if (entries_held_max < ENTRIES - 16)
+      bench_error($sformatf("pending buffer never filled: at most %0d entries held",
+                            entries_held_max));
     if (throughput >= 400.0)
       bench_error("admission did not fall back with a 300 cycle round trip");
-    if (full_retirements == 0)
-      bench_error("no line retired with every entry in flight");
+    if (full_releases == 0)
+      bench_error("no entry freed with every entry held");
   endtask
 
   // ===========================================================================
@@ -1088,9 +1110,12 @@ module stash_engine_tb;
   // Test 4: heavy declines with the buffer full
   // ===========================================================================
 
+  // A line gives up its entry after one round trip, or at its retry, so with
+  // half the stashes declined the buffer fills only at a round trip of about
+  // 370 cycles or more. Both counts then reach their limits.
   task automatic test_declines();
-    mesh.round_trip_min  = 120;
-    mesh.round_trip_max  = 260;
+    mesh.round_trip_min  = 360;
+    mesh.round_trip_max  = 440;
     mesh.decline_percent = 50.0;
     full_check_on        = 1;
     mesh.initial_left   += REQ_CREDITS_MAX - mesh.grant_credits;
@@ -1108,13 +1133,13 @@ module stash_engine_tb;
     cycles(4500);
     traffic_on = 0;
     wait_idle("declines");
-    $display("NOTE  %0d declines, %0d retries, at most %0d lines in flight", model.total_declines,
-             model.total_retries, in_flight_max);
-    if (in_flight_max < ENTRIES - 16)
-      bench_error($sformatf("pending buffer never filled: at most %0d lines in flight",
-                            in_flight_max));
-    if (full_retirements == 0)
-      bench_error("no line retired with every entry in flight");
+    $display("NOTE  %0d declines, %0d retries, at most %0d entries and %0d tracks held",
+             model.total_declines, model.total_retries, entries_held_max, tracks_held_max);
+    if (entries_held_max < ENTRIES - 16)
+      bench_error($sformatf("pending buffer never filled: at most %0d entries held",
+                            entries_held_max));
+    if (full_releases == 0)
+      bench_error("no entry freed with every entry held");
   endtask
 
   // ===========================================================================
@@ -1149,10 +1174,10 @@ module stash_engine_tb;
     void'(push_record());
     for (int message = 0; message < 90; message++)
       void'(push_message(random.range(0, 39), random.range(0, 2)));
-    while (model.records_waiting() < CPL_SLOTS && model.lines.size() - model.retired < ENTRIES)
+    while (model.records_waiting() < CPL_SLOTS && model.entries_held() < ENTRIES)
       cycles(1);
     cycles(100);
-    if (model.records_waiting() < CPL_SLOTS && model.lines.size() - model.retired < ENTRIES)
+    if (model.records_waiting() < CPL_SLOTS && model.entries_held() < ENTRIES)
       bench_error("neither the record store nor the buffer filled");
     holder.hold = 0;
     wait_idle("completions, waiting");
@@ -1165,13 +1190,14 @@ module stash_engine_tb;
     retire_behind_wrap();
   endtask
 
-  // The retire head waits at entry 255 while the first unfinished entry lies
-  // behind the wrap, at a new entry in each lap, so that the wrapped search
-  // finds every entry from 0 to 254 once. The record behind the line just
-  // before that entry takes the bubble of the edge at which a line could
-  // first take a freed entry, so the mesh samples it RECORD_AFTER_HEAD edges
-  // after the head line's response.
-  localparam int RECORD_AFTER_HEAD = RESPONSE_TO_ACCEPT + STASH_LATENCY;
+  // The retire head waits at track 511 while the first unfinished track lies
+  // behind the wrap, at a new track in each lap, so that the wrapped search
+  // finds every track from 0 to 510 once. Every line is a plain write, which
+  // holds only its track. The record behind the line just before the first
+  // unfinished track takes the bubble of the edge at which a line could
+  // first take the freed track, so the mesh samples it RECORD_AFTER_HEAD
+  // edges after the head line's response.
+  localparam int RECORD_AFTER_HEAD = FREE_TO_ACCEPT + STASH_LATENCY;
 
   task automatic retire_behind_wrap();
     stash_line   holder;
@@ -1191,11 +1217,11 @@ module stash_engine_tb;
 
     blocker  = null;
     mistimed = 0;
-    for (int position = 0; position < ENTRIES - 1; position++) begin
+    for (int position = 0; position < TRACKS - 1; position++) begin
 
-      // lines up to entry 254 and the held head line, then the last blocker let go
+      // lines up to track 510 and the held head line, then the last blocker let go
       newest = null;
-      repeat (ENTRIES - 1 - model.lines.size() % ENTRIES)
+      repeat ((TRACKS + ENTRIES - 1 - model.lines.size() % TRACKS) % TRACKS)
         newest = push_line(35);
       holder      = push_line(35);
       holder.hold = 1;
@@ -1218,11 +1244,11 @@ module stash_engine_tb;
              (previous != null && previous.entry.finish_edge < 0))
         cycles(1);
       cycles(20);
-      if (holder.entry == null || blocker.entry == null || blocker.entry.index != position ||
-          holder.entry.index != ENTRIES - 1)
-        bench_error($sformatf("retire behind the wrap: lap %0d holds entries %0d and %0d, not %0d and %0d",
-                              position, holder.entry == null ? -1 : holder.entry.index,
-                              blocker.entry == null ? -1 : blocker.entry.index, ENTRIES - 1,
+      if (holder.entry == null || blocker.entry == null || blocker.entry.txn() != position ||
+          holder.entry.txn() != TRACKS - 1)
+        bench_error($sformatf("retire behind the wrap: lap %0d holds tracks %0d and %0d, not %0d and %0d",
+                              position, holder.entry == null ? -1 : int'(holder.entry.txn()),
+                              blocker.entry == null ? -1 : int'(blocker.entry.txn()), TRACKS - 1,
                               position));
       if (covered.release_edge >= 0)
         bench_error($sformatf("retire behind the wrap: lap %0d record left with the head line waiting",
@@ -1242,14 +1268,14 @@ module stash_engine_tb;
       delay = covered.release_edge - holder.entry.finish_edge;
       if (delay != RECORD_AFTER_HEAD) begin
         mistimed++;
-        bench_error($sformatf("retire behind the wrap: first unfinished entry %0d, record left %0d edges after the head line's response, not %0d",
+        bench_error($sformatf("retire behind the wrap: first unfinished track %0d, record left %0d edges after the head line's response, not %0d",
                               position, delay, RECORD_AFTER_HEAD));
       end
     end
     blocker.hold = 0;
     wait_idle("retire behind the wrap");
     $display("NOTE  retire behind the wrap: %0d of %0d records left %0d edges after the head line's response",
-             ENTRIES - 1 - mistimed, ENTRIES - 1, RECORD_AFTER_HEAD);
+             TRACKS - 1 - mistimed, TRACKS - 1, RECORD_AFTER_HEAD);
   endtask
 
   // ===========================================================================
@@ -2005,6 +2031,11 @@ module stash_engine_tb;
     case_retry_at_head();
     case_retry_behind_wrap();
     case_fast_responses();
+
+    // two lines of one entry, and admission at the entry and track limits
+    case_older_generation();
+    case_tracks_full();
+    case_release_behind_wrap();
   endtask
 
   // ===========================================================================
@@ -2376,6 +2407,242 @@ module stash_engine_tb;
   endtask
 
   // ===========================================================================
+  // Two tracks per entry
+  // ===========================================================================
+
+  // responses sent in order, one at a time, each once it has one reading
+  task automatic send_strays(bit [RSP_W-1:0] flits [$]);
+    foreach (flits[i])
+      mesh.inject(flits[i], edge_count + 1 + 4 * i);
+    while (mesh.strays.size() != 0)
+      cycles(1);
+    cycles(6);
+  endtask
+
+  function automatic void check_reasons(string name, string step, int earlier [4], int first,
+                                        int second, int third);
+    if (model.reason_total[1] != earlier[1] + first || model.reason_total[2] != earlier[2] + second ||
+        model.reason_total[3] != earlier[3] + third)
+      bench_error($sformatf("%s: %s gave reasons 1/2/3 %0d/%0d/%0d, not %0d/%0d/%0d", name, step,
+                            model.reason_total[1] - earlier[1], model.reason_total[2] - earlier[2],
+                            model.reason_total[3] - earlier[3], first, second, third));
+  endfunction
+
+  // Entry 0 takes a new line while its older line waits for the write
+  // complete of its retry. Responses naming either line are then read by the
+  // rules of the two tracks.
+  task automatic case_older_generation();
+    string       name;
+    stash_line   older;
+    stash_line   newer;
+    stash_record record;
+    int          earlier [4];
+    int          taken;
+
+    name = "older generation";
+    mesh.round_trip_min = 4;
+    mesh.round_trip_max = 12;
+    start_case(name);
+    case_tables();
+    cfg_core(0, NODE_A, 8);
+    cfg_queue(1, 0, 0);
+    older            = push_line(0, 1);
+    older.hold_write = 1;
+    for (int i = 0; i < ENTRIES - 1; i++)
+      void'(push_line(1));
+    newer      = push_line(0, 0);
+    newer.hold = 1;
+    record     = push_record();
+    wait_first_request(newer);
+    cycles(20);
+    if (older.entry.retry_edge < 0 || older.entry.state != ENTRY_WAIT_WRITE ||
+        older.entry.txn() != 9'h100 || newer.entry.txn() != 9'h000)
+      bench_error($sformatf("%s: line %0d in track %0d (%s) and line %0d in track %0d, not a retried line in track 256 and a stash in track 0",
+                            name, older.entry.seq, older.entry.txn(), older.entry.state.name(),
+                            newer.entry.seq, newer.entry.txn()));
+
+    // both lines waiting
+    earlier = model.reason_total;
+    taken  = model.total_older_taken;
+    send_strays('{{RSP_ACCEPT, NODE_H, 1'b1, 8'd0},
+                  {RSP_DECLINE, NODE_H, 1'b1, 8'd0},
+                  {RSP_WRITE_COMPLETE, NODE_A, 1'b1, 8'd0},
+                  {RSP_WRITE_COMPLETE, NODE_A, 1'b0, 8'd0},
+                  {RSP_ACCEPT, NODE_H, 1'b0, 8'd0}});
+    check_reasons(name, "both lines waiting", earlier, 0, 3, 2);
+    if (older.entry.state != ENTRY_WAIT_WRITE || newer.entry.state != ENTRY_WAIT_STASH)
+      bench_error($sformatf("%s: a wrong response changed line %0d or %0d", name, older.entry.seq,
+                            newer.entry.seq));
+
+    // the older line's write complete is taken
+    earlier          = model.reason_total;
+    older.hold_write = 0;
+    while (older.entry.finish_edge < 0)
+      cycles(1);
+    cycles(6);
+    check_reasons(name, "the older write complete", earlier, 0, 0, 0);
+    if (model.total_older_taken != taken + 1)
+      bench_error($sformatf("%s: the older line's write complete was not taken as its own", name));
+
+    // the older line finished
+    earlier = model.reason_total;
+    send_strays('{{RSP_WRITE_COMPLETE, NODE_H, 1'b1, 8'd0},
+                  {RSP_ACCEPT, NODE_A, 1'b1, 8'd0},
+                  {RSP_WRITE_COMPLETE, NODE_H, 1'b0, 8'd0}});
+    check_reasons(name, "the older line finished", earlier, 2, 1, 0);
+
+    // the newer line's accept is taken
+    earlier    = model.reason_total;
+    newer.hold = 0;
+    wait_idle(name);
+    settle_events(name);
+    check_reasons(name, "the newer accept", earlier, 0, 0, 0);
+    if (newer.entry.finish_edge < 0 || newer.entry.free_edge != newer.entry.finish_edge)
+      bench_error($sformatf("%s: line %0d was not finished by its accept", name, newer.entry.seq));
+    if (record.release_edge <= newer.entry.finish_edge)
+      bench_error($sformatf("%s: record left at edge %0d, line %0d finished at edge %0d", name,
+                            record.release_edge, newer.entry.seq, newer.entry.finish_edge));
+  endtask
+
+  // A declined line at the retire head keeps its track until its write
+  // complete, withheld here, so the 512th line after it waits for that track
+  // while entries are free.
+  task automatic case_tracks_full();
+    string       name;
+    stash_line   head;
+    stash_line   next;
+    stash_record record;
+    bit          full_check;
+
+    name = "every track held";
+    mesh.round_trip_min = 4;
+    mesh.round_trip_max = 12;
+    start_case(name);
+    full_check    = full_check_on;
+    full_check_on = 1;
+    case_tables();
+    cfg_queue(1, 0, 0);
+    head            = push_line(0, 1);
+    head.hold_write = 1;
+    for (int i = 0; i < TRACKS - 1; i++)
+      void'(push_line(1));
+    next   = push_line(1);
+    record = push_record();
+    while (model.lines.size() < TRACKS || line_current != next)
+      cycles(1);
+    cycles(30);
+    if (next.accept_edge >= 0 || model.tracks_held() != TRACKS ||
+        model.entries_held() >= ENTRIES)
+      bench_error($sformatf("%s: %0d tracks and %0d entries held, and the next line %s", name,
+                            model.tracks_held(), model.entries_held(),
+                            next.accept_edge >= 0 ? "accepted" : "waiting"));
+    if (model.lines[ENTRIES].accept_edge < 0 || head.entry.retry_edge < 0 ||
+        model.lines[ENTRIES].accept_edge <= head.entry.retry_edge)
+      bench_error($sformatf("%s: entry 0 was not taken again after the retry of line 0", name));
+
+    head.hold_write = 0;
+    wait_accepted(next);
+    if (next.accept_edge != head.entry.finish_edge + FREE_TO_ACCEPT)
+      bench_error($sformatf("%s: next line accepted %0d edges after the head line's write complete, not %0d",
+                            name, next.accept_edge - head.entry.finish_edge, FREE_TO_ACCEPT));
+    wait_idle(name);
+    if (record.release_edge <= next.entry.finish_edge)
+      bench_error($sformatf("%s: record left at edge %0d, last line finished at edge %0d", name,
+                            record.release_edge, next.entry.finish_edge));
+    full_check_on = full_check;
+  endtask
+
+  // The release head waits at entry 255 while the first entry still held lies
+  // behind the wrap, at a new entry in each lap, with every entry held. Once
+  // the head line's stash is accepted, the lines for the freed entries must
+  // be accepted in consecutive edges from FREE_TO_ACCEPT edges after the
+  // accept, and the next one must wait for the blocker.
+  task automatic case_release_behind_wrap();
+    string     name;
+    stash_line holder;
+    stash_line blocker;
+    stash_line previous;
+    stash_line probes [$];
+    int        mistimed;
+    longint    freed_edge;
+
+    name = "release behind the wrap";
+    mesh.grant_credits    = 15;
+    mesh.credit_delay_min = 5;
+    mesh.credit_delay_max = 5;
+    mesh.round_trip_min   = 1;
+    mesh.round_trip_max   = 4;
+    mesh.decline_percent  = 0.0;
+    start_case(name);
+    full_check_on = 1;
+    case_tables();
+    cfg_core(0, NODE_A, 63);
+    cfg_queue(1, 0, 0);
+    wait_lines_taken();
+    repeat ((ENTRIES - 1 - model.lines.size() % ENTRIES) % ENTRIES)
+      void'(push_line(1));
+    holder      = push_line(0, 0);
+    holder.hold = 1;
+    wait_lines_taken();
+
+    blocker  = null;
+    mistimed = 0;
+    for (int position = 0; position < ENTRIES - 1; position++) begin
+
+      // the last blocker let go, its waiting line taken
+      previous = blocker;
+      if (previous != null) begin
+        previous.hold = 0;
+        wait_accepted(probes[$]);
+      end
+
+      // the new blocker, lines up to entry 254, then the next head line and
+      // one line for each entry that the head frees, and one more
+      blocker      = push_line(0, 0);
+      blocker.hold = 1;
+      repeat (ENTRIES - 2 - position)
+        void'(push_line(1));
+      probes.delete();
+      probes.push_back(push_line(0, 0));
+      probes[0].hold = 1;
+      repeat (position + 1)
+        probes.push_back(push_line(1));
+      while (model.entries_held() < ENTRIES || line_current != probes[0])
+        cycles(1);
+      cycles(20);
+      if (holder.entry.index != ENTRIES - 1 || blocker.entry.index != position ||
+          probes[0].accept_edge >= 0)
+        bench_error($sformatf("%s: lap %0d holds entries %0d and %0d with %0d entries held",
+                              name, position, holder.entry.index, blocker.entry.index,
+                              model.entries_held()));
+
+      // release the head line and time the freed entries
+      holder.hold = 0;
+      while (holder.entry.finish_edge < 0)
+        cycles(1);
+      freed_edge = holder.entry.finish_edge;
+      wait_accepted(probes[position]);
+      cycles(20);
+      foreach (probes[k])
+        if (k <= position ? probes[k].accept_edge != freed_edge + FREE_TO_ACCEPT + k :
+                            probes[k].accept_edge >= 0) begin
+          mistimed++;
+          bench_error($sformatf("%s: first entry held %0d, line %0d for a freed entry accepted %0d edges after the head line's accept, not %0d",
+                                name, position, k, probes[k].accept_edge - freed_edge,
+                                k <= position ? FREE_TO_ACCEPT + k : -1));
+          break;
+        end
+      holder = probes[0];
+    end
+    blocker.hold = 0;
+    holder.hold  = 0;
+    wait_idle(name);
+    full_check_on = 0;
+    $display("NOTE  release behind the wrap: %0d of %0d laps took the freed entries from %0d edges after the head line's accept",
+             ENTRIES - 1 - mistimed, ENTRIES - 1, FREE_TO_ACCEPT);
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -2389,7 +2656,8 @@ module stash_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
       "workload":    time_limit_ns = 100000.0;
-      "completions": time_limit_ns = 120000.0;
+      "completions": time_limit_ns = 480000.0;
+      "directed":    time_limit_ns = 200000.0;
       default:       time_limit_ns = 60000.0;
     endcase
     verbose       = $test$plusargs("verbose");
@@ -2438,11 +2706,14 @@ module stash_engine_tb;
     window_start           = 0;
     window_lines           = 0;
     window_gaps            = 0;
-    in_flight_max          = 0;
+    entries_held_max       = 0;
+    tracks_held_max        = 0;
     same_edge_records      = 0;
     full_check_on          = 0;
     full_response_edge     = -1;
+    full_releases          = 0;
     full_retirements       = 0;
+    full_still_held        = 0;
     full_on_time           = 0;
     full_bubbles           = 0;
     full_no_credit         = 0;
@@ -2509,8 +2780,10 @@ module stash_engine_tb;
     $display("NOTE  lines %0d (stash %0d, write %0d), packets %0d, declines %0d, retries %0d, records %0d",
              model.total_lines, model.total_stashes, model.total_writes, model.total_packets,
              model.total_declines, model.total_retries, model.total_records);
-    $display("NOTE  responses %0d, unexpected %0d, dropped %0d, events expected %0d, delivered %0d, reported lost %0d",
+    $display("NOTE  responses %0d, unexpected %0d, dropped %0d, taken for the older line of an entry %0d",
              mesh.responses_sent + mesh.strays_sent, model.total_unexpected, model.total_dropped,
+             model.total_older_taken);
+    $display("NOTE  events expected %0d, delivered %0d, reported lost %0d",
              model.events.total_expected, model.events.total_delivered,
              model.events.total_reported_lost);
     $display("NOTE  mesh flits %0d (stash %0d, write %0d, completion %0d), request credits %0d, most held %0d, response credits %0d",
@@ -2518,9 +2791,10 @@ module stash_engine_tb;
              mesh.credit_pulses, mesh.max_block_credits, mesh.rsp_credit_pulses);
     $display("NOTE  first requests %0d, latency %0d to %0d edges", model.latency_count,
              model.latency_min, model.latency_max);
-    if (full_retirements > 0)
-      $display("NOTE  buffer full at %0d retirements: %0d lines accepted %0d edges after the response, %0d edges held by bubbles, %0d by link credits",
-               full_retirements, full_on_time, RESPONSE_TO_ACCEPT, full_bubbles, full_no_credit);
+    if (full_releases + full_retirements > 0)
+      $display("NOTE  buffer full at %0d entries freed and %0d tracks freed: %0d lines accepted %0d edges after, %0d edges held by bubbles, %0d by link credits, %0d by the other count",
+               full_releases, full_retirements, full_on_time, FREE_TO_ACCEPT, full_bubbles,
+               full_no_credit, full_still_held);
     $display("FIGURE cycles %0d", edge_count);
     if (error_count != 0) begin
       $display("ERROR %0d mismatches", error_count);

@@ -12,6 +12,7 @@ package stash_mesh_pkg;
     bit [RSP_W-1:0] flit;
     longint         due;
     stash_line      line;
+    bit             retry;
     bit [575:0]     data;
     bit [49:0]      addr;
     bit             old;
@@ -179,19 +180,23 @@ package stash_mesh_pkg;
       response        = new();
       response.old    = 0;
       response.forced = 0;
-      response.due  = edge_now + random.range(round_trip_min, round_trip_max);
-      response.line = entry != null && entry.first_edge == edge_now ? entry.line : null;
-      response.data = flit[663:88];
-      response.addr = flit[75:26];
+      response.due    = edge_now + random.range(round_trip_min, round_trip_max);
+      response.retry  = entry != null && entry.retry_edge == edge_now;
+      response.line   = entry != null && (entry.first_edge == edge_now || response.retry) ?
+                        entry.line : null;
+      response.data   = flit[663:88];
+      response.addr   = flit[75:26];
       if (flit[2:0] == OP_STASH) begin
         stash_flits++;
         response.flit = {decide_stash(response.line), flit[9:3], flit[25:17]};
-        if (response.line != null && response.line.hold)
+        if (held(response))
           response.due = NEVER;
       end else begin
         write_flits++;
         response.flit = {RSP_WRITE_COMPLETE, flit[9:3], flit[25:17]};
         memory[response.addr] = response.data;
+        if (response.retry && held(response))
+          response.due = NEVER;
       end
       waiting.push_back(response);
     endfunction
@@ -244,14 +249,14 @@ package stash_mesh_pkg;
       return 0;
     endfunction
 
-    function bit eligible(mesh_response response, longint edge_next);
-      if (response.due > edge_next)
+    function bit held(mesh_response response);
+      if (response.line == null)
         return 0;
-      if (response.line != null) begin
-        if (response.line.hold)
-          return 0;
-      end
-      return 1;
+      return response.retry ? response.line.hold_write : response.line.hold;
+    endfunction
+
+    function bit eligible(mesh_response response, longint edge_next);
+      return response.due <= edge_next && !held(response);
     endfunction
 
     // the response flit to drive, or valid low
@@ -264,7 +269,7 @@ package stash_mesh_pkg;
 
       // release held responses
       foreach (waiting[i])
-        if (waiting[i].due == NEVER && waiting[i].line != null && !waiting[i].line.hold)
+        if (waiting[i].due == NEVER && waiting[i].line != null && !held(waiting[i]))
           waiting[i].due = edge_next + random.range(1, 8);
 
       // injected and duplicate responses first, each only when it has one reading
@@ -276,7 +281,7 @@ package stash_mesh_pkg;
           i--;
           continue;
         end
-        if (!strays[i].forced && !model.stray_safe(strays[i].flit[7:0], edge_next))
+        if (!strays[i].forced && !model.stray_safe(strays[i].flit[8:0], edge_next))
           continue;
         flit = strays[i].flit;
         strays.delete(i);
@@ -315,6 +320,7 @@ package stash_mesh_pkg;
       response.forced = forced;
       response.old    = 0;
       response.line   = null;
+      response.retry  = 0;
       strays.push_back(response);
     endfunction
 

@@ -13,6 +13,7 @@ package stash_ref_pkg;
   localparam int QUEUES              = 96;
   localparam int CORES               = 64;
   localparam int ENTRIES             = 256;
+  localparam int TRACKS              = 512;
   localparam int CPL_SLOTS           = 64;
   localparam int SLICES              = 16;
   localparam int STASH_LATENCY       = 6;
@@ -48,6 +49,10 @@ package stash_ref_pkg;
   localparam int TABLE_RAS_MASK   = 4;
   localparam int TABLE_INJECT     = 5;
   localparam int TABLE_INJECT_ARM = 6;
+
+  // An entry freed or a line retired at a response or request sampled at
+  // edge x is first taken by a line accepted at edge x + FREE_TO_ACCEPT.
+  localparam int FREE_TO_ACCEPT = 6;
 
   // Windows where the interface leaves timing free, in clk edges. Two
   // retries may leave in either order if their declines were sampled within
@@ -316,12 +321,14 @@ package stash_ref_pkg;
     bit [511:0]  data;
     int          decline;     // -1 mesh policy, 0 never, 1 always
     bit          hold;        // mesh holds the first response until cleared
+    bit          hold_write;  // mesh holds the retry's write complete until cleared
     longint      accept_edge;
     stash_entry  entry;
 
     function new();
       decline      = -1;
       hold         = 0;
+      hold_write   = 0;
       accept_edge  = -1;
       entry        = null;
     endfunction
@@ -549,6 +556,7 @@ package stash_ref_pkg;
     longint          decline_edge;
     longint          retry_edge;
     longint          finish_edge;
+    longint          free_edge;
     bit              meta_bad;
     ras_event        ecc_event;
     bit [FLIT_W-1:0] first_flit;
@@ -558,12 +566,18 @@ package stash_ref_pkg;
       decline_edge = -1;
       retry_edge   = -1;
       finish_edge  = -1;
+      free_edge    = -1;
       meta_bad     = 0;
       ecc_event    = null;
     endfunction
 
     function bit [8:0] txn();
       return {gen, index[7:0]};
+    endfunction
+
+    // the buffer copy may still be read
+    function bit holds_entry();
+      return free_edge < 0;
     endfunction
   endclass
 
@@ -608,6 +622,7 @@ package stash_ref_pkg;
     bit             in_reset;
     longint         quiet_end;
     stash_entry     slot [ENTRIES];
+    stash_entry     track [TRACKS];
     stash_entry     lines [$];
     stash_entry     due [$];
     stash_entry     late [$];
@@ -617,6 +632,8 @@ package stash_ref_pkg;
     int             released;
     int             retired;
     longint         retired_edge [$];
+    int             freed;
+    longint         freed_edge [$];
     node_value_t    node_log [$];
     stash_entry     first_meta_bad;
     bit             cpl_poison;
@@ -634,6 +651,7 @@ package stash_ref_pkg;
     int     total_unexpected;
     int     total_dropped;
     int     total_ecc_events;
+    int     total_older_taken;
     int     reason_total [4];
     int     latency_max;
     int     latency_min;
@@ -642,18 +660,19 @@ package stash_ref_pkg;
     function new();
       if (!ecc_built)
         ecc_build();
-      events           = new();
-      total_lines      = 0;
-      total_packets    = 0;
-      total_stashes    = 0;
-      total_writes     = 0;
-      total_declines   = 0;
-      total_retries    = 0;
-      total_records    = 0;
-      total_unexpected = 0;
-      total_dropped    = 0;
-      total_ecc_events = 0;
-      latency_count    = 0;
+      events            = new();
+      total_lines       = 0;
+      total_packets     = 0;
+      total_stashes     = 0;
+      total_writes      = 0;
+      total_declines    = 0;
+      total_retries     = 0;
+      total_records     = 0;
+      total_unexpected  = 0;
+      total_dropped     = 0;
+      total_ecc_events  = 0;
+      total_older_taken = 0;
+      latency_count     = 0;
       foreach (reason_total[i])
         reason_total[i] = 0;
       latency_max = 0;
@@ -687,6 +706,8 @@ package stash_ref_pkg;
         inject_mask[k] = 0;
       for (int e = 0; e < ENTRIES; e++)
         slot[e] = null;
+      for (int t = 0; t < TRACKS; t++)
+        track[t] = null;
       lines.delete();
       due.delete();
       late.delete();
@@ -694,10 +715,12 @@ package stash_ref_pkg;
       returns.delete();
       records.delete();
       retired_edge.delete();
+      freed_edge.delete();
       node_log.delete();
       node_log.push_back('{edge_seen: -NEVER, own: 7'd0, cpl: 7'd0});
       released       = 0;
       retired        = 0;
+      freed          = 0;
       first_meta_bad = null;
       cpl_poison     = 0;
     endfunction
@@ -833,17 +856,24 @@ package stash_ref_pkg;
       entry.accept_edge = edge_now;
       line.entry        = entry;
 
-      // the entry must have retired before it is handed out again
+      // the entry must be freed, and the track's last line retired
       if (slot[entry.index] != null) begin
         stash_entry previous;
         previous = slot[entry.index];
-        update_retired();
-        if (retired <= previous.seq || retired_edge[previous.seq] >= edge_now)
-          bench_error($sformatf("line %0d accepted into entry %0d before line %0d retired from it",
+        if (freed <= previous.seq || freed_edge[previous.seq] >= edge_now)
+          bench_error($sformatf("line %0d accepted into entry %0d before line %0d freed it",
                                 entry.seq, entry.index, previous.seq));
         entry.gen = ~previous.gen;
       end else
         entry.gen = (entry.seq / ENTRIES) % 2 == 0;
+      if (track[entry.txn()] != null) begin
+        stash_entry previous;
+        previous = track[entry.txn()];
+        update_retired();
+        if (retired <= previous.seq || retired_edge[previous.seq] >= edge_now)
+          bench_error($sformatf("line %0d accepted into track %0d.%0d before line %0d retired from it",
+                                entry.seq, entry.gen, entry.index, previous.seq));
+      end
 
       // steering
       queue      = line.hdr[57:50];
@@ -884,7 +914,8 @@ package stash_ref_pkg;
         inject_armed = 0;
       end
 
-      slot[entry.index] = entry;
+      slot[entry.index]   = entry;
+      track[entry.txn()] = entry;
       lines.push_back(entry);
       due.push_back(entry);
       total_lines++;
@@ -932,7 +963,52 @@ package stash_ref_pkg;
     function void finish(stash_entry entry, longint edge_now);
       entry.state       = ENTRY_DONE;
       entry.finish_edge = edge_now;
+      if (entry.holds_entry())
+        free_entry(entry, edge_now);
       update_retired();
+    endfunction
+
+    // Entries are freed in assignment order, each once no line up to its
+    // own holds an entry.
+    function void free_entry(stash_entry entry, longint edge_now);
+      longint edge_done;
+      entry.free_edge = edge_now;
+      while (freed < lines.size()) begin
+        if (lines[freed].free_edge < 0)
+          break;
+        edge_done = lines[freed].free_edge;
+        if (freed > 0 && freed_edge[freed - 1] > edge_done)
+          edge_done = freed_edge[freed - 1];
+        freed_edge.push_back(edge_done);
+        freed++;
+      end
+    endfunction
+
+    // lines freed, and lines retired, at or before edge_seen
+    function int freed_by(longint edge_seen);
+      int count;
+      count = freed;
+      while (count > 0 && freed_edge[count - 1] > edge_seen)
+        count--;
+      return count;
+    endfunction
+
+    function int retired_by(longint edge_seen);
+      int count;
+      update_retired();
+      count = retired;
+      while (count > 0 && retired_edge[count - 1] > edge_seen)
+        count--;
+      return count;
+    endfunction
+
+    function int entries_held();
+      return lines.size() - freed;
+    endfunction
+
+    function int tracks_held();
+      update_retired();
+      return lines.size() - retired;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -987,6 +1063,8 @@ package stash_ref_pkg;
 
     function void measure(stash_entry entry, longint edge_now);
       entry.first_edge = edge_now;
+      if (!entry.stash)
+        free_entry(entry, edge_now);
       latency_count++;
       if (edge_now - entry.accept_edge > latency_max)
         latency_max = edge_now - entry.accept_edge;
@@ -1105,8 +1183,8 @@ package stash_ref_pkg;
       bit [31:0]       ecc_data;
       int              position;
 
-      entry = slot[flit[24:17]];
-      if (entry == null || entry.gen != flit[25] || entry.state != ENTRY_DECLINED) begin
+      entry = track[flit[25:17]];
+      if (entry == null || entry.state != ENTRY_DECLINED) begin
         bench_error($sformatf("WRITE that is neither a due first request nor a retry: %s",
                               flit_text(flit)));
         return null;
@@ -1132,6 +1210,7 @@ package stash_ref_pkg;
       entry.state      = ENTRY_WAIT_WRITE;
       entry.node       = want[9:3];
       entry.retry_edge = edge_now;
+      free_entry(entry, edge_now);
       if (entry.ecc_event != null)
         entry.ecc_event.latest = edge_now + EVENT_SLACK;
       total_retries++;
@@ -1150,12 +1229,28 @@ package stash_ref_pkg;
       endcase
     endfunction
 
+    // The line a response names: the entry's last line if the generation
+    // bits agree, else the line before it, which is the other track's.
+    function stash_entry named_line(bit [8:0] txn);
+      if (slot[txn[7:0]] == null)
+        return null;
+      return track[txn];
+    endfunction
+
+    // An entry unused since reset has generation 0, so a response with
+    // generation 1 names the line before its last.
+    function bit names_older(bit [8:0] txn);
+      if (slot[txn[7:0]] == null)
+        return txn[8] != 0;
+      return txn[8] != slot[txn[7:0]].gen;
+    endfunction
+
     function int reason(bit [RSP_W-1:0] response);
       stash_entry entry;
-      entry = slot[response[7:0]];
+      entry = named_line(response[8:0]);
       if (entry == null)
-        return response[8] != 0 ? 1 : 2;
-      if (response[8] != entry.gen)
+        return names_older(response[8:0]) ? 1 : 2;
+      if (names_older(response[8:0]) && entry.state == ENTRY_DONE)
         return 1;
       if (!expects(entry, response[17:16]))
         return 2;
@@ -1177,12 +1272,13 @@ package stash_ref_pkg;
       why = reason(flit);
       if (verbose) begin
         string text;
-        entry = slot[flit[7:0]];
-        text  = "unused";
+        entry = named_line(flit[8:0]);
+        text  = "none";
         if (entry != null)
-          text = $sformatf("line %0d gen %0d %s node %0d", entry.seq, entry.gen,
-                           entry.state.name(), entry.node);
-        bench_note($sformatf("response op %0d src %0d txn %0d.%0d: reason %0d, entry %s",
+          text = $sformatf("%0d gen %0d %s node %0d%s", entry.seq, entry.gen,
+                           entry.state.name(), entry.node,
+                           names_older(flit[8:0]) ? ", older of its entry" : "");
+        bench_note($sformatf("response op %0d src %0d txn %0d.%0d: reason %0d, line %s",
                              flit[17:16], flit[15:9], flit[8], flit[7:0], why, text));
       end
       if (why != 0) begin
@@ -1193,7 +1289,9 @@ package stash_ref_pkg;
         return RSP_UNEXPECTED;
       end
 
-      entry = slot[flit[7:0]];
+      entry = named_line(flit[8:0]);
+      if (names_older(flit[8:0]))
+        total_older_taken++;
       case (flit[17:16])
         RSP_ACCEPT: begin
           returns.push_back('{core: entry.core, edge_seen: edge_now});
@@ -1229,20 +1327,24 @@ package stash_ref_pkg;
     // Queries for the bench
     // -------------------------------------------------------------------------
 
-    // a stray response for this entry has exactly one reading at this edge
-    function bit stray_safe(int index, longint edge_now);
+    // A stray response for this transaction has exactly one reading at this
+    // edge. Either line of the entry may be the one it names.
+    function bit stray_safe(bit [8:0] txn, longint edge_now);
       stash_entry entry;
       int         next_index;
-      entry      = slot[index];
+      entry      = slot[txn[7:0]];
       next_index = lines.size() % ENTRIES;
-      if (index == next_index || index == (next_index + 1) % ENTRIES)
+      if (txn[7:0] == next_index || txn[7:0] == (next_index + 1) % ENTRIES)
         return 0;
       if (entry == null)
         return 1;
       if (entry.accept_edge + STASH_LATENCY + 2 >= edge_now)
         return 0;
-      if (entry.state == ENTRY_DECLINED && entry.decline_edge + 2 < edge_now)
-        return 0;
+      for (int g = 0; g < 2; g++) begin
+        entry = track[{g[0], txn[7:0]}];
+        if (entry != null && entry.state == ENTRY_DECLINED && entry.decline_edge + 2 < edge_now)
+          return 0;
+      end
       return 1;
     endfunction
 
