@@ -930,15 +930,15 @@ module stash_engine_tb;
   endtask
 
   task automatic test_workload();
-    string names   [$] = '{"spread", "in pairs", "in runs of 16"};
-    int    runs    [$] = '{1, 2, 16};
-    int    periods [$] = '{20, 40, 320};
+    string names   [$] = '{"spread", "in pairs", "in runs of 8", "in runs of 16"};
+    int    runs    [$] = '{1, 2, 8, 16};
+    int    periods [$] = '{20, 40, 160, 320};
     int    run_length;
     int    run_period;
     real   throughput;
     real   worst;
 
-    // one pattern from the command line in place of the three
+    // one pattern from the command line in place of the four
     if ($value$plusargs("decline_run=%d", run_length) && $value$plusargs("decline_period=%d", run_period)) begin
       names   = '{$sformatf("in runs of %0d per %0d", run_length, run_period)};
       runs    = '{run_length};
@@ -2655,7 +2655,7 @@ module stash_engine_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload":    time_limit_ns = 100000.0;
+      "workload":    time_limit_ns = 120000.0;
       "completions": time_limit_ns = 480000.0;
       "directed":    time_limit_ns = 200000.0;
       default:       time_limit_ns = 60000.0;
