@@ -148,6 +148,7 @@ module stash_engine_tb;
   bit     full_withheld_held [$];
   longint credit_history [16];
   longint flit_history [16];
+  longint credit_offset;
   int     full_releases;
   int     full_retirements;
   int     full_on_time;
@@ -375,8 +376,11 @@ module stash_engine_tb;
     longint credits;
     bit     still_held;
 
+    // the block counts link credits from zero after a core reset
     credit_history[edge_count % 16] = mesh.credit_pulses;
     flit_history[edge_count % 16]   = mesh.flits;
+    if (core_in_reset)
+      credit_offset = mesh.credit_pulses - mesh.flits;
     if (core_in_reset || model.in_reset) begin
       full_response_edge = -1;
       full_withheld.delete();
@@ -391,7 +395,7 @@ module stash_engine_tb;
       response_edge = full_withheld_response.pop_front();
       still_held    = full_withheld_held.pop_front();
       credits       = credit_history[(offered_edge - CREDIT_TO_ACCEPT) % 16] -
-                      flit_history[(edge_count - 1) % 16];
+                      flit_history[(edge_count - 1) % 16] - credit_offset;
       if (mesh_req_valid)
         full_bubbles++;
       else if (credits <= 0)
@@ -1028,6 +1032,8 @@ module stash_engine_tb;
       bench_error("admission did not fall back with a 300 cycle round trip");
     if (full_releases == 0)
       bench_error("no entry freed with every entry held");
+    if (full_retirements == 0)
+      bench_error("no line retired with every track held");
   endtask
 
   // ===========================================================================
@@ -2513,6 +2519,7 @@ module stash_engine_tb;
     stash_line   next;
     stash_record record;
     bit          full_check;
+    longint      delay;
 
     name = "every track held";
     mesh.round_trip_min = 4;
@@ -2542,9 +2549,10 @@ module stash_engine_tb;
 
     head.hold_write = 0;
     wait_accepted(next);
-    if (next.accept_edge != head.entry.finish_edge + FREE_TO_ACCEPT)
+    delay = next.accept_edge - head.entry.finish_edge;
+    if (delay != FREE_TO_ACCEPT)
       bench_error($sformatf("%s: next line accepted %0d edges after the head line's write complete, not %0d",
-                            name, next.accept_edge - head.entry.finish_edge, FREE_TO_ACCEPT));
+                            name, delay, FREE_TO_ACCEPT));
     wait_idle(name);
     if (record.release_edge <= next.entry.finish_edge)
       bench_error($sformatf("%s: record left at edge %0d, last line finished at edge %0d", name,
@@ -2565,6 +2573,7 @@ module stash_engine_tb;
     stash_line probes [$];
     int        mistimed;
     longint    freed_edge;
+    longint    expected;
 
     name = "release behind the wrap";
     mesh.grant_credits    = 15;
@@ -2623,15 +2632,15 @@ module stash_engine_tb;
       freed_edge = holder.entry.finish_edge;
       wait_accepted(probes[position]);
       cycles(20);
-      foreach (probes[k])
-        if (k <= position ? probes[k].accept_edge != freed_edge + FREE_TO_ACCEPT + k :
-                            probes[k].accept_edge >= 0) begin
+      foreach (probes[k]) begin
+        expected = k <= position ? freed_edge + FREE_TO_ACCEPT + k : -1;
+        if (probes[k].accept_edge != expected) begin
           mistimed++;
-          bench_error($sformatf("%s: first entry held %0d, line %0d for a freed entry accepted %0d edges after the head line's accept, not %0d",
-                                name, position, k, probes[k].accept_edge - freed_edge,
-                                k <= position ? FREE_TO_ACCEPT + k : -1));
+          bench_error($sformatf("%s: first entry held %0d, line %0d after the head line's accept at edge %0d taken at edge %0d, not %0d",
+                                name, position, k, freed_edge, probes[k].accept_edge, expected));
           break;
         end
+      end
       holder = probes[0];
     end
     blocker.hold = 0;
@@ -2711,6 +2720,7 @@ module stash_engine_tb;
     same_edge_records      = 0;
     full_check_on          = 0;
     full_response_edge     = -1;
+    credit_offset          = 0;
     full_releases          = 0;
     full_retirements       = 0;
     full_still_held        = 0;
