@@ -1399,15 +1399,16 @@ selected by the plusarg ``test``. They are listed below.
 =====================  ==========================================================
 Run                    What it exercises
 =====================  ==========================================================
-``workload``           throughput at the load of section 5.1 with three
+``workload``           throughput at the load of section 5.1 with four
                        patterns of declines (section 11.1), stash latency
                        figure, activity for power
 ``long_rtt``           round trip above the limit, admission falling back
-                       without loss
+                       without loss, every entry and every track held
 ``credits``            stash credits and link credits run out and return
-``declines``           many declines at once, retry order and buffer full
+``declines``           half the stashes declined at a round trip of 360 to 440
+                       cycles, retry order, every entry held
 ``completions``        records on the same edge as a line and in bubbles,
-                       release order
+                       release order, the retire head behind the wrap
 ``ecc``                single and double errors in data, check and metadata
                        words of declined lines
 ``unexpected``         duplicate, late, wrong-opcode and wrong-source responses
@@ -1419,22 +1420,74 @@ Run                    What it exercises
 ``both_resets``        both resets at the minimum length from a random state
 ``directed``           two writes to one line address within the DMA's rule,
                        records with no lines, the protocol models'
-                       counterexamples and the retirement and retry cases
+                       counterexamples, the retirement and retry cases and the
+                       cases of the two tracks
 =====================  ==========================================================
 
-Two checks hold retirement to the edges of section 5.3. In the
-``workload``, ``long_rtt``, ``declines`` and ``completions`` runs,
-a response that finishes the oldest line while all 256 entries are in flight
-must let the next offered line in 6 edges later. Until a line is accepted,
-every edge that withholds an offered line must carry a bubble, which the mesh
-samples 6 edges later, or find no link credit, counting the credits sampled up
-to 4 edges before. Only the first freed entry is needed at once, so a
-retirement that frees several entries and is late only for the last of them
-passes this check. The ``completions`` run therefore also holds the retire
-head at entry 255 while the first unfinished entry lies behind the wrap, at each
-entry from 0 to 254 in turn. The record behind the entry before it takes the
-bubble of the edge at which a line could first take a freed entry, and the
-mesh must sample it exactly 12 edges after the head line's response.
+The reference model keeps each line in its buffer entry and in its track
+``{g, e}``. A line may be accepted into an entry only after the entry is
+freed, and into a track only after the track's previous line has retired.
+Entries are freed in assignment order, at a stash accept, at the first
+request of a plain write and at the send of a retry. A line whose metadata
+word is uncorrectable is taken as freed and finished at its decline, which
+is the earliest edge that its retry slot can reach. Each response is checked
+against the line that it names (section 6 of the interface specification),
+and the reason of an unexpected response must match the one in its
+``UNEXPECTED_RESPONSE`` event. The mesh model holds an injected response
+until it has one reading, which excludes the two entries after the newest
+one, an entry whose newest line was accepted less than 9 edges before, and
+an entry with either line declined more than 2 edges before and not yet
+retried.
+
+Two checks hold admission and retirement to the edges of section 5.3. In the
+``workload``, ``long_rtt``, ``declines`` and ``completions`` runs and in
+the directed cases with every track held and the release head behind the
+wrap, an entry freed while all 256 entries are held must let the next
+offered line in 6 edges after the response or retry that freed it. A line
+retired while all 512 tracks are held must do the same 6 edges after its
+response. The ``long_rtt`` run fails if either case never occurs, and the
+``declines`` run if the first never occurs. Until a line is accepted, every edge
+that withholds an offered line must carry a bubble, which the mesh samples
+6 edges later, or find no link credit, counting the credits sampled up to 4
+edges before. It may also find every entry or every track still held, as
+freed or retired up to 6 edges before. Only the first freed entry or track
+is needed at once, so a count that is late only for later ones passes this
+check.
+
+The search of each head is therefore timed at every position behind the
+wrap. The ``completions`` run holds the retire head at track 511, with a
+plain write whose write complete is withheld, while the first unfinished
+track lies behind the wrap, at each track from 0 to 510 in turn. The record
+behind the track before it takes the bubble of the edge at which a line
+could first take the freed track, and the mesh must sample it exactly 12
+edges after the head line's response. The release head is timed by a
+directed case in the same way (below).
+
+The directed cases of the two tracks are listed below.
+
+===========================  ====================================================
+Case                         What is checked
+===========================  ====================================================
+older generation             Entry 0 takes a new stash while its older line waits
+                             for the write complete of its retry. Responses
+                             naming either line with the wrong opcode or source
+                             are dropped with reasons 2 and 3, and the older
+                             line's write complete is taken. Once that line is
+                             finished, responses naming it are dropped with
+                             reason 1, and the newer line's accept is taken.
+every track held             A declined line at the retire head keeps its track
+                             while its write complete is withheld. Entry 0 takes
+                             a line again after the retry, and the 512th line
+                             after the head waits with entries free. It must be
+                             accepted exactly 6 edges after the write complete.
+release behind the wrap      The release head waits at entry 255 on a held
+                             stash, with every entry held and the first entry
+                             still held behind the wrap, at each entry from 0
+                             to 254 in turn. After the accept of the head line,
+                             the lines for the freed entries must be accepted
+                             in consecutive edges from 6 edges after it, and
+                             the next line must wait for the entry still held.
+===========================  ====================================================
 
 The ordering and replay rules of sections 3.3 and 3.4 are model-checked in
 Murphi by two models run by ``make model``. ``model/stash_messages.m`` checks
@@ -1465,7 +1518,7 @@ request, the write of each retry included, with one response per cycle in
 request order, and the block samples each response exactly 130 cycles after
 the mesh sampled the request.
 
-Exactly 5% of the stashes are declined, in the three patterns below, which
+Exactly 5% of the stashes are declined, in the four patterns below, which
 follow each other in one run. Each pattern is measured in a window of 15,000
 cycles after a warm-up of 3,000 cycles.
 
@@ -1474,11 +1527,18 @@ Pattern            Stashes declined
 =================  ===================================
 spread             the 1st of every 20
 in pairs           the 1st and 2nd of every 40
+in runs of 8       the 1st to 8th of every 160
 in runs of 16      the 1st to 16th of every 320
 =================  ===================================
 
-Each window must reach 400 Gb/s, and the throughput figure is the lowest of
-the three. A window also fails if a line goes home as a write, a response or
-credit is late, the DMA leaves a cycle without a line, or the declines depart
-from the pattern. It fails as well above the ceiling of section 5.1, with an
-allowance of one run of retries and one record at the window's edges.
+Runs of 8 were the worst pattern while a declined line held its entry until
+it retired (394.8 Gb/s). Each window must reach 400 Gb/s, and the throughput
+figure is the lowest of the four. A window also fails if a line goes home as
+a write, a response or credit is late, the DMA leaves a cycle without a line,
+or the declines depart from the pattern. It fails as well above the ceiling
+of section 5.1, with an allowance of one run of retries and one record at
+the window's edges.
+
+``make workload-patterns`` runs the workload outside CI at one pattern each
+for runs of 4, 6, 7, 8, 9, 10, 12 and 32 declines in every 20 times as many
+stashes, each required to reach 400 Gb/s.
