@@ -1118,7 +1118,7 @@ module stash_engine_tb;
 
   // A line gives up its entry after one round trip, or at its retry, so with
   // half the stashes declined the buffer fills only at a round trip of about
-  // 370 cycles or more. Both counts then reach their limits.
+  // 370 cycles or more.
   task automatic test_declines();
     mesh.round_trip_min  = 360;
     mesh.round_trip_max  = 440;
