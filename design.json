@@ -18,7 +18,6 @@
     "rtl/issue.sv",
     "rtl/pend_buf.sv",
     "rtl/tracker.sv",
-    "rtl/head_search.sv",
     "rtl/retire.sv",
     "rtl/retry.sv",
     "rtl/cpl_queue.sv",

@@ -17,7 +17,9 @@ module cpl_queue
   input  logic                line_accept,
   input  logic                input_line,
   input  logic                retire_seen,
-  input  logic [TRACK_W:0]    retire_amount,
+  input  logic [ENTRY_W:0]    retire_amount,
+  input  logic                oldest_valid,
+  input  logic [COUNT_W-1:0]  oldest_line,
 
   input  logic                assign_record,
   input  logic [1:0]          select_kind,
@@ -133,8 +135,30 @@ module cpl_queue
   // The head slot's tag may still be in the stage
   logic [COUNT_W-1:0] head_tag;
 
+  // Lines up to the oldest retry still waiting in the tracker's table count
+  // as done, even where the retire head has passed them.
+  logic               waiting_valid;
+  logic [COUNT_W-1:0] waiting_line;
+  logic [COUNT_W-1:0] waiting_ahead;
+  logic [COUNT_W-1:0] lines_done;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      waiting_valid <= 1'b0;
+    end else begin
+      waiting_valid <= oldest_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_line <= oldest_line;
+  end
+
+  assign waiting_ahead = waiting_line - lines_retired;
+  assign lines_done    = (waiting_valid && waiting_ahead[COUNT_W-1]) ? waiting_line : lines_retired;
+
   assign head_tag    = (stage_valid && stage_slot == read_pointer[SLOT_W-1:0]) ? stage_tag : release_tag[read_pointer[SLOT_W-1:0]];
-  assign lines_short = head_tag - lines_retired;
+  assign lines_short = head_tag - lines_done;
   assign record_slot = read_pointer[SLOT_W-1:0];
 
   always_ff @(posedge clk) begin

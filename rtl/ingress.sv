@@ -18,9 +18,7 @@ module ingress
 
   input  logic [1:0]          line_slot_ok,
   input  logic                retired_valid,
-  input  logic [TRACK_W:0]    retired_count,
-  input  logic                freed_valid,
-  input  logic [ENTRY_W:0]    freed_count,
+  input  logic [ENTRY_W:0]    retired_count,
 
   output logic                line_accept,
   output logic                quiet,
@@ -107,38 +105,27 @@ module ingress
   // Admission
   // --------------------------------------------------------------------------
 
-  // A line needs a free buffer entry and a free track. Entries are released
-  // in order when their line no longer needs its data, and tracks when their
-  // line retires. Both counts already count the line accepted at this edge,
-  // so a ready line always finds both and nothing stalls after it. Both
-  // outcomes of the handshake are prepared, and the late dma_line_valid
-  // selects one.
+  // Free entries already count the line accepted at this edge, so a ready
+  // line always finds an entry and nothing stalls after it. Both outcomes of
+  // the handshake are prepared, and the late dma_line_valid selects one.
   logic [ENTRY_W:0]   free_entries;
-  logic [ENTRY_W:0]   entries_base;
-  logic [ENTRY_W:0]   entries_next [2];
-  logic [TRACK_W:0]   free_tracks;
-  logic [TRACK_W:0]   tracks_base;
-  logic [TRACK_W:0]   tracks_next [2];
+  logic [ENTRY_W:0]   free_base;
+  logic [ENTRY_W:0]   free_next [2];
   logic [1:0]         ready_next;
 
-  assign entries_base = free_entries + (freed_valid ? freed_count : '0);
-  assign tracks_base  = free_tracks + (retired_valid ? retired_count : '0);
+  assign free_base = free_entries + (retired_valid ? retired_count : '0);
 
   for (genvar accept = 0; accept < 2; accept++) begin : g_outcome
-    assign entries_next[accept] = entries_base - (ENTRY_W + 1)'(accept);
-    assign tracks_next[accept]  = tracks_base - (TRACK_W + 1)'(accept);
-    assign ready_next[accept]   = !quiet && line_slot_ok[accept] && entries_next[accept] != '0 &&
-                                  tracks_next[accept] != '0;
+    assign free_next[accept]  = free_base - (ENTRY_W + 1)'(accept);
+    assign ready_next[accept] = !quiet && line_slot_ok[accept] && free_next[accept] != '0;
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       free_entries   <= (ENTRY_W + 1)'(ENTRIES);
-      free_tracks    <= (TRACK_W + 1)'(TRACKS);
       dma_line_ready <= 1'b0;
     end else begin
-      free_entries   <= entries_next[line_accept];
-      free_tracks    <= tracks_next[line_accept];
+      free_entries   <= free_next[line_accept];
       dma_line_ready <= ready_next[line_accept];
     end
   end

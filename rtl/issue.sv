@@ -30,14 +30,13 @@ module issue
 
   input  logic [RECORD_W-1:0]  record_data,
 
-  output logic [TRACK_W:0]     alloc_tail,
+  output logic [ENTRY_W:0]     alloc_tail,
   output logic [1:0]           select_kind,
   output logic [SLOT_W-1:0]    select_slot,
   output logic [WORD_W-1:0]    select_value,
 
   output logic [1:0]           write_kind,
   output logic [ENTRY_W-1:0]   write_entry,
-  output logic [TRACK_W-1:0]   write_track,
   output logic [PAYLOAD_W-1:0] write_payload,
   output logic [META_W-1:0]    write_meta,
 
@@ -59,11 +58,11 @@ module issue
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      alloc_tail    <= (TRACK_W + 1)'(ENTRIES);
+      alloc_tail    <= (ENTRY_W + 1)'(ENTRIES);
       select_kind   <= SLOT_NONE;
       select_packet <= 1'b0;
     end else begin
-      alloc_tail    <= alloc_tail + (TRACK_W + 1)'(input_line);
+      alloc_tail    <= alloc_tail + (ENTRY_W + 1)'(input_line);
       select_packet <= input_packet;
       if (input_line) begin
         select_kind <= SLOT_LINE;
@@ -179,7 +178,6 @@ module issue
   // number is loaded into select_entry, zero-extended), so the buffer
   // address is taken from the head instead of a second register.
   assign write_entry = write_head.txn[ENTRY_W-1:0];
-  assign write_track = write_head.txn[TRACK_W-1:0];
 
   // Configuration packets load the payload too, because INJECT takes its
   // mask from data word 0 in W.

@@ -12,8 +12,8 @@ module retry
   input  logic                 decline_offered,
   input  logic                 decline_seen,
   input  logic [ENTRY_W-1:0]   decline_entry,
-  input  logic [ENTRY_W-1:0]   free_head,
-  input  logic [TRACK_W:0]     alloc_tail,
+  input  logic [ENTRY_W-1:0]   head,
+  input  logic [ENTRY_W:0]     alloc_tail,
   input  logic                 assign_retry,
 
   output logic [1:0]           candidate_count,
@@ -123,20 +123,18 @@ module retry
   // Head for the search
   // --------------------------------------------------------------------------
 
-  // A declined line holds its buffer entry, so every declined entry lies
-  // between the free head and the allocation pointer, and the search counts
-  // age from the free head. It takes that head one edge old, to keep the
-  // head's decode out of the search. The entries that the head passed at
-  // that edge are free and cannot be declined again within a round trip, so
-  // declined entries keep their order.
+  // The search counts age from the head one edge old, to keep the head's
+  // decode out of the search. The entries that the head passed at that edge
+  // are free and cannot be declined again within a round trip, so declined
+  // entries keep their order.
   logic [GROUPS-1:0] past_head;
   logic [GROUPS-1:0] head_group;
   logic [15:0]       in_group;
 
   always_ff @(posedge clk) begin
-    past_head  <= {GROUPS{1'b1}} << free_head[ENTRY_W-1:4] << 1;
-    head_group <= GROUPS'(1) << free_head[ENTRY_W-1:4];
-    in_group   <= 16'hffff << free_head[3:0];
+    past_head  <= {GROUPS{1'b1}} << head[ENTRY_W-1:4] << 1;
+    head_group <= GROUPS'(1) << head[ENTRY_W-1:4];
+    in_group   <= 16'hffff << head[3:0];
   end
 
   // --------------------------------------------------------------------------
@@ -176,10 +174,9 @@ module retry
   assign booking_sum   = 3'(candidate_count) + 3'(decline_offered) + 3'(decline_seen);
   assign booking_count = (booking_sum > 3'd3) ? 2'd3 : booking_sum[1:0];
 
-  // The generation of a declined line follows from the allocation pointer:
-  // entries below it were assigned in its current lap, and a declined entry
-  // is not assigned again before its retry is sent. It stays the same while
-  // the line is declined, so it is taken at the booking.
+  // The generation of an outstanding entry follows from the allocation
+  // pointer: entries below it were assigned in its current lap. It stays
+  // the same while the entry is outstanding, so it is taken at the booking.
   assign candidate_gen = (candidate_entry < alloc_tail[ENTRY_W-1:0]) ? alloc_tail[ENTRY_W] : !alloc_tail[ENTRY_W];
 
   always_ff @(posedge clk) begin

@@ -91,13 +91,12 @@ module stash_engine
   logic [NODE_W-1:0]    home;
   logic [CORE_W-1:0]    core;
 
-  logic [TRACK_W:0]     alloc_tail;
+  logic [ENTRY_W:0]     alloc_tail;
   logic [1:0]           select_kind;
   logic [SLOT_W-1:0]    select_slot;
   logic [WORD_W-1:0]    select_value;
   logic [1:0]           write_kind;
   logic [ENTRY_W-1:0]   write_entry;
-  logic [TRACK_W-1:0]   write_track;
   logic [PAYLOAD_W-1:0] write_payload;
   logic [META_W-1:0]    write_meta;
   logic [1:0]           x2_kind;
@@ -108,20 +107,19 @@ module stash_engine
   logic [WORD_W-1:0]    capture_check;
   logic [META_W-1:0]    capture_meta;
 
-  logic [TRACKS-1:0]    track_done;
-  logic [ENTRIES-1:0]   entry_busy;
+  logic [ENTRIES-1:0]   entry_done;
   logic [ENTRIES-1:0]   entry_declined;
-  logic [TRACK_W:0]     sent_tail;
+  logic [ENTRY_W:0]     sent_tail;
+  logic                 oldest_valid;
+  logic [COUNT_W-1:0]   oldest_line;
   logic                 credit_return;
   logic [CORE_W-1:0]    credit_core;
   logic                 unexpected_valid;
   logic [DETAIL_W-1:0]  unexpected_info;
 
-  logic [ENTRY_W-1:0]   free_head;
+  logic [ENTRY_W-1:0]   head;
   logic                 retired_valid;
-  logic [TRACK_W:0]     retired_count;
-  logic                 freed_valid;
-  logic [ENTRY_W:0]     freed_count;
+  logic [ENTRY_W:0]     retired_count;
 
   logic [1:0]           retry_count;
   logic [1:0]           retry_booking;
@@ -148,7 +146,7 @@ module stash_engine
   logic                 sent_first;
   logic                 sent_stash;
   logic                 sent_finish;
-  logic [TRACK_W-1:0]   sent_track;
+  logic [TXN_W-1:0]     sent_txn;
   logic [NODE_W-1:0]    sent_node;
   logic [CORE_W-1:0]    sent_core;
 
@@ -169,8 +167,6 @@ module stash_engine
     .line_slot_ok   (line_slot_ok),
     .retired_valid  (retired_valid),
     .retired_count  (retired_count),
-    .freed_valid    (freed_valid),
-    .freed_count    (freed_count),
     .line_accept    (line_accept),
     .quiet          (quiet),
     .link_started   (link_started),
@@ -231,6 +227,8 @@ module stash_engine
     .input_line       (input_line),
     .retire_seen      (retired_valid),
     .retire_amount    (retired_count),
+    .oldest_valid     (oldest_valid),
+    .oldest_line      (oldest_line),
     .assign_record    (assign_record),
     .select_kind      (select_kind),
     .select_slot      (select_slot),
@@ -270,7 +268,6 @@ module stash_engine
     .select_value  (select_value),
     .write_kind    (write_kind),
     .write_entry   (write_entry),
-    .write_track   (write_track),
     .write_payload (write_payload),
     .write_meta    (write_meta),
     .x2_kind       (x2_kind),
@@ -309,21 +306,22 @@ module stash_engine
     .mesh_rsp_crd     (mesh_rsp_crd),
     .alloc_tail       (alloc_tail),
     .book_valid       (write_kind == SLOT_RETRY),
-    .book_track       (write_track),
+    .book_entry       (write_entry),
     .sent_valid       (sent_valid),
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_track       (sent_track),
+    .sent_txn         (sent_txn),
     .sent_node        (sent_node),
     .sent_core        (sent_core),
-    .track_done       (track_done),
-    .entry_busy       (entry_busy),
+    .entry_done       (entry_done),
     .entry_declined   (entry_declined),
     .decline_offered  (decline_offered),
     .decline_seen     (decline_seen),
     .decline_entry    (decline_entry),
     .sent_tail        (sent_tail),
+    .oldest_valid     (oldest_valid),
+    .oldest_line      (oldest_line),
     .credit_return    (credit_return),
     .credit_core      (credit_core),
     .unexpected_valid (unexpected_valid),
@@ -333,14 +331,11 @@ module stash_engine
   retire u_retire (
     .clk           (clk),
     .core_reset    (core_reset),
-    .track_done    (track_done),
-    .entry_busy    (entry_busy),
+    .entry_done    (entry_done),
     .sent_tail     (sent_tail),
-    .free_head     (free_head),
+    .head_entry    (head),
     .retired_valid (retired_valid),
-    .retired_count (retired_count),
-    .freed_valid   (freed_valid),
-    .freed_count   (freed_count)
+    .retired_count (retired_count)
   );
 
   // --------------------------------------------------------------------------
@@ -354,7 +349,7 @@ module stash_engine
     .decline_offered (decline_offered),
     .decline_seen    (decline_seen),
     .decline_entry   (decline_entry),
-    .free_head       (free_head),
+    .head            (head),
     .alloc_tail      (alloc_tail),
     .assign_retry    (assign_retry),
     .candidate_count (retry_count),
@@ -404,7 +399,7 @@ module stash_engine
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_track       (sent_track),
+    .sent_txn         (sent_txn),
     .sent_node        (sent_node),
     .sent_core        (sent_core)
   );

@@ -10,7 +10,7 @@ package stash_pkg;
 
   localparam int CORES             = 64;
   localparam int ENTRIES           = 256;
-  localparam int TRACKS            = 2 * ENTRIES;
+  localparam int RETRY_TABLE       = 16;
   localparam int CPL_SLOTS         = 64;
   localparam int SLICES            = 16;
   localparam int NODE_W            = 7;
@@ -22,7 +22,7 @@ package stash_pkg;
 
   localparam int CORE_W    = 6;
   localparam int ENTRY_W   = 8;
-  localparam int TRACK_W   = ENTRY_W + 1;
+  localparam int TABLE_W   = 4;
   localparam int SLOT_W    = 6;
   localparam int SLICE_W   = 4;
   localparam int ADDR_W    = 50;
@@ -43,7 +43,7 @@ package stash_pkg;
   localparam int CREDIT_W  = (REQ_CREDITS_MAX < 32) ? 5 : 6;
 
   // Line and retire counters are compared modulo 2**12. A waiting record is
-  // never more than 512 lines ahead of the retired count, and leaves within
+  // never more than 256 lines ahead of the retired count, and leaves within
   // a few slots of reaching it, so the difference always fits in 11 bits.
   localparam int COUNT_W   = 12;
 
@@ -133,10 +133,8 @@ package stash_pkg;
   // Pending entry states
   // --------------------------------------------------------------------------
 
-  // Each buffer entry has two tracks, one per generation, and a track holds
-  // the state of the line last assigned to it. Free tracks and tracks
-  // assigned but not yet sent stay FINISHED. The retire limit, not the
-  // state, keeps those from retiring.
+  // Free entries and entries assigned but not yet sent stay FINISHED. The
+  // retire limit, not the state, keeps those from retiring.
   localparam logic [2:0] ENTRY_FINISHED   = 3'd0;
   localparam logic [2:0] ENTRY_WAIT_STASH = 3'd1;
   localparam logic [2:0] ENTRY_WAIT_WRITE = 3'd2;
@@ -168,24 +166,6 @@ package stash_pkg;
       low[i]  = index[3:0] == 4'(i);
     end
     for (int i = 0; i < 16; i++) begin
-      for (int j = 0; j < 16; j++) begin
-        bits[16 * i + j] = high[i] && low[j];
-      end
-    end
-    return bits;
-  endfunction
-
-  function automatic logic [511:0] one_hot512(input logic [8:0] index);
-    logic [31:0]  high;
-    logic [15:0]  low;
-    logic [511:0] bits;
-    for (int i = 0; i < 32; i++) begin
-      high[i] = index[8:4] == 5'(i);
-    end
-    for (int i = 0; i < 16; i++) begin
-      low[i] = index[3:0] == 4'(i);
-    end
-    for (int i = 0; i < 32; i++) begin
       for (int j = 0; j < 16; j++) begin
         bits[16 * i + j] = high[i] && low[j];
       end

@@ -15,26 +15,28 @@ module tracker
   input  logic [RSP_W-1:0]    mesh_rsp_flit,
   output logic                mesh_rsp_crd,
 
-  input  logic [TRACK_W:0]    alloc_tail,
+  input  logic [ENTRY_W:0]    alloc_tail,
 
   input  logic                book_valid,
-  input  logic [TRACK_W-1:0]  book_track,
+  input  logic [ENTRY_W-1:0]  book_entry,
 
   input  logic                sent_valid,
   input  logic                sent_first,
   input  logic                sent_stash,
   input  logic                sent_finish,
-  input  logic [TRACK_W-1:0]  sent_track,
+  input  logic [TXN_W-1:0]    sent_txn,
   input  logic [NODE_W-1:0]   sent_node,
   input  logic [CORE_W-1:0]   sent_core,
 
-  output logic [TRACKS-1:0]   track_done,
-  output logic [ENTRIES-1:0]  entry_busy,
+  output logic [ENTRIES-1:0]  entry_done,
   output logic [ENTRIES-1:0]  entry_declined,
   output logic                decline_offered,
   output logic                decline_seen,
   output logic [ENTRY_W-1:0]  decline_entry,
-  output logic [TRACK_W:0]    sent_tail,
+  output logic [ENTRY_W:0]    sent_tail,
+
+  output logic                oldest_valid,
+  output logic [COUNT_W-1:0]  oldest_line,
 
   output logic                credit_return,
   output logic [CORE_W-1:0]   credit_core,
@@ -91,7 +93,7 @@ module tracker
   logic               event_first [2];
   logic               event_stash [2];
   logic               event_finish[2];
-  logic [TRACK_W-1:0] event_track [2];
+  logic [TXN_W-1:0]   event_txn   [2];
   logic [NODE_W-1:0]  event_node  [2];
   logic [CORE_W-1:0]  event_core  [2];
   logic [2:0]         event_state;
@@ -110,19 +112,31 @@ module tracker
     event_first[0]  <= sent_first;
     event_stash[0]  <= sent_stash;
     event_finish[0] <= sent_finish;
-    event_track[0]  <= sent_track;
+    event_txn[0]    <= sent_txn;
     event_node[0]   <= sent_node;
     event_core[0]   <= sent_core;
     event_first[1]  <= event_first[0];
     event_stash[1]  <= event_stash[0];
     event_finish[1] <= event_finish[0];
-    event_track[1]  <= event_track[0];
+    event_txn[1]    <= event_txn[0];
     event_node[1]   <= event_node[0];
     event_core[1]   <= event_core[0];
   end
 
+  // A retry that finds a free place in the retry table waits there for its
+  // write complete, and its entry is FINISHED at once, so that a declined
+  // line holds the retire head for one round trip rather than two.
+  logic [ENTRY_W-1:0] event_entry;
+  logic               event_retry;
+  logic               table_take;
+  logic               table_full;
+
+  assign event_entry = event_txn[1][ENTRY_W-1:0];
+  assign event_retry = event_valid[1] && !event_first[1] && !event_finish[1];
+  assign table_take  = event_retry && !table_full;
+
   always_comb begin
-    if (event_finish[1]) begin
+    if (event_finish[1] || table_take) begin
       event_state = ENTRY_FINISHED;
     end else if (event_stash[1]) begin
       event_state = ENTRY_WAIT_STASH;
@@ -131,11 +145,15 @@ module tracker
     end
   end
 
+  logic [COUNT_W-1:0] sent_lines;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      sent_tail <= (TRACK_W + 1)'(ENTRIES);
+      sent_tail  <= (ENTRY_W + 1)'(ENTRIES);
+      sent_lines <= '0;
     end else if (event_valid[1] && event_first[1]) begin
-      sent_tail <= sent_tail + 1'b1;
+      sent_tail  <= sent_tail + 1'b1;
+      sent_lines <= sent_lines + 1'b1;
     end
   end
 
@@ -143,58 +161,88 @@ module tracker
   // Response read
   // --------------------------------------------------------------------------
 
-  // The track named by the transaction field is read straight from the
-  // east register and checked in the next cycle. Writes made at the edge
-  // that ends the read are forwarded into it, so the check sees the track
-  // exactly as it stands at its start. The state is packed so that
-  // synthesis infers no memory, which would take the east register into its
-  // read port as an unnamed copy.
-  logic [TRACKS-1:0][2:0]  track_state;
-  logic [NODE_W-1:0]       track_node [TRACKS];
+  // The entry is read straight from the east register and checked in the
+  // next cycle. Writes made at the edge that ends the read are forwarded
+  // into it, so the check sees the entry exactly as it stands at its start.
+  // The state is packed so that synthesis infers no memory, which would
+  // take the east register into its read port as an unnamed copy.
+  logic [ENTRIES-1:0][2:0] entry_state;
+  logic [NODE_W-1:0]       entry_node [ENTRIES];
   logic [CORE_W-1:0]       entry_core [ENTRIES];
 
-  logic [TRACK_W-1:0] east_track;
+  logic [ENTRY_W-1:0] east_entry;
   logic [2:0]         state_forward;
   logic [NODE_W-1:0]  node_forward;
   logic [CORE_W-1:0]  core_forward;
   logic               event_send;
-  logic               event_line;
 
-  logic [TRACK_W-1:0] check_track;
+  logic [ENTRY_W-1:0] check_entry;
   logic               response_apply;
   logic [2:0]         response_state;
 
-  assign east_track = east_flit[TRACK_W-1:0];
+  assign east_entry = east_flit[ENTRY_W-1:0];
   assign event_send = event_valid[1] && !event_finish[1];
-  assign event_line = event_valid[1] && event_first[1];
 
   always_comb begin
-    if (response_apply && check_track == east_track) begin
+    if (response_apply && check_entry == east_entry) begin
       state_forward = response_state;
-    end else if (event_valid[1] && event_track[1] == east_track) begin
+    end else if (event_valid[1] && event_entry == east_entry) begin
       state_forward = event_state;
-    end else if (book_valid && book_track == east_track) begin
+    end else if (book_valid && book_entry == east_entry) begin
       state_forward = ENTRY_RETRYING;
     end else begin
-      state_forward = track_state[east_track];
+      state_forward = entry_state[east_entry];
     end
   end
 
   always_comb begin
-    if (event_send && event_track[1] == east_track) begin
+    if (event_send && event_entry == east_entry) begin
       node_forward = event_node[1];
     end else begin
-      node_forward = track_node[east_track];
+      node_forward = entry_node[east_entry];
     end
   end
 
-  // The core belongs to the entry and is loaded by the first send of each
-  // line. A stash response comes while the line still holds its entry.
   always_comb begin
-    if (event_line && event_track[1][ENTRY_W-1:0] == east_track[ENTRY_W-1:0]) begin
+    if (event_send && event_entry == east_entry) begin
       core_forward = event_core[1];
     end else begin
-      core_forward = entry_core[east_track[ENTRY_W-1:0]];
+      core_forward = entry_core[east_entry];
+    end
+  end
+
+  // Retry table read
+  logic [TXN_W-1:0]       east_txn;
+  logic [RETRY_TABLE-1:0] table_valid;
+  logic [TXN_W-1:0]       table_txn  [RETRY_TABLE];
+  logic [NODE_W-1:0]      table_node [RETRY_TABLE];
+  logic [COUNT_W-1:0]     table_line [RETRY_TABLE];
+  logic [RETRY_TABLE-1:0] table_match;
+  logic [TABLE_W-1:0]     table_free;
+  logic                   table_apply;
+  logic [TABLE_W-1:0]     table_check;
+  logic                   table_forward;
+  logic [TABLE_W-1:0]     match_slot;
+  logic [NODE_W-1:0]      match_node;
+
+  assign east_txn      = east_flit[TXN_W-1:0];
+  assign table_forward = table_take && event_txn[1] == east_txn;
+
+  for (genvar t = 0; t < RETRY_TABLE; t++) begin : g_match
+    assign table_match[t] = table_valid[t] && table_txn[t] == east_txn &&
+                            !(table_apply && table_check == TABLE_W'(t));
+  end
+
+  always_comb begin
+    match_slot = table_free;
+    match_node = event_node[1];
+    if (!table_forward) begin
+      match_slot = '0;
+      match_node = '0;
+      for (int t = 0; t < RETRY_TABLE; t++) begin
+        match_slot |= table_match[t] ? TABLE_W'(t) : '0;
+        match_node |= table_match[t] ? table_node[t] : '0;
+      end
     end
   end
 
@@ -208,8 +256,9 @@ module tracker
   rsp_flit_t          check_flit;
   logic [2:0]         state_read;
   logic [NODE_W-1:0]  node_read;
+  logic               table_read;
   logic [CORE_W-1:0]  core_read;
-  logic [TRACK_W:0]   tail_seen;
+  logic [ENTRY_W:0]   tail_seen;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -221,10 +270,12 @@ module tracker
 
   always_ff @(posedge clk) begin
     if (east_valid) begin
-      check_flit <= rsp_flit_t'(east_flit);
-      state_read <= state_forward;
-      node_read  <= node_forward;
-      core_read  <= core_forward;
+      check_flit  <= rsp_flit_t'(east_flit);
+      state_read  <= state_forward;
+      node_read   <= table_forward || |table_match ? match_node : node_forward;
+      core_read   <= core_forward;
+      table_read  <= table_forward || |table_match;
+      table_check <= match_slot;
     end
   end
 
@@ -234,7 +285,6 @@ module tracker
     tail_seen <= alloc_tail;
   end
 
-  logic [ENTRY_W-1:0] check_entry;
   logic               check_gen;
   logic               entry_gen;
   logic [1:0]         check_opcode;
@@ -245,24 +295,32 @@ module tracker
   logic               wrong_source;
   logic [1:0]         reason;
 
-  // entry_gen is the generation of the line last assigned to the entry. A
-  // response for the other generation is taken only while that track still
-  // waits for it, which is the case of a retry whose write completes after
-  // the entry was assigned again.
-  assign check_track = check_flit.txn[TRACK_W-1:0];
-  assign check_entry = check_track[ENTRY_W-1:0];
-  assign check_gen   = check_track[ENTRY_W];
+  assign check_entry = check_flit.txn[ENTRY_W-1:0];
+  assign check_gen   = check_flit.txn[ENTRY_W];
   assign entry_gen   = (check_entry < tail_seen[ENTRY_W-1:0]) ? tail_seen[ENTRY_W] : !tail_seen[ENTRY_W];
 
   assign check_opcode    = check_flit.opcode;
   assign stash_opcode    = check_opcode == RSP_STASH_ACCEPT || check_opcode == RSP_STASH_DECLINE;
-  assign opcode_expected = stash_opcode ? state_read == ENTRY_WAIT_STASH :
-                           (check_opcode == RSP_WRITE_COMPLETE && state_read == ENTRY_WAIT_WRITE);
+  // A response that names a waiting retry is checked against the table
+  // alone, whatever the entry now holds.
+  always_comb begin
+    if (table_read) begin
+      opcode_expected = check_opcode == RSP_WRITE_COMPLETE;
+    end else if (stash_opcode) begin
+      opcode_expected = state_read == ENTRY_WAIT_STASH;
+    end else begin
+      opcode_expected = check_opcode == RSP_WRITE_COMPLETE && state_read == ENTRY_WAIT_WRITE;
+    end
+  end
 
-  assign wrong_generation = check_gen != entry_gen && state_read == ENTRY_FINISHED;
+  logic response_taken;
+
+  assign wrong_generation = !table_read && check_gen != entry_gen;
   assign wrong_opcode     = !opcode_expected;
   assign wrong_source     = check_flit.src != node_read;
-  assign response_apply   = check_valid && !wrong_opcode && !wrong_source;
+  assign response_taken   = check_valid && !wrong_generation && !wrong_opcode && !wrong_source;
+  assign response_apply   = response_taken && !table_read;
+  assign table_apply      = response_taken && table_read;
   assign response_state   = (check_opcode == RSP_STASH_DECLINE) ? ENTRY_DECLINED : ENTRY_FINISHED;
 
   always_comb begin
@@ -283,7 +341,7 @@ module tracker
     end else begin
       credit_return    <= response_apply && check_opcode != RSP_WRITE_COMPLETE;
       decline_seen     <= response_apply && check_opcode == RSP_STASH_DECLINE;
-      unexpected_valid <= check_valid && !response_apply;
+      unexpected_valid <= check_valid && !response_taken;
     end
   end
 
@@ -296,92 +354,173 @@ module tracker
   end
 
   // --------------------------------------------------------------------------
-  // Track table
+  // Entry table
   // --------------------------------------------------------------------------
 
-  logic [TRACKS-1:0] response_hit;
-  logic [TRACKS-1:0] event_hit;
-  logic [TRACKS-1:0] book_hit;
+  logic [ENTRIES-1:0] response_hit;
+  logic [ENTRIES-1:0] event_hit;
+  logic [ENTRIES-1:0] book_hit;
 
-  assign response_hit = one_hot512(check_track);
-  assign event_hit    = one_hot512(event_track[1]);
-  assign book_hit     = one_hot512(book_track);
+  assign response_hit = one_hot256(check_entry);
+  assign event_hit    = one_hot256(event_entry);
+  assign book_hit     = one_hot256(book_entry);
 
-  // A response, a send and a retry booking never meet on one track in one
-  // cycle: a track is sent or booked only while it expects no response.
+  // A response, a send and a retry booking never meet on one entry in one
+  // cycle: an entry is sent or booked only while it expects no response.
   always_ff @(posedge clk) begin
-    for (int t = 0; t < TRACKS; t++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (core_reset) begin
-        track_state[t] <= ENTRY_FINISHED;
-      end else if (response_apply && response_hit[t]) begin
-        track_state[t] <= response_state;
-      end else if (event_valid[1] && event_hit[t]) begin
-        track_state[t] <= event_state;
-      end else if (book_valid && book_hit[t]) begin
-        track_state[t] <= ENTRY_RETRYING;
+        entry_state[e] <= ENTRY_FINISHED;
+      end else if (response_apply && response_hit[e]) begin
+        entry_state[e] <= response_state;
+      end else if (event_valid[1] && event_hit[e]) begin
+        entry_state[e] <= event_state;
+      end else if (book_valid && book_hit[e]) begin
+        entry_state[e] <= ENTRY_RETRYING;
       end
     end
   end
 
-  // The node is loaded by every send into its track, through a clock gate
-  // per track, since a retry's write can complete after the entry was
-  // assigned to the next line.
-  for (genvar t = 0; t < TRACKS; t++) begin : g_node
-    logic node_clk;
+  // Node and core are loaded together by every send, through a clock gate
+  // per entry. The core matters only while the entry waits for a stash
+  // response, and the stash send that started the wait loaded it.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_target
+    logic target_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (event_send && event_hit[t]),
+      .enable      (event_send && event_hit[e]),
       .test_enable (scan_en),
-      .gated_clk   (node_clk)
+      .gated_clk   (target_clk)
     );
 
     logic [NODE_W-1:0] node;
-
-    always_ff @(posedge node_clk) begin
-      node <= event_node[1];
-    end
-
-    assign track_node[t] = node;
-  end
-
-  // The core matters only while a line waits for a stash response, and the
-  // stash send that started the wait loaded it. The entry is not assigned
-  // again before that response.
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_core
-    logic core_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (event_line && (event_hit[e] || event_hit[ENTRIES + e])),
-      .test_enable (scan_en),
-      .gated_clk   (core_clk)
-    );
-
     logic [CORE_W-1:0] core;
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge target_clk) begin
+      node <= event_node[1];
       core <= event_core[1];
     end
 
+    assign entry_node[e] = node;
     assign entry_core[e] = core;
   end
 
-  // An entry is busy while one of its lines may still be read for a retry:
-  // from the first send until a stash accept, or until its retry is sent.
-  // Only one of its two lines can be busy at a time, because the entry is
-  // assigned again only when it is free.
-  logic [TRACKS-1:0] track_busy;
-  logic [TRACKS-1:0] track_declined;
-
-  for (genvar t = 0; t < TRACKS; t++) begin : g_vector
-    assign track_done[t]     = track_state[t] == ENTRY_FINISHED;
-    assign track_declined[t] = track_state[t] == ENTRY_DECLINED;
-    assign track_busy[t]     = track_state[t] == ENTRY_WAIT_STASH || track_state[t] == ENTRY_DECLINED ||
-                               track_state[t] == ENTRY_RETRYING;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_vector
+    assign entry_done[e]     = entry_state[e] == ENTRY_FINISHED;
+    assign entry_declined[e] = entry_state[e] == ENTRY_DECLINED;
   end
 
-  assign entry_busy     = track_busy[ENTRIES-1:0] | track_busy[TRACKS-1:ENTRIES];
-  assign entry_declined = track_declined[ENTRIES-1:0] | track_declined[TRACKS-1:ENTRIES];
+  // --------------------------------------------------------------------------
+  // Retry table
+  // --------------------------------------------------------------------------
+
+  // A place holds the transaction, home node and line number of a retry
+  // until its write complete. When all places are taken, the retry waits in
+  // its entry as WAIT_WRITE instead.
+  function automatic logic [TABLE_W-1:0] first_clear(input logic [RETRY_TABLE-1:0] bits);
+    logic [TABLE_W-1:0] index;
+    index = '0;
+    for (int t = RETRY_TABLE - 1; t >= 0; t--) begin
+      if (!bits[t]) begin
+        index = TABLE_W'(t);
+      end
+    end
+    return index;
+  endfunction
+
+  // The retried line was first sent (sent_tail - txn) mod 512 first sends
+  // ago, since its entry is not assigned again before its retry.
+  logic [ENTRY_W:0]   event_distance;
+  logic [COUNT_W-1:0] event_line;
+
+  assign table_full     = &table_valid;
+  assign table_free     = first_clear(table_valid);
+  assign event_distance = sent_tail - event_txn[1];
+  assign event_line     = sent_lines - COUNT_W'(event_distance);
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < RETRY_TABLE; t++) begin
+      if (core_reset) begin
+        table_valid[t] <= 1'b0;
+      end else if (table_take && table_free == TABLE_W'(t)) begin
+        table_valid[t] <= 1'b1;
+      end else if (table_apply && table_check == TABLE_W'(t)) begin
+        table_valid[t] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar t = 0; t < RETRY_TABLE; t++) begin : g_table
+    logic place_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (table_take && table_free == TABLE_W'(t)),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      table_txn[t]  <= event_txn[1];
+      table_node[t] <= event_node[1];
+      table_line[t] <= event_line;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Oldest waiting retry
+  // --------------------------------------------------------------------------
+
+  // Records wait for the oldest line in the table as well as for the retire
+  // count. The line enters the table at the edge at which its entry turns
+  // FINISHED, and both reach cpl_queue three edges later, so no record can
+  // pass it. Age is counted back from the newest first send.
+  function automatic logic [COUNT_W:0] older(input logic [COUNT_W:0] a, input logic [COUNT_W:0] b,
+                                             input logic [COUNT_W-1:0] newest);
+    logic [COUNT_W-1:0] age_a;
+    logic [COUNT_W-1:0] age_b;
+    age_a = newest - a[COUNT_W-1:0];
+    age_b = newest - b[COUNT_W-1:0];
+    if (!b[COUNT_W] || (a[COUNT_W] && age_a >= age_b)) begin
+      return a;
+    end
+    return b;
+  endfunction
+
+  localparam int GROUPS = RETRY_TABLE / 4;
+
+  logic [COUNT_W:0] group_oldest [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_oldest
+    logic [COUNT_W:0] pair [2];
+
+    for (genvar k = 0; k < 2; k++) begin : g_pair
+      assign pair[k] = older({table_valid[4 * g + 2 * k], table_line[4 * g + 2 * k]},
+                             {table_valid[4 * g + 2 * k + 1], table_line[4 * g + 2 * k + 1]}, sent_lines);
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        group_oldest[g] <= '0;
+      end else begin
+        group_oldest[g] <= older(pair[0], pair[1], sent_lines);
+      end
+    end
+  end
+
+  logic [COUNT_W:0] oldest_next;
+
+  assign oldest_next = older(older(group_oldest[0], group_oldest[1], sent_lines),
+                             older(group_oldest[2], group_oldest[3], sent_lines), sent_lines);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      oldest_valid <= 1'b0;
+      oldest_line  <= '0;
+    end else begin
+      {oldest_valid, oldest_line} <= oldest_next;
+    end
+  end
 
 endmodule

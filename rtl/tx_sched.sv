@@ -40,7 +40,7 @@ module tx_sched
   output logic                 sent_first,
   output logic                 sent_stash,
   output logic                 sent_finish,
-  output logic [TRACK_W-1:0]   sent_track,
+  output logic [TXN_W-1:0]     sent_txn,
   output logic [NODE_W-1:0]    sent_node,
   output logic [CORE_W-1:0]    sent_core
 );
@@ -210,7 +210,7 @@ module tx_sched
     sent_first  <= x2_kind == SLOT_LINE;
     sent_stash  <= x2_kind == SLOT_LINE && line_flit.opcode == REQ_STASH;
     sent_finish <= x2_kind == SLOT_RETRY && retry_meta_bad;
-    sent_track  <= line_flit.txn[TRACK_W-1:0];
+    sent_txn    <= line_flit.txn;
     sent_node   <= (x2_kind == SLOT_RETRY) ? retry_home : line_flit.tgt;
     sent_core   <= x2_core;
   end

@@ -14,9 +14,9 @@ module reset_equiv_tracker
   input  logic                 link_started,
   input  logic                 mesh_rsp_valid,
   input  logic [RSP_W-1:0]     mesh_rsp_flit,
-  input  logic [TRACK_W:0]     alloc_tail,
+  input  logic [ENTRY_W:0]     alloc_tail,
   input  logic                 book_valid,
-  input  logic [TRACK_W-1:0]   book_track,
+  input  logic [ENTRY_W-1:0]   book_entry,
   input  logic                 line_ready,
   input  logic                 line_valid,
   input  logic [1:0]           line_kind,
@@ -87,7 +87,7 @@ module reset_equiv_tracker
   logic                sent_first;
   logic                sent_stash;
   logic                sent_finish;
-  logic [TRACK_W-1:0]  sent_track;
+  logic [ENTRY_W-1:0]  sent_entry;
   logic [NODE_W-1:0]   sent_node;
   logic [CORE_W-1:0]   sent_core;
   logic [1:0]          line_slot_ok;
@@ -125,7 +125,7 @@ module reset_equiv_tracker
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_track       (sent_track),
+    .sent_entry       (sent_entry),
     .sent_node        (sent_node),
     .sent_core        (sent_core)
   );
@@ -135,10 +135,9 @@ module reset_equiv_tracker
   // ---------------------------------------------------------------------------
 
   logic                gold_crd;
-  logic [TRACKS-1:0]   gold_done;
-  logic [ENTRIES-1:0]  gold_busy;
+  logic [ENTRIES-1:0]  gold_done;
   logic [ENTRIES-1:0]  gold_declined;
-  logic [TRACK_W:0]    gold_tail;
+  logic [ENTRY_W:0]    gold_tail;
   logic                gold_credit;
   logic [CORE_W-1:0]   gold_credit_core;
   logic                gold_unexpected;
@@ -147,10 +146,9 @@ module reset_equiv_tracker
   logic                gold_seen;
   logic [ENTRY_W-1:0]  gold_entry;
   logic                gate_crd;
-  logic [TRACKS-1:0]   gate_done;
-  logic [ENTRIES-1:0]  gate_busy;
+  logic [ENTRIES-1:0]  gate_done;
   logic [ENTRIES-1:0]  gate_declined;
-  logic [TRACK_W:0]    gate_tail;
+  logic [ENTRY_W:0]    gate_tail;
   logic                gate_credit;
   logic [CORE_W-1:0]   gate_credit_core;
   logic                gate_unexpected;
@@ -170,16 +168,15 @@ module reset_equiv_tracker
     .mesh_rsp_crd     (gold_crd),
     .alloc_tail       (alloc_tail),
     .book_valid       (book_valid),
-    .book_track       (book_track),
+    .book_entry       (book_entry),
     .sent_valid       (sent_valid),
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_track       (sent_track),
+    .sent_entry       (sent_entry),
     .sent_node        (sent_node),
     .sent_core        (sent_core),
-    .track_done       (gold_done),
-    .entry_busy       (gold_busy),
+    .entry_done       (gold_done),
     .entry_declined   (gold_declined),
     .decline_offered  (gold_offered),
     .decline_seen     (gold_seen),
@@ -202,16 +199,15 @@ module reset_equiv_tracker
     .mesh_rsp_crd     (gate_crd),
     .alloc_tail       (alloc_tail),
     .book_valid       (book_valid),
-    .book_track       (book_track),
+    .book_entry       (book_entry),
     .sent_valid       (sent_valid),
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_track       (sent_track),
+    .sent_entry       (sent_entry),
     .sent_node        (sent_node),
     .sent_core        (sent_core),
-    .track_done       (gate_done),
-    .entry_busy       (gate_busy),
+    .entry_done       (gate_done),
     .entry_declined   (gate_declined),
     .decline_offered  (gate_offered),
     .decline_seen     (gate_seen),
