@@ -216,8 +216,8 @@ transaction ID, to the home node stored for it. The data and metadata are read
 from the pending buffer and corrected. Each code word is sent as corrected,
 check bits included. A data word with an uncorrectable error is sent as read,
 with its poison bit set. ``tag`` is zero in a retry. Each declined entry is
-retried exactly once. The retry search takes the oldest declined line that
-it has seen, and it sees a decline three edges
+retried exactly once. The retry search takes the oldest declined entry
+(nearest the retire head) that it has seen, and it sees a decline three edges
 after the response, so a retry may leave ahead of the retry of an older line
 whose decline is sampled later. Retries can leave in consecutive cycles. The
 time between the decline and the retry is not fixed.
@@ -257,37 +257,27 @@ Bits       Field        Meaning
 17:16      ``opcode``   1 STASH_ACCEPT, 2 STASH_DECLINE, 3 WRITE_COMPLETE
 =========  ===========  =========================================================
 
-A response names a line by its transaction ID ``{g, e}``: the line last
-assigned to entry ``e`` if ``g`` is that line's generation bit, else the line
-assigned to ``e`` before it. A line expects a response as follows. After a
-STASH it expects STASH_ACCEPT or STASH_DECLINE from the node the STASH went
-to. After a WRITE (first or retry) it expects WRITE_COMPLETE from the node
-the WRITE went to. Between a decline and its retry, and once finished, it
-expects nothing.
+An entry expects a response as follows. After a STASH it expects
+STASH_ACCEPT or STASH_DECLINE from the node the STASH went to. After a WRITE
+(first or retry) it expects WRITE_COMPLETE from the node the WRITE went to.
+Between a decline and its retry, and once finished, it expects nothing.
 
 ==================  ================================================================
-Response            Effect on the line
+Response            Effect on the entry
 ==================  ================================================================
-STASH_ACCEPT        finished, and one credit returned to the line's core
-STASH_DECLINE       marked for retry, and one credit returned to the line's core
+STASH_ACCEPT        finished, and one credit returned to the entry's core
+STASH_DECLINE       marked for retry, and one credit returned to the entry's core
 WRITE_COMPLETE      finished
 unexpected          dropped and reported as an ``UNEXPECTED_RESPONSE`` event
 ==================  ================================================================
 
-A response is unexpected if it names the line before the last one assigned
-to its entry and that line is finished (reason 1), if the line it names does
-not expect its opcode now (reason 2), or if its source node differs from the
-node that line's last request went to (reason 3). The first reason that
-applies is reported. A response is checked against its line as it stood
-before any line accepted or request sampled at the same edge. The core
-credited is the one recorded when the STASH was sent, whatever the
-configuration says since.
-
-An entry is assigned to a new line only when its previous line no longer
-needs the buffer copy (section 7), so the line before the last one can still
-expect a response only while it waits for the write complete of its retry or
-of its first WRITE. When no such line is outstanding, reason 1 is exactly a
-generation bit that differs from the entry's.
+A response is unexpected if its generation bit differs from the entry's
+(reason 1), if the entry does not expect its opcode now (reason 2), or if its
+source node differs from the node the entry's last request went to (reason
+3). The first reason that applies is reported. A response is checked against
+its entry as it stood before any line accepted or request sampled at the same
+edge. The core credited is the one recorded when the STASH was sent, whatever
+the configuration says since.
 
 7. Pending buffer and retirement
 ================================
@@ -311,16 +301,10 @@ On a read, a zero syndrome means no error. A syndrome equal to one column
 means a single-bit error in that bit, which is corrected. Any other syndrome
 is uncorrectable.
 
-A line is finished by a STASH_ACCEPT, a WRITE_COMPLETE, or an uncorrectable
-metadata word. Lines retire in assignment order: the oldest line retires once
-it is finished, and counts as one retired line.
-
-A line holds its buffer entry while its buffer copy may still be read: from
-its first request until a STASH_ACCEPT, or until its retry is sent or found
-uncorrectable. A first WRITE does not hold the entry past its request. Entries
-are freed in assignment order, each once its line and every earlier line no
-longer hold their entries, and a freed entry can take a new line. A line
-is accepted only while fewer than 512 lines have not retired.
+An entry is finished by a STASH_ACCEPT, a WRITE_COMPLETE, or an uncorrectable
+metadata word. Entries retire in assignment order: the oldest entry retires
+once it is finished. Every retired entry frees its place for a new line, and
+counts as one retired line.
 
 8. RAS event port
 =================
@@ -380,9 +364,9 @@ queue or core                                       accepted after it only
 Credit return and credit take for one core in       the take sees returns from responses sampled at
 one cycle                                           least CREDIT_RETURN_DELAY edges before its
                                                     acceptance only, and both change the count
-Two responses for one line                          the first that the line expects applies, the
+Two responses for one entry                         the first that the entry expects applies, the
                                                     second is unexpected
-A response for a line between its decline and      unexpected
+A response for an entry between its decline and     unexpected
 its retry
 Retry and new lines                                 order on the channel is free
 Two writes to one line address in flight            order at the home slice is free. The DMA must

@@ -14,11 +14,9 @@ The stash engine is one flat block, ``stash_engine``, built in ASAP7 for
 256-entry pending buffer and sent in the same pass to the mesh, either as a
 stash request to the core that owns its queue or as a plain write to its home
 LLC slice. The buffer copy is read only when a core declines a stash, and the
-line is then written to its home slice from there. A buffer entry is
-released as soon as its line can no longer be read for a retry. The tracker
-keeps each line's state in one of two tracks per entry until the line is
-finished. Lines retire in order, and each completion record waits in a store
-until the lines accepted before it have retired. What is seen at the ports is given in the interface
+line is then written to its home slice from there. Entries retire in order,
+and each completion record waits in a store until the lines accepted
+before it have retired. What is seen at the ports is given in the interface
 specification, and this document specifies the implementation behind it.
 
 Lines enter at the west edge and requests leave at the east edge. The ten
@@ -26,8 +24,7 @@ buffer SRAMs and the completion store stand in one row along the north edge.
 The coded line is written into the row on its way east, and a retry reads it
 back in a slot that admission leaves free at the input. Responses enter at the
 east edge and update the tracker under the row, which sends stash credits
-back west to the steering tables and lets the release and retire heads free
-entries and tracks.
+back west to the steering tables and lets the retire head free entries.
 
 The block is a single level because its long paths (the 576-bit coded
 payload bus, the stash credit return and the fixed request latency) all run
@@ -70,15 +67,12 @@ Module            Function
                   S, stages W, X1 and X2
 ``pend_buf``      ten ``sram_256x64`` wrappers, inject masks, write staging,
                   read capture registers (RC)
-``tracker``       512 tracks (state, node) and 256 entry cores, response
-                  decode and checks, stash credit return, response link
-                  credits
-``retire``        retire head over the tracks and release head over the
-                  entries, each a two-cycle find-first started in every cycle
-                  (``head_search``), retired-line and released-entry counts
+``tracker``       256 entries (state, node, core), response decode and checks,
+                  stash credit return, response link credits
+``retire``        retire head, two-cycle find-first of the first unfinished
+                  entry, started in every cycle, retired-line count
 ``retry``         copy of the declined bits, find-first of the oldest declined
-                  entry from the release head and count of waiting retries,
-                  buffer read request,
+                  entry and count of waiting retries, buffer read request,
                   poison and ``RETRY_ECC`` records
 ``secded_dec72``  (72,64) decoder with its own encoder for the syndrome,
                   single-bit correction and double-bit detection, eight
@@ -213,9 +207,8 @@ Wrapper            Contents                              Use
                                                          release alike
 =================  ====================================  ==========================================
 
-The RTL holds 789 clock gates. Each of the tracker's 512 tracks has its own
-gate for its node field, which is written once per request, and each of its
-256 entries one for its core field, written once per line. The
+The RTL holds 277 clock gates. Each of the tracker's 256 entries has its own
+gate for its node and core fields, which are written once per request. The
 queue, home and core tables in ``steer`` and the release tags in
 ``cpl_queue`` each have one gate, enabled by a write to the table or a core
 reset, and their entries are loaded through load enables. The remaining 17
@@ -250,17 +243,15 @@ Edge  Register  Place                   Work in the following cycle
 6                                       the mesh samples the flit
 ====  ========  ======================  ===================================================
 
-Nothing stalls after acceptance. A line is accepted only when a buffer entry,
-a track and a request link credit are reserved for it. ``dma_line_ready`` is
-therefore registered and computed one cycle ahead, from counts that already
-assume an accept at the current edge. It is loaded high for an edge only
-when, after that accept, an entry, a track and a link credit remain free, no
-bubble is booked for the edge, and the quiet time of section 9.3 is over.
+Nothing stalls after acceptance. A line is accepted only when a buffer entry
+and a request link credit are reserved for it. ``dma_line_ready`` is therefore
+registered and computed one cycle ahead, from counts that already assume an
+accept at the current edge. It is loaded high for an edge only when, after
+that accept, an entry and a link credit remain free, no bubble is booked for
+the edge, and the quiet time of section 9.3 is over.
 
-Line ``n`` after a core reset, counted from 0, takes entry ``n`` mod 256 with
-generation bit ``g`` = 1 - (``n`` / 256) mod 2, and track ``{g, e}``, which is
-``n`` + 256 mod 512. The track is written as the request is sent (section
-3.3), before any response to it can arrive.
+The tracker entry is written as the request is sent (section 3.3), before any
+response to it can arrive.
 A configuration packet writes its table at edge 1 from I, so that a line
 accepted at the next edge already reads the new value. The INJECT masks are
 applied in the write staging beside the SRAMs, after the pipeline copy has
@@ -352,9 +343,7 @@ The check-and-update of a line accepted at ``a`` runs in the cycle after edge
 change the count. Only the counter update itself is a one-cycle loop. The
 transport of the return from the tracker to ``steer`` has a separate cycle.
 
-The tracker holds two tracks for each buffer entry, one per generation bit,
-512 in all, and a response is read from the track named by its transaction
-field ``{g, e}``. Each track is in one of the five states below.
+Each tracker entry is in one of the five states below.
 
 ==================  ====================================  ====================================
 State               Expects                               Next state
@@ -372,69 +361,32 @@ State               Expects                               Next state
 ==================  ====================================  ====================================
 
 The state is written when a request is sent, together with the node that it
-went to. The retry's home node comes from the corrected metadata word. The
-core is written into the entry, not the track, by the first request of each
-line. The check compares a response with the stored node and not with the
-current tables, so a configuration change while a request is outstanding
-cannot cause a valid response to be dropped. The core credited by an accept
-or a decline is likewise the stored core, and the entry still belongs to the
-line then, because a line waiting for a stash response holds its entry.
-``RETRYING`` keeps the retry search from choosing a line again while its
-retry is on its way to T. Free tracks, and tracks assigned but not yet sent,
-read as ``FINISHED``. The retire head is kept from passing the newest sent
-line, so the state alone never lets an unsent line retire.
-
-A line holds its buffer entry while its data may still be read, which is in
-``WAIT_STASH``, ``DECLINED`` and ``RETRYING``. A line that waits for the
-write complete of its retry, or of a first WRITE, no longer holds it, and the
-entry can then be assigned to the next line while the older line's track
-waits. At most one of an entry's two lines holds the entry at any time.
-
-A response is taken if its track expects its opcode from its source. It is
-dropped as unexpected with the first reason below that applies.
-
-- Generation (1): its generation bit is not that of the line last assigned to
-  the entry, and the older line's track is ``FINISHED``.
-- Opcode (2): the track does not expect this opcode now.
-- Source (3): the source node is not the node of the track's last request.
-
-While an entry's older line waits for its retry's write complete, a response
-with that line's generation is therefore taken as the older line's. Where an
-entry has only one line outstanding, which is always the case when no
-declined line's retry is in flight, the rules give the same result as a
-single generation check.
+went to and, for a STASH, the core. The retry's home node comes from the
+corrected metadata word. The check compares a response with the stored node
+and not with the current tables, so a configuration change while a request
+is outstanding cannot cause a valid response to be dropped. The core credited
+by an accept or a decline is likewise the stored core. ``RETRYING`` keeps the
+retry search from choosing an entry again while its retry is on its way to T.
+Free entries, and entries assigned but not yet sent, read as ``FINISHED``. The
+retire head is kept from passing the newest sent entry, so the state alone
+never lets an unsent line retire.
 
 3.4 Retirement and release
 --------------------------
 
-``retire`` runs two heads with the same two-cycle find-first
-(``head_search``). The retire head moves to the first track that is not
-``FINISHED`` over the 512 tracks, in assignment order, and adds each line it
-passes to the retired-line count. The release head moves to the first entry
-whose line still holds it, over the 256 entries, and adds each entry it
-passes to the released-entry count. Both stop at the newest sent line. Each
-search starts in every cycle from its head of that cycle. A result found from
-an older head is still right, because the positions that a head has passed
-since then stay clear: a finished track and a released entry change only when
-a new line is sent into them. Admission takes both counts, and ``cpl_queue``
-the retired count, from ``retire``'s registers.
+``retire`` moves the head to the first entry that is not ``FINISHED``, found
+by a two-cycle find-first over the 256 state bits, and adds each entry it
+passes to the retired-line count. The search starts in every cycle from the
+head of that cycle. A result found from an older head is still right, because
+the entries that the head has passed since then stay ``FINISHED``. Admission
+and ``cpl_queue`` take the retired count from ``retire``'s registers.
 
-A released entry is free for the next line, whose first request overwrites
-the data only after the older line's retry has read it (section 3.2). The
-release head therefore runs ahead of the retire head by the lines that have
-finished with their data but not yet retired, and a line declined at the
-retire head no longer keeps later lines out of the buffer.
-
-``retry`` registers, for each of the 256 entries, whether one of its two
-tracks is ``DECLINED``, and adds the
+``retry`` registers the 256 ``DECLINED`` bits in every cycle, and adds the
 entry whose decline the tracker applied at the last edge, which the copy does
 not hold yet. The tracker marks a booked entry ``RETRYING`` two edges after
 its booking, so the entries booked at the last two edges are masked out of
-the copy. A declined line holds its entry, so every declined entry lies
-between the release head and the allocation pointer, and the age of an entry
-is counted from the release head, taken one edge old. In each cycle ``retry``
-searches the result for the oldest entry from that head twice, once as it
-stands and once without the current
+the copy. In each cycle ``retry`` searches the result for the oldest entry
+from the head twice, once as it stands and once without the current
 candidate, and ``assign_retry`` selects the result for the next edge. It also
 counts the waiting retries up to three for ``tx_sched``. A candidate is thus
 ready after every booking, and a declined entry becomes a candidate three
@@ -443,8 +395,8 @@ edges after its response is sampled.
 A completion record accepted at edge ``k`` is tagged with the number of data
 lines accepted at or before edge ``k``, the line accepted at ``k`` included.
 The head record is released when the retired count reaches its tag, and
-``tx_sched`` then books a bubble for it. Tags and the retired count are 12-bit
-counters compared by their difference, which cannot wrap because at most 512
+``tx_sched`` then books a bubble for it. Tags and the retired count are 10-bit
+counters compared by their difference, which cannot wrap because at most 256
 lines separate them. A retry that finds an uncorrectable metadata word sets
 a poison flag in ``cpl_queue``, which marks all later records until the next
 core reset.
@@ -507,63 +459,83 @@ sample of a flit to its return of the credit, each credit is used once in 10
 return time required of the mesh in section 12 of the interface specification
 meet this bound with no spare credit.
 
-5.3 Pending buffer, tracks and round trip
------------------------------------------
+5.3 Pending buffer and round trip
+---------------------------------
 
-Let ``R`` be the time from the mesh's sample of a request to the block's
-sample of its response. The steps of one line accepted at ``a`` are listed
-below. A stash that is accepted releases its entry after one round trip. A
-declined line releases its entry when its retry is sent, and its track after
-the second round trip.
+A declined line holds the retire head until its retry has completed, and the
+lines behind it cannot free their entries meanwhile. With 5% declined almost
+any window of 256 lines contains a decline, and this case sets the buffer
+size. Let ``R`` be the time from the mesh's sample of a request to the
+block's sample of its response. The steps of one entry are listed below,
+counted from the accept at ``a``.
 
 ======================================================  ==================
 Step                                                    Edge
 ======================================================  ==================
 request sampled by the mesh                             ``a`` + 6
-response sampled                                        ``a`` + 6 + R
-response checked, bubble booked on a decline            ``a`` + 7 + R
-track ``FINISHED`` or ``DECLINED``                      ``a`` + 8 + R
-accepted: entry released, seen by admission             ``a`` + 10 + R
-accepted: next accept on the entry                      ``a`` + 12 + R
-declined: bubble at admission, entry a retry candidate  ``a`` + 9 + R
-declined: retry sampled by the mesh                     ``a`` + 15 + R
-declined: track ``WAIT_WRITE``                          ``a`` + 17 + R
-declined: entry released, seen by admission             ``a`` + 19 + R
-declined: next accept on the entry                      ``a`` + 21 + R
-declined: write complete sampled                        ``a`` + 15 + 2R
-declined: track ``FINISHED``                            ``a`` + 17 + 2R
-declined: line retired, free track seen by admission    ``a`` + 19 + 2R
-declined: next accept on the track                      ``a`` + 21 + 2R
+decline sampled                                         ``a`` + 6 + R
+decline checked, bubble booked                          ``a`` + 7 + R
+entry marked ``DECLINED``                               ``a`` + 8 + R
+bubble at admission (edge without accept), entry a      ``a`` + 9 + R
+retry candidate
+retry sampled by the mesh                               ``a`` + 15 + R
+write complete sampled                                  ``a`` + 15 + 2R
+entry ``FINISHED``                                      ``a`` + 17 + 2R
+entry retired, free entry seen by admission             ``a`` + 19 + 2R
+next accept on the entry                                ``a`` + 21 + 2R
 ======================================================  ==================
 
-An entry is thus held for at most R + 21 cycles and a track for at most 2R +
-21. At 0.893 accepts per cycle, 256 entries last 286.7 cycles and 512 tracks
-573.4 cycles, so R + 21 <= 286.7, 2R + 21 <= 573.4, and R is at most 265
+The entry is thus reused every 2R + 21 cycles. At 0.893 accepts per cycle,
+256 entries last 286.7 cycles, so 2R + 21 <= 286.7 and R is at most 132
 cycles. The round-trip limit of 130 cycles in section 12 of the interface
-specification meets this with 135 cycles to spare.
+specification meets this with 5 cycles to spare. Any stage added to the
+decline, retry or retire path takes from that margin.
 
-At R = 130 an entry is held for at most 151 cycles and a track for at most
-281. Even with a line accepted in every cycle, that is at most 151 entries
-and 281 tracks in use, fewer than there are. Neither the buffer nor the
-tracks can therefore hold admission back at the mesh limits, whatever the
-pattern of declines, and the throughput is set by the slots of the request
-channel alone (section 5.1). A declined line at the retire head still keeps
-the completion records behind it for 2R + 21 cycles. They wait in the
-completion store (section 5.4) and take their slots when the head moves on,
-while the lines accepted meanwhile take the slots that the records would have
-taken.
+The budget assumes declines spread over the buffer, as in the average of
+section 5.1. When declines come together, the head waits on one entry for the
+whole 2R + 21 cycles, and no completion record behind it can be released
+meanwhile. The bubbles that those records would take go to lines instead, so
+the buffer fills sooner than the average rate suggests. The retries of a run
+of declines leave one per cycle (section 3.2), so the head then moves on as
+fast as the declines arrived.
+
+The worst case is a run of declines that recurs at a period between half the
+hold and the hold itself. The head then never moves freely, and the lines
+accepted while one entry is held meet the bubbles of only one run of retries
+and of one group of records. With ``k`` declines in every ``20k`` stashes,
+that is about ``2.25k`` bubbles against the 26 that the hold leaves over 255
+accepts, which puts runs of about 7 to 11 declines at risk. The workload run
+(section 11.1) and ``make workload-patterns`` measured the throughput below
+at the mesh limits of section 12, with 5% of stashes declined, on the RTL of
+8fa02a2 and the bench of ac097fd.
+
+==========================  ============  ==========================
+Declined stashes            Throughput    Run
+==========================  ============  ==========================
+1 of every 20               402.7 Gb/s    workload run
+2 in a row of every 40      402.7 Gb/s    workload run
+16 in a row of every 320    401.4 Gb/s    workload run
+4 in a row of every 80      402.8 Gb/s    ``make workload-patterns``
+6 in a row of every 120     402.8 Gb/s    ``make workload-patterns``
+7 in a row of every 140     391.1 Gb/s    ``make workload-patterns``
+8 in a row of every 160     394.8 Gb/s    ``make workload-patterns``
+9 in a row of every 180     397.7 Gb/s    ``make workload-patterns``
+10 in a row of every 200    400.0 Gb/s    ``make workload-patterns``
+12 in a row of every 240    402.8 Gb/s    ``make workload-patterns``
+32 in a row of every 640    402.5 Gb/s    ``make workload-patterns``
+==========================  ============  ==========================
+
+Runs of 7 to 9 declines therefore miss 400 Gb/s at a round trip of 130
+cycles. Meeting them would need about 10 cycles less hold, or more entries.
 
 5.4 Completion store
 --------------------
 
 A record cannot be offered before the last line of its message is accepted,
-so the records waiting in the store belong to messages whose lines have not
-all retired. At most 512 lines hold a track, and 64 slots cover all message
-lengths of eight lines (512 bytes) or more. At the mesh limits at most 281
-lines hold a track (section 5.3), which 64 slots cover for messages of five
-lines or more. With 1 KB messages, 281 lines span at most 19 messages, so at
-most 19 slots are in use. Shorter messages are throttled by
-``dma_cpl_ready``.
+so the records waiting in the store belong to messages whose lines are still
+in the buffer. At most 256 lines are in the buffer, and 64 slots cover all
+message lengths of four lines (256 bytes) or more. With 1 KB messages at most
+17 slots are in use. Shorter messages are throttled by ``dma_cpl_ready``.
 
 5.5 Stash latency
 -----------------

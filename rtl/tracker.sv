@@ -129,11 +129,11 @@ module tracker
   logic [ENTRY_W-1:0] event_entry;
   logic               event_retry;
   logic               table_take;
-  logic               table_full;
+  logic               table_open;
 
   assign event_entry = event_txn[1][ENTRY_W-1:0];
   assign event_retry = event_valid[1] && !event_first[1] && !event_finish[1];
-  assign table_take  = event_retry && !table_full;
+  assign table_take  = event_retry && table_open;
 
   always_comb begin
     if (event_finish[1] || table_take) begin
@@ -415,29 +415,30 @@ module tracker
   // Retry table
   // --------------------------------------------------------------------------
 
-  // A place holds the transaction, home node and line number of a retry
-  // until its write complete. When all places are taken, the retry waits in
-  // its entry as WAIT_WRITE instead.
-  function automatic logic [TABLE_W-1:0] first_clear(input logic [RETRY_TABLE-1:0] bits);
-    logic [TABLE_W-1:0] index;
-    index = '0;
-    for (int t = RETRY_TABLE - 1; t >= 0; t--) begin
-      if (!bits[t]) begin
-        index = TABLE_W'(t);
-      end
-    end
-    return index;
-  endfunction
+  // The places form a ring in line order, so that the oldest waiting retry
+  // is the first place taken from the head. A retry older than the last one
+  // taken, or one that finds the ring full, waits in its entry as
+  // WAIT_WRITE instead.
+  logic [TABLE_W:0]   table_head;
+  logic [TABLE_W:0]   table_tail;
+  logic [TABLE_W:0]   table_count;
+  logic [COUNT_W-1:0] last_line;
+  logic [COUNT_W-1:0] line_lead;
+  logic               in_order;
 
   // The retried line was first sent (sent_tail - txn) mod 512 first sends
   // ago, since its entry is not assigned again before its retry.
   logic [ENTRY_W:0]   event_distance;
   logic [COUNT_W-1:0] event_line;
 
-  assign table_full     = &table_valid;
-  assign table_free     = first_clear(table_valid);
   assign event_distance = sent_tail - event_txn[1];
   assign event_line     = sent_lines - COUNT_W'(event_distance);
+
+  assign table_count = table_tail - table_head;
+  assign line_lead   = event_line - last_line;
+  assign in_order    = table_count == '0 || !line_lead[COUNT_W-1];
+  assign table_open  = !table_count[TABLE_W] && in_order;
+  assign table_free  = table_tail[TABLE_W-1:0];
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < RETRY_TABLE; t++) begin
@@ -451,6 +452,12 @@ module tracker
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (table_take) begin
+      last_line <= event_line;
+    end
+  end
+
   for (genvar t = 0; t < RETRY_TABLE; t++) begin : g_table
     logic place_clk;
 
@@ -461,11 +468,19 @@ module tracker
       .gated_clk   (place_clk)
     );
 
+    logic [TXN_W-1:0]   txn;
+    logic [NODE_W-1:0]  node;
+    logic [COUNT_W-1:0] line;
+
     always_ff @(posedge place_clk) begin
-      table_txn[t]  <= event_txn[1];
-      table_node[t] <= event_node[1];
-      table_line[t] <= event_line;
+      txn  <= event_txn[1];
+      node <= event_node[1];
+      line <= event_line;
     end
+
+    assign table_txn[t]  = txn;
+    assign table_node[t] = node;
+    assign table_line[t] = line;
   end
 
   // --------------------------------------------------------------------------
@@ -473,54 +488,37 @@ module tracker
   // --------------------------------------------------------------------------
 
   // Records wait for the oldest line in the table as well as for the retire
-  // count. The line enters the table at the edge at which its entry turns
-  // FINISHED, and both reach cpl_queue three edges later, so no record can
-  // pass it. Age is counted back from the newest first send.
-  function automatic logic [COUNT_W:0] older(input logic [COUNT_W:0] a, input logic [COUNT_W:0] b,
-                                             input logic [COUNT_W-1:0] newest);
-    logic [COUNT_W-1:0] age_a;
-    logic [COUNT_W-1:0] age_b;
-    age_a = newest - a[COUNT_W-1:0];
-    age_b = newest - b[COUNT_W-1:0];
-    if (!b[COUNT_W] || (a[COUNT_W] && age_a >= age_b)) begin
-      return a;
-    end
-    return b;
-  endfunction
+  // count. A line enters the table at the edge at which its entry turns
+  // FINISHED. It reaches cpl_queue one edge before the retire count that
+  // passes it, so no record can leave ahead of its write complete.
+  logic [RETRY_TABLE-1:0] from_head;
+  logic [RETRY_TABLE-1:0] valid_after;
+  logic [TABLE_W-1:0]     first_place;
+  logic                   first_found;
 
-  localparam int GROUPS = RETRY_TABLE / 4;
+  assign from_head   = {RETRY_TABLE{1'b1}} << table_head[TABLE_W-1:0];
+  assign valid_after = table_valid & from_head;
+  assign first_found = |table_valid;
+  assign first_place = |valid_after ? first_set16(valid_after) : first_set16(table_valid);
 
-  logic [COUNT_W:0] group_oldest [GROUPS];
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_oldest
-    logic [COUNT_W:0] pair [2];
-
-    for (genvar k = 0; k < 2; k++) begin : g_pair
-      assign pair[k] = older({table_valid[4 * g + 2 * k], table_line[4 * g + 2 * k]},
-                             {table_valid[4 * g + 2 * k + 1], table_line[4 * g + 2 * k + 1]}, sent_lines);
-    end
-
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        group_oldest[g] <= '0;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      table_head   <= '0;
+      table_tail   <= '0;
+      oldest_valid <= 1'b0;
+    end else begin
+      table_tail   <= table_tail + (TABLE_W + 1)'(table_take);
+      oldest_valid <= first_found;
+      if (!first_found) begin
+        table_head <= table_tail;
       end else begin
-        group_oldest[g] <= older(pair[0], pair[1], sent_lines);
+        table_head <= {table_head[TABLE_W] ^ (first_place < table_head[TABLE_W-1:0]), first_place};
       end
     end
   end
 
-  logic [COUNT_W:0] oldest_next;
-
-  assign oldest_next = older(older(group_oldest[0], group_oldest[1], sent_lines),
-                             older(group_oldest[2], group_oldest[3], sent_lines), sent_lines);
-
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      oldest_valid <= 1'b0;
-      oldest_line  <= '0;
-    end else begin
-      {oldest_valid, oldest_line} <= oldest_next;
-    end
+    oldest_line <= table_line[first_place];
   end
 
 endmodule

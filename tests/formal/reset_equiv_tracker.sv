@@ -87,7 +87,7 @@ module reset_equiv_tracker
   logic                sent_first;
   logic                sent_stash;
   logic                sent_finish;
-  logic [ENTRY_W-1:0]  sent_entry;
+  logic [TXN_W-1:0]    sent_txn;
   logic [NODE_W-1:0]   sent_node;
   logic [CORE_W-1:0]   sent_core;
   logic [1:0]          line_slot_ok;
@@ -125,7 +125,7 @@ module reset_equiv_tracker
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_entry       (sent_entry),
+    .sent_txn         (sent_txn),
     .sent_node        (sent_node),
     .sent_core        (sent_core)
   );
@@ -138,6 +138,8 @@ module reset_equiv_tracker
   logic [ENTRIES-1:0]  gold_done;
   logic [ENTRIES-1:0]  gold_declined;
   logic [ENTRY_W:0]    gold_tail;
+  logic                gold_oldest_valid;
+  logic [COUNT_W-1:0]  gold_oldest_line;
   logic                gold_credit;
   logic [CORE_W-1:0]   gold_credit_core;
   logic                gold_unexpected;
@@ -149,6 +151,8 @@ module reset_equiv_tracker
   logic [ENTRIES-1:0]  gate_done;
   logic [ENTRIES-1:0]  gate_declined;
   logic [ENTRY_W:0]    gate_tail;
+  logic                gate_oldest_valid;
+  logic [COUNT_W-1:0]  gate_oldest_line;
   logic                gate_credit;
   logic [CORE_W-1:0]   gate_credit_core;
   logic                gate_unexpected;
@@ -173,7 +177,7 @@ module reset_equiv_tracker
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_entry       (sent_entry),
+    .sent_txn         (sent_txn),
     .sent_node        (sent_node),
     .sent_core        (sent_core),
     .entry_done       (gold_done),
@@ -182,6 +186,8 @@ module reset_equiv_tracker
     .decline_seen     (gold_seen),
     .decline_entry    (gold_entry),
     .sent_tail        (gold_tail),
+    .oldest_valid     (gold_oldest_valid),
+    .oldest_line      (gold_oldest_line),
     .credit_return    (gold_credit),
     .credit_core      (gold_credit_core),
     .unexpected_valid (gold_unexpected),
@@ -204,7 +210,7 @@ module reset_equiv_tracker
     .sent_first       (sent_first),
     .sent_stash       (sent_stash),
     .sent_finish      (sent_finish),
-    .sent_entry       (sent_entry),
+    .sent_txn         (sent_txn),
     .sent_node        (sent_node),
     .sent_core        (sent_core),
     .entry_done       (gate_done),
@@ -213,6 +219,8 @@ module reset_equiv_tracker
     .decline_seen     (gate_seen),
     .decline_entry    (gate_entry),
     .sent_tail        (gate_tail),
+    .oldest_valid     (gate_oldest_valid),
+    .oldest_line      (gate_oldest_line),
     .credit_return    (gate_credit),
     .credit_core      (gate_credit_core),
     .unexpected_valid (gate_unexpected),
