@@ -204,10 +204,11 @@ flit that uses it. Full rate therefore needs as many credits as 10 cycles
 plus the mesh's own return time, and the mesh must return each credit within
 five cycles of sampling a flit (section 5.2 of the specification). Every
 response must reach the block within 130 cycles at 400 Gb/s, and always
-before its entry has been reused twice. That bound is set by the pending
-buffer with 5 cycles to spare (section 5.3 of the specification). A slower mesh
-costs throughput and loses no data, but a response that arrives after its
-entry has been reused twice is taken as valid.
+before its entry has been reused twice. The pending buffer alone would allow
+265 cycles (section 5.3 of the specification), so the 130-cycle bound leaves
+the block room for declines that come together. A slower mesh costs
+throughput and loses no data, but a response that arrives after its entry
+has been reused twice is taken as valid.
 
 7. DMA ordering rules
 =====================

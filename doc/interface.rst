@@ -11,7 +11,7 @@ and delivers each one to the mesh on the east edge, either as a stash request
 to the core that owns the line's queue or as a plain full-line write to the
 line's home LLC slice. Lines that a core declines are written to their home
 slice from the block's pending buffer. Completion records from the DMA leave
-on the same mesh channel once every line accepted before them has retired.
+on the same mesh channel once every line accepted before them is done.
 This document gives everything that can be observed at the ports, which is
 what the testbench and the reference model are written from.
 
@@ -227,7 +227,7 @@ finished, a ``RETRY_ECC`` event reports it, and every completion record that
 leaves after the slot of that retry reaches the output register, until the
 next core reset, carries all poison bits set. A record released before the
 retry's slot is not poisoned. Because a record leaves only after every
-earlier line retired, a record that covers the failed line is always
+earlier line is done, a record that covers the failed line is always
 poisoned.
 
 5.3 Completion record
@@ -271,10 +271,15 @@ WRITE_COMPLETE      finished
 unexpected          dropped and reported as an ``UNEXPECTED_RESPONSE`` event
 ==================  ================================================================
 
-A response is unexpected if its generation bit differs from the entry's
-(reason 1), if the entry does not expect its opcode now (reason 2), or if its
-source node differs from the node the entry's last request went to (reason
-3). The first reason that applies is reported. A response is checked against
+A retry can wait for its write complete after its entry has retired
+(section 7). A response whose transaction ID is that of such a retry applies
+to the retry alone: a WRITE_COMPLETE from the node the retry went to
+completes it, and any other response is unexpected with reason 2 (opcode) or
+3 (source). Every other response applies to its entry. It is unexpected if
+its generation bit differs from the entry's (reason 1), if the entry does not
+expect its opcode now (reason 2), or if its source node differs from the node
+the entry's last request went to (reason 3). The first reason that applies is
+reported. A response is checked against
 its entry as it stood before any line accepted or request sampled at the same
 edge. The core credited is the one recorded when the STASH was sent, whatever
 the configuration says since.
@@ -302,9 +307,13 @@ means a single-bit error in that bit, which is corrected. Any other syndrome
 is uncorrectable.
 
 An entry is finished by a STASH_ACCEPT, a WRITE_COMPLETE, or an uncorrectable
-metadata word. Entries retire in assignment order: the oldest entry retires
-once it is finished. Every retired entry frees its place for a new line, and
-counts as one retired line.
+metadata word. It is also finished when its retry is sent while fewer than
+16 retries wait for their write complete in this way, and the retry then
+waits on its own until its WRITE_COMPLETE. Entries retire in assignment
+order: the oldest entry retires once it is finished. Every retired entry frees
+its place for a new line. A line is done once its entry has retired and any
+retry of it has completed, and the lines done count in order, up to the first
+line that is not.
 
 8. RAS event port
 =================
@@ -344,8 +353,8 @@ delivered.
 =====================
 
 A completion record accepted at edge ``k`` is tagged with the number of data
-lines accepted at or before edge ``k``. It leaves once that many lines have
-retired, and after every record accepted before it. The DMA must not offer a
+lines accepted at or before edge ``k``. It leaves once that many lines are
+done (section 7), and after every record accepted before it. The DMA must not offer a
 record before the cycle in which the last line of its message is accepted. It
 may offer it in that same cycle, and the record then covers that line.
 

@@ -14,9 +14,11 @@ The stash engine is one flat block, ``stash_engine``, built in ASAP7 for
 256-entry pending buffer and sent in the same pass to the mesh, either as a
 stash request to the core that owns its queue or as a plain write to its home
 LLC slice. The buffer copy is read only when a core declines a stash, and the
-line is then written to its home slice from there. Entries retire in order,
-and each completion record waits in a store until the lines accepted
-before it have retired. What is seen at the ports is given in the interface
+line is then written to its home slice from there. Entries retire in order.
+A retry waits for its write complete in a small table, so that its entry can
+retire once the retry has been sent. Each completion record waits in a store
+until the lines accepted before it have retired and their retries have
+completed. What is seen at the ports is given in the interface
 specification, and this document specifies the implementation behind it.
 
 Lines enter at the west edge and requests leave at the east edge. The ten
@@ -67,8 +69,9 @@ Module            Function
                   S, stages W, X1 and X2
 ``pend_buf``      ten ``sram_256x64`` wrappers, inject masks, write staging,
                   read capture registers (RC)
-``tracker``       256 entries (state, node, core), response decode and checks,
-                  stash credit return, response link credits
+``tracker``       256 entries (state, node, core), retry table of 16 places,
+                  response decode and checks, stash credit return, response
+                  link credits, oldest waiting retry
 ``retire``        retire head, two-cycle find-first of the first unfinished
                   entry, started in every cycle, retired-line count
 ``retry``         copy of the declined bits, find-first of the oldest declined
@@ -78,8 +81,8 @@ Module            Function
                   single-bit correction and double-bit detection, eight
                   instances in ``retry``
 ``secded_dec64``  (64,57) decoder for the metadata word
-``cpl_queue``     ``sram_64x256`` wrapper, release tags, in-order release,
-                  poison flag
+``cpl_queue``     ``sram_64x256`` wrapper, release tags, in-order release held
+                  at the oldest waiting retry, poison flag
 ``tx_sched``      slot booking, link credit count, flit select, stage T
 ``ras_events``    event records, mask, lost-event count, RAS port register
 ``ras_fifo``      event FIFO from ``clk`` to ``clk_ras``
@@ -207,8 +210,9 @@ Wrapper            Contents                              Use
                                                          release alike
 =================  ====================================  ==========================================
 
-The RTL holds 277 clock gates. Each of the tracker's 256 entries has its own
-gate for its node and core fields, which are written once per request. The
+The RTL holds 293 clock gates. Each of the tracker's 256 entries has its own
+gate for its node and core fields, which are written once per request, and
+each of the 16 places of its retry table one for its fields. The
 queue, home and core tables in ``steer`` and the release tags in
 ``cpl_queue`` each have one gate, enabled by a write to the table or a core
 reset, and their entries are loaded through load enables. The remaining 17
@@ -354,8 +358,11 @@ State               Expects                               Next state
                     the stored node                       ``DECLINED`` on decline
 ``DECLINED``        nothing                               ``RETRYING`` when a bubble is
                                                           booked for its retry
-``RETRYING``        nothing                               ``WAIT_WRITE`` when the retry is
-                                                          sent, ``FINISHED`` on an
+``RETRYING``        nothing                               ``FINISHED`` when the retry is
+                                                          sent and takes a place in the
+                                                          retry table, ``WAIT_WRITE``
+                                                          when it is sent with the table
+                                                          full, ``FINISHED`` on an
                                                           uncorrectable metadata word
 ``WAIT_WRITE``      WRITE_COMPLETE from the stored node   ``FINISHED``
 ==================  ====================================  ====================================
@@ -370,6 +377,29 @@ retry search from choosing an entry again while its retry is on its way to T.
 Free entries, and entries assigned but not yet sent, read as ``FINISHED``. The
 retire head is kept from passing the newest sent entry, so the state alone
 never lets an unsent line retire.
+
+A retry waits for its write complete in the tracker's retry table, which has
+16 places in a ring. When the retry is written into the tracker (two edges
+after the mesh samples it, as for every send), it takes the place at the
+ring's tail, which holds its transaction ID, the home node it went to and
+its line number, and its entry turns ``FINISHED``. The entry can therefore
+retire, and be assigned to a new line, one round trip after the decline
+instead of two. The line number is the count of first requests sent before
+the line's own, taken as the current count less the distance from the
+line's transaction ID to the sent tail. A retry takes a place only if its
+line is newer than that of the last retry taken, so the ring stays in line
+order. A retry that is older, or that finds all 16 places between the head
+and the tail, waits in its entry as ``WAIT_WRITE``, as a first WRITE does.
+The head moves in every cycle to the first place still taken, or to the tail
+when none is.
+
+A response whose transaction ID equals that of a place is checked against
+the place alone, whatever the entry holds by then. It is taken if it is a
+WRITE_COMPLETE from the place's node, which frees the place, and is
+otherwise unexpected with reason 2 (opcode) or 3 (source). Any other response
+is checked against its entry with the three reasons as before. A place taken
+at the edge that ends a response's read is forwarded into the read, and a
+place freed at that edge is not seen by it.
 
 3.4 Retirement and release
 --------------------------
@@ -394,10 +424,19 @@ edges after its response is sampled.
 
 A completion record accepted at edge ``k`` is tagged with the number of data
 lines accepted at or before edge ``k``, the line accepted at ``k`` included.
-The head record is released when the retired count reaches its tag, and
-``tx_sched`` then books a bubble for it. Tags and the retired count are 10-bit
-counters compared by their difference, which cannot wrap because at most 256
-lines separate them. A retry that finds an uncorrectable metadata word sets
+The lines done are the retired count, or the line number of the oldest retry
+in the table where that is lower. The head record is released when the lines
+done reach its tag, and ``tx_sched`` then books a bubble for it. Tags, line
+numbers and the retired count are 12-bit counters compared by their
+difference, which cannot wrap because fewer than 512 lines separate them
+(interface section 12).
+
+The oldest line in the table is that of the first place taken from the
+head. The tracker registers it, and ``cpl_queue`` registers it once more. A
+line taken into the table at edge ``x`` turns its entry ``FINISHED`` at the
+same edge. It holds the lines done back from ``x`` + 2 in ``cpl_queue``,
+while the retire count that passes it reaches ``cpl_queue`` at ``x`` + 3, so
+no record can pass the line. A retry that finds an uncorrectable metadata word sets
 a poison flag in ``cpl_queue``, which marks all later records until the next
 core reset.
 
@@ -462,12 +501,13 @@ meet this bound with no spare credit.
 5.3 Pending buffer and round trip
 ---------------------------------
 
-A declined line holds the retire head until its retry has completed, and the
-lines behind it cannot free their entries meanwhile. With 5% declined almost
-any window of 256 lines contains a decline, and this case sets the buffer
-size. Let ``R`` be the time from the mesh's sample of a request to the
-block's sample of its response. The steps of one entry are listed below,
-counted from the accept at ``a``.
+A declined line holds the retire head until its retry has been sent, and
+the lines behind it cannot free their entries meanwhile. With 5% declined
+almost any window of 256 lines contains a decline, and this case sets the
+buffer size. Let ``R`` be the time from the mesh's sample of a request to
+the block's sample of its response. The steps of one declined line are
+listed below, counted from the accept at ``a``, for a retry that finds a free
+place in the retry table.
 
 ======================================================  ==================
 Step                                                    Edge
@@ -479,63 +519,49 @@ entry marked ``DECLINED``                               ``a`` + 8 + R
 bubble at admission (edge without accept), entry a      ``a`` + 9 + R
 retry candidate
 retry sampled by the mesh                               ``a`` + 15 + R
+place taken, entry ``FINISHED``                         ``a`` + 17 + R
+entry retired, free entry seen by admission             ``a`` + 19 + R
+next accept on the entry                                ``a`` + 21 + R
 write complete sampled                                  ``a`` + 15 + 2R
-entry ``FINISHED``                                      ``a`` + 17 + 2R
-entry retired, free entry seen by admission             ``a`` + 19 + 2R
-next accept on the entry                                ``a`` + 21 + 2R
+place freed                                             ``a`` + 17 + 2R
+oldest waiting line moves on in ``cpl_queue``           ``a`` + 19 + 2R
 ======================================================  ==================
 
-The entry is thus reused every 2R + 21 cycles. At 0.893 accepts per cycle,
-256 entries last 286.7 cycles, so 2R + 21 <= 286.7 and R is at most 132
+The entry is thus reused every R + 21 cycles. At 0.893 accepts per cycle,
+256 entries last 286.7 cycles, so R + 21 <= 286.7 and R is at most 265
 cycles. The round-trip limit of 130 cycles in section 12 of the interface
-specification meets this with 5 cycles to spare. Any stage added to the
-decline, retry or retire path takes from that margin.
+specification meets this with 135 cycles to spare. At R = 130 an entry is
+held for 151 cycles, so even with a line accepted in every cycle no more
+than 151 entries are in use, and the buffer cannot hold admission back.
 
-The budget assumes declines spread over the buffer, as in the average of
-section 5.1. When declines come together, the head waits on one entry for the
-whole 2R + 21 cycles, and no completion record behind it can be released
-meanwhile. The bubbles that those records would take go to lines instead, so
-the buffer fills sooner than the average rate suggests. The retries of a run
-of declines leave one per cycle (section 3.2), so the head then moves on as
-fast as the declines arrived.
+A place is held from the retry's send until its write complete, for R + 2
+cycles, 132 at the limit. At 5% declined a retry is sent every 22.4 cycles
+on average, so about 6 places are in use. Declines in runs of ``k`` in every
+``20k`` stashes recur every ``22.4k`` cycles. Runs of 5 or fewer overlap
+with the runs before them, and hold at most 10 places (runs of 5), while
+longer runs hold ``k``. With 16 places, runs of up to 16 never find the table
+full.
 
-The worst case is a run of declines that recurs at a period between half the
-hold and the hold itself. The head then never moves freely, and the lines
-accepted while one entry is held meet the bubbles of only one run of retries
-and of one group of records. With ``k`` declines in every ``20k`` stashes,
-that is about ``2.25k`` bubbles against the 26 that the hold leaves over 255
-accepts, which puts runs of about 7 to 11 declines at risk. The workload run
-(section 11.1) and ``make workload-patterns`` measured the throughput below
-at the mesh limits of section 12, with 5% of stashes declined, on the RTL of
-8fa02a2 and the bench of ac097fd.
-
-==========================  ============  ==========================
-Declined stashes            Throughput    Run
-==========================  ============  ==========================
-1 of every 20               402.7 Gb/s    workload run
-2 in a row of every 40      402.7 Gb/s    workload run
-16 in a row of every 320    401.4 Gb/s    workload run
-4 in a row of every 80      402.8 Gb/s    ``make workload-patterns``
-6 in a row of every 120     402.8 Gb/s    ``make workload-patterns``
-7 in a row of every 140     391.1 Gb/s    ``make workload-patterns``
-8 in a row of every 160     394.8 Gb/s    ``make workload-patterns``
-9 in a row of every 180     397.7 Gb/s    ``make workload-patterns``
-10 in a row of every 200    400.0 Gb/s    ``make workload-patterns``
-12 in a row of every 240    402.8 Gb/s    ``make workload-patterns``
-32 in a row of every 640    402.5 Gb/s    ``make workload-patterns``
-==========================  ============  ==========================
-
-Runs of 7 to 9 declines therefore miss 400 Gb/s at a round trip of 130
-cycles. Meeting them would need about 10 cycles less hold, or more entries.
+A retry that finds the table full waits in its entry, and the entry is
+reused 2R + 21 cycles after its accept, as for a first WRITE waiting a whole
+round trip. While an entry is held that long, the completion records behind
+it cannot leave either, and the lines accepted meanwhile take the record
+slots, so the buffer fills sooner than the average rate suggests. With ``k``
+declines in every ``20k`` stashes, that leaves about ``2.25k`` bubbles
+against the 26 that a hold of 281 cycles leaves over 255 accepts. Runs of 12
+declines or more meet that, so a run long enough to fill the table costs no
+throughput. The workload run (section 11.1) and ``make workload-patterns``
+measure the patterns at the mesh limits.
 
 5.4 Completion store
 --------------------
 
 A record cannot be offered before the last line of its message is accepted,
-so the records waiting in the store belong to messages whose lines are still
-in the buffer. At most 256 lines are in the buffer, and 64 slots cover all
-message lengths of four lines (256 bytes) or more. With 1 KB messages at most
-17 slots are in use. Shorter messages are throttled by ``dma_cpl_ready``.
+so the records waiting in the store belong to messages with a line still in
+the buffer or in the retry table. At most 256 lines are in the buffer and 16
+in the table, and 64 slots cover all message lengths of five lines (320
+bytes) or more. With 1 KB messages at most 18 slots are in use. Shorter
+messages are throttled by ``dma_cpl_ready``.
 
 5.5 Stash latency
 -----------------

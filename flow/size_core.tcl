@@ -1,5 +1,5 @@
 # ===========================================================================
-# size_core.tcl : die and core sized from the synthesized netlist
+# size_core.tcl : die and core outline, fixed at RTL freeze
 # ===========================================================================
 
 set block [ord::get_db_block]
@@ -29,7 +29,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set sized_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# The outline was fixed at RTL freeze by the netlist of run R18 (cells
+# 10,081.1 um2 at 46%). A later netlist keeps that core, and its
+# utilization is reported as it comes out.
+set core_area 40564.35
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -67,8 +72,8 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_left $core_bottom \
   [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
 
-utl::info FLW 902 [format "Core sizing: %d scan flops, cells %.1f um2, macros %.1f um2" \
-  $flop_count $cell_area $macro_area]
+utl::info FLW 902 [format "Core sizing: %d scan flops, cells %.1f um2, macros %.1f um2, %.1f um2 at the target" \
+  $flop_count $cell_area $macro_area $sized_area]
 utl::info FLW 903 [format "Core %.3f x %.3f um at %.2f%%, die %.3f x %.3f um (%.3f:1)" \
   $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
