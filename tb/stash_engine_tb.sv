@@ -137,10 +137,9 @@ module stash_engine_tb;
   int     window_lines;
   int     window_gaps;
   int     entries_held_max;
-  int     tracks_held_max;
   int     same_edge_records;
 
-  // admission with every entry or every track held
+  // admission with every entry held
   bit     full_check_on;
   longint full_response_edge;
   longint full_withheld [$];
@@ -149,7 +148,6 @@ module stash_engine_tb;
   longint credit_history [16];
   longint flit_history [16];
   longint credit_offset;
-  int     full_releases;
   int     full_retirements;
   int     full_on_time;
   int     full_bubbles;
@@ -251,13 +249,9 @@ module stash_engine_tb;
   function automatic void sample_mesh();
     stash_entry entry;
     int         entries_held;
-    int         tracks_held;
-    int         freed;
     int         retired;
 
     entries_held = model.entries_held();
-    tracks_held  = model.tracks_held();
-    freed        = model.freed;
     retired      = model.retired;
     if (!mesh.in_reset) begin
       if (mesh_req_valid) begin
@@ -273,16 +267,11 @@ module stash_engine_tb;
     if (mesh_rsp_valid)
       void'(model.response(edge_count, mesh_rsp_flit));
 
-    // an entry freed with every entry held, or a line retired with every track held
-    if (full_check_on && !model.in_reset) begin
-      if (entries_held == ENTRIES && model.freed > freed) begin
-        full_response_edge = edge_count;
-        full_releases++;
-      end
-      if (tracks_held == TRACKS && model.retired > retired) begin
-        full_response_edge = edge_count;
-        full_retirements++;
-      end
+    // an entry retired with every entry held, at a response or a retry
+    if (full_check_on && !model.in_reset && entries_held == ENTRIES &&
+        model.entries_held() < ENTRIES) begin
+      full_response_edge = edge_count;
+      full_retirements++;
     end
   endfunction
 
@@ -302,8 +291,6 @@ module stash_engine_tb;
             window_lines++;
           if (model.entries_held() > entries_held_max)
             entries_held_max = model.entries_held();
-          if (model.tracks_held() > tracks_held_max)
-            tracks_held_max = model.tracks_held();
         end
       end
     end
@@ -362,12 +349,11 @@ module stash_engine_tb;
       bench_error("no line accepted 12 cycles after the quiet time, with a line offered");
   endfunction
 
-  // An entry freed with every entry held, or a track freed with every track
-  // held, lets in the line offered FREE_TO_ACCEPT edges after the response or
-  // retry that freed it. Until a line is accepted, each edge that withholds
-  // an offered line must carry a bubble, which the mesh samples
-  // STASH_LATENCY edges on, find no link credit, or find every entry or
-  // every track still held as admission sees them.
+  // An entry retired with every entry held lets in the line offered
+  // FREE_TO_ACCEPT edges after the response or retry that finished it. Until
+  // a line is accepted, each edge that withholds an offered line must carry a
+  // bubble, which the mesh samples STASH_LATENCY edges on, find no link
+  // credit, or find every entry still held as admission sees them.
   localparam int CREDIT_TO_ACCEPT = 4;
 
   function automatic void check_full_admission();
@@ -403,7 +389,7 @@ module stash_engine_tb;
       else if (still_held)
         full_still_held++;
       else
-        bench_error($sformatf("buffer full: line offered %0d edges after the edge %0d that freed an entry or track, withheld with no bubble, %0d link credits and a free entry and track",
+        bench_error($sformatf("buffer full: line offered %0d edges after the edge %0d that retired an entry, withheld with no bubble, %0d link credits and a free entry",
                               offered_edge - response_edge, response_edge, credits));
     end
 
@@ -411,7 +397,7 @@ module stash_engine_tb;
       return;
     if (line_taken) begin
       if (edge_count < full_response_edge + FREE_TO_ACCEPT)
-        bench_error($sformatf("buffer full: line accepted %0d edges after the edge %0d that freed an entry or track",
+        bench_error($sformatf("buffer full: line accepted %0d edges after the edge %0d that retired an entry",
                               edge_count - full_response_edge, full_response_edge));
       else if (edge_count == full_response_edge + FREE_TO_ACCEPT)
         full_on_time++;
@@ -420,8 +406,7 @@ module stash_engine_tb;
       full_withheld.push_back(edge_count);
       full_withheld_response.push_back(full_response_edge);
       full_withheld_held.push_back(
-          model.lines.size() - model.freed_by(edge_count - FREE_TO_ACCEPT) >= ENTRIES ||
-          model.lines.size() - model.retired_by(edge_count - FREE_TO_ACCEPT) >= TRACKS);
+          model.lines.size() - model.retired_by(edge_count - FREE_TO_ACCEPT) >= ENTRIES);
     end
   endfunction
 
@@ -1023,17 +1008,15 @@ module stash_engine_tb;
     wait_idle("long round trip");
 
     throughput = window_lines * 512.0 / (window_edges * period_ns);
-    $display("NOTE  long round trip: %0.1f Gb/s, at most %0d entries and %0d tracks held",
-             throughput, entries_held_max, tracks_held_max);
+    $display("NOTE  long round trip: %0.1f Gb/s, at most %0d entries held and %0d retries in the table",
+             throughput, entries_held_max, model.places_max);
     if (entries_held_max < ENTRIES - 16)
       bench_error($sformatf("pending buffer never filled: at most %0d entries held",
                             entries_held_max));
     if (throughput >= 400.0)
       bench_error("admission did not fall back with a 300 cycle round trip");
-    if (full_releases == 0)
-      bench_error("no entry freed with every entry held");
     if (full_retirements == 0)
-      bench_error("no line retired with every track held");
+      bench_error("no entry retired with every entry held");
   endtask
 
   // ===========================================================================
@@ -1116,12 +1099,11 @@ module stash_engine_tb;
   // Test 4: heavy declines with the buffer full
   // ===========================================================================
 
-  // A line gives up its entry after one round trip, or at its retry, so with
-  // half the stashes declined the buffer fills only at a round trip of about
-  // 370 cycles or more.
+  // With half the stashes declined the retry table is full most of the time,
+  // so most retries wait in their entries and the buffer fills.
   task automatic test_declines();
-    mesh.round_trip_min  = 360;
-    mesh.round_trip_max  = 440;
+    mesh.round_trip_min  = 120;
+    mesh.round_trip_max  = 260;
     mesh.decline_percent = 50.0;
     full_check_on        = 1;
     mesh.initial_left   += REQ_CREDITS_MAX - mesh.grant_credits;
@@ -1139,13 +1121,16 @@ module stash_engine_tb;
     cycles(4500);
     traffic_on = 0;
     wait_idle("declines");
-    $display("NOTE  %0d declines, %0d retries, at most %0d entries and %0d tracks held",
-             model.total_declines, model.total_retries, entries_held_max, tracks_held_max);
+    $display("NOTE  %0d declines, %0d retries, %0d placed, %0d with the table full, %0d older than the last placed, at most %0d entries held",
+             model.total_declines, model.total_retries, model.total_placed,
+             model.total_table_full, model.total_table_older, entries_held_max);
     if (entries_held_max < ENTRIES - 16)
       bench_error($sformatf("pending buffer never filled: at most %0d entries held",
                             entries_held_max));
-    if (full_releases == 0)
-      bench_error("no entry freed with every entry held");
+    if (full_retirements == 0)
+      bench_error("no entry retired with every entry held");
+    if (model.total_placed == 0 || model.total_table_full == 0 || model.total_table_older == 0)
+      bench_error("the retries did not both take places and find the table full or behind");
   endtask
 
   // ===========================================================================
@@ -1196,14 +1181,20 @@ module stash_engine_tb;
     retire_behind_wrap();
   endtask
 
-  // The retire head waits at track 511 while the first unfinished track lies
-  // behind the wrap, at a new track in each lap, so that the wrapped search
-  // finds every track from 0 to 510 once. Every line is a plain write, which
-  // holds only its track. The record behind the line just before the first
-  // unfinished track takes the bubble of the edge at which a line could
-  // first take the freed track, so the mesh samples it RECORD_AFTER_HEAD
-  // edges after the head line's response.
+  // The retire head waits at entry 255 while the first unfinished entry lies
+  // behind the wrap, at a new entry in each lap, so that the wrapped search
+  // finds every entry from 0 to 254 once. Every line is a plain write, which
+  // holds its entry until its write complete. The record behind the line
+  // just before the first unfinished entry takes the bubble of the edge at
+  // which a line could first take the freed entry, so the mesh samples it
+  // RECORD_AFTER_HEAD edges after the head line's response.
   localparam int RECORD_AFTER_HEAD = FREE_TO_ACCEPT + STASH_LATENCY;
+
+  // A record held only by a retry in the table leaves RECORD_AFTER_WRITE
+  // edges after the retry's write complete, one edge sooner than behind a
+  // retirement, because the oldest waiting line reaches cpl_queue one edge
+  // ahead of the retire count.
+  localparam int RECORD_AFTER_WRITE = RECORD_AFTER_HEAD - 1;
 
   task automatic retire_behind_wrap();
     stash_line   holder;
@@ -1223,11 +1214,11 @@ module stash_engine_tb;
 
     blocker  = null;
     mistimed = 0;
-    for (int position = 0; position < TRACKS - 1; position++) begin
+    for (int position = 0; position < ENTRIES - 1; position++) begin
 
-      // lines up to track 510 and the held head line, then the last blocker let go
+      // lines up to entry 254 and the held head line, then the last blocker let go
       newest = null;
-      repeat ((TRACKS + ENTRIES - 1 - model.lines.size() % TRACKS) % TRACKS)
+      repeat (ENTRIES - 1 - model.lines.size() % ENTRIES)
         newest = push_line(35);
       holder      = push_line(35);
       holder.hold = 1;
@@ -1250,11 +1241,11 @@ module stash_engine_tb;
              (previous != null && previous.entry.finish_edge < 0))
         cycles(1);
       cycles(20);
-      if (holder.entry == null || blocker.entry == null || blocker.entry.txn() != position ||
-          holder.entry.txn() != TRACKS - 1)
-        bench_error($sformatf("retire behind the wrap: lap %0d holds tracks %0d and %0d, not %0d and %0d",
-                              position, holder.entry == null ? -1 : int'(holder.entry.txn()),
-                              blocker.entry == null ? -1 : int'(blocker.entry.txn()), TRACKS - 1,
+      if (holder.entry == null || blocker.entry == null || blocker.entry.index != position ||
+          holder.entry.index != ENTRIES - 1)
+        bench_error($sformatf("retire behind the wrap: lap %0d holds entries %0d and %0d, not %0d and %0d",
+                              position, holder.entry == null ? -1 : holder.entry.index,
+                              blocker.entry == null ? -1 : blocker.entry.index, ENTRIES - 1,
                               position));
       if (covered.release_edge >= 0)
         bench_error($sformatf("retire behind the wrap: lap %0d record left with the head line waiting",
@@ -1274,14 +1265,14 @@ module stash_engine_tb;
       delay = covered.release_edge - holder.entry.finish_edge;
       if (delay != RECORD_AFTER_HEAD) begin
         mistimed++;
-        bench_error($sformatf("retire behind the wrap: first unfinished track %0d, record left %0d edges after the head line's response, not %0d",
+        bench_error($sformatf("retire behind the wrap: first unfinished entry %0d, record left %0d edges after the head line's response, not %0d",
                               position, delay, RECORD_AFTER_HEAD));
       end
     end
     blocker.hold = 0;
     wait_idle("retire behind the wrap");
     $display("NOTE  retire behind the wrap: %0d of %0d records left %0d edges after the head line's response",
-             TRACKS - 1 - mistimed, TRACKS - 1, RECORD_AFTER_HEAD);
+             ENTRIES - 1 - mistimed, ENTRIES - 1, RECORD_AFTER_HEAD);
   endtask
 
   // ===========================================================================
@@ -2038,10 +2029,12 @@ module stash_engine_tb;
     case_retry_behind_wrap();
     case_fast_responses();
 
-    // two lines of one entry, and admission at the entry and track limits
-    case_older_generation();
-    case_tracks_full();
-    case_release_behind_wrap();
+    // retry table
+    case_placed_retry();
+    case_placed_retry_frees_entry();
+    case_table_full();
+    case_retry_behind_placed();
+    case_oldest_retry_sweep();
   endtask
 
   // ===========================================================================
@@ -2148,9 +2141,9 @@ module stash_engine_tb;
       else if (mesh.memory[first.hdr[49:0]] != code_line(first.data))
         bench_error($sformatf("%s: home node does not hold the retried line", name));
     end
-    if (record.release_edge <= first.entry.finish_edge)
-      bench_error($sformatf("%s: record left at edge %0d, line finished at edge %0d", name,
-                            record.release_edge, first.entry.finish_edge));
+    if (record.release_edge <= first.entry.done_edge())
+      bench_error($sformatf("%s: record left at edge %0d, line done at edge %0d", name,
+                            record.release_edge, first.entry.done_edge()));
   endtask
 
   // case 2: responses to requests from before a core reset arrive in the
@@ -2295,9 +2288,8 @@ module stash_engine_tb;
   // ===========================================================================
 
   // A declined line at the retire head in every entry, each with a record
-  // behind it. The round trip is longer than the record's own path, so a
-  // record released while the retry is being booked leaves before the
-  // retry's write completes.
+  // behind it. Each retry takes the next place of the table, so the ring
+  // turns sixteen times, and the record must wait for the write complete.
   task automatic case_retry_at_head();
     string       name;
     stash_line   line;
@@ -2321,14 +2313,14 @@ module stash_engine_tb;
       line   = push_line(0, 1);
       record = push_record();
       wait_idle(name);
-      if (line.entry == null || line.entry.index != index || line.entry.retry_edge < 0)
+      if (line.entry == null || line.entry.index != index || line.entry.retry_edge < 0 ||
+          !line.entry.placed)
         missed++;
-      else if (record.release_edge <= line.entry.finish_edge)
-        bench_error($sformatf("%s: record left at edge %0d, entry %0d finished at edge %0d", name,
-                              record.release_edge, index, line.entry.finish_edge));
+      else
+        check_record_after_write($sformatf("%s, entry %0d", name, index), record, line);
     end
     if (missed != 0 || model.total_retries != retries + ENTRIES)
-      bench_error($sformatf("%s: %0d of %0d entries were not declined and retried in order", name,
+      bench_error($sformatf("%s: %0d of %0d entries were not declined and retried into the table in order", name,
                             missed, ENTRIES));
   endtask
 
@@ -2403,7 +2395,7 @@ module stash_engine_tb;
       entry = model.lines[i];
       if (entry.decline_edge == entry.first_edge + 1 ||
           (entry.retry_edge < 0 && entry.finish_edge == entry.first_edge + 1) ||
-          (entry.retry_edge >= 0 && entry.finish_edge == entry.retry_edge + 1))
+          (entry.retry_edge >= 0 && entry.write_edge == entry.retry_edge + 1))
         next_edge++;
     end
     $display("NOTE  %0d of %0d lines answered one edge after a request", next_edge,
@@ -2413,7 +2405,7 @@ module stash_engine_tb;
   endtask
 
   // ===========================================================================
-  // Two tracks per entry
+  // Retry table
   // ===========================================================================
 
   // responses sent in order, one at a time, each once it has one reading
@@ -2434,18 +2426,37 @@ module stash_engine_tb;
                             model.reason_total[3] - earlier[3], first, second, third));
   endfunction
 
-  // Entry 0 takes a new line while its older line waits for the write
-  // complete of its retry. Responses naming either line are then read by the
-  // rules of the two tracks.
-  task automatic case_older_generation();
+  task automatic wait_release(string name, stash_record record, int limit = 400);
+    int waited;
+    waited = 0;
+    while (record.release_edge < 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (record.release_edge < 0)
+      bench_error($sformatf("%s: record %0d not released", name, record.id));
+  endtask
+
+  function automatic void check_record_after_write(string name, stash_record record,
+                                                   stash_line line);
+    if (line.entry.write_edge < 0 || record.release_edge - line.entry.write_edge != RECORD_AFTER_WRITE)
+      bench_error($sformatf("%s: record left at edge %0d, %0d edges after the write complete of line %0d at edge %0d, not %0d",
+                            name, record.release_edge, record.release_edge - line.entry.write_edge,
+                            line.entry.seq, line.entry.write_edge, RECORD_AFTER_WRITE));
+  endfunction
+
+  // Entry 0 takes a new stash while the retry of its older line waits in the
+  // table. Responses with the older transaction ID are read against the
+  // retry alone, and all others against the entry.
+  task automatic case_placed_retry();
     string       name;
     stash_line   older;
     stash_line   newer;
+    stash_record covered;
     stash_record record;
     int          earlier [4];
-    int          taken;
 
-    name = "older generation";
+    name = "placed retry, entry reused";
     mesh.round_trip_min = 4;
     mesh.round_trip_max = 12;
     start_case(name);
@@ -2454,6 +2465,7 @@ module stash_engine_tb;
     cfg_queue(1, 0, 0);
     older            = push_line(0, 1);
     older.hold_write = 1;
+    covered          = push_record();
     for (int i = 0; i < ENTRIES - 1; i++)
       void'(push_line(1));
     newer      = push_line(0, 0);
@@ -2461,67 +2473,64 @@ module stash_engine_tb;
     record     = push_record();
     wait_first_request(newer);
     cycles(20);
-    if (older.entry.retry_edge < 0 || older.entry.state != ENTRY_WAIT_WRITE ||
+    if (!older.entry.waits_in_table() || older.entry.state != ENTRY_DONE ||
         older.entry.txn() != 9'h100 || newer.entry.txn() != 9'h000)
-      bench_error($sformatf("%s: line %0d in track %0d (%s) and line %0d in track %0d, not a retried line in track 256 and a stash in track 0",
+      bench_error($sformatf("%s: line %0d with txn %0d (%s, %s) and line %0d with txn %0d, not a placed retry of txn 256 and a stash of txn 0",
                             name, older.entry.seq, older.entry.txn(), older.entry.state.name(),
-                            newer.entry.seq, newer.entry.txn()));
+                            older.entry.placed ? "placed" : "not placed", newer.entry.seq,
+                            newer.entry.txn()));
+    if (covered.release_edge >= 0)
+      bench_error($sformatf("%s: record left at edge %0d before the retry's write complete", name,
+                            covered.release_edge));
 
-    // both lines waiting
+    // both waiting
     earlier = model.reason_total;
-    taken  = model.total_older_taken;
     send_strays('{{RSP_ACCEPT, NODE_H, 1'b1, 8'd0},
                   {RSP_DECLINE, NODE_H, 1'b1, 8'd0},
                   {RSP_WRITE_COMPLETE, NODE_A, 1'b1, 8'd0},
                   {RSP_WRITE_COMPLETE, NODE_A, 1'b0, 8'd0},
                   {RSP_ACCEPT, NODE_H, 1'b0, 8'd0}});
     check_reasons(name, "both lines waiting", earlier, 0, 3, 2);
-    if (older.entry.state != ENTRY_WAIT_WRITE || newer.entry.state != ENTRY_WAIT_STASH)
+    if (!older.entry.waits_in_table() || newer.entry.state != ENTRY_WAIT_STASH)
       bench_error($sformatf("%s: a wrong response changed line %0d or %0d", name, older.entry.seq,
                             newer.entry.seq));
 
-    // the older line's write complete is taken
+    // the retry's write complete frees its place and the record behind it
     earlier          = model.reason_total;
     older.hold_write = 0;
-    while (older.entry.finish_edge < 0)
-      cycles(1);
-    cycles(6);
-    check_reasons(name, "the older write complete", earlier, 0, 0, 0);
-    if (model.total_older_taken != taken + 1)
-      bench_error($sformatf("%s: the older line's write complete was not taken as its own", name));
+    wait_release(name, covered);
+    check_reasons(name, "the retry's write complete", earlier, 0, 0, 0);
+    check_record_after_write(name, covered, older);
 
-    // the older line finished
+    // the place freed
     earlier = model.reason_total;
     send_strays('{{RSP_WRITE_COMPLETE, NODE_H, 1'b1, 8'd0},
                   {RSP_ACCEPT, NODE_A, 1'b1, 8'd0},
                   {RSP_WRITE_COMPLETE, NODE_H, 1'b0, 8'd0}});
-    check_reasons(name, "the older line finished", earlier, 2, 1, 0);
+    check_reasons(name, "the place freed", earlier, 2, 1, 0);
 
-    // the newer line's accept is taken
+    // the newer line's accept
     earlier    = model.reason_total;
     newer.hold = 0;
     wait_idle(name);
     settle_events(name);
     check_reasons(name, "the newer accept", earlier, 0, 0, 0);
-    if (newer.entry.finish_edge < 0 || newer.entry.free_edge != newer.entry.finish_edge)
-      bench_error($sformatf("%s: line %0d was not finished by its accept", name, newer.entry.seq));
-    if (record.release_edge <= newer.entry.finish_edge)
+    if (newer.entry.finish_edge < 0 || record.release_edge <= newer.entry.finish_edge)
       bench_error($sformatf("%s: record left at edge %0d, line %0d finished at edge %0d", name,
                             record.release_edge, newer.entry.seq, newer.entry.finish_edge));
   endtask
 
-  // A declined line at the retire head keeps its track until its write
-  // complete, withheld here, so the 512th line after it waits for that track
-  // while entries are free.
-  task automatic case_tracks_full();
+  // With every entry held behind a declined head line, the head's retry
+  // takes a place and the next line is accepted FREE_TO_ACCEPT edges after
+  // the retry. The record behind the head line waits for the write complete.
+  task automatic case_placed_retry_frees_entry();
     string       name;
     stash_line   head;
     stash_line   next;
-    stash_record record;
+    stash_record covered;
     bit          full_check;
-    longint      delay;
 
-    name = "every track held";
+    name = "placed retry frees its entry";
     mesh.round_trip_min = 4;
     mesh.round_trip_max = 12;
     start_case(name);
@@ -2530,125 +2539,208 @@ module stash_engine_tb;
     case_tables();
     cfg_queue(1, 0, 0);
     head            = push_line(0, 1);
+    head.hold       = 1;
     head.hold_write = 1;
-    for (int i = 0; i < TRACKS - 1; i++)
+    covered         = push_record();
+    for (int i = 0; i < ENTRIES - 1; i++)
       void'(push_line(1));
-    next   = push_line(1);
-    record = push_record();
-    while (model.lines.size() < TRACKS || line_current != next)
+    next = push_line(1);
+    while (model.lines.size() < ENTRIES || line_current != next)
       cycles(1);
     cycles(30);
-    if (next.accept_edge >= 0 || model.tracks_held() != TRACKS ||
-        model.entries_held() >= ENTRIES)
-      bench_error($sformatf("%s: %0d tracks and %0d entries held, and the next line %s", name,
-                            model.tracks_held(), model.entries_held(),
-                            next.accept_edge >= 0 ? "accepted" : "waiting"));
-    if (model.lines[ENTRIES].accept_edge < 0 || head.entry.retry_edge < 0 ||
-        model.lines[ENTRIES].accept_edge <= head.entry.retry_edge)
-      bench_error($sformatf("%s: entry 0 was not taken again after the retry of line 0", name));
+    if (next.accept_edge >= 0 || model.entries_held() != ENTRIES)
+      bench_error($sformatf("%s: %0d entries held, and the next line %s", name,
+                            model.entries_held(), next.accept_edge >= 0 ? "accepted" : "waiting"));
 
-    head.hold_write = 0;
+    // the decline, then the retry
+    head.hold = 0;
     wait_accepted(next);
-    delay = next.accept_edge - head.entry.finish_edge;
-    if (delay != FREE_TO_ACCEPT)
-      bench_error($sformatf("%s: next line accepted %0d edges after the head line's write complete, not %0d",
-                            name, delay, FREE_TO_ACCEPT));
+    if (!head.entry.placed)
+      bench_error($sformatf("%s: the retry of line %0d did not take a place", name, head.entry.seq));
+    if (next.accept_edge - head.entry.retry_edge != FREE_TO_ACCEPT)
+      bench_error($sformatf("%s: next line accepted %0d edges after the head line's retry, not %0d",
+                            name, next.accept_edge - head.entry.retry_edge, FREE_TO_ACCEPT));
+
+    // the record waits for the write complete
+    cycles(40);
+    if (covered.release_edge >= 0)
+      bench_error($sformatf("%s: record left at edge %0d before the retry's write complete", name,
+                            covered.release_edge));
+    head.hold_write = 0;
+    wait_release(name, covered);
+    check_record_after_write(name, covered, head);
     wait_idle(name);
-    if (record.release_edge <= next.entry.finish_edge)
-      bench_error($sformatf("%s: record left at edge %0d, last line finished at edge %0d", name,
-                            record.release_edge, next.entry.finish_edge));
     full_check_on = full_check;
   endtask
 
-  // The release head waits at entry 255 while the first entry still held lies
-  // behind the wrap, at a new entry in each lap, with every entry held. Once
-  // the head line's stash is accepted, the lines for the freed entries must
-  // be accepted in consecutive edges from FREE_TO_ACCEPT edges after the
-  // accept, and the next one must wait for the blocker.
-  task automatic case_release_behind_wrap();
-    string     name;
-    stash_line holder;
-    stash_line blocker;
-    stash_line previous;
-    stash_line probes [$];
-    int        mistimed;
-    longint    freed_edge;
-    longint    expected;
+  // Sixteen declined lines take every place, and the seventeenth retry waits
+  // in its entry at the retire head. The line for that entry must be
+  // accepted FREE_TO_ACCEPT edges after its write complete.
+  task automatic case_table_full();
+    string       name;
+    stash_line   retried [$];
+    stash_line   next;
+    stash_record covered;
+    bit          full_check;
 
-    name = "release behind the wrap";
-    mesh.grant_credits    = 15;
-    mesh.credit_delay_min = 5;
-    mesh.credit_delay_max = 5;
-    mesh.round_trip_min   = 1;
-    mesh.round_trip_max   = 4;
-    mesh.decline_percent  = 0.0;
+    name = "retry table full";
+    mesh.round_trip_min = 8;
+    mesh.round_trip_max = 8;
     start_case(name);
+    full_check    = full_check_on;
     full_check_on = 1;
     case_tables();
     cfg_core(0, NODE_A, 63);
     cfg_queue(1, 0, 0);
-    wait_lines_taken();
-    repeat ((ENTRIES - 1 - model.lines.size() % ENTRIES) % ENTRIES)
-      void'(push_line(1));
-    holder      = push_line(0, 0);
-    holder.hold = 1;
-    wait_lines_taken();
-
-    blocker  = null;
-    mistimed = 0;
-    for (int position = 0; position < ENTRIES - 1; position++) begin
-
-      // the last blocker let go, its waiting line taken
-      previous = blocker;
-      if (previous != null) begin
-        previous.hold = 0;
-        wait_accepted(probes[$]);
-      end
-
-      // the new blocker, lines up to entry 254, then the next head line and
-      // one line for each entry that the head frees, and one more
-      blocker      = push_line(0, 0);
-      blocker.hold = 1;
-      repeat (ENTRIES - 2 - position)
-        void'(push_line(1));
-      probes.delete();
-      probes.push_back(push_line(0, 0));
-      probes[0].hold = 1;
-      repeat (position + 1)
-        probes.push_back(push_line(1));
-      while (model.entries_held() < ENTRIES || line_current != probes[0])
-        cycles(1);
-      cycles(20);
-      if (holder.entry.index != ENTRIES - 1 || blocker.entry.index != position ||
-          probes[0].accept_edge >= 0)
-        bench_error($sformatf("%s: lap %0d holds entries %0d and %0d with %0d entries held",
-                              name, position, holder.entry.index, blocker.entry.index,
-                              model.entries_held()));
-
-      // release the head line and time the freed entries
-      holder.hold = 0;
-      while (holder.entry.finish_edge < 0)
-        cycles(1);
-      freed_edge = holder.entry.finish_edge;
-      wait_accepted(probes[position]);
-      cycles(20);
-      foreach (probes[k]) begin
-        expected = k <= position ? freed_edge + FREE_TO_ACCEPT + k : -1;
-        if (probes[k].accept_edge != expected) begin
-          mistimed++;
-          bench_error($sformatf("%s: first entry held %0d, line %0d after the head line's accept at edge %0d taken at edge %0d, not %0d",
-                                name, position, k, freed_edge, probes[k].accept_edge, expected));
-          break;
-        end
-      end
-      holder = probes[0];
+    for (int i = 0; i <= RETRY_PLACES; i++) begin
+      retried.push_back(push_line(0, 1));
+      retried[i].hold_write = 1;
     end
-    blocker.hold = 0;
-    holder.hold  = 0;
+    covered = push_record();
+    for (int i = 0; i < ENTRIES - 1; i++)
+      void'(push_line(1));
+    next = push_line(1);
+    while (model.lines.size() < RETRY_PLACES + ENTRIES || line_current != next)
+      cycles(1);
+    cycles(30);
+    foreach (retried[i])
+      if (retried[i].entry.retry_edge < 0 || retried[i].entry.placed != (i < RETRY_PLACES))
+        bench_error($sformatf("%s: retry %0d of %0d %s", name, i + 1, RETRY_PLACES + 1,
+                              retried[i].entry.retry_edge < 0 ? "not sent" :
+                              retried[i].entry.placed ? "placed" : "not placed"));
+    if (next.accept_edge >= 0 || model.entries_held() != ENTRIES ||
+        model.lines.size() % ENTRIES != retried[RETRY_PLACES].entry.index)
+      bench_error($sformatf("%s: %0d entries held, and the line for entry %0d %s", name,
+                            model.entries_held(), retried[RETRY_PLACES].entry.index,
+                            next.accept_edge >= 0 ? "accepted" : "waiting"));
+
+    // the seventeenth write complete retires its entry
+    retried[RETRY_PLACES].hold_write = 0;
+    wait_accepted(next);
+    if (next.accept_edge - retried[RETRY_PLACES].entry.finish_edge != FREE_TO_ACCEPT)
+      bench_error($sformatf("%s: line for entry %0d accepted %0d edges after the write complete, not %0d",
+                            name, next.entry.index,
+                            next.accept_edge - retried[RETRY_PLACES].entry.finish_edge,
+                            FREE_TO_ACCEPT));
+    if (covered.release_edge >= 0)
+      bench_error($sformatf("%s: record left with %0d retries in the table", name,
+                            model.places_waiting()));
+
+    // the oldest placed retry holds the record
+    for (int i = RETRY_PLACES - 1; i >= 1; i--)
+      retried[i].hold_write = 0;
+    cycles(60);
+    if (covered.release_edge >= 0)
+      bench_error($sformatf("%s: record left with the oldest retry in the table", name));
+    retried[0].hold_write = 0;
+    wait_release(name, covered);
+    check_record_after_write(name, covered, retried[0]);
     wait_idle(name);
-    full_check_on = 0;
-    $display("NOTE  release behind the wrap: %0d of %0d laps took the freed entries from %0d edges after the head line's accept",
-             ENTRIES - 1 - mistimed, ENTRIES - 1, FREE_TO_ACCEPT);
+    full_check_on = full_check;
+  endtask
+
+  // A retry sent after that of a newer line waits in its entry. The line for
+  // its entry must be accepted FREE_TO_ACCEPT edges after its write complete.
+  task automatic case_retry_behind_placed();
+    string       name;
+    stash_line   older;
+    stash_line   newer;
+    stash_line   next;
+    bit          full_check;
+
+    name = "retry older than the last placed";
+    mesh.round_trip_min = 8;
+    mesh.round_trip_max = 8;
+    start_case(name);
+    full_check    = full_check_on;
+    full_check_on = 1;
+    case_tables();
+    cfg_core(0, NODE_A, 63);
+    cfg_queue(1, 0, 0);
+    older            = push_line(0, 1);
+    older.hold       = 1;
+    older.hold_write = 1;
+    newer            = push_line(0, 1);
+    newer.hold_write = 1;
+    for (int i = 0; i < ENTRIES - 2; i++)
+      void'(push_line(1));
+    next = push_line(1);
+    while (model.lines.size() < ENTRIES || line_current != next)
+      cycles(1);
+    cycles(30);
+    if (!newer.entry.placed || next.accept_edge >= 0)
+      bench_error($sformatf("%s: the newer retry %s, and the next line %s", name,
+                            newer.entry.placed ? "placed" : "not placed",
+                            next.accept_edge >= 0 ? "accepted" : "waiting"));
+
+    // the older line's retry
+    older.hold = 0;
+    while (older.entry.retry_edge < 0)
+      cycles(1);
+    cycles(30);
+    if (older.entry.placed || older.entry.state != ENTRY_WAIT_WRITE || next.accept_edge >= 0)
+      bench_error($sformatf("%s: older retry %s in state %s, and the line for entry 0 %s", name,
+                            older.entry.placed ? "placed" : "not placed",
+                            older.entry.state.name(),
+                            next.accept_edge >= 0 ? "accepted" : "waiting"));
+    older.hold_write = 0;
+    wait_accepted(next);
+    if (next.accept_edge - older.entry.finish_edge != FREE_TO_ACCEPT)
+      bench_error($sformatf("%s: line for entry 0 accepted %0d edges after the older write complete, not %0d",
+                            name, next.accept_edge - older.entry.finish_edge, FREE_TO_ACCEPT));
+    newer.hold_write = 0;
+    wait_idle(name);
+    full_check_on = full_check;
+  endtask
+
+  // The oldest waiting retry stands at each of the 16 places in turn, with
+  // the two places after it freed first, so that the head passes freed
+  // places when it moves. The record behind the oldest line must leave
+  // RECORD_AFTER_WRITE edges after its write complete.
+  task automatic case_oldest_retry_sweep();
+    string       name;
+    stash_line   oldest;
+    stash_line   last;
+    stash_record covered;
+    stash_record behind;
+    int          placed;
+    int          mistimed;
+
+    name = "oldest retry at each place";
+    mesh.round_trip_min = 8;
+    mesh.round_trip_max = 8;
+    start_case(name);
+    case_tables();
+    cfg_core(0, NODE_A, 63);
+    placed   = model.total_placed;
+    mistimed = 0;
+    for (int lap = 0; lap < RETRY_PLACES; lap++) begin
+      int position;
+      position          = (model.total_placed - placed) % RETRY_PLACES;
+      oldest            = push_line(0, 1);
+      oldest.hold_write = 1;
+      covered           = push_record();
+      void'(push_line(0, 1));
+      last   = push_line(0, 1);
+      behind = push_record();
+      wait_accepted(last);
+      while (last.entry.write_edge < 0)
+        cycles(1);
+      cycles(20);
+      if (!oldest.entry.waits_in_table() || covered.release_edge >= 0 || behind.release_edge >= 0)
+        bench_error($sformatf("%s: place %0d, the oldest retry %s and its records %s", name,
+                              position, oldest.entry.waits_in_table() ? "waits" : "does not wait",
+                              covered.release_edge >= 0 || behind.release_edge >= 0 ?
+                              "left" : "wait"));
+      oldest.hold_write = 0;
+      wait_release(name, covered);
+      if (covered.release_edge - oldest.entry.write_edge != RECORD_AFTER_WRITE)
+        mistimed++;
+      check_record_after_write($sformatf("%s, place %0d", name, position), covered, oldest);
+      wait_idle(name);
+    end
+    $display("NOTE  oldest retry at each place: %0d of %0d records left %0d edges after the write complete",
+             RETRY_PLACES - mistimed, RETRY_PLACES, RECORD_AFTER_WRITE);
   endtask
 
   // ===========================================================================
@@ -2665,7 +2757,7 @@ module stash_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
       "workload":    time_limit_ns = 120000.0;
-      "completions": time_limit_ns = 480000.0;
+      "completions": time_limit_ns = 240000.0;
       "directed":    time_limit_ns = 200000.0;
       default:       time_limit_ns = 60000.0;
     endcase
@@ -2716,12 +2808,10 @@ module stash_engine_tb;
     window_lines           = 0;
     window_gaps            = 0;
     entries_held_max       = 0;
-    tracks_held_max        = 0;
     same_edge_records      = 0;
     full_check_on          = 0;
     full_response_edge     = -1;
     credit_offset          = 0;
-    full_releases          = 0;
     full_retirements       = 0;
     full_still_held        = 0;
     full_on_time           = 0;
@@ -2790,9 +2880,8 @@ module stash_engine_tb;
     $display("NOTE  lines %0d (stash %0d, write %0d), packets %0d, declines %0d, retries %0d, records %0d",
              model.total_lines, model.total_stashes, model.total_writes, model.total_packets,
              model.total_declines, model.total_retries, model.total_records);
-    $display("NOTE  responses %0d, unexpected %0d, dropped %0d, taken for the older line of an entry %0d",
-             mesh.responses_sent + mesh.strays_sent, model.total_unexpected, model.total_dropped,
-             model.total_older_taken);
+    $display("NOTE  responses %0d, unexpected %0d, dropped %0d",
+             mesh.responses_sent + mesh.strays_sent, model.total_unexpected, model.total_dropped);
     $display("NOTE  events expected %0d, delivered %0d, reported lost %0d",
              model.events.total_expected, model.events.total_delivered,
              model.events.total_reported_lost);
@@ -2801,10 +2890,13 @@ module stash_engine_tb;
              mesh.credit_pulses, mesh.max_block_credits, mesh.rsp_credit_pulses);
     $display("NOTE  first requests %0d, latency %0d to %0d edges", model.latency_count,
              model.latency_min, model.latency_max);
-    if (full_releases + full_retirements > 0)
-      $display("NOTE  buffer full at %0d entries freed and %0d tracks freed: %0d lines accepted %0d edges after, %0d edges held by bubbles, %0d by link credits, %0d by the other count",
-               full_releases, full_retirements, full_on_time, FREE_TO_ACCEPT, full_bubbles,
-               full_no_credit, full_still_held);
+    $display("NOTE  retry table: %0d retries placed, %0d found it full, %0d older than the last placed, at most %0d waiting, %0d responses read against a place",
+             model.total_placed, model.total_table_full, model.total_table_older,
+             model.places_max, model.total_place_responses);
+    if (full_retirements > 0)
+      $display("NOTE  buffer full at %0d retirements: %0d lines accepted %0d edges after, %0d edges held by bubbles, %0d by link credits, %0d by later retirements",
+               full_retirements, full_on_time, FREE_TO_ACCEPT, full_bubbles, full_no_credit,
+               full_still_held);
     $display("FIGURE cycles %0d", edge_count);
     if (error_count != 0) begin
       $display("ERROR %0d mismatches", error_count);

@@ -13,7 +13,7 @@ package stash_ref_pkg;
   localparam int QUEUES              = 96;
   localparam int CORES               = 64;
   localparam int ENTRIES             = 256;
-  localparam int TRACKS              = 512;
+  localparam int RETRY_PLACES        = 16;
   localparam int CPL_SLOTS           = 64;
   localparam int SLICES              = 16;
   localparam int STASH_LATENCY       = 6;
@@ -50,9 +50,15 @@ package stash_ref_pkg;
   localparam int TABLE_INJECT     = 5;
   localparam int TABLE_INJECT_ARM = 6;
 
-  // An entry freed or a line retired at a response or request sampled at
-  // edge x is first taken by a line accepted at edge x + FREE_TO_ACCEPT.
+  // An entry retired at a response or retry sampled at edge x is first
+  // taken by a line accepted at edge x + FREE_TO_ACCEPT.
   localparam int FREE_TO_ACCEPT = 6;
+
+  // A place freed by a write complete sampled at edge x is first taken by a
+  // retry sampled at edge x + FREE_TO_TAKE. The tracker frees the place two
+  // edges after the sample and the ring head passes it one edge later, which
+  // is the value the retry's write compares with the tail.
+  localparam int FREE_TO_TAKE = 2;
 
   // Windows where the interface leaves timing free, in clk edges. Two
   // retries may leave in either order if their declines were sampled within
@@ -556,7 +562,8 @@ package stash_ref_pkg;
     longint          decline_edge;
     longint          retry_edge;
     longint          finish_edge;
-    longint          free_edge;
+    longint          write_edge;
+    bit              placed;
     bit              meta_bad;
     ras_event        ecc_event;
     bit [FLIT_W-1:0] first_flit;
@@ -566,7 +573,8 @@ package stash_ref_pkg;
       decline_edge = -1;
       retry_edge   = -1;
       finish_edge  = -1;
-      free_edge    = -1;
+      write_edge   = -1;
+      placed       = 0;
       meta_bad     = 0;
       ecc_event    = null;
     endfunction
@@ -575,9 +583,14 @@ package stash_ref_pkg;
       return {gen, index[7:0]};
     endfunction
 
-    // the buffer copy may still be read
-    function bit holds_entry();
-      return free_edge < 0;
+    // a retry waiting for its write complete in the retry table
+    function bit waits_in_table();
+      return placed && write_edge < 0;
+    endfunction
+
+    // last edge that the line's completion depends on
+    function longint done_edge();
+      return placed ? write_edge : finish_edge;
     endfunction
   endclass
 
@@ -622,7 +635,6 @@ package stash_ref_pkg;
     bit             in_reset;
     longint         quiet_end;
     stash_entry     slot [ENTRIES];
-    stash_entry     track [TRACKS];
     stash_entry     lines [$];
     stash_entry     due [$];
     stash_entry     late [$];
@@ -632,8 +644,8 @@ package stash_ref_pkg;
     int             released;
     int             retired;
     longint         retired_edge [$];
-    int             freed;
-    longint         freed_edge [$];
+    stash_entry     places [$];
+    int             last_placed;
     node_value_t    node_log [$];
     stash_entry     first_meta_bad;
     bit             cpl_poison;
@@ -651,7 +663,11 @@ package stash_ref_pkg;
     int     total_unexpected;
     int     total_dropped;
     int     total_ecc_events;
-    int     total_older_taken;
+    int     total_placed;
+    int     total_table_full;
+    int     total_table_older;
+    int     total_place_responses;
+    int     places_max;
     int     reason_total [4];
     int     latency_max;
     int     latency_min;
@@ -671,7 +687,11 @@ package stash_ref_pkg;
       total_unexpected  = 0;
       total_dropped     = 0;
       total_ecc_events  = 0;
-      total_older_taken = 0;
+      total_placed      = 0;
+      total_table_full  = 0;
+      total_table_older = 0;
+      total_place_responses = 0;
+      places_max        = 0;
       latency_count     = 0;
       foreach (reason_total[i])
         reason_total[i] = 0;
@@ -706,8 +726,6 @@ package stash_ref_pkg;
         inject_mask[k] = 0;
       for (int e = 0; e < ENTRIES; e++)
         slot[e] = null;
-      for (int t = 0; t < TRACKS; t++)
-        track[t] = null;
       lines.delete();
       due.delete();
       late.delete();
@@ -715,12 +733,12 @@ package stash_ref_pkg;
       returns.delete();
       records.delete();
       retired_edge.delete();
-      freed_edge.delete();
+      places.delete();
       node_log.delete();
       node_log.push_back('{edge_seen: -NEVER, own: 7'd0, cpl: 7'd0});
       released       = 0;
       retired        = 0;
-      freed          = 0;
+      last_placed    = -1;
       first_meta_bad = null;
       cpl_poison     = 0;
     endfunction
@@ -856,24 +874,17 @@ package stash_ref_pkg;
       entry.accept_edge = edge_now;
       line.entry        = entry;
 
-      // the entry must be freed, and the track's last line retired
+      // the entry must have retired before it is handed out again
       if (slot[entry.index] != null) begin
         stash_entry previous;
         previous = slot[entry.index];
-        if (freed <= previous.seq || freed_edge[previous.seq] >= edge_now)
-          bench_error($sformatf("line %0d accepted into entry %0d before line %0d freed it",
+        update_retired();
+        if (retired <= previous.seq || retired_edge[previous.seq] >= edge_now)
+          bench_error($sformatf("line %0d accepted into entry %0d before line %0d retired from it",
                                 entry.seq, entry.index, previous.seq));
         entry.gen = ~previous.gen;
       end else
         entry.gen = (entry.seq / ENTRIES) % 2 == 0;
-      if (track[entry.txn()] != null) begin
-        stash_entry previous;
-        previous = track[entry.txn()];
-        update_retired();
-        if (retired <= previous.seq || retired_edge[previous.seq] >= edge_now)
-          bench_error($sformatf("line %0d accepted into track %0d.%0d before line %0d retired from it",
-                                entry.seq, entry.gen, entry.index, previous.seq));
-      end
 
       // steering
       queue      = line.hdr[57:50];
@@ -914,8 +925,7 @@ package stash_ref_pkg;
         inject_armed = 0;
       end
 
-      slot[entry.index]   = entry;
-      track[entry.txn()] = entry;
+      slot[entry.index] = entry;
       lines.push_back(entry);
       due.push_back(entry);
       total_lines++;
@@ -931,10 +941,8 @@ package stash_ref_pkg;
       record.tag         = lines.size();
       // a slot may be refilled once its record is on its way out, so every record
       // beyond CPL_SLOTS that is still waiting must already be free to leave
-      update_retired();
       for (int i = released; i <= records.size() - CPL_SLOTS; i++)
-        if (records[i].tag > 0 &&
-            (retired < records[i].tag || retired_edge[records[i].tag - 1] >= edge_now))
+        if (!lines_done(records[i].tag, edge_now))
           bench_error($sformatf("record %0d accepted into the slot of record %0d, which still waits for its lines",
                                 records.size(), i));
       records.push_back(record);
@@ -963,36 +971,10 @@ package stash_ref_pkg;
     function void finish(stash_entry entry, longint edge_now);
       entry.state       = ENTRY_DONE;
       entry.finish_edge = edge_now;
-      if (entry.holds_entry())
-        free_entry(entry, edge_now);
       update_retired();
     endfunction
 
-    // Entries are freed in assignment order, each once no line up to its
-    // own holds an entry.
-    function void free_entry(stash_entry entry, longint edge_now);
-      longint edge_done;
-      entry.free_edge = edge_now;
-      while (freed < lines.size()) begin
-        if (lines[freed].free_edge < 0)
-          break;
-        edge_done = lines[freed].free_edge;
-        if (freed > 0 && freed_edge[freed - 1] > edge_done)
-          edge_done = freed_edge[freed - 1];
-        freed_edge.push_back(edge_done);
-        freed++;
-      end
-    endfunction
-
-    // lines freed, and lines retired, at or before edge_seen
-    function int freed_by(longint edge_seen);
-      int count;
-      count = freed;
-      while (count > 0 && freed_edge[count - 1] > edge_seen)
-        count--;
-      return count;
-    endfunction
-
+    // lines retired at or before edge_seen
     function int retired_by(longint edge_seen);
       int count;
       update_retired();
@@ -1003,12 +985,76 @@ package stash_ref_pkg;
     endfunction
 
     function int entries_held();
-      return lines.size() - freed;
-    endfunction
-
-    function int tracks_held();
       update_retired();
       return lines.size() - retired;
+    endfunction
+
+    // The first count lines are done before edge_now: retired, and each
+    // retry among them that waited in the table completed.
+    function bit lines_done(int count, longint edge_now);
+      if (count <= 0)
+        return 1;
+      update_retired();
+      if (retired < count || retired_edge[count - 1] >= edge_now)
+        return 0;
+      foreach (places[i])
+        if (places[i].seq < count && places[i].waits_in_table())
+          return 0;
+      return 1;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Retry table
+    // -------------------------------------------------------------------------
+
+    // The ring head passes the places freed FREE_TO_TAKE or more edges before
+    // the retry, and a place is taken when fewer than RETRY_PLACES lie between
+    // the head and the tail and the line is newer than the last one placed.
+    function bit take_place(stash_entry entry, longint edge_now);
+      while (places.size() > 0 && places[0].write_edge >= 0 &&
+             places[0].write_edge + FREE_TO_TAKE <= edge_now)
+        void'(places.pop_front());
+      if (entry.seq <= last_placed) begin
+        total_table_older++;
+        return 0;
+      end
+      if (places.size() >= RETRY_PLACES) begin
+        total_table_full++;
+        return 0;
+      end
+      entry.placed = 1;
+      last_placed  = entry.seq;
+      places.push_back(entry);
+      total_placed++;
+      if (places_waiting() > places_max)
+        places_max = places_waiting();
+      return 1;
+    endfunction
+
+    function int places_waiting();
+      int count;
+      count = 0;
+      foreach (places[i])
+        if (places[i].waits_in_table())
+          count++;
+      return count;
+    endfunction
+
+    // the waiting retry that a response names, placed before edge_now
+    function stash_entry named_place(bit [8:0] txn, longint edge_now);
+      foreach (places[i])
+        if (places[i].waits_in_table() && places[i].txn() == txn &&
+            places[i].retry_edge < edge_now)
+          return places[i];
+      return null;
+    endfunction
+
+    // the oldest retry waiting in the table, or null
+    function stash_entry oldest_place();
+      foreach (places[i])
+        if (places[i].waits_in_table())
+          return places[i];
+      return null;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1063,8 +1109,6 @@ package stash_ref_pkg;
 
     function void measure(stash_entry entry, longint edge_now);
       entry.first_edge = edge_now;
-      if (!entry.stash)
-        free_entry(entry, edge_now);
       latency_count++;
       if (edge_now - entry.accept_edge > latency_max)
         latency_max = edge_now - entry.accept_edge;
@@ -1134,10 +1178,10 @@ package stash_ref_pkg;
         return;
       end
       record = records[released];
-      update_retired();
-      if (record.tag > 0 && (retired < record.tag || retired_edge[record.tag - 1] >= edge_now))
-        bench_error($sformatf("record %0d (slot %0d) left before its %0d lines retired (%0d retired)",
-                              released, record.slot, record.tag, retired));
+      if (!lines_done(record.tag, edge_now))
+        bench_error($sformatf("record %0d (slot %0d) left before its %0d lines were done (%0d retired, oldest waiting retry line %0d)",
+                              released, record.slot, record.tag, retired,
+                              oldest_place() == null ? -1 : oldest_place().seq));
 
       // Poison starts when the failed retry's slot reaches T, which the ports
       // do not show. A record that covers the failed line is poisoned, and so
@@ -1183,8 +1227,8 @@ package stash_ref_pkg;
       bit [31:0]       ecc_data;
       int              position;
 
-      entry = track[flit[25:17]];
-      if (entry == null || entry.state != ENTRY_DECLINED) begin
+      entry = slot[flit[24:17]];
+      if (entry == null || entry.gen != flit[25] || entry.state != ENTRY_DECLINED) begin
         bench_error($sformatf("WRITE that is neither a due first request nor a retry: %s",
                               flit_text(flit)));
         return null;
@@ -1207,10 +1251,12 @@ package stash_ref_pkg;
       want = node_fields(retry_flit(entry, ecc_data), flit, edge_now);
       if (flit != want)
         bench_error($sformatf("retry of line %0d: %s", entry.seq, flit_diff(flit, want)));
-      entry.state      = ENTRY_WAIT_WRITE;
       entry.node       = want[9:3];
       entry.retry_edge = edge_now;
-      free_entry(entry, edge_now);
+      if (take_place(entry, edge_now))
+        finish(entry, edge_now);
+      else
+        entry.state = ENTRY_WAIT_WRITE;
       if (entry.ecc_event != null)
         entry.ecc_event.latest = edge_now + EVENT_SLACK;
       total_retries++;
@@ -1229,28 +1275,23 @@ package stash_ref_pkg;
       endcase
     endfunction
 
-    // The line a response names: the entry's last line if the generation
-    // bits agree, else the line before it, which is the other track's.
-    function stash_entry named_line(bit [8:0] txn);
-      if (slot[txn[7:0]] == null)
-        return null;
-      return track[txn];
-    endfunction
-
-    // An entry unused since reset has generation 0, so a response with
-    // generation 1 names the line before its last.
-    function bit names_older(bit [8:0] txn);
-      if (slot[txn[7:0]] == null)
-        return txn[8] != 0;
-      return txn[8] != slot[txn[7:0]].gen;
-    endfunction
-
-    function int reason(bit [RSP_W-1:0] response);
+    // A response naming a retry that waits in the table is read against that
+    // retry alone, and any other against its entry. An entry unused since
+    // reset has generation 0.
+    function int reason(bit [RSP_W-1:0] response, longint edge_now);
       stash_entry entry;
-      entry = named_line(response[8:0]);
+      entry = named_place(response[8:0], edge_now);
+      if (entry != null) begin
+        if (response[17:16] != RSP_WRITE_COMPLETE)
+          return 2;
+        if (response[15:9] != entry.node)
+          return 3;
+        return 0;
+      end
+      entry = slot[response[7:0]];
       if (entry == null)
-        return names_older(response[8:0]) ? 1 : 2;
-      if (names_older(response[8:0]) && entry.state == ENTRY_DONE)
+        return response[8] != 0 ? 1 : 2;
+      if (response[8] != entry.gen)
         return 1;
       if (!expects(entry, response[17:16]))
         return 2;
@@ -1269,15 +1310,18 @@ package stash_ref_pkg;
         return RSP_DROPPED;
       end
 
-      why = reason(flit);
+      why   = reason(flit, edge_now);
+      entry = named_place(flit[8:0], edge_now);
+      if (entry != null)
+        total_place_responses++;
       if (verbose) begin
         string text;
-        entry = named_line(flit[8:0]);
-        text  = "none";
+        text = "none";
         if (entry != null)
-          text = $sformatf("%0d gen %0d %s node %0d%s", entry.seq, entry.gen,
-                           entry.state.name(), entry.node,
-                           names_older(flit[8:0]) ? ", older of its entry" : "");
+          text = $sformatf("%0d node %0d, waiting in the retry table", entry.seq, entry.node);
+        else if (slot[flit[7:0]] != null)
+          text = $sformatf("%0d gen %0d %s node %0d", slot[flit[7:0]].seq, slot[flit[7:0]].gen,
+                           slot[flit[7:0]].state.name(), slot[flit[7:0]].node);
         bench_note($sformatf("response op %0d src %0d txn %0d.%0d: reason %0d, line %s",
                              flit[17:16], flit[15:9], flit[8], flit[7:0], why, text));
       end
@@ -1289,9 +1333,13 @@ package stash_ref_pkg;
         return RSP_UNEXPECTED;
       end
 
-      entry = named_line(flit[8:0]);
-      if (names_older(flit[8:0]))
-        total_older_taken++;
+      // write complete of a retry in the table
+      if (entry != null) begin
+        entry.write_edge = edge_now;
+        return RSP_TAKEN;
+      end
+
+      entry = slot[flit[7:0]];
       case (flit[17:16])
         RSP_ACCEPT: begin
           returns.push_back('{core: entry.core, edge_seen: edge_now});
@@ -1317,8 +1365,11 @@ package stash_ref_pkg;
           end else
             declined.push_back(entry);
         end
-        default:
+        default: begin
+          if (entry.retry_edge >= 0)
+            entry.write_edge = edge_now;
           finish(entry, edge_now);
+        end
       endcase
       return RSP_TAKEN;
     endfunction
@@ -1328,9 +1379,11 @@ package stash_ref_pkg;
     // -------------------------------------------------------------------------
 
     // A stray response for this transaction has exactly one reading at this
-    // edge. Either line of the entry may be the one it names.
+    // edge. It has none near the edges at which a retry of the transaction
+    // enters or leaves the table.
     function bit stray_safe(bit [8:0] txn, longint edge_now);
       stash_entry entry;
+      stash_entry older;
       int         next_index;
       entry      = slot[txn[7:0]];
       next_index = lines.size() % ENTRIES;
@@ -1340,18 +1393,26 @@ package stash_ref_pkg;
         return 1;
       if (entry.accept_edge + STASH_LATENCY + 2 >= edge_now)
         return 0;
-      for (int g = 0; g < 2; g++) begin
-        entry = track[{g[0], txn[7:0]}];
-        if (entry != null && entry.state == ENTRY_DECLINED && entry.decline_edge + 2 < edge_now)
-          return 0;
-      end
+      if (entry.state == ENTRY_DECLINED && entry.decline_edge + 2 < edge_now)
+        return 0;
+      older = entry.seq >= ENTRIES ? lines[entry.seq - ENTRIES] : null;
+      if (near_table_edge(entry, edge_now) || near_table_edge(older, edge_now))
+        return 0;
       return 1;
+    endfunction
+
+    function bit near_table_edge(stash_entry entry, longint edge_now);
+      if (entry == null || entry.retry_edge < 0)
+        return 0;
+      if (entry.retry_edge + 2 >= edge_now)
+        return 1;
+      return entry.write_edge >= 0 && entry.write_edge + 2 >= edge_now;
     endfunction
 
     function bit idle();
       update_retired();
       return due.size() == 0 && declined.size() == 0 && retired == lines.size() &&
-             released == records.size();
+             places_waiting() == 0 && released == records.size();
     endfunction
 
     function void final_check(string where);
@@ -1364,6 +1425,10 @@ package stash_ref_pkg;
       if (retired != lines.size())
         bench_error($sformatf("%s: %0d of %0d lines finished; line %0d in state %s",
                               where, retired, lines.size(), retired, lines[retired].state.name()));
+      foreach (places[i])
+        if (places[i].waits_in_table())
+          bench_error($sformatf("%s: retry of line %0d (entry %0d) sent at edge %0d still waits in the retry table",
+                                where, places[i].seq, places[i].index, places[i].retry_edge));
       if (released != records.size())
         bench_error($sformatf("%s: %0d of %0d records released", where, released, records.size()));
     endfunction
