@@ -1196,6 +1196,9 @@ module stash_engine_tb;
   // ahead of the retire count.
   localparam int RECORD_AFTER_WRITE = RECORD_AFTER_HEAD - 1;
 
+  // edges from a decline sampled to its retry sampled, with nothing booked ahead
+  localparam int RETRY_AFTER_DECLINE = 9;
+
   task automatic retire_behind_wrap();
     stash_line   holder;
     stash_line   blocker;
@@ -2034,6 +2037,7 @@ module stash_engine_tb;
     case_placed_retry_frees_entry();
     case_table_full();
     case_retry_behind_placed();
+    case_place_reuse_edges();
     case_oldest_retry_sweep();
   endtask
 
@@ -2691,6 +2695,88 @@ module stash_engine_tb;
     newer.hold_write = 0;
     wait_idle(name);
     full_check_on = full_check;
+  endtask
+
+  // With every place taken and every entry held, the write complete of the
+  // head place is sampled at edge r and the next retry at r + offset, for
+  // offsets 0 to 4. The retry takes the freed place from offset FREE_TO_TAKE
+  // on, and its entry then lets the next line in FREE_TO_ACCEPT edges later.
+  task automatic case_place_reuse_edges();
+    string       name;
+    stash_line   retried [$];
+    stash_line   next;
+    bit [RSP_W-1:0] complete;
+    bit [RSP_W-1:0] decline;
+    longint      complete_edge;
+    longint      offset;
+    bit          full_check;
+    int          covered [5];
+
+    name = "place freed at the head";
+    foreach (covered[k])
+      covered[k] = 0;
+    for (int target = 0; target < 5; target++) begin
+      mesh.round_trip_min = 8;
+      mesh.round_trip_max = 8;
+      start_case(name);
+      full_check    = full_check_on;
+      full_check_on = 1;
+      case_tables();
+      cfg_core(0, NODE_A, 63);
+      cfg_queue(1, 0, 0);
+      retried.delete();
+      for (int i = 0; i <= RETRY_PLACES; i++) begin
+        retried.push_back(push_line(0, 1));
+        retried[i].hold_write = 1;
+      end
+      retried[RETRY_PLACES].hold = 1;
+      for (int i = 0; i < ENTRIES - 1; i++)
+        void'(push_line(1));
+      next = push_line(1);
+      while (model.lines.size() < RETRY_PLACES + ENTRIES || line_current != next)
+        cycles(1);
+      cycles(30);
+      if (model.places_waiting() != RETRY_PLACES || next.accept_edge >= 0)
+        bench_error($sformatf("%s: %0d retries waiting in the table, and the next line %s", name,
+                              model.places_waiting(),
+                              next.accept_edge >= 0 ? "accepted" : "waiting"));
+
+      // the head's write complete and the decline, each sent on its own edge
+      complete      = mesh.take_held(retried[0], 1);
+      decline       = mesh.take_held(retried[RETRY_PLACES], 0);
+      complete_edge = edge_count + 20;
+      mesh.inject(complete, complete_edge, 1);
+      mesh.inject(decline, complete_edge + target - RETRY_AFTER_DECLINE, 1);
+      while (retried[RETRY_PLACES].entry.retry_edge < 0)
+        cycles(1);
+      offset = retried[RETRY_PLACES].entry.retry_edge - retried[0].entry.write_edge;
+      if (retried[0].entry.write_edge != complete_edge || offset != target)
+        bench_error($sformatf("%s: write complete at edge %0d and retry %0d edges later, not at edge %0d and %0d edges later",
+                              name, retried[0].entry.write_edge, offset, complete_edge, target));
+      else
+        covered[target]++;
+      if (retried[RETRY_PLACES].entry.placed != (offset >= FREE_TO_TAKE))
+        bench_error($sformatf("%s: model placed the retry %0d edges after the freeing write complete", name,
+                              offset));
+
+      // a placed retry lets the line in, else its own write complete does
+      cycles(30);
+      if (!retried[RETRY_PLACES].entry.placed && next.accept_edge >= 0)
+        bench_error($sformatf("%s: line for entry %0d accepted with the retry %0d edges after the write complete waiting in its entry",
+                              name, retried[RETRY_PLACES].entry.index, offset));
+      foreach (retried[i])
+        retried[i].hold_write = 0;
+      wait_accepted(next);
+      if (next.accept_edge - retried[RETRY_PLACES].entry.finish_edge != FREE_TO_ACCEPT)
+        bench_error($sformatf("%s: retry %0d edges after the write complete, next line accepted %0d edges after its entry finished, not %0d",
+                              name, offset,
+                              next.accept_edge - retried[RETRY_PLACES].entry.finish_edge,
+                              FREE_TO_ACCEPT));
+      wait_idle(name);
+      full_check_on = full_check;
+    end
+    $display("NOTE  place freed at the head: retries sent 0/1/2/3/4 edges after the write complete in %0d/%0d/%0d/%0d/%0d laps",
+             covered[0], covered[1], covered[2], covered[3], covered[4]);
   endtask
 
   // The oldest waiting retry stands at each of the 16 places in turn, with

@@ -324,6 +324,20 @@ package stash_mesh_pkg;
       strays.push_back(response);
     endfunction
 
+    // a held response taken off the channel, for the test to send itself
+    function bit [RSP_W-1:0] take_held(stash_line line, bit retry);
+      bit [RSP_W-1:0] flit;
+      foreach (waiting[i])
+        if (waiting[i].line == line && waiting[i].retry == retry && waiting[i].due == NEVER) begin
+          flit = waiting[i].flit;
+          waiting.delete(i);
+          return flit;
+        end
+      bench_error($sformatf("no held %s response for line %0d", retry ? "retry" : "first",
+                            line.entry == null ? -1 : line.entry.seq));
+      return 0;
+    endfunction
+
     function bit quiet();
       return waiting.size() == 0 && strays.size() == 0;
     endfunction
