@@ -2481,8 +2481,8 @@ module stash_engine_tb;
         older.entry.txn() != 9'h100 || newer.entry.txn() != 9'h000)
       bench_error($sformatf("%s: line %0d with txn %0d (%s, %s) and line %0d with txn %0d, not a placed retry of txn 256 and a stash of txn 0",
                             name, older.entry.seq, older.entry.txn(), older.entry.state.name(),
-                            older.entry.placed ? "placed" : "not placed", newer.entry.seq,
-                            newer.entry.txn()));
+                            older.entry.placed ? string'("placed") : string'("not placed"),
+                            newer.entry.seq, newer.entry.txn()));
     if (covered.release_edge >= 0)
       bench_error($sformatf("%s: record left at edge %0d before the retry's write complete", name,
                             covered.release_edge));
@@ -2610,8 +2610,8 @@ module stash_engine_tb;
     foreach (retried[i])
       if (retried[i].entry.retry_edge < 0 || retried[i].entry.placed != (i < RETRY_PLACES))
         bench_error($sformatf("%s: retry %0d of %0d %s", name, i + 1, RETRY_PLACES + 1,
-                              retried[i].entry.retry_edge < 0 ? "not sent" :
-                              retried[i].entry.placed ? "placed" : "not placed"));
+                              retried[i].entry.retry_edge < 0 ? string'("not sent") :
+                              retried[i].entry.placed ? string'("placed") : string'("not placed")));
     if (next.accept_edge >= 0 || model.entries_held() != ENTRIES ||
         model.lines.size() % ENTRIES != retried[RETRY_PLACES].entry.index)
       bench_error($sformatf("%s: %0d entries held, and the line for entry %0d %s", name,
@@ -2674,7 +2674,7 @@ module stash_engine_tb;
     cycles(30);
     if (!newer.entry.placed || next.accept_edge >= 0)
       bench_error($sformatf("%s: the newer retry %s, and the next line %s", name,
-                            newer.entry.placed ? "placed" : "not placed",
+                            newer.entry.placed ? string'("placed") : string'("not placed"),
                             next.accept_edge >= 0 ? "accepted" : "waiting"));
 
     // the older line's retry
@@ -2684,7 +2684,7 @@ module stash_engine_tb;
     cycles(30);
     if (older.entry.placed || older.entry.state != ENTRY_WAIT_WRITE || next.accept_edge >= 0)
       bench_error($sformatf("%s: older retry %s in state %s, and the line for entry 0 %s", name,
-                            older.entry.placed ? "placed" : "not placed",
+                            older.entry.placed ? string'("placed") : string'("not placed"),
                             older.entry.state.name(),
                             next.accept_edge >= 0 ? "accepted" : "waiting"));
     older.hold_write = 0;
@@ -2815,9 +2815,10 @@ module stash_engine_tb;
       cycles(20);
       if (!oldest.entry.waits_in_table() || covered.release_edge >= 0 || behind.release_edge >= 0)
         bench_error($sformatf("%s: place %0d, the oldest retry %s and its records %s", name,
-                              position, oldest.entry.waits_in_table() ? "waits" : "does not wait",
+                              position,
+                              oldest.entry.waits_in_table() ? string'("waits") : string'("does not wait"),
                               covered.release_edge >= 0 || behind.release_edge >= 0 ?
-                              "left" : "wait"));
+                              string'("left") : string'("wait")));
       oldest.hold_write = 0;
       wait_release(name, covered);
       if (covered.release_edge - oldest.entry.write_edge != RECORD_AFTER_WRITE)
