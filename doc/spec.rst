@@ -1401,10 +1401,11 @@ Run                    What it exercises
                        patterns of declines (section 11.1), stash latency
                        figure, activity for power
 ``long_rtt``           round trip above the limit, admission falling back
-                       without loss, every entry and every track held
+                       without loss, every entry held
 ``credits``            stash credits and link credits run out and return
-``declines``           half the stashes declined at a round trip of 360 to 440
-                       cycles, retry order, every entry held
+``declines``           half the stashes declined at a round trip of 120 to 260
+                       cycles, retry order, retries placed, finding the retry
+                       table full and finding it behind, every entry held
 ``completions``        records on the same edge as a line and in bubbles,
                        release order, the retire head behind the wrap
 ``ecc``                single and double errors in data, check and metadata
@@ -1419,73 +1420,94 @@ Run                    What it exercises
 ``directed``           two writes to one line address within the DMA's rule,
                        records with no lines, the protocol models'
                        counterexamples, the retirement and retry cases and the
-                       cases of the two tracks
+                       cases of the retry table
 =====================  ==========================================================
 
-The reference model keeps each line in its buffer entry and in its track
-``{g, e}``. A line may be accepted into an entry only after the entry is
-freed, and into a track only after the track's previous line has retired.
-Entries are freed in assignment order, at a stash accept, at the first
-request of a plain write and at the send of a retry. A line whose metadata
-word is uncorrectable is taken as freed and finished at its decline, which
-is the earliest edge that its retry slot can reach. Each response is checked
-against the line that it names (section 6 of the interface specification),
-and the reason of an unexpected response must match the one in its
-``UNEXPECTED_RESPONSE`` event. The mesh model holds an injected response
-until it has one reading, which excludes the two entries after the newest
-one, an entry whose newest line was accepted less than 9 edges before, and
-an entry with either line declined more than 2 edges before and not yet
-retried.
+The reference model keeps one state for each entry and retires the entries
+in assignment order. A line may be accepted into an entry only after the
+entry's previous line has retired. A retry sampled at edge ``x`` takes a
+place in the model's retry table when fewer than 16 places lie between the
+head and the tail and its line is newer than that of the last retry placed.
+Its entry is then finished at ``x``, and otherwise it waits in the entry for
+its write complete. The head passes a freed place for a retry sampled 2 or
+more edges after the write complete that freed it, which is the edge at
+which the ring head of section 3.3 has moved. A line whose metadata word is
+uncorrectable is taken as finished at its decline, which is the earliest
+edge that its retry slot can reach.
+
+A response whose transaction ID is that of a placed retry still waiting is
+checked against the retry alone, and every other response against its entry
+with the three reasons of section 6 of the interface specification. The
+reason of an unexpected response must match the one in its
+``UNEXPECTED_RESPONSE`` event. A line is done once it has retired and its
+placed retry, if any, has completed. A record may leave only after the lines
+of its tag are done, and a record slot may be refilled only once its record
+could leave. The mesh model holds an injected response until it has one
+reading. This excludes the two entries after the newest one, an entry whose
+newest line was accepted less than 9 edges before, an entry declined more
+than 2 edges before and not yet retried, and a transaction whose retry was
+sent or completed within the last 2 edges.
 
 Two checks hold admission and retirement to the edges of section 5.3. In the
 ``workload``, ``long_rtt``, ``declines`` and ``completions`` runs and in
-the directed cases with every track held and the release head behind the
-wrap, an entry freed while all 256 entries are held must let the next
-offered line in 6 edges after the response or retry that freed it. A line
-retired while all 512 tracks are held must do the same 6 edges after its
-response. The ``long_rtt`` run fails if either case never occurs, and the
-``declines`` run if the first never occurs. Until a line is accepted, every edge
-that withholds an offered line must carry a bubble, which the mesh samples
-6 edges later, or find no link credit, counting the credits sampled up to 4
-edges before. It may also find every entry or every track still held, as
-freed or retired up to 6 edges before. Only the first freed entry or track
-is needed at once, so a count that is late only for later ones passes this
-check.
+the directed cases that fill the buffer behind a retry, an entry retired
+while all 256 entries are held must let the next offered line in 6 edges
+after the response or retry that finished it. The ``long_rtt`` and ``declines`` runs
+fail if this case never occurs. Until a line is accepted, every edge that
+withholds an offered line must carry a bubble, which the mesh samples 6 edges
+later, or find no link credit, counting the credits sampled up to 4 edges
+before. It may also find every entry still held, as retired up to 6 edges
+before. Only the first retired entry is needed at once, so a count that is
+late only for later entries passes this check.
 
-The search of each head is therefore timed at every position behind the
-wrap. The ``completions`` run holds the retire head at track 511, with a
-plain write whose write complete is withheld, while the first unfinished
-track lies behind the wrap, at each track from 0 to 510 in turn. The record
-behind the track before it takes the bubble of the edge at which a line
-could first take the freed track, and the mesh must sample it exactly 12
-edges after the head line's response. The release head is timed by a
-directed case in the same way (below).
+The search of the retire head is timed at every position behind the wrap.
+The ``completions`` run holds the retire head at entry 255, with a plain
+write whose write complete is withheld, while the first unfinished entry
+lies behind the wrap, at each entry from 0 to 254 in turn. The record behind
+the entry before it takes the bubble of the edge at which a line could first
+take the freed entry, and the mesh must sample it exactly 12 edges after the
+head line's response. A record held only by a placed retry must be sampled
+exactly 11 edges after the retry's write complete, because the oldest
+waiting line reaches ``cpl_queue`` one edge ahead of the retire count.
 
-The directed cases of the two tracks are listed below.
+The directed cases of the retry table are listed below.
 
-===========================  ====================================================
-Case                         What is checked
-===========================  ====================================================
-older generation             Entry 0 takes a new stash while its older line waits
-                             for the write complete of its retry. Responses
-                             naming either line with the wrong opcode or source
-                             are dropped with reasons 2 and 3, and the older
-                             line's write complete is taken. Once that line is
-                             finished, responses naming it are dropped with
-                             reason 1, and the newer line's accept is taken.
-every track held             A declined line at the retire head keeps its track
-                             while its write complete is withheld. Entry 0 takes
-                             a line again after the retry, and the 512th line
-                             after the head waits with entries free. It must be
-                             accepted exactly 6 edges after the write complete.
-release behind the wrap      The release head waits at entry 255 on a held
-                             stash, with every entry held and the first entry
-                             still held behind the wrap, at each entry from 0
-                             to 254 in turn. After the accept of the head line,
-                             the lines for the freed entries must be accepted
-                             in consecutive edges from 6 edges after it, and
-                             the next line must wait for the entry still held.
-===========================  ====================================================
+==========================  ====================================================
+Case                        What is checked
+==========================  ====================================================
+retry at the retire head    A declined line at the retire head in each entry in
+                            turn, so the ring turns sixteen times. Each retry
+                            takes a place, and the record behind it leaves 11
+                            edges after the write complete.
+placed retry, entry reused  Entry 0 takes a new stash while the retry of its
+                            older line waits in the table. Responses with the
+                            older transaction ID and the wrong opcode or source
+                            are dropped with reasons 2 and 3, and responses
+                            with the newer one are read against the entry.
+                            Once the retry completes, its record leaves 11
+                            edges later and the older ID gives reason 1.
+placed retry frees its      With every entry held behind a declined head line,
+entry                       the next line must be accepted exactly 6 edges
+                            after the retry, and the record behind the head
+                            line must wait for the write complete.
+retry table full            Sixteen retries take every place and the
+                            seventeenth waits in its entry at the retire head.
+                            The line for that entry must be accepted exactly 6
+                            edges after its write complete, and the record must
+                            wait for the oldest placed retry.
+retry older than the last   A retry sent after that of a newer line waits in
+placed                      its entry, and the line for its entry must be
+                            accepted exactly 6 edges after its write complete.
+place freed at the head     With every place taken and every entry held, the
+                            next retry is sampled 0 to 4 edges after the write
+                            complete of the head place. It must take the place
+                            from 2 edges on, and the line for its entry must
+                            be accepted 6 edges after its entry is finished.
+oldest retry at each place  The oldest waiting retry stands at each of the 16
+                            places, with the two places after it freed first.
+                            Its records must wait, and the first must leave
+                            exactly 11 edges after its write complete.
+==========================  ====================================================
 
 The ordering and replay rules of sections 3.3 and 3.4 are model-checked in
 Murphi by two models run by ``make model``. ``model/stash_messages.m`` checks
