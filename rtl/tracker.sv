@@ -427,12 +427,17 @@ module tracker
   logic               in_order;
 
   // The retried line was first sent (sent_tail - txn) mod 512 first sends
-  // ago, since its entry is not assigned again before its retry.
+  // ago, since its entry is not assigned again before its retry. The line
+  // number is worked out a stage early, which is exact because sent_tail
+  // and sent_lines always move together.
   logic [ENTRY_W:0]   event_distance;
   logic [COUNT_W-1:0] event_line;
 
-  assign event_distance = sent_tail - event_txn[1];
-  assign event_line     = sent_lines - COUNT_W'(event_distance);
+  assign event_distance = sent_tail - event_txn[0];
+
+  always_ff @(posedge clk) begin
+    event_line <= sent_lines - COUNT_W'(event_distance);
+  end
 
   assign table_count = table_tail - table_head;
   assign line_lead   = event_line - last_line;
