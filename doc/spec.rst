@@ -537,10 +537,10 @@ than 151 entries are in use, and the buffer cannot hold admission back.
 A place is held from the retry's send until its write complete, for R + 2
 cycles, 132 at the limit. At 5% declined a retry is sent every 22.4 cycles
 on average, so about 6 places are in use. Declines in runs of ``k`` in every
-``20k`` stashes recur every ``22.4k`` cycles. Runs of 5 or fewer overlap
-with the runs before them, and hold at most 10 places (runs of 5), while
-longer runs hold ``k``. With 16 places, runs of up to 16 never find the table
-full.
+``20k`` stashes recur every ``22.4k`` cycles. Runs of 6 or fewer overlap
+with the runs before them, because a run's retries leave over a few cycles,
+and hold at most 12 places (runs of 6), while longer runs hold ``k``. With 16
+places, runs of up to 16 never find the table full.
 
 A retry that finds the table full waits in its entry, and the entry is
 reused 2R + 21 cycles after its accept, as for a first WRITE waiting a whole
