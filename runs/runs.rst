@@ -70,6 +70,8 @@ R17   c849f8d   signoff, full     +3.5        0.0        +1.7      0     0      
 E7    47591a2   ECO, routed       --          --         --        --    0         --     --          e7_clock_net_reroute_trial
 R18a  7c3058e   clock, stopped    -381.5      -994.9     --        --    --        4.5%   92,507      r18_retries_back_to_back
 R18   8fa02a2   signoff, full     +2.4        0.0        +2.5      0     0         10.3%  106,378    r18_retries_back_to_back
+R19a  e6ba329   global, stopped   --          --         --        --    --        --     --          t7_retry_table
+R19b  5881e63   detailed place    -127.0      -1,063.1   not run   --    --        5.0%   93,755      t7_retry_table
 ====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
