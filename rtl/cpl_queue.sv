@@ -132,8 +132,11 @@ module cpl_queue
   // Release
   // --------------------------------------------------------------------------
 
-  // Lines count as done only up to the oldest retry still waiting in the
-  // tracker's table, even where the retire head has passed it.
+  // The head slot's tag may still be in the stage
+  logic [COUNT_W-1:0] head_tag;
+
+  // Lines up to the oldest retry still waiting in the tracker's table count
+  // as done, even where the retire head has passed them.
   logic               waiting_valid;
   logic [COUNT_W-1:0] waiting_line;
   logic [COUNT_W-1:0] waiting_ahead;
@@ -153,9 +156,6 @@ module cpl_queue
 
   assign waiting_ahead = waiting_line - lines_retired;
   assign lines_done    = (waiting_valid && waiting_ahead[COUNT_W-1]) ? waiting_line : lines_retired;
-
-  // The head slot's tag may still be in the stage
-  logic [COUNT_W-1:0] head_tag;
 
   assign head_tag    = (stage_valid && stage_slot == read_pointer[SLOT_W-1:0]) ? stage_tag : release_tag[read_pointer[SLOT_W-1:0]];
   assign lines_short = head_tag - lines_done;
