@@ -69,7 +69,7 @@ R16b  332cfa9   signoff, full     +2.2        0.0        +3.1      0     0      
 R17   c849f8d   signoff, full     +3.5        0.0        +1.7      0     0         9.9%   98,530      r17_inverting_spine
 E7    47591a2   ECO, routed       --          --         --        --    0         --     --          e7_clock_net_reroute_trial
 R18a  7c3058e   clock, stopped    -381.5      -994.9     --        --    --        4.5%   92,507      r18_retries_back_to_back
-R18   8fa02a2   signoff, full     +2.4        0.0        +2.5      0     0         10.3%  106,378    r18_retries_back_to_back
+R18   8fa02a2   signoff, full     +2.4        0.0        +2.5      0     0         10.3%  106,378     r18_retries_back_to_back
 R19a  e6ba329   global, stopped   --          --         --        --    --        --     --          t7_retry_table
 R19b  5881e63   detailed place    -127.0      -1,063.1   not run   --    --        5.0%   93,755      t7_retry_table
 ====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
