@@ -7,8 +7,9 @@
 -- ---------------------------------------------------------------------------
 
 const
-  ENTRIES      : 2;     -- pending buffer entries
-  COUNT_MOD    : 4;     -- accepted and retired counts, modulo 2 x ENTRIES
+  ENTRIES      : 1;     -- pending buffer entries
+  TRACKS       : 2;     -- one per generation bit
+  COUNT_MOD    : 4;     -- line counts, modulo 2 x TRACKS
   VERSIONS     : 2;     -- data values written to one line address
   STASH_LIMIT  : 1;     -- stash credit limit of core-table entry 0
   REQ_CREDITS  : 2;     -- request link credits
@@ -25,8 +26,9 @@ const
 
 type
   entry_t    : 0..ENTRIES-1;
+  gen_t      : 0..1;
   count_t    : 0..COUNT_MOD-1;
-  used_t     : 0..ENTRIES;
+  used_t     : 0..TRACKS;
   version_t  : 0..VERSIONS-1;
   instance_t : 0..3;
   node_t     : 0..2;
@@ -40,12 +42,11 @@ type
   req_op_t   : enum { STASH, WRITE };
   rsp_op_t   : enum { STASH_ACCEPT, STASH_DECLINE, WRITE_COMPLETE };
 
-  -- phase and the fields after it are checker state with no hardware
-  entry_rec : record
+  -- addr and the fields after it are checker state with no hardware
+  track_rec : record
     state         : state_t;
     node          : node_t;
     addr          : addr_t;
-    version       : version_t;
     ecc           : ecc_t;
     phase         : 0..1;
     delivered     : 0..1;
@@ -53,12 +54,19 @@ type
     before_record : boolean;
   end;
 
+  -- buffer copy of the line last written into an entry
+  copy_rec : record
+    addr    : addr_t;
+    version : version_t;
+    ecc     : ecc_t;
+  end;
+
   request_t : record
     valid   : boolean;
     op      : req_op_t;
     target  : node_t;
     entry   : entry_t;
-    gen     : 0..1;
+    gen     : gen_t;
     addr    : addr_t;
     version : version_t;
     poison  : boolean;
@@ -72,7 +80,7 @@ type
     op     : rsp_op_t;
     source : node_t;
     entry  : entry_t;
-    gen    : 0..1;
+    gen    : gen_t;
     inst   : instance_t;
     phase  : 0..1;
     stale  : boolean;
@@ -85,9 +93,11 @@ type
 
 var
   -- block
-  entries       : array [entry_t] of entry_rec;
-  gen           : array [entry_t] of 0..1;
+  tracks        : array [entry_t] of array [gen_t] of track_rec;
+  buffer        : array [entry_t] of copy_rec;
+  gen           : array [entry_t] of gen_t;
   accepted      : count_t;
+  released      : count_t;
   retired       : count_t;
   stash_count   : 0..STASH_LIMIT;
   core_node     : core_t;
@@ -104,7 +114,7 @@ var
 
   -- checker
   current       : array [addr_t] of boolean;
-  inst          : array [entry_t] of instance_t;
+  inst          : array [entry_t] of array [gen_t] of instance_t;
   last_version  : array [addr_t] of version_t;
   excused       : array [addr_t] of boolean;
   busy          : array [addr_t] of boolean;
@@ -115,18 +125,55 @@ var
 -- Helpers
 -- ---------------------------------------------------------------------------
 
+function distance(later : count_t; earlier : count_t) : used_t;
+begin
+  return (later + COUNT_MOD - earlier) % COUNT_MOD;
+end;
+
+-- lines not yet retired
 function used() : used_t;
 begin
-  return (accepted + COUNT_MOD - retired) % COUNT_MOD;
+  return distance(accepted, retired);
 end;
 
-function waiting(e : entry_t) : boolean;
+-- Line n after reset takes entry n mod ENTRIES and flips its generation
+-- bit, so the first line uses generation 1.
+function line_entry(n : count_t) : entry_t;
 begin
-  return entries[e].state = STASH_WAIT | entries[e].state = WRITE_WAIT
-       | entries[e].state = RETRY_WAIT;
+  return n % ENTRIES;
 end;
 
-function in_flight(e : entry_t; g : 0..1) : boolean;
+function line_gen(n : count_t) : gen_t;
+begin
+  return 1 - (n / ENTRIES) % 2;
+end;
+
+-- place of track {g, e} in the order of lines, modulo TRACKS
+function track_place(e : entry_t; g : gen_t) : 0..TRACKS-1;
+begin
+  return e + ENTRIES * (1 - g);
+end;
+
+function waiting(e : entry_t; g : gen_t) : boolean;
+begin
+  return tracks[e][g].state = STASH_WAIT | tracks[e][g].state = WRITE_WAIT
+       | tracks[e][g].state = RETRY_WAIT;
+end;
+
+-- A line holds its entry until a stash accept or its retry. A first write
+-- gives it up with the request.
+function holds_entry(e : entry_t; g : gen_t) : boolean;
+begin
+  return tracks[e][g].state = STASH_WAIT | tracks[e][g].state = DECLINED;
+end;
+
+-- checker: the line can still be declined or retried from its copy
+function may_read(e : entry_t; g : gen_t) : boolean;
+begin
+  return tracks[e][g].state = STASH_WAIT | tracks[e][g].state = DECLINED;
+end;
+
+function in_flight(e : entry_t; g : gen_t) : boolean;
 begin
   return exists s : req_slot_t do
            req_net[s].valid & req_net[s].entry = e & req_net[s].gen = g
@@ -170,17 +217,29 @@ var n : used_t;
 begin
   n := 0;
   for e : entry_t do
-    if entries[e].state = STASH_WAIT then
-      n := n + 1;
-    endif;
+    for g : gen_t do
+      if tracks[e][g].state = STASH_WAIT then
+        n := n + 1;
+      endif;
+    endfor;
   endfor;
   return n;
 end;
 
-procedure clear_entry(e : entry_t);
+procedure clear_track(e : entry_t; g : gen_t);
 begin
-  undefine entries[e];
-  entries[e].state := FREE;
+  undefine tracks[e][g];
+  tracks[e][g].state := FREE;
+end;
+
+-- A finished line keeps only what its retire and record checks need
+procedure finish(e : entry_t; g : gen_t);
+begin
+  tracks[e][g].state := FINISHED;
+  undefine tracks[e][g].node;
+  undefine tracks[e][g].addr;
+  undefine tracks[e][g].ecc;
+  undefine tracks[e][g].phase;
 end;
 
 -- request channel send, one link credit per flit
@@ -198,7 +257,8 @@ begin
   endif;
 end;
 
-procedure send_request(op : req_op_t; e : entry_t; poison : boolean);
+procedure send_request(op : req_op_t; e : entry_t; g : gen_t;
+                       addr : addr_t; version : version_t; poison : boolean);
 var placed : boolean;
 begin
   send_flit();
@@ -207,14 +267,14 @@ begin
     if !placed & !req_net[s].valid then
       req_net[s].valid   := true;
       req_net[s].op      := op;
-      req_net[s].target  := entries[e].node;
+      req_net[s].target  := tracks[e][g].node;
       req_net[s].entry   := e;
-      req_net[s].gen     := gen[e];
-      req_net[s].addr    := entries[e].addr;
-      req_net[s].version := entries[e].version;
+      req_net[s].gen     := g;
+      req_net[s].addr    := addr;
+      req_net[s].version := version;
       req_net[s].poison  := poison;
-      req_net[s].inst    := inst[e];
-      req_net[s].phase   := entries[e].phase;
+      req_net[s].inst    := inst[e][g];
+      req_net[s].phase   := tracks[e][g].phase;
       req_net[s].stale   := false;
       placed := true;
     endif;
@@ -246,19 +306,24 @@ end;
 -- a line reaches a core or the home slice
 procedure note_delivery(m : request_t);
 var e : entry_t;
+    g : gen_t;
 begin
   if !m.stale then
     e := m.entry;
-    assert inst[e] = m.inst & entries[e].state != FREE
-      "line delivered after its entry was freed";
-    assert entries[e].delivered = 0 "line delivered twice";
-    entries[e].delivered := 1;
+    g := m.gen;
+    assert inst[e][g] = m.inst & tracks[e][g].state != FREE
+      "line delivered after its track was freed";
+    assert tracks[e][g].delivered = 0 "line delivered twice";
+    tracks[e][g].delivered := 1;
   endif;
 end;
 
--- response checks and tracker update
+-- The transaction field {g, e} names track g of entry e, which holds the
+-- line last assigned to e or the line before it. Only the track's own
+-- state and node decide; the generation alone drops nothing.
 procedure take_response(r : response_t);
 var e : entry_t;
+    g : gen_t;
     expected : boolean;
     answers : boolean;
 begin
@@ -267,23 +332,21 @@ begin
   endif;
 
   e := r.entry;
-  answers := waiting(e) & r.inst = inst[e] & r.phase = entries[e].phase
+  g := r.gen;
+  answers := waiting(e, g) & r.inst = inst[e][g] & r.phase = tracks[e][g].phase
            & !r.stale & !r.forged;
 
-  -- generation, opcode, source
-  expected := r.gen = gen[e];
+  -- opcode, source
+  switch tracks[e][g].state
+    case STASH_WAIT:
+      expected := r.op = STASH_ACCEPT | r.op = STASH_DECLINE;
+    case WRITE_WAIT, RETRY_WAIT:
+      expected := r.op = WRITE_COMPLETE;
+    else
+      expected := false;
+  endswitch;
   if expected then
-    switch entries[e].state
-      case STASH_WAIT:
-        expected := r.op = STASH_ACCEPT | r.op = STASH_DECLINE;
-      case WRITE_WAIT, RETRY_WAIT:
-        expected := r.op = WRITE_COMPLETE;
-      else
-        expected := false;
-    endswitch;
-  endif;
-  if expected then
-    expected := r.source = entries[e].node;
+    expected := r.source = tracks[e][g].node;
   endif;
 
   if !expected then
@@ -296,16 +359,15 @@ begin
     case STASH_ACCEPT:
       assert stash_count > 0 "stash credit returned twice";
       stash_count := stash_count - 1;
-      entries[e].state := FINISHED;
-      undefine entries[e].node;
+      finish(e, g);
+      undefine buffer[e];
     case STASH_DECLINE:
       assert stash_count > 0 "stash credit returned twice";
       stash_count := stash_count - 1;
-      entries[e].state := DECLINED;
-      undefine entries[e].node;
+      tracks[e][g].state := DECLINED;
+      undefine tracks[e][g].node;
     case WRITE_COMPLETE:
-      entries[e].state := FINISHED;
-      undefine entries[e].node;
+      finish(e, g);
   endswitch;
 end;
 
@@ -316,11 +378,15 @@ end;
 startstate
 begin
   for e : entry_t do
-    clear_entry(e);
-    gen[e]  := 0;
-    inst[e] := 0;
+    for g : gen_t do
+      clear_track(e, g);
+      inst[e][g] := 0;
+    endfor;
+    undefine buffer[e];
+    gen[e] := 0;
   endfor;
   accepted      := 0;
+  released      := 0;
   retired       := 0;
   stash_count   := 0;
   core_node     := CORE_A;
@@ -356,30 +422,37 @@ end;
 
 -- The DMA writes an address again only after the record covering the
 -- earlier write has left. The mesh delivers every response before its
--- entry is reused twice, which is the in_flight term of the guard.
+-- track is reused, which is the in_flight term of the guard.
 ruleset a : addr_t do
   rule "line accepted"
-    !quiet & !busy[a] & used() < ENTRIES & req_credits > 0
-    & !in_flight(accepted % ENTRIES, 1 - gen[accepted % ENTRIES])
+    !quiet & !busy[a] & req_credits > 0
+    & distance(accepted, released) < ENTRIES & used() < TRACKS
+    & !in_flight(line_entry(accepted), line_gen(accepted))
   ==>
   var e : entry_t;
+      g : gen_t;
   begin
-    e := accepted % ENTRIES;
-    assert entries[e].state = FREE "entry assigned while in use";
+    e := line_entry(accepted);
+    g := line_gen(accepted);
+    assert tracks[e][g].state = FREE "track assigned while in use";
+    assert !may_read(e, 1 - g)
+      "buffer copy overwritten while its line may still read it";
 
-    -- entry assignment
-    gen[e]  := 1 - gen[e];
-    inst[e] := (inst[e] + 1) % 4;
-    entries[e].addr          := a;
-    entries[e].version       := (last_version[a] + 1) % VERSIONS;
-    entries[e].ecc           := inject;
-    entries[e].phase         := 0;
-    entries[e].delivered     := 0;
-    entries[e].lost          := false;
-    entries[e].before_record := false;
+    -- entry and track assignment
+    gen[e]     := g;
+    inst[e][g] := (inst[e][g] + 1) % 4;
+    tracks[e][g].addr          := a;
+    tracks[e][g].ecc           := inject;
+    tracks[e][g].phase         := 0;
+    tracks[e][g].delivered     := 0;
+    tracks[e][g].lost          := false;
+    tracks[e][g].before_record := false;
+    buffer[e].addr    := a;
+    buffer[e].version := (last_version[a] + 1) % VERSIONS;
+    buffer[e].ecc     := inject;
     inject := CLEAN;
 
-    last_version[a] := entries[e].version;
+    last_version[a] := buffer[e].version;
     current[a]      := false;
     excused[a]      := false;
     busy[a]         := true;
@@ -387,13 +460,16 @@ ruleset a : addr_t do
     -- steering
     if stash_count < STASH_LIMIT then
       stash_count := stash_count + 1;
-      entries[e].state := STASH_WAIT;
-      entries[e].node  := core_node;
-      send_request(STASH, e, false);
+      tracks[e][g].state := STASH_WAIT;
+      tracks[e][g].node  := core_node;
+      send_request(STASH, e, g, a, buffer[e].version, false);
     else
-      entries[e].state := WRITE_WAIT;
-      entries[e].node  := HOME;
-      send_request(WRITE, e, false);
+      tracks[e][g].state := WRITE_WAIT;
+      tracks[e][g].node  := HOME;
+      send_request(WRITE, e, g, a, buffer[e].version, false);
+      undefine tracks[e][g].addr;
+      undefine tracks[e][g].ecc;
+      undefine buffer[e];
     endif;
 
     accepted := (accepted + 1) % COUNT_MOD;
@@ -407,9 +483,11 @@ begin
   record_valid := true;
   record_wait  := used();
   for e : entry_t do
-    if entries[e].state != FREE then
-      entries[e].before_record := true;
-    endif;
+    for g : gen_t do
+      if tracks[e][g].state != FREE then
+        tracks[e][g].before_record := true;
+      endif;
+    endfor;
   endfor;
   for a : addr_t do
     covered[a] := busy[a];
@@ -438,44 +516,68 @@ endruleset;
 -- Block
 -- ---------------------------------------------------------------------------
 
+-- The search sees declined entries, and the retry takes the generation of
+-- the line last assigned to the entry, as the retry unit does.
 rule "retry sent"
   !quiet & req_credits > 0
-  & exists e : entry_t do entries[e].state = DECLINED endexists
+  & exists e : entry_t do
+      exists g : gen_t do tracks[e][g].state = DECLINED endexists
+    endexists
 ==>
 var e : entry_t;
+    g : gen_t;
     found : boolean;
 begin
-  -- oldest declined entry from the retire head
+  -- oldest declined entry from the release head
   found := false;
   for k := 0 to ENTRIES - 1 do
-    if !found & entries[(retired + k) % ENTRIES].state = DECLINED then
-      e := (retired + k) % ENTRIES;
+    if !found & (tracks[(released + k) % ENTRIES][0].state = DECLINED
+                 | tracks[(released + k) % ENTRIES][1].state = DECLINED) then
+      e := (released + k) % ENTRIES;
       found := true;
     endif;
   endfor;
+  g := gen[e];
+  assert tracks[e][g].state = DECLINED "retry for a line that is not declined";
 
-  if entries[e].ecc = META_BAD then
-    -- no write, entry finished and reported
-    entries[e].state := FINISHED;
-    entries[e].lost  := true;
-    excused[entries[e].addr] := true;
+  -- data and metadata from the buffer copy
+  if buffer[e].ecc = META_BAD then
+    excused[tracks[e][g].addr] := true;
+    tracks[e][g].lost := true;
+    finish(e, g);
   else
-    entries[e].state := RETRY_WAIT;
-    entries[e].node  := HOME;
-    entries[e].phase := 1;
-    send_request(WRITE, e, entries[e].ecc = DATA_BAD);
+    tracks[e][g].state := RETRY_WAIT;
+    tracks[e][g].node  := HOME;
+    tracks[e][g].phase := 1;
+    send_request(WRITE, e, g, buffer[e].addr, buffer[e].version,
+                 buffer[e].ecc = DATA_BAD);
+    undefine tracks[e][g].addr;
   endif;
+  undefine buffer[e];
 end;
 
-rule "entry retired"
-  used() > 0 & entries[retired % ENTRIES].state = FINISHED
+rule "entry released"
+  distance(accepted, released) > 0
+  & !holds_entry(line_entry(released), line_gen(released))
+==>
+begin
+  released := (released + 1) % COUNT_MOD;
+end;
+
+-- A finished line holds no entry, so the retire head never passes the
+-- release head.
+rule "line retired"
+  distance(released, retired) > 0
+  & tracks[line_entry(retired)][line_gen(retired)].state = FINISHED
 ==>
 var e : entry_t;
+    g : gen_t;
 begin
-  e := retired % ENTRIES;
-  assert entries[e].delivered = 1 | entries[e].lost
+  e := line_entry(retired);
+  g := line_gen(retired);
+  assert tracks[e][g].delivered = 1 | tracks[e][g].lost
     "line retired before it was delivered";
-  clear_entry(e);
+  clear_track(e, g);
   retired := (retired + 1) % COUNT_MOD;
   if record_valid & record_wait > 0 then
     record_wait := record_wait - 1;
@@ -488,9 +590,11 @@ rule "completion record sent"
 begin
   -- order check
   for e : entry_t do
-    assert !(entries[e].state != FREE & entries[e].before_record
-             & entries[e].delivered = 0 & !entries[e].lost)
-      "completion record sent before an earlier line was delivered";
+    for g : gen_t do
+      assert !(tracks[e][g].state != FREE & tracks[e][g].before_record
+               & tracks[e][g].delivered = 0 & !tracks[e][g].lost)
+        "completion record sent before an earlier line was delivered";
+    endfor;
   endfor;
 
   send_flit();
@@ -498,9 +602,11 @@ begin
   record_valid  := false;
   undefine record_wait;
   for e : entry_t do
-    if entries[e].state != FREE then
-      entries[e].before_record := false;
-    endif;
+    for g : gen_t do
+      if tracks[e][g].state != FREE then
+        tracks[e][g].before_record := false;
+      endif;
+    endfor;
   endfor;
   for a : addr_t do
     if covered[a] then
@@ -510,18 +616,22 @@ begin
   endfor;
 end;
 
--- Every entry, count, record and credit is dropped. The mesh stop is reset
+-- Every track, count, record and credit is dropped. The mesh stop is reset
 -- with the block, and flits already past it are marked stale.
 rule "core reset"
   true
 ==>
 begin
   for e : entry_t do
-    clear_entry(e);
-    gen[e]  := 0;
-    inst[e] := 0;
+    for g : gen_t do
+      clear_track(e, g);
+      inst[e][g] := 0;
+    endfor;
+    undefine buffer[e];
+    gen[e] := 0;
   endfor;
   accepted     := 0;
+  released     := 0;
   retired      := 0;
   stash_count  := 0;
   req_credits  := 0;
@@ -607,7 +717,7 @@ ruleset s : req_slot_t do
     req_net[s].valid := false;
     assert m.target = HOME "write sent to a core";
     assert m.stale
-           | m.poison = (m.phase = 1 & entries[m.entry].ecc = DATA_BAD)
+           | m.poison = (m.phase = 1 & tracks[m.entry][m.gen].ecc = DATA_BAD)
       "poison differs from the injected error";
     return_credit(m);
 
@@ -665,9 +775,12 @@ invariant "stash credits match outstanding stashes"
 invariant "request credits conserved"
   !link_up | req_credits + fresh_requests() = REQ_CREDITS;
 
-invariant "free entries outside the used window"
+invariant "free tracks outside the unretired window"
   forall e : entry_t do
-    (entries[e].state = FREE) = (((e + ENTRIES - retired % ENTRIES) % ENTRIES) >= used())
+    forall g : gen_t do
+      (tracks[e][g].state = FREE)
+      = ((track_place(e, g) + TRACKS - retired % TRACKS) % TRACKS >= used())
+    endforall
   endforall;
 
 invariant "last data at its owner when quiescent"
