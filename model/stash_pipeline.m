@@ -7,15 +7,16 @@
 -- ---------------------------------------------------------------------------
 
 const
-  ENTRIES      : 3;     -- pending buffer entries
-  COUNT_MOD    : 6;     -- line counts and record tags, modulo 2 x ENTRIES
+  ENTRIES      : 2;     -- pending buffer entries
+  TRACKS       : 4;     -- two per entry, one per generation bit
+  COUNT_MOD    : 8;     -- line counts and record tags, modulo 2 x TRACKS
   SLOTS        : 2;     -- completion record slots
   REQ_CREDITS  : 2;     -- request link credits
   STASH_LIMIT  : 1;     -- stash credit limit of the one core
   RETURN_DEPTH : 2;     -- stash credit return, check edge to count update
   RETRY_LIMIT  : 3;     -- retries waiting are counted up to this
-  NO_RESPONSE  : ENTRIES;
-  STRAY        : ENTRIES + 1;   -- a decline that fails the check
+  NO_RESPONSE  : TRACKS;
+  STRAY        : TRACKS + 1;    -- a decline that fails the check
 
   -- pipeline stages, loaded at edges 0 to 5 of a line
   STAGE_I      : 0;
@@ -31,9 +32,10 @@ const
 
 type
   entry_t    : 0..ENTRIES-1;
-  response_t : 0..ENTRIES+1;
+  track_t    : 0..TRACKS-1;
+  response_t : 0..TRACKS+1;
   count_t    : 0..COUNT_MOD-1;
-  used_t     : 0..ENTRIES;
+  used_t     : 0..TRACKS;
   slot_t     : 0..SLOTS-1;
   stage_t    : 0..5;
   waiting_t  : 0..RETRY_LIMIT;
@@ -48,7 +50,7 @@ type
   -- age is checker state
   flit_t : record
     kind  : kind_t;
-    entry : entry_t;
+    track : track_t;
     slot  : slot_t;
     age   : 0..5;
   end;
@@ -76,14 +78,23 @@ var
   stash_count      : 0..STASH_LIMIT;
   returns          : array [0..RETURN_DEPTH-1] of boolean;
 
-  -- tracker and retire
-  state            : array [entry_t] of state_t;
+  -- tracker
+  state            : array [track_t] of state_t;
+  sent_valid       : array [0..1] of boolean;
+  sent_first       : array [0..1] of boolean;
+  sent_track       : array [0..1] of track_t;
+  sent_count       : count_t;
   decline_seen     : boolean;
   decline_entry    : entry_t;
+
+  -- retire
   retired          : count_t;
   retire_next      : count_t;
+  released         : count_t;
+  release_next     : count_t;
 
   -- retry
+  search_head      : entry_t;
   declined         : entries_t;
   booked_valid     : array [0..1] of boolean;
   booked_entry     : array [0..1] of entry_t;
@@ -109,7 +120,7 @@ var
   mesh_owed        : 0..REQ_CREDITS;
 
   -- checker
-  delivered        : array [entry_t] of boolean;
+  delivered        : array [track_t] of boolean;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -139,7 +150,7 @@ begin
   return n;
 end;
 
--- Oldest member counted from the retire head
+-- Oldest member counted from the head
 function oldest(set : entries_t; head : entry_t) : entry_t;
 var found : boolean;
     first : entry_t;
@@ -155,12 +166,44 @@ begin
   return first;
 end;
 
-function stashes_out() : 0..ENTRIES+RETURN_DEPTH;
-var n : 0..ENTRIES+RETURN_DEPTH;
+-- track of the line last assigned to an entry, as the retry unit takes it
+-- from the allocation pointer
+function last_track(e : entry_t; alloc : count_t) : track_t;
+var t : track_t;
+begin
+  undefine t;
+  for k := 1 to ENTRIES do
+    if (alloc + COUNT_MOD - k) % ENTRIES = e then
+      t := (alloc + COUNT_MOD - k) % TRACKS;
+    endif;
+  endfor;
+  return t;
+end;
+
+function other_track(t : track_t) : track_t;
+begin
+  return (t + ENTRIES) % TRACKS;
+end;
+
+-- A line holds its entry from its first request until a stash accept or
+-- the send of its retry.
+function holds(s : state_t) : boolean;
+begin
+  return s = STASH_WAIT | s = DECLINED | s = RETRYING;
+end;
+
+-- checker: the line can still be declined, or its retry has not read yet
+function may_read(s : state_t) : boolean;
+begin
+  return s = STASH_PIPE | s = STASH_WAIT | s = DECLINED;
+end;
+
+function stashes_out() : 0..TRACKS+RETURN_DEPTH;
+var n : 0..TRACKS+RETURN_DEPTH;
 begin
   n := 0;
-  for e : entry_t do
-    if state[e] = STASH_PIPE | state[e] = STASH_WAIT then
+  for t : track_t do
+    if state[t] = STASH_PIPE | state[t] = STASH_WAIT then
       n := n + 1;
     endif;
   endfor;
@@ -189,13 +232,14 @@ end;
 
 function quiescent() : boolean;
 begin
-  return forall e : entry_t do state[e] = FREE endforall
+  return forall t : track_t do state[t] = FREE endforall
        & forall s : stage_t do pipe[s].kind = EMPTY endforall
+       & !sent_valid[0] & !sent_valid[1]
        & forall r : slot_t do records[r].state = UNUSED endforall
        & forall d : 0..RETURN_DEPTH-1 do !returns[d] endforall
        & forall e : entry_t do !declined[e] endforall
        & candidate_count = 0 & !decline_seen & !read_valid & !capture_valid
-       & !book_next & retire_next = retired;
+       & !book_next & retire_next = retired & release_next = released;
 end;
 
 procedure empty_flit(var f : flit_t);
@@ -223,15 +267,28 @@ begin
     returns[d] := false;
   endfor;
 
-  for e : entry_t do
-    state[e]    := FREE;
-    declined[e] := false;
-    undefine delivered[e];
+  for t : track_t do
+    state[t] := FREE;
+    undefine delivered[t];
   endfor;
+  for k := 0 to 1 do
+    sent_valid[k] := false;
+    undefine sent_first[k];
+    undefine sent_track[k];
+  endfor;
+  sent_count   := 0;
   decline_seen := false;
   undefine decline_entry;
-  retired     := 0;
-  retire_next := 0;
+
+  retired      := 0;
+  retire_next  := 0;
+  released     := 0;
+  release_next := 0;
+
+  search_head := 0;
+  for e : entry_t do
+    declined[e] := false;
+  endfor;
 
   for k := 0 to 1 do
     booked_valid[k] := false;
@@ -267,11 +324,14 @@ end;
 -- applied at this edge.
 --
 -- The DMA offers a completion record only while no other record waits for
--- release, which keeps the search within the run limit.
+-- release, and a line only while no record waits and fewer than three
+-- lines are unretired. These bounds keep the search within the run limit.
 ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
         response : response_t; take : boolean do
   rule "clock edge"
     (!credit_pulse | mesh_owed > 0)
+    & (!line_valid | distance(accepted, retired) < TRACKS - 1)
+    & (!line_valid | forall r : slot_t do records[r].state != WAITING endforall)
     & (!cpl_valid | forall r : slot_t do records[r].state != WAITING endforall)
     & (response = NO_RESPONSE & take
        | response = STRAY & !take
@@ -280,8 +340,15 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
             | (state[response] = WRITE_WAIT | state[response] = RETRY_WAIT) & take))
   ==>
   var old_pipe          : array [stage_t] of flit_t;
-      old_state         : array [entry_t] of state_t;
+      old_state         : array [track_t] of state_t;
+      old_sent          : array [0..1] of boolean;
+      old_sent_track    : array [0..1] of track_t;
+      old_sent_first    : array [0..1] of boolean;
+      old_sent_count    : count_t;
+      old_allocated     : count_t;
       old_retired       : count_t;
+      old_released      : count_t;
+      old_search_head   : entry_t;
       old_credits       : 0..REQ_CREDITS;
       old_ready         : boolean;
       old_cpl_ready     : boolean;
@@ -309,6 +376,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       first_open        : count_t;
       found             : boolean;
       e                 : entry_t;
+      t                 : track_t;
+      retry_track       : track_t;
       stash             : boolean;
       work              : 0..RETRY_LIMIT+1;
       booking           : 0..RETRY_LIMIT+2;
@@ -322,13 +391,21 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       waiting           : entries_t;
       search            : entries_t;
       waiting_count     : used_t;
-      used_old          : used_t;
+      entries_old       : used_t;
+      tracks_old        : used_t;
       slots_used        : 0..SLOTS;
       reserve           : 0..1;
   begin
     old_pipe          := pipe;
     old_state         := state;
+    old_sent          := sent_valid;
+    old_sent_track    := sent_track;
+    old_sent_first    := sent_first;
+    old_sent_count    := sent_count;
+    old_allocated     := allocated;
     old_retired       := retired;
+    old_released      := released;
+    old_search_head   := search_head;
     old_credits       := credits;
     old_ready         := line_ready;
     old_cpl_ready     := cpl_ready;
@@ -344,7 +421,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     old_count         := candidate_count;
     old_read          := read_valid;
     old_capture       := capture_valid;
-    used_old          := distance(accepted, old_retired);
+    entries_old       := distance(accepted, old_released);
+    tracks_old        := distance(accepted, old_retired);
     undefine old_seen_entry;
     undefine old_candidate;
     undefine old_read_entry;
@@ -366,20 +444,35 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     if old_pipe[STAGE_T].kind != EMPTY then
       assert old_pipe[STAGE_T].age = 5 "request not sampled six edges after acceptance";
       mesh_owed := mesh_owed + 1;
-      switch old_pipe[STAGE_T].kind
-        case LINE:
-          e := old_pipe[STAGE_T].entry;
-          if state[e] = STASH_PIPE then
-            state[e] := STASH_WAIT;
-          else
-            assert state[e] = WRITE_PIPE "line sent for an entry not issued";
-            state[e] := WRITE_WAIT;
-          endif;
-        case RETRY:
-          e := old_pipe[STAGE_T].entry;
-          assert state[e] = RETRYING "retry sent for an entry not booked";
-          state[e] := RETRY_WAIT;
-      endswitch;
+    endif;
+
+    -- send written into its track two edges after the mesh samples it
+    undefine sent_first;
+    undefine sent_track;
+    sent_valid[1] := old_sent[0];
+    if old_sent[0] then
+      sent_first[1] := old_sent_first[0];
+      sent_track[1] := old_sent_track[0];
+    endif;
+    sent_valid[0] := old_pipe[STAGE_T].kind = LINE | old_pipe[STAGE_T].kind = RETRY;
+    if sent_valid[0] then
+      sent_first[0] := old_pipe[STAGE_T].kind = LINE;
+      sent_track[0] := old_pipe[STAGE_T].track;
+    endif;
+    if old_sent[1] then
+      t := old_sent_track[1];
+      if old_sent_first[1] then
+        if old_state[t] = STASH_PIPE then
+          state[t] := STASH_WAIT;
+        else
+          assert old_state[t] = WRITE_PIPE "line sent for a track not issued";
+          state[t] := WRITE_WAIT;
+        endif;
+        sent_count := (old_sent_count + 1) % COUNT_MOD;
+      else
+        assert old_state[t] = RETRYING "retry sent for a track not booked";
+        state[t] := RETRY_WAIT;
+      endif;
     endif;
 
     -- mesh link credit
@@ -396,24 +489,24 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     decline_seen    := false;
     undefine decline_entry;
     if response < NO_RESPONSE then
-      e := response;
-      switch old_state[e]
+      t := response;
+      switch old_state[t]
         case STASH_WAIT:
           returns[0] := true;
           if take then
-            assert !delivered[e] "line delivered twice";
-            delivered[e] := true;
-            state[e] := FINISHED;
+            assert !delivered[t] "line delivered twice";
+            delivered[t] := true;
+            state[t] := FINISHED;
           else
-            state[e] := DECLINED;
+            state[t] := DECLINED;
             decline_offered := true;
             decline_seen    := true;
-            decline_entry   := e;
+            decline_entry   := t % ENTRIES;
           endif;
         case WRITE_WAIT, RETRY_WAIT:
-          assert !delivered[e] "line delivered twice";
-          delivered[e] := true;
-          state[e] := FINISHED;
+          assert !delivered[t] "line delivered twice";
+          delivered[t] := true;
+          state[t] := FINISHED;
       endswitch;
     endif;
 
@@ -427,18 +520,26 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       "stash credit count above its limit";
     stash_count := old_stash + (stash ? 1 : 0) - (old_return ? 1 : 0);
 
-    -- retire, applying the find-first started one edge earlier
+    -- retire and release, applying the find-first started one edge earlier
     freed := distance(retire_next, old_retired);
-    for k := 0 to ENTRIES - 1 do
+    for k := 0 to TRACKS - 1 do
       if k < freed then
-        e := (old_retired + k) % ENTRIES;
-        assert old_state[e] = FINISHED "entry retired before it was finished";
-        assert delivered[e] "line retired before it was delivered";
-        state[e] := FREE;
-        undefine delivered[e];
+        t := (old_retired + k) % TRACKS;
+        assert old_state[t] = FINISHED "line retired before it was finished";
+        assert delivered[t] "line retired before it was delivered";
+        state[t] := FREE;
+        undefine delivered[t];
       endif;
     endfor;
     retired := retire_next;
+    for k := 0 to ENTRIES - 1 do
+      if k < distance(release_next, old_released) then
+        t := (old_released + k) % TRACKS;
+        assert !holds(old_state[t]) & !holds(old_state[other_track(t)])
+          "entry released while a line holds it";
+      endif;
+    endfor;
+    released := release_next;
     for r : slot_t do
       if records[r].state != UNUSED then
         if records[r].remaining > freed then
@@ -449,21 +550,33 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       endif;
     endfor;
 
-    -- retire find-first on the old table
+    -- find-first of both heads on the old table, up to the sent tail
     found := false;
-    first_open := allocated;
-    for k := 0 to ENTRIES - 1 do
-      if !found & k < distance(allocated, old_retired)
-         & old_state[(old_retired + k) % ENTRIES] != FINISHED then
+    first_open := old_sent_count;
+    for k := 0 to TRACKS - 1 do
+      if !found & k < distance(old_sent_count, old_retired)
+         & old_state[(old_retired + k) % TRACKS] != FINISHED then
         first_open := (old_retired + k) % COUNT_MOD;
         found := true;
       endif;
     endfor;
     retire_next := first_open;
 
+    found := false;
+    first_open := old_sent_count;
+    for k := 0 to ENTRIES - 1 do
+      t := (old_released + k) % TRACKS;
+      if !found & k < distance(old_sent_count, old_released)
+         & (holds(old_state[t]) | holds(old_state[other_track(t)])) then
+        first_open := (old_released + k) % COUNT_MOD;
+        found := true;
+      endif;
+    endfor;
+    release_next := first_open;
+
     -- tracker marks the retry in W
     if old_pipe[STAGE_W].kind = RETRY then
-      state[old_pipe[STAGE_W].entry] := RETRYING;
+      state[old_pipe[STAGE_W].track] := RETRYING;
     endif;
 
     -- work for the slot in I
@@ -481,14 +594,18 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     assign_retry  := assign_any & old_count != 0;
     assign_record := assign_any & old_count = 0;
 
+    -- the retry takes the track of the line last assigned to its entry
+    undefine retry_track;
     if assign_retry then
       e := old_candidate;
-      assert old_state[e] != RETRYING & old_state[e] != RETRY_WAIT
+      retry_track := last_track(e, old_allocated);
+      t := retry_track;
+      assert old_state[t] != RETRYING & old_state[t] != RETRY_WAIT
              & !exists s : stage_t do
-                  old_pipe[s].kind = RETRY & old_pipe[s].entry = e
+                  old_pipe[s].kind = RETRY & old_pipe[s].track % ENTRIES = e
                 endexists
         "entry booked for retry twice";
-      assert old_state[e] = DECLINED "retry slot for an entry not declined";
+      assert old_state[t] = DECLINED "retry slot for an entry not declined";
     endif;
     if assign_record then
       assert old_records[old_cpl_book].remaining = 0
@@ -527,7 +644,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     if line_accept then
       accepted := (accepted + 1) % COUNT_MOD;
     endif;
-    assert distance(accepted, retired) <= ENTRIES "line accepted without a free entry";
+    assert distance(accepted, released) <= ENTRIES "line accepted without a free entry";
+    assert distance(accepted, retired) <= TRACKS "line accepted without a free track";
 
     -- retry search over both outcomes of this edge's booking
     for x : entry_t do
@@ -542,14 +660,15 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     endif;
     candidate_count := (waiting_count > RETRY_LIMIT) ? RETRY_LIMIT : waiting_count;
     if candidate_count != 0 then
-      candidate_entry := oldest(search, old_retired % ENTRIES);
+      candidate_entry := oldest(search, old_search_head);
     else
       undefine candidate_entry;
     endif;
+    search_head := old_released % ENTRIES;
 
     -- copy of the declined bits, the last two bookings masked
     for x : entry_t do
-      declined[x] := old_state[x] = DECLINED
+      declined[x] := (old_state[x] = DECLINED | old_state[x + ENTRIES] = DECLINED)
                    & !(old_booked[0] & old_booked_entry[0] = x)
                    & !(old_booked[1] & old_booked_entry[1] = x);
     endfor;
@@ -565,8 +684,16 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
 
     -- buffer read two edges after the booking, capture one edge later
     if old_booked[1] then
-      assert old_pipe[STAGE_W].kind = RETRY & old_pipe[STAGE_W].entry = old_booked_entry[1]
+      assert old_pipe[STAGE_W].kind = RETRY
+             & old_pipe[STAGE_W].track % ENTRIES = old_booked_entry[1]
         "retry read in a cycle that writes the buffer";
+    endif;
+
+    -- buffer write of the line in W
+    if old_pipe[STAGE_W].kind = LINE then
+      t := old_pipe[STAGE_W].track;
+      assert !may_read(old_state[other_track(t)])
+        "buffer copy overwritten while its line may still read it";
     endif;
     read_valid    := old_booked[1];
     capture_valid := old_read;
@@ -580,7 +707,6 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     endif;
 
     -- pipeline shift
-    e := allocated % ENTRIES;
     pipe[STAGE_T] := old_pipe[STAGE_X2];
     switch old_pipe[STAGE_X2].kind
       case EMPTY:
@@ -588,7 +714,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       case LINE, COMPLETION:
         assert !old_capture "two senders in one slot";
       case RETRY:
-        assert old_capture & old_capture_entry = old_pipe[STAGE_X2].entry
+        assert old_capture & old_capture_entry = old_pipe[STAGE_X2].track % ENTRIES
           "retry slot without its data";
     endswitch;
     for s := STAGE_X2 to STAGE_W by -1 do
@@ -606,11 +732,11 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       pipe[STAGE_S] := old_pipe[STAGE_I];
     elsif assign_retry then
       pipe[STAGE_S].kind  := RETRY;
-      pipe[STAGE_S].entry := old_candidate;
+      pipe[STAGE_S].track := retry_track;
       undefine pipe[STAGE_S].slot;
     elsif assign_record then
       pipe[STAGE_S].kind := COMPLETION;
-      undefine pipe[STAGE_S].entry;
+      undefine pipe[STAGE_S].track;
       pipe[STAGE_S].slot := old_cpl_book;
       records[old_cpl_book].state := BOOKED;
       cpl_book := (old_cpl_book + 1) % SLOTS;
@@ -621,13 +747,14 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       pipe[STAGE_S].age := 1;
     endif;
 
-    -- entry allocation as the line leaves S
+    -- entry and track assignment as the line leaves S
     if old_pipe[STAGE_S].kind = LINE then
-      assert old_state[e] = FREE "entry assigned while in use";
-      state[e] := stash ? STASH_PIPE : WRITE_PIPE;
-      delivered[e] := false;
-      pipe[STAGE_W].entry := e;
-      allocated := (allocated + 1) % COUNT_MOD;
+      t := old_allocated % TRACKS;
+      assert old_state[t] = FREE "track assigned while in use";
+      state[t] := stash ? STASH_PIPE : WRITE_PIPE;
+      delivered[t] := false;
+      pipe[STAGE_W].track := t;
+      allocated := (old_allocated + 1) % COUNT_MOD;
     endif;
 
     -- record read as its bubble leaves S
@@ -640,12 +767,12 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     -- stage I
     if line_accept then
       pipe[STAGE_I].kind := LINE;
-      undefine pipe[STAGE_I].entry;
+      undefine pipe[STAGE_I].track;
       undefine pipe[STAGE_I].slot;
       pipe[STAGE_I].age := 0;
     elsif old_book then
       pipe[STAGE_I].kind := BUBBLE;
-      undefine pipe[STAGE_I].entry;
+      undefine pipe[STAGE_I].track;
       undefine pipe[STAGE_I].slot;
       pipe[STAGE_I].age := 0;
     else
@@ -666,7 +793,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     -- ready for the next edge, assuming a handshake at this one
     reserve := old_ready ? 1 : 0;
     line_ready := !book
-                & used_old + reserve + 1 <= ENTRIES
+                & entries_old + reserve + 1 <= ENTRIES
+                & tracks_old + reserve + 1 <= TRACKS
                 & base >= reserve + 1;
     slots_used := 0;
     for r : slot_t do
@@ -688,10 +816,10 @@ invariant "stash credits match outstanding stashes"
 invariant "link credits conserved"
   credits_held() = REQ_CREDITS;
 
-invariant "entries in use match the counts"
-  forall e : entry_t do
-    (state[e] = FREE)
-    = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= distance(allocated, retired))
+invariant "tracks in use match the counts"
+  forall t : track_t do
+    (state[t] = FREE)
+    = ((t + TRACKS - retired % TRACKS) % TRACKS >= distance(allocated, retired))
   endforall;
 
 liveness "quiescence reachable"
