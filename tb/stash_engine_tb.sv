@@ -136,20 +136,23 @@ module stash_engine_tb;
   longint window_start;
   int     window_lines;
   int     window_gaps;
-  int     in_flight_max;
+  int     entries_held_max;
   int     same_edge_records;
 
-  // admission with the buffer full
+  // admission with every entry held
   bit     full_check_on;
   longint full_response_edge;
   longint full_withheld [$];
   longint full_withheld_response [$];
+  bit     full_withheld_held [$];
   longint credit_history [16];
   longint flit_history [16];
+  longint credit_offset;
   int     full_retirements;
   int     full_on_time;
   int     full_bubbles;
   int     full_no_credit;
+  int     full_still_held;
 
   // ===========================================================================
   // Clocks
@@ -245,9 +248,11 @@ module stash_engine_tb;
 
   function automatic void sample_mesh();
     stash_entry entry;
-    int         in_flight;
+    int         entries_held;
     int         retired;
 
+    entries_held = model.entries_held();
+    retired      = model.retired;
     if (!mesh.in_reset) begin
       if (mesh_req_valid) begin
         entry = model.request(edge_count, mesh_req_flit);
@@ -259,20 +264,18 @@ module stash_engine_tb;
       if (mesh_rsp_crd)
         mesh.rsp_credit(edge_count);
     end
-    if (mesh_rsp_valid) begin
-      in_flight = model.lines.size() - model.retired;
-      retired   = model.retired;
+    if (mesh_rsp_valid)
       void'(model.response(edge_count, mesh_rsp_flit));
-      if (full_check_on && in_flight == ENTRIES && model.retired > retired) begin
-        full_response_edge = edge_count;
-        full_retirements++;
-      end
+
+    // an entry retired with every entry held, at a response or a retry
+    if (full_check_on && !model.in_reset && entries_held == ENTRIES &&
+        model.entries_held() < ENTRIES) begin
+      full_response_edge = edge_count;
+      full_retirements++;
     end
   endfunction
 
   function automatic void sample_dma();
-    int in_flight;
-
     if (window_open && !dma_line_valid)
       window_gaps++;
 
@@ -286,9 +289,8 @@ module stash_engine_tb;
         if (line_current.kind() == KIND_DATA) begin
           if (window_open)
             window_lines++;
-          in_flight = model.lines.size() - model.retired;
-          if (in_flight > in_flight_max)
-            in_flight_max = in_flight;
+          if (model.entries_held() > entries_held_max)
+            entries_held_max = model.entries_held();
         end
       end
     end
@@ -347,25 +349,29 @@ module stash_engine_tb;
       bench_error("no line accepted 12 cycles after the quiet time, with a line offered");
   endfunction
 
-  // A response that finishes the oldest line with every entry in flight frees
-  // its entry for the line offered RESPONSE_TO_ACCEPT edges later. Until a
-  // line is accepted, each edge that withholds an offered line must carry a
-  // bubble, which the mesh samples STASH_LATENCY edges on, or find no link
-  // credit.
-  localparam int RESPONSE_TO_ACCEPT = 6;
-  localparam int CREDIT_TO_ACCEPT   = 4;
+  // An entry retired with every entry held lets in the line offered
+  // FREE_TO_ACCEPT edges after the response or retry that finished it. Until
+  // a line is accepted, each edge that withholds an offered line must carry a
+  // bubble, which the mesh samples STASH_LATENCY edges on, find no link
+  // credit, or find every entry still held as admission sees them.
+  localparam int CREDIT_TO_ACCEPT = 4;
 
   function automatic void check_full_admission();
     longint offered_edge;
     longint response_edge;
     longint credits;
+    bit     still_held;
 
+    // the block counts link credits from zero after a core reset
     credit_history[edge_count % 16] = mesh.credit_pulses;
     flit_history[edge_count % 16]   = mesh.flits;
+    if (core_in_reset)
+      credit_offset = mesh.credit_pulses - mesh.flits;
     if (core_in_reset || model.in_reset) begin
       full_response_edge = -1;
       full_withheld.delete();
       full_withheld_response.delete();
+      full_withheld_held.delete();
       return;
     end
 
@@ -373,29 +379,34 @@ module stash_engine_tb;
     if (full_withheld.size() > 0 && full_withheld[0] + STASH_LATENCY == edge_count) begin
       offered_edge  = full_withheld.pop_front();
       response_edge = full_withheld_response.pop_front();
+      still_held    = full_withheld_held.pop_front();
       credits       = credit_history[(offered_edge - CREDIT_TO_ACCEPT) % 16] -
-                      flit_history[(edge_count - 1) % 16];
+                      flit_history[(edge_count - 1) % 16] - credit_offset;
       if (mesh_req_valid)
         full_bubbles++;
       else if (credits <= 0)
         full_no_credit++;
+      else if (still_held)
+        full_still_held++;
       else
-        bench_error($sformatf("buffer full: line offered %0d edges after the response at edge %0d that freed an entry, withheld with no bubble and %0d link credits",
+        bench_error($sformatf("buffer full: line offered %0d edges after the edge %0d that retired an entry, withheld with no bubble, %0d link credits and a free entry",
                               offered_edge - response_edge, response_edge, credits));
     end
 
     if (full_response_edge < 0)
       return;
     if (line_taken) begin
-      if (edge_count < full_response_edge + RESPONSE_TO_ACCEPT)
-        bench_error($sformatf("buffer full: line accepted %0d edges after the response at edge %0d that freed an entry",
+      if (edge_count < full_response_edge + FREE_TO_ACCEPT)
+        bench_error($sformatf("buffer full: line accepted %0d edges after the edge %0d that retired an entry",
                               edge_count - full_response_edge, full_response_edge));
-      else if (edge_count == full_response_edge + RESPONSE_TO_ACCEPT)
+      else if (edge_count == full_response_edge + FREE_TO_ACCEPT)
         full_on_time++;
       full_response_edge = -1;
-    end else if (dma_line_valid && edge_count >= full_response_edge + RESPONSE_TO_ACCEPT) begin
+    end else if (dma_line_valid && edge_count >= full_response_edge + FREE_TO_ACCEPT) begin
       full_withheld.push_back(edge_count);
       full_withheld_response.push_back(full_response_edge);
+      full_withheld_held.push_back(
+          model.lines.size() - model.retired_by(edge_count - FREE_TO_ACCEPT) >= ENTRIES);
     end
   endfunction
 
@@ -908,15 +919,15 @@ module stash_engine_tb;
   endtask
 
   task automatic test_workload();
-    string names   [$] = '{"spread", "in pairs", "in runs of 16"};
-    int    runs    [$] = '{1, 2, 16};
-    int    periods [$] = '{20, 40, 320};
+    string names   [$] = '{"spread", "in pairs", "in runs of 8", "in runs of 16"};
+    int    runs    [$] = '{1, 2, 8, 16};
+    int    periods [$] = '{20, 40, 160, 320};
     int    run_length;
     int    run_period;
     real   throughput;
     real   worst;
 
-    // one pattern from the command line in place of the three
+    // one pattern from the command line in place of the four
     if ($value$plusargs("decline_run=%d", run_length) && $value$plusargs("decline_period=%d", run_period)) begin
       names   = '{$sformatf("in runs of %0d per %0d", run_length, run_period)};
       runs    = '{run_length};
@@ -997,15 +1008,15 @@ module stash_engine_tb;
     wait_idle("long round trip");
 
     throughput = window_lines * 512.0 / (window_edges * period_ns);
-    $display("NOTE  long round trip: %0.1f Gb/s, at most %0d lines in flight", throughput,
-             in_flight_max);
-    if (in_flight_max < ENTRIES - 16)
-      bench_error($sformatf("pending buffer never filled: at most %0d lines in flight",
-                            in_flight_max));
+    $display("NOTE  long round trip: %0.1f Gb/s, at most %0d entries held and %0d retries in the table",
+             throughput, entries_held_max, model.places_max);
+    if (entries_held_max < ENTRIES - 16)
+      bench_error($sformatf("pending buffer never filled: at most %0d entries held",
+                            entries_held_max));
     if (throughput >= 400.0)
       bench_error("admission did not fall back with a 300 cycle round trip");
     if (full_retirements == 0)
-      bench_error("no line retired with every entry in flight");
+      bench_error("no entry retired with every entry held");
   endtask
 
   // ===========================================================================
@@ -1088,6 +1099,8 @@ module stash_engine_tb;
   // Test 4: heavy declines with the buffer full
   // ===========================================================================
 
+  // With half the stashes declined the retry table is full most of the time,
+  // so most retries wait in their entries and the buffer fills.
   task automatic test_declines();
     mesh.round_trip_min  = 120;
     mesh.round_trip_max  = 260;
@@ -1108,13 +1121,16 @@ module stash_engine_tb;
     cycles(4500);
     traffic_on = 0;
     wait_idle("declines");
-    $display("NOTE  %0d declines, %0d retries, at most %0d lines in flight", model.total_declines,
-             model.total_retries, in_flight_max);
-    if (in_flight_max < ENTRIES - 16)
-      bench_error($sformatf("pending buffer never filled: at most %0d lines in flight",
-                            in_flight_max));
+    $display("NOTE  %0d declines, %0d retries, %0d placed, %0d with the table full, %0d older than the last placed, at most %0d entries held",
+             model.total_declines, model.total_retries, model.total_placed,
+             model.total_table_full, model.total_table_older, entries_held_max);
+    if (entries_held_max < ENTRIES - 16)
+      bench_error($sformatf("pending buffer never filled: at most %0d entries held",
+                            entries_held_max));
     if (full_retirements == 0)
-      bench_error("no line retired with every entry in flight");
+      bench_error("no entry retired with every entry held");
+    if (model.total_placed == 0 || model.total_table_full == 0 || model.total_table_older == 0)
+      bench_error("the retries did not both take places and find the table full or behind");
   endtask
 
   // ===========================================================================
@@ -1149,10 +1165,10 @@ module stash_engine_tb;
     void'(push_record());
     for (int message = 0; message < 90; message++)
       void'(push_message(random.range(0, 39), random.range(0, 2)));
-    while (model.records_waiting() < CPL_SLOTS && model.lines.size() - model.retired < ENTRIES)
+    while (model.records_waiting() < CPL_SLOTS && model.entries_held() < ENTRIES)
       cycles(1);
     cycles(100);
-    if (model.records_waiting() < CPL_SLOTS && model.lines.size() - model.retired < ENTRIES)
+    if (model.records_waiting() < CPL_SLOTS && model.entries_held() < ENTRIES)
       bench_error("neither the record store nor the buffer filled");
     holder.hold = 0;
     wait_idle("completions, waiting");
@@ -1167,11 +1183,21 @@ module stash_engine_tb;
 
   // The retire head waits at entry 255 while the first unfinished entry lies
   // behind the wrap, at a new entry in each lap, so that the wrapped search
-  // finds every entry from 0 to 254 once. The record behind the line just
-  // before that entry takes the bubble of the edge at which a line could
-  // first take a freed entry, so the mesh samples it RECORD_AFTER_HEAD edges
-  // after the head line's response.
-  localparam int RECORD_AFTER_HEAD = RESPONSE_TO_ACCEPT + STASH_LATENCY;
+  // finds every entry from 0 to 254 once. Every line is a plain write, which
+  // holds its entry until its write complete. The record behind the line
+  // just before the first unfinished entry takes the bubble of the edge at
+  // which a line could first take the freed entry, so the mesh samples it
+  // RECORD_AFTER_HEAD edges after the head line's response.
+  localparam int RECORD_AFTER_HEAD = FREE_TO_ACCEPT + STASH_LATENCY;
+
+  // A record held only by a retry in the table leaves RECORD_AFTER_WRITE
+  // edges after the retry's write complete, one edge sooner than behind a
+  // retirement, because the oldest waiting line reaches cpl_queue one edge
+  // ahead of the retire count.
+  localparam int RECORD_AFTER_WRITE = RECORD_AFTER_HEAD - 1;
+
+  // edges from a decline sampled to its retry sampled, with nothing booked ahead
+  localparam int RETRY_AFTER_DECLINE = 9;
 
   task automatic retire_behind_wrap();
     stash_line   holder;
@@ -2005,6 +2031,14 @@ module stash_engine_tb;
     case_retry_at_head();
     case_retry_behind_wrap();
     case_fast_responses();
+
+    // retry table
+    case_placed_retry();
+    case_placed_retry_frees_entry();
+    case_table_full();
+    case_retry_behind_placed();
+    case_place_reuse_edges();
+    case_oldest_retry_sweep();
   endtask
 
   // ===========================================================================
@@ -2111,9 +2145,9 @@ module stash_engine_tb;
       else if (mesh.memory[first.hdr[49:0]] != code_line(first.data))
         bench_error($sformatf("%s: home node does not hold the retried line", name));
     end
-    if (record.release_edge <= first.entry.finish_edge)
-      bench_error($sformatf("%s: record left at edge %0d, line finished at edge %0d", name,
-                            record.release_edge, first.entry.finish_edge));
+    if (record.release_edge <= first.entry.done_edge())
+      bench_error($sformatf("%s: record left at edge %0d, line done at edge %0d", name,
+                            record.release_edge, first.entry.done_edge()));
   endtask
 
   // case 2: responses to requests from before a core reset arrive in the
@@ -2258,9 +2292,8 @@ module stash_engine_tb;
   // ===========================================================================
 
   // A declined line at the retire head in every entry, each with a record
-  // behind it. The round trip is longer than the record's own path, so a
-  // record released while the retry is being booked leaves before the
-  // retry's write completes.
+  // behind it. Each retry takes the next place of the table, so the ring
+  // turns sixteen times, and the record must wait for the write complete.
   task automatic case_retry_at_head();
     string       name;
     stash_line   line;
@@ -2284,14 +2317,14 @@ module stash_engine_tb;
       line   = push_line(0, 1);
       record = push_record();
       wait_idle(name);
-      if (line.entry == null || line.entry.index != index || line.entry.retry_edge < 0)
+      if (line.entry == null || line.entry.index != index || line.entry.retry_edge < 0 ||
+          !line.entry.placed)
         missed++;
-      else if (record.release_edge <= line.entry.finish_edge)
-        bench_error($sformatf("%s: record left at edge %0d, entry %0d finished at edge %0d", name,
-                              record.release_edge, index, line.entry.finish_edge));
+      else
+        check_record_after_write($sformatf("%s, entry %0d", name, index), record, line);
     end
     if (missed != 0 || model.total_retries != retries + ENTRIES)
-      bench_error($sformatf("%s: %0d of %0d entries were not declined and retried in order", name,
+      bench_error($sformatf("%s: %0d of %0d entries were not declined and retried into the table in order", name,
                             missed, ENTRIES));
   endtask
 
@@ -2366,13 +2399,435 @@ module stash_engine_tb;
       entry = model.lines[i];
       if (entry.decline_edge == entry.first_edge + 1 ||
           (entry.retry_edge < 0 && entry.finish_edge == entry.first_edge + 1) ||
-          (entry.retry_edge >= 0 && entry.finish_edge == entry.retry_edge + 1))
+          (entry.retry_edge >= 0 && entry.write_edge == entry.retry_edge + 1))
         next_edge++;
     end
     $display("NOTE  %0d of %0d lines answered one edge after a request", next_edge,
              model.lines.size());
     if (next_edge == 0)
       bench_error($sformatf("%s: no response came one edge after its request", name));
+  endtask
+
+  // ===========================================================================
+  // Retry table
+  // ===========================================================================
+
+  // responses sent in order, one at a time, each once it has one reading
+  task automatic send_strays(bit [RSP_W-1:0] flits [$]);
+    foreach (flits[i])
+      mesh.inject(flits[i], edge_count + 1 + 4 * i);
+    while (mesh.strays.size() != 0)
+      cycles(1);
+    cycles(6);
+  endtask
+
+  function automatic void check_reasons(string name, string step, int earlier [4], int first,
+                                        int second, int third);
+    if (model.reason_total[1] != earlier[1] + first || model.reason_total[2] != earlier[2] + second ||
+        model.reason_total[3] != earlier[3] + third)
+      bench_error($sformatf("%s: %s gave reasons 1/2/3 %0d/%0d/%0d, not %0d/%0d/%0d", name, step,
+                            model.reason_total[1] - earlier[1], model.reason_total[2] - earlier[2],
+                            model.reason_total[3] - earlier[3], first, second, third));
+  endfunction
+
+  task automatic wait_release(string name, stash_record record, int limit = 400);
+    int waited;
+    waited = 0;
+    while (record.release_edge < 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (record.release_edge < 0)
+      bench_error($sformatf("%s: record %0d not released", name, record.id));
+  endtask
+
+  function automatic void check_record_after_write(string name, stash_record record,
+                                                   stash_line line);
+    if (line.entry.write_edge < 0 || record.release_edge - line.entry.write_edge != RECORD_AFTER_WRITE)
+      bench_error($sformatf("%s: record left at edge %0d, %0d edges after the write complete of line %0d at edge %0d, not %0d",
+                            name, record.release_edge, record.release_edge - line.entry.write_edge,
+                            line.entry.seq, line.entry.write_edge, RECORD_AFTER_WRITE));
+  endfunction
+
+  // Entry 0 takes a new stash while the retry of its older line waits in the
+  // table. Responses with the older transaction ID are read against the
+  // retry alone, and all others against the entry.
+  task automatic case_placed_retry();
+    string       name;
+    stash_line   older;
+    stash_line   newer;
+    stash_record covered;
+    stash_record record;
+    int          earlier [4];
+
+    name = "placed retry, entry reused";
+    mesh.round_trip_min = 4;
+    mesh.round_trip_max = 12;
+    start_case(name);
+    case_tables();
+    cfg_core(0, NODE_A, 8);
+    cfg_queue(1, 0, 0);
+    older            = push_line(0, 1);
+    older.hold_write = 1;
+    covered          = push_record();
+    for (int i = 0; i < ENTRIES - 1; i++)
+      void'(push_line(1));
+    newer      = push_line(0, 0);
+    newer.hold = 1;
+    record     = push_record();
+    wait_first_request(newer);
+    cycles(20);
+    if (!older.entry.waits_in_table() || older.entry.state != ENTRY_DONE ||
+        older.entry.txn() != 9'h100 || newer.entry.txn() != 9'h000)
+      bench_error($sformatf("%s: line %0d with txn %0d (%s, %s) and line %0d with txn %0d, not a placed retry of txn 256 and a stash of txn 0",
+                            name, older.entry.seq, older.entry.txn(), older.entry.state.name(),
+                            older.entry.placed ? string'("placed") : string'("not placed"),
+                            newer.entry.seq, newer.entry.txn()));
+    if (covered.release_edge >= 0)
+      bench_error($sformatf("%s: record left at edge %0d before the retry's write complete", name,
+                            covered.release_edge));
+
+    // both waiting
+    earlier = model.reason_total;
+    send_strays('{{RSP_ACCEPT, NODE_H, 1'b1, 8'd0},
+                  {RSP_DECLINE, NODE_H, 1'b1, 8'd0},
+                  {RSP_WRITE_COMPLETE, NODE_A, 1'b1, 8'd0},
+                  {RSP_WRITE_COMPLETE, NODE_A, 1'b0, 8'd0},
+                  {RSP_ACCEPT, NODE_H, 1'b0, 8'd0}});
+    check_reasons(name, "both lines waiting", earlier, 0, 3, 2);
+    if (!older.entry.waits_in_table() || newer.entry.state != ENTRY_WAIT_STASH)
+      bench_error($sformatf("%s: a wrong response changed line %0d or %0d", name, older.entry.seq,
+                            newer.entry.seq));
+
+    // the retry's write complete frees its place and the record behind it
+    earlier          = model.reason_total;
+    older.hold_write = 0;
+    wait_release(name, covered);
+    check_reasons(name, "the retry's write complete", earlier, 0, 0, 0);
+    check_record_after_write(name, covered, older);
+
+    // the place freed
+    earlier = model.reason_total;
+    send_strays('{{RSP_WRITE_COMPLETE, NODE_H, 1'b1, 8'd0},
+                  {RSP_ACCEPT, NODE_A, 1'b1, 8'd0},
+                  {RSP_WRITE_COMPLETE, NODE_H, 1'b0, 8'd0}});
+    check_reasons(name, "the place freed", earlier, 2, 1, 0);
+
+    // the newer line's accept
+    earlier    = model.reason_total;
+    newer.hold = 0;
+    wait_idle(name);
+    settle_events(name);
+    check_reasons(name, "the newer accept", earlier, 0, 0, 0);
+    if (newer.entry.finish_edge < 0 || record.release_edge <= newer.entry.finish_edge)
+      bench_error($sformatf("%s: record left at edge %0d, line %0d finished at edge %0d", name,
+                            record.release_edge, newer.entry.seq, newer.entry.finish_edge));
+  endtask
+
+  // With every entry held behind a declined head line, the head's retry
+  // takes a place and the next line is accepted FREE_TO_ACCEPT edges after
+  // the retry. The record behind the head line waits for the write complete.
+  task automatic case_placed_retry_frees_entry();
+    string       name;
+    stash_line   head;
+    stash_line   next;
+    stash_record covered;
+    bit          full_check;
+
+    name = "placed retry frees its entry";
+    mesh.round_trip_min = 4;
+    mesh.round_trip_max = 12;
+    start_case(name);
+    full_check    = full_check_on;
+    full_check_on = 1;
+    case_tables();
+    cfg_queue(1, 0, 0);
+    head            = push_line(0, 1);
+    head.hold       = 1;
+    head.hold_write = 1;
+    covered         = push_record();
+    for (int i = 0; i < ENTRIES - 1; i++)
+      void'(push_line(1));
+    next = push_line(1);
+    while (model.lines.size() < ENTRIES || line_current != next)
+      cycles(1);
+    cycles(30);
+    if (next.accept_edge >= 0 || model.entries_held() != ENTRIES)
+      bench_error($sformatf("%s: %0d entries held, and the next line %s", name,
+                            model.entries_held(), next.accept_edge >= 0 ? "accepted" : "waiting"));
+
+    // the decline, then the retry
+    head.hold = 0;
+    wait_accepted(next);
+    if (!head.entry.placed)
+      bench_error($sformatf("%s: the retry of line %0d did not take a place", name, head.entry.seq));
+    if (next.accept_edge - head.entry.retry_edge != FREE_TO_ACCEPT)
+      bench_error($sformatf("%s: next line accepted %0d edges after the head line's retry, not %0d",
+                            name, next.accept_edge - head.entry.retry_edge, FREE_TO_ACCEPT));
+
+    // the record waits for the write complete
+    cycles(40);
+    if (covered.release_edge >= 0)
+      bench_error($sformatf("%s: record left at edge %0d before the retry's write complete", name,
+                            covered.release_edge));
+    head.hold_write = 0;
+    wait_release(name, covered);
+    check_record_after_write(name, covered, head);
+    wait_idle(name);
+    full_check_on = full_check;
+  endtask
+
+  // Sixteen declined lines take every place, and the seventeenth retry waits
+  // in its entry at the retire head. The line for that entry must be
+  // accepted FREE_TO_ACCEPT edges after its write complete.
+  task automatic case_table_full();
+    string       name;
+    stash_line   retried [$];
+    stash_line   next;
+    stash_record covered;
+    bit          full_check;
+
+    name = "retry table full";
+    mesh.round_trip_min = 8;
+    mesh.round_trip_max = 8;
+    start_case(name);
+    full_check    = full_check_on;
+    full_check_on = 1;
+    case_tables();
+    cfg_core(0, NODE_A, 63);
+    cfg_queue(1, 0, 0);
+    for (int i = 0; i <= RETRY_PLACES; i++) begin
+      retried.push_back(push_line(0, 1));
+      retried[i].hold_write = 1;
+    end
+    covered = push_record();
+    for (int i = 0; i < ENTRIES - 1; i++)
+      void'(push_line(1));
+    next = push_line(1);
+    while (model.lines.size() < RETRY_PLACES + ENTRIES || line_current != next)
+      cycles(1);
+    cycles(30);
+    foreach (retried[i])
+      if (retried[i].entry.retry_edge < 0 || retried[i].entry.placed != (i < RETRY_PLACES))
+        bench_error($sformatf("%s: retry %0d of %0d %s", name, i + 1, RETRY_PLACES + 1,
+                              retried[i].entry.retry_edge < 0 ? string'("not sent") :
+                              retried[i].entry.placed ? string'("placed") : string'("not placed")));
+    if (next.accept_edge >= 0 || model.entries_held() != ENTRIES ||
+        model.lines.size() % ENTRIES != retried[RETRY_PLACES].entry.index)
+      bench_error($sformatf("%s: %0d entries held, and the line for entry %0d %s", name,
+                            model.entries_held(), retried[RETRY_PLACES].entry.index,
+                            next.accept_edge >= 0 ? "accepted" : "waiting"));
+
+    // the seventeenth write complete retires its entry
+    retried[RETRY_PLACES].hold_write = 0;
+    wait_accepted(next);
+    if (next.accept_edge - retried[RETRY_PLACES].entry.finish_edge != FREE_TO_ACCEPT)
+      bench_error($sformatf("%s: line for entry %0d accepted %0d edges after the write complete, not %0d",
+                            name, next.entry.index,
+                            next.accept_edge - retried[RETRY_PLACES].entry.finish_edge,
+                            FREE_TO_ACCEPT));
+    if (covered.release_edge >= 0)
+      bench_error($sformatf("%s: record left with %0d retries in the table", name,
+                            model.places_waiting()));
+
+    // the oldest placed retry holds the record
+    for (int i = RETRY_PLACES - 1; i >= 1; i--)
+      retried[i].hold_write = 0;
+    cycles(60);
+    if (covered.release_edge >= 0)
+      bench_error($sformatf("%s: record left with the oldest retry in the table", name));
+    retried[0].hold_write = 0;
+    wait_release(name, covered);
+    check_record_after_write(name, covered, retried[0]);
+    wait_idle(name);
+    full_check_on = full_check;
+  endtask
+
+  // A retry sent after that of a newer line waits in its entry. The line for
+  // its entry must be accepted FREE_TO_ACCEPT edges after its write complete.
+  task automatic case_retry_behind_placed();
+    string       name;
+    stash_line   older;
+    stash_line   newer;
+    stash_line   next;
+    bit          full_check;
+
+    name = "retry older than the last placed";
+    mesh.round_trip_min = 8;
+    mesh.round_trip_max = 8;
+    start_case(name);
+    full_check    = full_check_on;
+    full_check_on = 1;
+    case_tables();
+    cfg_core(0, NODE_A, 63);
+    cfg_queue(1, 0, 0);
+    older            = push_line(0, 1);
+    older.hold       = 1;
+    older.hold_write = 1;
+    newer            = push_line(0, 1);
+    newer.hold_write = 1;
+    for (int i = 0; i < ENTRIES - 2; i++)
+      void'(push_line(1));
+    next = push_line(1);
+    while (model.lines.size() < ENTRIES || line_current != next)
+      cycles(1);
+    cycles(30);
+    if (!newer.entry.placed || next.accept_edge >= 0)
+      bench_error($sformatf("%s: the newer retry %s, and the next line %s", name,
+                            newer.entry.placed ? string'("placed") : string'("not placed"),
+                            next.accept_edge >= 0 ? "accepted" : "waiting"));
+
+    // the older line's retry
+    older.hold = 0;
+    while (older.entry.retry_edge < 0)
+      cycles(1);
+    cycles(30);
+    if (older.entry.placed || older.entry.state != ENTRY_WAIT_WRITE || next.accept_edge >= 0)
+      bench_error($sformatf("%s: older retry %s in state %s, and the line for entry 0 %s", name,
+                            older.entry.placed ? string'("placed") : string'("not placed"),
+                            older.entry.state.name(),
+                            next.accept_edge >= 0 ? "accepted" : "waiting"));
+    older.hold_write = 0;
+    wait_accepted(next);
+    if (next.accept_edge - older.entry.finish_edge != FREE_TO_ACCEPT)
+      bench_error($sformatf("%s: line for entry 0 accepted %0d edges after the older write complete, not %0d",
+                            name, next.accept_edge - older.entry.finish_edge, FREE_TO_ACCEPT));
+    newer.hold_write = 0;
+    wait_idle(name);
+    full_check_on = full_check;
+  endtask
+
+  // With every place taken and every entry held, the write complete of the
+  // head place is sampled at edge r and the next retry at r + offset, for
+  // offsets 0 to 4. The retry takes the freed place from offset FREE_TO_TAKE
+  // on, and its entry then lets the next line in FREE_TO_ACCEPT edges later.
+  task automatic case_place_reuse_edges();
+    string       name;
+    stash_line   retried [$];
+    stash_line   next;
+    bit [RSP_W-1:0] complete;
+    bit [RSP_W-1:0] decline;
+    longint      complete_edge;
+    longint      offset;
+    bit          full_check;
+    int          covered [5];
+
+    name = "place freed at the head";
+    foreach (covered[k])
+      covered[k] = 0;
+    for (int target = 0; target < 5; target++) begin
+      mesh.round_trip_min = 8;
+      mesh.round_trip_max = 8;
+      start_case(name);
+      full_check    = full_check_on;
+      full_check_on = 1;
+      case_tables();
+      cfg_core(0, NODE_A, 63);
+      cfg_queue(1, 0, 0);
+      retried.delete();
+      for (int i = 0; i <= RETRY_PLACES; i++) begin
+        retried.push_back(push_line(0, 1));
+        retried[i].hold_write = 1;
+      end
+      retried[RETRY_PLACES].hold = 1;
+      for (int i = 0; i < ENTRIES - 1; i++)
+        void'(push_line(1));
+      next = push_line(1);
+      while (model.lines.size() < RETRY_PLACES + ENTRIES || line_current != next)
+        cycles(1);
+      cycles(30);
+      if (model.places_waiting() != RETRY_PLACES || next.accept_edge >= 0)
+        bench_error($sformatf("%s: %0d retries waiting in the table, and the next line %s", name,
+                              model.places_waiting(),
+                              next.accept_edge >= 0 ? "accepted" : "waiting"));
+
+      // the head's write complete and the decline, each sent on its own edge
+      complete      = mesh.take_held(retried[0], 1);
+      decline       = mesh.take_held(retried[RETRY_PLACES], 0);
+      complete_edge = edge_count + 20;
+      mesh.inject(complete, complete_edge, 1);
+      mesh.inject(decline, complete_edge + target - RETRY_AFTER_DECLINE, 1);
+      while (retried[RETRY_PLACES].entry.retry_edge < 0)
+        cycles(1);
+      offset = retried[RETRY_PLACES].entry.retry_edge - retried[0].entry.write_edge;
+      if (retried[0].entry.write_edge != complete_edge || offset != target)
+        bench_error($sformatf("%s: write complete at edge %0d and retry %0d edges later, not at edge %0d and %0d edges later",
+                              name, retried[0].entry.write_edge, offset, complete_edge, target));
+      else
+        covered[target]++;
+      if (retried[RETRY_PLACES].entry.placed != (offset >= FREE_TO_TAKE))
+        bench_error($sformatf("%s: model placed the retry %0d edges after the freeing write complete", name,
+                              offset));
+
+      // a placed retry lets the line in, else its own write complete does
+      cycles(30);
+      if (!retried[RETRY_PLACES].entry.placed && next.accept_edge >= 0)
+        bench_error($sformatf("%s: line for entry %0d accepted with the retry %0d edges after the write complete waiting in its entry",
+                              name, retried[RETRY_PLACES].entry.index, offset));
+      foreach (retried[i])
+        retried[i].hold_write = 0;
+      wait_accepted(next);
+      if (next.accept_edge - retried[RETRY_PLACES].entry.finish_edge != FREE_TO_ACCEPT)
+        bench_error($sformatf("%s: retry %0d edges after the write complete, next line accepted %0d edges after its entry finished, not %0d",
+                              name, offset,
+                              next.accept_edge - retried[RETRY_PLACES].entry.finish_edge,
+                              FREE_TO_ACCEPT));
+      wait_idle(name);
+      full_check_on = full_check;
+    end
+    $display("NOTE  place freed at the head: retries sent 0/1/2/3/4 edges after the write complete in %0d/%0d/%0d/%0d/%0d laps",
+             covered[0], covered[1], covered[2], covered[3], covered[4]);
+  endtask
+
+  // The oldest waiting retry stands at each of the 16 places in turn, with
+  // the two places after it freed first, so that the head passes freed
+  // places when it moves. The record behind the oldest line must leave
+  // RECORD_AFTER_WRITE edges after its write complete.
+  task automatic case_oldest_retry_sweep();
+    string       name;
+    stash_line   oldest;
+    stash_line   last;
+    stash_record covered;
+    stash_record behind;
+    int          placed;
+    int          mistimed;
+
+    name = "oldest retry at each place";
+    mesh.round_trip_min = 8;
+    mesh.round_trip_max = 8;
+    start_case(name);
+    case_tables();
+    cfg_core(0, NODE_A, 63);
+    placed   = model.total_placed;
+    mistimed = 0;
+    for (int lap = 0; lap < RETRY_PLACES; lap++) begin
+      int position;
+      position          = (model.total_placed - placed) % RETRY_PLACES;
+      oldest            = push_line(0, 1);
+      oldest.hold_write = 1;
+      covered           = push_record();
+      void'(push_line(0, 1));
+      last   = push_line(0, 1);
+      behind = push_record();
+      wait_accepted(last);
+      while (last.entry.write_edge < 0)
+        cycles(1);
+      cycles(20);
+      if (!oldest.entry.waits_in_table() || covered.release_edge >= 0 || behind.release_edge >= 0)
+        bench_error($sformatf("%s: place %0d, the oldest retry %s and its records %s", name,
+                              position,
+                              oldest.entry.waits_in_table() ? string'("waits") : string'("does not wait"),
+                              covered.release_edge >= 0 || behind.release_edge >= 0 ?
+                              string'("left") : string'("wait")));
+      oldest.hold_write = 0;
+      wait_release(name, covered);
+      if (covered.release_edge - oldest.entry.write_edge != RECORD_AFTER_WRITE)
+        mistimed++;
+      check_record_after_write($sformatf("%s, place %0d", name, position), covered, oldest);
+      wait_idle(name);
+    end
+    $display("NOTE  oldest retry at each place: %0d of %0d records left %0d edges after the write complete",
+             RETRY_PLACES - mistimed, RETRY_PLACES, RECORD_AFTER_WRITE);
   endtask
 
   // ===========================================================================
@@ -2388,8 +2843,9 @@ module stash_engine_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload":    time_limit_ns = 100000.0;
-      "completions": time_limit_ns = 120000.0;
+      "workload":    time_limit_ns = 120000.0;
+      "completions": time_limit_ns = 240000.0;
+      "directed":    time_limit_ns = 200000.0;
       default:       time_limit_ns = 60000.0;
     endcase
     verbose       = $test$plusargs("verbose");
@@ -2438,11 +2894,13 @@ module stash_engine_tb;
     window_start           = 0;
     window_lines           = 0;
     window_gaps            = 0;
-    in_flight_max          = 0;
+    entries_held_max       = 0;
     same_edge_records      = 0;
     full_check_on          = 0;
     full_response_edge     = -1;
+    credit_offset          = 0;
     full_retirements       = 0;
+    full_still_held        = 0;
     full_on_time           = 0;
     full_bubbles           = 0;
     full_no_credit         = 0;
@@ -2509,8 +2967,9 @@ module stash_engine_tb;
     $display("NOTE  lines %0d (stash %0d, write %0d), packets %0d, declines %0d, retries %0d, records %0d",
              model.total_lines, model.total_stashes, model.total_writes, model.total_packets,
              model.total_declines, model.total_retries, model.total_records);
-    $display("NOTE  responses %0d, unexpected %0d, dropped %0d, events expected %0d, delivered %0d, reported lost %0d",
-             mesh.responses_sent + mesh.strays_sent, model.total_unexpected, model.total_dropped,
+    $display("NOTE  responses %0d, unexpected %0d, dropped %0d",
+             mesh.responses_sent + mesh.strays_sent, model.total_unexpected, model.total_dropped);
+    $display("NOTE  events expected %0d, delivered %0d, reported lost %0d",
              model.events.total_expected, model.events.total_delivered,
              model.events.total_reported_lost);
     $display("NOTE  mesh flits %0d (stash %0d, write %0d, completion %0d), request credits %0d, most held %0d, response credits %0d",
@@ -2518,9 +2977,13 @@ module stash_engine_tb;
              mesh.credit_pulses, mesh.max_block_credits, mesh.rsp_credit_pulses);
     $display("NOTE  first requests %0d, latency %0d to %0d edges", model.latency_count,
              model.latency_min, model.latency_max);
+    $display("NOTE  retry table: %0d retries placed, %0d found it full, %0d older than the last placed, at most %0d waiting, %0d responses read against a place",
+             model.total_placed, model.total_table_full, model.total_table_older,
+             model.places_max, model.total_place_responses);
     if (full_retirements > 0)
-      $display("NOTE  buffer full at %0d retirements: %0d lines accepted %0d edges after the response, %0d edges held by bubbles, %0d by link credits",
-               full_retirements, full_on_time, RESPONSE_TO_ACCEPT, full_bubbles, full_no_credit);
+      $display("NOTE  buffer full at %0d retirements: %0d lines accepted %0d edges after, %0d edges held by bubbles, %0d by link credits, %0d by later retirements",
+               full_retirements, full_on_time, FREE_TO_ACCEPT, full_bubbles, full_no_credit,
+               full_still_held);
     $display("FIGURE cycles %0d", edge_count);
     if (error_count != 0) begin
       $display("ERROR %0d mismatches", error_count);
