@@ -8,14 +8,15 @@
 
 const
   ENTRIES      : 1;     -- pending buffer entries
-  TRACKS       : 2;     -- one per generation bit
-  COUNT_MOD    : 4;     -- line counts, modulo 2 x TRACKS
+  PLACES       : 2;     -- retry table places
+  COUNT_MOD    : 8;     -- line counts, line numbers and record tags
   VERSIONS     : 2;     -- data values written to one line address
   STASH_LIMIT  : 1;     -- stash credit limit of core-table entry 0
   REQ_CREDITS  : 2;     -- request link credits
   REQ_SLOTS    : 2;     -- request flits in the mesh at once
   RSP_SLOTS    : 3;     -- response flits in the mesh at once
   FAULTS       : 1;     -- duplicated or misrouted responses and injections
+  RESETS       : 1;     -- core resets
 
   CORE_A       : 0;
   HOME         : 2;
@@ -28,7 +29,9 @@ type
   entry_t    : 0..ENTRIES-1;
   gen_t      : 0..1;
   count_t    : 0..COUNT_MOD-1;
-  used_t     : 0..TRACKS;
+  used_t     : 0..ENTRIES;
+  place_t    : 0..PLACES-1;
+  ring_t     : 0..2*PLACES-1;
   version_t  : 0..VERSIONS-1;
   instance_t : 0..3;
   node_t     : 0..2;
@@ -37,20 +40,34 @@ type
   req_slot_t : scalarset(REQ_SLOTS);
   rsp_slot_t : scalarset(RSP_SLOTS);
 
-  state_t    : enum { FREE, STASH_WAIT, WRITE_WAIT, DECLINED, RETRY_WAIT, FINISHED };
+  state_t    : enum { FREE, STASH_WAIT, WRITE_WAIT, DECLINED, FINISHED };
   ecc_t      : enum { CLEAN, DATA_BAD, META_BAD };
   req_op_t   : enum { STASH, WRITE };
   rsp_op_t   : enum { STASH_ACCEPT, STASH_DECLINE, WRITE_COMPLETE };
 
   -- addr and the fields after it are checker state with no hardware
-  track_rec : record
+  entry_rec : record
     state         : state_t;
     node          : node_t;
     addr          : addr_t;
+    version       : version_t;
     ecc           : ecc_t;
     phase         : 0..1;
-    delivered     : 0..1;
+    delivered     : boolean;
     lost          : boolean;
+    placed        : boolean;
+    before_record : boolean;
+  end;
+
+  -- inst and the fields after it are checker state
+  place_rec : record
+    valid         : boolean;
+    entry         : entry_t;
+    gen           : gen_t;
+    node          : node_t;
+    line          : count_t;
+    inst          : instance_t;
+    delivered     : boolean;
     before_record : boolean;
   end;
 
@@ -72,6 +89,7 @@ type
     poison  : boolean;
     inst    : instance_t;
     phase   : 0..1;
+    bad     : boolean;
     stale   : boolean;
   end;
 
@@ -93,17 +111,19 @@ type
 
 var
   -- block
-  tracks        : array [entry_t] of array [gen_t] of track_rec;
+  entries       : array [entry_t] of entry_rec;
   buffer        : array [entry_t] of copy_rec;
-  gen           : array [entry_t] of gen_t;
+  places        : array [place_t] of place_rec;
+  head          : ring_t;
+  tail          : ring_t;
+  last_line     : count_t;
   accepted      : count_t;
-  released      : count_t;
   retired       : count_t;
   stash_count   : 0..STASH_LIMIT;
   core_node     : core_t;
   req_credits   : 0..REQ_CREDITS;
   record_valid  : boolean;
-  record_wait   : used_t;
+  record_tag    : count_t;
   quiet         : boolean;
   inject        : ecc_t;
 
@@ -114,20 +134,28 @@ var
 
   -- checker
   current       : array [addr_t] of boolean;
-  inst          : array [entry_t] of array [gen_t] of instance_t;
+  inst          : array [entry_t] of instance_t;
+  readable      : array [entry_t] of boolean;
   last_version  : array [addr_t] of version_t;
   excused       : array [addr_t] of boolean;
   busy          : array [addr_t] of boolean;
   covered       : array [addr_t] of boolean;
   faults        : 0..FAULTS;
+  resets        : 0..RESETS;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
 -- ---------------------------------------------------------------------------
 
-function distance(later : count_t; earlier : count_t) : used_t;
+function distance(later : count_t; earlier : count_t) : count_t;
 begin
   return (later + COUNT_MOD - earlier) % COUNT_MOD;
+end;
+
+-- Counts are compared by their difference, as in cpl_queue
+function behind(a : count_t; b : count_t) : boolean;
+begin
+  return distance(a, b) >= COUNT_MOD / 2;
 end;
 
 -- lines not yet retired
@@ -148,29 +176,75 @@ begin
   return 1 - (n / ENTRIES) % 2;
 end;
 
--- place of track {g, e} in the order of lines, modulo TRACKS
-function track_place(e : entry_t; g : gen_t) : 0..TRACKS-1;
+-- line number of the line last assigned to an entry, from the tail
+function entry_line(e : entry_t) : count_t;
+var n : count_t;
 begin
-  return e + ENTRIES * (1 - g);
+  undefine n;
+  for k := 1 to ENTRIES do
+    if (accepted + COUNT_MOD - k) % ENTRIES = e then
+      n := (accepted + COUNT_MOD - k) % COUNT_MOD;
+    endif;
+  endfor;
+  return n;
 end;
 
-function waiting(e : entry_t; g : gen_t) : boolean;
+function entry_gen(e : entry_t) : gen_t;
 begin
-  return tracks[e][g].state = STASH_WAIT | tracks[e][g].state = WRITE_WAIT
-       | tracks[e][g].state = RETRY_WAIT;
+  return line_gen(entry_line(e));
 end;
 
--- A line holds its entry until a stash accept or its retry. A first write
--- gives it up with the request.
-function holds_entry(e : entry_t; g : gen_t) : boolean;
+function waiting(e : entry_t) : boolean;
 begin
-  return tracks[e][g].state = STASH_WAIT | tracks[e][g].state = DECLINED;
+  return entries[e].state = STASH_WAIT | entries[e].state = WRITE_WAIT;
 end;
 
--- checker: the line can still be declined or retried from its copy
-function may_read(e : entry_t; g : gen_t) : boolean;
+function table_count() : 0..2*PLACES-1;
 begin
-  return tracks[e][g].state = STASH_WAIT | tracks[e][g].state = DECLINED;
+  return (tail + 2 * PLACES - head) % (2 * PLACES);
+end;
+
+function table_empty() : boolean;
+begin
+  return forall p : place_t do !places[p].valid endforall;
+end;
+
+-- first place still taken from the head
+function oldest_place() : place_t;
+var p : place_t;
+    found : boolean;
+begin
+  undefine p;
+  found := false;
+  for k := 0 to PLACES - 1 do
+    if !found & places[(head + k) % PLACES].valid then
+      p := (head + k) % PLACES;
+      found := true;
+    endif;
+  endfor;
+  return p;
+end;
+
+-- Lines done are the retired count, or the line of the oldest waiting
+-- retry where that is lower.
+function lines_done() : count_t;
+var line : count_t;
+begin
+  if table_empty() then
+    return retired;
+  endif;
+  line := places[oldest_place()].line;
+  if behind(line, retired) then
+    return line;
+  endif;
+  return retired;
+end;
+
+function match_place(e : entry_t; g : gen_t) : boolean;
+begin
+  return exists p : place_t do
+           places[p].valid & places[p].entry = e & places[p].gen = g
+         endexists;
 end;
 
 function in_flight(e : entry_t; g : gen_t) : boolean;
@@ -217,29 +291,55 @@ var n : used_t;
 begin
   n := 0;
   for e : entry_t do
-    for g : gen_t do
-      if tracks[e][g].state = STASH_WAIT then
-        n := n + 1;
-      endif;
-    endfor;
+    if entries[e].state = STASH_WAIT then
+      n := n + 1;
+    endif;
   endfor;
   return n;
 end;
 
-procedure clear_track(e : entry_t; g : gen_t);
+function quiescent() : boolean;
 begin
-  undefine tracks[e][g];
-  tracks[e][g].state := FREE;
+  return !quiet & used() = 0 & table_empty() & !record_valid & mesh_empty();
+end;
+
+procedure clear_entry(e : entry_t);
+begin
+  undefine entries[e];
+  entries[e].state := FREE;
+end;
+
+procedure clear_place(p : place_t);
+begin
+  undefine places[p];
+  places[p].valid := false;
 end;
 
 -- A finished line keeps only what its retire and record checks need
-procedure finish(e : entry_t; g : gen_t);
+-- The head moves to the first place still taken, or to the tail. An empty
+-- ring is put back to place 0 and its last line dropped, since neither
+-- matters until the next take.
+procedure move_head();
 begin
-  tracks[e][g].state := FINISHED;
-  undefine tracks[e][g].node;
-  undefine tracks[e][g].addr;
-  undefine tracks[e][g].ecc;
-  undefine tracks[e][g].phase;
+  while head != tail & !places[head % PLACES].valid do
+    head := (head + 1) % (2 * PLACES);
+  endwhile;
+  if head = tail then
+    head := 0;
+    tail := 0;
+    undefine last_line;
+  endif;
+end;
+
+-- A finished line keeps only what its retire and record checks need
+procedure finish(e : entry_t);
+begin
+  entries[e].state := FINISHED;
+  undefine entries[e].node;
+  undefine entries[e].addr;
+  undefine entries[e].version;
+  undefine entries[e].ecc;
+  undefine entries[e].phase;
 end;
 
 -- request channel send, one link credit per flit
@@ -257,8 +357,8 @@ begin
   endif;
 end;
 
-procedure send_request(op : req_op_t; e : entry_t; g : gen_t;
-                       addr : addr_t; version : version_t; poison : boolean);
+procedure send_request(op : req_op_t; e : entry_t; addr : addr_t;
+                       version : version_t; poison : boolean);
 var placed : boolean;
 begin
   send_flit();
@@ -267,14 +367,15 @@ begin
     if !placed & !req_net[s].valid then
       req_net[s].valid   := true;
       req_net[s].op      := op;
-      req_net[s].target  := tracks[e][g].node;
+      req_net[s].target  := entries[e].node;
       req_net[s].entry   := e;
-      req_net[s].gen     := g;
+      req_net[s].gen     := entry_gen(e);
       req_net[s].addr    := addr;
       req_net[s].version := version;
       req_net[s].poison  := poison;
-      req_net[s].inst    := inst[e][g];
-      req_net[s].phase   := tracks[e][g].phase;
+      req_net[s].inst    := inst[e];
+      req_net[s].phase   := entries[e].phase;
+      req_net[s].bad     := entries[e].ecc = DATA_BAD;
       req_net[s].stale   := false;
       placed := true;
     endif;
@@ -303,54 +404,94 @@ begin
   assert placed "response network bound too small";
 end;
 
--- a line reaches a core or the home slice
+-- A line reaches a core or the home slice. Its retry may wait in a place
+-- after its entry has been assigned to the next line.
 procedure note_delivery(m : request_t);
 var e : entry_t;
-    g : gen_t;
+    found : boolean;
 begin
-  if !m.stale then
-    e := m.entry;
-    g := m.gen;
-    assert inst[e][g] = m.inst & tracks[e][g].state != FREE
-      "line delivered after its track was freed";
-    assert tracks[e][g].delivered = 0 "line delivered twice";
-    tracks[e][g].delivered := 1;
+  if m.stale then
+    return;
+  endif;
+  e := m.entry;
+  found := false;
+  for p : place_t do
+    if places[p].valid & places[p].entry = e & places[p].gen = m.gen
+       & places[p].inst = m.inst then
+      assert m.phase = 1 "first request delivered from a place";
+      assert !places[p].delivered "line delivered twice";
+      places[p].delivered := true;
+      found := true;
+    endif;
+  endfor;
+  if !found then
+    assert inst[e] = m.inst & entries[e].state != FREE & !entries[e].placed
+      "line delivered after its entry and place were freed";
+    assert !entries[e].delivered "line delivered twice";
+    entries[e].delivered := true;
   endif;
 end;
 
--- The transaction field {g, e} names track g of entry e, which holds the
--- line last assigned to e or the line before it. Only the track's own
--- state and node decide; the generation alone drops nothing.
+-- A response that names a waiting retry is checked against its place
+-- alone. Any other response is checked against its entry.
 procedure take_response(r : response_t);
 var e : entry_t;
-    g : gen_t;
+    p : place_t;
     expected : boolean;
     answers : boolean;
+    answers_place : boolean;
 begin
   if quiet then
     return;
   endif;
-
   e := r.entry;
-  g := r.gen;
-  answers := waiting(e, g) & r.inst = inst[e][g] & r.phase = tracks[e][g].phase
-           & !r.stale & !r.forged;
 
-  -- opcode, source
-  switch tracks[e][g].state
-    case STASH_WAIT:
-      expected := r.op = STASH_ACCEPT | r.op = STASH_DECLINE;
-    case WRITE_WAIT, RETRY_WAIT:
-      expected := r.op = WRITE_COMPLETE;
-    else
-      expected := false;
-  endswitch;
+  -- checker: the retry waiting in a place that this response answers
+  answers_place := !r.stale & !r.forged & r.phase = 1
+                 & exists q : place_t do
+                     places[q].valid & places[q].entry = e & places[q].gen = r.gen
+                     & places[q].inst = r.inst
+                   endexists;
+
+  -- retry table
+  if match_place(e, r.gen) then
+    for q : place_t do
+      if places[q].valid & places[q].entry = e & places[q].gen = r.gen then
+        p := q;
+      endif;
+    endfor;
+    expected := r.op = WRITE_COMPLETE & r.source = places[p].node;
+    if !expected then
+      assert !answers_place "response to the awaited request dropped";
+      return;
+    endif;
+    assert answers_place "response applied to a request it does not answer";
+    assert places[p].delivered "place freed before its write was delivered";
+    clear_place(p);
+    move_head();
+    return;
+  endif;
+
+  -- entry: generation, opcode, source
+  answers := waiting(e) & r.inst = inst[e] & r.phase = entries[e].phase
+           & !r.stale & !r.forged;
+  expected := r.gen = entry_gen(e);
   if expected then
-    expected := r.source = tracks[e][g].node;
+    switch entries[e].state
+      case STASH_WAIT:
+        expected := r.op = STASH_ACCEPT | r.op = STASH_DECLINE;
+      case WRITE_WAIT:
+        expected := r.op = WRITE_COMPLETE;
+      else
+        expected := false;
+    endswitch;
+  endif;
+  if expected then
+    expected := r.source = entries[e].node;
   endif;
 
   if !expected then
-    assert !answers "response to the awaited request dropped";
+    assert !answers & !answers_place "response to the awaited request dropped";
     return;
   endif;
 
@@ -359,16 +500,39 @@ begin
     case STASH_ACCEPT:
       assert stash_count > 0 "stash credit returned twice";
       stash_count := stash_count - 1;
-      finish(e, g);
-      undefine buffer[e];
+      finish(e);
+      readable[e] := false;
     case STASH_DECLINE:
       assert stash_count > 0 "stash credit returned twice";
       stash_count := stash_count - 1;
-      tracks[e][g].state := DECLINED;
-      undefine tracks[e][g].node;
+      entries[e].state := DECLINED;
+      undefine entries[e].node;
     case WRITE_COMPLETE:
-      finish(e, g);
+      finish(e);
   endswitch;
+end;
+
+procedure reset_block();
+begin
+  for e : entry_t do
+    clear_entry(e);
+    undefine buffer[e];
+    inst[e]     := 0;
+    readable[e] := false;
+  endfor;
+  for p : place_t do
+    clear_place(p);
+  endfor;
+  head         := 0;
+  tail         := 0;
+  undefine last_line;
+  accepted     := 0;
+  retired      := 0;
+  stash_count  := 0;
+  req_credits  := 0;
+  record_valid := false;
+  undefine record_tag;
+  inject       := CLEAN;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -377,24 +541,9 @@ end;
 
 startstate
 begin
-  for e : entry_t do
-    for g : gen_t do
-      clear_track(e, g);
-      inst[e][g] := 0;
-    endfor;
-    undefine buffer[e];
-    gen[e] := 0;
-  endfor;
-  accepted      := 0;
-  released      := 0;
-  retired       := 0;
-  stash_count   := 0;
-  core_node     := CORE_A;
-  req_credits   := 0;
-  record_valid  := false;
-  undefine record_wait;
-  quiet         := false;
-  inject        := CLEAN;
+  reset_block();
+  core_node := CORE_A;
+  quiet     := false;
 
   for s : req_slot_t do
     undefine req_net[s];
@@ -407,13 +556,14 @@ begin
   link_up := false;
 
   for a : addr_t do
-    current[a]       := true;
-    last_version[a]  := 0;
-    excused[a]       := false;
-    busy[a]          := false;
-    covered[a]       := false;
+    current[a]      := true;
+    last_version[a] := 0;
+    excused[a]      := false;
+    busy[a]         := false;
+    covered[a]      := false;
   endfor;
   faults := 0;
+  resets := 0;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -422,37 +572,37 @@ end;
 
 -- The DMA writes an address again only after the record covering the
 -- earlier write has left. The mesh delivers every response before its
--- track is reused, which is the in_flight term of the guard.
+-- entry is assigned twice more, which is the in_flight term of the guard.
 ruleset a : addr_t do
   rule "line accepted"
-    !quiet & !busy[a] & req_credits > 0
-    & distance(accepted, released) < ENTRIES & used() < TRACKS
+    !quiet & !busy[a] & req_credits > 0 & used() < ENTRIES
     & !in_flight(line_entry(accepted), line_gen(accepted))
   ==>
   var e : entry_t;
-      g : gen_t;
   begin
     e := line_entry(accepted);
-    g := line_gen(accepted);
-    assert tracks[e][g].state = FREE "track assigned while in use";
-    assert !may_read(e, 1 - g)
-      "buffer copy overwritten while its line may still read it";
+    assert entries[e].state = FREE "entry assigned while in use";
+    assert !readable[e] "buffer copy overwritten while its line may still read it";
+    assert !match_place(e, line_gen(accepted))
+      "transaction ID of a new line held by a waiting retry";
 
-    -- entry and track assignment
-    gen[e]     := g;
-    inst[e][g] := (inst[e][g] + 1) % 4;
-    tracks[e][g].addr          := a;
-    tracks[e][g].ecc           := inject;
-    tracks[e][g].phase         := 0;
-    tracks[e][g].delivered     := 0;
-    tracks[e][g].lost          := false;
-    tracks[e][g].before_record := false;
+    -- entry assignment
+    accepted := (accepted + 1) % COUNT_MOD;
+    inst[e]  := (inst[e] + 1) % 4;
+    entries[e].addr          := a;
+    entries[e].version       := (last_version[a] + 1) % VERSIONS;
+    entries[e].ecc           := inject;
+    entries[e].phase         := 0;
+    entries[e].delivered     := false;
+    entries[e].lost          := false;
+    entries[e].placed        := false;
+    entries[e].before_record := false;
     buffer[e].addr    := a;
-    buffer[e].version := (last_version[a] + 1) % VERSIONS;
+    buffer[e].version := entries[e].version;
     buffer[e].ecc     := inject;
     inject := CLEAN;
 
-    last_version[a] := buffer[e].version;
+    last_version[a] := entries[e].version;
     current[a]      := false;
     excused[a]      := false;
     busy[a]         := true;
@@ -460,19 +610,19 @@ ruleset a : addr_t do
     -- steering
     if stash_count < STASH_LIMIT then
       stash_count := stash_count + 1;
-      tracks[e][g].state := STASH_WAIT;
-      tracks[e][g].node  := core_node;
-      send_request(STASH, e, g, a, buffer[e].version, false);
+      entries[e].state := STASH_WAIT;
+      entries[e].node  := core_node;
+      readable[e]      := true;
+      send_request(STASH, e, a, entries[e].version, false);
     else
-      tracks[e][g].state := WRITE_WAIT;
-      tracks[e][g].node  := HOME;
-      send_request(WRITE, e, g, a, buffer[e].version, false);
-      undefine tracks[e][g].addr;
-      undefine tracks[e][g].ecc;
+      entries[e].state := WRITE_WAIT;
+      entries[e].node  := HOME;
+      send_request(WRITE, e, a, entries[e].version, false);
+      undefine entries[e].addr;
+      undefine entries[e].version;
+      undefine entries[e].ecc;
       undefine buffer[e];
     endif;
-
-    accepted := (accepted + 1) % COUNT_MOD;
   end;
 endruleset;
 
@@ -481,13 +631,16 @@ rule "completion record accepted"
 ==>
 begin
   record_valid := true;
-  record_wait  := used();
+  record_tag   := accepted;
   for e : entry_t do
-    for g : gen_t do
-      if tracks[e][g].state != FREE then
-        tracks[e][g].before_record := true;
-      endif;
-    endfor;
+    if entries[e].state != FREE then
+      entries[e].before_record := true;
+    endif;
+  endfor;
+  for p : place_t do
+    if places[p].valid then
+      places[p].before_record := true;
+    endif;
   endfor;
   for a : addr_t do
     covered[a] := busy[a];
@@ -516,97 +669,100 @@ endruleset;
 -- Block
 -- ---------------------------------------------------------------------------
 
--- The search sees declined entries, and the retry takes the generation of
--- the line last assigned to the entry, as the retry unit does.
-rule "retry sent"
-  !quiet & req_credits > 0
-  & exists e : entry_t do
-      exists g : gen_t do tracks[e][g].state = DECLINED endexists
-    endexists
-==>
-var e : entry_t;
-    g : gen_t;
-    found : boolean;
-begin
-  -- oldest declined entry from the release head
-  found := false;
-  for k := 0 to ENTRIES - 1 do
-    if !found & (tracks[(released + k) % ENTRIES][0].state = DECLINED
-                 | tracks[(released + k) % ENTRIES][1].state = DECLINED) then
-      e := (released + k) % ENTRIES;
-      found := true;
+-- The search sees a decline some edges after its response, so any declined
+-- entry can be retried first. The retry takes the tail place if the ring
+-- has room and its line is newer than the last one taken.
+ruleset e : entry_t do
+  rule "retry sent"
+    !quiet & req_credits > 0 & entries[e].state = DECLINED
+  ==>
+  var line : count_t;
+      p : place_t;
+      open : boolean;
+  begin
+    assert buffer[e].addr = entries[e].addr & buffer[e].version = entries[e].version
+      "retry read a copy that is not its line's";
+    readable[e] := false;
+
+    -- metadata from the buffer copy
+    if buffer[e].ecc = META_BAD then
+      excused[entries[e].addr] := true;
+      entries[e].lost := true;
+      finish(e);
+    else
+      entries[e].state := WRITE_WAIT;
+      entries[e].node  := HOME;
+      entries[e].phase := 1;
+      send_request(WRITE, e, buffer[e].addr, buffer[e].version,
+                   buffer[e].ecc = DATA_BAD);
+
+      -- retry table
+      line := entry_line(e);
+      open := table_count() < PLACES;
+      if open & table_count() != 0 then
+        open := !behind(line, last_line);
+      endif;
+      if open then
+        p := tail % PLACES;
+        assert !places[p].valid "retry table place taken twice";
+        places[p].valid         := true;
+        places[p].entry         := e;
+        places[p].gen           := entry_gen(e);
+        places[p].node          := HOME;
+        places[p].line          := line;
+        places[p].inst          := inst[e];
+        places[p].delivered     := false;
+        places[p].before_record := entries[e].before_record;
+        tail      := (tail + 1) % (2 * PLACES);
+        last_line := line;
+        entries[e].placed := true;
+        finish(e);
+      endif;
     endif;
-  endfor;
-  g := gen[e];
-  assert tracks[e][g].state = DECLINED "retry for a line that is not declined";
+    undefine buffer[e];
+  end;
+endruleset;
 
-  -- data and metadata from the buffer copy
-  if buffer[e].ecc = META_BAD then
-    excused[tracks[e][g].addr] := true;
-    tracks[e][g].lost := true;
-    finish(e, g);
-  else
-    tracks[e][g].state := RETRY_WAIT;
-    tracks[e][g].node  := HOME;
-    tracks[e][g].phase := 1;
-    send_request(WRITE, e, g, buffer[e].addr, buffer[e].version,
-                 buffer[e].ecc = DATA_BAD);
-    undefine tracks[e][g].addr;
-  endif;
-  undefine buffer[e];
-end;
-
-rule "entry released"
-  distance(accepted, released) > 0
-  & !holds_entry(line_entry(released), line_gen(released))
-==>
-begin
-  released := (released + 1) % COUNT_MOD;
-end;
-
--- A finished line holds no entry, so the retire head never passes the
--- release head.
-rule "line retired"
-  distance(released, retired) > 0
-  & tracks[line_entry(retired)][line_gen(retired)].state = FINISHED
+rule "entry retired"
+  used() > 0 & entries[line_entry(retired)].state = FINISHED
 ==>
 var e : entry_t;
-    g : gen_t;
 begin
   e := line_entry(retired);
-  g := line_gen(retired);
-  assert tracks[e][g].delivered = 1 | tracks[e][g].lost
-    "line retired before it was delivered";
-  clear_track(e, g);
+  assert entries[e].delivered | entries[e].lost | entries[e].placed
+    "entry retired before its line was delivered";
+  clear_entry(e);
   retired := (retired + 1) % COUNT_MOD;
-  if record_valid & record_wait > 0 then
-    record_wait := record_wait - 1;
-  endif;
 end;
 
 rule "completion record sent"
-  !quiet & record_valid & record_wait = 0 & req_credits > 0
+  !quiet & record_valid & !behind(lines_done(), record_tag) & req_credits > 0
 ==>
 begin
   -- order check
   for e : entry_t do
-    for g : gen_t do
-      assert !(tracks[e][g].state != FREE & tracks[e][g].before_record
-               & tracks[e][g].delivered = 0 & !tracks[e][g].lost)
-        "completion record sent before an earlier line was delivered";
-    endfor;
+    assert !(entries[e].state != FREE & entries[e].before_record
+             & !entries[e].delivered & !entries[e].lost & !entries[e].placed)
+      "completion record sent before an earlier line was delivered";
+  endfor;
+  for p : place_t do
+    assert !(places[p].valid & places[p].before_record & !places[p].delivered)
+      "completion record sent before an earlier line was delivered";
   endfor;
 
   send_flit();
-  req_credits   := req_credits + 1;
-  record_valid  := false;
-  undefine record_wait;
+  req_credits  := req_credits + 1;
+  record_valid := false;
+  undefine record_tag;
   for e : entry_t do
-    for g : gen_t do
-      if tracks[e][g].state != FREE then
-        tracks[e][g].before_record := false;
-      endif;
-    endfor;
+    if entries[e].state != FREE then
+      entries[e].before_record := false;
+    endif;
+  endfor;
+  for p : place_t do
+    if places[p].valid then
+      places[p].before_record := false;
+    endif;
   endfor;
   for a : addr_t do
     if covered[a] then
@@ -616,29 +772,15 @@ begin
   endfor;
 end;
 
--- Every track, count, record and credit is dropped. The mesh stop is reset
--- with the block, and flits already past it are marked stale.
+-- Every entry, place, count, record and credit is dropped. The mesh stop
+-- is reset with the block, and flits already past it are marked stale.
 rule "core reset"
-  true
+  resets < RESETS
 ==>
 begin
-  for e : entry_t do
-    for g : gen_t do
-      clear_track(e, g);
-      inst[e][g] := 0;
-    endfor;
-    undefine buffer[e];
-    gen[e] := 0;
-  endfor;
-  accepted     := 0;
-  released     := 0;
-  retired      := 0;
-  stash_count  := 0;
-  req_credits  := 0;
-  record_valid := false;
-  undefine record_wait;
-  inject       := CLEAN;
-  quiet        := true;
+  resets := resets + 1;
+  reset_block();
+  quiet := true;
 
   link_up := false;
   for s : req_slot_t do
@@ -716,8 +858,7 @@ ruleset s : req_slot_t do
     undefine req_net[s];
     req_net[s].valid := false;
     assert m.target = HOME "write sent to a core";
-    assert m.stale
-           | m.poison = (m.phase = 1 & tracks[m.entry][m.gen].ecc = DATA_BAD)
+    assert m.stale | m.poison = (m.phase = 1 & m.bad)
       "poison differs from the injected error";
     return_credit(m);
 
@@ -775,19 +916,23 @@ invariant "stash credits match outstanding stashes"
 invariant "request credits conserved"
   !link_up | req_credits + fresh_requests() = REQ_CREDITS;
 
-invariant "free tracks outside the unretired window"
+invariant "free entries outside the unretired window"
   forall e : entry_t do
-    forall g : gen_t do
-      (tracks[e][g].state = FREE)
-      = ((track_place(e, g) + TRACKS - retired % TRACKS) % TRACKS >= used())
-    endforall
+    (entries[e].state = FREE)
+    = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= used())
+  endforall;
+
+invariant "places taken lie between head and tail"
+  forall p : place_t do
+    !places[p].valid
+    | (p + 2 * PLACES - head) % PLACES < table_count()
   endforall;
 
 invariant "last data at its owner when quiescent"
-  !(!quiet & used() = 0 & !record_valid & mesh_empty())
+  !quiescent()
   | forall a : addr_t do
       excused[a] | current[a]
     endforall;
 
 liveness "quiescence reachable"
-  !quiet & used() = 0 & !record_valid & mesh_empty();
+  quiescent();
