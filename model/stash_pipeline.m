@@ -8,15 +8,17 @@
 
 const
   ENTRIES      : 2;     -- pending buffer entries
-  TRACKS       : 4;     -- two per entry, one per generation bit
-  COUNT_MOD    : 8;     -- line counts and record tags, modulo 2 x TRACKS
+  PLACES       : 2;     -- retry table places
+  COUNT_MOD    : 12;    -- line counts, line numbers and record tags
+  OPEN_LINES   : 2;     -- lines not done while the DMA offers one
   SLOTS        : 2;     -- completion record slots
   REQ_CREDITS  : 2;     -- request link credits
   STASH_LIMIT  : 1;     -- stash credit limit of the one core
   RETURN_DEPTH : 2;     -- stash credit return, check edge to count update
   RETRY_LIMIT  : 3;     -- retries waiting are counted up to this
-  NO_RESPONSE  : TRACKS;
-  STRAY        : TRACKS + 1;    -- a decline that fails the check
+  TXNS         : 2 * ENTRIES;
+  NO_RESPONSE  : TXNS;
+  STRAY        : TXNS + 1;      -- a decline that fails the check
 
   -- pipeline stages, loaded at edges 0 to 5 of a line
   STAGE_I      : 0;
@@ -32,10 +34,13 @@ const
 
 type
   entry_t    : 0..ENTRIES-1;
-  track_t    : 0..TRACKS-1;
-  response_t : 0..TRACKS+1;
+  gen_t      : 0..1;
+  txn_t      : 0..TXNS-1;
+  response_t : 0..TXNS+1;
   count_t    : 0..COUNT_MOD-1;
-  used_t     : 0..TRACKS;
+  used_t     : 0..ENTRIES;
+  place_t    : 0..PLACES-1;
+  ring_t     : 0..2*PLACES-1;
   slot_t     : 0..SLOTS-1;
   stage_t    : 0..5;
   waiting_t  : 0..RETRY_LIMIT;
@@ -50,16 +55,20 @@ type
   -- age is checker state
   flit_t : record
     kind  : kind_t;
-    track : track_t;
+    entry : entry_t;
     slot  : slot_t;
     age   : 0..5;
   end;
 
-  -- remaining is checker state: earlier lines not yet retired
   record_t : record
-    state     : slot_state_t;
-    tag       : count_t;
-    remaining : used_t;
+    state : slot_state_t;
+    tag   : count_t;
+  end;
+
+  place_rec : record
+    valid : boolean;
+    txn   : txn_t;
+    line  : count_t;
   end;
 
 -- ---------------------------------------------------------------------------
@@ -79,19 +88,23 @@ var
   returns          : array [0..RETURN_DEPTH-1] of boolean;
 
   -- tracker
-  state            : array [track_t] of state_t;
+  state            : array [entry_t] of state_t;
   sent_valid       : array [0..1] of boolean;
   sent_first       : array [0..1] of boolean;
-  sent_track       : array [0..1] of track_t;
+  sent_entry       : array [0..1] of entry_t;
   sent_count       : count_t;
   decline_seen     : boolean;
   decline_entry    : entry_t;
+  places           : array [place_t] of place_rec;
+  head             : ring_t;
+  tail             : ring_t;
+  last_line        : count_t;
+  oldest_valid     : boolean;
+  oldest_line      : count_t;
 
   -- retire
   retired          : count_t;
   retire_next      : count_t;
-  released         : count_t;
-  release_next     : count_t;
 
   -- retry
   search_head      : entry_t;
@@ -111,6 +124,10 @@ var
   records          : array [slot_t] of record_t;
   cpl_write        : slot_t;
   cpl_book         : slot_t;
+  cpl_retired      : count_t;
+  waiting_valid    : boolean;
+  waiting_line     : count_t;
+  record_candidate : boolean;
 
   -- tx_sched
   credits          : 0..REQ_CREDITS;
@@ -120,7 +137,9 @@ var
   mesh_owed        : 0..REQ_CREDITS;
 
   -- checker
-  delivered        : array [track_t] of boolean;
+  delivered        : array [entry_t] of boolean;
+  placed           : array [entry_t] of boolean;
+  readable         : array [entry_t] of boolean;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -131,11 +150,39 @@ begin
   return (later + COUNT_MOD - earlier) % COUNT_MOD;
 end;
 
--- A record's tag has been reached once the retired count is at most
--- ENTRIES - 1 past it. Equality alone misses a tag that one retire passes.
-function tag_reached(tag : count_t; count : count_t) : boolean;
+-- Counts are compared by their difference, as in cpl_queue
+function behind(a : count_t; b : count_t) : boolean;
 begin
-  return distance(count, tag) < ENTRIES;
+  return distance(a, b) >= COUNT_MOD / 2;
+end;
+
+function line_gen(n : count_t) : gen_t;
+begin
+  return 1 - (n / ENTRIES) % 2;
+end;
+
+function line_txn(n : count_t) : txn_t;
+begin
+  return n % ENTRIES + ENTRIES * line_gen(n);
+end;
+
+-- line last counted by a pointer on an entry, as the tracker works it out
+-- from the distance of the entry to the tail
+function last_line_of(e : entry_t; tail_count : count_t) : count_t;
+var n : count_t;
+begin
+  undefine n;
+  for k := 1 to ENTRIES do
+    if (tail_count + COUNT_MOD - k) % ENTRIES = e then
+      n := (tail_count + COUNT_MOD - k) % COUNT_MOD;
+    endif;
+  endfor;
+  return n;
+end;
+
+function ring_count(h : ring_t; t : ring_t) : 0..2*PLACES-1;
+begin
+  return (t + 2 * PLACES - h) % (2 * PLACES);
 end;
 
 function members(set : entries_t) : used_t;
@@ -166,44 +213,40 @@ begin
   return first;
 end;
 
--- track of the line last assigned to an entry, as the retry unit takes it
--- from the allocation pointer
-function last_track(e : entry_t; alloc : count_t) : track_t;
-var t : track_t;
+-- the response that the line or retry holding a transaction ID waits for
+function awaited(r : txn_t; take : boolean) : boolean;
+var e : entry_t;
 begin
-  undefine t;
-  for k := 1 to ENTRIES do
-    if (alloc + COUNT_MOD - k) % ENTRIES = e then
-      t := (alloc + COUNT_MOD - k) % TRACKS;
+  if exists p : place_t do places[p].valid & places[p].txn = r endexists then
+    return take;
+  endif;
+  e := r % ENTRIES;
+  if r / ENTRIES != line_gen(last_line_of(e, allocated)) then
+    return false;
+  endif;
+  return state[e] = STASH_WAIT
+       | (state[e] = WRITE_WAIT | state[e] = RETRY_WAIT) & take;
+end;
+
+-- lines accepted and not yet done
+function lines_open() : count_t;
+var n : count_t;
+begin
+  n := distance(accepted, retired);
+  for p : place_t do
+    if places[p].valid & distance(accepted, places[p].line) > n then
+      n := distance(accepted, places[p].line);
     endif;
   endfor;
-  return t;
+  return n;
 end;
 
-function other_track(t : track_t) : track_t;
-begin
-  return (t + ENTRIES) % TRACKS;
-end;
-
--- A line holds its entry from its first request until a stash accept or
--- the send of its retry.
-function holds(s : state_t) : boolean;
-begin
-  return s = STASH_WAIT | s = DECLINED | s = RETRYING;
-end;
-
--- checker: the line can still be declined, or its retry has not read yet
-function may_read(s : state_t) : boolean;
-begin
-  return s = STASH_PIPE | s = STASH_WAIT | s = DECLINED;
-end;
-
-function stashes_out() : 0..TRACKS+RETURN_DEPTH;
-var n : 0..TRACKS+RETURN_DEPTH;
+function stashes_out() : 0..ENTRIES+RETURN_DEPTH;
+var n : 0..ENTRIES+RETURN_DEPTH;
 begin
   n := 0;
-  for t : track_t do
-    if state[t] = STASH_PIPE | state[t] = STASH_WAIT then
+  for e : entry_t do
+    if state[e] = STASH_PIPE | state[e] = STASH_WAIT then
       n := n + 1;
     endif;
   endfor;
@@ -232,14 +275,16 @@ end;
 
 function quiescent() : boolean;
 begin
-  return forall t : track_t do state[t] = FREE endforall
+  return forall e : entry_t do state[e] = FREE endforall
+       & forall p : place_t do !places[p].valid endforall
        & forall s : stage_t do pipe[s].kind = EMPTY endforall
        & !sent_valid[0] & !sent_valid[1]
        & forall r : slot_t do records[r].state = UNUSED endforall
        & forall d : 0..RETURN_DEPTH-1 do !returns[d] endforall
        & forall e : entry_t do !declined[e] endforall
        & candidate_count = 0 & !decline_seen & !read_valid & !capture_valid
-       & !book_next & retire_next = retired & release_next = released;
+       & !book_next & retire_next = retired & cpl_retired = retired
+       & head = tail & !oldest_valid & !waiting_valid & !record_candidate;
 end;
 
 procedure empty_flit(var f : flit_t);
@@ -267,23 +312,32 @@ begin
     returns[d] := false;
   endfor;
 
-  for t : track_t do
-    state[t] := FREE;
-    undefine delivered[t];
+  for e : entry_t do
+    state[e] := FREE;
+    undefine delivered[e];
+    undefine placed[e];
+    readable[e] := false;
   endfor;
   for k := 0 to 1 do
     sent_valid[k] := false;
     undefine sent_first[k];
-    undefine sent_track[k];
+    undefine sent_entry[k];
   endfor;
   sent_count   := 0;
   decline_seen := false;
   undefine decline_entry;
+  for p : place_t do
+    undefine places[p];
+    places[p].valid := false;
+  endfor;
+  head := 0;
+  tail := 0;
+  undefine last_line;
+  oldest_valid := false;
+  undefine oldest_line;
 
-  retired      := 0;
-  retire_next  := 0;
-  released     := 0;
-  release_next := 0;
+  retired     := 0;
+  retire_next := 0;
 
   search_head := 0;
   for e : entry_t do
@@ -308,6 +362,10 @@ begin
   endfor;
   cpl_write := 0;
   cpl_book  := 0;
+  cpl_retired   := 0;
+  waiting_valid := false;
+  undefine waiting_line;
+  record_candidate := false;
 
   credits   := 0;
   book_next := false;
@@ -324,30 +382,42 @@ end;
 -- applied at this edge.
 --
 -- The DMA offers a completion record only while no other record waits for
--- release, and a line only while no record waits and fewer than three
--- lines are unretired. These bounds keep the search within the run limit.
+-- release, and a line only while no record waits and fewer than
+-- OPEN_LINES lines are not done. These bounds keep the search within the run limit.
+-- The mesh returns the write complete of a waiting retry before its entry
+-- is assigned twice more, so no line is offered whose transaction ID a
+-- place still holds.
 ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
         response : response_t; take : boolean do
   rule "clock edge"
     (!credit_pulse | mesh_owed > 0)
-    & (!line_valid | distance(accepted, retired) < TRACKS - 1)
     & (!line_valid | forall r : slot_t do records[r].state != WAITING endforall)
+    & (!line_valid | lines_open() < OPEN_LINES)
+    & (!line_valid | forall p : place_t do
+                       !(places[p].valid & places[p].txn = line_txn(accepted))
+                     endforall)
     & (!cpl_valid | forall r : slot_t do records[r].state != WAITING endforall)
     & (response = NO_RESPONSE & take
        | response = STRAY & !take
-       | response < NO_RESPONSE
-         & (state[response] = STASH_WAIT
-            | (state[response] = WRITE_WAIT | state[response] = RETRY_WAIT) & take))
+       | response < NO_RESPONSE & awaited(response, take))
   ==>
   var old_pipe          : array [stage_t] of flit_t;
-      old_state         : array [track_t] of state_t;
+      old_state         : array [entry_t] of state_t;
       old_sent          : array [0..1] of boolean;
-      old_sent_track    : array [0..1] of track_t;
+      old_sent_entry    : array [0..1] of entry_t;
       old_sent_first    : array [0..1] of boolean;
       old_sent_count    : count_t;
+      old_places        : array [place_t] of place_rec;
+      old_head          : ring_t;
+      old_tail          : ring_t;
+      old_last_line     : count_t;
+      old_oldest        : boolean;
+      old_oldest_line   : count_t;
+      old_waiting       : boolean;
+      old_waiting_line  : count_t;
+      old_cpl_retired   : count_t;
       old_allocated     : count_t;
       old_retired       : count_t;
-      old_released      : count_t;
       old_search_head   : entry_t;
       old_credits       : 0..REQ_CREDITS;
       old_ready         : boolean;
@@ -356,7 +426,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       old_return        : boolean;
       old_records       : array [slot_t] of record_t;
       old_cpl_book      : slot_t;
-      record_candidate  : boolean;
+      old_candidate_rec : boolean;
       old_book          : boolean;
       old_seen          : boolean;
       old_seen_entry    : entry_t;
@@ -372,12 +442,17 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       line_accept       : boolean;
       cpl_accept        : boolean;
       decline_offered   : boolean;
+      table_hit         : boolean;
+      table_open        : boolean;
+      hit_place         : place_t;
+      first             : place_t;
+      line              : count_t;
+      lines_done        : count_t;
+      short             : count_t;
       freed             : used_t;
       first_open        : count_t;
       found             : boolean;
       e                 : entry_t;
-      t                 : track_t;
-      retry_track       : track_t;
       stash             : boolean;
       work              : 0..RETRY_LIMIT+1;
       booking           : 0..RETRY_LIMIT+2;
@@ -392,19 +467,23 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       search            : entries_t;
       waiting_count     : used_t;
       entries_old       : used_t;
-      tracks_old        : used_t;
       slots_used        : 0..SLOTS;
       reserve           : 0..1;
   begin
     old_pipe          := pipe;
     old_state         := state;
     old_sent          := sent_valid;
-    old_sent_track    := sent_track;
+    old_sent_entry    := sent_entry;
     old_sent_first    := sent_first;
     old_sent_count    := sent_count;
+    old_places        := places;
+    old_head          := head;
+    old_tail          := tail;
+    old_oldest        := oldest_valid;
+    old_waiting       := waiting_valid;
+    old_cpl_retired   := cpl_retired;
     old_allocated     := allocated;
     old_retired       := retired;
-    old_released      := released;
     old_search_head   := search_head;
     old_credits       := credits;
     old_ready         := line_ready;
@@ -413,6 +492,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     old_return        := returns[RETURN_DEPTH - 1];
     old_records       := records;
     old_cpl_book      := cpl_book;
+    old_candidate_rec := record_candidate;
     old_book          := book_next;
     old_seen          := decline_seen;
     old_declined      := declined;
@@ -421,12 +501,23 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     old_count         := candidate_count;
     old_read          := read_valid;
     old_capture       := capture_valid;
-    entries_old       := distance(accepted, old_released);
-    tracks_old        := distance(accepted, old_retired);
+    entries_old       := distance(accepted, old_retired);
+    undefine old_last_line;
+    undefine old_oldest_line;
+    undefine old_waiting_line;
     undefine old_seen_entry;
     undefine old_candidate;
     undefine old_read_entry;
     undefine old_capture_entry;
+    if old_head != old_tail then
+      old_last_line := last_line;
+    endif;
+    if oldest_valid then
+      old_oldest_line := oldest_line;
+    endif;
+    if waiting_valid then
+      old_waiting_line := waiting_line;
+    endif;
     if decline_seen then
       old_seen_entry := decline_entry;
     endif;
@@ -446,32 +537,50 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       mesh_owed := mesh_owed + 1;
     endif;
 
-    -- send written into its track two edges after the mesh samples it
+    -- send written into the tracker two edges after the mesh samples it
     undefine sent_first;
-    undefine sent_track;
+    undefine sent_entry;
     sent_valid[1] := old_sent[0];
     if old_sent[0] then
       sent_first[1] := old_sent_first[0];
-      sent_track[1] := old_sent_track[0];
+      sent_entry[1] := old_sent_entry[0];
     endif;
     sent_valid[0] := old_pipe[STAGE_T].kind = LINE | old_pipe[STAGE_T].kind = RETRY;
     if sent_valid[0] then
       sent_first[0] := old_pipe[STAGE_T].kind = LINE;
-      sent_track[0] := old_pipe[STAGE_T].track;
+      sent_entry[0] := old_pipe[STAGE_T].entry;
     endif;
     if old_sent[1] then
-      t := old_sent_track[1];
+      e := old_sent_entry[1];
       if old_sent_first[1] then
-        if old_state[t] = STASH_PIPE then
-          state[t] := STASH_WAIT;
+        if old_state[e] = STASH_PIPE then
+          state[e] := STASH_WAIT;
         else
-          assert old_state[t] = WRITE_PIPE "line sent for a track not issued";
-          state[t] := WRITE_WAIT;
+          assert old_state[e] = WRITE_PIPE "line sent for an entry not issued";
+          state[e] := WRITE_WAIT;
         endif;
         sent_count := (old_sent_count + 1) % COUNT_MOD;
       else
-        assert old_state[t] = RETRYING "retry sent for a track not booked";
-        state[t] := RETRY_WAIT;
+        assert old_state[e] = RETRYING "retry sent for an entry not booked";
+
+        -- retry table take, in line order
+        line := last_line_of(e, old_sent_count);
+        table_open := ring_count(old_head, old_tail) < PLACES;
+        if table_open & old_head != old_tail then
+          table_open := !behind(line, old_last_line);
+        endif;
+        if table_open then
+          assert !old_places[old_tail % PLACES].valid "retry table place taken twice";
+          places[old_tail % PLACES].valid := true;
+          places[old_tail % PLACES].txn   := line_txn(line);
+          places[old_tail % PLACES].line  := line;
+          tail      := (old_tail + 1) % (2 * PLACES);
+          last_line := line;
+          state[e]  := FINISHED;
+          placed[e] := true;
+        else
+          state[e]  := RETRY_WAIT;
+        endif;
       endif;
     endif;
 
@@ -480,7 +589,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       mesh_owed := mesh_owed - 1;
     endif;
 
-    -- response check
+    -- response check, against a place that holds its transaction ID, else
+    -- against its entry
     for d := RETURN_DEPTH - 1 to 1 by -1 do
       returns[d] := returns[d - 1];
     endfor;
@@ -489,25 +599,70 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     decline_seen    := false;
     undefine decline_entry;
     if response < NO_RESPONSE then
-      t := response;
-      switch old_state[t]
-        case STASH_WAIT:
-          returns[0] := true;
-          if take then
-            assert !delivered[t] "line delivered twice";
-            delivered[t] := true;
-            state[t] := FINISHED;
+      table_hit := false;
+      undefine hit_place;
+      for p : place_t do
+        if old_places[p].valid & old_places[p].txn = response then
+          table_hit := true;
+          hit_place := p;
+        endif;
+      endfor;
+      e := response % ENTRIES;
+      if table_hit then
+        assert take "response to the awaited request dropped";
+        places[hit_place].valid := false;
+        undefine places[hit_place].txn;
+        undefine places[hit_place].line;
+      else
+        assert response / ENTRIES = line_gen(last_line_of(e, old_allocated))
+          "response to the awaited request dropped";
+        switch old_state[e]
+          case STASH_WAIT:
+            returns[0] := true;
+            if take then
+              assert !delivered[e] "line delivered twice";
+              delivered[e] := true;
+              readable[e]  := false;
+              state[e] := FINISHED;
+            else
+              state[e] := DECLINED;
+              decline_offered := true;
+              decline_seen    := true;
+              decline_entry   := e;
+            endif;
+          case WRITE_WAIT, RETRY_WAIT:
+            assert !delivered[e] "line delivered twice";
+            delivered[e] := true;
+            state[e] := FINISHED;
           else
-            state[t] := DECLINED;
-            decline_offered := true;
-            decline_seen    := true;
-            decline_entry   := t % ENTRIES;
-          endif;
-        case WRITE_WAIT, RETRY_WAIT:
-          assert !delivered[t] "line delivered twice";
-          delivered[t] := true;
-          state[t] := FINISHED;
-      endswitch;
+            error "response to the awaited request dropped";
+        endswitch;
+      endif;
+    endif;
+
+    -- retry table head and oldest waiting line
+    found := false;
+    undefine first;
+    for k := 0 to PLACES - 1 do
+      if !found & old_places[(old_head + k) % PLACES].valid then
+        first := (old_head + k) % PLACES;
+        found := true;
+      endif;
+    endfor;
+    if found then
+      if first < old_head % PLACES then
+        head := (first + PLACES * (1 - old_head / PLACES)) % (2 * PLACES);
+      else
+        head := first + PLACES * (old_head / PLACES);
+      endif;
+      oldest_line := old_places[first].line;
+    else
+      head := old_tail;
+      undefine oldest_line;
+    endif;
+    oldest_valid := found;
+    if head = tail then
+      undefine last_line;
     endif;
 
     -- stash credit check and update for the line in S
@@ -520,69 +675,54 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       "stash credit count above its limit";
     stash_count := old_stash + (stash ? 1 : 0) - (old_return ? 1 : 0);
 
-    -- retire and release, applying the find-first started one edge earlier
+    -- retire, applying the find-first started one edge earlier
     freed := distance(retire_next, old_retired);
-    for k := 0 to TRACKS - 1 do
+    for k := 0 to ENTRIES - 1 do
       if k < freed then
-        t := (old_retired + k) % TRACKS;
-        assert old_state[t] = FINISHED "line retired before it was finished";
-        assert delivered[t] "line retired before it was delivered";
-        state[t] := FREE;
-        undefine delivered[t];
+        e := (old_retired + k) % ENTRIES;
+        assert old_state[e] = FINISHED "line retired before it was finished";
+        assert delivered[e] | placed[e]
+          "line retired before it was delivered or its retry placed";
+        state[e] := FREE;
+        undefine delivered[e];
+        undefine placed[e];
       endif;
     endfor;
     retired := retire_next;
-    for k := 0 to ENTRIES - 1 do
-      if k < distance(release_next, old_released) then
-        t := (old_released + k) % TRACKS;
-        assert !holds(old_state[t]) & !holds(old_state[other_track(t)])
-          "entry released while a line holds it";
-      endif;
-    endfor;
-    released := release_next;
-    for r : slot_t do
-      if records[r].state != UNUSED then
-        if records[r].remaining > freed then
-          records[r].remaining := records[r].remaining - freed;
-        else
-          records[r].remaining := 0;
-        endif;
-      endif;
-    endfor;
 
-    -- find-first of both heads on the old table, up to the sent tail
+    -- find-first on the old table, up to the sent tail
     found := false;
     first_open := old_sent_count;
-    for k := 0 to TRACKS - 1 do
+    for k := 0 to ENTRIES - 1 do
       if !found & k < distance(old_sent_count, old_retired)
-         & old_state[(old_retired + k) % TRACKS] != FINISHED then
+         & old_state[(old_retired + k) % ENTRIES] != FINISHED then
         first_open := (old_retired + k) % COUNT_MOD;
         found := true;
       endif;
     endfor;
     retire_next := first_open;
 
-    found := false;
-    first_open := old_sent_count;
-    for k := 0 to ENTRIES - 1 do
-      t := (old_released + k) % TRACKS;
-      if !found & k < distance(old_sent_count, old_released)
-         & (holds(old_state[t]) | holds(old_state[other_track(t)])) then
-        first_open := (old_released + k) % COUNT_MOD;
-        found := true;
+    -- cpl_queue takes the retired count and the oldest line one edge late
+    cpl_retired   := old_retired;
+    waiting_valid := old_oldest;
+    undefine waiting_line;
+    if old_oldest then
+      waiting_line := old_oldest_line;
+    endif;
+    lines_done := old_cpl_retired;
+    if old_waiting then
+      if behind(old_waiting_line, old_cpl_retired) then
+        lines_done := old_waiting_line;
       endif;
-    endfor;
-    release_next := first_open;
+    endif;
 
     -- tracker marks the retry in W
     if old_pipe[STAGE_W].kind = RETRY then
-      state[old_pipe[STAGE_W].track] := RETRYING;
+      state[old_pipe[STAGE_W].entry] := RETRYING;
     endif;
 
     -- work for the slot in I
-    record_candidate := old_records[old_cpl_book].state = WAITING
-                      & tag_reached(old_records[old_cpl_book].tag, old_retired);
-    work := old_count + (record_candidate ? 1 : 0);
+    work := old_count + (old_candidate_rec ? 1 : 0);
     booked_input := old_pipe[STAGE_I].kind = BUBBLE;
     if old_pipe[STAGE_I].kind = LINE | work = 0 then
       assign_any := false;
@@ -594,22 +734,26 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     assign_retry  := assign_any & old_count != 0;
     assign_record := assign_any & old_count = 0;
 
-    -- the retry takes the track of the line last assigned to its entry
-    undefine retry_track;
     if assign_retry then
       e := old_candidate;
-      retry_track := last_track(e, old_allocated);
-      t := retry_track;
-      assert old_state[t] != RETRYING & old_state[t] != RETRY_WAIT
+      assert old_state[e] != RETRYING & old_state[e] != RETRY_WAIT
              & !exists s : stage_t do
-                  old_pipe[s].kind = RETRY & old_pipe[s].track % ENTRIES = e
+                  old_pipe[s].kind = RETRY & old_pipe[s].entry = e
                 endexists
         "entry booked for retry twice";
-      assert old_state[t] = DECLINED "retry slot for an entry not declined";
+      assert old_state[e] = DECLINED "retry slot for an entry not declined";
     endif;
+
+    -- a record leaves only once every line it covers has retired and no
+    -- retry of one still waits in the table
     if assign_record then
-      assert old_records[old_cpl_book].remaining = 0
-        "record released before every earlier line retired";
+      assert old_records[old_cpl_book].state = WAITING "record slot released while empty";
+      assert !behind(old_retired, old_records[old_cpl_book].tag)
+             & forall p : place_t do
+                 !(old_places[p].valid
+                   & behind(old_places[p].line, old_records[old_cpl_book].tag))
+               endforall
+        "record released before every line it covers is done";
     endif;
 
     -- slot booking
@@ -618,7 +762,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     if booking > RETRY_LIMIT then
       booking := RETRY_LIMIT;
     endif;
-    work_ahead := booking + (record_candidate ? 1 : 0);
+    work_ahead := booking + (old_candidate_rec ? 1 : 0);
     base := old_credits - ((assign_any & !booked_input) ? 1 : 0)
                         + ((booked_input & !assign_any) ? 1 : 0);
     book := work_ahead > (assign_any ? 1 : 0) + (line_accept ? 0 : 1)
@@ -644,8 +788,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     if line_accept then
       accepted := (accepted + 1) % COUNT_MOD;
     endif;
-    assert distance(accepted, released) <= ENTRIES "line accepted without a free entry";
-    assert distance(accepted, retired) <= TRACKS "line accepted without a free track";
+    assert distance(accepted, retired) <= ENTRIES "line accepted without a free entry";
 
     -- retry search over both outcomes of this edge's booking
     for x : entry_t do
@@ -664,11 +807,11 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     else
       undefine candidate_entry;
     endif;
-    search_head := old_released % ENTRIES;
+    search_head := old_retired % ENTRIES;
 
     -- copy of the declined bits, the last two bookings masked
     for x : entry_t do
-      declined[x] := (old_state[x] = DECLINED | old_state[x + ENTRIES] = DECLINED)
+      declined[x] := old_state[x] = DECLINED
                    & !(old_booked[0] & old_booked_entry[0] = x)
                    & !(old_booked[1] & old_booked_entry[1] = x);
     endfor;
@@ -682,18 +825,22 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       booked_entry[0] := old_candidate;
     endif;
 
-    -- buffer read two edges after the booking, capture one edge later
+    -- buffer read two edges after the booking, captured one edge later
     if old_booked[1] then
       assert old_pipe[STAGE_W].kind = RETRY
-             & old_pipe[STAGE_W].track % ENTRIES = old_booked_entry[1]
+             & old_pipe[STAGE_W].entry = old_booked_entry[1]
         "retry read in a cycle that writes the buffer";
     endif;
+    if old_read then
+      assert readable[old_read_entry] "retry read from a copy already given up";
+      readable[old_read_entry] := false;
+    endif;
 
-    -- buffer write of the line in W
+    -- buffer write of the line in W, captured at this edge
     if old_pipe[STAGE_W].kind = LINE then
-      t := old_pipe[STAGE_W].track;
-      assert !may_read(old_state[other_track(t)])
-        "buffer copy overwritten while its line may still read it";
+      e := old_pipe[STAGE_W].entry;
+      assert !readable[e] "buffer copy overwritten while its line may still read it";
+      readable[e] := old_state[e] = STASH_PIPE;
     endif;
     read_valid    := old_booked[1];
     capture_valid := old_read;
@@ -714,7 +861,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       case LINE, COMPLETION:
         assert !old_capture "two senders in one slot";
       case RETRY:
-        assert old_capture & old_capture_entry = old_pipe[STAGE_X2].track % ENTRIES
+        assert old_capture & old_capture_entry = old_pipe[STAGE_X2].entry
           "retry slot without its data";
     endswitch;
     for s := STAGE_X2 to STAGE_W by -1 do
@@ -732,11 +879,11 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       pipe[STAGE_S] := old_pipe[STAGE_I];
     elsif assign_retry then
       pipe[STAGE_S].kind  := RETRY;
-      pipe[STAGE_S].track := retry_track;
+      pipe[STAGE_S].entry := old_candidate;
       undefine pipe[STAGE_S].slot;
     elsif assign_record then
       pipe[STAGE_S].kind := COMPLETION;
-      undefine pipe[STAGE_S].track;
+      undefine pipe[STAGE_S].entry;
       pipe[STAGE_S].slot := old_cpl_book;
       records[old_cpl_book].state := BOOKED;
       cpl_book := (old_cpl_book + 1) % SLOTS;
@@ -747,13 +894,18 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       pipe[STAGE_S].age := 1;
     endif;
 
-    -- entry and track assignment as the line leaves S
+    -- entry assignment as the line leaves S
     if old_pipe[STAGE_S].kind = LINE then
-      t := old_allocated % TRACKS;
-      assert old_state[t] = FREE "track assigned while in use";
-      state[t] := stash ? STASH_PIPE : WRITE_PIPE;
-      delivered[t] := false;
-      pipe[STAGE_W].track := t;
+      e := old_allocated % ENTRIES;
+      assert old_state[e] = FREE "entry assigned while in use";
+      assert forall p : place_t do
+               !(old_places[p].valid & old_places[p].txn = line_txn(old_allocated))
+             endforall
+        "entry assigned with the transaction ID of a waiting retry";
+      state[e] := stash ? STASH_PIPE : WRITE_PIPE;
+      delivered[e] := false;
+      placed[e]    := false;
+      pipe[STAGE_W].entry := e;
       allocated := (old_allocated + 1) % COUNT_MOD;
     endif;
 
@@ -761,18 +913,17 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     if old_pipe[STAGE_S].kind = COMPLETION then
       records[old_pipe[STAGE_S].slot].state := UNUSED;
       undefine records[old_pipe[STAGE_S].slot].tag;
-      undefine records[old_pipe[STAGE_S].slot].remaining;
     endif;
 
     -- stage I
     if line_accept then
       pipe[STAGE_I].kind := LINE;
-      undefine pipe[STAGE_I].track;
+      undefine pipe[STAGE_I].entry;
       undefine pipe[STAGE_I].slot;
       pipe[STAGE_I].age := 0;
     elsif old_book then
       pipe[STAGE_I].kind := BUBBLE;
-      undefine pipe[STAGE_I].track;
+      undefine pipe[STAGE_I].entry;
       undefine pipe[STAGE_I].slot;
       pipe[STAGE_I].age := 0;
     else
@@ -784,17 +935,22 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     if cpl_accept then
       assert old_pipe[STAGE_S].kind != COMPLETION "record store written and read in one cycle";
       assert records[cpl_write].state = UNUSED "record slot written while in use";
-      records[cpl_write].state     := WAITING;
-      records[cpl_write].tag       := accepted;
-      records[cpl_write].remaining := distance(accepted, retired);
+      records[cpl_write].state := WAITING;
+      records[cpl_write].tag   := accepted;
       cpl_write := (cpl_write + 1) % SLOTS;
+    endif;
+
+    -- record candidate for the next edge, from the lines done
+    record_candidate := false;
+    if !assign_record & old_records[old_cpl_book].state = WAITING then
+      short := distance(old_records[old_cpl_book].tag, lines_done);
+      record_candidate := short = 0 | short >= COUNT_MOD / 2;
     endif;
 
     -- ready for the next edge, assuming a handshake at this one
     reserve := old_ready ? 1 : 0;
     line_ready := !book
                 & entries_old + reserve + 1 <= ENTRIES
-                & tracks_old + reserve + 1 <= TRACKS
                 & base >= reserve + 1;
     slots_used := 0;
     for r : slot_t do
@@ -816,10 +972,15 @@ invariant "stash credits match outstanding stashes"
 invariant "link credits conserved"
   credits_held() = REQ_CREDITS;
 
-invariant "tracks in use match the counts"
-  forall t : track_t do
-    (state[t] = FREE)
-    = ((t + TRACKS - retired % TRACKS) % TRACKS >= distance(allocated, retired))
+invariant "entries in use match the counts"
+  forall e : entry_t do
+    (state[e] = FREE)
+    = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= distance(allocated, retired))
+  endforall;
+
+invariant "places taken lie between head and tail"
+  forall p : place_t do
+    !places[p].valid | (p + 2 * PLACES - head) % PLACES < ring_count(head, tail)
   endforall;
 
 liveness "quiescence reachable"
