@@ -7,14 +7,16 @@
 -- ---------------------------------------------------------------------------
 
 const
-  ENTRIES      : 2;     -- pending buffer entries
-  COUNT_MOD    : 4;     -- accepted and retired counts, modulo 2 x ENTRIES
+  ENTRIES      : 1;     -- pending buffer entries
+  PLACES       : 2;     -- retry table places
+  COUNT_MOD    : 8;     -- line counts, line numbers and record tags
   VERSIONS     : 2;     -- data values written to one line address
   STASH_LIMIT  : 1;     -- stash credit limit of core-table entry 0
   REQ_CREDITS  : 2;     -- request link credits
   REQ_SLOTS    : 2;     -- request flits in the mesh at once
   RSP_SLOTS    : 3;     -- response flits in the mesh at once
   FAULTS       : 1;     -- duplicated or misrouted responses and injections
+  RESETS       : 1;     -- core resets
 
   CORE_A       : 0;
   HOME         : 2;
@@ -25,8 +27,11 @@ const
 
 type
   entry_t    : 0..ENTRIES-1;
+  gen_t      : 0..1;
   count_t    : 0..COUNT_MOD-1;
   used_t     : 0..ENTRIES;
+  place_t    : 0..PLACES-1;
+  ring_t     : 0..2*PLACES-1;
   version_t  : 0..VERSIONS-1;
   instance_t : 0..3;
   node_t     : 0..2;
@@ -35,12 +40,12 @@ type
   req_slot_t : scalarset(REQ_SLOTS);
   rsp_slot_t : scalarset(RSP_SLOTS);
 
-  state_t    : enum { FREE, STASH_WAIT, WRITE_WAIT, DECLINED, RETRY_WAIT, FINISHED };
+  state_t    : enum { FREE, STASH_WAIT, WRITE_WAIT, DECLINED, FINISHED };
   ecc_t      : enum { CLEAN, DATA_BAD, META_BAD };
   req_op_t   : enum { STASH, WRITE };
   rsp_op_t   : enum { STASH_ACCEPT, STASH_DECLINE, WRITE_COMPLETE };
 
-  -- phase and the fields after it are checker state with no hardware
+  -- addr and the fields after it are checker state with no hardware
   entry_rec : record
     state         : state_t;
     node          : node_t;
@@ -48,9 +53,29 @@ type
     version       : version_t;
     ecc           : ecc_t;
     phase         : 0..1;
-    delivered     : 0..1;
+    delivered     : boolean;
     lost          : boolean;
+    placed        : boolean;
     before_record : boolean;
+  end;
+
+  -- inst and the fields after it are checker state
+  place_rec : record
+    valid         : boolean;
+    entry         : entry_t;
+    gen           : gen_t;
+    node          : node_t;
+    line          : count_t;
+    inst          : instance_t;
+    delivered     : boolean;
+    before_record : boolean;
+  end;
+
+  -- buffer copy of the line last written into an entry
+  copy_rec : record
+    addr    : addr_t;
+    version : version_t;
+    ecc     : ecc_t;
   end;
 
   request_t : record
@@ -58,12 +83,13 @@ type
     op      : req_op_t;
     target  : node_t;
     entry   : entry_t;
-    gen     : 0..1;
+    gen     : gen_t;
     addr    : addr_t;
     version : version_t;
     poison  : boolean;
     inst    : instance_t;
     phase   : 0..1;
+    bad     : boolean;
     stale   : boolean;
   end;
 
@@ -72,7 +98,7 @@ type
     op     : rsp_op_t;
     source : node_t;
     entry  : entry_t;
-    gen    : 0..1;
+    gen    : gen_t;
     inst   : instance_t;
     phase  : 0..1;
     stale  : boolean;
@@ -86,14 +112,18 @@ type
 var
   -- block
   entries       : array [entry_t] of entry_rec;
-  gen           : array [entry_t] of 0..1;
+  buffer        : array [entry_t] of copy_rec;
+  places        : array [place_t] of place_rec;
+  head          : ring_t;
+  tail          : ring_t;
+  last_line     : count_t;
   accepted      : count_t;
   retired       : count_t;
   stash_count   : 0..STASH_LIMIT;
   core_node     : core_t;
   req_credits   : 0..REQ_CREDITS;
   record_valid  : boolean;
-  record_wait   : used_t;
+  record_tag    : count_t;
   quiet         : boolean;
   inject        : ecc_t;
 
@@ -105,28 +135,119 @@ var
   -- checker
   current       : array [addr_t] of boolean;
   inst          : array [entry_t] of instance_t;
+  readable      : array [entry_t] of boolean;
   last_version  : array [addr_t] of version_t;
   excused       : array [addr_t] of boolean;
   busy          : array [addr_t] of boolean;
   covered       : array [addr_t] of boolean;
   faults        : 0..FAULTS;
+  resets        : 0..RESETS;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
 -- ---------------------------------------------------------------------------
 
+function distance(later : count_t; earlier : count_t) : count_t;
+begin
+  return (later + COUNT_MOD - earlier) % COUNT_MOD;
+end;
+
+-- Counts are compared by their difference, as in cpl_queue
+function behind(a : count_t; b : count_t) : boolean;
+begin
+  return distance(a, b) >= COUNT_MOD / 2;
+end;
+
+-- lines not yet retired
 function used() : used_t;
 begin
-  return (accepted + COUNT_MOD - retired) % COUNT_MOD;
+  return distance(accepted, retired);
+end;
+
+-- Line n after reset takes entry n mod ENTRIES and flips its generation
+-- bit, so the first line uses generation 1.
+function line_entry(n : count_t) : entry_t;
+begin
+  return n % ENTRIES;
+end;
+
+function line_gen(n : count_t) : gen_t;
+begin
+  return 1 - (n / ENTRIES) % 2;
+end;
+
+-- line number of the line last assigned to an entry, from the tail
+function entry_line(e : entry_t) : count_t;
+var n : count_t;
+begin
+  undefine n;
+  for k := 1 to ENTRIES do
+    if (accepted + COUNT_MOD - k) % ENTRIES = e then
+      n := (accepted + COUNT_MOD - k) % COUNT_MOD;
+    endif;
+  endfor;
+  return n;
+end;
+
+function entry_gen(e : entry_t) : gen_t;
+begin
+  return line_gen(entry_line(e));
 end;
 
 function waiting(e : entry_t) : boolean;
 begin
-  return entries[e].state = STASH_WAIT | entries[e].state = WRITE_WAIT
-       | entries[e].state = RETRY_WAIT;
+  return entries[e].state = STASH_WAIT | entries[e].state = WRITE_WAIT;
 end;
 
-function in_flight(e : entry_t; g : 0..1) : boolean;
+function table_count() : 0..2*PLACES-1;
+begin
+  return (tail + 2 * PLACES - head) % (2 * PLACES);
+end;
+
+function table_empty() : boolean;
+begin
+  return forall p : place_t do !places[p].valid endforall;
+end;
+
+-- first place still taken from the head
+function oldest_place() : place_t;
+var p : place_t;
+    found : boolean;
+begin
+  undefine p;
+  found := false;
+  for k := 0 to PLACES - 1 do
+    if !found & places[(head + k) % PLACES].valid then
+      p := (head + k) % PLACES;
+      found := true;
+    endif;
+  endfor;
+  return p;
+end;
+
+-- Lines done are the retired count, or the line of the oldest waiting
+-- retry where that is lower.
+function lines_done() : count_t;
+var line : count_t;
+begin
+  if table_empty() then
+    return retired;
+  endif;
+  line := places[oldest_place()].line;
+  if behind(line, retired) then
+    return line;
+  endif;
+  return retired;
+end;
+
+function match_place(e : entry_t; g : gen_t) : boolean;
+begin
+  return exists p : place_t do
+           places[p].valid & places[p].entry = e & places[p].gen = g
+         endexists;
+end;
+
+function in_flight(e : entry_t; g : gen_t) : boolean;
 begin
   return exists s : req_slot_t do
            req_net[s].valid & req_net[s].entry = e & req_net[s].gen = g
@@ -177,10 +298,48 @@ begin
   return n;
 end;
 
+function quiescent() : boolean;
+begin
+  return !quiet & used() = 0 & table_empty() & !record_valid & mesh_empty();
+end;
+
 procedure clear_entry(e : entry_t);
 begin
   undefine entries[e];
   entries[e].state := FREE;
+end;
+
+procedure clear_place(p : place_t);
+begin
+  undefine places[p];
+  places[p].valid := false;
+end;
+
+-- A finished line keeps only what its retire and record checks need
+-- The head moves to the first place still taken, or to the tail. An empty
+-- ring is put back to place 0 and its last line dropped, since neither
+-- matters until the next take.
+procedure move_head();
+begin
+  while head != tail & !places[head % PLACES].valid do
+    head := (head + 1) % (2 * PLACES);
+  endwhile;
+  if head = tail then
+    head := 0;
+    tail := 0;
+    undefine last_line;
+  endif;
+end;
+
+-- A finished line keeps only what its retire and record checks need
+procedure finish(e : entry_t);
+begin
+  entries[e].state := FINISHED;
+  undefine entries[e].node;
+  undefine entries[e].addr;
+  undefine entries[e].version;
+  undefine entries[e].ecc;
+  undefine entries[e].phase;
 end;
 
 -- request channel send, one link credit per flit
@@ -198,7 +357,8 @@ begin
   endif;
 end;
 
-procedure send_request(op : req_op_t; e : entry_t; poison : boolean);
+procedure send_request(op : req_op_t; e : entry_t; addr : addr_t;
+                       version : version_t; poison : boolean);
 var placed : boolean;
 begin
   send_flit();
@@ -209,12 +369,13 @@ begin
       req_net[s].op      := op;
       req_net[s].target  := entries[e].node;
       req_net[s].entry   := e;
-      req_net[s].gen     := gen[e];
-      req_net[s].addr    := entries[e].addr;
-      req_net[s].version := entries[e].version;
+      req_net[s].gen     := entry_gen(e);
+      req_net[s].addr    := addr;
+      req_net[s].version := version;
       req_net[s].poison  := poison;
       req_net[s].inst    := inst[e];
       req_net[s].phase   := entries[e].phase;
+      req_net[s].bad     := entries[e].ecc = DATA_BAD;
       req_net[s].stale   := false;
       placed := true;
     endif;
@@ -243,40 +404,83 @@ begin
   assert placed "response network bound too small";
 end;
 
--- a line reaches a core or the home slice
+-- A line reaches a core or the home slice. Its retry may wait in a place
+-- after its entry has been assigned to the next line.
 procedure note_delivery(m : request_t);
 var e : entry_t;
+    found : boolean;
 begin
-  if !m.stale then
-    e := m.entry;
-    assert inst[e] = m.inst & entries[e].state != FREE
-      "line delivered after its entry was freed";
-    assert entries[e].delivered = 0 "line delivered twice";
-    entries[e].delivered := 1;
+  if m.stale then
+    return;
+  endif;
+  e := m.entry;
+  found := false;
+  for p : place_t do
+    if places[p].valid & places[p].entry = e & places[p].gen = m.gen
+       & places[p].inst = m.inst then
+      assert m.phase = 1 "first request delivered from a place";
+      assert !places[p].delivered "line delivered twice";
+      places[p].delivered := true;
+      found := true;
+    endif;
+  endfor;
+  if !found then
+    assert inst[e] = m.inst & entries[e].state != FREE & !entries[e].placed
+      "line delivered after its entry and place were freed";
+    assert !entries[e].delivered "line delivered twice";
+    entries[e].delivered := true;
   endif;
 end;
 
--- response checks and tracker update
+-- A response that names a waiting retry is checked against its place
+-- alone. Any other response is checked against its entry.
 procedure take_response(r : response_t);
 var e : entry_t;
+    p : place_t;
     expected : boolean;
     answers : boolean;
+    answers_place : boolean;
 begin
   if quiet then
     return;
   endif;
-
   e := r.entry;
+
+  -- checker: the retry waiting in a place that this response answers
+  answers_place := !r.stale & !r.forged & r.phase = 1
+                 & exists q : place_t do
+                     places[q].valid & places[q].entry = e & places[q].gen = r.gen
+                     & places[q].inst = r.inst
+                   endexists;
+
+  -- retry table
+  if match_place(e, r.gen) then
+    for q : place_t do
+      if places[q].valid & places[q].entry = e & places[q].gen = r.gen then
+        p := q;
+      endif;
+    endfor;
+    expected := r.op = WRITE_COMPLETE & r.source = places[p].node;
+    if !expected then
+      assert !answers_place "response to the awaited request dropped";
+      return;
+    endif;
+    assert answers_place "response applied to a request it does not answer";
+    assert places[p].delivered "place freed before its write was delivered";
+    clear_place(p);
+    move_head();
+    return;
+  endif;
+
+  -- entry: generation, opcode, source
   answers := waiting(e) & r.inst = inst[e] & r.phase = entries[e].phase
            & !r.stale & !r.forged;
-
-  -- generation, opcode, source
-  expected := r.gen = gen[e];
+  expected := r.gen = entry_gen(e);
   if expected then
     switch entries[e].state
       case STASH_WAIT:
         expected := r.op = STASH_ACCEPT | r.op = STASH_DECLINE;
-      case WRITE_WAIT, RETRY_WAIT:
+      case WRITE_WAIT:
         expected := r.op = WRITE_COMPLETE;
       else
         expected := false;
@@ -287,7 +491,7 @@ begin
   endif;
 
   if !expected then
-    assert !answers "response to the awaited request dropped";
+    assert !answers & !answers_place "response to the awaited request dropped";
     return;
   endif;
 
@@ -296,17 +500,39 @@ begin
     case STASH_ACCEPT:
       assert stash_count > 0 "stash credit returned twice";
       stash_count := stash_count - 1;
-      entries[e].state := FINISHED;
-      undefine entries[e].node;
+      finish(e);
+      readable[e] := false;
     case STASH_DECLINE:
       assert stash_count > 0 "stash credit returned twice";
       stash_count := stash_count - 1;
       entries[e].state := DECLINED;
       undefine entries[e].node;
     case WRITE_COMPLETE:
-      entries[e].state := FINISHED;
-      undefine entries[e].node;
+      finish(e);
   endswitch;
+end;
+
+procedure reset_block();
+begin
+  for e : entry_t do
+    clear_entry(e);
+    undefine buffer[e];
+    inst[e]     := 0;
+    readable[e] := false;
+  endfor;
+  for p : place_t do
+    clear_place(p);
+  endfor;
+  head         := 0;
+  tail         := 0;
+  undefine last_line;
+  accepted     := 0;
+  retired      := 0;
+  stash_count  := 0;
+  req_credits  := 0;
+  record_valid := false;
+  undefine record_tag;
+  inject       := CLEAN;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -315,20 +541,9 @@ end;
 
 startstate
 begin
-  for e : entry_t do
-    clear_entry(e);
-    gen[e]  := 0;
-    inst[e] := 0;
-  endfor;
-  accepted      := 0;
-  retired       := 0;
-  stash_count   := 0;
-  core_node     := CORE_A;
-  req_credits   := 0;
-  record_valid  := false;
-  undefine record_wait;
-  quiet         := false;
-  inject        := CLEAN;
+  reset_block();
+  core_node := CORE_A;
+  quiet     := false;
 
   for s : req_slot_t do
     undefine req_net[s];
@@ -341,13 +556,14 @@ begin
   link_up := false;
 
   for a : addr_t do
-    current[a]       := true;
-    last_version[a]  := 0;
-    excused[a]       := false;
-    busy[a]          := false;
-    covered[a]       := false;
+    current[a]      := true;
+    last_version[a] := 0;
+    excused[a]      := false;
+    busy[a]         := false;
+    covered[a]      := false;
   endfor;
   faults := 0;
+  resets := 0;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -356,27 +572,34 @@ end;
 
 -- The DMA writes an address again only after the record covering the
 -- earlier write has left. The mesh delivers every response before its
--- entry is reused twice, which is the in_flight term of the guard.
+-- entry is assigned twice more, which is the in_flight term of the guard.
 ruleset a : addr_t do
   rule "line accepted"
-    !quiet & !busy[a] & used() < ENTRIES & req_credits > 0
-    & !in_flight(accepted % ENTRIES, 1 - gen[accepted % ENTRIES])
+    !quiet & !busy[a] & req_credits > 0 & used() < ENTRIES
+    & !in_flight(line_entry(accepted), line_gen(accepted))
   ==>
   var e : entry_t;
   begin
-    e := accepted % ENTRIES;
+    e := line_entry(accepted);
     assert entries[e].state = FREE "entry assigned while in use";
+    assert !readable[e] "buffer copy overwritten while its line may still read it";
+    assert !match_place(e, line_gen(accepted))
+      "transaction ID of a new line held by a waiting retry";
 
     -- entry assignment
-    gen[e]  := 1 - gen[e];
-    inst[e] := (inst[e] + 1) % 4;
+    accepted := (accepted + 1) % COUNT_MOD;
+    inst[e]  := (inst[e] + 1) % 4;
     entries[e].addr          := a;
     entries[e].version       := (last_version[a] + 1) % VERSIONS;
     entries[e].ecc           := inject;
     entries[e].phase         := 0;
-    entries[e].delivered     := 0;
+    entries[e].delivered     := false;
     entries[e].lost          := false;
+    entries[e].placed        := false;
     entries[e].before_record := false;
+    buffer[e].addr    := a;
+    buffer[e].version := entries[e].version;
+    buffer[e].ecc     := inject;
     inject := CLEAN;
 
     last_version[a] := entries[e].version;
@@ -389,14 +612,17 @@ ruleset a : addr_t do
       stash_count := stash_count + 1;
       entries[e].state := STASH_WAIT;
       entries[e].node  := core_node;
-      send_request(STASH, e, false);
+      readable[e]      := true;
+      send_request(STASH, e, a, entries[e].version, false);
     else
       entries[e].state := WRITE_WAIT;
       entries[e].node  := HOME;
-      send_request(WRITE, e, false);
+      send_request(WRITE, e, a, entries[e].version, false);
+      undefine entries[e].addr;
+      undefine entries[e].version;
+      undefine entries[e].ecc;
+      undefine buffer[e];
     endif;
-
-    accepted := (accepted + 1) % COUNT_MOD;
   end;
 endruleset;
 
@@ -405,10 +631,15 @@ rule "completion record accepted"
 ==>
 begin
   record_valid := true;
-  record_wait  := used();
+  record_tag   := accepted;
   for e : entry_t do
     if entries[e].state != FREE then
       entries[e].before_record := true;
+    endif;
+  endfor;
+  for p : place_t do
+    if places[p].valid then
+      places[p].before_record := true;
     endif;
   endfor;
   for a : addr_t do
@@ -438,68 +669,99 @@ endruleset;
 -- Block
 -- ---------------------------------------------------------------------------
 
-rule "retry sent"
-  !quiet & req_credits > 0
-  & exists e : entry_t do entries[e].state = DECLINED endexists
-==>
-var e : entry_t;
-    found : boolean;
-begin
-  -- oldest declined entry from the retire head
-  found := false;
-  for k := 0 to ENTRIES - 1 do
-    if !found & entries[(retired + k) % ENTRIES].state = DECLINED then
-      e := (retired + k) % ENTRIES;
-      found := true;
-    endif;
-  endfor;
+-- The search sees a decline some edges after its response, so any declined
+-- entry can be retried first. The retry takes the tail place if the ring
+-- has room and its line is newer than the last one taken.
+ruleset e : entry_t do
+  rule "retry sent"
+    !quiet & req_credits > 0 & entries[e].state = DECLINED
+  ==>
+  var line : count_t;
+      p : place_t;
+      open : boolean;
+  begin
+    assert buffer[e].addr = entries[e].addr & buffer[e].version = entries[e].version
+      "retry read a copy that is not its line's";
+    readable[e] := false;
 
-  if entries[e].ecc = META_BAD then
-    -- no write, entry finished and reported
-    entries[e].state := FINISHED;
-    entries[e].lost  := true;
-    excused[entries[e].addr] := true;
-  else
-    entries[e].state := RETRY_WAIT;
-    entries[e].node  := HOME;
-    entries[e].phase := 1;
-    send_request(WRITE, e, entries[e].ecc = DATA_BAD);
-  endif;
-end;
+    -- metadata from the buffer copy
+    if buffer[e].ecc = META_BAD then
+      excused[entries[e].addr] := true;
+      entries[e].lost := true;
+      finish(e);
+    else
+      entries[e].state := WRITE_WAIT;
+      entries[e].node  := HOME;
+      entries[e].phase := 1;
+      send_request(WRITE, e, buffer[e].addr, buffer[e].version,
+                   buffer[e].ecc = DATA_BAD);
+
+      -- retry table
+      line := entry_line(e);
+      open := table_count() < PLACES;
+      if open & table_count() != 0 then
+        open := !behind(line, last_line);
+      endif;
+      if open then
+        p := tail % PLACES;
+        assert !places[p].valid "retry table place taken twice";
+        places[p].valid         := true;
+        places[p].entry         := e;
+        places[p].gen           := entry_gen(e);
+        places[p].node          := HOME;
+        places[p].line          := line;
+        places[p].inst          := inst[e];
+        places[p].delivered     := false;
+        places[p].before_record := entries[e].before_record;
+        tail      := (tail + 1) % (2 * PLACES);
+        last_line := line;
+        entries[e].placed := true;
+        finish(e);
+      endif;
+    endif;
+    undefine buffer[e];
+  end;
+endruleset;
 
 rule "entry retired"
-  used() > 0 & entries[retired % ENTRIES].state = FINISHED
+  used() > 0 & entries[line_entry(retired)].state = FINISHED
 ==>
 var e : entry_t;
 begin
-  e := retired % ENTRIES;
-  assert entries[e].delivered = 1 | entries[e].lost
-    "line retired before it was delivered";
+  e := line_entry(retired);
+  assert entries[e].delivered | entries[e].lost | entries[e].placed
+    "entry retired before its line was delivered";
   clear_entry(e);
   retired := (retired + 1) % COUNT_MOD;
-  if record_valid & record_wait > 0 then
-    record_wait := record_wait - 1;
-  endif;
 end;
 
 rule "completion record sent"
-  !quiet & record_valid & record_wait = 0 & req_credits > 0
+  !quiet & record_valid & !behind(lines_done(), record_tag) & req_credits > 0
 ==>
 begin
   -- order check
   for e : entry_t do
     assert !(entries[e].state != FREE & entries[e].before_record
-             & entries[e].delivered = 0 & !entries[e].lost)
+             & !entries[e].delivered & !entries[e].lost & !entries[e].placed)
+      "completion record sent before an earlier line was delivered";
+  endfor;
+  for p : place_t do
+    assert !(places[p].valid & places[p].before_record & !places[p].delivered)
       "completion record sent before an earlier line was delivered";
   endfor;
 
   send_flit();
-  req_credits   := req_credits + 1;
-  record_valid  := false;
-  undefine record_wait;
+  req_credits  := req_credits + 1;
+  record_valid := false;
+  undefine record_tag;
   for e : entry_t do
     if entries[e].state != FREE then
       entries[e].before_record := false;
+    endif;
+  endfor;
+  for p : place_t do
+    if places[p].valid then
+      places[p].before_record := false;
     endif;
   endfor;
   for a : addr_t do
@@ -510,25 +772,15 @@ begin
   endfor;
 end;
 
--- Every entry, count, record and credit is dropped. The mesh stop is reset
--- with the block, and flits already past it are marked stale.
+-- Every entry, place, count, record and credit is dropped. The mesh stop
+-- is reset with the block, and flits already past it are marked stale.
 rule "core reset"
-  true
+  resets < RESETS
 ==>
 begin
-  for e : entry_t do
-    clear_entry(e);
-    gen[e]  := 0;
-    inst[e] := 0;
-  endfor;
-  accepted     := 0;
-  retired      := 0;
-  stash_count  := 0;
-  req_credits  := 0;
-  record_valid := false;
-  undefine record_wait;
-  inject       := CLEAN;
-  quiet        := true;
+  resets := resets + 1;
+  reset_block();
+  quiet := true;
 
   link_up := false;
   for s : req_slot_t do
@@ -606,8 +858,7 @@ ruleset s : req_slot_t do
     undefine req_net[s];
     req_net[s].valid := false;
     assert m.target = HOME "write sent to a core";
-    assert m.stale
-           | m.poison = (m.phase = 1 & entries[m.entry].ecc = DATA_BAD)
+    assert m.stale | m.poison = (m.phase = 1 & m.bad)
       "poison differs from the injected error";
     return_credit(m);
 
@@ -665,16 +916,23 @@ invariant "stash credits match outstanding stashes"
 invariant "request credits conserved"
   !link_up | req_credits + fresh_requests() = REQ_CREDITS;
 
-invariant "free entries outside the used window"
+invariant "free entries outside the unretired window"
   forall e : entry_t do
-    (entries[e].state = FREE) = (((e + ENTRIES - retired % ENTRIES) % ENTRIES) >= used())
+    (entries[e].state = FREE)
+    = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= used())
+  endforall;
+
+invariant "places taken lie between head and tail"
+  forall p : place_t do
+    !places[p].valid
+    | (p + 2 * PLACES - head) % PLACES < table_count()
   endforall;
 
 invariant "last data at its owner when quiescent"
-  !(!quiet & used() = 0 & !record_valid & mesh_empty())
+  !quiescent()
   | forall a : addr_t do
       excused[a] | current[a]
     endforall;
 
 liveness "quiescence reachable"
-  !quiet & used() = 0 & !record_valid & mesh_empty();
+  quiescent();
