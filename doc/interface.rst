@@ -307,9 +307,10 @@ means a single-bit error in that bit, which is corrected. Any other syndrome
 is uncorrectable.
 
 An entry is finished by a STASH_ACCEPT, a WRITE_COMPLETE, or an uncorrectable
-metadata word. It is also finished when its retry is sent while fewer than
-16 retries wait for their write complete in this way, and the retry then
-waits on its own until its WRITE_COMPLETE. Entries retire in assignment
+metadata word. It is also finished when its retry is sent, if fewer than 16
+places of the retry table lie between its head and its tail and the line is
+newer than the line of the last retry that took a place (specification
+section 3.3). The retry then waits on its own until its WRITE_COMPLETE. Entries retire in assignment
 order: the oldest entry retires once it is finished. Every retired entry frees
 its place for a new line. A line is done once its entry has retired and any
 retry of it has completed, and the lines done count in order, up to the first
