@@ -101,8 +101,8 @@ if {[llength $resized] == 0} {
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# Fillers leave no site free, so they come out around the legalization and
-# go back after it. Every other cell is held in place.
+# Fillers leave no site free, so they come out for the legalization and go
+# back after the routing. Every other cell is held in place.
 remove_fillers
 set held {}
 foreach inst [$block getInsts] {
@@ -115,8 +115,6 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
@@ -144,5 +142,10 @@ utl::info FLW 958 "Net repair: [llength $resized] drivers resized, [llength $tou
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_net_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route {*}$route_args
+
+# With the fillers placed before the routing, the router stopped on a clock
+# gate's clock pin that had no access point (R19), so they go in after it.
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

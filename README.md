@@ -5,8 +5,9 @@ takes 64-byte lines from the receive DMA, writes each one SEC-DED coded into
 a 256-entry pending buffer, and sends it six cycles after acceptance as a
 CHI-style stash request to the core that owns its queue, or as a plain write
 to its home LLC slice. Declined lines are written home from the buffer,
-entries retire in order, and completion records leave only after every
-earlier line has retired. It is one flat block in ASAP7 at 875 MHz with
+and a retry waits for its write complete in a table of 16 places, so that
+its entry can retire once the retry is sent. Entries retire in order, and
+completion records leave only after every earlier line is done. It is one flat block in ASAP7 at 875 MHz with
 eleven SRAM macros, delivered as a hard macro (two instances per chip).
 
 ![Routed layout of run R18](runs/pictures/r18_layout.png)
@@ -72,10 +73,13 @@ from its estimate.
 
 ## RTL freeze
 
-The RTL is frozen at its state of 9efd7c9, with the two changes below. Any
+The RTL is frozen at its state of 9efd7c9, with the three changes below. Any
 later RTL change needs a reason from a report, a review or a failing test,
 recorded with it. The die is 414.72 x 103.68 um (42,998 um2), fixed by the
-locked die-area goal.
+locked die-area goal. flow/size_core.tcl keeps the core area of run R18's
+netlist, so the outline stays fixed as the netlist grows, and the netlist of
+866f895 fills it to 46.77% at the flow's sizing (46.97% by the floorplan
+check's count, within its 1% tolerance of 46%).
 
 The first change removes registers that the sign-off rtl check of run R9
 left without a partner. Synthesis merged registers that held equal values
@@ -99,6 +103,17 @@ so an entry is reused every 2R + 21 cycles (doc/spec.rst sections 3.2, 3.4
 and 5.3). The retry search takes the head's decode from registers one edge
 old, because run R18a put the first form of the search at -143.9 ps after
 placement.
+
+The third change (e6ba329 to 866f895) follows the decline patterns that R18
+still missed: runs of 7 to 9 declines in every 140 to 180 stashes gave
+391.1 to 397.7 Gb/s, because a declined line held its entry, and every entry
+behind it, for 2R + 21 cycles. A retry that is sent now takes a place in the
+tracker's retry table, which holds its transaction ID, home node and line
+number until its write complete, and its entry retires one round trip after
+the decline (doc/spec.rst sections 3.3, 3.4 and 5.3). Records wait for the
+oldest line in the table as well as for the retire count. A first form with
+two tracker states per entry met the throughput too, but its netlist needed
+a die of 48,541 um2 and was dropped (runs/t7_retry_table.rst).
 
 ## Closed and open
 
