@@ -29,7 +29,8 @@ and retire change, passes sign-off with every bench and gatesim run passing
 on the bench of ac097fd, whose workload run has the required load. Rows R1,
 R2 and R6 give its figures, and the other rows keep their verdicts. In R18,
 IR drop is 0.66% on VDD and 0.58% on VSS, with 106,378 cells after routing
-(runs/r18_retries_back_to_back.rst).
+(runs/r18_retries_back_to_back.rst). Row R1 gives the figures of the RTL
+of 866f895, whose layout run R19 has not reached sign-off.
 "Passes in R12" means that the bench runs named passed in its bench check on
 the RTL and in its gatesim check on the synthesized and the final netlist.
 The protocol models are those of the ``make model`` run recorded in
@@ -50,20 +51,23 @@ doc/protocol_models.rst, which found no error.
        retry. At a round trip of 280 cycles the buffer fills and admission
        falls to about 0.44 lines per cycle (about 200 Gb/s). Declines that
        come together hold it longer, and at the bound runs of 16 declines
-       gave 314.1 Gb/s.
+       gave 314.1 Gb/s, and later runs of 7 in every 140 stashes 391.1
+       Gb/s.
      - high
      - The round trip is bounded as an integration requirement, derived in
        section 5.3 of the specification. Retries are booked from the
-       response check and leave one per cycle, and the retire search starts
-       in every cycle (sections 3.2 and 3.4), so an entry is reused every
-       2R + 21 cycles.
+       response check and leave one per cycle, the retire search starts in
+       every cycle, and a retry waits for its write complete in a table of
+       16 places while its entry retires (sections 3.2 to 3.4), so an entry
+       is reused every R + 21 cycles.
      - ``test=workload`` at the bound (every response at 130 cycles, 15
        credits returned in 5 cycles, every line stashed, 5% of stashes
-       declined spread, in pairs and in runs of 16), ``test=long_rtt``
-       above it, ``test=declines``, ``make workload-patterns``
-     - passes in R18 (401.4 Gb/s, runs of 16). Runs of 7 to 9 declines
-       miss
-       (391.1 Gb/s at 7 in every 140, ``make workload-patterns``)
+       declined spread, in pairs, in runs of 8 and in runs of 16),
+       ``test=long_rtt`` above it, ``test=declines``, the retry table cases
+       of ``test=directed``, ``make workload-patterns``
+     - passes on the RTL of 866f895 in the bench (402.6 Gb/s, worst
+       pattern) and in ``make workload-patterns`` (402.5 to 402.8 Gb/s,
+       runs of 4 to 32). Not yet built into a signed-off layout (run R19)
    * - R2
      - With the output register loaded at edge 6, the mesh sampled the
        request at edge 7, one edge late.

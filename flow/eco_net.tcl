@@ -43,10 +43,6 @@ if {[dict size $misses] == 0} {
   exit
 }
 
-# Global routing runs incrementally from here, so that it sees the moved
-# cell and routes only the nets that lose their wires
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 
 # ---------------------------------------------------------------------------
 # Driver sizes
@@ -93,7 +89,6 @@ dict for {pin_name limit} $misses {
 }
 if {[llength $resized] == 0} {
   utl::warn FLW 956 "Net repair: no driver resized, database unchanged"
-  global_route -end_incremental
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -101,8 +96,8 @@ if {[llength $resized] == 0} {
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# Fillers leave no site free, so they come out for the legalization and go
-# back after the routing. Every other cell is held in place.
+# Fillers leave no site free, so they come out around the legalization and
+# go back after it. Every other cell is held in place.
 remove_fillers
 set held {}
 foreach inst [$block getInsts] {
@@ -115,37 +110,30 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+filler_placement $::env(FILL_CELLS)
+global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-# Only the nets of the resized drivers lose their wires. Every other net
-# keeps its routing, and the router works around it.
-set touched {}
-foreach inst $resized {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
-    }
-  }
-}
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+# Every signal wire is removed and detailed routing lays each net again in
+# its guides, as in the repair rounds. Keeping the other nets' wires and
+# routing only those of the resized drivers stopped detailed routing on a
+# clock gate's clock pin with no access point (DRT-1231 in R19), with or
+# without a new incremental global routing and with the fillers placed
+# before or after it.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-utl::info FLW 958 "Net repair: [llength $resized] drivers resized, [llength $touched] nets routed again"
+utl::info FLW 958 "Net repair: [llength $resized] drivers resized, every signal net routed again"
+
+source [file join [file dirname [info script]] trunk_guides.tcl]
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_net_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route {*}$route_args
-
-# With the fillers placed before the routing, the router stopped on a clock
-# gate's clock pin that had no access point (R19), so they go in after it.
-filler_placement $::env(FILL_CELLS)
-global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -12,34 +12,44 @@ eleven SRAM macros, delivered as a hard macro (two instances per chip).
 
 ![Routed layout of run R18](runs/pictures/r18_layout.png)
 
-The picture shows the routed block of run R18, the build of the current
-RTL: the eleven SRAM macros along the north edge (dark grey), the placed
-standard cells (light grey) and the clock wiring above the leaf level (red).
-The clock wiring alone is in runs/pictures/r18_clock_routed.png.
+The picture shows the routed block of run R18, the last signed-off build:
+the eleven SRAM macros along the north edge (dark grey), the placed standard
+cells (light grey) and the clock wiring above the leaf level (red). The
+clock wiring alone is in runs/pictures/r18_clock_routed.png.
 
 ## Status
 
-Sign-off passes: run R18, a build of 8fa02a2 from a clean checkout, gave
-**SIGNOFF PASS** with 28 checks passed (runs/r18_retries_back_to_back.rst).
-The RTL changed after release 1.1, because the workload run at the required
-load failed (314.1 Gb/s with declines in runs of 16). Commits b58b37c to
-8fa02a2 let retries leave one per cycle and shorten the decline and retire
-loop (runs/t6_clustered_declines.rst), and R18 meets 401.4 Gb/s at the
-worst required pattern. During its global routing the clone was pulled to
-ac097fd, which changes only the bench, documents, models and unit regions,
-so its sign-off judged the bench of ac097fd on the layout of 8fa02a2.
+The RTL changed after release 1.2. Declines in runs of 7 to 9 in every 140
+to 180 stashes missed 400 Gb/s on R18's RTL (391.1 Gb/s at 7 in every 140).
+866f895 adds the retry table (runs/t7_retry_table.rst), and on its RTL the
+workload run and `make workload-patterns` give 402.5 to 402.8 Gb/s for every
+pattern run, from one decline in 20 to runs of 32 in every 640 stashes.
+The bench, coverage, mutants, faults, the protocol models, the SEC-DED and
+mutant proofs and CI (.ci/run on a clean clone) pass on it.
 
-Declines in runs of 7 to 9 still miss 400 Gb/s (391.1 Gb/s at 7 in every
-140 stashes), and the project's own checks miss clock slew on one pin at
-FF (45.3 ps) and trunk wire below M6 (328.31 um). All three are listed in
-signoff/pending, and the block is not closed against them.
+Run R19 builds 866f895 from a clean checkout. It passed placement, the
+clock stage, global routing without overflow and detailed routing without a
+violation, and after the repair rounds and threshold swaps the flow's
+extraction gave setup +2.4 ps and hold +0.7 ps with 3 slew misses left. The
+net repair stage, which mends those misses, stopped in its detailed routing
+with DRT-1231 (no access point on the clock pin of
+u_tracker.g_target[109].u_gate.u_icg) in three forms of flow/eco_net.tcl
+(runs/r19_retry_table.rst). The stage now routes every net again, as the
+repair rounds do, and R19 was started again from it. R19 has not reached
+sign-off, and the new RTL is not signed off. The layout figures below are those of R18 on the RTL of
+8fa02a2. Release 1.2 stays the last signed-off build.
 
-The targets are listed below against the measured results of R18.
+The project's own checks on R18 miss clock slew on one pin at FF (45.3 ps)
+and trunk wire below M6 (328.31 um). Both are listed in signoff/pending, and
+the block is not closed against them.
+
+The targets are listed below against the measured results of R18, except
+the throughput rows, which are those of the RTL of 866f895.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, 1 KB messages offered in every cycle, 5% of stashes declined spread, in pairs and in runs of 16, every line stashed, 15 request credits returned in 5 cycles, every response at 130 cycles | at least 400 Gb/s | 401.4 Gb/s (runs of 16; spread and pairs 402.7 Gb/s) | R18, signoff bench |
-| Throughput, the same load with declines in runs of 4 to 32 | at least 400 Gb/s | missed for runs of 7 to 9: 391.1 Gb/s (7 in every 140), 394.8 (8 in 160), 397.7 (9 in 180); 400.0 to 402.8 Gb/s for the others | ac097fd, make workload-patterns |
+| Throughput, 1 KB messages offered in every cycle, 5% of stashes declined spread, in pairs, in runs of 8 and in runs of 16, every line stashed, 15 request credits returned in 5 cycles, every response at 130 cycles | at least 400 Gb/s | 402.6 Gb/s (worst pattern; 401.4 Gb/s in R18 on 8fa02a2) | 866f895, signoff bench |
+| Throughput, the same load with declines in runs of 4 to 32 | at least 400 Gb/s | 402.5 to 402.8 Gb/s (runs of 7 to 9 gave 391.1 to 397.7 Gb/s on 8fa02a2) | aa52e22 (RTL of 866f895), make workload-patterns |
 | Stash latency | at most 6 cycles | 6 cycles | R18, signoff bench |
 | Setup at SS, TT, FF | 0 ps | met, +2.4 ps at SS, +162.5 ps TT, +242.5 ps FF | R18, signoff slack |
 | Hold at SS, TT and FF | 0 ps | met, +2.5 ps at FF | R18, signoff slack |
@@ -50,7 +60,7 @@ The targets are listed below against the measured results of R18.
 | Clock trunk layers | M6 and M7 only | 328.31 um of trunk wire below M6 away from pins | R18, report_clock_wire |
 | SLVT share | at most 28% | 10.29% | R18, check_slvt |
 | Routing | no violation | 0 after detailed routing, 844,587 um | R18, signoff routing |
-| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1, 46.0% | R18, check_floorplan and signoff goals |
+| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1; 46.0% in R18, 46.97% for the netlist of 866f895 in the same outline (CI's floorplan check, within its 1% tolerance) | R18 and CI, check_floorplan |
 | Units in their floorplan regions | every unit | all 11 units | R18, check_floorplan |
 | Clock pin at the west edge's middle | within 1 um | met | R18, check_floorplan |
 | Static IR drop | 2% per rail | 0.66% VDD, 0.58% VSS | R18, signoff ir |
@@ -58,9 +68,9 @@ The targets are listed below against the measured results of R18.
 | LVS | clean | passed | R18, signoff lvs |
 | RTL against the netlist | match | passed | R18, signoff rtl |
 | Placed cells | about 50,000 | 86,900 standard cells at detailed placement and 106,378 after routing, taps and fill not counted (66,981 synthesized) | R18, make cell-counts |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R18, signoff mutants |
-| Deliberate faults | each caught | 4 of 4 | R18, signoff faults |
-| Coverage | 90% lines and branches | 100% lines, 98.1% branches | R18, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | 866f895, signoff mutants (R18 the same) |
+| Deliberate faults | each caught | 4 of 4 | aa52e22 (RTL of 866f895), signoff faults |
+| Coverage | 90% lines and branches | 100% lines, 98.3% branches | 866f895, signoff coverage |
 | Four-state reset check | no unknown control output | passed | R18, check_x_reset |
 | Scan shift through every chain | all chains shift | all 16 chains | R18, check_scan_shift |
 | Hand-off views read back | models match the block | 202 figures of 65 ports within 0.5 ps setup and hold and 2.5 ps clock-to-output, at SS and FF | R18, make views-check |
@@ -119,10 +129,12 @@ a die of 48,541 um2 and was dropped (runs/t7_retry_table.rst).
 
 Closed: interface specification, plan, review table and integration notes
 (doc/); Murphi models of the message protocol and the pipeline (make model);
-the full RTL, with retries leaving one per cycle and the shortened decline
-and retire loop (b58b37c to 8fa02a2); the testbench with its reference model
-(twelve runs, the workload run at the required load of doc/spec.rst section
-11.1 with declines spread, in pairs and in runs of 16, every protocol
+the full RTL, with retries leaving one per cycle, the shortened decline
+and retire loop (b58b37c to 8fa02a2) and the retry table (866f895); the
+throughput at the required load for every decline pattern run; the
+testbench with its reference model (twelve runs, the workload run at the
+required load of doc/spec.rst section 11.1 with declines spread, in pairs,
+in runs of 8 and in runs of 16, the cases of the retry table, every protocol
 counterexample as a directed case, directed cases for surviving mutants and
 for the faults the bench had missed, and the retirement timing checks of
 section 11); proofs of both SEC-DED codes, of the equivalence of the
@@ -130,17 +142,16 @@ singles_lost mutant and of control mutants 93 and 98 under the reset rule;
 constraints for the func and shift modes with every exception listed (doc/spec.rst section 9.5); the flow from synthesis to GDS
 with its floorplan, pin, power grid, scan and clock tree scripts; the
 repair stage after detailed routing, the threshold swaps and the net repair
-stage after it (doc/spec.rst section 5.7); sign-off (SIGNOFF PASS, R18),
-with setup, hold and data slew met at every corner; clock skew and
+stage after it (doc/spec.rst section 5.7); sign-off of 8fa02a2 (SIGNOFF
+PASS, R18), with setup, hold and data slew met at every corner; clock skew and
 insertion delay; the unit placement check in CI (doc/spec.rst section
 6.3); the hand-off views and their read-back.
 
-Open, with their figures in signoff/pending: throughput with declines in
-runs of 7 to 9 in every 140 to 180 stashes (391.1 Gb/s at 7 in every 140,
-`make workload-patterns`), whose period keeps the retire head held without
-a break (doc/spec.rst section 5.3); clock slew at FF on one tap driver
-input (clk_tap_6_30/A, 45.3 ps); trunk wire below M6, in short pieces
-between cells of one trunk net that stand 1 to 2 um apart.
+Open: the layout and sign-off of the RTL of 866f895 (run R19 stopped in
+its net repair stage, see Status). With their figures in signoff/pending,
+from R18: clock slew at FF on one tap driver input (clk_tap_6_30/A, 45.3
+ps); trunk wire below M6, in short pieces between cells of one trunk net
+that stand 1 to 2 um apart.
 
 Known weaknesses: in the sign-off draw, general mutant 11 (bit 1 of
 singles_lost in ras_events, numbered 10 in the draws up to R17) and control
@@ -162,6 +173,18 @@ the skew at FF (71.8 ps in R18) is wider than at SS. A placement region for a un
 stops global placement (trials F1 and F2), so the scheduler is placed by
 its output registers only. Hold is repaired to a 5 ps margin, and the FF
 corner closed at +2.5 ps in R18.
+The retry table's 16 places rest on periodic decline patterns (doc/spec.rst
+section 5.3). A pattern that keeps more than 16 retries waiting and recurs
+between half the hold and the hold would again find entries held for 2R +
+21 cycles, and none was searched for beyond the patterns run. In random
+traffic the bench checks whether a retry took a place only through
+admission with the buffer full, and the exact record edges only in the
+directed cases. The message model has one entry and two places, so the
+table-full refusal is never reached there, and the line-order refusal only
+in scratch copies with two entries. No broken model copy failed the
+buffer-copy check first (doc/protocol_models.rst). The netlist fills the
+fixed outline to 46.97% by the floorplan check's count, 0.03% inside its
+tolerance.
 The workload run fills the pending buffer only once, so the check of
 admission with the buffer full rests mostly on the long_rtt and declines
 runs, and its branch for an edge held by a lack of link credit was never
@@ -210,7 +233,7 @@ and `VIEW_DIR` point it at another routed build.
 Release 1.2 is the RTL of commit 8fa02a2 with the bench, unit regions and
 documents of ac097fd, built by run R18 from a clean checkout
 (runs/r18_retries_back_to_back.rst). Its sign-off verdict is SIGNOFF PASS
-with 28 checks. The open items and their figures are those of
+with 28 checks. The open items and their figures were then those of
 signoff/pending: throughput with declines in runs of 7 to 9 (391.1 Gb/s at
 7 in every 140 stashes), clock slew on one tree pin at FF (45.3 ps at
 clk_tap_6_30/A) and trunk wire below M6 (328.31 um). The block is signed
