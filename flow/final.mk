@@ -15,7 +15,7 @@ FLOW_GROUTE_INPUTS = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk route.tcl)
 FLOW_DROUTE_INPUTS = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk trunk_guides.tcl)
 FLOW_ECO_INPUTS    = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk eco.tcl trunk_guides.tcl)
 FLOW_ECO_VT_INPUTS = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk eco_vt.tcl)
-FLOW_ECO_NET_INPUTS = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk eco_net.tcl route.tcl)
+FLOW_ECO_NET_INPUTS = $(addprefix $(FLOW_PROJECT_DIR)/flow/, config.mk eco_net.tcl route.tcl trunk_guides.tcl)
 FLOW_FINAL_INPUTS  = $(FLOW_PROJECT_DIR)/flow/config.mk
 FLOW_VIEWS_INPUTS  = $(addprefix $(FLOW_PROJECT_DIR)/flow/, views.tcl report_clock.tcl) \
                      $(wildcard $(FLOW_PROJECT_DIR)/constraints/*.sdc)
