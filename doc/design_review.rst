@@ -30,7 +30,8 @@ on the bench of ac097fd, whose workload run has the required load. Rows R1,
 R2 and R6 give its figures, and the other rows keep their verdicts. In R18,
 IR drop is 0.66% on VDD and 0.58% on VSS, with 106,378 cells after routing
 (runs/r18_retries_back_to_back.rst). Row R1 gives the figures of the RTL
-of 866f895, whose layout run R19 has not reached sign-off.
+of 866f895, whose layout run R19 failed sign-off (setup -1.8 ps, three
+data pins over the slew limit).
 "Passes in R12" means that the bench runs named passed in its bench check on
 the RTL and in its gatesim check on the synthesized and the final netlist.
 The protocol models are those of the ``make model`` run recorded in
@@ -67,7 +68,8 @@ doc/protocol_models.rst, which found no error.
        of ``test=directed``, ``make workload-patterns``
      - passes on the RTL of 866f895 in the bench (402.6 Gb/s, worst
        pattern) and in ``make workload-patterns`` (402.5 to 402.8 Gb/s,
-       runs of 4 to 32). Not yet built into a signed-off layout (run R19)
+       runs of 4 to 32). Its layout, run R19, failed sign-off on setup and
+       slew
    * - R2
      - With the output register loaded at edge 6, the mesh sampled the
        request at edge 7, one edge late.

@@ -61,11 +61,78 @@ incremental global routing at all. The stage now removes every signal wire
 and routes each net again in its guides, as the repair rounds do, which
 this database had passed twice.
 
-4. Open
+4. Net repair and sign-off
+==========================
+
+With every signal net routed again, detailed routing ended with no
+violation in seven passes. The final stage and ``signoff run`` followed,
+which missed on timing and on slew::
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst _077731_/A 0.09535 ns (at most 0.07), place80758/A 0.08164 ns (at most 0.07)
+         fail slew/func/FF: 2 pins over; worst _077731_/A 0.09365 ns (at most 0.07), place80758/A 0.0797 ns (at most 0.07)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.001773 ns (at least 0), u_tracker.decline_entry[3]$_DFF_P_/QN to u_retry.candidate_entry[0]$_DFF_P_/D; 1 of 30724 endpoints miss
+
+The slew pins are the loads of two of the three resized buffers, so the
+larger drivers did not mend them. ``_077731_`` (INVx2) stands 32 um east of
+its driver ``place81413``, now BUFx24, and its slew is set by the wire that
+the router lays between them. The setup miss is on the retry search path
+that the clock stage had repaired, 1.8 ps short after the full routing
+moved the wires that the threshold swaps had been judged on. Design, equiv,
+bench, coverage, lvs, crossings, power, macros, parasitics, corners,
+gatesim, ir, drc, mutants, rtl, constrained, clocks, exceptions, sdc,
+routing, goals and faults passed::
+
+   SIGNOFF FAIL stash_engine (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The project's own checks passed on the SLVT share, the four-state reset,
+the scan shift through all 16 chains and the floorplan, and missed on the
+clock tree and the trunk layers::
+
+   clk       14109  18018      55.3      7     41.4     345.6     (slow/func)
+   clk       14109  18018      55.6      7     66.3     254.7     (fast/func)
+   FAIL clock_slew clk: 7 tree pins over 45 ps, worst 55.3 ps at clk_leaf_154/A
+   FAIL trunk_layer: 404.02 um of trunk wire below M6 away from pins (21.78 on M2, 166.51 on M3,
+        91.00 on M4, 124.73 on M5), most on clk_rib_6_2 (10.08 um on M3)
+   PASS slvt_share: 11.06% of 110890 instances, limit 28%
+
+The figures are listed below against R18. ``--record`` wrote R19's figures
+into the clone's runs/signoff.csv, which is not committed, since the run
+failed sign-off.
+
+=================================  ================  ================
+Figure                             R18               R19
+=================================  ================  ================
+RTL                                8fa02a2           866f895
+synthesized cells (sign-off)       66,981            69,680
+cells after routing                106,378           110,890
+setup, SS                          +2.4 ps           -1.8 ps
+hold, worst corner                 +2.5 ps           +0.6 ps
+data slew pins over 70 ps          0                 3 at SS (95.4 ps)
+tree pins over 45 ps, SS and FF    0 and 1           7 and 7 (55.6 ps)
+insertion delay, SS and FF         346.7, 262.7 ps   345.6, 254.7 ps
+skew, SS and FF                    39.6, 71.8 ps     41.4, 66.3 ps
+trunk wire below M6 off pins       328.31 um         404.02 um
+power, test=workload at TT         101.95 mW         103.16 mW
+wire                               844,587 um        887,020 um
+SLVT share                         10.29%            11.06%
+workload figure                    401.4 Gb/s        402.6 Gb/s
+sign-off                           PASS, 28          FAIL, 26 passed
+=================================  ================  ================
+
+The clock tree and the trunk wire came out worse than in R18 after the
+third full routing of the signal nets, which moves the leaf and tap wires
+too. The picture runs/pictures/r19_layout.png shows the routed block and
+runs/pictures/r19_clock_routed.png its clock wiring.
+
+5. Open
 =======
 
-- The net repair stage with the full routing, the final stage, sign-off and
-  the project's own checks of R19. At the time of this record they had not
-  run.
+- The two slew misses need the wire between driver and load shortened or
+  split by a buffer, and the setup miss a swap or resize, both on the routed
+  database in a scripted stage, followed by sign-off again. Neither was run.
+- Clock slew at 7 tree pins (55.6 ps) and 404.02 um of trunk wire below M6,
+  both worse than R18's.
 - The cause of DRT-1231 in the routing that keeps the other wires was not
   found.

@@ -72,7 +72,7 @@ R18a  7c3058e   clock, stopped    -381.5      -994.9     --        --    --     
 R18   8fa02a2   signoff, full     +2.4        0.0        +2.5      0     0         10.3%  106,378     r18_retries_back_to_back
 R19a  e6ba329   global, stopped   --          --         --        --    --        --     --          t7_retry_table
 R19b  5881e63   detailed place    -127.0      -1,063.1   not run   --    --        5.0%   93,755      t7_retry_table
-R19   866f895   net repair, open  +2.4        --         +0.7      0     0         --     --          r19_retry_table
+R19   866f895   signoff, failed   -1.8        -1.8       +0.6      0     0         11.1%  110,890     r19_retry_table
 ====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -93,8 +93,8 @@ routed one clock net of R17's final database again in R17's clone. R18a
 was stopped in its clock stage, and its WNS is that of a scan link after
 detailed placement. Its record gives the functional paths that decided
 8fa02a2. R18 was pulled to ac097fd during global routing, as its record
-gives, with no input of a flow stage changed. R19's setup and hold are those of
-the flow's extraction after its threshold swaps, before the net repair
-stage, which its record leaves open. P1 to P3 are kept because they decided the RTL changes
+gives, with no input of a flow stage changed. R19 failed sign-off on setup
+and on data slew at three pins, and its net repair stage ran four times
+with different scripts, as its record gives. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).

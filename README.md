@@ -27,17 +27,19 @@ pattern run, from one decline in 20 to runs of 32 in every 640 stashes.
 The bench, coverage, mutants, faults, the protocol models, the SEC-DED and
 mutant proofs and CI (.ci/run on a clean clone) pass on it.
 
-Run R19 builds 866f895 from a clean checkout. It passed placement, the
-clock stage, global routing without overflow and detailed routing without a
-violation, and after the repair rounds and threshold swaps the flow's
-extraction gave setup +2.4 ps and hold +0.7 ps with 3 slew misses left. The
-net repair stage, which mends those misses, stopped in its detailed routing
-with DRT-1231 (no access point on the clock pin of
-u_tracker.g_target[109].u_gate.u_icg) in three forms of flow/eco_net.tcl
-(runs/r19_retry_table.rst). The stage now routes every net again, as the
-repair rounds do, and R19 was started again from it. R19 has not reached
-sign-off, and the new RTL is not signed off. The layout figures below are those of R18 on the RTL of
-8fa02a2. Release 1.2 stays the last signed-off build.
+Run R19 built 866f895 from a clean checkout and gave **SIGNOFF FAIL**, with
+26 checks passed and two failed (runs/r19_retry_table.rst): setup at SS
+misses by 1.8 ps on the retry search path (u_tracker.decline_entry[3] to
+u_retry.candidate_entry[0]), and three data pins are over the 70 ps slew
+limit, worst 95.4 ps at the load of a buffer 32 um from it. Bench, gatesim,
+coverage, mutants, faults, LVS, DRC, IR, equivalence and the goals
+(402.6 Gb/s, 6 cycles, 42,998 um2) passed. Its net repair stage first
+stopped in detailed routing with DRT-1231 in three forms of
+flow/eco_net.tcl, and now routes every net again, as the repair rounds do.
+The new RTL is therefore not signed off, and the layout figures below are
+those of R18 on the RTL of 8fa02a2. Release 1.2 stays the last signed-off
+build. R19 also missed more clock tree pins (7 over 45 ps, 55.6 ps) and more
+trunk wire below M6 (404.02 um) than R18.
 
 The project's own checks on R18 miss clock slew on one pin at FF (45.3 ps)
 and trunk wire below M6 (328.31 um). Both are listed in signoff/pending, and
@@ -147,8 +149,9 @@ PASS, R18), with setup, hold and data slew met at every corner; clock skew and
 insertion delay; the unit placement check in CI (doc/spec.rst section
 6.3); the hand-off views and their read-back.
 
-Open: the layout and sign-off of the RTL of 866f895 (run R19 stopped in
-its net repair stage, see Status). With their figures in signoff/pending,
+Open: sign-off of the RTL of 866f895 (run R19 failed on setup by 1.8 ps and
+on slew at three data pins, see Status); the cause of DRT-1231 when the net
+repair stage keeps the other wires. With their figures in signoff/pending,
 from R18: clock slew at FF on one tap driver input (clk_tap_6_30/A, 45.3
 ps); trunk wire below M6, in short pieces between cells of one trunk net
 that stand 1 to 2 um apart.
