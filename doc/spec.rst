@@ -379,19 +379,16 @@ retire head is kept from passing the newest sent entry, so the state alone
 never lets an unsent line retire.
 
 A retry waits for its write complete in the tracker's retry table, which has
-16 places in a ring. When the retry is written into the tracker (two edges
-after the mesh samples it, as for every send), it takes the place at the
-ring's tail, which holds its transaction ID, the home node it went to and
-its line number, and its entry turns ``FINISHED``. The entry can therefore
-retire, and be assigned to a new line, one round trip after the decline
-instead of two. The line number is the count of first requests sent before
+16 places. When the retry is written into the tracker (two edges after the
+mesh samples it, as for every send), it takes the lowest free place, which
+holds its transaction ID, the home node it went to and its line number, and
+its entry turns ``FINISHED``. The entry can therefore retire, and be
+assigned to a new line, one round trip after the decline instead of two.
+Retries take places in the order in which they are sent, whatever the order
+of their lines. The line number is the count of first requests sent before
 the line's own, taken as the current count less the distance from the
-line's transaction ID to the sent tail. A retry takes a place only if its
-line is newer than that of the last retry taken, so the ring stays in line
-order. A retry that is older, or that finds all 16 places between the head
-and the tail, waits in its entry as ``WAIT_WRITE``, as a first WRITE does.
-The head moves in every cycle to the first place still taken, or to the tail
-when none is.
+line's transaction ID to the sent tail. A retry that finds all 16 places
+taken waits in its entry as ``WAIT_WRITE``, as a first WRITE does.
 
 A response whose transaction ID equals that of a place is checked against
 the place alone, whatever the entry holds by then. It is taken if it is a
@@ -431,12 +428,15 @@ numbers and the retired count are 12-bit counters compared by their
 difference, which cannot wrap because fewer than 512 lines separate them
 (interface section 12).
 
-The oldest line in the table is that of the first place taken from the
-head. The tracker registers it, and ``cpl_queue`` registers it once more. A
+The oldest line in the table is found by a tree of comparisons over the 16
+places, which compares line numbers by their difference. Its first stage
+registers the oldest line of each group of four places and its second the
+oldest of the four, and ``cpl_queue`` registers the result once more. A
 line taken into the table at edge ``x`` turns its entry ``FINISHED`` at the
-same edge. It holds the lines done back from ``x`` + 2 in ``cpl_queue``,
-while the retire count that passes it reaches ``cpl_queue`` at ``x`` + 3, so
-no record can pass the line. A retry that finds an uncorrectable metadata word sets
+same edge. It holds the lines done back from ``x`` + 3 in ``cpl_queue``,
+which is the edge at which the retire count that passes it reaches
+``cpl_queue``, so no record can pass the line. A place freed at edge ``f``
+stops holding the lines done back at ``f`` + 3. A retry that finds an uncorrectable metadata word sets
 a poison flag in ``cpl_queue``, which marks all later records until the next
 core reset.
 
@@ -524,7 +524,7 @@ entry retired, free entry seen by admission             ``a`` + 19 + R
 next accept on the entry                                ``a`` + 21 + R
 write complete sampled                                  ``a`` + 15 + 2R
 place freed                                             ``a`` + 17 + 2R
-oldest waiting line moves on in ``cpl_queue``           ``a`` + 19 + 2R
+oldest waiting line moves on in ``cpl_queue``           ``a`` + 20 + 2R
 ======================================================  ==================
 
 The entry is thus reused every R + 21 cycles. At 0.893 accepts per cycle,
@@ -539,8 +539,10 @@ cycles, 132 at the limit. At 5% declined a retry is sent every 22.4 cycles
 on average, so about 6 places are in use. Declines in runs of ``k`` in every
 ``20k`` stashes recur every ``22.4k`` cycles. Runs of 6 or fewer overlap
 with the runs before them, because a run's retries leave over a few cycles,
-and hold at most 12 places (runs of 6), while longer runs hold ``k``. With 16
-places, runs of up to 16 never find the table full.
+and hold at most 12 places (runs of 6), while longer runs hold ``k``. The
+order in which the declines of a run arrive does not matter, because a
+retry takes any free place. With 16 places, runs of up to 16 never find the
+table full.
 
 A retry that finds the table full waits in its entry, and the entry is
 reused 2R + 21 cycles after its accept, as for a first WRITE waiting a whole

@@ -415,16 +415,10 @@ module tracker
   // Retry table
   // --------------------------------------------------------------------------
 
-  // The places form a ring in line order, so that the oldest waiting retry
-  // is the first place taken from the head. A retry older than the last one
-  // taken, or one that finds the ring full, waits in its entry as
-  // WAIT_WRITE instead.
-  logic [TABLE_W:0]   table_head;
-  logic [TABLE_W:0]   table_tail;
-  logic [TABLE_W:0]   table_count;
-  logic [COUNT_W-1:0] last_line;
-  logic [COUNT_W-1:0] line_lead;
-  logic               in_order;
+  // A retry takes the lowest free place, in whatever order the retries of
+  // its lines come. A retry that finds all 16 places taken waits in its
+  // entry as WAIT_WRITE instead.
+  logic [RETRY_TABLE-1:0] table_empty;
 
   // The retried line was first sent (sent_tail - txn) mod 512 first sends
   // ago, since its entry is not assigned again before its retry. The line
@@ -439,11 +433,9 @@ module tracker
     event_line <= sent_lines - COUNT_W'(event_distance);
   end
 
-  assign table_count = table_tail - table_head;
-  assign line_lead   = event_line - last_line;
-  assign in_order    = table_count == '0 || !line_lead[COUNT_W-1];
-  assign table_open  = !table_count[TABLE_W] && in_order;
-  assign table_free  = table_tail[TABLE_W-1:0];
+  assign table_empty = ~table_valid;
+  assign table_open  = |table_empty;
+  assign table_free  = first_set16(table_empty);
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < RETRY_TABLE; t++) begin
@@ -454,12 +446,6 @@ module tracker
       end else if (table_apply && table_check == TABLE_W'(t)) begin
         table_valid[t] <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (table_take) begin
-      last_line <= event_line;
     end
   end
 
@@ -493,37 +479,80 @@ module tracker
   // --------------------------------------------------------------------------
 
   // Records wait for the oldest line in the table as well as for the retire
-  // count. A line enters the table at the edge at which its entry turns
-  // FINISHED. It reaches cpl_queue one edge before the retire count that
-  // passes it, so no record can leave ahead of its write complete.
-  logic [RETRY_TABLE-1:0] from_head;
-  logic [RETRY_TABLE-1:0] valid_after;
-  logic [TABLE_W-1:0]     first_place;
-  logic                   first_found;
+  // count. The oldest line is found by a two-stage tree of comparisons of
+  // line numbers by their difference, which cannot wrap because the lines
+  // in the table lie fewer than 512 lines apart (interface section 12). The
+  // first stage registers the oldest line of each group of four places,
+  // the second the oldest of the four. A line that enters the table at edge
+  // x, at which its entry turns FINISHED, holds the lines done back in
+  // cpl_queue from x + 3, the edge at which the retire count that passes it
+  // gets there, so no record can leave ahead of its write complete.
+  localparam int GROUPS = RETRY_TABLE / 4;
 
-  assign from_head   = {RETRY_TABLE{1'b1}} << table_head[TABLE_W-1:0];
-  assign valid_after = table_valid & from_head;
-  assign first_found = |table_valid;
-  assign first_place = |valid_after ? first_set16(valid_after) : first_set16(table_valid);
+  logic               group_valid[GROUPS];
+  logic [COUNT_W-1:0] group_line [GROUPS];
+
+  function automatic logic older_line(input logic [COUNT_W-1:0] a, input logic [COUNT_W-1:0] b);
+    logic [COUNT_W-1:0] difference;
+    difference = a - b;
+    return difference[COUNT_W-1];
+  endfunction
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic               pair_valid[2];
+    logic [COUNT_W-1:0] pair_line [2];
+
+    for (genvar p = 0; p < 2; p++) begin : g_pair
+      localparam int A = 4 * g + 2 * p;
+      logic take_b;
+
+      assign take_b = table_valid[A + 1] && (!table_valid[A] || older_line(table_line[A + 1], table_line[A]));
+      assign pair_valid[p] = table_valid[A] || table_valid[A + 1];
+      assign pair_line[p]  = take_b ? table_line[A + 1] : table_line[A];
+    end
+
+    logic take_high;
+
+    assign take_high = pair_valid[1] && (!pair_valid[0] || older_line(pair_line[1], pair_line[0]));
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        group_valid[g] <= 1'b0;
+      end else begin
+        group_valid[g] <= pair_valid[0] || pair_valid[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      group_line[g] <= take_high ? pair_line[1] : pair_line[0];
+    end
+  end
+
+  logic               half_valid[2];
+  logic [COUNT_W-1:0] half_line [2];
+  logic               take_second;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic take_b;
+
+    assign take_b = group_valid[2 * h + 1] &&
+                    (!group_valid[2 * h] || older_line(group_line[2 * h + 1], group_line[2 * h]));
+    assign half_valid[h] = group_valid[2 * h] || group_valid[2 * h + 1];
+    assign half_line[h]  = take_b ? group_line[2 * h + 1] : group_line[2 * h];
+  end
+
+  assign take_second = half_valid[1] && (!half_valid[0] || older_line(half_line[1], half_line[0]));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      table_head   <= '0;
-      table_tail   <= '0;
       oldest_valid <= 1'b0;
     end else begin
-      table_tail   <= table_tail + (TABLE_W + 1)'(table_take);
-      oldest_valid <= first_found;
-      if (!first_found) begin
-        table_head <= table_tail;
-      end else begin
-        table_head <= {table_head[TABLE_W] ^ (first_place < table_head[TABLE_W-1:0]), first_place};
-      end
+      oldest_valid <= half_valid[0] || half_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    oldest_line <= table_line[first_place];
+    oldest_line <= take_second ? half_line[1] : half_line[0];
   end
 
 endmodule
