@@ -396,7 +396,9 @@ WRITE_COMPLETE from the place's node, which frees the place, and is
 otherwise unexpected with reason 2 (opcode) or 3 (source). Any other response
 is checked against its entry with the three reasons as before. A place taken
 at the edge that ends a response's read is forwarded into the read, and a
-place freed at that edge is not seen by it.
+place freed at that edge is not seen by it. A write complete sampled at
+edge ``w`` frees its place at ``w`` + 2, and a retry written at ``w`` + 3 or
+later, which the mesh sampled at ``w`` + 1 or later, can take it.
 
 3.4 Retirement and release
 --------------------------
