@@ -1,9 +1,9 @@
 # ===========================================================================
-# eco_net.tcl : slew misses left by the swaps, rerouted one net at a time
+# eco_net.tcl : slew misses of the repair rounds, resized or split
 # ===========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_swapped.odb 5_route.sdc
+load_design 5_route_repaired.odb 5_route.sdc
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -39,19 +39,24 @@ set misses [slew_misses]
 utl::info FLW 952 [format "Net repair: %d slew misses, setup %.1f ps, hold %.1f ps before" \
   [dict size $misses] [worst max] [worst min]]
 if {[dict size $misses] == 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_route_net.odb
+  file copy -force $::env(RESULTS_DIR)/5_2_route.spef $::env(RESULTS_DIR)/5_route_net.spef
   exit
 }
+
+# New nets get their guides from an incremental global routing, which
+# keeps those of every other net.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 
 
 # ---------------------------------------------------------------------------
 # Driver sizes
 # ---------------------------------------------------------------------------
-# A miss that the threshold swaps could not mend lies on a net that the
-# last reroute took far round (net65012 of R16: 97 um of wire between
-# cells 32 um apart). Its buffer driver takes the next larger size of the
-# same threshold until the pin is inside 80% of its limit on the routed
-# wire, and the net is routed again.
+# A miss left by the last repair round lies on a net that its reroute took
+# far round (net65012 of R16: 97 um of wire between cells 32 um apart). Its
+# buffer driver takes the next larger size of the same threshold until the
+# pin is inside 80% of its limit on the routed wire.
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set setup_floor [expr {min([worst max], 1.0)}]
 set hold_floor [expr {min([worst min], 1.0)}]
@@ -87,9 +92,43 @@ dict for {pin_name limit} $misses {
       $first_master [[$inst getMaster] getName] [get_property $pin slew_max] $pin_name]
   }
 }
+
+# ---------------------------------------------------------------------------
+# Split nets
+# ---------------------------------------------------------------------------
+# Even a BUFx24 left _077731_/A of R19 at 94.4 ps on its 100 um detour, so
+# a pin still outside 80% of its limit gets a buffer of its own halfway
+# between the driver and itself. The two halves are routed afresh.
+set split_master BUFx4f_ASAP7_75t_L
+set splits 0
+dict for {pin_name limit} $misses {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin slew_max] <= 0.8 * $limit} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    utl::warn FLW 959 "No single driver for $pin_name, not split"
+    continue
+  }
+  set load_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set driver_box [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getBBox]
+  set x [ord::dbu_to_microns [expr {([$load_box xMin] + [$load_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4}]]
+  set y [ord::dbu_to_microns [expr {([$load_box yMin] + [$load_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4}]]
+  insert_buffer -buffer_cell $split_master -net [get_full_name $net] -load_pins $pin \
+    -location [list $x $y] -buffer_name net_split_$splits -net_name net_split_${splits}_net
+  # The resizer appends a number to the name it is given
+  set split_driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set split_inst [sta::sta_to_db_inst [get_cells -of_objects $split_driver]]
+  lappend resized $split_inst
+  utl::info FLW 960 [format "%s: split by %s at (%.2f, %.2f) um" $pin_name [$split_inst getName] $x $y]
+  incr splits
+}
 if {[llength $resized] == 0} {
-  utl::warn FLW 956 "Net repair: no driver resized, database unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  utl::warn FLW 956 "Net repair: no driver resized and no net split, database unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_route_net.odb
+  file copy -force $::env(RESULTS_DIR)/5_2_route.spef $::env(RESULTS_DIR)/5_route_net.spef
   exit
 }
 
@@ -117,6 +156,22 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_net.rpt
+
+set unguided 0
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 957 "Net repair: $unguided nets have no route guides"
+}
+
 # Every signal wire is removed and detailed routing lays each net again in
 # its guides, as in the repair rounds. Keeping the other nets' wires and
 # routing only those of the resized drivers stopped detailed routing on a
@@ -128,7 +183,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 958 "Net repair: [llength $resized] drivers resized, every signal net routed again"
+utl::info FLW 958 "Net repair: [expr {[llength $resized] - $splits}] drivers resized, $splits nets split,\
+ every signal net routed again"
 
 source [file join [file dirname [info script]] trunk_guides.tcl]
 
@@ -136,4 +192,16 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_net_drc.rpt -verbose 
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route {*}$route_args
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route_net.odb
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+# The threshold swaps that follow judge the new wires, with the kit's via
+# resistances set as in the repair rounds.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_net.spef

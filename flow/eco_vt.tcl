@@ -3,15 +3,15 @@
 # ===========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_repaired.odb 5_route.sdc
+load_design 5_route_net.odb 5_route.sdc
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Parasitics of the second repair round's own extraction. Filler cells
-# came after it and changed no wire.
+# Parasitics of the net repair's extraction, or of the second repair
+# round's where the net repair changed nothing
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_net.spef
 }
 set_propagated_clock [all_clocks]
 
@@ -22,8 +22,8 @@ proc worst {kind} {
 # ---------------------------------------------------------------------------
 # Slew misses
 # ---------------------------------------------------------------------------
-# The second round's reroute is followed by no repair, so a few inputs end
-# up over the limit. The driver of each such net takes the next lower
+# The net repair's reroute is followed by no other repair, so a few inputs
+# can end up over the limit. The driver of each such net takes the next lower
 # threshold of the same cell, which has the same footprint and pins, so no
 # cell moves and no wire changes.
 proc slew_misses {} {
@@ -115,9 +115,10 @@ foreach pin_name [dict keys $remaining] {
 # take a faster threshold, one path at a time, as long as the path's
 # endpoint gains, no other path falls below it and hold stays above its
 # floor. The registers come first, since the repair leaves their threshold
-# as mapped while the logic between them is mostly SLVT already (R14). setup_goal leaves room for the difference between this extraction
-# and sign-off's.
-set setup_goal 1.0
+# as mapped while the logic between them is mostly SLVT already (R14).
+# setup_goal leaves room for the difference between this extraction and
+# sign-off's, which was 1.0 ps on the R9 database.
+set setup_goal 3.0
 set setup_swaps 0
 set tried [dict create]
 while {[worst max] < $setup_goal && $setup_swaps < 50} {

@@ -49,25 +49,27 @@ eco: route
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco2 ECO_ROUND=2 && \
 	  $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_STAGE_SETTINGS))
 
-# Threshold swaps for the last slew, setup and hold misses. The cells keep
-# their footprints, so no wire changes. The repair stage's database is kept
-# as 5_route_repaired.odb, and the swaps start from it each time.
-eco-vt: eco
-	$(call flow_stage,eco_vt,$(FLOW_ECO_VT_INPUTS),eco,$(FLOW_RESULTS_DIR)/5_route_swapped.odb, \
+# A slew miss left by the repair rounds gets a larger driver, or a buffer
+# halfway along its net, and every signal net is routed again. The repair
+# stage's database is kept as 5_route_repaired.odb, and the stage starts
+# from it each time.
+eco-net: eco
+	$(call flow_stage,eco_net,$(FLOW_ECO_NET_INPUTS),eco,$(FLOW_RESULTS_DIR)/5_route_net.odb, \
 	  { [ -e $(FLOW_RESULTS_DIR)/5_route_repaired.odb ] || \
 	    cp $(FLOW_RESULTS_DIR)/5_route.odb $(FLOW_RESULTS_DIR)/5_route_repaired.odb; } && \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt,$(FLOW_STAGE_SETTINGS))
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco_net.tcl RUN_LOG_NAME_STEM=5_4_eco_net,$(FLOW_STAGE_SETTINGS))
 
-# A slew miss that no swap mends gets a larger driver, and its nets are
-# routed again with every other wire kept. The stage reads the swaps'
-# database and writes 5_route.odb, which the final stage takes.
-eco-net: eco-vt
-	$(call flow_stage,eco_net,$(FLOW_ECO_NET_INPUTS),eco_vt,$(FLOW_RESULTS_DIR)/5_route.odb, \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco_net.tcl RUN_LOG_NAME_STEM=5_5_eco_net,$(FLOW_STAGE_SETTINGS))
+# Threshold swaps for the last slew, setup and hold misses, on the wires
+# that sign-off sees. The cells keep their footprints, so no wire changes.
+# The result is 5_route.odb, which the final stage takes.
+eco-vt: eco-net
+	$(call flow_stage,eco_vt,$(FLOW_ECO_VT_INPUTS),eco_net,$(FLOW_RESULTS_DIR)/5_route_swapped.odb, \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt && \
+	  cp $(FLOW_RESULTS_DIR)/5_route_swapped.odb $(FLOW_RESULTS_DIR)/5_route.odb,$(FLOW_STAGE_SETTINGS))
 
 # 6_final.odb and its DEF come from the final report, the GDS from the DEF
-final: eco-net
-	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),eco_net,$(FLOW_RESULTS_DIR)/6_final.gds, \
+final: eco-vt
+	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),eco_vt,$(FLOW_RESULTS_DIR)/6_final.gds, \
 	  $(FLOW_ORFS) do-finish && $(FLOW_ORFS) do-gds,$(FLOW_STAGE_SETTINGS))
 
 # ---------------------------------------------------------------------------
