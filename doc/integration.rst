@@ -204,11 +204,14 @@ flit that uses it. Full rate therefore needs as many credits as 10 cycles
 plus the mesh's own return time, and the mesh must return each credit within
 five cycles of sampling a flit (section 5.2 of the specification). Every
 response must reach the block within 130 cycles at 400 Gb/s, and always
-before its entry has been reused twice. The pending buffer alone would allow
-265 cycles (section 5.3 of the specification), so the 130-cycle bound leaves
-the block room for declines that come together. A slower mesh costs
-throughput and loses no data, but a response that arrives after its entry
-has been reused twice is taken as valid.
+before its entry has been reused twice. A retry that takes a place in the
+retry table frees its entry one round trip after the decline, which the
+pending buffer would allow up to 265 cycles (section 5.3 of the
+specification). At 130 cycles the 16 places hold the retries of any run of
+up to 16 declines, whatever the order in which the responses arrive. A
+slower mesh holds each place longer and fills the table with shorter runs.
+It also costs throughput and loses no data, but a response that arrives
+after its entry has been reused twice is taken as valid.
 
 7. DMA ordering rules
 =====================

@@ -307,10 +307,10 @@ means a single-bit error in that bit, which is corrected. Any other syndrome
 is uncorrectable.
 
 An entry is finished by a STASH_ACCEPT, a WRITE_COMPLETE, or an uncorrectable
-metadata word. It is also finished when its retry is sent, if fewer than 16
-places of the retry table lie between its head and its tail and the line is
-newer than the line of the last retry that took a place (specification
-section 3.3). The retry then waits on its own until its WRITE_COMPLETE. Entries retire in assignment
+metadata word. It is also finished when its retry is sent, if one of the 16
+places of the retry table is free, whatever the order of the lines retried
+(specification section 3.3). The retry then waits in that place until its
+WRITE_COMPLETE. Entries retire in assignment
 order: the oldest entry retires once it is finished. Every retired entry frees
 its place for a new line. A line is done once its entry has retired and any
 retry of it has completed, and the lines done count in order, up to the first
@@ -345,7 +345,8 @@ check word bit in error counts as a corrected error of its data word.
 Events are delivered in the order they were detected, or lost. An event is
 lost when the FIFO is full or not running, and lost events are counted and
 reported by the next ``EVENTS_LOST`` record, which is sent as soon as the
-FIFO has room. Every event detected is either delivered or counted. When a
+FIFO has room. While code 15 is enabled, every event detected whose code is
+enabled is either delivered or counted. When a
 reset of ``clk_ras`` alone clears the FIFO, the events in it are counted as
 lost as the ``clk`` side sees them, which can include up to three already
 delivered.

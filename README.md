@@ -194,9 +194,7 @@ runs, and its branch for an edge held by a lack of link credit was never
 reached. The pipeline model lets only one completion record wait at a time
 and never reaches three retries waiting, and its decision row on the ready
 computation keeps a more cautious rule than the RTL, which selects by the
-actual handshake (doc/protocol_models.rst). Section 8 of the interface
-specification says that every event detected is delivered or counted,
-while an event whose code RAS_MASK disables is discarded without a count.
+actual handshake (doc/protocol_models.rst).
 
 ## Use
 
