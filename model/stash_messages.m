@@ -31,7 +31,6 @@ type
   count_t    : 0..COUNT_MOD-1;
   used_t     : 0..ENTRIES;
   place_t    : 0..PLACES-1;
-  ring_t     : 0..2*PLACES-1;
   version_t  : 0..VERSIONS-1;
   instance_t : 0..3;
   node_t     : 0..2;
@@ -114,9 +113,6 @@ var
   entries       : array [entry_t] of entry_rec;
   buffer        : array [entry_t] of copy_rec;
   places        : array [place_t] of place_rec;
-  head          : ring_t;
-  tail          : ring_t;
-  last_line     : count_t;
   accepted      : count_t;
   retired       : count_t;
   stash_count   : 0..STASH_LIMIT;
@@ -199,45 +195,25 @@ begin
   return entries[e].state = STASH_WAIT | entries[e].state = WRITE_WAIT;
 end;
 
-function table_count() : 0..2*PLACES-1;
-begin
-  return (tail + 2 * PLACES - head) % (2 * PLACES);
-end;
-
 function table_empty() : boolean;
 begin
   return forall p : place_t do !places[p].valid endforall;
 end;
 
--- first place still taken from the head
-function oldest_place() : place_t;
-var p : place_t;
-    found : boolean;
+-- Lines done are the retired count, or the oldest line over every place
+-- taken where that is lower. The places stand in no line order.
+function lines_done() : count_t;
+var done : count_t;
 begin
-  undefine p;
-  found := false;
-  for k := 0 to PLACES - 1 do
-    if !found & places[(head + k) % PLACES].valid then
-      p := (head + k) % PLACES;
-      found := true;
+  done := retired;
+  for p : place_t do
+    if places[p].valid then
+      if behind(places[p].line, done) then
+        done := places[p].line;
+      endif;
     endif;
   endfor;
-  return p;
-end;
-
--- Lines done are the retired count, or the line of the oldest waiting
--- retry where that is lower.
-function lines_done() : count_t;
-var line : count_t;
-begin
-  if table_empty() then
-    return retired;
-  endif;
-  line := places[oldest_place()].line;
-  if behind(line, retired) then
-    return line;
-  endif;
-  return retired;
+  return done;
 end;
 
 function match_place(e : entry_t; g : gen_t) : boolean;
@@ -313,22 +289,6 @@ procedure clear_place(p : place_t);
 begin
   undefine places[p];
   places[p].valid := false;
-end;
-
--- A finished line keeps only what its retire and record checks need
--- The head moves to the first place still taken, or to the tail. An empty
--- ring is put back to place 0 and its last line dropped, since neither
--- matters until the next take.
-procedure move_head();
-begin
-  while head != tail & !places[head % PLACES].valid do
-    head := (head + 1) % (2 * PLACES);
-  endwhile;
-  if head = tail then
-    head := 0;
-    tail := 0;
-    undefine last_line;
-  endif;
 end;
 
 -- A finished line keeps only what its retire and record checks need
@@ -468,7 +428,6 @@ begin
     assert answers_place "response applied to a request it does not answer";
     assert places[p].delivered "place freed before its write was delivered";
     clear_place(p);
-    move_head();
     return;
   endif;
 
@@ -523,9 +482,6 @@ begin
   for p : place_t do
     clear_place(p);
   endfor;
-  head         := 0;
-  tail         := 0;
-  undefine last_line;
   accepted     := 0;
   retired      := 0;
   stash_count  := 0;
@@ -670,14 +626,14 @@ endruleset;
 -- ---------------------------------------------------------------------------
 
 -- The search sees a decline some edges after its response, so any declined
--- entry can be retried first. The retry takes the tail place if the ring
--- has room and its line is newer than the last one taken.
+-- entry can be retried first. The retry takes the lowest free place,
+-- whatever the order of its line, and waits in its entry only when every
+-- place is taken.
 ruleset e : entry_t do
   rule "retry sent"
     !quiet & req_credits > 0 & entries[e].state = DECLINED
   ==>
-  var line : count_t;
-      p : place_t;
+  var p : place_t;
       open : boolean;
   begin
     assert buffer[e].addr = entries[e].addr & buffer[e].version = entries[e].version
@@ -697,24 +653,23 @@ ruleset e : entry_t do
                    buffer[e].ecc = DATA_BAD);
 
       -- retry table
-      line := entry_line(e);
-      open := table_count() < PLACES;
-      if open & table_count() != 0 then
-        open := !behind(line, last_line);
-      endif;
+      open := false;
+      undefine p;
+      for q : place_t do
+        if !open & !places[q].valid then
+          p    := q;
+          open := true;
+        endif;
+      endfor;
       if open then
-        p := tail % PLACES;
-        assert !places[p].valid "retry table place taken twice";
         places[p].valid         := true;
         places[p].entry         := e;
         places[p].gen           := entry_gen(e);
         places[p].node          := HOME;
-        places[p].line          := line;
+        places[p].line          := entry_line(e);
         places[p].inst          := inst[e];
         places[p].delivered     := false;
         places[p].before_record := entries[e].before_record;
-        tail      := (tail + 1) % (2 * PLACES);
-        last_line := line;
         entries[e].placed := true;
         finish(e);
       endif;
@@ -922,10 +877,12 @@ invariant "free entries outside the unretired window"
     = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= used())
   endforall;
 
-invariant "places taken lie between head and tail"
+invariant "one place for each waiting retry"
   forall p : place_t do
-    !places[p].valid
-    | (p + 2 * PLACES - head) % PLACES < table_count()
+    forall q : place_t do
+      p = q | !places[p].valid | !places[q].valid
+      | places[p].entry != places[q].entry | places[p].gen != places[q].gen
+    endforall
   endforall;
 
 invariant "last data at its owner when quiescent"
