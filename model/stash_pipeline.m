@@ -9,6 +9,8 @@
 const
   ENTRIES      : 2;     -- pending buffer entries
   PLACES       : 2;     -- retry table places
+  GROUP_PLACES : 1;     -- places per group in the first stage of the tree
+  GROUPS       : PLACES / GROUP_PLACES;
   COUNT_MOD    : 12;    -- line counts, line numbers and record tags
   OPEN_LINES   : 2;     -- lines not done while the DMA offers one
   SLOTS        : 2;     -- completion record slots
@@ -40,7 +42,7 @@ type
   count_t    : 0..COUNT_MOD-1;
   used_t     : 0..ENTRIES;
   place_t    : 0..PLACES-1;
-  ring_t     : 0..2*PLACES-1;
+  group_t    : 0..GROUPS-1;
   slot_t     : 0..SLOTS-1;
   stage_t    : 0..5;
   waiting_t  : 0..RETRY_LIMIT;
@@ -96,9 +98,8 @@ var
   decline_seen     : boolean;
   decline_entry    : entry_t;
   places           : array [place_t] of place_rec;
-  head             : ring_t;
-  tail             : ring_t;
-  last_line        : count_t;
+  group_valid      : array [group_t] of boolean;
+  group_line       : array [group_t] of count_t;
   oldest_valid     : boolean;
   oldest_line      : count_t;
 
@@ -178,11 +179,6 @@ begin
     endif;
   endfor;
   return n;
-end;
-
-function ring_count(h : ring_t; t : ring_t) : 0..2*PLACES-1;
-begin
-  return (t + 2 * PLACES - h) % (2 * PLACES);
 end;
 
 function members(set : entries_t) : used_t;
@@ -284,7 +280,8 @@ begin
        & forall e : entry_t do !declined[e] endforall
        & candidate_count = 0 & !decline_seen & !read_valid & !capture_valid
        & !book_next & retire_next = retired & cpl_retired = retired
-       & head = tail & !oldest_valid & !waiting_valid & !record_candidate;
+       & forall g : group_t do !group_valid[g] endforall
+       & !oldest_valid & !waiting_valid & !record_candidate;
 end;
 
 procedure empty_flit(var f : flit_t);
@@ -330,9 +327,10 @@ begin
     undefine places[p];
     places[p].valid := false;
   endfor;
-  head := 0;
-  tail := 0;
-  undefine last_line;
+  for g : group_t do
+    group_valid[g] := false;
+    undefine group_line[g];
+  endfor;
   oldest_valid := false;
   undefine oldest_line;
 
@@ -408,9 +406,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       old_sent_first    : array [0..1] of boolean;
       old_sent_count    : count_t;
       old_places        : array [place_t] of place_rec;
-      old_head          : ring_t;
-      old_tail          : ring_t;
-      old_last_line     : count_t;
+      old_group_valid   : array [group_t] of boolean;
+      old_group_line    : array [group_t] of count_t;
       old_oldest        : boolean;
       old_oldest_line   : count_t;
       old_waiting       : boolean;
@@ -444,8 +441,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       decline_offered   : boolean;
       table_hit         : boolean;
       table_open        : boolean;
+      table_free        : place_t;
       hit_place         : place_t;
-      first             : place_t;
       line              : count_t;
       lines_done        : count_t;
       short             : count_t;
@@ -477,8 +474,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     old_sent_first    := sent_first;
     old_sent_count    := sent_count;
     old_places        := places;
-    old_head          := head;
-    old_tail          := tail;
+    old_group_valid   := group_valid;
     old_oldest        := oldest_valid;
     old_waiting       := waiting_valid;
     old_cpl_retired   := cpl_retired;
@@ -502,16 +498,18 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     old_read          := read_valid;
     old_capture       := capture_valid;
     entries_old       := distance(accepted, old_retired);
-    undefine old_last_line;
+    undefine old_group_line;
     undefine old_oldest_line;
     undefine old_waiting_line;
     undefine old_seen_entry;
     undefine old_candidate;
     undefine old_read_entry;
     undefine old_capture_entry;
-    if old_head != old_tail then
-      old_last_line := last_line;
-    endif;
+    for g : group_t do
+      if group_valid[g] then
+        old_group_line[g] := group_line[g];
+      endif;
+    endfor;
     if oldest_valid then
       old_oldest_line := oldest_line;
     endif;
@@ -563,19 +561,21 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       else
         assert old_state[e] = RETRYING "retry sent for an entry not booked";
 
-        -- retry table take, in line order
+        -- retry table take, lowest free place
         line := last_line_of(e, old_sent_count);
-        table_open := ring_count(old_head, old_tail) < PLACES;
-        if table_open & old_head != old_tail then
-          table_open := !behind(line, old_last_line);
-        endif;
+        table_open := false;
+        table_free := 0;
+        for p : place_t do
+          if !table_open & !old_places[p].valid then
+            table_free := p;
+            table_open := true;
+          endif;
+        endfor;
         if table_open then
-          assert !old_places[old_tail % PLACES].valid "retry table place taken twice";
-          places[old_tail % PLACES].valid := true;
-          places[old_tail % PLACES].txn   := line_txn(line);
-          places[old_tail % PLACES].line  := line;
-          tail      := (old_tail + 1) % (2 * PLACES);
-          last_line := line;
+          assert !old_places[table_free].valid "retry table place taken twice";
+          places[table_free].valid := true;
+          places[table_free].txn   := line_txn(line);
+          places[table_free].line  := line;
           state[e]  := FINISHED;
           placed[e] := true;
         else
@@ -640,30 +640,34 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       endif;
     endif;
 
-    -- retry table head and oldest waiting line
-    found := false;
-    undefine first;
-    for k := 0 to PLACES - 1 do
-      if !found & old_places[(old_head + k) % PLACES].valid then
-        first := (old_head + k) % PLACES;
-        found := true;
+    -- oldest-line tree, groups of places then the oldest group
+    for g : group_t do
+      group_valid[g] := false;
+      undefine group_line[g];
+      for k := 0 to GROUP_PLACES - 1 do
+        if old_places[g * GROUP_PLACES + k].valid then
+          line := old_places[g * GROUP_PLACES + k].line;
+          if !group_valid[g] then
+            group_line[g] := line;
+          elsif behind(line, group_line[g]) then
+            group_line[g] := line;
+          endif;
+          group_valid[g] := true;
+        endif;
+      endfor;
+    endfor;
+    oldest_valid := false;
+    undefine oldest_line;
+    for g : group_t do
+      if old_group_valid[g] then
+        if !oldest_valid then
+          oldest_line := old_group_line[g];
+        elsif behind(old_group_line[g], oldest_line) then
+          oldest_line := old_group_line[g];
+        endif;
+        oldest_valid := true;
       endif;
     endfor;
-    if found then
-      if first < old_head % PLACES then
-        head := (first + PLACES * (1 - old_head / PLACES)) % (2 * PLACES);
-      else
-        head := first + PLACES * (old_head / PLACES);
-      endif;
-      oldest_line := old_places[first].line;
-    else
-      head := old_tail;
-      undefine oldest_line;
-    endif;
-    oldest_valid := found;
-    if head = tail then
-      undefine last_line;
-    endif;
 
     -- stash credit check and update for the line in S
     stash := false;
@@ -702,7 +706,9 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
     endfor;
     retire_next := first_open;
 
-    -- cpl_queue takes the retired count and the oldest line one edge late
+    -- cpl_queue takes the retired count and the oldest line one edge late.
+    -- A line placed at edge x arrives at x + 3 through the two tree stages,
+    -- the edge at which the retired count that passes it arrives.
     cpl_retired   := old_retired;
     waiting_valid := old_oldest;
     undefine waiting_line;
@@ -978,9 +984,11 @@ invariant "entries in use match the counts"
     = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= distance(allocated, retired))
   endforall;
 
-invariant "places taken lie between head and tail"
+invariant "one place for each transaction ID"
   forall p : place_t do
-    !places[p].valid | (p + 2 * PLACES - head) % PLACES < ring_count(head, tail)
+    forall q : place_t do
+      p = q | !places[p].valid | !places[q].valid | places[p].txn != places[q].txn
+    endforall
   endforall;
 
 liveness "quiescence reachable"
