@@ -5,13 +5,13 @@
 MODEL_SOURCE  ?= model
 MODEL_BUILD   ?= build/model
 MODEL_NAMES   := stash_messages stash_pipeline
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 1
 MODEL_TIMEOUT ?= 300
 
-.PHONY: model
+.PHONY: model model-broken
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
-.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c) $(MODEL_NAMES:%=$(MODEL_BUILD)/%.bin)
+.SECONDARY:
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	@command -v rumur >/dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
@@ -29,3 +29,116 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	grep -q 'No error found' $@.run || { tail -n 20 $@.run; exit 1; }
 	mv $@.run $@
 	grep -E 'states, .* rules fired' $@
+
+# ---------------------------------------------------------------------------
+# Broken copies
+# ---------------------------------------------------------------------------
+
+# Each copy is one model with one rule broken by a sed edit, and passes only
+# when its verifier stops on the error that the copy names. A copy that runs
+# clean, times out or stops on another error fails, and so does an edit that
+# leaves the model unchanged. The reach copies add an invariant that fails
+# once the situation it names is reached.
+BROKEN_BUILD := $(MODEL_BUILD)/broken
+BROKEN_NAMES := messages_retired_only messages_first_place messages_place_ignored \
+                messages_drop_check messages_retire_declined messages_reach_unordered \
+                messages_reach_held messages_reach_reused \
+                pipeline_retired_only pipeline_late_oldest pipeline_place_ignored \
+                pipeline_table_full pipeline_decline_finishes pipeline_reach_unordered \
+                pipeline_reach_held
+
+model-broken: $(BROKEN_NAMES:%=$(BROKEN_BUILD)/%.log)
+
+$(BROKEN_BUILD)/messages_%.m: $(MODEL_SOURCE)/stash_messages.m $(MODEL_SOURCE)/model.mk
+	mkdir -p $(BROKEN_BUILD)
+	sed $(EDIT) $< > $@
+	! cmp -s $< $@ || { echo "$@: edit did not apply"; rm -f $@; exit 1; }
+
+$(BROKEN_BUILD)/pipeline_%.m: $(MODEL_SOURCE)/stash_pipeline.m $(MODEL_SOURCE)/model.mk
+	mkdir -p $(BROKEN_BUILD)
+	sed $(EDIT) $< > $@
+	! cmp -s $< $@ || { echo "$@: edit did not apply"; rm -f $@; exit 1; }
+
+$(BROKEN_BUILD)/%.c: $(BROKEN_BUILD)/%.m
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(BROKEN_BUILD)/%.bin: $(BROKEN_BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+$(BROKEN_BUILD)/%.log: $(BROKEN_BUILD)/%.bin
+	rm -f $@
+	timeout $(MODEL_TIMEOUT) $(abspath $<) > $@.run 2>&1; test $$? -eq 1 || { tail -n 20 $@.run; exit 1; }
+	grep -qF '$(EXPECT)' $@.run || { grep -A2 'error trace for' $@.run; exit 1; }
+	mv $@.run $@
+	grep -F '$(EXPECT)' $@ | head -n 1
+	grep -E 'states, .* rules fired' $@
+
+# Message model
+$(BROKEN_BUILD)/messages_retired_only.m: EDIT = \
+  -e 's@!behind(lines_done(), record_tag)@!behind(retired, record_tag)@'
+$(BROKEN_BUILD)/messages_retired_only.log: EXPECT = completion record sent before an earlier line was delivered
+
+$(BROKEN_BUILD)/messages_first_place.m: EDIT = \
+  -e 's@^      if behind(places\[p\]\.line, done) then@      if done = retired \& behind(places[p].line, retired) then@'
+$(BROKEN_BUILD)/messages_first_place.log: EXPECT = completion record sent before an earlier line was delivered
+
+$(BROKEN_BUILD)/messages_place_ignored.m: EDIT = \
+  -e 's@^  if match_place(e, r\.gen) then@  if false then@'
+$(BROKEN_BUILD)/messages_place_ignored.log: EXPECT = response to the awaited request dropped
+
+$(BROKEN_BUILD)/messages_drop_check.m: EDIT = \
+  -e 's@^  if match_place(e, r\.gen) then@  if false then@' \
+  -e 's@assert !answers \& !answers_place "response@assert !answers "response@'
+$(BROKEN_BUILD)/messages_drop_check.log: EXPECT = liveness property "quiescence reachable" violated
+
+$(BROKEN_BUILD)/messages_retire_declined.m: EDIT = \
+  -e 's@^  used() > 0 \& entries\[line_entry(retired)\]\.state = FINISHED$$@  used() > 0 \& (entries[line_entry(retired)].state = FINISHED | entries[line_entry(retired)].state = DECLINED)@'
+$(BROKEN_BUILD)/messages_retire_declined.log: EXPECT = entry retired before its line was delivered
+
+$(BROKEN_BUILD)/messages_reach_unordered.m: EDIT = \
+  -e '$$a invariant "reach: older line in a higher place" !exists p : place_t do exists q : place_t do p < q \& places[p].valid \& places[q].valid \& behind(places[q].line, places[p].line) endexists endexists;'
+$(BROKEN_BUILD)/messages_reach_unordered.log: EXPECT = reach: older line in a higher place
+
+$(BROKEN_BUILD)/messages_reach_held.m: EDIT = \
+  -e '$$a invariant "reach: record held by a place" !(record_valid \& !behind(retired, record_tag) \& behind(lines_done(), record_tag));'
+$(BROKEN_BUILD)/messages_reach_held.log: EXPECT = reach: record held by a place
+
+$(BROKEN_BUILD)/messages_reach_reused.m: EDIT = \
+  -e '$$a invariant "reach: entry reused while its retry waits" !exists p : place_t do places[p].valid \& entries[places[p].entry].state != FREE \& entry_gen(places[p].entry) != places[p].gen endexists;'
+$(BROKEN_BUILD)/messages_reach_reused.log: EXPECT = reach: entry reused while its retry waits
+
+# Pipeline model
+$(BROKEN_BUILD)/pipeline_retired_only.m: EDIT = \
+  -e 's@^    if old_waiting then@    if false then@'
+$(BROKEN_BUILD)/pipeline_retired_only.log: EXPECT = record released before every line it covers is done
+
+# One more register between the tracker's oldest line and cpl_queue
+$(BROKEN_BUILD)/pipeline_late_oldest.m: EDIT = \
+  -e 's@^  waiting_line     : count_t;@&\n  late_valid       : boolean;\n  late_line        : count_t;@' \
+  -e 's@^  waiting_valid := false;@&\n  late_valid := false;\n  undefine late_line;@' \
+  -e 's@^    waiting_valid := old_oldest;@    waiting_valid := late_valid;@' \
+  -e 's@^    if old_oldest then$$@    if late_valid then@' \
+  -e 's@^      waiting_line := old_oldest_line;@      waiting_line := late_line;\n    endif;\n    late_valid := old_oldest;\n    undefine late_line;\n    if old_oldest then\n      late_line := old_oldest_line;@'
+$(BROKEN_BUILD)/pipeline_late_oldest.log: EXPECT = record released before every line it covers is done
+
+$(BROKEN_BUILD)/pipeline_place_ignored.m: EDIT = \
+  -e 's@^      if table_hit then@      if false then@'
+$(BROKEN_BUILD)/pipeline_place_ignored.log: EXPECT = response to the awaited request dropped
+
+# The table fills only with three lines open
+$(BROKEN_BUILD)/pipeline_table_full.m: EDIT = \
+  -e 's@^  OPEN_LINES   : 2;@  OPEN_LINES   : 3;@' \
+  -e 's@^        if table_open then@        if true then@'
+$(BROKEN_BUILD)/pipeline_table_full.log: EXPECT = retry table place taken twice
+
+$(BROKEN_BUILD)/pipeline_decline_finishes.m: EDIT = \
+  -e 's@^              state\[e\] := DECLINED;@              state[e] := FINISHED;@'
+$(BROKEN_BUILD)/pipeline_decline_finishes.log: EXPECT = line retired before it was delivered or its retry placed
+
+$(BROKEN_BUILD)/pipeline_reach_unordered.m: EDIT = \
+  -e '$$a invariant "reach: older line in a higher place" !exists p : place_t do exists q : place_t do p < q \& places[p].valid \& places[q].valid \& behind(places[q].line, places[p].line) endexists endexists;'
+$(BROKEN_BUILD)/pipeline_reach_unordered.log: EXPECT = reach: older line in a higher place
+
+$(BROKEN_BUILD)/pipeline_reach_held.m: EDIT = \
+  -e '$$a invariant "reach: record held by the oldest line" !(records[cpl_book].state = WAITING \& !behind(cpl_retired, records[cpl_book].tag) \& waiting_valid \& behind(waiting_line, records[cpl_book].tag));'
+$(BROKEN_BUILD)/pipeline_reach_held.log: EXPECT = reach: record held by the oldest line
