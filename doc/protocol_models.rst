@@ -13,51 +13,71 @@ slice. The pipeline model (``model/stash_pipeline.m``) steps the block one
 clock edge at a time through stages I to T, the tracker with its retry
 table, the retire head, the retry find-first unit, the completion record
 slots with the lines-done path of ``cpl_queue``, and the slot booking of
-``tx_sched``. Both are checked exhaustively by rumur 2025.02.02 with two
-threads, and ``make model`` builds and runs them outside CI (section 7).
+``tx_sched``. Both are checked exhaustively by rumur 2025.02.02 with one
+thread, and ``make model`` builds and runs them outside CI (section 7).
 
 Each buffer entry holds one line in one state, and entries retire in order.
-A retry whose send finds room in the retry table waits there for its write
-complete, and its entry finishes at once. A line is done once its entry has
-retired and any retry of it has completed, and a completion record leaves
-once the lines done reach its tag. Both models follow these rules of
-specification sections 3.3 and 3.4.
+A retry whose send finds a free place in the retry table waits there for
+its write complete, and its entry finishes at once. The retry takes the
+lowest free place, whatever the order of its line, so the places hold their
+lines in no particular order. A line is done once its entry has retired and
+any retry of it has completed, and a completion record leaves once the lines
+done reach its tag. Both models follow these rules of specification sections
+3.3 and 3.4.
 
 1. Summary of runs
 ==================
 
 The table below gives the size of each model and the figures printed by its
-verifier in the ``make model`` run recorded here.
+verifier in the ``make model`` run recorded here, with one thread.
 
 ==================  =============================================  ==========  ============  ========
 Model               Size                                           States      Rules fired   Time
 ==================  =============================================  ==========  ============  ========
-``stash_messages``  1 entry, 2 retry table places, 2 line          1,147,912   5,165,894     48 s
+``stash_messages``  1 entry, 2 retry table places, 2 line          786,952     3,455,238     49 s
                     addresses, 1 record, stash limit 1, 2
                     request link credits, 2 cores, 1 home slice,
                     1 fault and 1 core reset per run
-``stash_pipeline``  2 entries, 2 retry table places, fewer than 2  518,209     3,136,720     119 s
-                    lines not done when a line is offered, 2
-                    record slots with one record waiting and no
-                    line offered meanwhile, stash limit 1, 2
-                    request link credits, stash credit return 2
-                    edges after the response check
+``stash_pipeline``  2 entries, 2 retry table places in 2 groups    174,577     1,076,416     56 s
+                    of one, fewer than 2 lines not done when a
+                    line is offered, 2 record slots with one
+                    record waiting and no line offered meanwhile,
+                    stash limit 1, 2 request link credits, stash
+                    credit return 2 edges after the response
+                    check
 ==================  =============================================  ==========  ============  ========
 
 Both runs end with ``No error found``. Most of each run time is rumur's
-liveness pass, which proves that every state can reach quiescence.
+liveness pass, which proves that every state can reach quiescence. No
+process of the run held more than 160 MB of memory.
 
-Two larger sizes finished their safety search without error, but their
-liveness pass did not finish within the limit and was stopped. The figures
-below are from the verifier's last progress line.
+The ring head, tail and last line are gone from both models with the retry
+table of ``d57a35d``. The table below compares the runs with those of the
+ring, which used two threads.
+
+==================  ======================  ======================
+Model               Ring in line order      Lowest free place
+==================  ======================  ======================
+``stash_messages``  1,147,912 states, 48 s  786,952 states, 49 s
+``stash_pipeline``  518,209 states, 116 s   174,577 states, 56 s
+==================  ======================  ======================
+
+Two larger sizes were run with the size constant changed. Their safety
+search finished without error, but their liveness pass was too slow to
+finish and was stopped. The figures below are from the verifier's last
+progress line of the safety search.
 
 ==================  =============================================  ==================  ========
 Model               Size                                           States              Time
 ==================  =============================================  ==================  ========
-``stash_messages``  2 entries, otherwise as above                  about 7.03 million  142 s
-``stash_pipeline``  fewer than 3 lines not done when a line is     about 1.66 million  106 s
+``stash_messages``  2 entries, otherwise as above                  about 5.75 million  268 s
+``stash_pipeline``  fewer than 3 lines not done when a line is     about 840,000       123 s
                     offered, otherwise as above
 ==================  =============================================  ==================  ========
+
+The liveness pass of the message model then had 5.65 million states left to
+prove at about 4,000 a second, and that of the pipeline model 845,000 at no
+more than 1,300 a second.
 
 2. Message model
 ================
@@ -66,8 +86,8 @@ Model               Size                                           States       
 ------------
 
 The block holds the pending buffer entry with its copy of the last line
-written into it, the retry table as a ring of places with its head, tail
-and last line taken, the accepted and retired counts, the stash credit
+written into it, the places of the retry table, the accepted and retired
+counts, the stash credit
 count of one core-table entry, one completion record with its tag, the
 request link credit count and the quiet-time flag. The DMA offers lines to
 either address and completion records at any time, but writes an address
@@ -90,10 +110,9 @@ core node changed              CORE entry 0 moves to the other core's node
 error injection armed          next line has uncorrectable data or metadata
 retry sent                     any declined entry re-sent as WRITE from the
                                buffer copy, or finished without a write if
-                               its metadata is bad. The retry takes the tail
-                               place if the ring has room and its line is
-                               newer than the last one taken, and its entry
-                               finishes. Otherwise the entry waits for the
+                               its metadata is bad. The retry takes the
+                               lowest free place and its entry finishes. If
+                               every place is taken, the entry waits for the
                                write complete
 entry retired                  oldest finished entry freed
 completion record sent         record leaves once the lines done reach its
@@ -113,12 +132,11 @@ response misrouted             a copy with another source node is added
 
 The retry search sees a decline some edges after its response, so a retry
 may leave ahead of that of an older line. The model therefore lets any
-declined entry send its retry first, which reaches the refusal of a retry
-older than the last one taken. A place is freed by a WRITE_COMPLETE from its
-node, and the head then moves at once to the first place still taken. An
-empty ring is put back to place 0 and its last line dropped, since neither
-is read until the next take. The lines done are the retired count, or the
-line of the oldest place where that is lower.
+declined entry send its retry first. A place is freed by a WRITE_COMPLETE
+from its node, and the next retry can take it at once. A freed lower place
+is thus taken by a newer line while a higher place still holds an older one
+(section 4). The lines done are the retired count, or the oldest line over
+every place taken where that is lower.
 
 Node changes are unbounded. Duplicated responses, misrouted responses and
 injected errors share a budget of one per run (``FAULTS``), and one core
@@ -142,8 +160,8 @@ Ownership        a line is delivered (accepted by a core or written to the
                  delivered, lost through a reported metadata error, or
                  waiting in a place, and is assigned only when free. A place
                  is freed only after its write was delivered. Entries in use
-                 are exactly those of the unretired lines, and places taken
-                 lie between head and tail
+                 are exactly those of the unretired lines, and no two places
+                 hold the retry of one line
 Data             when quiescent, the place that owns each address holds the
                  last data written to it, unless that write was lost in a core
                  reset or through a reported metadata error
@@ -176,16 +194,16 @@ only once the run's one reset has been used.
 The model leaves out the following, to stay within five minutes:
 
 - a second entry. With two entries the safety search ends without error
-  (section 1), but its liveness pass then had 6.9 million states to prove
-  and proved about 11,000 a second. One entry reaches every rule of the table except the
-  refusal of a retry older than the last one taken, which needs two. That
-  refusal is reached, and the line-order term shown to matter, in scratch
-  copies with two entries (section 4);
-- a retry refused with the table full. The write-order rule keeps at most
-  two lines not done with two addresses, so two places are never both taken
-  when a third retry is sent. The capacity term is checked only in a broken
-  copy of the pipeline model (section 4). A third address made the search
-  too large in the earlier model with two tracks;
+  (section 1), but its liveness pass is too slow to finish. One entry sends
+  its retries in line order, so a retry sent ahead of that of an older line
+  is checked only by that safety search. Places holding their lines out of
+  order are still reached with one entry, through a freed place taken again;
+- a retry that finds the table full. With one entry, line ``n`` + 2 is
+  accepted only after the write complete of line ``n`` has been delivered,
+  which frees its place, so a retry always finds a place free. The capacity
+  term is checked only in a broken copy of the pipeline model (section 4).
+  A third address made the search too large in the earlier model with two
+  tracks;
 - a second fault or a second core reset in one run. In the earlier model
   of two entries, ``FAULTS`` at 2 passed 23 million states in 227 s without
   finishing the search;
@@ -240,41 +258,47 @@ Edge  Line                    Retry bubble (booked at edge 0)
 ====  ======================  ================================================
 
 A send is written into the tracker two edges after the mesh samples it, as in
-the tracker's send stages. A retry takes the place at the tail if fewer
-than two places lie between head and tail and its line is newer than the
-last line taken. Its line number is worked out from the sent count and the
-distance of the entry to the sent tail. The response in the check register
-was sampled from the mesh two edges before the edge that applies it, so the
-earliest response to a request is applied at the edge after its send is
-written, which is the earliest that the block allows. A response whose
-transaction ID a place holds frees the place, and any other is checked
-against its entry with the generation the allocation count gives it. For a
+the tracker's send stages. A retry takes the lowest place that was free
+before the edge, whatever the order of its line, and waits in its entry for
+its write complete only when both places are taken. Its line number is
+worked out from the sent count and the distance of the entry to the sent
+tail. The response in the check register was sampled from the mesh two edges
+before the edge that applies it, so the earliest response to a request is
+applied at the edge after its send is written, which is the earliest that
+the block allows. A response whose transaction ID a place holds frees the
+place, and any other is checked against its entry with the generation the
+allocation count gives it. A write complete sampled at edge ``w`` thus frees
+its place at ``w`` + 2, and a retry written at ``w`` + 3 can take it. For a
 response sampled at edge ``r``, a stash credit it returns reaches the count
 at edge ``r`` + 4, so that a line accepted at edge ``a`` sees exactly the
 returns of responses sampled at or before ``a`` - 3 (interface section 5.1).
 
 The retire head runs a find-first over the entries as they stood before an
 edge, applies the result one edge later, and stops at the newest line whose
-send has been written. The table head moves at every edge to the first
-place taken in the old table, or to the old tail. Counted from the edge at
-which a retry takes a place, the steps are given below.
+send has been written. The oldest line in the table passes the two stages
+of the tracker's tree. At every edge each group of places registers its
+oldest line from the table as it stood before the edge, and ``oldest_line``
+is loaded from the groups one edge later. The model has two groups of one
+place, so its comparisons are made in the second stage. Counted from the
+edge at which a retry takes a place, the steps are given below.
 
 =========  ====================================================================
 Edge       Event
 =========  ====================================================================
 ``x``      place taken, entry ``FINISHED``
 ``x`` + 1  find-first of the retire head on the entries of edge ``x``, oldest
-           line registered in the tracker
-``x`` + 2  retire head and retired count moved, oldest line registered in
-           ``cpl_queue``
-``x`` + 3  ``dma_line_ready`` loaded from the new count, retired count
-           registered in ``cpl_queue``
+           line of the place's group registered
+``x`` + 2  retire head and retired count moved, ``oldest_line`` registered
+           in the tracker
+``x`` + 3  ``dma_line_ready`` loaded from the new count, retired count and
+           oldest line registered in ``cpl_queue``
 ``x`` + 4  next line accepted on the entry, ``record_candidate`` loaded from
            both counts
 =========  ====================================================================
 
 The lines done in ``cpl_queue`` are its retired count, or its oldest line
-where that is lower by the difference of the two. A record is a candidate
+where that is lower by the difference of the two. A place freed at edge
+``f`` stops holding them back at ``f`` + 3. A record is a candidate
 once the lines done reach its tag, and ``record_candidate`` is a register,
 cleared at an edge that books a record. A retry sampled by the mesh at
 ``a`` + 15 + R lets the next line into its entry at ``a`` + 21 + R, as in the
@@ -339,8 +363,8 @@ Retirement                        only finished lines retire, and each was
                                   delivered or has its retry in a place. An
                                   entry is assigned only when free, and never
                                   with a transaction ID that a place holds
-Retry table                       a place is taken only when free, and places
-                                  taken lie between head and tail
+Retry table                       a place is taken only when free, and no two
+                                  places hold one transaction ID
 Admission                         no line is accepted or bubble booked
                                   without a link credit, and lines in use
                                   never exceed the entries
@@ -362,19 +386,28 @@ copies in ``cpl_queue``, so it also covers the register path between them.
 
 The pipeline model is cut down as follows:
 
-- two entries and two places. A line is offered only while fewer than two
-  lines are not done. With fewer than three, the safety search ends without
-  error (section 1), but its liveness pass proved about 900 states a second
-  against 1.6 million. The table is therefore never full when a retry is
-  sent, and the capacity term is checked only by a broken copy at the
-  larger bound (section 4);
-- line counts, line numbers and tags modulo 12. The oldest line reaches
-  ``cpl_queue`` two edges after its place is freed, and a stale line four
-  below a tag reads as ahead of it modulo 8;
-- a retry older than the last one taken. With a stash limit of 1 a line is
+- two entries and two places, each place a group of its own. A line is
+  offered only while fewer than two lines are not done. With fewer than
+  three, the safety search ends without error (section 1), but its liveness
+  pass is too slow to finish. The table is therefore never full when a
+  retry is sent, and the capacity term is checked only by a broken copy at
+  the larger bound (section 4). For the same reason an entry is never
+  assigned again while the retry of its older line waits in a place, which
+  the message model covers;
+- line counts, line numbers and tags modulo 12. A run by hand at modulo 8
+  also ends without error (116,417 states in 38 s). The larger modulus is
+  kept as a margin, because a stale oldest line is still read in
+  ``cpl_queue`` for three edges after its place is freed;
+- retries sent out of line order. With a stash limit of 1 a line is
   stashed only after the decline of the line before it has been checked,
-  so retries are always sent in line order. The line-order term is checked
-  in the message model only (section 4);
+  so retries are always sent in line order. A freed place is still taken
+  again while the other place holds an older line, but no record then
+  waits with a tag between the two lines, because no line is offered while
+  a record waits. A copy run by hand, in which the second tree stage keeps
+  the first valid group instead of the older one, ends without error
+  (173,641 states).
+  The comparison of lines is therefore checked in the message model only
+  (section 4);
 - one completion record waiting at a time, and no line offered while it
   waits. A retry therefore never meets a record that is a candidate, and
   the priority of retries over records is not exercised. A record can still
@@ -396,10 +429,12 @@ The pipeline model is cut down as follows:
 4. Rules broken on purpose
 ==========================
 
-Each model was run on scratch copies with one rule broken, to show that its
-checks can fail. The copies were run with one thread at the sizes of
-section 1 unless the table says otherwise, and kept outside the repository.
-The results are listed below.
+Each model was run on copies with one rule broken, to show that its checks
+can fail. ``make model-broken`` makes each copy from its model with a
+``sed`` edit kept in ``model/model.mk``, and runs it with one thread at the
+sizes of section 1 unless the table says otherwise. A copy passes only when
+its verifier stops with the error that it names. The results are listed
+below.
 
 ==================  ==============================  =========================================
 Model               Change                          Result
@@ -407,9 +442,9 @@ Model               Change                          Result
 ``stash_messages``  record released on the retired  "completion record sent before an
                     count alone                     earlier line was delivered" after 1,239
                                                     states
-``stash_messages``  place taken out of line order   "completion record sent before an
-                    (2 entries)                     earlier line was delivered" after
-                                                    44,107 states
+``stash_messages``  lines done from the first       "completion record sent before an
+                    place found that is behind the  earlier line was delivered" after
+                    retired count, not the oldest   129,450 states
 ``stash_messages``  response for a waiting retry    "response to the awaited request dropped"
                     checked against its entry       after 857 states
 ``stash_messages``  the same, with the place term   liveness "quiescence reachable" violated
@@ -417,18 +452,16 @@ Model               Change                          Result
 ``stash_messages``  entry retired while declined    "entry retired before its line was
                                                     delivered" after 247 states
 ``stash_pipeline``  record released on the retired  "record released before every line it
-                    count alone                     covers is done" after 9,732 states
-``stash_pipeline``  oldest line reaches             "record released before every line it
-                    ``cpl_queue`` at ``x`` + 4        covers is done" after 10,934 states
-                    (retired count at ``x`` + 3)
-``stash_pipeline``  oldest line reaches             ``No error found`` (607,297 states in
-                    ``cpl_queue`` at ``x`` + 3        176 s)
-                    (with the retired count)
+                    count alone                     covers is done" after 9,679 states
+``stash_pipeline``  one more register between       "record released before every line it
+                    ``oldest_line`` and             covers is done" after 10,894 states
+                    ``cpl_queue``, so the oldest
+                    line arrives at ``x`` + 4
 ``stash_pipeline``  response for a waiting retry    "response to the awaited request dropped"
                     checked against its entry       after 4,040 states
-``stash_pipeline``  place taken with the ring full  "retry table place taken twice" after
-                    (fewer than 3 lines not done    85,338 states
-                    when a line is offered)
+``stash_pipeline``  place taken with the table      "retry table place taken twice" after
+                    full (fewer than 3 lines not    79,187 states
+                    done when a line is offered)
 ``stash_pipeline``  decline finishes the entry,     "line retired before it was delivered or
                     retry still booked              its retry placed" after 957 states
 ==================  ==============================  =========================================
@@ -444,42 +477,43 @@ broken copy, and the run ends only on liveness. The liveness property
 fails here because the run's one core reset has been used, and the place
 can then never be freed.
 
-The out-of-order trace runs as follows. Line 0 (address A) is accepted and
-a completion record follows it. The stashes of line 0 and of line 1
-(address B) are declined. The retry of line 1 is sent first and takes place
-0, and the retry of line 0 takes place 1 behind it. Entry 0 retires, and the
-lines done are the line number of place 0, which is 1. The record leaves
-while the retry of line 0 is still in the mesh.
+The first-place trace runs as follows. Line 0 (address A) is accepted and
+a record follows it. Line 0 is declined, its retry takes place 0 and its
+entry retires. Line 1 (address B) is declined and its retry takes place 1.
+The write complete of line 0 frees place 0, and the first record leaves.
+A second record is accepted, then line 2 (address A again). Line 2 is
+declined and its retry takes place 0, the lowest free place, while place 1
+still holds line 1. The lines done are taken from place 0 as line 2, and
+the second record leaves while the retry of line 1 is still in the mesh.
 
 The late oldest-line trace runs as follows, counted from the edge ``x`` at
-which the retry of line 0 takes place 0. The retire head passes entry 0 at
-``x`` + 2, and a record covering line 0 is accepted at ``x`` + 3 as the
-retired count reaches ``cpl_queue``. The oldest line would reach
-``cpl_queue`` at ``x`` + 4, but ``record_candidate`` is loaded at that edge
-from the retired count alone. The record is booked at ``x`` + 5, the edge
-at which the write complete of line 0 is checked.
+which the retry of line 0 takes place 0. Its group registers line 0 at
+``x`` + 1, and ``oldest_line`` holds it at ``x`` + 2, as the retire head
+passes entry 0. At ``x`` + 3 the retired count reaches ``cpl_queue`` and a
+record covering line 0 is accepted, while the oldest line is still in the
+added register. ``record_candidate`` is loaded at ``x`` + 4 from the retired
+count alone, and the record is booked at ``x`` + 5, the edge at which the
+write complete of line 0 is applied.
 
-Each situation below was made a failing check in a scratch copy of the
-model named, with its liveness property removed, to show that the run
-reaches it.
+Each situation below was made a failing invariant in a copy of the model
+named, to show that the run reaches it. The first five are reach copies of
+``make model-broken``. The last was run once by hand.
 
 =================================================  ===================  =============================
 Situation                                          Model                Result
 =================================================  ===================  =============================
+a higher place holds an older line than a lower    ``stash_messages``   reached after 67,375 states
+place
+record held by a place after the retired count     ``stash_messages``   reached after 816 states
+has reached its tag
 entry assigned while the retry of its older line   ``stash_messages``   reached after 853 states
 waits in a place
-record held by the oldest place after the retired  ``stash_messages``   reached after 816 states
-count has reached its tag
-two places taken                                   ``stash_messages``   reached after 3,620 states
-retry refused as older than the last one taken     ``stash_messages``   reached after 8,454 states
-(2 entries)
-entry assigned while the retry of its older line   ``stash_pipeline``   reached after 4,098 states
-waits in a place
-record held by the oldest line in ``cpl_queue``    ``stash_pipeline``   reached after 7,905 states
+a higher place holds an older line than a lower    ``stash_pipeline``   reached after 53,477 states
+place
+record held by the oldest line in ``cpl_queue``    ``stash_pipeline``   reached after 6,013 states
 after the retired count has reached its tag
-retry refused, with the table full or as older     ``stash_pipeline``   not reached (518,209 states)
-than the last one taken
-record booked while any place is taken             ``stash_pipeline``   not reached (518,209 states)
+entry assigned while the retry of its older line   ``stash_pipeline``   not reached (174,577 states)
+waits in a place
 =================================================  ===================  =============================
 
 5. Findings
@@ -491,10 +525,7 @@ No counterexample was found against the rules of ``doc/interface.rst`` and
 with one difference. ``ingress`` loads ``dma_line_ready`` from the outcome
 of the actual handshake, while the model assumes a handshake whenever
 ``dma_line_ready`` was high, so the model withholds a line in some cycles
-in which the RTL takes one. Both the tracker and the model compare the
-line of a retry with the last line taken while places lie between head and
-tail, even when all of them were freed at the last edge and the head has
-not moved yet. Such a retry waits in its entry.
+in which the RTL takes one.
 
 5.1 Tracker must hold the destination node
 ------------------------------------------
@@ -518,17 +549,19 @@ after a new write to the same address loses data. Interface section 12
 bounds every request sent before a core reset, and every response to one,
 by the 1000 cycles. This is directed test 2.
 
-5.3 Lines done need the oldest line one edge ahead
---------------------------------------------------
+5.3 The oldest line has no edge to spare
+----------------------------------------
 
-A line taken into the table at edge ``x`` is passed by the retired count in
-``cpl_queue`` at ``x`` + 3, and its line reaches ``cpl_queue`` at ``x`` + 2.
-The broken copies of section 4 show the margin. With the oldest line at
-``x`` + 4 a record leaves before the write complete of a line it covers.
-With the oldest line at ``x`` + 3, together with the retired count, the run
-ends without error, because ``record_candidate`` is then loaded from both
-at the same edge. The two registers on the path from the table therefore
-leave one edge to spare.
+A line taken into the table at edge ``x`` reaches ``cpl_queue`` at ``x`` + 3
+through the two stages of the tree, which is the edge at which the retired
+count that passes it arrives there. ``record_candidate`` is then loaded
+from both at ``x`` + 4, and the model passes. With one more register on the
+path from the table, the oldest line arrives at ``x`` + 4 and a record
+leaves before the write complete of a line it covers (section 4). The ring
+of the earlier design had one edge to spare here, and the tree has used it.
+A register added to the oldest-line path, for example in a timing repair,
+must therefore be matched by one on the retire count's path to
+``cpl_queue``.
 
 5.4 The deadlock check of the earlier models could not fail
 -----------------------------------------------------------
@@ -538,18 +571,16 @@ leads to quiescence from anywhere, so its liveness property held whatever
 the block did. The model now allows one reset per run. A stuck place is
 then reported as a liveness failure (section 4).
 
-5.5 Interface section 7 omits the line-order term
--------------------------------------------------
+5.5 Interface section 7 still has the ring
+------------------------------------------
 
-Interface section 7 finishes an entry when its retry is sent while fewer
-than 16 retries wait for their write complete. The specification (section
-3.3) and the tracker also require the retry's line to be newer than that of
-the last retry taken, and count the places between head and tail, which can
-include places freed at the last edge. A retry older than the last one
-taken therefore waits in its entry although fewer than 16 retries wait. The
-models follow the specification. This changes only when an entry becomes
-free, which the interface leaves open, but the interface text should carry
-the same two conditions.
+Interface section 7 finishes an entry when its retry is sent only if fewer
+than 16 places lie between the head and the tail of the retry table and the
+line is newer than that of the last retry placed. Since ``d57a35d`` the
+specification (section 3.3) and the tracker have neither the ring nor the
+line-order term, and a retry takes any free place. The models follow the
+specification. The interface text should finish the entry whenever a place
+is free.
 
 6. Decisions
 ============
@@ -565,11 +596,16 @@ Source checked for a response          node of the line's last request, kept per
 Width of line counts and record tags   12 bits, compared by their difference
 Record release test                    lines done minus the tag not negative, where the
                                        lines done are the retired count or the oldest
-                                       line in the table, whichever is lower
+                                       line over all places taken, whichever is lower
+Oldest line timing                     a line placed at ``x`` holds the lines done in
+                                       ``cpl_queue`` from ``x`` + 3, with the retired
+                                       count that passes it, and a place freed at ``f``
+                                       stops holding them at ``f`` + 3
 Entry finish for a retry               when its send is written into the tracker and it
                                        takes a place, else at its write complete
-Retry table order                      a place is taken only by a line newer than the
-                                       last line taken, so the head holds the oldest
+Retry table order                      a retry takes the lowest free place, whatever
+                                       the order of its line, and waits in its entry
+                                       only when every place is taken
 Retry selection                        oldest declined entry not yet booked, counted from
                                        the retire head one edge old and found at every
                                        edge for both outcomes of that edge's booking,
@@ -591,8 +627,16 @@ Entry state while a retry is booked    declined until its slot leaves W, two edg
 ==========
 
 ``make model`` builds each verifier from ``model/*.m`` into ``build/model/``
-with ``rumur --threads 2`` and ``cc -O2 -mcx16``, runs it under a 300-second
+with ``rumur --threads 1`` and ``cc -O2 -mcx16``, runs it under a 300-second
 limit and keeps its output as ``build/model/<name>.log``. The target fails
 on an error trace, on a crash or time-out, or when the verifier does not
 print ``No error found``. It needs the Debian package ``rumur``.
-``MODEL_SOURCE`` and ``MODEL_BUILD`` point it at another directory.
+``MODEL_SOURCE`` and ``MODEL_BUILD`` point it at another directory, and
+``MODEL_THREADS`` sets the threads.
+
+``make model-broken`` builds the copies of section 4 into
+``build/model/broken/`` and keeps each verifier's output as
+``<copy>.log``. A copy fails the target if its edit leaves the model
+unchanged, or if its verifier ends without error, times out, crashes or
+stops on an error other than the one it names. The run recorded in section
+4 took 181 s for the 15 copies.
