@@ -522,7 +522,9 @@ waits in a place
 No counterexample was found against the rules of ``doc/interface.rst`` and
 ``doc/spec.rst``. The RTL of ``tracker``, ``retire``, ``cpl_queue`` and
 ``ingress`` was read against the pipeline model and follows its edges,
-with one difference. ``ingress`` loads ``dma_line_ready`` from the outcome
+with one difference. For this revision the retry table and oldest-line
+tree of ``tracker`` and the release of ``cpl_queue`` were read again, and
+their edges are those of section 3.1. ``ingress`` loads ``dma_line_ready`` from the outcome
 of the actual handshake, while the model assumes a handshake whenever
 ``dma_line_ready`` was high, so the model withholds a line in some cycles
 in which the RTL takes one.
