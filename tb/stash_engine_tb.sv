@@ -1121,16 +1121,16 @@ module stash_engine_tb;
     cycles(4500);
     traffic_on = 0;
     wait_idle("declines");
-    $display("NOTE  %0d declines, %0d retries, %0d placed, %0d with the table full, %0d older than the last placed, at most %0d entries held",
+    $display("NOTE  %0d declines, %0d retries, %0d placed, %0d with the table full, %0d placed behind a newer line, at most %0d entries held",
              model.total_declines, model.total_retries, model.total_placed,
-             model.total_table_full, model.total_table_older, entries_held_max);
+             model.total_table_full, model.total_out_of_order, entries_held_max);
     if (entries_held_max < ENTRIES - 16)
       bench_error($sformatf("pending buffer never filled: at most %0d entries held",
                             entries_held_max));
     if (full_retirements == 0)
       bench_error("no entry retired with every entry held");
-    if (model.total_placed == 0 || model.total_table_full == 0 || model.total_table_older == 0)
-      bench_error("the retries did not both take places and find the table full or behind");
+    if (model.total_placed == 0 || model.total_table_full == 0 || model.total_out_of_order == 0)
+      bench_error("the retries did not take places out of line order and find the table full");
   endtask
 
   // ===========================================================================
@@ -1191,10 +1191,10 @@ module stash_engine_tb;
   localparam int RECORD_AFTER_HEAD = FREE_TO_ACCEPT + STASH_LATENCY;
 
   // A record held only by a retry in the table leaves RECORD_AFTER_WRITE
-  // edges after the retry's write complete, one edge sooner than behind a
-  // retirement, because the oldest waiting line reaches cpl_queue one edge
-  // ahead of the retire count.
-  localparam int RECORD_AFTER_WRITE = RECORD_AFTER_HEAD - 1;
+  // edges after the retry's write complete. The place is freed two edges
+  // after the sample, as an entry is finished, and the oldest line of the
+  // table reaches cpl_queue three edges later, as the retire count does.
+  localparam int RECORD_AFTER_WRITE = RECORD_AFTER_HEAD;
 
   // edges from a decline sampled to its retry sampled, with nothing booked ahead
   localparam int RETRY_AFTER_DECLINE = 9;
@@ -2036,7 +2036,7 @@ module stash_engine_tb;
     case_placed_retry();
     case_placed_retry_frees_entry();
     case_table_full();
-    case_retry_behind_placed();
+    case_out_of_order_retries();
     case_place_reuse_edges();
     case_oldest_retry_sweep();
   endtask
@@ -2292,8 +2292,9 @@ module stash_engine_tb;
   // ===========================================================================
 
   // A declined line at the retire head in every entry, each with a record
-  // behind it. Each retry takes the next place of the table, so the ring
-  // turns sixteen times, and the record must wait for the write complete.
+  // behind it, so that a retry of every transaction ID enters the table.
+  // Each retry takes a place, and the record must wait for the write
+  // complete.
   task automatic case_retry_at_head();
     string       name;
     stash_line   line;
@@ -2324,7 +2325,7 @@ module stash_engine_tb;
         check_record_after_write($sformatf("%s, entry %0d", name, index), record, line);
     end
     if (missed != 0 || model.total_retries != retries + ENTRIES)
-      bench_error($sformatf("%s: %0d of %0d entries were not declined and retried into the table in order", name,
+      bench_error($sformatf("%s: %0d of %0d entries were not declined and retried into the table", name,
                             missed, ENTRIES));
   endtask
 
@@ -2643,79 +2644,117 @@ module stash_engine_tb;
     full_check_on = full_check;
   endtask
 
-  // A retry sent after that of a newer line waits in its entry. The line for
-  // its entry must be accepted FREE_TO_ACCEPT edges after its write complete.
-  task automatic case_retry_behind_placed();
+  // The head line's decline is held while the retries of newer lines take
+  // places, so its own retry comes last and takes the next free place. With
+  // every entry held, the line for its entry must be accepted FREE_TO_ACCEPT
+  // edges after that retry. The record behind the head line leaves with the
+  // head's write complete while the newer retries still wait.
+  task automatic case_out_of_order_retries();
     string       name;
+    int          newer_counts [3] = '{1, 3, RETRY_PLACES - 1};
     stash_line   older;
-    stash_line   newer;
+    stash_line   newer [$];
+    stash_line   last;
     stash_line   next;
+    stash_record covered;
+    stash_record behind;
     bit          full_check;
 
-    name = "retry older than the last placed";
-    mesh.round_trip_min = 8;
-    mesh.round_trip_max = 8;
-    start_case(name);
-    full_check    = full_check_on;
-    full_check_on = 1;
-    case_tables();
-    cfg_core(0, NODE_A, 63);
-    cfg_queue(1, 0, 0);
-    older            = push_line(0, 1);
-    older.hold       = 1;
-    older.hold_write = 1;
-    newer            = push_line(0, 1);
-    newer.hold_write = 1;
-    for (int i = 0; i < ENTRIES - 2; i++)
-      void'(push_line(1));
-    next = push_line(1);
-    while (model.lines.size() < ENTRIES || line_current != next)
-      cycles(1);
-    cycles(30);
-    if (!newer.entry.placed || next.accept_edge >= 0)
-      bench_error($sformatf("%s: the newer retry %s, and the next line %s", name,
-                            newer.entry.placed ? string'("placed") : string'("not placed"),
-                            next.accept_edge >= 0 ? "accepted" : "waiting"));
+    name = "retries out of line order";
+    foreach (newer_counts[k]) begin
+      mesh.round_trip_min = 8;
+      mesh.round_trip_max = 8;
+      start_case(name);
+      full_check    = full_check_on;
+      full_check_on = 1;
+      case_tables();
+      cfg_core(0, NODE_A, 63);
+      cfg_queue(1, 0, 0);
+      older            = push_line(0, 1);
+      older.hold       = 1;
+      older.hold_write = 1;
+      covered          = push_record();
+      newer.delete();
+      for (int i = 0; i < newer_counts[k]; i++) begin
+        newer.push_back(push_line(0, 1));
+        newer[i].hold_write = 1;
+      end
+      behind = push_record();
+      for (int i = 0; i < ENTRIES - 1 - newer_counts[k]; i++)
+        void'(push_line(1));
+      next = push_line(1);
+      while (model.lines.size() < ENTRIES || line_current != next)
+        cycles(1);
+      cycles(30);
+      foreach (newer[i])
+        if (!newer[i].entry.placed || newer[i].entry.place != i)
+          bench_error($sformatf("%s: retry of newer line %0d %s, not in place %0d", name,
+                                newer[i].entry.seq,
+                                newer[i].entry.placed ? $sformatf("in place %0d", newer[i].entry.place) :
+                                string'("not placed"), i));
+      if (next.accept_edge >= 0 || model.entries_held() != ENTRIES)
+        bench_error($sformatf("%s: %0d entries held, and the next line %s", name,
+                              model.entries_held(), next.accept_edge >= 0 ? "accepted" : "waiting"));
 
-    // the older line's retry
-    older.hold = 0;
-    while (older.entry.retry_edge < 0)
-      cycles(1);
-    cycles(30);
-    if (older.entry.placed || older.entry.state != ENTRY_WAIT_WRITE || next.accept_edge >= 0)
-      bench_error($sformatf("%s: older retry %s in state %s, and the line for entry 0 %s", name,
-                            older.entry.placed ? string'("placed") : string'("not placed"),
-                            older.entry.state.name(),
-                            next.accept_edge >= 0 ? "accepted" : "waiting"));
-    older.hold_write = 0;
-    wait_accepted(next);
-    if (next.accept_edge - older.entry.finish_edge != FREE_TO_ACCEPT)
-      bench_error($sformatf("%s: line for entry 0 accepted %0d edges after the older write complete, not %0d",
-                            name, next.accept_edge - older.entry.finish_edge, FREE_TO_ACCEPT));
-    newer.hold_write = 0;
-    wait_idle(name);
-    full_check_on = full_check;
+      // the head line's retry, after every newer one
+      older.hold = 0;
+      wait_accepted(next);
+      if (!older.entry.placed || older.entry.place != newer_counts[k] ||
+          older.entry.state != ENTRY_DONE)
+        bench_error($sformatf("%s: head retry after %0d newer ones %s in state %s, not in place %0d",
+                              name, newer_counts[k],
+                              older.entry.placed ? $sformatf("in place %0d", older.entry.place) :
+                              string'("not placed"), older.entry.state.name(), newer_counts[k]));
+      if (next.accept_edge - older.entry.finish_edge != FREE_TO_ACCEPT)
+        bench_error($sformatf("%s: %0d newer retries first, line for entry 0 accepted %0d edges after the head retry, not %0d",
+                              name, newer_counts[k], next.accept_edge - older.entry.finish_edge,
+                              FREE_TO_ACCEPT));
+
+      // the head's write complete releases its record, the newer ones the other
+      cycles(20);
+      older.hold_write = 0;
+      wait_release(name, covered);
+      check_record_after_write($sformatf("%s, head line", name), covered, older);
+      cycles(30);
+      if (behind.release_edge >= 0)
+        bench_error($sformatf("%s: record left with %0d newer retries in the table", name,
+                              model.places_waiting()));
+      foreach (newer[i])
+        newer[i].hold_write = 0;
+      wait_release(name, behind);
+      last = newer[0];
+      foreach (newer[i])
+        if (newer[i].entry.write_edge > last.entry.write_edge)
+          last = newer[i];
+      check_record_after_write($sformatf("%s, newer lines", name), behind, last);
+      wait_idle(name);
+      full_check_on = full_check;
+    end
   endtask
 
-  // With every place taken and every entry held, the write complete of the
-  // head place is sampled at edge r and the next retry at r + offset, for
-  // offsets 0 to 4. The retry takes the freed place from offset FREE_TO_TAKE
-  // on, and its entry then lets the next line in FREE_TO_ACCEPT edges later.
+  // With every place taken and every entry held, the write complete of place
+  // p is sampled at edge r and the next retry at r + p mod 5. The retry takes
+  // the freed place from FREE_TO_TAKE edges on, and its entry then lets the
+  // next line in FREE_TO_ACCEPT edges later.
   task automatic case_place_reuse_edges();
-    string       name;
-    stash_line   retried [$];
-    stash_line   next;
+    string          name;
+    stash_line      retried [$];
+    stash_line      next;
     bit [RSP_W-1:0] complete;
     bit [RSP_W-1:0] decline;
-    longint      complete_edge;
-    longint      offset;
-    bit          full_check;
-    int          covered [5];
+    longint         complete_edge;
+    longint         offset;
+    int             target;
+    bit             full_check;
+    int             covered [5];
+    int             placed;
 
-    name = "place freed at the head";
+    name = "place freed anywhere";
     foreach (covered[k])
       covered[k] = 0;
-    for (int target = 0; target < 5; target++) begin
+    placed = 0;
+    for (int place = 0; place < RETRY_PLACES; place++) begin
+      target              = place % 5;
       mesh.round_trip_min = 8;
       mesh.round_trip_max = 8;
       start_case(name);
@@ -2736,28 +2775,36 @@ module stash_engine_tb;
       while (model.lines.size() < RETRY_PLACES + ENTRIES || line_current != next)
         cycles(1);
       cycles(30);
-      if (model.places_waiting() != RETRY_PLACES || next.accept_edge >= 0)
-        bench_error($sformatf("%s: %0d retries waiting in the table, and the next line %s", name,
-                              model.places_waiting(),
+      if (model.places_waiting() != RETRY_PLACES || next.accept_edge >= 0 ||
+          retried[place].entry.place != place)
+        bench_error($sformatf("%s: %0d retries waiting in the table, line %0d in place %0d, and the next line %s",
+                              name, model.places_waiting(), retried[place].entry.seq,
+                              retried[place].entry.place,
                               next.accept_edge >= 0 ? "accepted" : "waiting"));
 
-      // the head's write complete and the decline, each sent on its own edge
-      complete      = mesh.take_held(retried[0], 1);
+      // the write complete of the place and the decline, each sent on its own edge
+      complete      = mesh.take_held(retried[place], 1);
       decline       = mesh.take_held(retried[RETRY_PLACES], 0);
       complete_edge = edge_count + 20;
       mesh.inject(complete, complete_edge, 1);
       mesh.inject(decline, complete_edge + target - RETRY_AFTER_DECLINE, 1);
       while (retried[RETRY_PLACES].entry.retry_edge < 0)
         cycles(1);
-      offset = retried[RETRY_PLACES].entry.retry_edge - retried[0].entry.write_edge;
-      if (retried[0].entry.write_edge != complete_edge || offset != target)
-        bench_error($sformatf("%s: write complete at edge %0d and retry %0d edges later, not at edge %0d and %0d edges later",
-                              name, retried[0].entry.write_edge, offset, complete_edge, target));
+      offset = retried[RETRY_PLACES].entry.retry_edge - retried[place].entry.write_edge;
+      if (retried[place].entry.write_edge != complete_edge || offset != target)
+        bench_error($sformatf("%s: place %0d freed at edge %0d and retry %0d edges later, not at edge %0d and %0d edges later",
+                              name, place, retried[place].entry.write_edge, offset, complete_edge,
+                              target));
       else
         covered[target]++;
-      if (retried[RETRY_PLACES].entry.placed != (offset >= FREE_TO_TAKE))
-        bench_error($sformatf("%s: model placed the retry %0d edges after the freeing write complete", name,
-                              offset));
+      if (retried[RETRY_PLACES].entry.placed != (offset >= FREE_TO_TAKE) ||
+          (offset >= FREE_TO_TAKE && retried[RETRY_PLACES].entry.place != place))
+        bench_error($sformatf("%s: model %s the retry %0d edges after the write complete of place %0d",
+                              name, retried[RETRY_PLACES].entry.placed ?
+                              $sformatf("put in place %0d", retried[RETRY_PLACES].entry.place) :
+                              string'("did not place"), offset, place));
+      if (retried[RETRY_PLACES].entry.placed)
+        placed++;
 
       // a placed retry lets the line in, else its own write complete does
       cycles(30);
@@ -2768,28 +2815,29 @@ module stash_engine_tb;
         retried[i].hold_write = 0;
       wait_accepted(next);
       if (next.accept_edge - retried[RETRY_PLACES].entry.finish_edge != FREE_TO_ACCEPT)
-        bench_error($sformatf("%s: retry %0d edges after the write complete, next line accepted %0d edges after its entry finished, not %0d",
-                              name, offset,
+        bench_error($sformatf("%s: place %0d, retry %0d edges after the write complete, next line accepted %0d edges after its entry finished, not %0d",
+                              name, place, offset,
                               next.accept_edge - retried[RETRY_PLACES].entry.finish_edge,
                               FREE_TO_ACCEPT));
       wait_idle(name);
       full_check_on = full_check;
     end
-    $display("NOTE  place freed at the head: retries sent 0/1/2/3/4 edges after the write complete in %0d/%0d/%0d/%0d/%0d laps",
-             covered[0], covered[1], covered[2], covered[3], covered[4]);
+    $display("NOTE  place freed anywhere: retries sent 0/1/2/3/4 edges after the write complete in %0d/%0d/%0d/%0d/%0d laps, %0d of %0d placed",
+             covered[0], covered[1], covered[2], covered[3], covered[4], placed, RETRY_PLACES);
   endtask
 
-  // The oldest waiting retry stands at each of the 16 places in turn, with
-  // the two places after it freed first, so that the head passes freed
-  // places when it moves. The record behind the oldest line must leave
-  // RECORD_AFTER_WRITE edges after its write complete.
+  // The oldest waiting retry stands at each of the 16 places in turn. Older
+  // retries fill the places below it and complete first, and two newer
+  // retries then take the lowest free places, so the tree must pick the
+  // oldest line over newer ones on either side. Each record must leave
+  // RECORD_AFTER_WRITE edges after the write complete that frees its lines.
   task automatic case_oldest_retry_sweep();
     string       name;
+    stash_line   filler [$];
     stash_line   oldest;
-    stash_line   last;
+    stash_line   newer [2];
     stash_record covered;
     stash_record behind;
-    int          placed;
     int          mistimed;
 
     name = "oldest retry at each place";
@@ -2798,32 +2846,64 @@ module stash_engine_tb;
     start_case(name);
     case_tables();
     cfg_core(0, NODE_A, 63);
-    placed   = model.total_placed;
     mistimed = 0;
-    for (int lap = 0; lap < RETRY_PLACES; lap++) begin
-      int position;
-      position          = (model.total_placed - placed) % RETRY_PLACES;
+    for (int place = 0; place < RETRY_PLACES; place++) begin
+
+      // older retries below the place, then the oldest waiting one in it
+      filler.delete();
+      for (int i = 0; i < place; i++) begin
+        filler.push_back(push_line(0, 1));
+        filler[i].hold_write = 1;
+      end
       oldest            = push_line(0, 1);
       oldest.hold_write = 1;
       covered           = push_record();
-      void'(push_line(0, 1));
-      last   = push_line(0, 1);
+      wait_accepted(oldest);
+      while (oldest.entry.retry_edge < 0)
+        cycles(1);
+      foreach (filler[i])
+        filler[i].hold_write = 0;
+      foreach (filler[i])
+        while (filler[i].entry.write_edge < 0)
+          cycles(1);
+
+      // newer retries in the lowest free places
+      foreach (newer[i]) begin
+        newer[i]            = push_line(0, 1);
+        newer[i].hold_write = 1;
+      end
       behind = push_record();
-      wait_accepted(last);
-      while (last.entry.write_edge < 0)
+      wait_accepted(newer[1]);
+      while (newer[1].entry.retry_edge < 0)
         cycles(1);
       cycles(20);
-      if (!oldest.entry.waits_in_table() || covered.release_edge >= 0 || behind.release_edge >= 0)
-        bench_error($sformatf("%s: place %0d, the oldest retry %s and its records %s", name,
-                              position,
+      if (!oldest.entry.waits_in_table() || oldest.entry.place != place ||
+          covered.release_edge >= 0 || behind.release_edge >= 0)
+        bench_error($sformatf("%s: the oldest retry %s in place %0d, and its records %s", name,
                               oldest.entry.waits_in_table() ? string'("waits") : string'("does not wait"),
+                              oldest.entry.place,
                               covered.release_edge >= 0 || behind.release_edge >= 0 ?
                               string'("left") : string'("wait")));
+
+      // the oldest write complete releases the first record only
       oldest.hold_write = 0;
       wait_release(name, covered);
       if (covered.release_edge - oldest.entry.write_edge != RECORD_AFTER_WRITE)
         mistimed++;
-      check_record_after_write($sformatf("%s, place %0d", name, position), covered, oldest);
+      check_record_after_write($sformatf("%s, place %0d", name, place), covered, oldest);
+      cycles(30);
+      if (behind.release_edge >= 0)
+        bench_error($sformatf("%s, place %0d: record left with newer retries in places %0d and %0d",
+                              name, place, newer[0].entry.place, newer[1].entry.place));
+      newer[0].hold_write = 0;
+      cycles(30);
+      if (behind.release_edge >= 0)
+        bench_error($sformatf("%s, place %0d: record left with a newer retry in place %0d",
+                              name, place, newer[1].entry.place));
+      newer[1].hold_write = 0;
+      wait_release(name, behind);
+      check_record_after_write($sformatf("%s, place %0d, newer lines", name, place), behind,
+                               newer[1]);
       wait_idle(name);
     end
     $display("NOTE  oldest retry at each place: %0d of %0d records left %0d edges after the write complete",
@@ -2849,6 +2929,7 @@ module stash_engine_tb;
       default:       time_limit_ns = 60000.0;
     endcase
     verbose       = $test$plusargs("verbose");
+    void'($value$plusargs("error_limit=%d", error_limit));
 
     random = new(seed);
     model  = new();
@@ -2977,8 +3058,8 @@ module stash_engine_tb;
              mesh.credit_pulses, mesh.max_block_credits, mesh.rsp_credit_pulses);
     $display("NOTE  first requests %0d, latency %0d to %0d edges", model.latency_count,
              model.latency_min, model.latency_max);
-    $display("NOTE  retry table: %0d retries placed, %0d found it full, %0d older than the last placed, at most %0d waiting, %0d responses read against a place",
-             model.total_placed, model.total_table_full, model.total_table_older,
+    $display("NOTE  retry table: %0d retries placed, %0d found it full, %0d placed behind a newer line, at most %0d waiting, %0d responses read against a place",
+             model.total_placed, model.total_table_full, model.total_out_of_order,
              model.places_max, model.total_place_responses);
     if (full_retirements > 0)
       $display("NOTE  buffer full at %0d retirements: %0d lines accepted %0d edges after, %0d edges held by bubbles, %0d by link credits, %0d by later retirements",

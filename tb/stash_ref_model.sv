@@ -55,10 +55,10 @@ package stash_ref_pkg;
   localparam int FREE_TO_ACCEPT = 6;
 
   // A place freed by a write complete sampled at edge x is first taken by a
-  // retry sampled at edge x + FREE_TO_TAKE. The tracker frees the place two
-  // edges after the sample and the ring head passes it one edge later, which
-  // is the value the retry's write compares with the tail.
-  localparam int FREE_TO_TAKE = 2;
+  // retry sampled at edge x + FREE_TO_TAKE. The tracker frees the place at
+  // x + 2, and the write of a retry sampled at x + 1 reads the free places
+  // one edge later.
+  localparam int FREE_TO_TAKE = 1;
 
   // Windows where the interface leaves timing free, in clk edges. Two
   // retries may leave in either order if their declines were sampled within
@@ -564,6 +564,7 @@ package stash_ref_pkg;
     longint          finish_edge;
     longint          write_edge;
     bit              placed;
+    int              place;
     bit              meta_bad;
     ras_event        ecc_event;
     bit [FLIT_W-1:0] first_flit;
@@ -575,6 +576,7 @@ package stash_ref_pkg;
       finish_edge  = -1;
       write_edge   = -1;
       placed       = 0;
+      place        = -1;
       meta_bad     = 0;
       ecc_event    = null;
     endfunction
@@ -644,8 +646,7 @@ package stash_ref_pkg;
     int             released;
     int             retired;
     longint         retired_edge [$];
-    stash_entry     places [$];
-    int             last_placed;
+    stash_entry     places [RETRY_PLACES];
     node_value_t    node_log [$];
     stash_entry     first_meta_bad;
     bit             cpl_poison;
@@ -665,7 +666,7 @@ package stash_ref_pkg;
     int     total_ecc_events;
     int     total_placed;
     int     total_table_full;
-    int     total_table_older;
+    int     total_out_of_order;
     int     total_place_responses;
     int     places_max;
     int     reason_total [4];
@@ -689,7 +690,7 @@ package stash_ref_pkg;
       total_ecc_events      = 0;
       total_placed          = 0;
       total_table_full      = 0;
-      total_table_older     = 0;
+      total_out_of_order    = 0;
       total_place_responses = 0;
       places_max            = 0;
       latency_count         = 0;
@@ -733,12 +734,12 @@ package stash_ref_pkg;
       returns.delete();
       records.delete();
       retired_edge.delete();
-      places.delete();
+      foreach (places[p])
+        places[p] = null;
       node_log.delete();
       node_log.push_back('{edge_seen: -NEVER, own: 7'd0, cpl: 7'd0});
       released       = 0;
       retired        = 0;
-      last_placed    = -1;
       first_meta_bad = null;
       cpl_poison     = 0;
     endfunction
@@ -997,8 +998,8 @@ package stash_ref_pkg;
       update_retired();
       if (retired < count || retired_edge[count - 1] >= edge_now)
         return 0;
-      foreach (places[i])
-        if (places[i].seq < count && places[i].waits_in_table())
+      foreach (places[p])
+        if (places[p] != null && places[p].seq < count && places[p].waits_in_table())
           return 0;
       return 1;
     endfunction
@@ -1007,24 +1008,32 @@ package stash_ref_pkg;
     // Retry table
     // -------------------------------------------------------------------------
 
-    // The ring head passes the places freed FREE_TO_TAKE or more edges before
-    // the retry, and a place is taken when fewer than RETRY_PLACES lie between
-    // the head and the tail and the line is newer than the last one placed.
+    // A place is free once its write complete was sampled FREE_TO_TAKE or
+    // more edges before the retry, and a retry takes the lowest free place
+    // whatever the order of its line.
+    function bit place_free(int p, longint edge_now);
+      return places[p] == null ||
+             (places[p].write_edge >= 0 && places[p].write_edge + FREE_TO_TAKE <= edge_now);
+    endfunction
+
     function bit take_place(stash_entry entry, longint edge_now);
-      while (places.size() > 0 && places[0].write_edge >= 0 &&
-             places[0].write_edge + FREE_TO_TAKE <= edge_now)
-        void'(places.pop_front());
-      if (entry.seq <= last_placed) begin
-        total_table_older++;
-        return 0;
-      end
-      if (places.size() >= RETRY_PLACES) begin
+      int free;
+      free = -1;
+      for (int p = RETRY_PLACES - 1; p >= 0; p--)
+        if (place_free(p, edge_now))
+          free = p;
+      if (free < 0) begin
         total_table_full++;
         return 0;
       end
-      entry.placed = 1;
-      last_placed  = entry.seq;
-      places.push_back(entry);
+      foreach (places[p])
+        if (places[p] != null && places[p].waits_in_table() && places[p].seq > entry.seq) begin
+          total_out_of_order++;
+          break;
+        end
+      entry.placed  = 1;
+      entry.place   = free;
+      places[free]  = entry;
       total_placed++;
       if (places_waiting() > places_max)
         places_max = places_waiting();
@@ -1034,27 +1043,30 @@ package stash_ref_pkg;
     function int places_waiting();
       int count;
       count = 0;
-      foreach (places[i])
-        if (places[i].waits_in_table())
+      foreach (places[p])
+        if (places[p] != null && places[p].waits_in_table())
           count++;
       return count;
     endfunction
 
     // the waiting retry that a response names, placed before edge_now
     function stash_entry named_place(bit [8:0] txn, longint edge_now);
-      foreach (places[i])
-        if (places[i].waits_in_table() && places[i].txn() == txn &&
-            places[i].retry_edge < edge_now)
-          return places[i];
+      foreach (places[p])
+        if (places[p] != null && places[p].waits_in_table() && places[p].txn() == txn &&
+            places[p].retry_edge < edge_now)
+          return places[p];
       return null;
     endfunction
 
-    // the oldest retry waiting in the table, or null
+    // the oldest line waiting in the table, or null
     function stash_entry oldest_place();
-      foreach (places[i])
-        if (places[i].waits_in_table())
-          return places[i];
-      return null;
+      stash_entry oldest;
+      oldest = null;
+      foreach (places[p])
+        if (places[p] != null && places[p].waits_in_table() &&
+            (oldest == null || places[p].seq < oldest.seq))
+          oldest = places[p];
+      return oldest;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1425,10 +1437,10 @@ package stash_ref_pkg;
       if (retired != lines.size())
         bench_error($sformatf("%s: %0d of %0d lines finished; line %0d in state %s",
                               where, retired, lines.size(), retired, lines[retired].state.name()));
-      foreach (places[i])
-        if (places[i].waits_in_table())
-          bench_error($sformatf("%s: retry of line %0d (entry %0d) sent at edge %0d still waits in the retry table",
-                                where, places[i].seq, places[i].index, places[i].retry_edge));
+      foreach (places[p])
+        if (places[p] != null && places[p].waits_in_table())
+          bench_error($sformatf("%s: retry of line %0d (entry %0d) sent at edge %0d still waits in place %0d",
+                                where, places[p].seq, places[p].index, places[p].retry_edge, p));
       if (released != records.size())
         bench_error($sformatf("%s: %0d of %0d records released", where, released, records.size()));
     endfunction
