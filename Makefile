@@ -65,20 +65,28 @@ clean:
 # Workload at other decline patterns
 # ---------------------------------------------------------------------------
 
-# Runs of declines (length/period in stashes), outside CI. Each pattern must
-# reach 400 Gb/s in the workload run, and the target fails on any that does
-# not.
-WORKLOAD_PATTERNS ?= 4/80 6/120 7/140 8/160 9/180 10/200 12/240 32/640
+# Runs of declines (length/period in stashes), outside CI, for each order
+# in which the mesh answers: every response 130 cycles after its request,
+# declines of a run newest first, and every response at 115 to 130 cycles.
+# Each pattern must reach 400 Gb/s in the workload run, and the target fails
+# on any that does not.
+WORKLOAD_PATTERNS        ?= 4/80 6/120 7/140 8/160 9/180 10/200 12/240 32/640
+WORKLOAD_NEWEST_PATTERNS ?= 7/140 8/160 9/180 10/200 16/320 32/640
+WORKLOAD_RANDOM_PATTERNS ?= 7/140 16/320
 
 .PHONY: workload-patterns
 workload-patterns:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_J) --only bench --out build/signoff/patterns
 	status=0; \
-	for pattern in $(WORKLOAD_PATTERNS); do \
+	for entry in $(addprefix request:,$(WORKLOAD_PATTERNS)) \
+	             $(addprefix newest:,$(WORKLOAD_NEWEST_PATTERNS)) \
+	             $(addprefix random:,$(WORKLOAD_RANDOM_PATTERNS)); do \
+	  order=$${entry%%:*}; pattern=$${entry#*:}; \
+	  log=build/signoff/patterns/run_$${order}_$${pattern%/*}.log; \
 	  build/signoff/patterns/bench/obj/bench +test=workload +seed=1 \
-	    +decline_run=$${pattern%/*} +decline_period=$${pattern#*/} +period_ns=1.142857 \
-	    > build/signoff/patterns/run_$${pattern%/*}.log 2>&1; \
-	  grep -h "NOTE  declines" build/signoff/patterns/run_$${pattern%/*}.log; \
-	  grep -q "^BENCH PASS" build/signoff/patterns/run_$${pattern%/*}.log || status=1; \
+	    +decline_run=$${pattern%/*} +decline_period=$${pattern#*/} +decline_order=$$order \
+	    +period_ns=1.142857 > $$log 2>&1; \
+	  grep -h "NOTE  declines" $$log; \
+	  grep -q "^BENCH PASS" $$log || { echo "$$entry failed, see $$log"; status=1; }; \
 	done; \
 	exit $$status

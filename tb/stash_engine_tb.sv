@@ -851,12 +851,24 @@ module stash_engine_tb;
   // Test 1: sustained workload
   // ===========================================================================
 
-  localparam int  WARM_UP_CYCLES = 3000;
-  localparam int  WINDOW_CYCLES  = 15000;
-  localparam real LINE_SHARE     = 16.0 / 17.8;
+  localparam int  WARM_UP_CYCLES   = 3000;
+  localparam int  WINDOW_CYCLES    = 15000;
+  localparam int  LONG_WINDOW      = 20000;
+  localparam real LINE_SHARE       = 16.0 / 17.8;
+  localparam int  ROUND_TRIP_LIMIT = 130;
+
+  // Order in which the mesh answers: every response 130 cycles after its
+  // request, or the oldest request first among those due with the delays of
+  // the newest-first or the random setting.
+  typedef enum int {
+    ORDER_REQUEST,
+    ORDER_NEWEST,
+    ORDER_RANDOM
+  } response_order_e;
 
   // one decline pattern, measured after its warm-up
-  task automatic measure_pattern(string name, int run, int period, output real throughput);
+  task automatic measure_pattern(string name, response_order_e order, int run, int period,
+                                 int window, output real throughput);
     longint window_edges;
     int     stashes;
     int     writes;
@@ -864,6 +876,9 @@ module stash_engine_tb;
     int     declines;
     int     late_responses;
     int     late_credits;
+    int     over_limit;
+    int     runs_received;
+    int     runs_newest_first;
     real    ceiling;
 
     mesh.decline_run    = run;
@@ -871,38 +886,56 @@ module stash_engine_tb;
     mesh.stash_number   = 0;
     cycles(WARM_UP_CYCLES);
 
-    stashes        = mesh.stash_flits;
-    writes         = model.total_writes;
-    retries        = model.total_retries;
-    declines       = mesh.declines;
-    late_responses = mesh.late_responses;
-    late_credits   = mesh.late_credits;
-    window_lines   = 0;
-    window_gaps    = 0;
-    window_start   = edge_count;
-    window_open    = 1;
-    cycles(WINDOW_CYCLES);
-    window_open    = 0;
-    window_edges   = edge_count - window_start;
-    stashes        = mesh.stash_flits - stashes;
-    writes         = model.total_writes - writes;
-    retries        = model.total_retries - retries;
-    declines       = mesh.declines - declines;
-    late_responses = mesh.late_responses - late_responses;
-    late_credits   = mesh.late_credits - late_credits;
+    stashes           = mesh.stash_flits;
+    writes            = model.total_writes;
+    retries           = model.total_retries;
+    declines          = mesh.declines;
+    late_responses    = mesh.late_responses;
+    late_credits      = mesh.late_credits;
+    over_limit        = mesh.over_limit;
+    runs_received     = mesh.runs_received;
+    runs_newest_first = mesh.runs_newest_first;
+    mesh.trip_max     = 0;
+    window_lines      = 0;
+    window_gaps       = 0;
+    window_start      = edge_count;
+    window_open       = 1;
+    cycles(window);
+    window_open       = 0;
+    window_edges      = edge_count - window_start;
+    stashes           = mesh.stash_flits - stashes;
+    writes            = model.total_writes - writes;
+    retries           = model.total_retries - retries;
+    declines          = mesh.declines - declines;
+    late_responses    = mesh.late_responses - late_responses;
+    late_credits      = mesh.late_credits - late_credits;
+    over_limit        = mesh.over_limit - over_limit;
+    runs_received     = mesh.runs_received - runs_received;
+    runs_newest_first = mesh.runs_newest_first - runs_newest_first;
 
     throughput = window_lines * 512.0 / (window_edges * period_ns);
-    $display("NOTE  declines %s: %0.1f Gb/s, %0d lines in %0d cycles, %0d of %0d stashes declined, %0d retries",
-             name, throughput, window_lines, window_edges, declines, stashes, retries);
+    $display("NOTE  declines %s: %0.1f Gb/s, %0d lines in %0d cycles, %0d of %0d stashes declined, %0d retries, responses within %0d cycles, %0d of %0d runs newest first",
+             name, throughput, window_lines, window_edges, declines, stashes, retries,
+             mesh.trip_max, runs_newest_first, runs_received);
 
     // load checks
     if (writes != 0)
       bench_error($sformatf("declines %s: %0d lines sent home as writes", name, writes));
     if (window_gaps != 0)
       bench_error($sformatf("declines %s: no line offered in %0d cycles", name, window_gaps));
-    if (late_responses != 0 || late_credits != 0)
-      bench_error($sformatf("declines %s: %0d responses and %0d credits late", name,
-                            late_responses, late_credits));
+    if (!mesh.oldest_first && late_responses != 0)
+      bench_error($sformatf("declines %s: %0d responses late", name, late_responses));
+    if (over_limit != 0 || late_credits != 0)
+      bench_error($sformatf("declines %s: %0d responses over %0d cycles and %0d credits late", name,
+                            over_limit, mesh.trip_limit, late_credits));
+    // A decline goes ahead of the accept due in the same cycle only while
+    // its step times its place in the run is below the 30 cycles between the
+    // two delays. Runs longer than 10 are therefore not held to the order.
+    if (order == ORDER_NEWEST && run > 1 &&
+        mesh.decline_step * (run - 1) < mesh.decline_trip - mesh.accept_trip &&
+        runs_newest_first != runs_received)
+      bench_error($sformatf("declines %s: %0d of %0d runs reached the block newest first", name,
+                            runs_newest_first, runs_received));
     if (declines * period < stashes * run - run * period ||
         declines * period > stashes * run + run * period)
       bench_error($sformatf("declines %s: %0d of %0d stashes declined, not %0d of %0d", name,
@@ -918,51 +951,96 @@ module stash_engine_tb;
       bench_error($sformatf("declines %s: throughput %0.1f Gb/s is below 400", name, throughput));
   endtask
 
-  task automatic test_workload();
-    string names   [$] = '{"spread", "in pairs", "in runs of 8", "in runs of 16"};
-    int    runs    [$] = '{1, 2, 8, 16};
-    int    periods [$] = '{20, 40, 160, 320};
-    int    run_length;
-    int    run_period;
-    real   throughput;
-    real   worst;
+  // Mesh timing and tables of one response order. The request order keeps
+  // the tables it finds. The other orders start from a core reset with four
+  // queues, each on its own core.
+  task automatic start_workload(response_order_e order);
+    int queues;
 
-    // one pattern from the command line in place of the four
-    if ($value$plusargs("decline_run=%d", run_length) && $value$plusargs("decline_period=%d", run_period)) begin
-      names   = '{$sformatf("in runs of %0d per %0d", run_length, run_period)};
-      runs    = '{run_length};
-      periods = '{run_period};
+    if (traffic_on) begin
+      traffic_on = 0;
+      wait_idle("workload");
+      settle_events("workload");
+    end
+    if (order != ORDER_REQUEST && model.lines.size() != 0) begin
+      core_reset(RESET_MIN_NS, 0, 0);
+      wait_quiet_end();
     end
 
     mesh.credit_delay_min = 5;
     mesh.credit_delay_max = 5;
-    mesh.round_trip_min   = 130;
-    mesh.round_trip_max   = 130;
+    mesh.round_trip_min   = order == ORDER_RANDOM ? 115 : ROUND_TRIP_LIMIT;
+    mesh.round_trip_max   = ROUND_TRIP_LIMIT;
+    mesh.accept_trip      = order == ORDER_NEWEST ? 100 : -1;
+    mesh.decline_trip     = order == ORDER_NEWEST ? ROUND_TRIP_LIMIT : -1;
+    mesh.decline_step     = 3;
+    mesh.write_trip       = order == ORDER_NEWEST ? ROUND_TRIP_LIMIT : -1;
+    mesh.oldest_first     = order != ORDER_REQUEST;
+    mesh.trip_limit       = ROUND_TRIP_LIMIT;
     full_check_on         = 1;
 
-    // queues 0 to 7 stash to cores 0 to 7
+    // queue q stashes to core q
+    queues = order == ORDER_REQUEST ? 8 : 4;
     cfg_node(random.range(0, 127), random.range(0, 127));
-    for (int s = 0; s < SLICES; s++)
+    for (int s = 0; s < (order == ORDER_REQUEST ? SLICES : queues); s++)
       cfg_home(s, random.range(0, 127));
-    for (int c = 0; c < 8; c++) begin
+    for (int c = 0; c < queues; c++) begin
       cfg_core(c, random.range(0, 127), 63);
       cfg_queue(c, c, 1);
     end
     wait_lines_taken();
 
-    // Each message avoids the queues of the three before it. No core then
-    // holds more than 48 stash credits, and every line is stashed.
-    for (int q = 0; q < 8; q++)
+    // Each message avoids the queues of the three messages before it, or of
+    // the two before it with four queues. No core then holds more than 48
+    // stash credits, and every line is stashed.
+    traffic_queues.delete();
+    traffic_recent.delete();
+    for (int q = 0; q < queues; q++)
       traffic_queues.push_back(q);
-    traffic_spacing   = 3;
+    traffic_spacing   = queues == 4 ? 2 : 3;
     traffic_lines_min = 16;
     traffic_lines_max = 16;
     traffic_depth     = 48;
     traffic_on        = 1;
+  endtask
+
+  task automatic test_workload();
+    string           names   [$] = '{"spread", "in pairs", "in runs of 8", "in runs of 16",
+                                     "in runs of 7 per 140, newest first",
+                                     "in runs of 7 per 140, 115 to 130 cycles"};
+    int              runs    [$] = '{1, 2, 8, 16, 7, 7};
+    int              periods [$] = '{20, 40, 160, 320, 140, 140};
+    response_order_e orders  [$] = '{ORDER_REQUEST, ORDER_REQUEST, ORDER_REQUEST, ORDER_REQUEST,
+                                     ORDER_NEWEST, ORDER_RANDOM};
+    string           order_name;
+    int              run_length;
+    int              run_period;
+    real             throughput;
+    real             worst;
+
+    // one pattern from the command line in place of the six
+    if ($value$plusargs("decline_run=%d", run_length) && $value$plusargs("decline_period=%d", run_period)) begin
+      order_name = "request";
+      void'($value$plusargs("decline_order=%s", order_name));
+      names   = '{$sformatf("in runs of %0d per %0d", run_length, run_period)};
+      runs    = '{run_length};
+      periods = '{run_period};
+      case (order_name)
+        "request": orders = '{ORDER_REQUEST};
+        "newest":  orders = '{ORDER_NEWEST};
+        "random":  orders = '{ORDER_RANDOM};
+        default:   bench_error($sformatf("unknown decline order %s", order_name));
+      endcase
+      if (order_name != "request")
+        names[0] = {names[0], ", ", order_name == "newest" ? "newest first" : "115 to 130 cycles"};
+    end
 
     worst = 0.0;
     foreach (names[k]) begin
-      measure_pattern(names[k], runs[k], periods[k], throughput);
+      if (k == 0 || orders[k] != orders[k - 1])
+        start_workload(orders[k]);
+      measure_pattern(names[k], orders[k], runs[k], periods[k],
+                      orders[k] == ORDER_REQUEST ? WINDOW_CYCLES : LONG_WINDOW, throughput);
       if (k == 0 || throughput < worst)
         worst = throughput;
     end
@@ -2923,7 +3001,7 @@ module stash_engine_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload":    time_limit_ns = 120000.0;
+      "workload":    time_limit_ns = 240000.0;
       "completions": time_limit_ns = 240000.0;
       "directed":    time_limit_ns = 200000.0;
       default:       time_limit_ns = 60000.0;

@@ -11,6 +11,9 @@ package stash_mesh_pkg;
   class mesh_response;
     bit [RSP_W-1:0] flit;
     longint         due;
+    longint         request_edge;
+    int             run_number;
+    int             run_index;
     stash_line      line;
     bit             retry;
     bit [575:0]     data;
@@ -32,6 +35,16 @@ package stash_mesh_pkg;
     int  credit_delay_max;
     int  round_trip_min;
     int  round_trip_max;
+
+    // Fixed round trips by response, -1 for the range above. A decline
+    // comes decline_step cycles sooner for each decline before it in its run.
+    int  accept_trip;
+    int  decline_trip;
+    int  decline_step;
+    int  write_trip;
+    bit  oldest_first;
+    int  trip_limit;
+
     real decline_percent;
     int  decline_period;
     int  decline_run;
@@ -54,6 +67,11 @@ package stash_mesh_pkg;
     mesh_response strays [$];
     int           stash_number;
     int           decline_offset;
+    int           run_number;
+    int           run_index;
+    int           sent_run;
+    int           sent_index;
+    bit           sent_in_order;
 
     // home and core contents, for the ordering cases
     bit [575:0] memory [bit [49:0]];
@@ -71,6 +89,10 @@ package stash_mesh_pkg;
     int declines;
     int late_responses;
     int late_credits;
+    int trip_max;
+    int over_limit;
+    int runs_received;
+    int runs_newest_first;
 
     function new(stash_ref_model model_handle, stash_random random_handle);
       model             = model_handle;
@@ -80,6 +102,12 @@ package stash_mesh_pkg;
       credit_delay_max  = 5;
       round_trip_min    = 90;
       round_trip_max    = 110;
+      accept_trip       = -1;
+      decline_trip      = -1;
+      decline_step      = 0;
+      write_trip        = -1;
+      oldest_first      = 0;
+      trip_limit        = 0;
       decline_percent   = 5.0;
       decline_period    = 0;
       decline_run       = 0;
@@ -94,6 +122,11 @@ package stash_mesh_pkg;
       rsp_credits       = 0;
       stash_number      = 0;
       decline_offset    = 0;
+      run_number        = -1;
+      run_index         = 0;
+      sent_run          = -1;
+      sent_index        = 0;
+      sent_in_order     = 0;
       flits             = 0;
       stash_flits       = 0;
       write_flits       = 0;
@@ -106,6 +139,10 @@ package stash_mesh_pkg;
       declines          = 0;
       late_responses    = 0;
       late_credits      = 0;
+      trip_max          = 0;
+      over_limit        = 0;
+      runs_received     = 0;
+      runs_newest_first = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -177,24 +214,35 @@ package stash_mesh_pkg;
         return;
       end
 
-      response        = new();
-      response.old    = 0;
-      response.forced = 0;
-      response.due    = edge_now + random.range(round_trip_min, round_trip_max);
-      response.retry  = entry != null && entry.retry_edge == edge_now;
-      response.line   = entry != null && (entry.first_edge == edge_now || response.retry) ?
-                        entry.line : null;
-      response.data   = flit[663:88];
-      response.addr   = flit[75:26];
+      response              = new();
+      response.old          = 0;
+      response.forced       = 0;
+      response.due          = edge_now + random.range(round_trip_min, round_trip_max);
+      response.request_edge = edge_now;
+      response.run_number   = -1;
+      response.run_index    = 0;
+      response.retry        = entry != null && entry.retry_edge == edge_now;
+      response.line         = entry != null && (entry.first_edge == edge_now || response.retry) ?
+                              entry.line : null;
+      response.data         = flit[663:88];
+      response.addr         = flit[75:26];
       if (flit[2:0] == OP_STASH) begin
         stash_flits++;
-        response.flit = {decide_stash(response.line), flit[9:3], flit[25:17]};
+        response.flit       = {decide_stash(response.line), flit[9:3], flit[25:17]};
+        response.run_number = run_number;
+        response.run_index  = run_index;
+        if (accept_trip >= 0 && response.flit[17:16] == RSP_ACCEPT)
+          response.due = edge_now + accept_trip;
+        if (decline_trip >= 0 && response.flit[17:16] == RSP_DECLINE)
+          response.due = edge_now + decline_trip - decline_step * run_index;
         if (held(response))
           response.due = NEVER;
       end else begin
         write_flits++;
         response.flit = {RSP_WRITE_COMPLETE, flit[9:3], flit[25:17]};
         memory[response.addr] = response.data;
+        if (write_trip >= 0 && response.retry)
+          response.due = edge_now + write_trip;
         if (response.retry && held(response))
           response.due = NEVER;
       end
@@ -205,10 +253,14 @@ package stash_mesh_pkg;
     // are declined, else one stash at a random place in every decline_period
     function bit [1:0] decide_stash(stash_line line);
       bit decline;
+      run_number = -1;
+      run_index  = 0;
       if (line != null && line.decline >= 0)
         decline = line.decline != 0;
       else if (decline_period > 0 && decline_run > 0) begin
-        decline = stash_number % decline_period < decline_run;
+        decline    = stash_number % decline_period < decline_run;
+        run_number = stash_number / decline_period;
+        run_index  = stash_number % decline_period;
         stash_number++;
       end else if (decline_period > 0) begin
         if (stash_number % decline_period == 0)
@@ -290,9 +342,12 @@ package stash_mesh_pkg;
         return 1;
       end
 
+      // the earliest due first, or the oldest request among those due
       choice = -1;
       foreach (waiting[i])
-        if (eligible(waiting[i], edge_next) && (choice < 0 || waiting[i].due < waiting[choice].due))
+        if (eligible(waiting[i], edge_next) &&
+            (choice < 0 || (oldest_first ? waiting[i].request_edge < waiting[choice].request_edge :
+                                           waiting[i].due < waiting[choice].due)))
           choice = i;
       if (choice < 0)
         return 0;
@@ -300,6 +355,14 @@ package stash_mesh_pkg;
       flit = waiting[choice].flit;
       if (waiting[choice].due < edge_next)
         late_responses++;
+      if (!waiting[choice].old) begin
+        if (edge_next - waiting[choice].request_edge > trip_max)
+          trip_max = edge_next - waiting[choice].request_edge;
+        if (trip_limit > 0 && edge_next - waiting[choice].request_edge > trip_limit)
+          over_limit++;
+      end
+      if (flit[17:16] == RSP_DECLINE)
+        decline_sent(waiting[choice]);
       if (flit[17:16] == RSP_ACCEPT)
         memory[waiting[choice].addr] = waiting[choice].data;
       if (duplicate_percent > 0 && !waiting[choice].old && random.chance(duplicate_percent))
@@ -310,17 +373,40 @@ package stash_mesh_pkg;
       return 1;
     endfunction
 
+    // A run counts as newest first when each of its declines is sent after
+    // every decline of a newer stash of the same run.
+    function void decline_sent(mesh_response response);
+      int run;
+      int index;
+      if (response.run_number < 0 || decline_run <= 1)
+        return;
+      index = response.run_index;
+      run   = response.run_number;
+      if (run != sent_run) begin
+        if (sent_run >= 0 && sent_in_order)
+          runs_newest_first++;
+        runs_received++;
+        sent_run      = run;
+        sent_in_order = 1;
+      end else if (index > sent_index)
+        sent_in_order = 0;
+      sent_index = index;
+    endfunction
+
     // a response that the test adds to the channel
     // forced responses skip the check, for windows that the test makes safe itself
     function void inject(bit [RSP_W-1:0] flit, longint due, bit forced = 0);
       mesh_response response;
-      response        = new();
-      response.flit   = flit;
-      response.due    = due;
-      response.forced = forced;
-      response.old    = 0;
-      response.line   = null;
-      response.retry  = 0;
+      response              = new();
+      response.flit         = flit;
+      response.due          = due;
+      response.forced       = forced;
+      response.request_edge = due;
+      response.run_number   = -1;
+      response.run_index    = 0;
+      response.old          = 0;
+      response.line         = null;
+      response.retry        = 0;
       strays.push_back(response);
     endfunction
 
