@@ -1429,13 +1429,13 @@ Run                    What it exercises
 
 The reference model keeps one state for each entry and retires the entries
 in assignment order. A line may be accepted into an entry only after the
-entry's previous line has retired. A retry sampled at edge ``x`` takes a
-place in the model's retry table when fewer than 16 places lie between the
-head and the tail and its line is newer than that of the last retry placed.
-Its entry is then finished at ``x``, and otherwise it waits in the entry for
-its write complete. The head passes a freed place for a retry sampled 2 or
-more edges after the write complete that freed it, which is the edge at
-which the ring head of section 3.3 has moved. A line whose metadata word is
+entry's previous line has retired. A retry sampled at edge ``x`` takes the
+lowest free place of the model's retry table, whatever the order of its
+line, and its entry is then finished at ``x``. A place freed by a write
+complete sampled at edge ``w`` is free for a retry sampled at ``w`` + 1 or
+later, which is the first retry whose write into the tracker reads the
+freed place (section 3.3). A retry that finds all 16 places taken waits in
+its entry for its write complete. A line whose metadata word is
 uncorrectable is taken as finished at its decline, which is the earliest
 edge that its retry slot can reach.
 
@@ -1462,7 +1462,79 @@ withholds an offered line must carry a bubble, which the mesh samples 6 edges
 later, or find no link credit, counting the credits sampled up to 4 edges
 before. It may also find every entry still held, as retired up to 6 edges
 before. Only the first retired entry is needed at once, so a count that is
-late only for later entries passes this check.
+late only for later entries passes this check. The ``declines`` run also
+fails unless some retry takes a place while a newer line waits in the
+table, and some retry finds the table full.
+
+After the four patterns of section 11.1, the ``workload`` run measures two
+more, in which the mesh answers the oldest request first. Each starts from
+a core reset and the quiet time, after which the NODE entry, HOME entries 0
+to 3, CORE entries 0 to 3 with a credit limit of 63 and QUEUE entries 0 to 3
+are written, so that queue ``q`` stashes to core ``q``. The DMA offers a
+line in every cycle, in 1 KB messages that are each followed by their
+completion record. Each message goes to a random queue from 0 to 3, other
+than the queues of the two messages before it. No core then holds more than
+48 credits, and every line is stashed. With the queue drawn freely from
+the four, cores reached their limit and 519 lines of the newest-first
+window went home as writes. The mesh grants 15 request credits and returns
+each exactly 5 cycles after it samples a flit. The 1st to 7th of every 140
+stashes are declined. The response delays of the two runs, from the mesh's
+sample of a request to the block's sample of the response, are listed
+below.
+
+=================  ==========================================================
+Run                Response delay
+=================  ==========================================================
+newest first       STASH_ACCEPT 100 cycles, WRITE_COMPLETE of a retry 130
+                   cycles, STASH_DECLINE of the ``i``-th declined stash of a
+                   run (``i`` from 0) 130 - 3\ ``i`` cycles
+random             every response at a random time from 115 to 130 cycles
+=================  ==========================================================
+
+The mesh sends one response per cycle, and the one with the oldest request
+first when several are due. A response can therefore leave after its due
+cycle, but never more than 130 cycles after its request. In the
+newest-first run each decline has an older request than the accepts that
+fall due with it, so the declines of a run reach the block newest first.
+This holds for runs of up to 10 declines, because an accept takes 30
+cycles less than the first decline of a run, and each later decline 3
+cycles less than the one before it.
+
+Each run is measured in a window of 20,000 cycles after a warm-up of 3,000
+cycles and must reach 400 Gb/s. It fails on the checks of section 11.1,
+except that a response may leave after its due cycle. It also fails if a
+response is sampled more than 130 cycles after its request, or if, in
+the newest-first order with runs of up to 10 declines, the declines of a
+run arrive in any other order. The throughput figure is the lowest of the six windows. The two runs of
+``+test=workload +seed=1`` gave the results below.
+
+=================================  ==================  ==================
+Window                             RTL of 866f895      current RTL
+=================================  ==================  ==================
+runs of 7 per 140, newest first    390.7 Gb/s (fails)  402.8 Gb/s
+runs of 7 per 140, 115 to 130      398.0 Gb/s (fails)  402.8 Gb/s
+=================================  ==================  ==================
+
+The plusargs ``decline_run`` and ``decline_period`` select one pattern in
+place of the six, and ``decline_order`` selects its run (``request``,
+``newest`` or ``random``, ``request`` by default). ``make
+workload-patterns`` also runs the newest-first order at runs of 7, 8, 9,
+10, 16 and 32 and the random order at runs of 7 and 16, each in every 20
+times as many stashes, and fails on any pattern below 400 Gb/s. On the
+current RTL it passed, with 402.5 to 402.8 Gb/s for every pattern. The
+same single-pattern runs of the bench on the RTL of 866f895 gave the
+figures below.
+
+=================  ===========================  ===========================
+Runs of declines   newest first                 115 to 130 cycles
+=================  ===========================  ===========================
+7 per 140          390.7 Gb/s (fails)           397.9 Gb/s (fails)
+8 per 160          394.8 Gb/s (fails)
+9 per 180          398.0 Gb/s (fails)
+10 per 200         399.8 Gb/s (fails)
+16 per 320         401.6 Gb/s                   402.8 Gb/s
+32 per 640         402.8 Gb/s
+=================  ===========================  ===========================
 
 The search of the retire head is timed at every position behind the wrap.
 The ``completions`` run holds the retire head at entry 255, with a plain
@@ -1470,9 +1542,11 @@ write whose write complete is withheld, while the first unfinished entry
 lies behind the wrap, at each entry from 0 to 254 in turn. The record behind
 the entry before it takes the bubble of the edge at which a line could first
 take the freed entry, and the mesh must sample it exactly 12 edges after the
-head line's response. A record held only by a placed retry must be sampled
-exactly 11 edges after the retry's write complete, because the oldest
-waiting line reaches ``cpl_queue`` one edge ahead of the retire count.
+head line's response. A record held only by a placed retry must also be
+sampled exactly 12 edges after the retry's write complete. The place is
+freed 2 edges after the write complete is sampled, as an entry is finished
+after its response, and the oldest line of the table reaches ``cpl_queue``
+3 edges later, as the retire count does.
 
 The directed cases of the retry table are listed below.
 
@@ -1480,15 +1554,15 @@ The directed cases of the retry table are listed below.
 Case                        What is checked
 ==========================  ====================================================
 retry at the retire head    A declined line at the retire head in each entry in
-                            turn, so the ring turns sixteen times. Each retry
-                            takes a place, and the record behind it leaves 11
-                            edges after the write complete.
+                            turn, so that a retry of every transaction ID takes
+                            a place. The record behind it leaves 12 edges
+                            after the write complete.
 placed retry, entry reused  Entry 0 takes a new stash while the retry of its
                             older line waits in the table. Responses with the
                             older transaction ID and the wrong opcode or source
                             are dropped with reasons 2 and 3, and responses
                             with the newer one are read against the entry.
-                            Once the retry completes, its record leaves 11
+                            Once the retry completes, its record leaves 12
                             edges later and the older ID gives reason 1.
 placed retry frees its      With every entry held behind a declined head line,
 entry                       the next line must be accepted exactly 6 edges
@@ -1499,18 +1573,27 @@ retry table full            Sixteen retries take every place and the
                             The line for that entry must be accepted exactly 6
                             edges after its write complete, and the record must
                             wait for the oldest placed retry.
-retry older than the last   A retry sent after that of a newer line waits in
-placed                      its entry, and the line for its entry must be
-                            accepted exactly 6 edges after its write complete.
-place freed at the head     With every place taken and every entry held, the
-                            next retry is sampled 0 to 4 edges after the write
-                            complete of the head place. It must take the place
-                            from 2 edges on, and the line for its entry must
-                            be accepted 6 edges after its entry is finished.
+retries out of line order   With every entry held, the head line's decline is
+                            held while 1, 3 and then 15 retries of newer lines
+                            take places. Its own retry must still take a place,
+                            and the line for its entry must be accepted exactly
+                            6 edges after that retry. The record behind the
+                            head line leaves 12 edges after the head's write
+                            complete, while the newer retries still hold the
+                            next record.
+place freed anywhere        With every place taken and every entry held, the
+                            write complete of place ``p`` is sampled at edge
+                            ``w`` and the next retry at ``w`` + (``p`` mod 5),
+                            for each place from 0 to 15. The retry must take
+                            the freed place from ``w`` + 1 on, and the line for
+                            its entry must be accepted exactly 6 edges after
+                            its entry is finished.
 oldest retry at each place  The oldest waiting retry stands at each of the 16
-                            places, with the two places after it freed first.
-                            Its records must wait, and the first must leave
-                            exactly 11 edges after its write complete.
+                            places, with older retries completed below it and
+                            two newer retries waiting in the lowest free
+                            places. Its record must leave exactly 12 edges
+                            after its write complete, and the record behind
+                            the newer retries must wait for both of them.
 ==========================  ====================================================
 
 The ordering and replay rules of sections 3.3 and 3.4 are model-checked in
