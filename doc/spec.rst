@@ -1402,14 +1402,15 @@ selected by the plusarg ``test``. They are listed below.
 Run                    What it exercises
 =====================  ==========================================================
 ``workload``           throughput at the load of section 5.1 with four
-                       patterns of declines (section 11.1), stash latency
-                       figure, activity for power
+                       patterns of declines and two orders of responses
+                       (section 11.1), stash latency figure, activity for
+                       power
 ``long_rtt``           round trip above the limit, admission falling back
                        without loss, every entry held
 ``credits``            stash credits and link credits run out and return
 ``declines``           half the stashes declined at a round trip of 120 to 260
-                       cycles, retry order, retries placed, finding the retry
-                       table full and finding it behind, every entry held
+                       cycles, retry order, retries placed out of line order,
+                       finding the retry table full, every entry held
 ``completions``        records on the same edge as a line and in bubbles,
                        release order, the retire head behind the wrap
 ``ecc``                single and double errors in data, check and metadata
@@ -1505,11 +1506,12 @@ cycles and must reach 400 Gb/s. It fails on the checks of section 11.1,
 except that a response may leave after its due cycle. It also fails if a
 response is sampled more than 130 cycles after its request, or if, in
 the newest-first order with runs of up to 10 declines, the declines of a
-run arrive in any other order. The throughput figure is the lowest of the six windows. The two runs of
-``+test=workload +seed=1`` gave the results below.
+run arrive in any other order. The throughput figure is the lowest of the
+six windows. The two runs of ``+test=workload +seed=1`` gave the results
+below.
 
 =================================  ==================  ==================
-Window                             RTL of 866f895      current RTL
+Window                             RTL of 866f895      RTL of d57a35d
 =================================  ==================  ==================
 runs of 7 per 140, newest first    390.7 Gb/s (fails)  402.8 Gb/s
 runs of 7 per 140, 115 to 130      398.0 Gb/s (fails)  402.8 Gb/s
@@ -1521,7 +1523,7 @@ place of the six, and ``decline_order`` selects its run (``request``,
 workload-patterns`` also runs the newest-first order at runs of 7, 8, 9,
 10, 16 and 32 and the random order at runs of 7 and 16, each in every 20
 times as many stashes, and fails on any pattern below 400 Gb/s. On the
-current RTL it passed, with 402.5 to 402.8 Gb/s for every pattern. The
+RTL of d57a35d it passed, with 402.5 to 402.8 Gb/s for every pattern. The
 same single-pattern runs of the bench on the RTL of 866f895 gave the
 figures below.
 
@@ -1600,8 +1602,8 @@ The ordering and replay rules of sections 3.3 and 3.4 are model-checked in
 Murphi by two models run by ``make model``. ``model/stash_messages.m`` checks
 the messages between an entry, the mesh and the retire head.
 ``model/stash_pipeline.m`` checks the pipeline cycle by cycle with its tables
-and only the stalls and bypasses stated here. No model run is recorded in this
-revision, so this section records no finding and no reduction of either model.
+and only the stalls and bypasses stated here. Their runs, reductions and
+broken copies are recorded in doc/protocol_models.rst.
 
 The sign-off configuration of the level includes the locked limits. The
 bench's workload run gives the throughput and stash latency figures that the
@@ -1639,8 +1641,7 @@ in runs of 16      the 1st to 16th of every 320
 =================  ===================================
 
 Runs of 8 were the worst pattern while a declined line held its entry until
-it retired (394.8 Gb/s). Each window must reach 400 Gb/s, and the throughput
-figure is the lowest of the four. A window also fails if a line goes home as
+it retired (394.8 Gb/s). Each window must reach 400 Gb/s. A window also fails if a line goes home as
 a write, a response or credit is late, the DMA leaves a cycle without a line,
 or the declines depart from the pattern. It fails as well above the ceiling
 of section 5.1, with an allowance of one run of retries and one record at
@@ -1648,4 +1649,5 @@ the window's edges.
 
 ``make workload-patterns`` runs the workload outside CI at one pattern each
 for runs of 4, 6, 7, 8, 9, 10, 12 and 32 declines in every 20 times as many
-stashes, each required to reach 400 Gb/s.
+stashes in request order, and at the response orders given above, each
+required to reach 400 Gb/s.
