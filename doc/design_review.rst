@@ -52,24 +52,24 @@ doc/protocol_models.rst, which found no error.
        retry. At a round trip of 280 cycles the buffer fills and admission
        falls to about 0.44 lines per cycle (about 200 Gb/s). Declines that
        come together hold it longer, and at the bound runs of 16 declines
-       gave 314.1 Gb/s, and later runs of 7 in every 140 stashes 391.1
-       Gb/s.
+       gave 314.1 Gb/s, runs of 7 in every 140 stashes 391.1 Gb/s, and the
+       same runs with their declines arriving newest first 390.7 Gb/s.
      - high
      - The round trip is bounded as an integration requirement, derived in
        section 5.3 of the specification. Retries are booked from the
        response check and leave one per cycle, the retire search starts in
-       every cycle, and a retry waits for its write complete in a table of
-       16 places while its entry retires (sections 3.2 to 3.4), so an entry
-       is reused every R + 21 cycles.
-     - ``test=workload`` at the bound (every response at 130 cycles, 15
-       credits returned in 5 cycles, every line stashed, 5% of stashes
-       declined spread, in pairs, in runs of 8 and in runs of 16),
-       ``test=long_rtt`` above it, ``test=declines``, the retry table cases
-       of ``test=directed``, ``make workload-patterns``
-     - passes on the RTL of 866f895 in the bench (402.6 Gb/s, worst
-       pattern) and in ``make workload-patterns`` (402.5 to 402.8 Gb/s,
-       runs of 4 to 32). Its layout, run R19, failed sign-off on setup and
-       slew
+       every cycle, and a sent retry takes any free place of a table of 16
+       while its entry retires, whatever the order of its line (sections
+       3.2 to 3.4), so an entry is reused every R + 21 cycles.
+     - ``test=workload`` at the bound (15 credits returned in 5 cycles,
+       every line stashed, 5% of stashes declined spread, in pairs, in runs
+       of 8 and in runs of 16 with every response at 130 cycles, and in runs
+       of 7 with declines newest first and with responses at 115 to 130
+       cycles), ``test=long_rtt`` above it, ``test=declines``, the retry
+       table cases of ``test=directed``, ``make workload-patterns``
+     - passes on the RTL of d57a35d in the bench (402.6 Gb/s, worst
+       window) and in ``make workload-patterns`` (402.5 to 402.8 Gb/s, 16
+       patterns and orders)
    * - R2
      - With the output register loaded at edge 6, the mesh sampled the
        request at edge 7, one edge late.
