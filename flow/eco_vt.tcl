@@ -120,8 +120,9 @@ foreach pin_name [dict keys $remaining] {
 # sign-off's, which was 1.0 ps on the R9 database.
 set setup_goal 3.0
 set setup_swaps 0
+set setup_swap_limit 150
 set tried [dict create]
-while {[worst max] < $setup_goal && $setup_swaps < 50} {
+while {[worst max] < $setup_goal && $setup_swaps < $setup_swap_limit} {
   set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   set endpoint [get_property $path_end endpoint]
   set points [get_property $path_end points]
