@@ -15,6 +15,26 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------------------
+# Input hold budgets
+# ---------------------------------------------------------------------------
+# 5_route.sdc keeps the reference pins that the mean clock arrival gave when
+# it was written, before routing. Sign-off takes the register nearest the
+# mean of the routed block, which in R20 arrived 7.4 ps earlier at FF, so
+# four input paths held here by 6 ps missed there by up to 1.5 ps. The
+# minimum input delays are added again at this database's mean, and hold
+# is judged at the earlier reference of the two.
+source /opt/signoff/sdc.tcl
+set core_inputs {}
+foreach port [get_ports -filter "direction == input" {dma_* mesh_* scan_in[*]}] {
+  if {[get_full_name $port] ne "scan_in\[15\]"} {
+    lappend core_inputs $port
+  }
+}
+set ras_inputs [get_ports -filter "direction == input" {ras_* scan_in[15]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $core_inputs
+set_input_delay {*}[at_mean_arrival clk_ras] -min 0 -add_delay $ras_inputs
+
 proc worst {kind} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
 }
@@ -186,7 +206,7 @@ proc higher_threshold {master_name} {
   return ""
 }
 
-set hold_goal 1.0
+set hold_goal 2.0
 set hold_swaps 0
 set setup_floor [expr {min([worst max], $setup_goal)}]
 while {[worst min] < $hold_goal && $hold_swaps < 50} {
@@ -226,5 +246,60 @@ while {[worst min] < $hold_goal && $hold_swaps < 50} {
 }
 utl::info FLW 999 [format "Threshold swaps: %d for hold, setup %.1f ps, hold %.1f ps after" \
   $hold_swaps [worst max] [worst min]]
+
+# ---------------------------------------------------------------------------
+# Input hold
+# ---------------------------------------------------------------------------
+# Even at this database's mean the reference register arrived 4.7 ps later
+# at FF than sign-off's in R20, since sign-off ranks the registers over three
+# corners. Paths from input ports therefore keep port_hold_goal, and their
+# cells take a slower threshold, one at a time, as long as the endpoint
+# gains and setup stays above its floor.
+set port_hold_goal 8.0
+set port_swaps 0
+set inputs $core_inputs
+foreach port $ras_inputs {
+  lappend inputs $port
+}
+set setup_floor [expr {min([worst max], $setup_goal)}]
+while {$port_swaps < 100} {
+  set path_end [lindex [find_timing_paths -path_delay min -from $inputs -group_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq "" || [get_property $path_end slack] >= $port_hold_goal} {
+    break
+  }
+  set endpoint [get_property $path_end endpoint]
+  set before [get_property $path_end slack]
+  set improved 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set old_master [[$inst getMaster] getName]
+    set new_master [higher_threshold $old_master]
+    if {$new_master eq "" || [$db findMaster $new_master] eq "NULL"} {
+      continue
+    }
+    replace_cell $cell $new_master
+    if {[worst max] < $setup_floor || [get_property $endpoint slack_min] <= $before} {
+      replace_cell $cell $old_master
+      continue
+    }
+    utl::info FLW 989 [format "%s: %s now %s, input hold %.1f ps at %s" [get_full_name $cell] \
+      $old_master $new_master [get_property $endpoint slack_min] [get_full_name $endpoint]]
+    incr port_swaps
+    set improved 1
+    break
+  }
+  if {!$improved} {
+    utl::warn FLW 988 [format "Input hold at %s stays at %.1f ps" [get_full_name $endpoint] $before]
+    break
+  }
+}
+set path_end [lindex [find_timing_paths -path_delay min -from $inputs -group_path_count 1 -sort_by_slack] 0]
+utl::info FLW 987 [format "Threshold swaps: %d for input hold, worst input hold %.1f ps, setup %.1f ps, hold %.1f ps" \
+  $port_swaps [get_property $path_end slack] [worst max] [worst min]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_route_swapped.odb
