@@ -637,38 +637,51 @@ edges and near the mean clock arrival.
 The routed design is repaired on its own extraction in two rounds
 (flow/eco.tcl). Each round repairs slew, setup and hold, legalizes only the
 new and resized cells, and routes every signal net again within the kept
-guides. The last reroute is followed by no repair, and it moves some nets
-out of the margin they were repaired to, so the last slew and setup misses
-are mended by threshold swaps (flow/eco_vt.tcl). A swap keeps the cell's
-footprint and pins, so no cell moves and no wire changes. The driver of each
-net over the slew limit is swapped first, and then the registers and cells
-of the worst path while setup is under 1 ps. A swap is kept only while hold
-stays above the lesser of its value before and 5 ps. While hold is under
-1 ps, the cells of the worst hold path then take a slower threshold, as
-long as setup stays above the lesser of its value and 1 ps. A slew miss
-that no swap mends lies on a net that the last reroute took far round. Its
-buffer driver is resized (flow/eco_net.tcl), and only the nets of that
-driver are routed again, with every other wire kept. The margins of each
-step are listed below.
+guides. The last reroute is followed by no repair round, and it moves some
+nets out of the margin they were repaired to. A net left over the slew
+limit lies on a route that the reroute took far round. Its buffer driver is
+resized (flow/eco_net.tcl), and a load still outside 80% of its limit gets a
+BUFx4f halfway between its driver and itself. The new nets get guides from
+an incremental global routing, every signal net is routed again, and the
+result is extracted. The last slew, setup and hold misses are then mended
+by threshold swaps on that extraction (flow/eco_vt.tcl). A swap keeps the
+cell's footprint and pins, so no cell moves and no wire changes. The driver
+of each net over the slew limit is swapped first, and then the registers
+and cells of the worst path while setup is under 3 ps. A swap is kept only
+while hold stays above the lesser of its value before and 5 ps. While hold
+is under 2 ps, the cells of the worst hold path then take a slower
+threshold, as long as setup stays above the lesser of its value and 3 ps.
+
+The port budgets of the SDC count from the register nearest the mean clock
+arrival, and the SDC that the flow writes keeps the register of the stage
+that wrote it. The swaps therefore add the minimum input delays again at
+the routed block's own mean, and paths from input ports are held to an
+8 ps goal, because sign-off ranks the registers over three corners and
+took a register 4.7 ps earlier at FF than the flow's mean in run R20. The
+margins of each step are listed below.
 
 ==================  ===========  ============  ===========================
 Step                Slew margin  Setup margin  Hold
 ==================  ===========  ============  ===========================
 repair round 1      20%          15 ps         5 ps margin
 repair round 2      30%          15 ps         5 ps margin
-threshold swaps     the limit    1 ps          no lower than before or
-                                               5 ps, then 1 ps goal
-driver resizing     80% of the   no lower      no lower than before or
+net repair          80% of the   no lower      no lower than before or
                     limit        than before   1 ps
                                  or 1 ps
+threshold swaps     the limit    3 ps          no lower than before or
+                                               5 ps, then 2 ps goal, and
+                                               8 ps from input ports
 ==================  ===========  ============  ===========================
 
 In run R14 the second round's reroute left no slew miss and setup at
 -0.3 ps, and one swap of the capturing register to SLVT took setup to
 +2.6 ps with hold unchanged (trial E5). In run R16 the reroute left hold
 at -0.4 ps and one net with 97 um of wire between cells 32 um apart
-(93.0 ps at its load at SS), which sign-off failed. The hold swaps and the
-driver resizing were added for such misses (run R16's record).
+(93.0 ps at its load at SS), which sign-off failed. In run R19 the swaps
+came before the net repair, whose reroute left setup at -1.8 ps and two
+loads that even a BUFx24 could not drive through a 100 um route. With the
+net repair first and the split, trial E8 left no slew miss and +3.6 ps
+setup on the same database.
 
 6. Floorplan
 ============
