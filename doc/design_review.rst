@@ -69,7 +69,7 @@ doc/protocol_models.rst, which found no error.
        table cases of ``test=directed``, ``make workload-patterns``
      - passes on the RTL of d57a35d in the bench (402.6 Gb/s, worst
        window) and in ``make workload-patterns`` (402.5 to 402.8 Gb/s, 16
-       patterns and orders)
+       patterns and orders). Its layout, run R20, passed sign-off
    * - R2
      - With the output register loaded at edge 6, the mesh sampled the
        request at edge 7, one edge late.

@@ -73,6 +73,8 @@ R18   8fa02a2   signoff, full     +2.4        0.0        +2.5      0     0      
 R19a  e6ba329   global, stopped   --          --         --        --    --        --     --          t7_retry_table
 R19b  5881e63   detailed place    -127.0      -1,063.1   not run   --    --        5.0%   93,755      t7_retry_table
 R19   866f895   signoff, failed   -1.8        -1.8       +0.6      0     0         11.1%  110,890     r19_retry_table
+E8    866f895+  ECO, routed       +3.6        --         +1.2      --    0         --     --          e8_net_split_trial
+R20   d57a35d   signoff, full     +3.3        0.0        +1.4      0     0         10.9%  110,713     r20_retry_order
 ====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -95,6 +97,10 @@ detailed placement. Its record gives the functional paths that decided
 8fa02a2. R18 was pulled to ac097fd during global routing, as its record
 gives, with no input of a flow stage changed. R19 failed sign-off on setup
 and on data slew at three pins, and its net repair stage ran four times
-with different scripts, as its record gives. P1 to P3 are kept because they decided the RTL changes
+with different scripts, as its record gives. E8 ran the net repair and
+swaps of cb44712 on R19's repaired database, and its figures are the
+flow's extraction. R20 started on d57a35d and was pulled to cb44712, 76e310f
+and c691e72 before the stages that those commits change, as its record
+gives. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).

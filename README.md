@@ -5,77 +5,77 @@ takes 64-byte lines from the receive DMA, writes each one SEC-DED coded into
 a 256-entry pending buffer, and sends it six cycles after acceptance as a
 CHI-style stash request to the core that owns its queue, or as a plain write
 to its home LLC slice. Declined lines are written home from the buffer,
-and a retry waits for its write complete in a table of 16 places, so that
-its entry can retire once the retry is sent. Entries retire in order, and
+and a retry waits for its write complete in any free place of a table of
+16, so that its entry can retire once the retry is sent. Entries retire in order, and
 completion records leave only after every earlier line is done. It is one flat block in ASAP7 at 875 MHz with
 eleven SRAM macros, delivered as a hard macro (two instances per chip).
 
-![Routed layout of run R18](runs/pictures/r18_layout.png)
+![Routed layout of run R20](runs/pictures/r20_layout.png)
 
-The picture shows the routed block of run R18, the last signed-off build:
-the eleven SRAM macros along the north edge (dark grey), the placed standard
-cells (light grey) and the clock wiring above the leaf level (red). The
-clock wiring alone is in runs/pictures/r18_clock_routed.png.
+The picture shows the routed block of run R20, the signed-off build of the
+current RTL: the eleven SRAM macros along the north edge (dark grey), the
+placed standard cells (light grey) and the clock wiring above the leaf level
+(red). The clock wiring alone is in runs/pictures/r20_clock_routed.png.
 
 ## Status
 
-The RTL changed after release 1.2. Declines in runs of 7 to 9 in every 140
-to 180 stashes missed 400 Gb/s on R18's RTL (391.1 Gb/s at 7 in every 140).
-866f895 adds the retry table (runs/t7_retry_table.rst), and on its RTL the
-workload run and `make workload-patterns` give 402.5 to 402.8 Gb/s for every
-pattern run, from one decline in 20 to runs of 32 in every 640 stashes.
-The bench, coverage, mutants, faults, the protocol models, the SEC-DED and
-mutant proofs and CI (.ci/run on a clean clone) pass on it.
+The RTL changed after release 1.2. A retry now takes any free place of the
+retry table, whatever the order in which the declines of a run arrive, and
+the oldest waiting line is found by a two-stage tree (d57a35d,
+runs/t8_retry_order.rst). On this RTL the workload run gives 402.6 Gb/s at
+its worst window, and `make workload-patterns` gives 402.5 to 402.8 Gb/s for
+all 16 patterns, among them runs of 7 to 10 declines that reach the block
+newest first (390.7 to 399.8 Gb/s on the ring of 866f895) and runs whose
+responses come at random times from 115 to 130 cycles. The bench, coverage,
+mutants, faults, both protocol models, the SEC-DED and mutant proofs and CI
+(.ci/run on a clean clone of b269bde, 26 minutes) pass on it.
 
-Run R19 built 866f895 from a clean checkout and gave **SIGNOFF FAIL**, with
-26 checks passed and two failed (runs/r19_retry_table.rst): setup at SS
-misses by 1.8 ps on the retry search path (u_tracker.decline_entry[3] to
-u_retry.candidate_entry[0]), and three data pins are over the 70 ps slew
-limit, worst 95.4 ps at the load of a buffer 32 um from it. Bench, gatesim,
-coverage, mutants, faults, LVS, DRC, IR, equivalence and the goals
-(402.6 Gb/s, 6 cycles, 42,998 um2) passed. Its net repair stage first
-stopped in detailed routing with DRT-1231 in three forms of
-flow/eco_net.tcl, and now routes every net again, as the repair rounds do.
-The new RTL is therefore not signed off, and the layout figures below are
-those of R18 on the RTL of 8fa02a2. Release 1.2 stays the last signed-off
-build. R19 also missed more clock tree pins (7 over 45 ps, 55.6 ps) and more
-trunk wire below M6 (404.02 um) than R18.
+Run R20 built d57a35d from a clean checkout with the flow of c691e72 and
+gave **SIGNOFF PASS** with 28 checks (runs/r20_retry_order.rst): setup
++3.3 ps at SS, hold +1.4 ps at FF and every data pin within the 70 ps slew
+limit, as in release 1.2. The flow now repairs slew by resizing or
+splitting nets before the threshold swaps, and the swaps judge input hold
+at the routed block's own mean clock arrival (doc/spec.rst section 5.7).
+The figures in this README are those of R20 unless a row says otherwise.
 
-The project's own checks on R18 miss clock slew on one pin at FF (45.3 ps)
-and trunk wire below M6 (328.31 um). Both are listed in signoff/pending, and
-the block is not closed against them.
+The project's own checks on R20 miss three clock tree targets and the trunk
+layers, all worse than in release 1.2: 15 tree pins of clk over 45 ps at SS
+and 16 at FF (52.5 ps at clk_tap_7_51/A), the clk_ras root input at 68.5 ps,
+the insertion delay of clk at 352.5 ps at SS against 350 ps, and 373.28 um
+of trunk wire below M6. Each stands in signoff/pending with its figure, and
+the block is not closed against them. The hand-off views were not built
+for R20, and release 1.2 (R18 on 8fa02a2) stays the last release.
 
-The targets are listed below against the measured results of R18, except
-the throughput rows, which are those of the RTL of 866f895.
+The targets are listed below against the measured results of R20.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, 1 KB messages offered in every cycle, 5% of stashes declined spread, in pairs, in runs of 8 and in runs of 16, every line stashed, 15 request credits returned in 5 cycles, every response at 130 cycles | at least 400 Gb/s | 402.6 Gb/s (worst pattern; 401.4 Gb/s in R18 on 8fa02a2) | 866f895, signoff bench |
-| Throughput, the same load with declines in runs of 4 to 32 | at least 400 Gb/s | 402.5 to 402.8 Gb/s (runs of 7 to 9 gave 391.1 to 397.7 Gb/s on 8fa02a2) | aa52e22 (RTL of 866f895), make workload-patterns |
-| Stash latency | at most 6 cycles | 6 cycles | R18, signoff bench |
-| Setup at SS, TT, FF | 0 ps | met, +2.4 ps at SS, +162.5 ps TT, +242.5 ps FF | R18, signoff slack |
-| Hold at SS, TT and FF | 0 ps | met, +2.5 ps at FF | R18, signoff slack |
-| Max transition, data | 70 ps | met at SS, TT and FF (worst 61.0 ps at SS) | R18, signoff electrical |
-| Max transition, clock | 45 ps | 1 tree pin over at FF (45.3 ps at clk_tap_6_30/A); every tree pin within 44.1 ps at SS; register clock pins 29.3 ps at TT | R18, check_clock_tree and signoff clocks |
-| Clock skew | 80 ps | 39.6 ps SS, 71.8 ps FF | R18, check_clock_tree |
-| Clock insertion delay | 350 ps | 346.7 ps SS, 262.7 ps FF | R18, check_clock_tree |
-| Clock trunk layers | M6 and M7 only | 328.31 um of trunk wire below M6 away from pins | R18, report_clock_wire |
-| SLVT share | at most 28% | 10.29% | R18, check_slvt |
-| Routing | no violation | 0 after detailed routing, 844,587 um | R18, signoff routing |
-| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1; 46.0% in R18, 46.97% for the netlist of 866f895 in the same outline (CI's floorplan check, within its 1% tolerance) | R18 and CI, check_floorplan |
-| Units in their floorplan regions | every unit | all 11 units | R18, check_floorplan |
-| Clock pin at the west edge's middle | within 1 um | met | R18, check_floorplan |
-| Static IR drop | 2% per rail | 0.66% VDD, 0.58% VSS | R18, signoff ir |
-| DRC | no class of error beyond a stock block's | passed | R18, signoff drc |
-| LVS | clean | passed | R18, signoff lvs |
-| RTL against the netlist | match | passed | R18, signoff rtl |
-| Placed cells | about 50,000 | 86,900 standard cells at detailed placement and 106,378 after routing, taps and fill not counted (66,981 synthesized) | R18, make cell-counts |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | 866f895, signoff mutants (R18 the same) |
-| Deliberate faults | each caught | 4 of 4 | aa52e22 (RTL of 866f895), signoff faults |
-| Coverage | 90% lines and branches | 100% lines, 98.3% branches | 866f895, signoff coverage |
-| Four-state reset check | no unknown control output | passed | R18, check_x_reset |
-| Scan shift through every chain | all chains shift | all 16 chains | R18, check_scan_shift |
-| Hand-off views read back | models match the block | 202 figures of 65 ports within 0.5 ps setup and hold and 2.5 ps clock-to-output, at SS and FF | R18, make views-check |
+| Throughput, 1 KB messages offered in every cycle, 5% of stashes declined, every line stashed, 15 request credits returned in 5 cycles: declines spread, in pairs, in runs of 8 and of 16 with every response at 130 cycles, and runs of 7 in every 140 arriving newest first and with responses at 115 to 130 cycles | at least 400 Gb/s | 402.6 Gb/s (worst window; 390.7 and 398.0 Gb/s for the last two on 866f895) | R20, signoff bench |
+| Throughput, the same load with declines in runs of 4 to 32 in request order, runs of 7 to 32 newest first and runs of 7 and 16 at random response times | at least 400 Gb/s | 402.5 to 402.8 Gb/s over 16 patterns | RTL of d57a35d, make workload-patterns |
+| Stash latency | at most 6 cycles | 6 cycles | R20, signoff bench |
+| Setup at SS, TT, FF | 0 ps | met, +3.3 ps at SS, +180.2 ps TT, +256.3 ps FF | R20, signoff slack |
+| Hold at SS, TT and FF | 0 ps | met, +11.9 ps SS, +8.0 ps TT, +1.4 ps FF | R20, signoff slack |
+| Max transition, data | 70 ps | met at SS, TT and FF (worst 68.5 ps at SS, the clk_ras root input) | R20, signoff electrical |
+| Max transition, clock | 45 ps | 15 tree pins of clk over at SS and 16 at FF (52.5 ps at clk_tap_7_51/A), 2 of clk_ras at SS (68.5 ps at clk_ras_root/A); register clock pins 27.6 ps at TT | R20, check_clock_tree and signoff clocks |
+| Clock skew | 80 ps | 50.9 ps SS, 75.5 ps FF | R20, check_clock_tree |
+| Clock insertion delay | 350 ps | 352.5 ps SS (missed), 265.5 ps FF | R20, check_clock_tree |
+| Clock trunk layers | M6 and M7 only | 373.28 um of trunk wire below M6 away from pins | R20, report_clock_wire |
+| SLVT share | at most 28% | 10.92% | R20, check_slvt |
+| Routing | no violation | 0 after detailed routing, 865,130 um | R20, signoff routing |
+| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1; 46.0% for R18's netlist, which sized the core, and 46.97% for the netlist of d57a35d in the same outline (within the floorplan check's 1% tolerance) | R20, check_floorplan |
+| Units in their floorplan regions | every unit | all 11 units | R20, check_floorplan |
+| Clock pin at the west edge's middle | within 1 um | met | R20, check_floorplan |
+| Static IR drop | 2% per rail | 0.59% VDD, 0.60% VSS | R20, signoff ir |
+| DRC | no class of error beyond a stock block's | passed | R20, signoff drc |
+| LVS | clean | passed | R20, signoff lvs |
+| RTL against the netlist | match | passed | R20, signoff rtl |
+| Placed cells | about 50,000 | 95,621 cells in the flow's report at detailed placement and 110,713 instances after routing without taps and fill (70,148 synthesized); make cell-counts was not run | R20, flow log and check_slvt |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R20, signoff mutants |
+| Deliberate faults | each caught | 4 of 4 | R20, signoff faults |
+| Coverage | 90% lines and branches | 100% lines, 98.3% branches | R20, signoff coverage |
+| Four-state reset check | no unknown control output | passed | R20, check_x_reset |
+| Scan shift through every chain | all chains shift | all 16 chains | R20, check_scan_shift |
+| Hand-off views read back | models match the block | not built for R20; R18's 202 figures of 65 ports were within 0.5 ps setup and hold and 2.5 ps clock-to-output | R18, make views-check |
 
 The planned cell count was set before the first synthesis. QUEUES is 96,
 the low end of the accepted range, and no value in the range reaches the
@@ -85,13 +85,13 @@ from its estimate.
 
 ## RTL freeze
 
-The RTL is frozen at its state of 9efd7c9, with the three changes below. Any
+The RTL is frozen at its state of 9efd7c9, with the four changes below. Any
 later RTL change needs a reason from a report, a review or a failing test,
 recorded with it. The die is 414.72 x 103.68 um (42,998 um2), fixed by the
 locked die-area goal. flow/size_core.tcl keeps the core area of run R18's
 netlist, so the outline stays fixed as the netlist grows, and the netlist of
-866f895 fills it to 46.77% at the flow's sizing (46.97% by the floorplan
-check's count, within its 1% tolerance of 46%).
+d57a35d fills it to 46.97%, within the floorplan check's 1% tolerance of
+46%.
 
 The first change removes registers that the sign-off rtl check of run R9
 left without a partner. Synthesis merged registers that held equal values
@@ -127,34 +127,47 @@ oldest line in the table as well as for the retire count. A first form with
 two tracker states per entry met the throughput too, but its netlist needed
 a die of 48,541 um2 and was dropped (runs/t7_retry_table.rst).
 
+The fourth change (d57a35d) follows declines whose responses arrive out of
+line order. The table of 866f895 was a ring in line order, and a retry of a
+line older than the last one placed waited in its entry for two round
+trips, so runs of 7 in every 140 stashes arriving newest first gave 390.7
+Gb/s (runs/t8_retry_order.rst). A retry now takes the lowest free place,
+and the oldest waiting line comes from a two-stage tree over the 16 places,
+which holds the lines done back from the same edge as the retire count that
+passes the line. A record held by a placed retry leaves 12 edges after its
+write complete, one edge later than before. The netlist is 2.4 um2 smaller
+than that of 866f895.
+
 ## Closed and open
 
 Closed: interface specification, plan, review table and integration notes
-(doc/); Murphi models of the message protocol and the pipeline (make model);
-the full RTL, with retries leaving one per cycle, the shortened decline
-and retire loop (b58b37c to 8fa02a2) and the retry table (866f895); the
-throughput at the required load for every decline pattern run; the
-testbench with its reference model (twelve runs, the workload run at the
-required load of doc/spec.rst section 11.1 with declines spread, in pairs,
-in runs of 8 and in runs of 16, the cases of the retry table, every protocol
-counterexample as a directed case, directed cases for surviving mutants and
-for the faults the bench had missed, and the retirement timing checks of
-section 11); proofs of both SEC-DED codes, of the equivalence of the
-singles_lost mutant and of control mutants 93 and 98 under the reset rule;
-constraints for the func and shift modes with every exception listed (doc/spec.rst section 9.5); the flow from synthesis to GDS
-with its floorplan, pin, power grid, scan and clock tree scripts; the
-repair stage after detailed routing, the threshold swaps and the net repair
-stage after it (doc/spec.rst section 5.7); sign-off of 8fa02a2 (SIGNOFF
-PASS, R18), with setup, hold and data slew met at every corner; clock skew and
-insertion delay; the unit placement check in CI (doc/spec.rst section
-6.3); the hand-off views and their read-back.
+(doc/); Murphi models of the message protocol and the pipeline (make model,
+with broken copies in make model-broken); the full RTL, with retries
+leaving one per cycle, the shortened decline and retire loop (b58b37c to
+8fa02a2) and the retry table taking any free place (866f895, d57a35d); the
+throughput at the required load for every decline pattern and response
+order run; the testbench with its reference model (sixteen runs, the
+workload run at the required load of doc/spec.rst section 11.1 with six
+windows, the cases of the retry table, every protocol counterexample as a
+directed case, directed cases for surviving mutants and for the faults the
+bench had missed, and the retirement timing checks of section 11); proofs
+of both SEC-DED codes, of the equivalence of the singles_lost mutant and of
+control mutants 93 and 98 under the reset rule; constraints for the func
+and shift modes with every exception listed (doc/spec.rst section 9.5); the
+flow from synthesis to GDS with its floorplan, pin, power grid, scan and
+clock tree scripts; the repair rounds after detailed routing, the net
+repair and the threshold swaps after them (doc/spec.rst section 5.7);
+sign-off of d57a35d (SIGNOFF PASS, R20), with setup, hold and data slew met
+at every corner; clock skew; the unit placement check in CI (doc/spec.rst
+section 6.3); the hand-off views and their read-back for R18.
 
-Open: sign-off of the RTL of 866f895 (run R19 failed on setup by 1.8 ps and
-on slew at three data pins, see Status); the cause of DRT-1231 when the net
-repair stage keeps the other wires. With their figures in signoff/pending,
-from R18: clock slew at FF on one tap driver input (clk_tap_6_30/A, 45.3
-ps); trunk wire below M6, in short pieces between cells of one trunk net
-that stand 1 to 2 um apart.
+Open, with their figures in signoff/pending, from R20: clock slew on 15
+tree pins of clk at SS and 16 at FF (52.5 ps at clk_tap_7_51/A) and on the
+clk_ras root input (68.5 ps); the insertion delay of clk at SS (352.5 ps
+against 350 ps); trunk wire below M6 (373.28 um), in short pieces between
+cells of trunk nets. Not done for R20: the hand-off views and a
+`--release` run. The cause of DRT-1231 when a reroute keeps the other
+wires was not found.
 
 Known weaknesses: in the sign-off draw, general mutant 11 (bit 1 of
 singles_lost in ras_events, numbered 10 in the draws up to R17) and control
@@ -172,22 +185,31 @@ nets, which in R17 moved one tap net partly below M6. Keeping the clock
 wires through the rounds broke detailed routing (trial E6), and routing
 that net again alone afterwards took it further below M6 (trial E7). The
 balance of the clock columns works on placement estimates at SS only, so
-the skew at FF (71.8 ps in R18) is wider than at SS. A placement region for a unit
+the skew at FF (75.5 ps in R20) is wider than at SS. A placement region for a unit
 stops global placement (trials F1 and F2), so the scheduler is placed by
 its output registers only. Hold is repaired to a 5 ps margin, and the FF
-corner closed at +2.5 ps in R18.
-The retry table's 16 places rest on periodic decline patterns (doc/spec.rst
-section 5.3). A pattern that keeps more than 16 retries waiting and recurs
-between half the hold and the hold would again find entries held for 2R +
-21 cycles, and none was searched for beyond the patterns run. In random
+corner closed at +1.4 ps in R20.
+A run of more than 16 declines whose retries are in flight together finds
+the retry table full, and the retries beyond the 16th wait in their
+entries for 2R + 21 cycles. Runs of 32 in every 640 stashes gave 402.5
+Gb/s, and no longer run or other pattern that keeps more than 16 retries in
+flight was measured. The oldest waiting line reaches cpl_queue at the same
+edge as the retire count that passes it, with no spare edge. The newest-first
+and random windows draw each message's queue away from the two before it,
+so that every line is stashed. With queues drawn freely from four, cores
+reached their credit limit of 63 and 519 lines of the newest-first window
+went home as writes. In random
 traffic the bench checks whether a retry took a place only through
 admission with the buffer full, and the exact record edges only in the
-directed cases. The message model has one entry and two places, so the
-table-full refusal is never reached there, and the line-order refusal only
-in scratch copies with two entries. No broken model copy failed the
-buffer-copy check first (doc/protocol_models.rst). The netlist fills the
-fixed outline to 46.97% by the floorplan check's count, 0.03% inside its
-tolerance.
+directed cases. Neither protocol model reaches the table-full refusal in its
+main run, and that rule is checked only by a broken pipeline copy with three
+lines open. The pipeline model sends retries in line order only, so the
+comparison of the oldest-line tree is checked by the message model alone.
+No broken model copy failed the buffer-copy check first
+(doc/protocol_models.rst). The netlist fills the fixed outline to 46.97% by
+the floorplan check's count, 0.03% inside its tolerance. The input hold
+goal of the threshold swaps rests on the difference between the flow's and
+sign-off's reference registers in R20 (4.7 ps at FF).
 The workload run fills the pending buffer only once, so the check of
 admission with the buffer full rests mostly on the long_rtt and declines
 runs, and its branch for an edge held by a lack of link credit was never
@@ -214,10 +236,10 @@ for the protocol models.
 | `make route-picture` | pictures of the routed clock wiring and of the layout |
 | `make unit-picture` | placement picture coloured by unit |
 | `make unit-sizes`, `make cell-counts`, `make exception-table` | unit sizes, cell counts and the exception table |
-| `make model` | the Murphi protocol models (outside CI) |
+| `make model`, `make model-broken` | the Murphi protocol models, and their broken copies, each of which must fail (outside CI) |
 | `make formal` | the SEC-DED proofs and the mutant equivalence proofs (tests/formal/) |
 | `make unit` | the RAS event path unit bench |
-| `make workload-patterns` | the workload run at other decline patterns (runs of 4 to 32 declines), failing on any below 400 Gb/s (outside CI) |
+| `make workload-patterns` | the workload run at other decline patterns and response orders (16 patterns), failing on any below 400 Gb/s (outside CI) |
 
 `make views` writes build/flow/views/: stash_engine.odb, stash_engine.gds,
 stash_engine.lef, stash_engine_ss_0p63v_100c.lib and
