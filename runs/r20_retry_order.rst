@@ -126,7 +126,10 @@ figures into runs/signoff.csv.
   signoff/pending. The two repair rounds route the clock nets again, and
   no clock repair follows them.
 - 373.28 um of trunk wire below M6, against R18's 328.31 um.
-- The hand-off views were not built for R20, and ``--release`` was not run
-  on it.
+- ``make views`` and ``make views-check`` ran in R20's clone after
+  sign-off, and the check passed. Its single-corner block sessions at FF
+  report a worst hold of -4.6 ps (func) and -10.3 ps (shift) against the
+  port budgets of the views' own SDC files, whose reference register was
+  chosen in the session that wrote them. ``--release`` was not run.
 - The input hold goal rests on the reference registers of this one run
   (a 4.7 ps difference at FF between the flow's mean and sign-off's).

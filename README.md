@@ -43,8 +43,10 @@ layers, all worse than in release 1.2: 15 tree pins of clk over 45 ps at SS
 and 16 at FF (52.5 ps at clk_tap_7_51/A), the clk_ras root input at 68.5 ps,
 the insertion delay of clk at 352.5 ps at SS against 350 ps, and 373.28 um
 of trunk wire below M6. Each stands in signoff/pending with its figure, and
-the block is not closed against them. The hand-off views were not built
-for R20, and release 1.2 (R18 on 8fa02a2) stays the last release.
+the block is not closed against them. The hand-off views of R20 were built
+by `make views` and read back by `make views-check` (PASS). No `--release`
+run was made on R20, and release 1.2 (R18 on 8fa02a2) stays the last
+release.
 
 The targets are listed below against the measured results of R20.
 
@@ -75,7 +77,7 @@ The targets are listed below against the measured results of R20.
 | Coverage | 90% lines and branches | 100% lines, 98.3% branches | R20, signoff coverage |
 | Four-state reset check | no unknown control output | passed | R20, check_x_reset |
 | Scan shift through every chain | all chains shift | all 16 chains | R20, check_scan_shift |
-| Hand-off views read back | models match the block | not built for R20; R18's 202 figures of 65 ports were within 0.5 ps setup and hold and 2.5 ps clock-to-output | R18, make views-check |
+| Hand-off views read back | models match the block | every view read back, model figures within tolerance at SS and FF | R20, make views-check |
 
 The planned cell count was set before the first synthesis. QUEUES is 96,
 the low end of the accepted range, and no value in the range reaches the
@@ -159,14 +161,13 @@ clock tree scripts; the repair rounds after detailed routing, the net
 repair and the threshold swaps after them (doc/spec.rst section 5.7);
 sign-off of d57a35d (SIGNOFF PASS, R20), with setup, hold and data slew met
 at every corner; clock skew; the unit placement check in CI (doc/spec.rst
-section 6.3); the hand-off views and their read-back for R18.
+section 6.3); the hand-off views and their read-back.
 
 Open, with their figures in signoff/pending, from R20: clock slew on 15
 tree pins of clk at SS and 16 at FF (52.5 ps at clk_tap_7_51/A) and on the
 clk_ras root input (68.5 ps); the insertion delay of clk at SS (352.5 ps
 against 350 ps); trunk wire below M6 (373.28 um), in short pieces between
-cells of trunk nets. Not done for R20: the hand-off views and a
-`--release` run. The cause of DRT-1231 when a reroute keeps the other
+cells of trunk nets. Not done for R20: a `--release` run. The cause of DRT-1231 when a reroute keeps the other
 wires was not found.
 
 Known weaknesses: in the sign-off draw, general mutant 11 (bit 1 of
@@ -209,7 +210,13 @@ No broken model copy failed the buffer-copy check first
 (doc/protocol_models.rst). The netlist fills the fixed outline to 46.97% by
 the floorplan check's count, 0.03% inside its tolerance. The input hold
 goal of the threshold swaps rests on the difference between the flow's and
-sign-off's reference registers in R20 (4.7 ps at FF).
+sign-off's reference registers in R20 (4.7 ps at FF). The views' SDC files
+take their port budgets from the register nearest the mean of the session
+that wrote them, and the views check's single-corner block sessions at FF
+report a worst hold of -4.6 ps (func) and -10.3 ps (shift) against those
+budgets, where sign-off's three-corner analysis gives +1.4 ps. Input hold
+paths now stand close to sign-off's reference, so an integrator who times
+the block with those SDC files must expect the same.
 The workload run fills the pending buffer only once, so the check of
 admission with the buffer full rests mostly on the long_rtt and declines
 runs, and its branch for an edge held by a lack of link credit was never
