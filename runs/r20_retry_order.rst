@@ -128,7 +128,7 @@ figures into runs/signoff.csv.
 - 373.28 um of trunk wire below M6, against R18's 328.31 um.
 - ``make views`` and ``make views-check`` ran in R20's clone after
   sign-off, and the check passed. Its single-corner block sessions at FF
-  report a worst hold of -4.6 ps (func) and -10.3 ps (shift) against the
+  report a worst hold of -4.6 and -6.4 ps (func) and -10.3 ps (shift) against the
   port budgets of the views' own SDC files, whose reference register was
   chosen in the session that wrote them. ``--release`` was not run.
 - The input hold goal rests on the reference registers of this one run

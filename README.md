@@ -213,7 +213,7 @@ goal of the threshold swaps rests on the difference between the flow's and
 sign-off's reference registers in R20 (4.7 ps at FF). The views' SDC files
 take their port budgets from the register nearest the mean of the session
 that wrote them, and the views check's single-corner block sessions at FF
-report a worst hold of -4.6 ps (func) and -10.3 ps (shift) against those
+report a worst hold of -4.6 and -6.4 ps (func) and -10.3 ps (shift) against those
 budgets, where sign-off's three-corner analysis gives +1.4 ps. Input hold
 paths now stand close to sign-off's reference, so an integrator who times
 the block with those SDC files must expect the same.
