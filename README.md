@@ -28,7 +28,8 @@ all 16 patterns, among them runs of 7 to 10 declines that reach the block
 newest first (390.7 to 399.8 Gb/s on the ring of 866f895) and runs whose
 responses come at random times from 115 to 130 cycles. The bench, coverage,
 mutants, faults, both protocol models, the SEC-DED and mutant proofs and CI
-(.ci/run on a clean clone of b269bde, 26 minutes) pass on it.
+(.ci/run with an empty HOME on clean clones of b269bde and a133eb9, 26 and
+29 minutes) pass on it.
 
 Run R20 built d57a35d from a clean checkout with the flow of c691e72 and
 gave **SIGNOFF PASS** with 28 checks (runs/r20_retry_order.rst): setup
