@@ -573,17 +573,6 @@ leads to quiescence from anywhere, so its liveness property held whatever
 the block did. The model now allows one reset per run. A stuck place is
 then reported as a liveness failure (section 4).
 
-5.5 Interface section 7 still has the ring
-------------------------------------------
-
-Interface section 7 finishes an entry when its retry is sent only if fewer
-than 16 places lie between the head and the tail of the retry table and the
-line is newer than that of the last retry placed. Since ``d57a35d`` the
-specification (section 3.3) and the tracker have neither the ring nor the
-line-order term, and a retry takes any free place. The models follow the
-specification. The interface text should finish the entry whenever a place
-is free.
-
 6. Decisions
 ============
 
