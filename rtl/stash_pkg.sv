@@ -10,7 +10,7 @@ package stash_pkg;
 
   localparam int CORES             = 64;
   localparam int ENTRIES           = 256;
-  localparam int RETRY_TABLE       = 16;
+  localparam int RETRY_TABLE       = 20;
   localparam int CPL_SLOTS         = 64;
   localparam int SLICES            = 16;
   localparam int NODE_W            = 7;
@@ -22,7 +22,7 @@ package stash_pkg;
 
   localparam int CORE_W    = 6;
   localparam int ENTRY_W   = 8;
-  localparam int TABLE_W   = 4;
+  localparam int TABLE_W   = 5;
   localparam int SLOT_W    = 6;
   localparam int SLICE_W   = 4;
   localparam int ADDR_W    = 50;

@@ -216,7 +216,6 @@ module tracker
   logic [RETRY_TABLE-1:0] table_valid;
   logic [TXN_W-1:0]       table_txn  [RETRY_TABLE];
   logic [NODE_W-1:0]      table_node [RETRY_TABLE];
-  logic [COUNT_W-1:0]     table_line [RETRY_TABLE];
   logic [RETRY_TABLE-1:0] table_match;
   logic [TABLE_W-1:0]     table_free;
   logic                   table_apply;
@@ -416,32 +415,32 @@ module tracker
   // --------------------------------------------------------------------------
 
   // A retry takes the lowest free place, in whatever order the retries of
-  // its lines come. A retry that finds all 16 places taken waits in its
-  // entry as WAIT_WRITE instead.
+  // its lines come. A retry that finds every place taken waits in its entry
+  // as WAIT_WRITE instead.
   logic [RETRY_TABLE-1:0] table_empty;
-
-  // The retried line was first sent (sent_tail - txn) mod 512 first sends
-  // ago, since its entry is not assigned again before its retry. The line
-  // number is worked out a stage early, which is exact because sent_tail
-  // and sent_lines always move together.
-  logic [ENTRY_W:0]   event_distance;
-  logic [COUNT_W-1:0] event_line;
-
-  assign event_distance = sent_tail - event_txn[0];
-
-  always_ff @(posedge clk) begin
-    event_line <= sent_lines - COUNT_W'(event_distance);
-  end
+  logic [RETRY_TABLE-1:0] table_write;
 
   assign table_empty = ~table_valid;
   assign table_open  = |table_empty;
-  assign table_free  = first_set16(table_empty);
+
+  always_comb begin
+    table_free = '0;
+    for (int t = RETRY_TABLE - 1; t >= 0; t--) begin
+      if (table_empty[t]) begin
+        table_free = TABLE_W'(t);
+      end
+    end
+  end
+
+  for (genvar t = 0; t < RETRY_TABLE; t++) begin : g_write
+    assign table_write[t] = table_take && table_free == TABLE_W'(t);
+  end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < RETRY_TABLE; t++) begin
       if (core_reset) begin
         table_valid[t] <= 1'b0;
-      end else if (table_take && table_free == TABLE_W'(t)) begin
+      end else if (table_write[t]) begin
         table_valid[t] <= 1'b1;
       end else if (table_apply && table_check == TABLE_W'(t)) begin
         table_valid[t] <= 1'b0;
@@ -454,41 +453,42 @@ module tracker
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (table_take && table_free == TABLE_W'(t)),
+      .enable      (table_write[t]),
       .test_enable (scan_en),
       .gated_clk   (place_clk)
     );
 
-    logic [TXN_W-1:0]   txn;
-    logic [NODE_W-1:0]  node;
-    logic [COUNT_W-1:0] line;
+    logic [TXN_W-1:0]  txn;
+    logic [NODE_W-1:0] node;
 
     always_ff @(posedge place_clk) begin
       txn  <= event_txn[1];
       node <= event_node[1];
-      line <= event_line;
     end
 
     assign table_txn[t]  = txn;
     assign table_node[t] = node;
-    assign table_line[t] = line;
   end
 
   // --------------------------------------------------------------------------
   // Oldest waiting retry
   // --------------------------------------------------------------------------
 
-  // Records wait for the oldest line in the table as well as for the retire
-  // count. The oldest line is found by a two-stage tree of comparisons of
-  // line numbers by their difference, which cannot wrap because the lines
-  // in the table lie fewer than 512 lines apart (interface section 12). The
-  // first stage registers the oldest line of each group of four places,
-  // the second the oldest of the four. A line that enters the table at edge
-  // x, at which its entry turns FINISHED, holds the lines done back in
-  // cpl_queue from x + 3, the edge at which the retire count that passes it
-  // gets there, so no record can leave ahead of its write complete.
-  localparam int GROUPS = RETRY_TABLE / 4;
+  // A place keeps only the transaction ID. Its line was first sent
+  // (sent_tail - txn) mod 512 first sends ago, because an entry is assigned
+  // again only after its retry is sent and the write complete comes back
+  // within fewer than 512 first sends (interface section 12). The oldest
+  // line therefore has the greatest age. The first stage registers the line
+  // of the oldest place of each group of four, the second the oldest of the
+  // groups. A line that enters the table at edge x, at which its entry turns
+  // FINISHED, holds the lines done back in cpl_queue from x + 3, the edge at
+  // which the retire count that passes it gets there, so no record can
+  // leave ahead of its write complete.
+  localparam int GROUPS = (RETRY_TABLE + 3) / 4;
+  localparam int LEVELS = $clog2(GROUPS);
 
+  logic               place_valid[4 * GROUPS];
+  logic [TXN_W-1:0]   place_age  [4 * GROUPS];
   logic               group_valid[GROUPS];
   logic [COUNT_W-1:0] group_line [GROUPS];
 
@@ -498,22 +498,32 @@ module tracker
     return difference[COUNT_W-1];
   endfunction
 
+  for (genvar t = 0; t < 4 * GROUPS; t++) begin : g_age
+    if (t < RETRY_TABLE) begin : g_place
+      assign place_valid[t] = table_valid[t];
+      assign place_age[t]   = sent_tail - table_txn[t];
+    end else begin : g_pad
+      assign place_valid[t] = 1'b0;
+      assign place_age[t]   = '0;
+    end
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic               pair_valid[2];
-    logic [COUNT_W-1:0] pair_line [2];
+    logic             pair_valid[2];
+    logic [TXN_W-1:0] pair_age  [2];
 
     for (genvar p = 0; p < 2; p++) begin : g_pair
       localparam int A = 4 * g + 2 * p;
       logic take_b;
 
-      assign take_b = table_valid[A + 1] && (!table_valid[A] || older_line(table_line[A + 1], table_line[A]));
-      assign pair_valid[p] = table_valid[A] || table_valid[A + 1];
-      assign pair_line[p]  = take_b ? table_line[A + 1] : table_line[A];
+      assign take_b = place_valid[A + 1] && (!place_valid[A] || place_age[A + 1] > place_age[A]);
+      assign pair_valid[p] = place_valid[A] || place_valid[A + 1];
+      assign pair_age[p]   = take_b ? place_age[A + 1] : place_age[A];
     end
 
     logic take_high;
 
-    assign take_high = pair_valid[1] && (!pair_valid[0] || older_line(pair_line[1], pair_line[0]));
+    assign take_high = pair_valid[1] && (!pair_valid[0] || pair_age[1] > pair_age[0]);
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -524,35 +534,45 @@ module tracker
     end
 
     always_ff @(posedge clk) begin
-      group_line[g] <= take_high ? pair_line[1] : pair_line[0];
+      group_line[g] <= sent_lines - COUNT_W'(take_high ? pair_age[1] : pair_age[0]);
     end
   end
 
-  logic               half_valid[2];
-  logic [COUNT_W-1:0] half_line [2];
-  logic               take_second;
+  logic               level_valid[LEVELS + 1][1 << LEVELS];
+  logic [COUNT_W-1:0] level_line [LEVELS + 1][1 << LEVELS];
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    logic take_b;
-
-    assign take_b = group_valid[2 * h + 1] &&
-                    (!group_valid[2 * h] || older_line(group_line[2 * h + 1], group_line[2 * h]));
-    assign half_valid[h] = group_valid[2 * h] || group_valid[2 * h + 1];
-    assign half_line[h]  = take_b ? group_line[2 * h + 1] : group_line[2 * h];
+  always_comb begin
+    for (int n = 0; n < (1 << LEVELS); n++) begin
+      level_valid[0][n] = n < GROUPS ? group_valid[n] : 1'b0;
+      level_line[0][n]  = n < GROUPS ? group_line[n] : '0;
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int n = 0; n < (1 << LEVELS); n++) begin
+        level_valid[l + 1][n] = 1'b0;
+        level_line[l + 1][n]  = '0;
+      end
+      for (int n = 0; n < (1 << (LEVELS - l - 1)); n++) begin
+        if (level_valid[l][2 * n + 1] &&
+            (!level_valid[l][2 * n] || older_line(level_line[l][2 * n + 1], level_line[l][2 * n]))) begin
+          level_line[l + 1][n] = level_line[l][2 * n + 1];
+        end else begin
+          level_line[l + 1][n] = level_line[l][2 * n];
+        end
+        level_valid[l + 1][n] = level_valid[l][2 * n] || level_valid[l][2 * n + 1];
+      end
+    end
   end
-
-  assign take_second = half_valid[1] && (!half_valid[0] || older_line(half_line[1], half_line[0]));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       oldest_valid <= 1'b0;
     end else begin
-      oldest_valid <= half_valid[0] || half_valid[1];
+      oldest_valid <= level_valid[LEVELS][0];
     end
   end
 
   always_ff @(posedge clk) begin
-    oldest_line <= take_second ? half_line[1] : half_line[0];
+    oldest_line <= level_line[LEVELS][0];
   end
 
 endmodule
