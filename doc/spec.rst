@@ -69,7 +69,7 @@ Module            Function
                   S, stages W, X1 and X2
 ``pend_buf``      ten ``sram_256x64`` wrappers, inject masks, write staging,
                   read capture registers (RC)
-``tracker``       256 entries (state, node, core), retry table of 16 places,
+``tracker``       256 entries (state, node, core), retry table of 20 places,
                   response decode and checks, stash credit return, response
                   link credits, oldest waiting retry
 ``retire``        retire head, two-cycle find-first of the first unfinished
@@ -210,9 +210,9 @@ Wrapper            Contents                              Use
                                                          release alike
 =================  ====================================  ==========================================
 
-The RTL holds 293 clock gates. Each of the tracker's 256 entries has its own
+The RTL holds 297 clock gates. Each of the tracker's 256 entries has its own
 gate for its node and core fields, which are written once per request, and
-each of the 16 places of its retry table one for its fields. The
+each of the 20 places of its retry table one for its fields. The
 queue, home and core tables in ``steer`` and the release tags in
 ``cpl_queue`` each have one gate, enabled by a write to the table or a core
 reset, and their entries are loaded through load enables. The remaining 17
@@ -379,16 +379,20 @@ retire head is kept from passing the newest sent entry, so the state alone
 never lets an unsent line retire.
 
 A retry waits for its write complete in the tracker's retry table, which has
-16 places. When the retry is written into the tracker (two edges after the
+20 places. When the retry is written into the tracker (two edges after the
 mesh samples it, as for every send), it takes the lowest free place, which
-holds its transaction ID, the home node it went to and its line number, and
-its entry turns ``FINISHED``. The entry can therefore retire, and be
-assigned to a new line, one round trip after the decline instead of two.
-Retries take places in the order in which they are sent, whatever the order
-of their lines. The line number is the count of first requests sent before
-the line's own, taken as the current count less the distance from the
-line's transaction ID to the sent tail. A retry that finds all 16 places
-taken waits in its entry as ``WAIT_WRITE``, as a first WRITE does.
+holds its transaction ID and the home node it went to, and its entry turns
+``FINISHED``. The entry can therefore retire, and be assigned to a new line,
+one round trip after the decline instead of two. Retries take places in the
+order in which they are sent, whatever the order of their lines. A place
+keeps no line number. The age of a place is the number of lines first sent
+after its own, which is the distance from its transaction ID back from that
+of the newest line sent, (``sent_tail`` - 1 - ``txn``) mod 512. Its line
+number is that of the newest line sent less the age. Interface section 12
+lets a response come back only before its entry has been assigned twice
+more, so at most 511 lines are sent after the line and the age cannot wrap.
+A retry that finds all 20 places taken waits in its entry as
+``WAIT_WRITE``, as a first WRITE does.
 
 A response whose transaction ID equals that of a place is checked against
 the place alone, whatever the entry holds by then. It is taken if it is a
@@ -430,10 +434,11 @@ numbers and the retired count are 12-bit counters compared by their
 difference, which cannot wrap because fewer than 512 lines separate them
 (interface section 12).
 
-The oldest line in the table is found by a tree of comparisons over the 16
-places, which compares line numbers by their difference. Its first stage
-registers the oldest line of each group of four places and its second the
-oldest of the four, and ``cpl_queue`` registers the result once more. A
+The oldest line in the table is found by a two-stage tree over the 20
+places. The first stage compares the ages of the places of each group of
+four, the greatest being the oldest, and registers the line number of the
+oldest. The second stage compares the five group lines by their difference,
+and ``cpl_queue`` registers the result once more. A
 line taken into the table at edge ``x`` turns its entry ``FINISHED`` at the
 same edge. It holds the lines done back from ``x`` + 3 in ``cpl_queue``,
 which is the edge at which the retire count that passes it reaches
@@ -537,25 +542,40 @@ held for 151 cycles, so even with a line accepted in every cycle no more
 than 151 entries are in use, and the buffer cannot hold admission back.
 
 A place is held from the retry's send until its write complete, for R + 2
-cycles, 132 at the limit. At 5% declined a retry is sent every 22.4 cycles
-on average, so about 6 places are in use. Declines in runs of ``k`` in every
-``20k`` stashes recur every ``22.4k`` cycles. Runs of 6 or fewer overlap
-with the runs before them, because a run's retries leave over a few cycles,
-and hold at most 12 places (runs of 6), while longer runs hold ``k``. The
-order in which the declines of a run arrive does not matter, because a
-retry takes any free place. With 16 places, runs of up to 16 never find the
-table full.
+cycles, 132 at the limit, so a retry sampled at ``s`` frees its place in
+time for a retry sampled at ``s`` + 131. At 5% declined a retry is sent
+every 22.4 cycles on average, so about 6 places are in use. Declines in
+runs of ``k`` in every ``20k`` stashes recur every ``22.4k`` cycles. Runs
+of 6 or fewer overlap with the runs before them, because a run's retries
+leave over a few cycles, and hold at most 12 places (runs of 6), while
+longer runs hold ``k``. The order in which the declines of a run arrive
+does not matter, because a retry takes any free place. The table is full
+only when more than 20 retries are sampled within 131 cycles, so runs of up
+to 20 never find it full.
+
+At most one line is first sent in each cycle, so at the round-trip limit
+the age of a place reaches at most 2R + 11 = 271 lines by its write
+complete, well inside the 511 that the age can count.
 
 A retry that finds the table full waits in its entry, and the entry is
-reused 2R + 21 cycles after its accept, as for a first WRITE waiting a whole
-round trip. While an entry is held that long, the completion records behind
-it cannot leave either, and the lines accepted meanwhile take the record
-slots, so the buffer fills sooner than the average rate suggests. With ``k``
-declines in every ``20k`` stashes, that leaves about ``2.25k`` bubbles
-against the 26 that a hold of 281 cycles leaves over 255 accepts. Runs of 12
-declines or more meet that, so a run long enough to fill the table costs no
-throughput. The workload run (section 11.1) and ``make workload-patterns``
-measure the patterns at the mesh limits.
+reused 2R + 21 cycles after its accept, 281 cycles at the limit, as for a
+first WRITE waiting a whole round trip. While the entry is held, the
+completion records behind it cannot leave either, so the lines accepted
+meanwhile take their slots. 256 entries last 286.7 cycles at 0.893 accepts
+per cycle, but only 272 cycles at 16 of 17 edges, and the hold then fills
+the buffer and stops admission until the write complete. With accepts
+answered within a few cycles, few records and retries are left to fill the
+channel meanwhile, and the channel stands idle after the hold. A table that
+never fills at the limits of section 12 would need 131 places. Trial
+syntheses of 17 to 24 places put each place at about 25 um2 of cells, with
+about 100 um2 of scatter between syntheses, so 131 places would add about
+2,800 um2 and fill the fixed outline to about 54%. Of the sizes tried, 20
+places are the largest that stays within the floorplan check's 1% of the
+46% utilization (section 6.1, runs/t9_retry_table_size.rst). Patterns with
+more than 20 retries in flight together are therefore outside the rate that
+the block sustains. The workload run
+(section 11.1) and ``make workload-patterns`` measure the patterns at the
+mesh limits.
 
 5.4 Completion store
 --------------------
@@ -1448,7 +1468,7 @@ lowest free place of the model's retry table, whatever the order of its
 line, and its entry is then finished at ``x``. A place freed by a write
 complete sampled at edge ``w`` is free for a retry sampled at ``w`` + 1 or
 later, which is the first retry whose write into the tracker reads the
-freed place (section 3.3). A retry that finds all 16 places taken waits in
+freed place (section 3.3). A retry that finds all 20 places taken waits in
 its entry for its write complete. A line whose metadata word is
 uncorrectable is taken as finished at its decline, which is the earliest
 edge that its retry slot can reach.
