@@ -13,7 +13,7 @@ package stash_ref_pkg;
   localparam int QUEUES              = 96;
   localparam int CORES               = 64;
   localparam int ENTRIES             = 256;
-  localparam int RETRY_PLACES        = 16;
+  localparam int RETRY_PLACES        = stash_pkg::RETRY_TABLE;
   localparam int CPL_SLOTS           = 64;
   localparam int SLICES              = 16;
   localparam int STASH_LATENCY       = 6;
