@@ -856,19 +856,21 @@ module stash_engine_tb;
   localparam int  LONG_WINDOW      = 20000;
   localparam real LINE_SHARE       = 16.0 / 17.8;
   localparam int  ROUND_TRIP_LIMIT = 130;
+  localparam int  QUICK_ACCEPT     = 10;
 
   // Order in which the mesh answers: every response 130 cycles after its
   // request, or the oldest request first among those due with the delays of
-  // the newest-first or the random setting.
+  // the newest-first, random or quick setting.
   typedef enum int {
     ORDER_REQUEST,
     ORDER_NEWEST,
-    ORDER_RANDOM
+    ORDER_RANDOM,
+    ORDER_QUICK
   } response_order_e;
 
   // one decline pattern, measured after its warm-up
-  task automatic measure_pattern(string name, response_order_e order, int run, int period,
-                                 int window, output real throughput);
+  task automatic measure_pattern(string name, response_order_e order, int run, int extra,
+                                 int period, int window, output real throughput);
     longint window_edges;
     int     stashes;
     int     writes;
@@ -879,9 +881,16 @@ module stash_engine_tb;
     int     over_limit;
     int     runs_received;
     int     runs_newest_first;
+    int     per_period;
     real    ceiling;
 
+    if (extra < 0 || (extra > 0 && run - 1 + extra >= period))
+      bench_error($sformatf("declines %s: extra decline %0d after a run of %0d lies outside the period of %0d",
+                            name, extra, run, period));
+    per_period = extra > 0 ? run + 1 : run;
+
     mesh.decline_run    = run;
+    mesh.decline_extra  = extra;
     mesh.decline_period = period;
     mesh.stash_number   = 0;
     cycles(WARM_UP_CYCLES);
@@ -896,6 +905,7 @@ module stash_engine_tb;
     runs_received     = mesh.runs_received;
     runs_newest_first = mesh.runs_newest_first;
     mesh.trip_max     = 0;
+    mesh.clear_trips();
     window_lines      = 0;
     window_gaps       = 0;
     window_start      = edge_count;
@@ -917,6 +927,9 @@ module stash_engine_tb;
     $display("NOTE  declines %s: %0.1f Gb/s, %0d lines in %0d cycles, %0d of %0d stashes declined, %0d retries, responses within %0d cycles, %0d of %0d runs newest first",
              name, throughput, window_lines, window_edges, declines, stashes, retries,
              mesh.trip_max, runs_newest_first, runs_received);
+    $display("NOTE  declines %s: accepts in %s cycles, declines in %s, write completes in %s",
+             name, mesh.trip_text(RSP_ACCEPT), mesh.trip_text(RSP_DECLINE),
+             mesh.trip_text(RSP_WRITE_COMPLETE));
 
     // load checks
     if (writes != 0)
@@ -930,20 +943,21 @@ module stash_engine_tb;
                             over_limit, mesh.trip_limit, late_credits));
     // A decline goes ahead of the accept due in the same cycle only while
     // its step times its place in the run is below the 30 cycles between the
-    // two delays. Runs longer than 10 are therefore not held to the order.
-    if (order == ORDER_NEWEST && run > 1 &&
+    // two delays. Runs longer than 10, and runs with an extra decline, are
+    // therefore not held to the order.
+    if (order == ORDER_NEWEST && run > 1 && extra == 0 &&
         mesh.decline_step * (run - 1) < mesh.decline_trip - mesh.accept_trip &&
         runs_newest_first != runs_received)
       bench_error($sformatf("declines %s: %0d of %0d runs reached the block newest first", name,
                             runs_newest_first, runs_received));
-    if (declines * period < stashes * run - run * period ||
-        declines * period > stashes * run + run * period)
+    if (declines * period < stashes * per_period - per_period * period ||
+        declines * period > stashes * per_period + per_period * period)
       bench_error($sformatf("declines %s: %0d of %0d stashes declined, not %0d of %0d", name,
-                            declines, stashes, run, period));
+                            declines, stashes, per_period, period));
 
     // A window can hold one run of retries and one record fewer than its share
     // of slots, so the ceiling allows that many lines more.
-    ceiling = (window_edges * LINE_SHARE + run + 1) * 512.0 / (window_edges * period_ns);
+    ceiling = (window_edges * LINE_SHARE + per_period + 1) * 512.0 / (window_edges * period_ns);
     if (throughput > ceiling)
       bench_error($sformatf("declines %s: %0.1f Gb/s is above the ceiling of %0.1f", name,
                             throughput, ceiling));
@@ -952,8 +966,8 @@ module stash_engine_tb;
   endtask
 
   // Mesh timing and tables of one response order. The request order keeps
-  // the tables it finds. The other orders start from a core reset with four
-  // queues, each on its own core.
+  // the tables it finds. Every window of the other orders starts from a core
+  // reset with four queues, each on its own core.
   task automatic start_workload(response_order_e order);
     int queues;
 
@@ -971,10 +985,10 @@ module stash_engine_tb;
     mesh.credit_delay_max = 5;
     mesh.round_trip_min   = order == ORDER_RANDOM ? 115 : ROUND_TRIP_LIMIT;
     mesh.round_trip_max   = ROUND_TRIP_LIMIT;
-    mesh.accept_trip      = order == ORDER_NEWEST ? 100 : -1;
-    mesh.decline_trip     = order == ORDER_NEWEST ? ROUND_TRIP_LIMIT : -1;
-    mesh.decline_step     = 3;
-    mesh.write_trip       = order == ORDER_NEWEST ? ROUND_TRIP_LIMIT : -1;
+    mesh.accept_trip      = order == ORDER_NEWEST ? 100 : order == ORDER_QUICK ? QUICK_ACCEPT : -1;
+    mesh.decline_trip     = order inside {ORDER_NEWEST, ORDER_QUICK} ? ROUND_TRIP_LIMIT : -1;
+    mesh.decline_step     = order == ORDER_QUICK ? 0 : 3;
+    mesh.write_trip       = order inside {ORDER_NEWEST, ORDER_QUICK} ? ROUND_TRIP_LIMIT : -1;
     mesh.oldest_first     = order != ORDER_REQUEST;
     mesh.trip_limit       = ROUND_TRIP_LIMIT;
     full_check_on         = 1;
@@ -1004,42 +1018,59 @@ module stash_engine_tb;
     traffic_on        = 1;
   endtask
 
+  // The pattern 16+18 per 340 is a run of 16 declines and one more decline
+  // 18 stashes after the last of the run, in every 340 stashes.
   task automatic test_workload();
     string           names   [$] = '{"spread", "in pairs", "in runs of 8", "in runs of 16",
                                      "in runs of 7 per 140, newest first",
-                                     "in runs of 7 per 140, 115 to 130 cycles"};
-    int              runs    [$] = '{1, 2, 8, 16, 7, 7};
-    int              periods [$] = '{20, 40, 160, 320, 140, 140};
+                                     "in runs of 7 per 140, 115 to 130 cycles",
+                                     "in runs of 17 per 340, quick responses",
+                                     "in runs of 16+18 per 340, quick responses"};
+    int              runs    [$] = '{1, 2, 8, 16, 7, 7, 17, 16};
+    int              extras  [$] = '{0, 0, 0, 0, 0, 0, 0, 18};
+    int              periods [$] = '{20, 40, 160, 320, 140, 140, 340, 340};
     response_order_e orders  [$] = '{ORDER_REQUEST, ORDER_REQUEST, ORDER_REQUEST, ORDER_REQUEST,
-                                     ORDER_NEWEST, ORDER_RANDOM};
+                                     ORDER_NEWEST, ORDER_RANDOM, ORDER_QUICK, ORDER_QUICK};
     string           order_name;
+    string           run_name;
     int              run_length;
+    int              run_extra;
     int              run_period;
     real             throughput;
     real             worst;
 
-    // one pattern from the command line in place of the six
+    // one pattern from the command line in place of the eight
     if ($value$plusargs("decline_run=%d", run_length) && $value$plusargs("decline_period=%d", run_period)) begin
       order_name = "request";
+      run_extra  = 0;
       void'($value$plusargs("decline_order=%s", order_name));
-      names   = '{$sformatf("in runs of %0d per %0d", run_length, run_period)};
+      void'($value$plusargs("decline_extra=%d", run_extra));
+      run_name = run_extra > 0 ? $sformatf("%0d+%0d", run_length, run_extra) :
+                                 $sformatf("%0d", run_length);
+      names   = '{$sformatf("in runs of %s per %0d", run_name, run_period)};
       runs    = '{run_length};
+      extras  = '{run_extra};
       periods = '{run_period};
       case (order_name)
         "request": orders = '{ORDER_REQUEST};
         "newest":  orders = '{ORDER_NEWEST};
         "random":  orders = '{ORDER_RANDOM};
+        "quick":   orders = '{ORDER_QUICK};
         default:   bench_error($sformatf("unknown decline order %s", order_name));
       endcase
-      if (order_name != "request")
-        names[0] = {names[0], ", ", order_name == "newest" ? "newest first" : "115 to 130 cycles"};
+      case (order_name)
+        "newest": names[0] = {names[0], ", newest first"};
+        "random": names[0] = {names[0], ", 115 to 130 cycles"};
+        "quick":  names[0] = {names[0], ", quick responses"};
+        default:  ;
+      endcase
     end
 
     worst = 0.0;
     foreach (names[k]) begin
-      if (k == 0 || orders[k] != orders[k - 1])
+      if (k == 0 || orders[k] != ORDER_REQUEST)
         start_workload(orders[k]);
-      measure_pattern(names[k], orders[k], runs[k], periods[k],
+      measure_pattern(names[k], orders[k], runs[k], extras[k], periods[k],
                       orders[k] == ORDER_REQUEST ? WINDOW_CYCLES : LONG_WINDOW, throughput);
       if (k == 0 || throughput < worst)
         worst = throughput;
@@ -2656,9 +2687,9 @@ module stash_engine_tb;
     full_check_on = full_check;
   endtask
 
-  // Sixteen declined lines take every place, and the seventeenth retry waits
-  // in its entry at the retire head. The line for that entry must be
-  // accepted FREE_TO_ACCEPT edges after its write complete.
+  // Declined lines take every place, and one more retry waits in its entry
+  // at the retire head. The line for that entry must be accepted
+  // FREE_TO_ACCEPT edges after its write complete.
   task automatic case_table_full();
     string       name;
     stash_line   retried [$];
@@ -2697,7 +2728,7 @@ module stash_engine_tb;
                             model.entries_held(), retried[RETRY_PLACES].entry.index,
                             next.accept_edge >= 0 ? "accepted" : "waiting"));
 
-    // the seventeenth write complete retires its entry
+    // the waiting retry's write complete retires its entry
     retried[RETRY_PLACES].hold_write = 0;
     wait_accepted(next);
     if (next.accept_edge - retried[RETRY_PLACES].entry.finish_edge != FREE_TO_ACCEPT)
@@ -2904,11 +2935,11 @@ module stash_engine_tb;
              covered[0], covered[1], covered[2], covered[3], covered[4], placed, RETRY_PLACES);
   endtask
 
-  // The oldest waiting retry stands at each of the 16 places in turn. Older
-  // retries fill the places below it and complete first, and two newer
-  // retries then take the lowest free places, so the tree must pick the
-  // oldest line over newer ones on either side. Each record must leave
-  // RECORD_AFTER_WRITE edges after the write complete that frees its lines.
+  // The oldest waiting retry stands at each place in turn. Older retries
+  // fill the places below it and complete first, and two newer retries then
+  // take the lowest free places, so the tree must pick the oldest line over
+  // newer ones on either side. Each record must leave RECORD_AFTER_WRITE
+  // edges after the write complete that frees its lines.
   task automatic case_oldest_retry_sweep();
     string       name;
     stash_line   filler [$];
@@ -3001,7 +3032,7 @@ module stash_engine_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload":    time_limit_ns = 240000.0;
+      "workload":    time_limit_ns = 300000.0;
       "completions": time_limit_ns = 240000.0;
       "directed":    time_limit_ns = 200000.0;
       default:       time_limit_ns = 60000.0;

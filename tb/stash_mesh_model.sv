@@ -45,9 +45,12 @@ package stash_mesh_pkg;
     bit  oldest_first;
     int  trip_limit;
 
+    // With decline_extra above 0, the stash decline_extra stashes after
+    // the last decline of each run is declined as well.
     real decline_percent;
     int  decline_period;
     int  decline_run;
+    int  decline_extra;
     real duplicate_percent;
     bit  hold_credits;
     int  hold_allowance;
@@ -90,6 +93,8 @@ package stash_mesh_pkg;
     int late_responses;
     int late_credits;
     int trip_max;
+    int trip_shortest [4];
+    int trip_longest [4];
     int over_limit;
     int runs_received;
     int runs_newest_first;
@@ -111,6 +116,7 @@ package stash_mesh_pkg;
       decline_percent   = 5.0;
       decline_period    = 0;
       decline_run       = 0;
+      decline_extra     = 0;
       duplicate_percent = 0.0;
       hold_credits      = 0;
       hold_allowance    = 0;
@@ -141,6 +147,7 @@ package stash_mesh_pkg;
       late_credits      = 0;
       trip_max          = 0;
       over_limit        = 0;
+      clear_trips();
       runs_received     = 0;
       runs_newest_first = 0;
     endfunction
@@ -253,14 +260,18 @@ package stash_mesh_pkg;
     // are declined, else one stash at a random place in every decline_period
     function bit [1:0] decide_stash(stash_line line);
       bit decline;
+      bit extra;
+      int position;
       run_number = -1;
       run_index  = 0;
       if (line != null && line.decline >= 0)
         decline = line.decline != 0;
       else if (decline_period > 0 && decline_run > 0) begin
-        decline    = stash_number % decline_period < decline_run;
+        position   = stash_number % decline_period;
+        extra      = decline_extra > 0 && position == decline_run - 1 + decline_extra;
+        decline    = position < decline_run || extra;
         run_number = stash_number / decline_period;
-        run_index  = stash_number % decline_period;
+        run_index  = extra ? decline_run : position;
         stash_number++;
       end else if (decline_period > 0) begin
         if (stash_number % decline_period == 0)
@@ -358,6 +369,7 @@ package stash_mesh_pkg;
       if (!waiting[choice].old) begin
         if (edge_next - waiting[choice].request_edge > trip_max)
           trip_max = edge_next - waiting[choice].request_edge;
+        trip_taken(flit[17:16], edge_next - waiting[choice].request_edge);
         if (trip_limit > 0 && edge_next - waiting[choice].request_edge > trip_limit)
           over_limit++;
       end
@@ -371,6 +383,27 @@ package stash_mesh_pkg;
       rsp_credits--;
       responses_sent++;
       return 1;
+    endfunction
+
+    // shortest and longest round trip by response opcode
+    function void clear_trips();
+      foreach (trip_shortest[k]) begin
+        trip_shortest[k] = -1;
+        trip_longest[k]  = -1;
+      end
+    endfunction
+
+    function void trip_taken(bit [1:0] opcode, int trip);
+      if (trip_shortest[opcode] < 0 || trip < trip_shortest[opcode])
+        trip_shortest[opcode] = trip;
+      if (trip > trip_longest[opcode])
+        trip_longest[opcode] = trip;
+    endfunction
+
+    function string trip_text(bit [1:0] opcode);
+      if (trip_shortest[opcode] < 0)
+        return "none";
+      return $sformatf("%0d to %0d", trip_shortest[opcode], trip_longest[opcode]);
     endfunction
 
     // A run counts as newest first when each of its declines is sent after
