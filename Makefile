@@ -67,26 +67,34 @@ clean:
 
 # Runs of declines (length/period in stashes), outside CI, for each order
 # in which the mesh answers: every response 130 cycles after its request,
-# declines of a run newest first, and every response at 115 to 130 cycles.
-# Each pattern must reach 400 Gb/s in the workload run, and the target fails
-# on any that does not.
+# declines of a run newest first, every response at 115 to 130 cycles, and
+# quick responses (accepts at 10 cycles, declines and retry writes at 130).
+# A quick entry of the form 16+18/340 adds one decline 18 stashes after the
+# last of each run. Every pattern is run, each must reach 400 Gb/s, and the
+# target fails at the end if any did not or the bench itself failed.
 WORKLOAD_PATTERNS        ?= 4/80 6/120 7/140 8/160 9/180 10/200 12/240 32/640
 WORKLOAD_NEWEST_PATTERNS ?= 7/140 8/160 9/180 10/200 16/320 32/640
 WORKLOAD_RANDOM_PATTERNS ?= 7/140 16/320
+WORKLOAD_QUICK_PATTERNS  ?= 17/340 18/360 20/400 24/480 32/640 33/660 \
+                            16+3/340 16+18/340 16+55/340
 
 .PHONY: workload-patterns
 workload-patterns:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_J) --only bench --out build/signoff/patterns
 	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_J) --only bench --out build/signoff/patterns || \
+	  { echo "the bench failed, see build/signoff/patterns"; status=1; }; \
 	for entry in $(addprefix request:,$(WORKLOAD_PATTERNS)) \
 	             $(addprefix newest:,$(WORKLOAD_NEWEST_PATTERNS)) \
-	             $(addprefix random:,$(WORKLOAD_RANDOM_PATTERNS)); do \
-	  order=$${entry%%:*}; pattern=$${entry#*:}; \
-	  log=build/signoff/patterns/run_$${order}_$${pattern%/*}.log; \
+	             $(addprefix random:,$(WORKLOAD_RANDOM_PATTERNS)) \
+	             $(addprefix quick:,$(WORKLOAD_QUICK_PATTERNS)); do \
+	  order=$${entry%%:*}; pattern=$${entry#*:}; declines=$${pattern%/*}; \
+	  run=$${declines%%+*}; extra=0; \
+	  case $$declines in *+*) extra=$${declines#*+};; esac; \
+	  log=build/signoff/patterns/run_$${order}_$${declines}.log; \
 	  build/signoff/patterns/bench/obj/bench +test=workload +seed=1 \
-	    +decline_run=$${pattern%/*} +decline_period=$${pattern#*/} +decline_order=$$order \
-	    +period_ns=1.142857 > $$log 2>&1; \
-	  grep -h "NOTE  declines" $$log; \
+	    +decline_run=$$run +decline_extra=$$extra +decline_period=$${pattern#*/} \
+	    +decline_order=$$order +period_ns=1.142857 > $$log 2>&1; \
+	  grep -h "NOTE  declines.*Gb/s" $$log; \
 	  grep -q "^BENCH PASS" $$log || { echo "$$entry failed, see $$log"; status=1; }; \
 	done; \
 	exit $$status
