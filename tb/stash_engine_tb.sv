@@ -962,7 +962,7 @@ module stash_engine_tb;
       bench_error($sformatf("declines %s: %0.1f Gb/s is above the ceiling of %0.1f", name,
                             throughput, ceiling));
     if (throughput < 400.0)
-      bench_error($sformatf("declines %s: throughput %0.1f Gb/s is below 400", name, throughput));
+      bench_error($sformatf("declines %s: throughput %0.2f Gb/s is below 400", name, throughput));
   endtask
 
   // Mesh timing and tables of one response order. The request order keeps
