@@ -1435,9 +1435,9 @@ selected by the plusarg ``test``. They are listed below.
 Run                    What it exercises
 =====================  ==========================================================
 ``workload``           throughput at the load of section 5.1 with four
-                       patterns of declines and two orders of responses
-                       (section 11.1), stash latency figure, activity for
-                       power
+                       patterns of declines in request order (section 11.1)
+                       and four windows at other response orders, stash
+                       latency figure, activity for power
 ``long_rtt``           round trip above the limit, admission falling back
                        without loss, every entry held
 ``credits``            stash credits and link credits run out and return
@@ -1465,10 +1465,11 @@ The reference model keeps one state for each entry and retires the entries
 in assignment order. A line may be accepted into an entry only after the
 entry's previous line has retired. A retry sampled at edge ``x`` takes the
 lowest free place of the model's retry table, whatever the order of its
-line, and its entry is then finished at ``x``. A place freed by a write
+line, and its entry is then finished at ``x``. The model takes the number of
+places from ``RETRY_TABLE`` in the RTL package. A place freed by a write
 complete sampled at edge ``w`` is free for a retry sampled at ``w`` + 1 or
 later, which is the first retry whose write into the tracker reads the
-freed place (section 3.3). A retry that finds all 20 places taken waits in
+freed place (section 3.3). A retry that finds every place taken waits in
 its entry for its write complete. A line whose metadata word is
 uncorrectable is taken as finished at its decline, which is the earliest
 edge that its retry slot can reach.
@@ -1500,30 +1501,34 @@ late only for later entries passes this check. The ``declines`` run also
 fails unless some retry takes a place while a newer line waits in the
 table, and some retry finds the table full.
 
-After the four patterns of section 11.1, the ``workload`` run measures two
-more, in which the mesh answers the oldest request first. Each starts from
-a core reset and the quiet time, after which the NODE entry, HOME entries 0
-to 3, CORE entries 0 to 3 with a credit limit of 63 and QUEUE entries 0 to 3
-are written, so that queue ``q`` stashes to core ``q``. The DMA offers a
-line in every cycle, in 1 KB messages that are each followed by their
-completion record. Each message goes to a random queue from 0 to 3, other
-than the queues of the two messages before it. No core then holds more than
-48 credits, and every line is stashed. With the queue drawn freely from
-the four, cores reached their limit and 519 lines of the newest-first
+After the four patterns of section 11.1, the ``workload`` run measures four
+more windows, in which the mesh answers the oldest request first. Each
+starts from a core reset and the quiet time, after which the NODE entry,
+HOME entries 0 to 3, CORE entries 0 to 3 with a credit limit of 63 and QUEUE
+entries 0 to 3 are written, so that queue ``q`` stashes to core ``q``. The
+DMA offers a line in every cycle, in 1 KB messages that are each followed by
+their completion record. Each message goes to a random queue from 0 to 3,
+other than the queues of the two messages before it. No core then holds
+more than 48 credits, and every line is stashed. With the queue drawn freely
+from the four, cores reached their limit and 519 lines of the newest-first
 window went home as writes. The mesh grants 15 request credits and returns
-each exactly 5 cycles after it samples a flit. The 1st to 7th of every 140
-stashes are declined. The response delays of the two runs, from the mesh's
-sample of a request to the block's sample of the response, are listed
-below.
+each exactly 5 cycles after it samples a flit. The declines and the response
+delays of the four windows are listed below, the delay counted from the
+mesh's sample of a request to the block's sample of the response.
 
-=================  ==========================================================
-Run                Response delay
-=================  ==========================================================
-newest first       STASH_ACCEPT 100 cycles, WRITE_COMPLETE of a retry 130
-                   cycles, STASH_DECLINE of the ``i``-th declined stash of a
-                   run (``i`` from 0) 130 - 3\ ``i`` cycles
-random             every response at a random time from 115 to 130 cycles
-=================  ==========================================================
+=====================  ==================================  ============================================
+Window                 Stashes declined                    Response delay
+=====================  ==================================  ============================================
+newest first           1st to 7th of every 140             STASH_ACCEPT 100 cycles, WRITE_COMPLETE of a
+                                                           retry 130 cycles, STASH_DECLINE of the
+                                                           ``i``-th declined stash of a run (``i``
+                                                           from 0) 130 - 3\ ``i`` cycles
+random                 1st to 7th of every 140             every response at a random time from 115
+                                                           to 130 cycles
+quick, 17 per 340      1st to 17th of every 340            STASH_ACCEPT 10 cycles, STASH_DECLINE and
+                                                           WRITE_COMPLETE of a retry 130 cycles
+quick, 16+18 per 340   1st to 16th and 34th of every 340   as in the window above
+=====================  ==================================  ============================================
 
 The mesh sends one response per cycle, and the one with the oldest request
 first when several are due. A response can therefore leave after its due
@@ -1534,31 +1539,57 @@ This holds for runs of up to 10 declines, because an accept takes 30
 cycles less than the first decline of a run, and each later decline 3
 cycles less than the one before it.
 
-Each run is measured in a window of 20,000 cycles after a warm-up of 3,000
-cycles and must reach 400 Gb/s. It fails on the checks of section 11.1,
-except that a response may leave after its due cycle. It also fails if a
-response is sampled more than 130 cycles after its request, or if, in
-the newest-first order with runs of up to 10 declines, the declines of a
-run arrive in any other order. The throughput figure is the lowest of the
-six windows. The two runs of ``+test=workload +seed=1`` gave the results
-below.
+With quick responses an accepted line retires soon after its request, and
+the retire head waits only for declined lines. A run of more declines than
+the retry table has places then finds the table full, and the retry that
+finds no place waits in its entry as ``WAIT_WRITE`` until its own write
+complete, which holds the retire head for a second round trip. The window
+at 16+18 per 340 declines the stash 18 after the last decline of a run of
+16, so its retry is sent while the run's retries still hold their places.
+Both quick windows decline exactly 5% of the stashes.
+
+Each window is measured over 20,000 cycles after a warm-up of 3,000 cycles
+and must reach 400 Gb/s. It fails on the checks of section 11.1, except
+that a response may leave after its due cycle. It also fails if a response
+is sampled more than 130 cycles after its request, or if, in the
+newest-first order with runs of up to 10 declines and no extra decline, the
+declines of a run arrive in any other order. The throughput figure is the
+lowest of the eight windows. Each window also reports the shortest and
+longest delay of each response opcode. In both quick windows on the RTL of
+d57a35d, every STASH_DECLINE and every WRITE_COMPLETE of a retry was
+sampled exactly 130 cycles after its request, and the STASH_ACCEPTs from 10
+to 27 cycles after, the later ones waiting behind older responses due in the
+same cycle. The runs of ``+test=workload +seed=1`` gave the results below.
 
 =================================  ==================  ==================
 Window                             RTL of 866f895      RTL of d57a35d
 =================================  ==================  ==================
 runs of 7 per 140, newest first    390.7 Gb/s (fails)  402.8 Gb/s
 runs of 7 per 140, 115 to 130      398.0 Gb/s (fails)  402.8 Gb/s
+runs of 17 per 340, quick          not run             395.9 Gb/s (fails)
+runs of 16+18 per 340, quick       not run             396.3 Gb/s (fails)
 =================================  ==================  ==================
 
+The throughput check of the quick windows was thus seen to fail on the RTL
+of d57a35d. The check of the decline count, which counts the extra decline,
+was seen to fail in a copy of the bench that expected the run alone (``884
+of 17691 stashes declined, not 16 of 340``). An extra decline that falls
+outside its period is refused, as a run with ``+decline_extra=330`` at 16 per
+340 showed.
+
 The plusargs ``decline_run`` and ``decline_period`` select one pattern in
-place of the six, and ``decline_order`` selects its run (``request``,
-``newest`` or ``random``, ``request`` by default). ``make
+place of the eight, ``decline_extra`` adds one decline that many stashes
+after the last decline of each run (the pattern is then written as 16+18
+per 340), and ``decline_order`` selects its response order (``request``,
+``newest``, ``random`` or ``quick``, ``request`` by default). ``make
 workload-patterns`` also runs the newest-first order at runs of 7, 8, 9,
-10, 16 and 32 and the random order at runs of 7 and 16, each in every 20
-times as many stashes, and fails on any pattern below 400 Gb/s. On the
-RTL of d57a35d it passed, with 402.5 to 402.8 Gb/s for every pattern. The
-same single-pattern runs of the bench on the RTL of 866f895 gave the
-figures below.
+10, 16 and 32, the random order at runs of 7 and 16 and the quick order at
+runs of 17, 18, 20, 24, 32 and 33, each in every 20 times as many stashes,
+and the quick order at 16+3, 16+18 and 16+55 per 340. It runs every pattern
+and fails at the end if any is below 400 Gb/s. On the RTL of d57a35d the
+newest-first and random patterns reached 402.5 to 402.8 Gb/s. The same
+single-pattern runs of the bench on the RTL of 866f895 gave the figures
+below.
 
 =================  ===========================  ===========================
 Runs of declines   newest first                 115 to 130 cycles
@@ -1570,6 +1601,23 @@ Runs of declines   newest first                 115 to 130 cycles
 16 per 320         401.6 Gb/s                   402.8 Gb/s
 32 per 640         402.8 Gb/s
 =================  ===========================  ===========================
+
+The quick patterns of ``make workload-patterns`` gave the figures below on
+the RTL of d57a35d.
+
+=================  ==================
+Declines           Quick responses
+=================  ==================
+17 per 340         395.9 Gb/s (fails)
+18 per 360         397.5 Gb/s (fails)
+20 per 400         399.95 Gb/s (fails)
+24 per 480         402.7 Gb/s
+32 per 640         402.4 Gb/s
+33 per 660         402.4 Gb/s
+16+3 per 340       395.8 Gb/s (fails)
+16+18 per 340      396.3 Gb/s (fails)
+16+55 per 340      398.6 Gb/s (fails)
+=================  ==================
 
 The search of the retire head is timed at every position behind the wrap.
 The ``completions`` run holds the retire head at entry 255, with a plain
@@ -1603,28 +1651,28 @@ placed retry frees its      With every entry held behind a declined head line,
 entry                       the next line must be accepted exactly 6 edges
                             after the retry, and the record behind the head
                             line must wait for the write complete.
-retry table full            Sixteen retries take every place and the
-                            seventeenth waits in its entry at the retire head.
-                            The line for that entry must be accepted exactly 6
-                            edges after its write complete, and the record must
-                            wait for the oldest placed retry.
+retry table full            Retries take every place, and one more waits in
+                            its entry at the retire head. The line for that
+                            entry must be accepted exactly 6 edges after its
+                            write complete, and the record must wait for the
+                            oldest placed retry.
 retries out of line order   With every entry held, the head line's decline is
-                            held while 1, 3 and then 15 retries of newer lines
-                            take places. Its own retry must still take a place,
-                            and the line for its entry must be accepted exactly
-                            6 edges after that retry. The record behind the
-                            head line leaves 12 edges after the head's write
-                            complete, while the newer retries still hold the
-                            next record.
+                            held while 1, 3 and then ``RETRY_TABLE`` - 1
+                            retries of newer lines take places. Its own retry
+                            must still take a place, and the line for its
+                            entry must be accepted exactly 6 edges after that
+                            retry. The record behind the head line leaves 12
+                            edges after the head's write complete, while the
+                            newer retries still hold the next record.
 place freed anywhere        With every place taken and every entry held, the
                             write complete of place ``p`` is sampled at edge
                             ``w`` and the next retry at ``w`` + (``p`` mod 5),
-                            for each place from 0 to 15. The retry must take
+                            for each place in turn. The retry must take
                             the freed place from ``w`` + 1 on, and the line for
                             its entry must be accepted exactly 6 edges after
                             its entry is finished.
-oldest retry at each place  The oldest waiting retry stands at each of the 16
-                            places, with older retries completed below it and
+oldest retry at each place  The oldest waiting retry stands at each place,
+                            with older retries completed below it and
                             two newer retries waiting in the lowest free
                             places. Its record must leave exactly 12 edges
                             after its write complete, and the record behind
