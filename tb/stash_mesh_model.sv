@@ -366,6 +366,10 @@ package stash_mesh_pkg;
       flit = waiting[choice].flit;
       if (waiting[choice].due < edge_next)
         late_responses++;
+      if (reused_twice(waiting[choice]))
+        bench_error($sformatf("mesh: response to line %0d sent after its entry took line %0d",
+                              waiting[choice].line.entry.seq,
+                              waiting[choice].line.entry.seq + 2 * ENTRIES));
       if (!waiting[choice].old) begin
         if (edge_next - waiting[choice].request_edge > trip_max)
           trip_max = edge_next - waiting[choice].request_edge;
@@ -383,6 +387,14 @@ package stash_mesh_pkg;
       rsp_credits--;
       responses_sent++;
       return 1;
+    endfunction
+
+    // The interface lets a response come back only before its entry has
+    // been reused twice, and the tracker's retry table counts on it.
+    function bit reused_twice(mesh_response response);
+      if (response.old || response.line == null || response.line.entry == null)
+        return 0;
+      return model.lines.size() > response.line.entry.seq + 2 * ENTRIES;
     endfunction
 
     // shortest and longest round trip by response opcode
