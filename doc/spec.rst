@@ -1556,22 +1556,24 @@ newest-first order with runs of up to 10 declines and no extra decline, the
 declines of a run arrive in any other order. The throughput figure is the
 lowest of the eight windows. Each window also reports the shortest and
 longest delay of each response opcode. In both quick windows on the RTL of
-d57a35d, every STASH_DECLINE and every WRITE_COMPLETE of a retry was
-sampled exactly 130 cycles after its request, and the STASH_ACCEPTs from 10
-to 27 cycles after, the later ones waiting behind older responses due in the
-same cycle. The runs of ``+test=workload +seed=1`` gave the results below.
+d57a35d and of cea7877, every STASH_DECLINE and every WRITE_COMPLETE of a
+retry was sampled exactly 130 cycles after its request, and the
+STASH_ACCEPTs from 10 to 27 cycles after, the later ones waiting behind
+older responses due in the same cycle. The runs of ``+test=workload
++seed=1`` gave the results below.
 
-=================================  ==================  ==================
-Window                             RTL of 866f895      RTL of d57a35d
-=================================  ==================  ==================
-runs of 7 per 140, newest first    390.7 Gb/s (fails)  402.8 Gb/s
-runs of 7 per 140, 115 to 130      398.0 Gb/s (fails)  402.8 Gb/s
-runs of 17 per 340, quick          not run             395.9 Gb/s (fails)
-runs of 16+18 per 340, quick       not run             396.3 Gb/s (fails)
-=================================  ==================  ==================
+=================================  ==================  ==================  ==============
+Window                             RTL of 866f895      RTL of d57a35d      RTL of cea7877
+=================================  ==================  ==================  ==============
+runs of 7 per 140, newest first    390.7 Gb/s (fails)  402.8 Gb/s          402.8 Gb/s
+runs of 7 per 140, 115 to 130      398.0 Gb/s (fails)  402.8 Gb/s          402.8 Gb/s
+runs of 17 per 340, quick          not run             395.9 Gb/s (fails)  402.9 Gb/s
+runs of 16+18 per 340, quick       not run             396.3 Gb/s (fails)  402.8 Gb/s
+=================================  ==================  ==================  ==============
 
 The throughput check of the quick windows was thus seen to fail on the RTL
-of d57a35d. The check of the decline count, which counts the extra decline,
+of d57a35d, which has 16 places, and to pass on that of cea7877, which has
+20. The check of the decline count, which counts the extra decline,
 was seen to fail in a copy of the bench that expected the run alone (``884
 of 17691 stashes declined, not 16 of 340``). An extra decline that falls
 outside its period is refused, as a run with ``+decline_extra=330`` at 16 per
@@ -1586,10 +1588,10 @@ workload-patterns`` also runs the newest-first order at runs of 7, 8, 9,
 10, 16 and 32, the random order at runs of 7 and 16 and the quick order at
 runs of 17, 18, 20, 24, 32 and 33, each in every 20 times as many stashes,
 and the quick order at 16+3, 16+18 and 16+55 per 340. It runs every pattern
-and fails at the end if any is below 400 Gb/s. On the RTL of d57a35d the
-newest-first and random patterns reached 402.5 to 402.8 Gb/s. The same
-single-pattern runs of the bench on the RTL of 866f895 gave the figures
-below.
+and fails at the end if any is below 400 Gb/s or the bench failed. On the
+RTL of d57a35d and of cea7877 the request-order, newest-first and random
+patterns reached 402.5 to 402.8 Gb/s. The same single-pattern runs of the
+bench on the RTL of 866f895 gave the figures below.
 
 =================  ===========================  ===========================
 Runs of declines   newest first                 115 to 130 cycles
@@ -1602,22 +1604,29 @@ Runs of declines   newest first                 115 to 130 cycles
 32 per 640         402.8 Gb/s
 =================  ===========================  ===========================
 
-The quick patterns of ``make workload-patterns`` gave the figures below on
-the RTL of d57a35d.
+The quick patterns of ``make workload-patterns`` gave the figures below.
 
-=================  ==================
-Declines           Quick responses
-=================  ==================
-17 per 340         395.9 Gb/s (fails)
-18 per 360         397.5 Gb/s (fails)
-20 per 400         399.95 Gb/s (fails)
-24 per 480         402.7 Gb/s
-32 per 640         402.4 Gb/s
-33 per 660         402.4 Gb/s
-16+3 per 340       395.8 Gb/s (fails)
-16+18 per 340      396.3 Gb/s (fails)
-16+55 per 340      398.6 Gb/s (fails)
-=================  ==================
+=================  ===================  ==============
+Declines           RTL of d57a35d       RTL of cea7877
+=================  ===================  ==============
+17 per 340         395.9 Gb/s (fails)   402.9 Gb/s
+18 per 360         397.5 Gb/s (fails)   402.6 Gb/s
+20 per 400         399.95 Gb/s (fails)  402.8 Gb/s
+24 per 480         402.7 Gb/s           402.7 Gb/s
+32 per 640         402.4 Gb/s           402.4 Gb/s
+33 per 660         402.4 Gb/s           402.4 Gb/s
+16+3 per 340       395.8 Gb/s (fails)   402.8 Gb/s
+16+18 per 340      396.3 Gb/s (fails)   402.8 Gb/s
+16+55 per 340      398.6 Gb/s (fails)   402.6 Gb/s
+=================  ===================  ==============
+
+The mesh model also fails a run that sends a response once its entry has
+been reused twice, counted as the acceptance of the line 512 after the
+response's own (interface section 12). A bench copy whose ``long_rtt`` run
+used round trips of 400 to 450 cycles failed this check. In the
+``long_rtt`` run itself on the RTL of cea7877, the write complete of the
+retry of line 258 was sent with 770 lines accepted, within the rule, and
+records 16 and 17 left before it, so the run fails.
 
 The search of the retire head is timed at every position behind the wrap.
 The ``completions`` run holds the retire head at entry 255, with a plain
