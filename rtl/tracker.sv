@@ -474,19 +474,22 @@ module tracker
   // Oldest waiting retry
   // --------------------------------------------------------------------------
 
-  // A place keeps only the transaction ID. Its line was first sent
-  // (sent_tail - txn) mod 512 first sends ago, because an entry is assigned
-  // again only after its retry is sent and the write complete comes back
-  // within fewer than 512 first sends (interface section 12). The oldest
-  // line therefore has the greatest age. The first stage registers the line
-  // of the oldest place of each group of four, the second the oldest of the
-  // groups. A line that enters the table at edge x, at which its entry turns
-  // FINISHED, holds the lines done back in cpl_queue from x + 3, the edge at
-  // which the retire count that passes it gets there, so no record can
-  // leave ahead of its write complete.
+  // A place keeps only the transaction ID. Its age is the number of lines
+  // first sent after its own, counted back from the newest line sent, and
+  // its line number is that of the newest line less the age. A write
+  // complete must come back before the line's entry is assigned twice more
+  // (interface section 12), so at most 511 lines follow it and the 9-bit
+  // age cannot wrap. The oldest line therefore has the greatest age. The
+  // first stage registers the line of the oldest place of each group of
+  // four, the second the oldest of the groups. A line that enters the table
+  // at edge x, at which its entry turns FINISHED, holds the lines done back
+  // in cpl_queue from x + 3, the edge at which the retire count that passes
+  // it gets there, so no record can leave ahead of its write complete.
   localparam int GROUPS = (RETRY_TABLE + 3) / 4;
   localparam int LEVELS = $clog2(GROUPS);
 
+  logic [TXN_W-1:0]   newest_txn;
+  logic [COUNT_W-1:0] newest_line;
   logic               place_valid[4 * GROUPS];
   logic [TXN_W-1:0]   place_age  [4 * GROUPS];
   logic               group_valid[GROUPS];
@@ -498,10 +501,13 @@ module tracker
     return difference[COUNT_W-1];
   endfunction
 
+  assign newest_txn  = sent_tail - 1'b1;
+  assign newest_line = sent_lines - 1'b1;
+
   for (genvar t = 0; t < 4 * GROUPS; t++) begin : g_age
     if (t < RETRY_TABLE) begin : g_place
       assign place_valid[t] = table_valid[t];
-      assign place_age[t]   = sent_tail - table_txn[t];
+      assign place_age[t]   = newest_txn - table_txn[t];
     end else begin : g_pad
       assign place_valid[t] = 1'b0;
       assign place_age[t]   = '0;
@@ -534,7 +540,7 @@ module tracker
     end
 
     always_ff @(posedge clk) begin
-      group_line[g] <= sent_lines - COUNT_W'(take_high ? pair_age[1] : pair_age[0]);
+      group_line[g] <= newest_line - COUNT_W'(take_high ? pair_age[1] : pair_age[0]);
     end
   end
 
