@@ -16,13 +16,15 @@ set gate_master    ICGx5_ASAP7_75t_SL
 set delay_master   BUFx4_ASAP7_75t_SL
 set rib_count      8
 set tap_fanout     8
-set rib_taps       8
+set rib_taps       7
+set east_rib_taps  8
+set far_taps       4
 set leaf_sinks     20
 set gate_sinks     12
 set leaf_span      16.0
 set gate_span      24.0
 set spine_segment  40.0
-set long_rib       40.0
+set long_rib       30.0
 set balance_step   20.0
 
 proc to_microns {value} {
@@ -51,9 +53,11 @@ proc place_at {inst x y} {
 # A root buffer goes 20 sites inside the start of the nearest row to its
 # port, clear of the end cap, because the port's driver sees the wire to
 # it: 14 um put 50 ps of slew on the RAS root's input. Only rows of 50 um
-# or more that start at the core edge are taken. The legalizer may still
-# move it. Held in place (FIRM), the clk root ended up mirrored against
-# its row, with its supply pin off the rail (PSM-0069, run R7).
+# or more that start at the core edge are taken. The buffer takes the row's
+# orientation, because one held without it ended up mirrored against its
+# row with its supply pin off the rail (PSM-0069, run R7), and it is held
+# (FIRM), because the legalizer moved the RAS root 31 um east in run R20,
+# which put 68.5 ps on its input.
 proc place_beside_port {inst port_y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -73,7 +77,7 @@ proc place_beside_port {inst port_y} {
   set box [$best getBBox]
   $inst setLocation [expr {[$box xMin] + 20 * [[$best getSite] getWidth]}] [$box yMin]
   $inst setOrient [$best getOrient]
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
 }
 
 proc new_cell {name master_name x y} {
@@ -235,6 +239,26 @@ foreach gate $gates {
 
 utl::info FLW 964 "Leaf drivers: $buffer_leaves buffers, [llength $gates] clock gates and $gate_copies gate copies"
 
+# Each SRAM clock pin is joined later to a tap of its own beside the tap of
+# its nearest leaf buffer (post_cts.tcl), which loads that tap's rib as one
+# more tap. The leaf is found here by the same distance.
+set sram_leaves [dict create]
+foreach iterm $srams {
+  set box [$iterm getBBox]
+  set pin_x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set best ""
+  foreach driver [lrange $leaf_drivers 0 [expr {$buffer_leaves - 1}]] {
+    lassign $driver x y input
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [[$input getInst] getName]
+      set best_distance $distance
+    }
+  }
+  dict incr sram_leaves $best
+}
+
 # ---------------------------------------------------------------------------
 # Columns and taps
 # ---------------------------------------------------------------------------
@@ -327,15 +351,16 @@ foreach driver $leaf_drivers {
   lappend column_leaves($column) $driver
 }
 
-# A column with more than rib_taps taps, such as the flit registers at the
-# east edge, gets a rib driver for each rib_taps of them, by height. With
-# 16, the east rib's last taps saw 61 ps of slew in run R7. The taps of a
-# rib that lie more than long_rib microns from the spine then move to a rib
-# of their own, since the far taps of clk_rib_7_5, spread from 27 to 66 um
-# up the east column, saw 53.7 ps (run R14).
+# The leaf drivers of a column are split by height into groups of
+# tap_fanout, and each group gets a tap on a rib. Taps within long_rib
+# microns of the spine share a rib rib_taps at a time, by height, and the
+# taps beyond it go to ribs of far_taps, by distance. A tap that an SRAM
+# tap will join counts twice. In run R20 the six far taps of clk_rib_7_7,
+# from 40 to 68 um up the east column, saw up to 50.7 ps, and the nine taps
+# of clk_rib_6_4, two of them for SRAMs, up to 49.7 ps at 36 um. With 16
+# taps to a rib the east rib's last taps saw 61 ps (run R7).
 set trunk_nets {}
 set rib_nets {}
-set taps_of_rib [dict create]
 set split_ribs 0
 set tap_nets {}
 set taps 0
@@ -346,14 +371,9 @@ for {set column 0} {$column < $rib_count} {incr column} {
   set sorted [lsort -real -index 1 $column_leaves($column)]
   set count [llength $sorted]
   set groups [expr {max(1, int(ceil(double($count) / $tap_fanout)))}]
-  set rib_parts [expr {int(ceil(double($groups) / $rib_taps))}]
-  for {set part 0} {$part < $rib_parts} {incr part} {
-    set rib_net [trunk_net clk_rib_${column}_$part]
-    lappend trunk_nets $rib_net
-    lappend rib_nets $rib_net
-    lappend column_ribs($column) $rib_net
-    set part_net($part) $rib_net
-  }
+  set near {}
+  set near_load 0
+  set far {}
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $sorted [expr {$count * $group / $groups}] \
                    [expr {$count * ($group + 1) / $groups - 1}]]
@@ -361,43 +381,64 @@ for {set column 0} {$column < $rib_count} {incr column} {
       continue
     }
     lassign [centroid $members] x y
-    set rib_net $part_net([expr {$group * $rib_parts / $groups}])
-    set tap [buffer_driving clk_tap_${column}_$group $tap_master $rib_x $y $rib_net]
+    set tap [buffer_driving clk_tap_${column}_$group $tap_master $rib_x $y ""]
     set tap_net [output_net $tap clk_tap_${column}_$group]
     lappend tap_nets $tap_net
     foreach member $members {
       [lindex $member 2] connect $tap_net
     }
-    dict lappend taps_of_rib $rib_net [list $tap $y]
+    set load 1
+    foreach member $members {
+      set name [[[lindex $member 2] getInst] getName]
+      if {[dict exists $sram_leaves $name]} {
+        incr load [dict get $sram_leaves $name]
+      }
+    }
+    set distance [expr {abs($y - $spine_y)}]
+    if {$distance > $long_rib} {
+      lappend far [list $tap $distance]
+    } else {
+      lappend near [list $tap $load]
+      incr near_load $load
+    }
     incr taps
   }
 
-  set part $rib_parts
-  foreach rib_net $column_ribs($column) {
-    set far {}
-    foreach item [dict get $taps_of_rib $rib_net] {
-      lassign $item tap y
-      if {abs($y - $spine_y) > $long_rib} {
-        lappend far $tap
-      }
+  # Near ribs by height, each loaded with at most its share of the taps.
+  # The far column's rib drivers hang on the last spine segment, so that
+  # column takes east_rib_taps to a rib and keeps to eight rib drivers.
+  set part 0
+  set limit [expr {$column == $rib_count - 1 ? $east_rib_taps : $rib_taps}]
+  set near_ribs [expr {int(ceil(double($near_load) / $limit))}]
+  set share [expr {$near_ribs > 0 ? int(ceil(double($near_load) / $near_ribs)) : 0}]
+  set rib_load $share
+  foreach item $near {
+    lassign $item tap load
+    if {$rib_load + $load > $share} {
+      set rib_net [trunk_net clk_rib_${column}_$part]
+      lappend trunk_nets $rib_net
+      lappend rib_nets $rib_net
+      lappend column_ribs($column) $rib_net
+      incr part
+      set rib_load 0
     }
-    if {[llength $far] == 0 || [llength $far] == [llength [dict get $taps_of_rib $rib_net]]} {
-      continue
-    }
-    set far_net [trunk_net clk_rib_${column}_$part]
-    lappend trunk_nets $far_net
-    lappend rib_nets $far_net
-    lappend column_ribs($column) $far_net
-    foreach tap $far {
-      set input [$tap findITerm A]
-      $input disconnect
-      $input connect $far_net
+    [$tap findITerm A] connect $rib_net
+    incr rib_load $load
+  }
+  set far [lmap item [lsort -real -index 1 $far] {lindex $item 0}]
+  for {set first 0} {$first < [llength $far]} {incr first $far_taps} {
+    set rib_net [trunk_net clk_rib_${column}_$part]
+    lappend trunk_nets $rib_net
+    lappend rib_nets $rib_net
+    lappend column_ribs($column) $rib_net
+    foreach tap [lrange $far $first [expr {$first + $far_taps - 1}]] {
+      [$tap findITerm A] connect $rib_net
     }
     incr part
     incr split_ribs
   }
 }
-utl::info FLW 966 "$split_ribs ribs split at $long_rib um from the spine"
+utl::info FLW 966 "$split_ribs ribs for the taps beyond $long_rib um from the spine"
 
 # ---------------------------------------------------------------------------
 # Spine
