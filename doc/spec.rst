@@ -69,7 +69,7 @@ Module            Function
                   S, stages W, X1 and X2
 ``pend_buf``      ten ``sram_256x64`` wrappers, inject masks, write staging,
                   read capture registers (RC)
-``tracker``       256 entries (state, node, core), retry table of 20 places,
+``tracker``       256 entries (state, node, core), retry table of 18 places,
                   response decode and checks, stash credit return, response
                   link credits, oldest waiting retry
 ``retire``        retire head, two-cycle find-first of the first unfinished
@@ -210,9 +210,9 @@ Wrapper            Contents                              Use
                                                          release alike
 =================  ====================================  ==========================================
 
-The RTL holds 297 clock gates. Each of the tracker's 256 entries has its own
+The RTL holds 295 clock gates. Each of the tracker's 256 entries has its own
 gate for its node and core fields, which are written once per request, and
-each of the 20 places of its retry table one for its fields. The
+each of the 18 places of its retry table one for its fields. The
 queue, home and core tables in ``steer`` and the release tags in
 ``cpl_queue`` each have one gate, enabled by a write to the table or a core
 reset, and their entries are loaded through load enables. The remaining 17
@@ -379,7 +379,7 @@ retire head is kept from passing the newest sent entry, so the state alone
 never lets an unsent line retire.
 
 A retry waits for its write complete in the tracker's retry table, which has
-20 places. When the retry is written into the tracker (two edges after the
+18 places. When the retry is written into the tracker (two edges after the
 mesh samples it, as for every send), it takes the lowest free place, which
 holds its transaction ID and the home node it went to, and its entry turns
 ``FINISHED``. The entry can therefore retire, and be assigned to a new line,
@@ -391,7 +391,7 @@ of the newest line sent, (``sent_tail`` - 1 - ``txn``) mod 512. Its line
 number is that of the newest line sent less the age. Interface section 12
 lets a response come back only before its entry has been assigned twice
 more, so at most 511 lines are sent after the line and the age cannot wrap.
-A retry that finds all 20 places taken waits in its entry as
+A retry that finds all 18 places taken waits in its entry as
 ``WAIT_WRITE``, as a first WRITE does.
 
 A response whose transaction ID equals that of a place is checked against
@@ -434,10 +434,11 @@ numbers and the retired count are 12-bit counters compared by their
 difference, which cannot wrap because fewer than 512 lines separate them
 (interface section 12).
 
-The oldest line in the table is found by a two-stage tree over the 20
+The oldest line in the table is found by a two-stage tree over the 18
 places. The first stage compares the ages of the places of each group of
-four, the greatest being the oldest, and registers the line number of the
-oldest. The second stage compares the five group lines by their difference,
+four (two in the last group), the greatest being the oldest, and registers
+the line number of the oldest. The second stage compares the five group
+lines by their difference,
 and ``cpl_queue`` registers the result once more. A
 line taken into the table at edge ``x`` turns its entry ``FINISHED`` at the
 same edge. It holds the lines done back from ``x`` + 3 in ``cpl_queue``,
@@ -550,8 +551,8 @@ of 6 or fewer overlap with the runs before them, because a run's retries
 leave over a few cycles, and hold at most 12 places (runs of 6), while
 longer runs hold ``k``. The order in which the declines of a run arrive
 does not matter, because a retry takes any free place. The table is full
-only when more than 20 retries are sampled within 131 cycles, so runs of up
-to 20 never find it full.
+only when more than 18 retries are sampled within 131 cycles, so runs of up
+to 18 never find it full.
 
 At most one line is first sent in each cycle, so at the round-trip limit
 the age of a place reaches at most 2R + 11 = 271 lines by its write
@@ -569,13 +570,12 @@ channel meanwhile, and the channel stands idle after the hold. A table that
 never fills at the limits of section 12 would need 131 places. Trial
 syntheses of 17 to 24 places put each place at about 25 um2 of cells, with
 about 100 um2 of scatter between syntheses, so 131 places would add about
-2,800 um2 and fill the fixed outline to about 54%. Of the sizes tried, 20
+2,800 um2 and fill the fixed outline to about 54%. Of the sizes tried, 18
 places are the largest that stays within the floorplan check's 1% of the
 46% utilization (section 6.1, runs/t9_retry_table_size.rst). Patterns with
-more than 20 retries in flight together are therefore outside the rate that
-the block sustains. The workload run
-(section 11.1) and ``make workload-patterns`` measure the patterns at the
-mesh limits.
+more than 18 retries in flight together are therefore outside the rate that
+the block sustains. The workload run (section 11.1) and ``make
+workload-patterns`` measure the patterns at the mesh limits.
 
 5.4 Completion store
 --------------------
@@ -1556,14 +1556,14 @@ newest-first order with runs of up to 10 declines and no extra decline, the
 declines of a run arrive in any other order. The throughput figure is the
 lowest of the eight windows. Each window also reports the shortest and
 longest delay of each response opcode. In both quick windows on the RTL of
-d57a35d and of cea7877, every STASH_DECLINE and every WRITE_COMPLETE of a
+d57a35d and of d8a1012, every STASH_DECLINE and every WRITE_COMPLETE of a
 retry was sampled exactly 130 cycles after its request, and the
 STASH_ACCEPTs from 10 to 27 cycles after, the later ones waiting behind
 older responses due in the same cycle. The runs of ``+test=workload
 +seed=1`` gave the results below.
 
 =================================  ==================  ==================  ==============
-Window                             RTL of 866f895      RTL of d57a35d      RTL of cea7877
+Window                             RTL of 866f895      RTL of d57a35d      RTL of d8a1012
 =================================  ==================  ==================  ==============
 runs of 7 per 140, newest first    390.7 Gb/s (fails)  402.8 Gb/s          402.8 Gb/s
 runs of 7 per 140, 115 to 130      398.0 Gb/s (fails)  402.8 Gb/s          402.8 Gb/s
@@ -1572,8 +1572,8 @@ runs of 16+18 per 340, quick       not run             396.3 Gb/s (fails)  402.8
 =================================  ==================  ==================  ==============
 
 The throughput check of the quick windows was thus seen to fail on the RTL
-of d57a35d, which has 16 places, and to pass on that of cea7877, which has
-20. The check of the decline count, which counts the extra decline,
+of d57a35d, which has 16 places, and to pass on that of d8a1012, which has
+18. The check of the decline count, which counts the extra decline,
 was seen to fail in a copy of the bench that expected the run alone (``884
 of 17691 stashes declined, not 16 of 340``). An extra decline that falls
 outside its period is refused, as a run with ``+decline_extra=330`` at 16 per
@@ -1589,7 +1589,7 @@ workload-patterns`` also runs the newest-first order at runs of 7, 8, 9,
 runs of 17, 18, 20, 24, 32 and 33, each in every 20 times as many stashes,
 and the quick order at 16+3, 16+18 and 16+55 per 340. It runs every pattern
 and fails at the end if any is below 400 Gb/s or the bench failed. On the
-RTL of d57a35d and of cea7877 the request-order, newest-first and random
+RTL of d57a35d and of d8a1012 the request-order, newest-first and random
 patterns reached 402.5 to 402.8 Gb/s. The same single-pattern runs of the
 bench on the RTL of 866f895 gave the figures below.
 
@@ -1605,28 +1605,36 @@ Runs of declines   newest first                 115 to 130 cycles
 =================  ===========================  ===========================
 
 The quick patterns of ``make workload-patterns`` gave the figures below.
+The runs of 19, 20 and 18+18 keep more retries in flight than the 18
+places of d8a1012 and fail there (section 5.3).
 
-=================  ===================  ==============
-Declines           RTL of d57a35d       RTL of cea7877
-=================  ===================  ==============
+=================  ===================  ====================
+Declines           RTL of d57a35d       RTL of d8a1012
+=================  ===================  ====================
 17 per 340         395.9 Gb/s (fails)   402.9 Gb/s
 18 per 360         397.5 Gb/s (fails)   402.6 Gb/s
-20 per 400         399.95 Gb/s (fails)  402.8 Gb/s
+19 per 380         not run              398.2 Gb/s (fails)
+20 per 400         399.95 Gb/s (fails)  399.95 Gb/s (fails)
+21 per 420         not run              400.4 Gb/s
+22 per 440         not run              401.3 Gb/s
 24 per 480         402.7 Gb/s           402.7 Gb/s
 32 per 640         402.4 Gb/s           402.4 Gb/s
 33 per 660         402.4 Gb/s           402.4 Gb/s
 16+3 per 340       395.8 Gb/s (fails)   402.8 Gb/s
 16+18 per 340      396.3 Gb/s (fails)   402.8 Gb/s
 16+55 per 340      398.6 Gb/s (fails)   402.6 Gb/s
-=================  ===================  ==============
+18+18 per 380      not run              398.9 Gb/s (fails)
+=================  ===================  ====================
 
 The mesh model also fails a run that sends a response once its entry has
 been reused twice, counted as the acceptance of the line 512 after the
 response's own (interface section 12). A bench copy whose ``long_rtt`` run
-used round trips of 400 to 450 cycles failed this check. In the
-``long_rtt`` run itself on the RTL of cea7877, the write complete of the
-retry of line 258 was sent with 770 lines accepted, within the rule, and
-records 16 and 17 left before it, so the run fails.
+used round trips of 400 to 450 cycles failed this check. The ``long_rtt``
+run itself failed on the RTL of cea7877, whose places counted their age
+from ``sent_tail``: the write complete of the retry of line 258 was sent
+with 770 lines accepted, within the rule, the age had wrapped, and records
+16 and 17 left before it. It passes on d8a1012, which counts the age back
+from the newest line sent.
 
 The search of the retire head is timed at every position behind the wrap.
 The ``completions`` run holds the retire head at entry 255, with a plain
