@@ -5,17 +5,44 @@
 MODEL_SOURCE  ?= model
 MODEL_BUILD   ?= build/model
 MODEL_NAMES   := stash_messages stash_pipeline
+MODEL_SIZES   := stash_messages_full stash_messages_faults
 MODEL_THREADS ?= 1
 MODEL_TIMEOUT ?= 300
 
 .PHONY: model model-broken
-model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log) $(MODEL_SIZES:%=$(MODEL_BUILD)/%.log)
 
 .SECONDARY:
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	@command -v rumur >/dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+# ---------------------------------------------------------------------------
+# Further sizes of the message model
+# ---------------------------------------------------------------------------
+
+# With two places a retry can find the table full. With one entry and two
+# addresses the faults and the core reset fit in the time limit, which
+# they exceeded with two entries.
+FULL_SIZE   := -e 's@^  PLACES       : 3;@  PLACES       : 2;@'
+FAULTS_SIZE := -e 's@^  ENTRIES      : 2;@  ENTRIES      : 1;@' \
+               -e 's@^  ADDRESSES    : 3;@  ADDRESSES    : 2;@' \
+               -e 's@^  FAULTS       : 0;@  FAULTS       : 1;@' \
+               -e 's@^  RESETS       : 0;@  RESETS       : 1;@'
+
+$(MODEL_BUILD)/stash_messages_full.m:   SIZE = $(FULL_SIZE)
+$(MODEL_BUILD)/stash_messages_faults.m: SIZE = $(FAULTS_SIZE)
+
+# Each edit must change exactly one line
+$(MODEL_SIZES:%=$(MODEL_BUILD)/%.m): $(MODEL_SOURCE)/stash_messages.m $(MODEL_SOURCE)/model.mk
+	mkdir -p $(MODEL_BUILD)
+	sed $(SIZE) $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq $(words $(filter -e,$(SIZE))) || { echo "$@: edit did not apply"; rm -f $@; exit 1; }
+
+$(MODEL_SIZES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	@command -v rumur >/dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
@@ -40,12 +67,13 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 # leaves the model unchanged. The reach copies add an invariant that fails
 # once the situation it names is reached.
 BROKEN_BUILD := $(MODEL_BUILD)/broken
-BROKEN_NAMES := messages_retired_only messages_first_place messages_place_ignored \
+BROKEN_NAMES := messages_retired_only messages_first_place messages_age_reversed \
+                messages_first_group messages_age_unbounded messages_place_ignored \
                 messages_drop_check messages_retire_declined messages_reach_unordered \
-                messages_reach_held messages_reach_reused \
+                messages_reach_held messages_reach_reused messages_reach_full \
                 pipeline_retired_only pipeline_late_oldest pipeline_place_ignored \
-                pipeline_table_full pipeline_decline_finishes pipeline_reach_unordered \
-                pipeline_reach_held
+                pipeline_table_full pipeline_decline_finishes pipeline_age_unbounded \
+                pipeline_reach_unordered pipeline_reach_held
 
 model-broken: $(BROKEN_NAMES:%=$(BROKEN_BUILD)/%.log)
 
@@ -79,8 +107,22 @@ $(BROKEN_BUILD)/messages_retired_only.m: EDIT = \
 $(BROKEN_BUILD)/messages_retired_only.log: EXPECT = completion record sent before an earlier line was delivered
 
 $(BROKEN_BUILD)/messages_first_place.m: EDIT = \
-  -e 's@^      if behind(places\[p\]\.line, done) then@      if done = retired \& behind(places[p].line, retired) then@'
+  -e 's@^        if !group_valid | place_age(p) > oldest_age then@        if !group_valid then@'
 $(BROKEN_BUILD)/messages_first_place.log: EXPECT = completion record sent before an earlier line was delivered
+
+$(BROKEN_BUILD)/messages_age_reversed.m: EDIT = \
+  -e 's@^        if !group_valid | place_age(p) > oldest_age then@        if !group_valid | place_age(p) < oldest_age then@'
+$(BROKEN_BUILD)/messages_age_reversed.log: EXPECT = completion record sent before an earlier line was delivered
+
+$(BROKEN_BUILD)/messages_first_group.m: EDIT = \
+  -e 's@^      if !oldest_valid | behind(distance(accepted, oldest_age), oldest_line) then@      if !oldest_valid then@'
+$(BROKEN_BUILD)/messages_first_group.log: EXPECT = completion record sent before an earlier line was delivered
+
+# The mesh may hold a write complete past TXNS - 1 first sends, at the
+# size of the faults run where the bound holds the next line back
+$(BROKEN_BUILD)/messages_age_unbounded.m: EDIT = $(FAULTS_SIZE) \
+  -e 's@^    & forall p : place_t do !places\[p\]\.valid | place_age(p) < TXNS - 1 endforall@    \& true@'
+$(BROKEN_BUILD)/messages_age_unbounded.log: EXPECT = place age below the modulus
 
 $(BROKEN_BUILD)/messages_place_ignored.m: EDIT = \
   -e 's@^  if match_place(e, r\.gen) then@  if false then@'
@@ -96,7 +138,7 @@ $(BROKEN_BUILD)/messages_retire_declined.m: EDIT = \
 $(BROKEN_BUILD)/messages_retire_declined.log: EXPECT = entry retired before its line was delivered
 
 $(BROKEN_BUILD)/messages_reach_unordered.m: EDIT = \
-  -e '$$a invariant "reach: older line in a higher place" !exists p : place_t do exists q : place_t do p < q \& places[p].valid \& places[q].valid \& behind(places[q].line, places[p].line) endexists endexists;'
+  -e '$$a invariant "reach: older line in a higher place" !exists p : place_t do exists q : place_t do p < q \& places[p].valid \& places[q].valid \& place_age(q) > place_age(p) endexists endexists;'
 $(BROKEN_BUILD)/messages_reach_unordered.log: EXPECT = reach: older line in a higher place
 
 $(BROKEN_BUILD)/messages_reach_held.m: EDIT = \
@@ -106,6 +148,10 @@ $(BROKEN_BUILD)/messages_reach_held.log: EXPECT = reach: record held by a place
 $(BROKEN_BUILD)/messages_reach_reused.m: EDIT = \
   -e '$$a invariant "reach: entry reused while its retry waits" !exists p : place_t do places[p].valid \& entries[places[p].entry].state != FREE \& entry_gen(places[p].entry) != places[p].gen endexists;'
 $(BROKEN_BUILD)/messages_reach_reused.log: EXPECT = reach: entry reused while its retry waits
+
+$(BROKEN_BUILD)/messages_reach_full.m: EDIT = $(FULL_SIZE) \
+  -e '$$a invariant "reach: retry waits with the table full" !exists e : entry_t do entries[e].state = WRITE_WAIT \& entries[e].phase = 1 endexists;'
+$(BROKEN_BUILD)/messages_reach_full.log: EXPECT = reach: retry waits with the table full
 
 # Pipeline model
 $(BROKEN_BUILD)/pipeline_retired_only.m: EDIT = \
@@ -135,8 +181,13 @@ $(BROKEN_BUILD)/pipeline_decline_finishes.m: EDIT = \
   -e 's@^              state\[e\] := DECLINED;@              state[e] := FINISHED;@'
 $(BROKEN_BUILD)/pipeline_decline_finishes.log: EXPECT = line retired before it was delivered or its retry placed
 
+# Four lines open let a first send bring a place to an age of TXNS
+$(BROKEN_BUILD)/pipeline_age_unbounded.m: EDIT = \
+  -e 's@^  OPEN_LINES   : 2;@  OPEN_LINES   : 4;@'
+$(BROKEN_BUILD)/pipeline_age_unbounded.log: EXPECT = place age below the modulus
+
 $(BROKEN_BUILD)/pipeline_reach_unordered.m: EDIT = \
-  -e '$$a invariant "reach: older line in a higher place" !exists p : place_t do exists q : place_t do p < q \& places[p].valid \& places[q].valid \& behind(places[q].line, places[p].line) endexists endexists;'
+  -e '$$a invariant "reach: older line in a higher place" !exists p : place_t do exists q : place_t do p < q \& places[p].valid \& places[q].valid \& place_age(places[q].txn, sent_count) > place_age(places[p].txn, sent_count) endexists endexists;'
 $(BROKEN_BUILD)/pipeline_reach_unordered.log: EXPECT = reach: older line in a higher place
 
 $(BROKEN_BUILD)/pipeline_reach_held.m: EDIT = \

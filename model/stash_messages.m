@@ -7,16 +7,20 @@
 -- ---------------------------------------------------------------------------
 
 const
-  ENTRIES      : 1;     -- pending buffer entries
-  PLACES       : 2;     -- retry table places
+  ENTRIES      : 2;     -- pending buffer entries
+  PLACES       : 3;     -- retry table places
+  GROUP_PLACES : 2;     -- places per group in the first stage of the tree
+  GROUPS       : (PLACES + GROUP_PLACES - 1) / GROUP_PLACES;
+  TXNS         : 2 * ENTRIES;
   COUNT_MOD    : 8;     -- line counts, line numbers and record tags
   VERSIONS     : 2;     -- data values written to one line address
   STASH_LIMIT  : 1;     -- stash credit limit of core-table entry 0
   REQ_CREDITS  : 2;     -- request link credits
   REQ_SLOTS    : 2;     -- request flits in the mesh at once
   RSP_SLOTS    : 3;     -- response flits in the mesh at once
-  FAULTS       : 1;     -- duplicated or misrouted responses and injections
-  RESETS       : 1;     -- core resets
+  ADDRESSES    : 3;     -- line addresses
+  FAULTS       : 0;     -- duplicated or misrouted responses and injections
+  RESETS       : 0;     -- core resets
 
   CORE_A       : 0;
   HOME         : 2;
@@ -28,14 +32,16 @@ const
 type
   entry_t    : 0..ENTRIES-1;
   gen_t      : 0..1;
+  txn_t      : 0..TXNS-1;
   count_t    : 0..COUNT_MOD-1;
   used_t     : 0..ENTRIES;
   place_t    : 0..PLACES-1;
+  group_t    : 0..GROUPS-1;
   version_t  : 0..VERSIONS-1;
   instance_t : 0..3;
   node_t     : 0..2;
   core_t     : 0..1;
-  addr_t     : scalarset(2);
+  addr_t     : scalarset(ADDRESSES);
   req_slot_t : scalarset(REQ_SLOTS);
   rsp_slot_t : scalarset(RSP_SLOTS);
 
@@ -64,7 +70,6 @@ type
     entry         : entry_t;
     gen           : gen_t;
     node          : node_t;
-    line          : count_t;
     inst          : instance_t;
     delivered     : boolean;
     before_record : boolean;
@@ -200,19 +205,57 @@ begin
   return forall p : place_t do !places[p].valid endforall;
 end;
 
--- Lines done are the retired count, or the oldest line over every place
--- taken where that is lower. The places stand in no line order.
+function txn_of(e : entry_t; g : gen_t) : txn_t;
+begin
+  return e + ENTRIES * g;
+end;
+
+-- Age of a place in first sends, from its line's own to the sent tail.
+-- The tail is the transaction ID of the next line.
+function place_age(p : place_t) : txn_t;
+begin
+  return (txn_of(line_entry(accepted), line_gen(accepted)) + TXNS
+          - txn_of(places[p].entry, places[p].gen)) % TXNS;
+end;
+
+-- Lines done are the retired count, or the oldest line in the table where
+-- that is lower. The places stand in no line order. As in the tracker's
+-- tree, each group gives the line of its place of greatest age, the sent
+-- count less that age, and the group lines are compared by difference.
 function lines_done() : count_t;
 var done : count_t;
+    group_valid : boolean;
+    oldest_age : txn_t;
+    oldest_valid : boolean;
+    oldest_line : count_t;
 begin
-  done := retired;
-  for p : place_t do
-    if places[p].valid then
-      if behind(places[p].line, done) then
-        done := places[p].line;
+  oldest_valid := false;
+  undefine oldest_line;
+  for g : group_t do
+    group_valid := false;
+    oldest_age := 0;
+    for p : place_t do
+      if p / GROUP_PLACES = g & places[p].valid then
+        if !group_valid | place_age(p) > oldest_age then
+          oldest_age := place_age(p);
+        endif;
+        group_valid := true;
       endif;
+    endfor;
+    if group_valid then
+      if !oldest_valid | behind(distance(accepted, oldest_age), oldest_line) then
+        oldest_line := distance(accepted, oldest_age);
+      endif;
+      oldest_valid := true;
     endif;
   endfor;
+
+  done := retired;
+  if oldest_valid then
+    if behind(oldest_line, retired) then
+      done := oldest_line;
+    endif;
+  endif;
   return done;
 end;
 
@@ -528,19 +571,20 @@ end;
 
 -- The DMA writes an address again only after the record covering the
 -- earlier write has left. The mesh delivers every response before its
--- entry is assigned twice more, which is the in_flight term of the guard.
+-- entry is assigned twice more, which is the in_flight term of the guard,
+-- and the write complete of a retry within fewer than TXNS first sends of
+-- its line's own, which is the age term.
 ruleset a : addr_t do
   rule "line accepted"
     !quiet & !busy[a] & req_credits > 0 & used() < ENTRIES
     & !in_flight(line_entry(accepted), line_gen(accepted))
+    & forall p : place_t do !places[p].valid | place_age(p) < TXNS - 1 endforall
   ==>
   var e : entry_t;
   begin
     e := line_entry(accepted);
     assert entries[e].state = FREE "entry assigned while in use";
     assert !readable[e] "buffer copy overwritten while its line may still read it";
-    assert !match_place(e, line_gen(accepted))
-      "transaction ID of a new line held by a waiting retry";
 
     -- entry assignment
     accepted := (accepted + 1) % COUNT_MOD;
@@ -666,7 +710,6 @@ ruleset e : entry_t do
         places[p].entry         := e;
         places[p].gen           := entry_gen(e);
         places[p].node          := HOME;
-        places[p].line          := entry_line(e);
         places[p].inst          := inst[e];
         places[p].delivered     := false;
         places[p].before_record := entries[e].before_record;
@@ -875,6 +918,14 @@ invariant "free entries outside the unretired window"
   forall e : entry_t do
     (entries[e].state = FREE)
     = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= used())
+  endforall;
+
+-- An age starts at one and grows by one with each first send. Zero is
+-- therefore the first age that has wrapped, and it is also the age at
+-- which the next line would take a transaction ID that a place holds.
+invariant "place age below the modulus"
+  forall p : place_t do
+    !places[p].valid | place_age(p) != 0
   endforall;
 
 invariant "one place for each waiting retry"

@@ -9,7 +9,7 @@
 const
   ENTRIES      : 2;     -- pending buffer entries
   PLACES       : 2;     -- retry table places
-  GROUP_PLACES : 1;     -- places per group in the first stage of the tree
+  GROUP_PLACES : 2;     -- places per group in the first stage of the tree
   GROUPS       : PLACES / GROUP_PLACES;
   COUNT_MOD    : 12;    -- line counts, line numbers and record tags
   OPEN_LINES   : 2;     -- lines not done while the DMA offers one
@@ -70,7 +70,6 @@ type
   place_rec : record
     valid : boolean;
     txn   : txn_t;
-    line  : count_t;
   end;
 
 -- ---------------------------------------------------------------------------
@@ -167,6 +166,18 @@ begin
   return n % ENTRIES + ENTRIES * line_gen(n);
 end;
 
+-- Age of a place in first sends, from its line's own to the sent tail.
+-- The tail is the transaction ID of the next first send.
+function place_age(txn : txn_t; sent : count_t) : txn_t;
+begin
+  return (line_txn(sent) + TXNS - txn) % TXNS;
+end;
+
+function place_line(txn : txn_t; sent : count_t) : count_t;
+begin
+  return distance(sent, place_age(txn, sent));
+end;
+
 -- line last counted by a pointer on an entry, as the tracker works it out
 -- from the distance of the entry to the tail
 function last_line_of(e : entry_t; tail_count : count_t) : count_t;
@@ -230,8 +241,10 @@ var n : count_t;
 begin
   n := distance(accepted, retired);
   for p : place_t do
-    if places[p].valid & distance(accepted, places[p].line) > n then
-      n := distance(accepted, places[p].line);
+    if places[p].valid then
+      if distance(accepted, place_line(places[p].txn, sent_count)) > n then
+        n := distance(accepted, place_line(places[p].txn, sent_count));
+      endif;
     endif;
   endfor;
   return n;
@@ -384,7 +397,8 @@ end;
 -- OPEN_LINES lines are not done. These bounds keep the search within the run limit.
 -- The mesh returns the write complete of a waiting retry before its entry
 -- is assigned twice more, so no line is offered whose transaction ID a
--- place still holds.
+-- place still holds. It also returns it within fewer than TXNS first sends
+-- of its line's own, which OPEN_LINES below TXNS already ensures.
 ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
         response : response_t; take : boolean do
   rule "clock edge"
@@ -444,6 +458,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       table_free        : place_t;
       hit_place         : place_t;
       line              : count_t;
+      age               : txn_t;
+      oldest_age        : txn_t;
       lines_done        : count_t;
       short             : count_t;
       freed             : used_t;
@@ -575,7 +591,6 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
           assert !old_places[table_free].valid "retry table place taken twice";
           places[table_free].valid := true;
           places[table_free].txn   := line_txn(line);
-          places[table_free].line  := line;
           state[e]  := FINISHED;
           placed[e] := true;
         else
@@ -612,7 +627,6 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
         assert take "response to the awaited request dropped";
         places[hit_place].valid := false;
         undefine places[hit_place].txn;
-        undefine places[hit_place].line;
       else
         assert response / ENTRIES = line_gen(last_line_of(e, old_allocated))
           "response to the awaited request dropped";
@@ -640,21 +654,23 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       endif;
     endif;
 
-    -- oldest-line tree, groups of places then the oldest group
+    -- oldest-line tree, greatest age in each group, then the oldest group
     for g : group_t do
       group_valid[g] := false;
       undefine group_line[g];
+      oldest_age := 0;
       for k := 0 to GROUP_PLACES - 1 do
         if old_places[g * GROUP_PLACES + k].valid then
-          line := old_places[g * GROUP_PLACES + k].line;
-          if !group_valid[g] then
-            group_line[g] := line;
-          elsif behind(line, group_line[g]) then
-            group_line[g] := line;
+          age := place_age(old_places[g * GROUP_PLACES + k].txn, old_sent_count);
+          if !group_valid[g] | age > oldest_age then
+            oldest_age := age;
           endif;
           group_valid[g] := true;
         endif;
       endfor;
+      if group_valid[g] then
+        group_line[g] := distance(old_sent_count, oldest_age);
+      endif;
     endfor;
     oldest_valid := false;
     undefine oldest_line;
@@ -757,7 +773,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       assert !behind(old_retired, old_records[old_cpl_book].tag)
              & forall p : place_t do
                  !(old_places[p].valid
-                   & behind(old_places[p].line, old_records[old_cpl_book].tag))
+                   & behind(place_line(old_places[p].txn, old_sent_count),
+                            old_records[old_cpl_book].tag))
                endforall
         "record released before every line it covers is done";
     endif;
@@ -982,6 +999,13 @@ invariant "entries in use match the counts"
   forall e : entry_t do
     (state[e] = FREE)
     = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= distance(allocated, retired))
+  endforall;
+
+-- An age starts at one and grows by one with each first send. Zero is
+-- therefore the first age that has wrapped.
+invariant "place age below the modulus"
+  forall p : place_t do
+    !places[p].valid | place_age(places[p].txn, sent_count) != 0
   endforall;
 
 invariant "one place for each transaction ID"
