@@ -20,64 +20,73 @@ Each buffer entry holds one line in one state, and entries retire in order.
 A retry whose send finds a free place in the retry table waits there for
 its write complete, and its entry finishes at once. The retry takes the
 lowest free place, whatever the order of its line, so the places hold their
-lines in no particular order. A line is done once its entry has retired and
-any retry of it has completed, and a completion record leaves once the lines
-done reach its tag. Both models follow these rules of specification sections
-3.3 and 3.4.
+lines in no particular order. A retry that finds every place taken waits in
+its entry as ``WAIT_WRITE``. A line is done once its entry has retired and
+any retry of it has completed, and a completion record leaves once the
+lines done reach its tag. Specification sections 3.3 and 3.4 give the entry
+states and the release rule.
+
+A place holds the transaction ID of its retry (entry and generation bit)
+and the node that the retry went to, and no line number. The age of a place
+is the number of first sends from its line's own to the sent tail, which in
+the tracker is (``sent_tail`` - txn) mod 512. Its line is the count of first
+sends less its age. The oldest line in the table is found by a tree. Its
+first stage takes the place of greatest age in each group of places and
+registers that place's line, and its second stage compares the group lines
+by their difference. Both models work the line out in the same way, with
+the transaction IDs and counts of their own sizes.
 
 1. Summary of runs
 ==================
 
-The table below gives the size of each model and the figures printed by its
-verifier in the ``make model`` run recorded here, with one thread.
+The table below gives the size of each run of ``make model`` and the
+figures printed by its verifier, with one thread. The two further runs of
+the message model are made from its source by the edits of section 7.
 
-==================  =============================================  ==========  ============  ========
-Model               Size                                           States      Rules fired   Time
-==================  =============================================  ==========  ============  ========
-``stash_messages``  1 entry, 2 retry table places, 2 line          786,952     3,455,238     49 s
-                    addresses, 1 record, stash limit 1, 2
-                    request link credits, 2 cores, 1 home slice,
-                    1 fault and 1 core reset per run
-``stash_pipeline``  2 entries, 2 retry table places in 2 groups    174,577     1,076,416     56 s
-                    of one, fewer than 2 lines not done when a
-                    line is offered, 2 record slots with one
-                    record waiting and no line offered meanwhile,
-                    stash limit 1, 2 request link credits, stash
-                    credit return 2 edges after the response
-                    check
-==================  =============================================  ==========  ============  ========
+=========================  ============================================  ========  ===========  ======
+Run                        Size                                          States    Rules fired  Time
+=========================  ============================================  ========  ===========  ======
+``stash_messages``         2 entries, 3 retry table places in groups of  512,244   2,138,938    49 s
+                           two and one, 3 line addresses, 1 record,
+                           stash limit 1, 2 request link credits, 2
+                           cores, 1 home slice, no fault and no core
+                           reset
+``stash_messages_full``    as ``stash_messages``, with 2 places in one   379,012   1,539,930    33 s
+                           group
+``stash_messages_faults``  1 entry, 2 line addresses, 1 fault and 1      398,632   1,581,386    26 s
+                           core reset per run, otherwise as
+                           ``stash_messages``
+``stash_pipeline``         2 entries, 2 retry table places in one        164,065   1,009,456    54 s
+                           group, fewer than 2 lines not done when a
+                           line is offered, 2 record slots with one
+                           record waiting and no line offered
+                           meanwhile, stash limit 1, 2 request link
+                           credits, stash credit return 2 edges after
+                           the response check
+=========================  ============================================  ========  ===========  ======
 
-Both runs end with ``No error found``. Most of each run time is rumur's
-liveness pass, which proves that every state can reach quiescence. No
-process of the run held more than 160 MB of memory.
+Every run ends with ``No error found``. The liveness pass, which proves
+that every state can reach quiescence, takes between a third and two thirds
+of each run time.
 
-The ring head, tail and last line are gone from both models with the retry
-table of ``d57a35d``. The table below compares the runs with those of the
-ring, which used two threads.
+The larger sizes below were run by hand with the size constants changed.
+The first took nearly four times as long as the run it extends, and the
+others ran past the 300-second limit of ``make model``. Each run that
+finished ended with ``No error found``.
 
-==================  ======================  ======================
-Model               Ring in line order      Lowest free place
-==================  ======================  ======================
-``stash_messages``  1,147,912 states, 48 s  786,952 states, 49 s
-``stash_pipeline``  518,209 states, 116 s   174,577 states, 56 s
-==================  ======================  ======================
-
-Two larger sizes were run with the size constant changed. Their safety
-search finished without error, but their liveness pass was too slow to
-finish and was stopped. The figures below are from the verifier's last
-progress line of the safety search.
-
-==================  =============================================  ==================  ========
-Model               Size                                           States              Time
-==================  =============================================  ==================  ========
-``stash_messages``  2 entries, otherwise as above                  about 5.75 million  268 s
-``stash_pipeline``  fewer than 3 lines not done when a line is     about 840,000       123 s
-                    offered, otherwise as above
-==================  =============================================  ==================  ========
-
-The liveness pass of the message model then had 5.65 million states left to
-prove at about 4,000 a second, and that of the pipeline model 845,000 at no
-more than 1,300 a second.
+===================  ===============================================  ======================  ======
+Model                Size                                             States                  Time
+===================  ===============================================  ======================  ======
+``stash_messages``   1 core reset per run, otherwise as               1,882,212               192 s
+                     ``stash_messages``
+``stash_messages``   2 entries, 2 line addresses, 1 fault and 1 core  5,750,728               519 s
+                     reset per run, otherwise as ``stash_messages``
+``stash_messages``   1 fault and 1 core reset per run, otherwise as   5.33 million explored   300 s
+                     ``stash_messages``                               and 1.04 million
+                                                                      queued when stopped
+``stash_pipeline``   fewer than 3 lines not done when a line is       724,297                 315 s
+                     offered, otherwise as above
+===================  ===============================================  ======================  ======
 
 2. Message model
 ================
@@ -85,19 +94,19 @@ more than 1,300 a second.
 2.1 Contents
 ------------
 
-The block holds the pending buffer entry with its copy of the last line
-written into it, the places of the retry table, the accepted and retired
-counts, the stash credit
-count of one core-table entry, one completion record with its tag, the
-request link credit count and the quiet-time flag. The DMA offers lines to
-either address and completion records at any time, but writes an address
-again only after the record that covers its earlier write has left
-(interface section 10). The mesh is unordered. Request flits reach a core,
-which accepts or declines a stash, or the home slice, which completes a
-write. Response flits come back in any order.
+The block holds the pending buffer entries with their copies of the last
+line written into them, the places of the retry table, the accepted and
+retired counts, the stash credit count of one core-table entry, one
+completion record with its tag, the request link credit count and the
+quiet-time flag. The DMA offers lines to any address and completion records
+at any time, but writes an address again only after the record that covers
+its earlier write has left (interface section 10). The mesh is unordered.
+Request flits reach a core, which accepts or declines a stash, or the home
+slice, which completes a write. Response flits come back in any order.
 
 Every rule below is atomic. A line is accepted and its first request sent in
-one step, because the fixed latency belongs to the pipeline model.
+one step, because the fixed latency belongs to the pipeline model. The
+accepted count is therefore also the count of first sends.
 
 =============================  ==============================================
 Rule                           Effect
@@ -135,15 +144,34 @@ may leave ahead of that of an older line. The model therefore lets any
 declined entry send its retry first. A place is freed by a WRITE_COMPLETE
 from its node, and the next retry can take it at once. A freed lower place
 is thus taken by a newer line while a higher place still holds an older one
-(section 4). The lines done are the retired count, or the oldest line over
-every place taken where that is lower.
+(section 4).
 
-Node changes are unbounded. Duplicated responses, misrouted responses and
-injected errors share a budget of one per run (``FAULTS``), and one core
-reset is allowed per run (``RESETS``). The mesh delivers every response
-before its entry is assigned twice more (interface section 12), and quiet
-time ends only after every flit sent before the reset has been delivered,
-which stands for the 1000-cycle requirement against ``QUIET_CYCLES``.
+The lines done are found as in the tracker's tree. In ``stash_messages``
+places 0 and 1 form one group and place 2 another. In each group the place
+of greatest age is the oldest, and its line is the accepted count less its
+age. The group lines are compared by their difference, and the lines done
+are the retired count or the oldest group line, whichever is lower.
+
+A line worked out from an age is exact only while the age is below the
+number of transaction IDs (``TXNS``, 4 with two entries and 2 with one),
+which stands for the 512 of the tracker. The model assumes that the mesh
+returns the write complete of a retry within fewer than ``TXNS`` first
+sends of its line's own (section 5.5). This is a term of the guard of "line
+accepted", which lets a line in only while every place is younger than
+``TXNS`` - 1 first sends. With one entry it keeps every line out while a retry waits.
+With two entries and three addresses it never holds a line back, and a
+run by hand without it gives the same 512,244 states. At most two lines can
+follow a line whose retry waits there, because each keeps its address busy
+until a record covering it has left, and any such record waits for the
+older line.
+
+Node changes are unbounded. In ``stash_messages_faults``, duplicated
+responses, misrouted responses and injected errors share a budget of one
+per run (``FAULTS``), and one core reset is allowed per run (``RESETS``).
+The two-entry runs have neither. The mesh delivers every response before
+its entry is assigned twice more (interface section 12), and quiet time
+ends only after every flit sent before the reset has been delivered, which
+stands for the 1000-cycle requirement against ``QUIET_CYCLES``.
 
 2.2 Properties
 --------------
@@ -170,8 +198,10 @@ Order            a completion record is sent only when every line accepted
 Responses        a response is applied if and only if it answers the request
                  that its line waits for, whether that line is in its entry
                  or in a place, and every other response is dropped without
-                 changing any state. A new line never takes a transaction ID
-                 that a place still holds
+                 changing any state
+Place age        every place is younger than ``TXNS`` first sends, so that
+                 the line worked out from its age is its own and no new line
+                 takes a transaction ID that a place still holds
 Credits          stash credit count equals the stashes awaiting a response,
                  and no flit is sent without a request link credit
 Poison           a write carries poison exactly when it is the retry of a line
@@ -183,40 +213,43 @@ Deadlock         quiescence (no entry in use, no place taken, no record,
                  empty mesh, quiet time over) can be reached from every state
 ===============  =============================================================
 
-The retry reads its address, data and error from the buffer copy, so a
-copy overwritten too early also shows as lost data or wrong poison. Because
-a core reset leads to quiescence from any state, the deadlock check counts
-only once the run's one reset has been used.
+The order check follows each line accepted before the record, in its entry
+or its place, and does not use line numbers. The place age check is an
+invariant. An age starts at one and grows by one with each first send, so
+the first age that has wrapped reads as zero, which the invariant rejects.
+The retry reads its address, data and error from the buffer copy, so a copy
+overwritten too early also shows as lost data or wrong poison. A core reset
+leads to quiescence from any state, so in ``stash_messages_faults`` the
+deadlock check counts only once the run's one reset has been used. The
+two-entry runs have no reset, and there it counts in every state.
 
 2.3 Left out
 ------------
 
 The model leaves out the following, to stay within five minutes:
 
-- a second entry. With two entries the safety search ends without error
-  (section 1), but its liveness pass is too slow to finish. One entry sends
-  its retries in line order, so a retry sent ahead of that of an older line
-  is checked only by that safety search. Places holding their lines out of
-  order are still reached with one entry, through a freed place taken again;
-- a retry that finds the table full. With one entry, line ``n`` + 2 is
-  accepted only after the write complete of line ``n`` has been delivered,
-  which frees its place, so a retry always finds a place free. The capacity
-  term is checked only in a broken copy of the pipeline model (section 4).
-  A third address made the search too large in the earlier model with two
-  tracks;
-- a second fault or a second core reset in one run. In the earlier model
-  of two entries, ``FAULTS`` at 2 passed 23 million states in 227 s without
-  finishing the search;
-- link credit counting beyond the zero-credit window after reset. A request
+- Faults and the core reset with two entries. They are checked with one
+  entry, where no line is accepted while a retry waits, so a fault or a
+  reset never meets a place whose entry has been assigned again. With two
+  entries the reset alone makes the search 3.7 times as large, and with
+  one fault as well the run does not finish within the time limit
+  (section 1).
+- A retry that finds the table full with three places. It needs four lines
+  not done at once, and three addresses allow three. ``stash_messages_full``
+  reaches it with two places.
+- An age of ``TXNS`` or more. The guard keeps it out, and a broken copy
+  without that term reaches it (section 4).
+- A second fault or a second core reset in one run.
+- Link credit counting beyond the zero-credit window after reset. A request
   credit returns when its flit is delivered, and response credits are always
-  available once the link is up;
-- a second core-table entry and queue, stash disable, and changes of the home
-  table, so a retry always goes to the one home slice. The core that an
+  available once the link is up.
+- A second core-table entry and queue, stash disable, and changes of the
+  home table, so a retry always goes to the one home slice. The core that an
   entry stores for its stash is therefore not modeled. It is read while the
-  line waits for a stash response, when the line still holds its entry;
-- cache contents. An accepted stash makes the core the owner of the line,
-  and a later write is assumed to replace it;
-- the poison bits of completion records after a lost metadata word, the RAS
+  line waits for a stash response, when the line still holds its entry.
+- Cache contents. An accepted stash makes the core the owner of the line,
+  and a later write is assumed to replace it.
+- The poison bits of completion records after a lost metadata word, the RAS
   events themselves and the reason reported with a dropped response. A drop
   is checked, its report is not.
 
@@ -258,36 +291,42 @@ Edge  Line                    Retry bubble (booked at edge 0)
 ====  ======================  ================================================
 
 A send is written into the tracker two edges after the mesh samples it, as in
-the tracker's send stages. A retry takes the lowest place that was free
-before the edge, whatever the order of its line, and waits in its entry for
-its write complete only when both places are taken. Its line number is
-worked out from the sent count and the distance of the entry to the sent
-tail. The response in the check register was sampled from the mesh two edges
-before the edge that applies it, so the earliest response to a request is
-applied at the edge after its send is written, which is the earliest that
-the block allows. A response whose transaction ID a place holds frees the
-place, and any other is checked against its entry with the generation the
-allocation count gives it. A write complete sampled at edge ``w`` thus frees
-its place at ``w`` + 2, and a retry written at ``w`` + 3 can take it. For a
-response sampled at edge ``r``, a stash credit it returns reaches the count
-at edge ``r`` + 4, so that a line accepted at edge ``a`` sees exactly the
-returns of responses sampled at or before ``a`` - 3 (interface section 5.1).
+the tracker's send stages, and a first send then moves the sent count on. A
+retry takes the lowest place that was free before the edge, whatever the
+order of its line, and waits in its entry for its write complete only when
+both places are taken. The place holds the retry's transaction ID, made
+from its entry and the generation that the sent count gives it. The model
+keeps no node, because its responses carry no source. The response in the
+check register was sampled from the mesh two edges before the edge that
+applies it, so the earliest response to a request is applied at the edge
+after its send is written, which is the earliest that the block allows. A
+response whose transaction ID a place holds frees the place, and any other
+is checked against its entry with the generation the allocation count gives
+it. A write complete sampled at edge ``w`` thus frees its place at ``w`` +
+2, and a retry written at ``w`` + 3 can take it. For a response sampled at
+edge ``r``, a stash credit it returns reaches the count at edge ``r`` + 4,
+so that a line accepted at edge ``a`` sees exactly the returns of responses
+sampled at or before ``a`` - 3 (interface section 5.1).
 
 The retire head runs a find-first over the entries as they stood before an
 edge, applies the result one edge later, and stops at the newest line whose
 send has been written. The oldest line in the table passes the two stages
-of the tracker's tree. At every edge each group of places registers its
-oldest line from the table as it stood before the edge, and ``oldest_line``
-is loaded from the groups one edge later. The model has two groups of one
-place, so its comparisons are made in the second stage. Counted from the
-edge at which a retry takes a place, the steps are given below.
+of the tracker's tree. At every edge each group of places registers the
+line of its place of greatest age, from the table and the sent count as
+they stood before the edge, and ``oldest_line`` is loaded from the group
+lines one edge later. The age and the sent count are taken from the same
+edge and grow together, so the line registered for a place stays the same
+while it waits.
+The model has one group of two places, so its comparison is of ages, in the
+first stage. Counted from the edge at which a retry takes a place, the
+steps are given below.
 
 =========  ====================================================================
 Edge       Event
 =========  ====================================================================
 ``x``      place taken, entry ``FINISHED``
-``x`` + 1  find-first of the retire head on the entries of edge ``x``, oldest
-           line of the place's group registered
+``x`` + 1  find-first of the retire head on the entries of edge ``x``, line
+           of the place's group registered
 ``x`` + 2  retire head and retired count moved, ``oldest_line`` registered
            in the tracker
 ``x`` + 3  ``dma_line_ready`` loaded from the new count, retired count and
@@ -335,11 +374,16 @@ A record is read from the record store while its slot is in S, and
 read cycle. ``dma_line_ready`` is loaded high only if, after an accept at
 the current edge, an entry and a link credit remain free.
 
+The model makes the same assumption on the age of a place as the message
+model (section 5.5), with ``TXNS`` of 4. A line is offered only while fewer
+than two lines are not done, so a first send brings a place to an age of at
+most 2, and the bound needs no guard of its own.
+
 3.2 Properties
 --------------
 
 The pipeline model checks the properties of section 2.2 at the tracker
-(ownership, responses, credits, deadlock) and the following:
+(ownership, responses, place age, credits, deadlock) and the following:
 
 ================================  ============================================
 Property                          Check
@@ -380,51 +424,50 @@ booked only with a link credit repeats the credit term of the booking rule
 of ``tx_sched`` and is kept for the same reason. The record release check
 reads the retire head and the table at the edge of the booking, not the
 copies in ``cpl_queue``, so it also covers the register path between them.
+It takes the line of a place from its age, which the place age invariant
+shows to be the place's own line.
 
 3.3 Left out
 ------------
 
 The pipeline model is cut down as follows:
 
-- two entries and two places, each place a group of its own. A line is
-  offered only while fewer than two lines are not done. With fewer than
-  three, the safety search ends without error (section 1), but its liveness
-  pass is too slow to finish. The table is therefore never full when a
-  retry is sent, and the capacity term is checked only by a broken copy at
-  the larger bound (section 4). For the same reason an entry is never
-  assigned again while the retry of its older line waits in a place, which
-  the message model covers;
-- line counts, line numbers and tags modulo 12. A run by hand at modulo 8
-  also ends without error (116,417 states in 38 s). The larger modulus is
-  kept as a margin, because a stale oldest line is still read in
-  ``cpl_queue`` for three edges after its place is freed;
-- retries sent out of line order. With a stash limit of 1 a line is
+- Two entries and two places in one group. A line is offered only while
+  fewer than two lines are not done. With fewer than three the run takes
+  315 s, past the time limit (section 1). The table is therefore never full when a retry is sent,
+  and the capacity term is checked here only by a broken copy at the larger
+  bound (section 4). For the same reason an entry is never assigned again
+  while the retry of its older line waits in a place, which the message
+  model covers.
+- Line counts, line numbers and tags modulo 12. A run by hand at modulo 8
+  also ends without error (109,409 states in 37 s). The larger modulus is kept
+  as a margin, because a stale oldest line is still read in ``cpl_queue``
+  for three edges after its place is freed.
+- Retries sent out of line order. With a stash limit of 1 a line is
   stashed only after the decline of the line before it has been checked,
   so retries are always sent in line order. A freed place is still taken
   again while the other place holds an older line, but no record then
   waits with a tag between the two lines, because no line is offered while
-  a record waits. A copy run by hand, in which the second tree stage keeps
-  the first valid group instead of the older one, ends without error
-  (173,641 states).
-  The comparison of lines is therefore checked in the message model only
-  (section 4);
-- one completion record waiting at a time, and no line offered while it
+  a record waits. A copy run by hand, in which the first stage keeps the
+  place of least age, ends without error (160,561 states). The comparisons
+  of the tree are therefore checked in the message model only (section 4).
+- One completion record waiting at a time, and no line offered while it
   waits. A retry therefore never meets a record that is a candidate, and
   the priority of retries over records is not exercised. A record can still
   be offered in the cycle in which the one before it is read, and while a
-  retry of a line it covers waits in the table;
-- a third retry in flight. With two request link credits no more than two
+  retry of a line it covers waits in the table.
+- A third retry in flight. With two request link credits no more than two
   slots hold work at once, so the third booked slot that ``tx_sched``
-  provides for is not used;
-- unexpected responses other than the stray decline, which changes no
+  provides for is not used.
+- Unexpected responses other than the stray decline, which changes no
   entry but is counted for booking. Duplicates, late responses and resets
-  are covered by the message model only;
-- configuration bubbles, error injection and the retry holding register,
-  so a retry always sends its write;
-- the forwarding of the tracker's response read. The model applies a
+  are covered by the message model only.
+- Configuration bubbles, error injection and the retry holding register,
+  so a retry always sends its write.
+- The forwarding of the tracker's response read. The model applies a
   response to the table and entries as they stood before the edge, which
-  is what the forwarding gives;
-- data values. Data is checked in the message model.
+  is what the forwarding gives.
+- Data values. Data is checked in the message model.
 
 4. Rules broken on purpose
 ==========================
@@ -432,25 +475,34 @@ The pipeline model is cut down as follows:
 Each model was run on copies with one rule broken, to show that its checks
 can fail. ``make model-broken`` makes each copy from its model with a
 ``sed`` edit kept in ``model/model.mk``, and runs it with one thread at the
-sizes of section 1 unless the table says otherwise. A copy passes only when
-its verifier stops with the error that it names. The results are listed
-below.
+size of ``stash_messages`` or ``stash_pipeline`` unless the table says
+otherwise. A copy passes only when its verifier stops with the error that
+it names. The results are listed below.
 
 ==================  ==============================  =========================================
 Model               Change                          Result
 ==================  ==============================  =========================================
 ``stash_messages``  record released on the retired  "completion record sent before an
-                    count alone                     earlier line was delivered" after 1,239
+                    count alone                     earlier line was delivered" after 461
                                                     states
 ``stash_messages``  lines done from the first       "completion record sent before an
-                    place found that is behind the  earlier line was delivered" after
-                    retired count, not the oldest   129,450 states
+                    valid place of each group, not  earlier line was delivered" after 4,266
+                    the one of greatest age         states
+``stash_messages``  place of least age taken as     "completion record sent before an
+                    the oldest of its group         earlier line was delivered" after 4,238
+                                                    states
+``stash_messages``  first valid group taken as the  "completion record sent before an
+                    oldest, without comparing the   earlier line was delivered" after
+                    group lines                     29,986 states
+``stash_messages``  age term of the line guard      invariant "place age below the modulus"
+                    removed, at the size of         after 853 states
+                    ``stash_messages_faults``
 ``stash_messages``  response for a waiting retry    "response to the awaited request dropped"
-                    checked against its entry       after 857 states
+                    checked against its entry       after 297 states
 ``stash_messages``  the same, with the place term   liveness "quiescence reachable" violated
-                    of the drop check removed       (548,628 states)
+                    of the drop check removed       (380,296 states)
 ``stash_messages``  entry retired while declined    "entry retired before its line was
-                                                    delivered" after 247 states
+                                                    delivered" after 86 states
 ``stash_pipeline``  record released on the retired  "record released before every line it
                     count alone                     covers is done" after 9,679 states
 ``stash_pipeline``  one more register between       "record released before every line it
@@ -460,10 +512,12 @@ Model               Change                          Result
 ``stash_pipeline``  response for a waiting retry    "response to the awaited request dropped"
                     checked against its entry       after 4,040 states
 ``stash_pipeline``  place taken with the table      "retry table place taken twice" after
-                    full (fewer than 3 lines not    79,187 states
+                    full (fewer than 3 lines not    76,415 states
                     done when a line is offered)
 ``stash_pipeline``  decline finishes the entry,     "line retired before it was delivered or
                     retry still booked              its retry placed" after 957 states
+``stash_pipeline``  fewer than 4 lines not done     invariant "place age below the modulus"
+                    when a line is offered          after 32,430 states
 ==================  ==============================  =========================================
 
 No copy was made in which a buffer copy check fails first. In each copy
@@ -473,18 +527,26 @@ before a new line can reach the buffer.
 The two runs of the message model on the response rule show why the drop
 check looks for a waiting place itself. The tracker's own lookup decides
 which rule applies, so a check written only against the entry passes the
-broken copy, and the run ends only on liveness. The liveness property
-fails here because the run's one core reset has been used, and the place
-can then never be freed.
+broken copy, and the run ends only on liveness, because the place can then
+never be freed.
 
 The first-place trace runs as follows. Line 0 (address A) is accepted and
-a record follows it. Line 0 is declined, its retry takes place 0 and its
-entry retires. Line 1 (address B) is declined and its retry takes place 1.
-The write complete of line 0 frees place 0, and the first record leaves.
-A second record is accepted, then line 2 (address A again). Line 2 is
-declined and its retry takes place 0, the lowest free place, while place 1
-still holds line 1. The lines done are taken from place 0 as line 2, and
-the second record leaves while the retry of line 1 is still in the mesh.
+a record follows it. Line 1 (address B) is accepted, and both lines are
+declined. The retry of line 1 is sent first and takes place 0, and that of
+line 0 takes place 1. Entry 0 retires, and the lines done are taken from
+place 0 as line 1, so the record leaves while the retry of line 0 is still
+in the mesh. The copy that takes the place of least age fails in the same
+way, with the retries sent in line order.
+
+The first-group trace runs as follows. Line 0 (address A) is declined, line
+1 (address B) is accepted, and a record follows with tag 2. The retry of
+line 0 takes place 0 and entry 0 retires. Line 2 (address C) is accepted on
+entry 0 while that retry still waits, and is declined. Its retry takes
+place 1, and the retry of line 1 takes place 2 in the second group. Entry
+1 retires, and the write complete of line 0 frees place 0. The first group
+then gives line 2 and the second gives line 1, and with the first group
+taken as the oldest the record leaves before the retry of line 1 has
+completed.
 
 The late oldest-line trace runs as follows, counted from the edge ``x`` at
 which the retry of line 0 takes place 0. Its group registers line 0 at
@@ -495,39 +557,44 @@ added register. ``record_candidate`` is loaded at ``x`` + 4 from the retired
 count alone, and the record is booked at ``x`` + 5, the edge at which the
 write complete of line 0 is applied.
 
-Each situation below was made a failing invariant in a copy of the model
-named, to show that the run reaches it. The first five are reach copies of
-``make model-broken``. The last was run once by hand.
+In the age copy of the message model, line 0 is declined, its retry takes
+place 0 and its entry retires. Line 1 is then accepted on the same entry,
+which brings place 0 to an age of 2, read as 0, so its line would be taken
+as the newest instead of the oldest.
 
-=================================================  ===================  =============================
-Situation                                          Model                Result
-=================================================  ===================  =============================
-a higher place holds an older line than a lower    ``stash_messages``   reached after 67,375 states
+Each situation below was made a failing invariant in a copy of the model
+named, to show that the run reaches it. All but the last are reach copies
+of ``make model-broken``. The last was run once by hand.
+
+=================================================  =======================  =============================
+Situation                                          Run                      Result
+=================================================  =======================  =============================
+a higher place holds an older line than a lower    ``stash_messages``       reached after 781 states
 place
-record held by a place after the retired count     ``stash_messages``   reached after 816 states
+record held by a place after the retired count     ``stash_messages``       reached after 276 states
 has reached its tag
-entry assigned while the retry of its older line   ``stash_messages``   reached after 853 states
+entry assigned while the retry of its older line   ``stash_messages``       reached after 679 states
 waits in a place
-a higher place holds an older line than a lower    ``stash_pipeline``   reached after 53,477 states
+retry waits in its entry with the table full       ``stash_messages_full``  reached after 8,936 states
+a higher place holds an older line than a lower    ``stash_pipeline``       reached after 52,541 states
 place
-record held by the oldest line in ``cpl_queue``    ``stash_pipeline``   reached after 6,013 states
+record held by the oldest line in ``cpl_queue``    ``stash_pipeline``       reached after 6,013 states
 after the retired count has reached its tag
-entry assigned while the retry of its older line   ``stash_pipeline``   not reached (174,577 states)
+entry assigned while the retry of its older line   ``stash_pipeline``       not reached (164,065 states)
 waits in a place
-=================================================  ===================  =============================
+=================================================  =======================  =============================
 
 5. Findings
 ===========
 
-No counterexample was found against the rules of ``doc/interface.rst`` and
-``doc/spec.rst``. The RTL of ``tracker``, ``retire``, ``cpl_queue`` and
-``ingress`` was read against the pipeline model and follows its edges,
-with one difference. For this revision the retry table and oldest-line
-tree of ``tracker`` and the release of ``cpl_queue`` were read again, and
-their edges are those of section 3.1. ``ingress`` loads ``dma_line_ready`` from the outcome
-of the actual handshake, while the model assumes a handshake whenever
-``dma_line_ready`` was high, so the model withholds a line in some cycles
-in which the RTL takes one.
+No counterexample was found against the rules of the interface
+specification and the specification, given the bound of section 5.5. The
+RTL of ``tracker`` (retry table and oldest-line tree), ``retire``,
+``cpl_queue`` (release) and ``ingress`` was read against the pipeline model
+and follows its edges, with one difference. ``ingress`` loads
+``dma_line_ready`` from the outcome of the actual handshake, while the model
+assumes a handshake whenever ``dma_line_ready`` was high, so the model
+withholds a line in some cycles in which the RTL takes one.
 
 5.1 Tracker must hold the destination node
 ------------------------------------------
@@ -546,10 +613,10 @@ while the retry waits. This is directed test 1 of
 5.2 Quiet time covers requests as well as responses
 ---------------------------------------------------
 
-The quiet-time run of the earlier model showed that a stale write landing
-after a new write to the same address loses data. Interface section 12
-bounds every request sent before a core reset, and every response to one,
-by the 1000 cycles. This is directed test 2.
+A stale write that lands after a new write to the same address loses data.
+Interface section 12 therefore bounds every request sent before a core
+reset, and every response to one, by the 1000 cycles. This is directed
+test 2.
 
 5.3 The oldest line has no edge to spare
 ----------------------------------------
@@ -559,25 +626,45 @@ through the two stages of the tree, which is the edge at which the retired
 count that passes it arrives there. ``record_candidate`` is then loaded
 from both at ``x`` + 4, and the model passes. With one more register on the
 path from the table, the oldest line arrives at ``x`` + 4 and a record
-leaves before the write complete of a line it covers (section 4). The ring
-of the earlier design had one edge to spare here, and the tree has used it.
-A register added to the oldest-line path, for example in a timing repair,
-must therefore be matched by one on the retire count's path to
-``cpl_queue``.
+leaves before the write complete of a line it covers (section 4). Working
+the line out from the age takes no register of its own, because the first
+stage forms the ages and the line of its oldest place in the cycle before
+its register. A register added to the oldest-line path, for example in a
+timing repair, must therefore be matched by one on the retire count's path
+to ``cpl_queue``.
 
-5.4 The deadlock check of the earlier models could not fail
------------------------------------------------------------
+5.4 A reset in every state would hide a deadlock
+------------------------------------------------
 
-The earlier message model allowed a core reset in every state, and a reset
-leads to quiescence from anywhere, so its liveness property held whatever
-the block did. The model now allows one reset per run. A stuck place is
-then reported as a liveness failure (section 4).
+A core reset leads to quiescence from anywhere, so a model that allowed a
+reset in every state would pass its liveness check whatever the block did.
+``stash_messages_faults`` therefore allows one reset per run, and the
+two-entry runs none. A stuck place is then reported as a liveness failure
+(section 4).
+
+5.5 The age of a place needs a bound in first sends
+---------------------------------------------------
+
+The line of a place is exact only while the place is younger than 512
+first sends, counted from its line's own. The write complete of the retry
+of line ``n`` must therefore free its place no later than the edge that
+writes the first send of line ``n`` + 511. The rule of interface section 12
+that a response arrives before its entry has been reused twice does not
+ensure this. It lets the write complete arrive after that first send, as
+long as line ``n`` + 512 has not yet taken the entry, and a gap in the line
+stream can hold that line back for any time. Both age copies of section 4
+keep the rule and still bring a place to the modulus. The bound
+follows from the 130-cycle limit of interface section 12. At that limit the
+place is freed 269 cycles after its line's first send is written
+(specification section 5.3), while 511 further first sends take at least
+511 cycles, which leaves 242 cycles for a retry that waits for its slot.
+The models take the bound as an assumption.
 
 6. Decisions
 ============
 
-``doc/interface.rst`` leaves the points below open. The models use the
-choices given, and the RTL is expected to follow them.
+The interface specification leaves the points below open. The models use
+the choices given, and the RTL is expected to follow them.
 
 =====================================  ====================================================
 Point                                  Choice in the models
@@ -585,6 +672,13 @@ Point                                  Choice in the models
 Source checked for a response          node of the line's last request, kept per entry,
                                        and per place for a waiting retry
 Width of line counts and record tags   12 bits, compared by their difference
+Contents of a place                    transaction ID and node of the retry, no line
+Line of a place                        the sent count less the place's age, (sent tail
+                                       - transaction ID) mod 512, exact while the write
+                                       complete frees the place within fewer than 512
+                                       first sends of its line's own
+Oldest line in the table               greatest age in each group of places, then the
+                                       oldest group line by difference
 Record release test                    lines done minus the tag not negative, where the
                                        lines done are the retired count or the oldest
                                        line over all places taken, whichever is lower
@@ -596,7 +690,7 @@ Entry finish for a retry               when its send is written into the tracker
                                        takes a place, else at its write complete
 Retry table order                      a retry takes the lowest free place, whatever
                                        the order of its line, and waits in its entry
-                                       only when every place is taken
+                                       as ``WAIT_WRITE`` only when every place is taken
 Retry selection                        oldest declined entry not yet booked, counted from
                                        the retire head one edge old and found at every
                                        edge for both outcomes of that edge's booking,
@@ -619,15 +713,28 @@ Entry state while a retry is booked    declined until its slot leaves W, two edg
 
 ``make model`` builds each verifier from ``model/*.m`` into ``build/model/``
 with ``rumur --threads 1`` and ``cc -O2 -mcx16``, runs it under a 300-second
-limit and keeps its output as ``build/model/<name>.log``. The target fails
-on an error trace, on a crash or time-out, or when the verifier does not
-print ``No error found``. It needs the Debian package ``rumur``.
-``MODEL_SOURCE`` and ``MODEL_BUILD`` point it at another directory, and
-``MODEL_THREADS`` sets the threads.
+limit and keeps its output as ``build/model/<name>.log``. It makes
+``stash_messages_full`` and ``stash_messages_faults`` from
+``model/stash_messages.m`` with ``sed`` edits of its size constants, and
+fails if an edit changes no line. The table below gives the edits.
+
+=========================  ====================================================
+Run                        Constants changed
+=========================  ====================================================
+``stash_messages_full``    ``PLACES`` 2
+``stash_messages_faults``  ``ENTRIES`` 1, ``ADDRESSES`` 2, ``FAULTS`` 1,
+                           ``RESETS`` 1
+=========================  ====================================================
+
+The target fails on an error trace, on a crash or time-out, or when the
+verifier does not print ``No error found``. It needs the Debian package
+``rumur``. ``MODEL_SOURCE`` and ``MODEL_BUILD`` point it at another
+directory, and ``MODEL_THREADS`` sets the threads. With ``make -j2`` the
+four runs took 93 s.
 
 ``make model-broken`` builds the copies of section 4 into
 ``build/model/broken/`` and keeps each verifier's output as
 ``<copy>.log``. A copy fails the target if its edit leaves the model
 unchanged, or if its verifier ends without error, times out, crashes or
-stops on an error other than the one it names. The run recorded in section
-4 took 181 s for the 15 copies.
+stops on an error other than the one it names. With ``make -j2`` the 20
+copies took 142 s.
