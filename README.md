@@ -6,9 +6,10 @@ a 256-entry pending buffer, and sends it six cycles after acceptance as a
 CHI-style stash request to the core that owns its queue, or as a plain write
 to its home LLC slice. Declined lines are written home from the buffer,
 and a retry waits for its write complete in any free place of a table of
-16, so that its entry can retire once the retry is sent. Entries retire in order, and
-completion records leave only after every earlier line is done. It is one flat block in ASAP7 at 875 MHz with
-eleven SRAM macros, delivered as a hard macro (two instances per chip).
+18, so that its entry can retire once the retry is sent. Entries retire in
+order, and completion records leave only after every earlier line is done.
+It is one flat block in ASAP7 at 875 MHz with eleven SRAM macros, delivered
+as a hard macro (two instances per chip).
 
 ![Routed layout of run R20](runs/pictures/r20_layout.png)
 
@@ -88,12 +89,12 @@ from its estimate.
 
 ## RTL freeze
 
-The RTL is frozen at its state of 9efd7c9, with the four changes below. Any
+The RTL is frozen at its state of 9efd7c9, with the five changes below. Any
 later RTL change needs a reason from a report, a review or a failing test,
 recorded with it. The die is 414.72 x 103.68 um (42,998 um2), fixed by the
 locked die-area goal. flow/size_core.tcl keeps the core area of run R18's
 netlist, so the outline stays fixed as the netlist grows, and the netlist of
-d57a35d fills it to 46.97%, within the floorplan check's 1% tolerance of
+d8a1012 fills it to 46.94%, within the floorplan check's 1% tolerance of
 46%.
 
 The first change removes registers that the sign-off rtl check of run R9
@@ -140,6 +141,20 @@ which holds the lines done back from the same edge as the retire count that
 passes the line. A record held by a placed retry leaves 12 edges after its
 write complete, one edge later than before. The netlist is 2.4 um2 smaller
 than that of 866f895.
+
+The fifth change (cea7877 to d8a1012) follows declines whose accepts come
+back quickly. A retry that found all 16 places taken waited in its entry
+until its own write complete and held the retire head, and with accepts at
+10 cycles the buffer filled during the hold: 395.9 Gb/s with the 1st to
+17th of every 340 stashes declined and 396.3 Gb/s with a run of 16 and one
+more decline 18 stashes later (runs/t9_retry_table_size.rst). A place now
+keeps only the transaction ID and node, and its line follows from its age,
+the number of lines first sent after its own, counted back from the
+newest line sent. Dropping the line number freed area for 18 places, the
+most that trial syntheses fitted within the floorplan check's limit
+(46.94% against 47%). cea7877 had 20 places and counted the age from the
+sent tail, which wrapped one line before interface section 12's limit and
+let two records leave early in the long_rtt run, so d8a1012 replaced it.
 
 ## Closed and open
 
