@@ -5,7 +5,7 @@
 MODEL_SOURCE  ?= model
 MODEL_BUILD   ?= build/model
 MODEL_NAMES   := stash_messages stash_pipeline
-MODEL_SIZES   := stash_messages_full stash_messages_faults
+MODEL_SIZES   := stash_messages_full stash_messages_faults stash_messages_reuse
 MODEL_THREADS ?= 1
 MODEL_TIMEOUT ?= 300
 
@@ -25,15 +25,19 @@ $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 
 # With two places a retry can find the table full. With one entry and two
 # addresses the faults and the core reset fit in the time limit, which
-# they exceeded with two entries.
+# they exceeded with two entries. One entry and three addresses let a line
+# wait for the reuse limit of a transaction ID that a place holds, which
+# two entries would need five addresses for.
 FULL_SIZE   := -e 's@^  PLACES       : 3;@  PLACES       : 2;@'
 FAULTS_SIZE := -e 's@^  ENTRIES      : 2;@  ENTRIES      : 1;@' \
                -e 's@^  ADDRESSES    : 3;@  ADDRESSES    : 2;@' \
                -e 's@^  FAULTS       : 0;@  FAULTS       : 1;@' \
                -e 's@^  RESETS       : 0;@  RESETS       : 1;@'
+REUSE_SIZE  := -e 's@^  ENTRIES      : 2;@  ENTRIES      : 1;@'
 
 $(MODEL_BUILD)/stash_messages_full.m:   SIZE = $(FULL_SIZE)
 $(MODEL_BUILD)/stash_messages_faults.m: SIZE = $(FAULTS_SIZE)
+$(MODEL_BUILD)/stash_messages_reuse.m:  SIZE = $(REUSE_SIZE)
 
 # Each edit must change exactly one line
 $(MODEL_SIZES:%=$(MODEL_BUILD)/%.m): $(MODEL_SOURCE)/stash_messages.m $(MODEL_SOURCE)/model.mk
@@ -68,12 +72,13 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 # once the situation it names is reached.
 BROKEN_BUILD := $(MODEL_BUILD)/broken
 BROKEN_NAMES := messages_retired_only messages_first_place messages_age_reversed \
-                messages_first_group messages_age_unbounded messages_place_ignored \
-                messages_drop_check messages_retire_declined messages_reach_unordered \
-                messages_reach_held messages_reach_reused messages_reach_full \
+                messages_first_group messages_age_tail messages_reuse_early \
+                messages_place_ignored messages_drop_check messages_retire_declined \
+                messages_reach_unordered messages_reach_held messages_reach_reused \
+                messages_reach_full messages_reach_limit \
                 pipeline_retired_only pipeline_late_oldest pipeline_place_ignored \
-                pipeline_table_full pipeline_decline_finishes pipeline_age_unbounded \
-                pipeline_reach_unordered pipeline_reach_held
+                pipeline_table_full pipeline_decline_finishes pipeline_age_tail \
+                pipeline_reuse_early pipeline_reach_unordered pipeline_reach_held
 
 model-broken: $(BROKEN_NAMES:%=$(BROKEN_BUILD)/%.log)
 
@@ -115,14 +120,19 @@ $(BROKEN_BUILD)/messages_age_reversed.m: EDIT = \
 $(BROKEN_BUILD)/messages_age_reversed.log: EXPECT = completion record sent before an earlier line was delivered
 
 $(BROKEN_BUILD)/messages_first_group.m: EDIT = \
-  -e 's@^      if !oldest_valid | behind(distance(accepted, oldest_age), oldest_line) then@      if !oldest_valid then@'
+  -e 's@^      if !oldest_valid | behind(distance(newest_line(), oldest_age), oldest_line) then@      if !oldest_valid then@'
 $(BROKEN_BUILD)/messages_first_group.log: EXPECT = completion record sent before an earlier line was delivered
 
-# The mesh may hold a write complete past TXNS - 1 first sends, at the
-# size of the faults run where the bound holds the next line back
-$(BROKEN_BUILD)/messages_age_unbounded.m: EDIT = $(FAULTS_SIZE) \
-  -e 's@^    & forall p : place_t do !places\[p\]\.valid | place_age(p) < TXNS - 1 endforall@    \& true@'
-$(BROKEN_BUILD)/messages_age_unbounded.log: EXPECT = place age below the modulus
+# Age counted from the sent tail, so it wraps one line before the reuse limit
+$(BROKEN_BUILD)/messages_age_tail.m: EDIT = $(REUSE_SIZE) \
+  -e 's@^  return distance(accepted, 1);@  return accepted;@'
+$(BROKEN_BUILD)/messages_age_tail.log: EXPECT = place age not wrapped
+
+# Only requests hold a line back, so a retry's write complete can still be
+# in the mesh when its entry is assigned twice more
+$(BROKEN_BUILD)/messages_reuse_early.m: EDIT = $(REUSE_SIZE) \
+  -e 's@^           rsp_net\[s\]\.valid \& rsp_net\[s\]\.entry = e \& rsp_net\[s\]\.gen = g$$@           false@'
+$(BROKEN_BUILD)/messages_reuse_early.log: EXPECT = place age not wrapped
 
 $(BROKEN_BUILD)/messages_place_ignored.m: EDIT = \
   -e 's@^  if match_place(e, r\.gen) then@  if false then@'
@@ -153,6 +163,10 @@ $(BROKEN_BUILD)/messages_reach_full.m: EDIT = $(FULL_SIZE) \
   -e '$$a invariant "reach: retry waits with the table full" !exists e : entry_t do entries[e].state = WRITE_WAIT \& entries[e].phase = 1 endexists;'
 $(BROKEN_BUILD)/messages_reach_full.log: EXPECT = reach: retry waits with the table full
 
+$(BROKEN_BUILD)/messages_reach_limit.m: EDIT = $(REUSE_SIZE) \
+  -e '$$a invariant "reach: line held by a waiting retry" !(!quiet \& req_credits > 0 \& used() < ENTRIES \& exists a : addr_t do !busy[a] endexists \& match_place(line_entry(accepted), line_gen(accepted)));'
+$(BROKEN_BUILD)/messages_reach_limit.log: EXPECT = reach: line held by a waiting retry
+
 # Pipeline model
 $(BROKEN_BUILD)/pipeline_retired_only.m: EDIT = \
   -e 's@^    if old_waiting then@    if false then@'
@@ -181,10 +195,19 @@ $(BROKEN_BUILD)/pipeline_decline_finishes.m: EDIT = \
   -e 's@^              state\[e\] := DECLINED;@              state[e] := FINISHED;@'
 $(BROKEN_BUILD)/pipeline_decline_finishes.log: EXPECT = line retired before it was delivered or its retry placed
 
-# Four lines open let a first send bring a place to an age of TXNS
-$(BROKEN_BUILD)/pipeline_age_unbounded.m: EDIT = \
-  -e 's@^  OPEN_LINES   : 2;@  OPEN_LINES   : 4;@'
-$(BROKEN_BUILD)/pipeline_age_unbounded.log: EXPECT = place age below the modulus
+# Age counted from the sent tail. Four lines open let TXNS - 1 lines
+# follow a placed line.
+$(BROKEN_BUILD)/pipeline_age_tail.m: EDIT = \
+  -e 's@^  OPEN_LINES   : 2;@  OPEN_LINES   : 4;@' \
+  -e 's@^  return distance(sent, 1);@  return sent;@'
+$(BROKEN_BUILD)/pipeline_age_tail.log: EXPECT = place age not wrapped
+
+# No line held back for a place, with five lines open so that the line
+# with the place's transaction ID can be offered
+$(BROKEN_BUILD)/pipeline_reuse_early.m: EDIT = \
+  -e 's@^  OPEN_LINES   : 2;@  OPEN_LINES   : 5;@' \
+  -e 's@^                       !(places\[p\]\.valid \& places\[p\]\.txn = line_txn(accepted))$$@                       true@'
+$(BROKEN_BUILD)/pipeline_reuse_early.log: EXPECT = entry assigned with the transaction ID of a waiting retry
 
 $(BROKEN_BUILD)/pipeline_reach_unordered.m: EDIT = \
   -e '$$a invariant "reach: older line in a higher place" !exists p : place_t do exists q : place_t do p < q \& places[p].valid \& places[q].valid \& place_age(places[q].txn, sent_count) > place_age(places[p].txn, sent_count) endexists endexists;'

@@ -64,12 +64,13 @@ type
     before_record : boolean;
   end;
 
-  -- inst and the fields after it are checker state
+  -- line and the fields after it are checker state
   place_rec : record
     valid         : boolean;
     entry         : entry_t;
     gen           : gen_t;
     node          : node_t;
+    line          : count_t;
     inst          : instance_t;
     delivered     : boolean;
     before_record : boolean;
@@ -210,18 +211,23 @@ begin
   return e + ENTRIES * g;
 end;
 
--- Age of a place in first sends, from its line's own to the sent tail.
--- The tail is the transaction ID of the next line.
+-- newest line sent
+function newest_line() : count_t;
+begin
+  return distance(accepted, 1);
+end;
+
+-- Age of a place, the lines first sent after its own
 function place_age(p : place_t) : txn_t;
 begin
-  return (txn_of(line_entry(accepted), line_gen(accepted)) + TXNS
+  return (txn_of(line_entry(newest_line()), line_gen(newest_line())) + TXNS
           - txn_of(places[p].entry, places[p].gen)) % TXNS;
 end;
 
 -- Lines done are the retired count, or the oldest line in the table where
 -- that is lower. The places stand in no line order. As in the tracker's
--- tree, each group gives the line of its place of greatest age, the sent
--- count less that age, and the group lines are compared by difference.
+-- tree, each group gives the line of its place of greatest age, the newest
+-- line less that age, and the group lines are compared by difference.
 function lines_done() : count_t;
 var done : count_t;
     group_valid : boolean;
@@ -243,8 +249,8 @@ begin
       endif;
     endfor;
     if group_valid then
-      if !oldest_valid | behind(distance(accepted, oldest_age), oldest_line) then
-        oldest_line := distance(accepted, oldest_age);
+      if !oldest_valid | behind(distance(newest_line(), oldest_age), oldest_line) then
+        oldest_line := distance(newest_line(), oldest_age);
       endif;
       oldest_valid := true;
     endif;
@@ -570,15 +576,13 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- The DMA writes an address again only after the record covering the
--- earlier write has left. The mesh delivers every response before its
--- entry is assigned twice more, which is the in_flight term of the guard,
--- and the write complete of a retry within fewer than TXNS first sends of
--- its line's own, which is the age term.
+-- earlier write has left. The mesh delivers every response, a retry's
+-- write complete included, before its entry is assigned twice more, so no
+-- line is accepted while a flit with its transaction ID is in the mesh.
 ruleset a : addr_t do
   rule "line accepted"
     !quiet & !busy[a] & req_credits > 0 & used() < ENTRIES
     & !in_flight(line_entry(accepted), line_gen(accepted))
-    & forall p : place_t do !places[p].valid | place_age(p) < TXNS - 1 endforall
   ==>
   var e : entry_t;
   begin
@@ -710,6 +714,7 @@ ruleset e : entry_t do
         places[p].entry         := e;
         places[p].gen           := entry_gen(e);
         places[p].node          := HOME;
+        places[p].line          := entry_line(e);
         places[p].inst          := inst[e];
         places[p].delivered     := false;
         places[p].before_record := entries[e].before_record;
@@ -920,12 +925,11 @@ invariant "free entries outside the unretired window"
     = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= used())
   endforall;
 
--- An age starts at one and grows by one with each first send. Zero is
--- therefore the first age that has wrapped, and it is also the age at
--- which the next line would take a transaction ID that a place holds.
-invariant "place age below the modulus"
+-- The line recorded at the place take is checker state, so a wrapped age
+-- shows as a line number that differs from it.
+invariant "place age not wrapped"
   forall p : place_t do
-    !places[p].valid | place_age(p) != 0
+    !places[p].valid | distance(newest_line(), place_age(p)) = places[p].line
   endforall;
 
 invariant "one place for each waiting retry"

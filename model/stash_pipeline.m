@@ -67,9 +67,11 @@ type
     tag   : count_t;
   end;
 
+  -- line is checker state
   place_rec : record
     valid : boolean;
     txn   : txn_t;
+    line  : count_t;
   end;
 
 -- ---------------------------------------------------------------------------
@@ -166,16 +168,16 @@ begin
   return n % ENTRIES + ENTRIES * line_gen(n);
 end;
 
--- Age of a place in first sends, from its line's own to the sent tail.
--- The tail is the transaction ID of the next first send.
-function place_age(txn : txn_t; sent : count_t) : txn_t;
+-- newest line sent
+function newest(sent : count_t) : count_t;
 begin
-  return (line_txn(sent) + TXNS - txn) % TXNS;
+  return distance(sent, 1);
 end;
 
-function place_line(txn : txn_t; sent : count_t) : count_t;
+-- Age of a place, the lines first sent after its own
+function place_age(txn : txn_t; sent : count_t) : txn_t;
 begin
-  return distance(sent, place_age(txn, sent));
+  return (line_txn(newest(sent)) + TXNS - txn) % TXNS;
 end;
 
 -- line last counted by a pointer on an entry, as the tracker works it out
@@ -242,8 +244,8 @@ begin
   n := distance(accepted, retired);
   for p : place_t do
     if places[p].valid then
-      if distance(accepted, place_line(places[p].txn, sent_count)) > n then
-        n := distance(accepted, place_line(places[p].txn, sent_count));
+      if distance(accepted, places[p].line) > n then
+        n := distance(accepted, places[p].line);
       endif;
     endif;
   endfor;
@@ -397,8 +399,7 @@ end;
 -- OPEN_LINES lines are not done. These bounds keep the search within the run limit.
 -- The mesh returns the write complete of a waiting retry before its entry
 -- is assigned twice more, so no line is offered whose transaction ID a
--- place still holds. It also returns it within fewer than TXNS first sends
--- of its line's own, which OPEN_LINES below TXNS already ensures.
+-- place still holds.
 ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
         response : response_t; take : boolean do
   rule "clock edge"
@@ -591,6 +592,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
           assert !old_places[table_free].valid "retry table place taken twice";
           places[table_free].valid := true;
           places[table_free].txn   := line_txn(line);
+          places[table_free].line  := line;
           state[e]  := FINISHED;
           placed[e] := true;
         else
@@ -625,8 +627,8 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       e := response % ENTRIES;
       if table_hit then
         assert take "response to the awaited request dropped";
+        undefine places[hit_place];
         places[hit_place].valid := false;
-        undefine places[hit_place].txn;
       else
         assert response / ENTRIES = line_gen(last_line_of(e, old_allocated))
           "response to the awaited request dropped";
@@ -669,7 +671,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
         endif;
       endfor;
       if group_valid[g] then
-        group_line[g] := distance(old_sent_count, oldest_age);
+        group_line[g] := distance(newest(old_sent_count), oldest_age);
       endif;
     endfor;
     oldest_valid := false;
@@ -773,8 +775,7 @@ ruleset line_valid : boolean; cpl_valid : boolean; credit_pulse : boolean;
       assert !behind(old_retired, old_records[old_cpl_book].tag)
              & forall p : place_t do
                  !(old_places[p].valid
-                   & behind(place_line(old_places[p].txn, old_sent_count),
-                            old_records[old_cpl_book].tag))
+                   & behind(old_places[p].line, old_records[old_cpl_book].tag))
                endforall
         "record released before every line it covers is done";
     endif;
@@ -1001,11 +1002,12 @@ invariant "entries in use match the counts"
     = ((e + ENTRIES - retired % ENTRIES) % ENTRIES >= distance(allocated, retired))
   endforall;
 
--- An age starts at one and grows by one with each first send. Zero is
--- therefore the first age that has wrapped.
-invariant "place age below the modulus"
+-- The line recorded at the place take is checker state, so a wrapped age
+-- shows as a line number that differs from it.
+invariant "place age not wrapped"
   forall p : place_t do
-    !places[p].valid | place_age(places[p].txn, sent_count) != 0
+    !places[p].valid
+    | distance(newest(sent_count), place_age(places[p].txn, sent_count)) = places[p].line
   endforall;
 
 invariant "one place for each transaction ID"
