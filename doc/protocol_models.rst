@@ -28,35 +28,38 @@ states and the release rule.
 
 A place holds the transaction ID of its retry (entry and generation bit)
 and the node that the retry went to, and no line number. The age of a place
-is the number of first sends from its line's own to the sent tail, which in
-the tracker is (``sent_tail`` - txn) mod 512. Its line is the count of first
-sends less its age. The oldest line in the table is found by a tree. Its
-first stage takes the place of greatest age in each group of places and
-registers that place's line, and its second stage compares the group lines
-by their difference. Both models work the line out in the same way, with
-the transaction IDs and counts of their own sizes.
+is the number of lines first sent after its own, counted back from the
+newest line sent, which in the tracker is (``sent_tail`` - 1 - txn) mod 512.
+Its line is the number of the newest line sent less its age. The oldest
+line in the table is found by a tree. Its first stage takes the place of
+greatest age in each group of places and registers that place's line, and
+its second stage compares the group lines by their difference. The tracker
+has 18 places in groups of four. The models keep three places or two, and
+work the line out in the same way with the transaction IDs and counts of
+their own sizes.
 
 1. Summary of runs
 ==================
 
 The table below gives the size of each run of ``make model`` and the
-figures printed by its verifier, with one thread. The two further runs of
+figures printed by its verifier, with one thread. The three further runs of
 the message model are made from its source by the edits of section 7.
 
 =========================  ============================================  ========  ===========  ======
 Run                        Size                                          States    Rules fired  Time
 =========================  ============================================  ========  ===========  ======
-``stash_messages``         2 entries, 3 retry table places in groups of  512,244   2,138,938    49 s
+``stash_messages``         2 entries, 3 retry table places in groups of  512,244   2,138,938    47 s
                            two and one, 3 line addresses, 1 record,
                            stash limit 1, 2 request link credits, 2
                            cores, 1 home slice, no fault and no core
                            reset
-``stash_messages_full``    as ``stash_messages``, with 2 places in one   379,012   1,539,930    33 s
+``stash_messages_full``    as ``stash_messages``, with 2 places in one   379,012   1,539,930    32 s
                            group
-``stash_messages_faults``  1 entry, 2 line addresses, 1 fault and 1      398,632   1,581,386    26 s
+``stash_messages_faults``  1 entry, 2 line addresses, 1 fault and 1      786,952   3,455,238    58 s
                            core reset per run, otherwise as
                            ``stash_messages``
-``stash_pipeline``         2 entries, 2 retry table places in one        164,065   1,009,456    54 s
+``stash_messages_reuse``   1 entry, otherwise as ``stash_messages``      41,812    147,514      3 s
+``stash_pipeline``         2 entries, 2 retry table places in one        164,065   1,009,456    52 s
                            group, fewer than 2 lines not done when a
                            line is offered, 2 record slots with one
                            record waiting and no line offered
@@ -70,21 +73,25 @@ that every state can reach quiescence, takes between a third and two thirds
 of each run time.
 
 The larger sizes below were run by hand with the size constants changed.
-The first took nearly four times as long as the run it extends, and the
-others ran past the 300-second limit of ``make model``. Each run that
-finished ended with ``No error found``.
+Every run that finished ended with ``No error found``. The first took
+nearly four times as long as the run it extends, and each of the others
+took 294 s or more against the 300-second limit of ``make model``.
 
 ===================  ===============================================  ======================  ======
 Model                Size                                             States                  Time
 ===================  ===============================================  ======================  ======
-``stash_messages``   1 core reset per run, otherwise as               1,882,212               192 s
+``stash_messages``   1 core reset per run, otherwise as               1,882,212               182 s
                      ``stash_messages``
-``stash_messages``   2 entries, 2 line addresses, 1 fault and 1 core  5,750,728               519 s
+``stash_messages``   2 entries, 2 line addresses, 1 fault and 1 core  5,750,728               512 s
                      reset per run, otherwise as ``stash_messages``
 ``stash_messages``   1 fault and 1 core reset per run, otherwise as   5.33 million explored   300 s
                      ``stash_messages``                               and 1.04 million
                                                                       queued when stopped
-``stash_pipeline``   fewer than 3 lines not done when a line is       724,297                 315 s
+``stash_messages``   1 entry, 1 fault and 1 core reset per run,       4,356,180               381 s
+                     otherwise as ``stash_messages``
+``stash_pipeline``   fewer than 3 lines not done when a line is       724,297                 294 s
+                     offered, otherwise as above
+``stash_pipeline``   fewer than 4 lines not done when a line is       1,946,329               914 s
                      offered, otherwise as above
 ===================  ===============================================  ======================  ======
 
@@ -148,30 +155,35 @@ is thus taken by a newer line while a higher place still holds an older one
 
 The lines done are found as in the tracker's tree. In ``stash_messages``
 places 0 and 1 form one group and place 2 another. In each group the place
-of greatest age is the oldest, and its line is the accepted count less its
-age. The group lines are compared by their difference, and the lines done
-are the retired count or the oldest group line, whichever is lower.
+of greatest age is the oldest, and its line is the newest line accepted
+less its age. The group lines are compared by their difference, and the
+lines done are the retired count or the oldest group line, whichever is
+lower.
 
-A line worked out from an age is exact only while the age is below the
-number of transaction IDs (``TXNS``, 4 with two entries and 2 with one),
-which stands for the 512 of the tracker. The model assumes that the mesh
-returns the write complete of a retry within fewer than ``TXNS`` first
-sends of its line's own (section 5.5). This is a term of the guard of "line
-accepted", which lets a line in only while every place is younger than
-``TXNS`` - 1 first sends. With one entry it keeps every line out while a retry waits.
-With two entries and three addresses it never holds a line back, and a
-run by hand without it gives the same 512,244 states. At most two lines can
-follow a line whose retry waits there, because each keeps its address busy
-until a record covering it has left, and any such record waits for the
-older line.
+The number of transaction IDs (``TXNS``, 4 with two entries and 2 with one)
+stands for the 512 of the tracker. A line worked out from an age is exact
+while fewer than ``TXNS`` lines follow the place's own. Line ``n`` +
+``TXNS`` takes the transaction ID of line ``n``, and it is also the entry's
+second assignment after line ``n``. The mesh delivers every response before
+its entry is assigned twice more (interface section 12), and the guard of
+"line accepted" models this rule alone. It holds a line back while a
+request or response with the line's transaction ID is in the mesh, which
+covers the write and the write complete of a retry waiting in a place, so
+no further term is needed for the age.
+
+The rule binds only in ``stash_messages_reuse``. There one entry lets the
+line after a waiting retry be accepted, and the line after that is held
+back until the write complete frees the place. With two entries and three
+addresses at most two lines can follow a line whose retry waits, because
+each keeps its address busy until a record covering it has left, and any
+such record waits for the older line.
 
 Node changes are unbounded. In ``stash_messages_faults``, duplicated
 responses, misrouted responses and injected errors share a budget of one
 per run (``FAULTS``), and one core reset is allowed per run (``RESETS``).
-The two-entry runs have neither. The mesh delivers every response before
-its entry is assigned twice more (interface section 12), and quiet time
-ends only after every flit sent before the reset has been delivered, which
-stands for the 1000-cycle requirement against ``QUIET_CYCLES``.
+The other runs have neither. Quiet time ends only after every flit sent
+before the reset has been delivered, which stands for the 1000-cycle
+requirement of interface section 12 against ``QUIET_CYCLES``.
 
 2.2 Properties
 --------------
@@ -199,9 +211,8 @@ Responses        a response is applied if and only if it answers the request
                  that its line waits for, whether that line is in its entry
                  or in a place, and every other response is dropped without
                  changing any state
-Place age        every place is younger than ``TXNS`` first sends, so that
-                 the line worked out from its age is its own and no new line
-                 takes a transaction ID that a place still holds
+Place age        the line worked out from the age of every place equals the
+                 line recorded when its retry took it, so no age has wrapped
 Credits          stash credit count equals the stashes awaiting a response,
                  and no flit is sent without a request link credit
 Poison           a write carries poison exactly when it is the retry of a line
@@ -215,30 +226,32 @@ Deadlock         quiescence (no entry in use, no place taken, no record,
 
 The order check follows each line accepted before the record, in its entry
 or its place, and does not use line numbers. The place age check is an
-invariant. An age starts at one and grows by one with each first send, so
-the first age that has wrapped reads as zero, which the invariant rejects.
+invariant. The line that it compares against is checker state, written when
+the retry takes the place and never read by the tree, so an age that has
+wrapped shows as another line.
 The retry reads its address, data and error from the buffer copy, so a copy
 overwritten too early also shows as lost data or wrong poison. A core reset
 leads to quiescence from any state, so in ``stash_messages_faults`` the
 deadlock check counts only once the run's one reset has been used. The
-two-entry runs have no reset, and there it counts in every state.
+other runs have no reset, and there it counts in every state.
 
 2.3 Left out
 ------------
 
 The model leaves out the following, to stay within five minutes:
 
-- Faults and the core reset with two entries. They are checked with one
-  entry, where no line is accepted while a retry waits, so a fault or a
-  reset never meets a place whose entry has been assigned again. With two
-  entries the reset alone makes the search 3.7 times as large, and with
-  one fault as well the run does not finish within the time limit
-  (section 1).
+- Faults and the core reset with two entries, or with one entry and three
+  addresses. They are checked with one entry and two addresses. One line
+  can then follow a waiting retry on its entry, but the next, which would
+  take the retry's transaction ID, finds both addresses busy. With two
+  entries the reset alone makes the search 3.7 times as large, and with one
+  fault as well the run does not finish within the time limit. With one
+  entry and three addresses the faults run takes 381 s (section 1).
 - A retry that finds the table full with three places. It needs four lines
   not done at once, and three addresses allow three. ``stash_messages_full``
   reaches it with two places.
-- An age of ``TXNS`` or more. The guard keeps it out, and a broken copy
-  without that term reaches it (section 4).
+- An age of ``TXNS`` or more. The guard keeps it out, and a broken copy in
+  which only requests hold a line back reaches it (section 4).
 - A second fault or a second core reset in one run.
 - Link credit counting beyond the zero-credit window after reset. A request
   credit returns when its flit is delivered, and response credits are always
@@ -374,10 +387,13 @@ A record is read from the record store while its slot is in S, and
 read cycle. ``dma_line_ready`` is loaded high only if, after an accept at
 the current edge, an entry and a link credit remain free.
 
-The model makes the same assumption on the age of a place as the message
-model (section 5.5), with ``TXNS`` of 4. A line is offered only while fewer
-than two lines are not done, so a first send brings a place to an age of at
-most 2, and the bound needs no guard of its own.
+The rule of interface section 12 is modeled by holding back a line whose
+transaction ID a place holds, at the edge at which it would be accepted.
+That is two edges before its entry is assigned and eight before its first
+send moves the sent count on. A line is offered only while fewer than two
+lines are not done, so at most one line follows a placed line, and the age
+of a place reaches at most 1 against the greatest unwrapped age of
+``TXNS`` - 1 = 3.
 
 3.2 Properties
 --------------
@@ -424,8 +440,7 @@ booked only with a link credit repeats the credit term of the booking rule
 of ``tx_sched`` and is kept for the same reason. The record release check
 reads the retire head and the table at the edge of the booking, not the
 copies in ``cpl_queue``, so it also covers the register path between them.
-It takes the line of a place from its age, which the place age invariant
-shows to be the place's own line.
+It takes the line of a place from the checker's record, not from the age.
 
 3.3 Left out
 ------------
@@ -434,11 +449,16 @@ The pipeline model is cut down as follows:
 
 - Two entries and two places in one group. A line is offered only while
   fewer than two lines are not done. With fewer than three the run takes
-  315 s, past the time limit (section 1). The table is therefore never full when a retry is sent,
-  and the capacity term is checked here only by a broken copy at the larger
-  bound (section 4). For the same reason an entry is never assigned again
-  while the retry of its older line waits in a place, which the message
-  model covers.
+  294 s, too close to the time limit to be kept (section 1). The table is
+  therefore never full when a retry is sent, and the capacity term is
+  checked here only by a broken copy at the larger bound (section 4). For the same reason an
+  entry is never assigned again while the retry of its older line waits in
+  a place, and no line is held back by the rule of interface section 12.
+  The message model covers both. With fewer than four lines not done an
+  age reaches 3, at which the age counted from the sent tail wraps, and
+  the run by hand of section 1 ends without error. Broken copies with four
+  and five lines open reach a wrapped age and a line that takes a place's
+  transaction ID (section 4).
 - Line counts, line numbers and tags modulo 12. A run by hand at modulo 8
   also ends without error (109,409 states in 37 s). The larger modulus is kept
   as a margin, because a stale oldest line is still read in ``cpl_queue``
@@ -494,9 +514,12 @@ Model               Change                          Result
 ``stash_messages``  first valid group taken as the  "completion record sent before an
                     oldest, without comparing the   earlier line was delivered" after
                     group lines                     29,986 states
-``stash_messages``  age term of the line guard      invariant "place age below the modulus"
-                    removed, at the size of         after 853 states
-                    ``stash_messages_faults``
+``stash_messages``  age counted from the sent       invariant "place age not wrapped"
+                    tail, at the size of            after 81 states
+                    ``stash_messages_reuse``
+``stash_messages``  only requests hold a line       invariant "place age not wrapped"
+                    back, at the size of            after 526 states
+                    ``stash_messages_reuse``
 ``stash_messages``  response for a waiting retry    "response to the awaited request dropped"
                     checked against its entry       after 297 states
 ``stash_messages``  the same, with the place term   liveness "quiescence reachable" violated
@@ -516,8 +539,13 @@ Model               Change                          Result
                     done when a line is offered)
 ``stash_pipeline``  decline finishes the entry,     "line retired before it was delivered or
                     retry still booked              its retry placed" after 957 states
-``stash_pipeline``  fewer than 4 lines not done     invariant "place age below the modulus"
-                    when a line is offered          after 32,430 states
+``stash_pipeline``  age counted from the sent       invariant "place age not wrapped"
+                    tail, with fewer than 4 lines   after 32,430 states
+                    not done when a line is
+                    offered
+``stash_pipeline``  no line held back for a place,  "entry assigned with the transaction ID
+                    with fewer than 5 lines not     of a waiting retry" after 74,777 states
+                    done when a line is offered
 ==================  ==============================  =========================================
 
 No copy was made in which a buffer copy check fails first. In each copy
@@ -557,41 +585,50 @@ added register. ``record_candidate`` is loaded at ``x`` + 4 from the retired
 count alone, and the record is booked at ``x`` + 5, the edge at which the
 write complete of line 0 is applied.
 
-In the age copy of the message model, line 0 is declined, its retry takes
-place 0 and its entry retires. Line 1 is then accepted on the same entry,
-which brings place 0 to an age of 2, read as 0, so its line would be taken
-as the newest instead of the oldest.
+In both age copies of the message model, line 0 is declined, its retry
+takes place 0 and its entry retires. With the age counted from the sent
+tail, line 1 is then accepted on the same entry and brings the age of place
+0 to 2, which reads as 0. The tree takes its line as line 2, one line before
+the limit of interface section 12. In the copy in which only requests hold
+a line back, line 1 is accepted and retires while the retry's write is
+delivered, and line 2 is accepted while the write complete is still in the
+mesh. Line 2 takes the transaction ID that place 0 holds, and the age of
+the place again reads as 0. The pipeline copy with no line held back stops
+at the edge at which the line with the place's transaction ID leaves S, six
+edges before its first send would move the age on.
 
 Each situation below was made a failing invariant in a copy of the model
 named, to show that the run reaches it. All but the last are reach copies
 of ``make model-broken``. The last was run once by hand.
 
-=================================================  =======================  =============================
-Situation                                          Run                      Result
-=================================================  =======================  =============================
-a higher place holds an older line than a lower    ``stash_messages``       reached after 781 states
+=================================================  ========================  =============================
+Situation                                          Run                       Result
+=================================================  ========================  =============================
+a higher place holds an older line than a lower    ``stash_messages``        reached after 781 states
 place
-record held by a place after the retired count     ``stash_messages``       reached after 276 states
+record held by a place after the retired count     ``stash_messages``        reached after 276 states
 has reached its tag
-entry assigned while the retry of its older line   ``stash_messages``       reached after 679 states
+entry assigned while the retry of its older line   ``stash_messages``        reached after 679 states
 waits in a place
-retry waits in its entry with the table full       ``stash_messages_full``  reached after 8,936 states
-a higher place holds an older line than a lower    ``stash_pipeline``       reached after 52,541 states
+retry waits in its entry with the table full       ``stash_messages_full``   reached after 8,936 states
+line held back only because a place holds its      ``stash_messages_reuse``  reached after 299 states
+transaction ID
+a higher place holds an older line than a lower    ``stash_pipeline``        reached after 52,541 states
 place
-record held by the oldest line in ``cpl_queue``    ``stash_pipeline``       reached after 6,013 states
+record held by the oldest line in ``cpl_queue``    ``stash_pipeline``        reached after 6,013 states
 after the retired count has reached its tag
-entry assigned while the retry of its older line   ``stash_pipeline``       not reached (164,065 states)
+entry assigned while the retry of its older line   ``stash_pipeline``        not reached (164,065 states)
 waits in a place
-=================================================  =======================  =============================
+=================================================  ========================  =============================
 
 5. Findings
 ===========
 
 No counterexample was found against the rules of the interface
-specification and the specification, given the bound of section 5.5. The
-RTL of ``tracker`` (retry table and oldest-line tree), ``retire``,
-``cpl_queue`` (release) and ``ingress`` was read against the pipeline model
-and follows its edges, with one difference. ``ingress`` loads
+specification and the specification. The RTL of ``tracker`` (retry table
+and oldest-line tree), ``retire``, ``cpl_queue`` (release) and ``ingress``
+was read against the pipeline model and follows its edges, with one
+difference. ``ingress`` loads
 ``dma_line_ready`` from the outcome of the actual handshake, while the model
 assumes a handshake whenever ``dma_line_ready`` was high, so the model
 withholds a line in some cycles in which the RTL takes one.
@@ -639,26 +676,26 @@ to ``cpl_queue``.
 A core reset leads to quiescence from anywhere, so a model that allowed a
 reset in every state would pass its liveness check whatever the block did.
 ``stash_messages_faults`` therefore allows one reset per run, and the
-two-entry runs none. A stuck place is then reported as a liveness failure
+other runs none. A stuck place is then reported as a liveness failure
 (section 4).
 
-5.5 The age of a place needs a bound in first sends
----------------------------------------------------
+5.5 The reuse rule bounds the age of a place
+--------------------------------------------
 
-The line of a place is exact only while the place is younger than 512
-first sends, counted from its line's own. The write complete of the retry
-of line ``n`` must therefore free its place no later than the edge that
-writes the first send of line ``n`` + 511. The rule of interface section 12
-that a response arrives before its entry has been reused twice does not
-ensure this. It lets the write complete arrive after that first send, as
-long as line ``n`` + 512 has not yet taken the entry, and a gap in the line
-stream can hold that line back for any time. Both age copies of section 4
-keep the rule and still bring a place to the modulus. The bound
-follows from the 130-cycle limit of interface section 12. At that limit the
-place is freed 269 cycles after its line's first send is written
-(specification section 5.3), while 511 further first sends take at least
-511 cycles, which leaves 242 cycles for a retry that waits for its slot.
-The models take the bound as an assumption.
+The line of a place is exact while fewer than 512 lines have been first
+sent after its own. Line ``n`` + 512 takes the transaction ID of line ``n``
+and is the second assignment of its entry after line ``n``, so the rule of
+interface section 12 frees the place before that line is assigned. The
+first send that would wrap the age is written six edges after the
+assignment. The age must not count the place's own line. Counted from the
+sent tail, it wraps as line ``n`` + 511 is sent, one line before the rule's
+limit. The tree then reads line ``n`` as line ``n`` + 512, which no record
+covers yet, so a record covering line ``n`` can leave before its write
+complete. A broken copy of each
+model counts the age in that way and fails (section 4). The line guard of
+the message model therefore needs the reuse rule and nothing else, and
+``stash_messages_reuse`` reaches the state in which the rule alone holds a
+line back.
 
 6. Decisions
 ============
@@ -673,10 +710,10 @@ Source checked for a response          node of the line's last request, kept per
                                        and per place for a waiting retry
 Width of line counts and record tags   12 bits, compared by their difference
 Contents of a place                    transaction ID and node of the retry, no line
-Line of a place                        the sent count less the place's age, (sent tail
-                                       - transaction ID) mod 512, exact while the write
-                                       complete frees the place within fewer than 512
-                                       first sends of its line's own
+Line of a place                        the newest line sent less the place's age,
+                                       (sent tail - 1 - transaction ID) mod 512,
+                                       exact while fewer than 512 lines follow the
+                                       place's own, which interface section 12 ensures
 Oldest line in the table               greatest age in each group of places, then the
                                        oldest group line by difference
 Record release test                    lines done minus the tag not negative, where the
@@ -724,17 +761,18 @@ Run                        Constants changed
 ``stash_messages_full``    ``PLACES`` 2
 ``stash_messages_faults``  ``ENTRIES`` 1, ``ADDRESSES`` 2, ``FAULTS`` 1,
                            ``RESETS`` 1
+``stash_messages_reuse``   ``ENTRIES`` 1
 =========================  ====================================================
 
 The target fails on an error trace, on a crash or time-out, or when the
 verifier does not print ``No error found``. It needs the Debian package
 ``rumur``. ``MODEL_SOURCE`` and ``MODEL_BUILD`` point it at another
 directory, and ``MODEL_THREADS`` sets the threads. With ``make -j2`` the
-four runs took 93 s.
+five runs took 125 s.
 
 ``make model-broken`` builds the copies of section 4 into
 ``build/model/broken/`` and keeps each verifier's output as
 ``<copy>.log``. A copy fails the target if its edit leaves the model
 unchanged, or if its verifier ends without error, times out, crashes or
-stops on an error other than the one it names. With ``make -j2`` the 20
-copies took 142 s.
+stops on an error other than the one it names. With ``make -j2`` the 23
+copies took 156 s.
