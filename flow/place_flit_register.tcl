@@ -71,3 +71,55 @@ foreach output [lsort -integer -index 0 $outputs] {
 }
 
 utl::info FLW 941 "$placed east-edge output registers placed beside their pins"
+
+# ---------------------------------------------------------------------------
+# Retry decoder result registers
+# ---------------------------------------------------------------------------
+# ecc_valid and ecc_info gather the syndromes of all ten buffer words, and
+# every word's decode also reads the check word at the east end of the row,
+# where the corrected words leave for the flit register. Left free, these
+# registers went beside the RAS units at the west end, which they feed with
+# a whole cycle to spare, and the decode of the east words crossed 215 um to
+# them (-74.8 ps after the repair of global routing in run R21). They are
+# held under the east end of the buffer macros through global placement.
+# Held under the middle of the row instead, they drew the check word's
+# capture registers away from the flit register (-237.6 ps after global
+# placement, trial P6).
+set buffer_right ""
+set macro_bottom ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" || ![string match u_pend_buf.* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$buffer_right eq "" || [$box xMax] > $buffer_right} {
+    set buffer_right [$box xMax]
+  }
+  if {$macro_bottom eq "" || [$box yMin] < $macro_bottom} {
+    set macro_bottom [$box yMin]
+  }
+}
+
+set decoder_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_retry\.ecc_(valid|info)} [$inst getName]]} {
+    lappend decoder_registers $inst
+  }
+}
+set left [expr {$buffer_right - [$block micronsToDbu 20.0]}]
+set top_row [expr {[$core yMin] + ($macro_bottom - [$block micronsToDbu 12.0] - [$core yMin]) / $row_height * $row_height}]
+set column 0
+set row 0
+foreach register $decoder_registers {
+  set x [expr {$left + $column * [$block micronsToDbu 1.5]}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+  $register setLocation $x [expr {$top_row - $row * $row_height}]
+  $register setPlacementStatus FIRM
+  incr column
+  if {$column == 6} {
+    set column 0
+    incr row
+  }
+}
+utl::info FLW 946 [format "%d retry decoder registers held from x %.1f um" \
+  [llength $decoder_registers] [$block dbuToMicrons $left]]
