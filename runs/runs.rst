@@ -75,6 +75,13 @@ R19b  5881e63   detailed place    -127.0      -1,063.1   not run   --    --     
 R19   866f895   signoff, failed   -1.8        -1.8       +0.6      0     0         11.1%  110,890     r19_retry_table
 E8    866f895+  ECO, routed       +3.6        --         +1.2      --    0         --     --          e8_net_split_trial
 R20   d57a35d   signoff, full     +3.3        0.0        +1.4      0     0         10.9%  110,713     r20_retry_order
+C4a   d57a35d+  clock tree only   --          --         --        --    --        --     --          c4_rib_load_trials
+C4b   d57a35d+  clock tree only   --          --         --        --    --        --     --          c4_rib_load_trials
+C4c   d57a35d+  clock tree only   --          --         --        --    --        --     --          c4_rib_load_trials
+T9    various   floorplan only    --          --         --        --    --        --     --          t9_retry_table_size
+R21a  cea7877+  global, stopped   -90.7       --         +4.9      --    --        --     --          t9_retry_table_size
+R21   7a043ab   global, stopped   -74.8       -23,096    --        --    --        --     --          r22_decoder_registers
+P6    7a043ab+  global place      -237.6      -3,275     not run   --    --        3.5%   91,483      r22_decoder_registers
 ====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -101,6 +108,13 @@ with different scripts, as its record gives. E8 ran the net repair and
 swaps of cb44712 on R19's repaired database, and its figures are the
 flow's extraction. R20 started on d57a35d and was pulled to cb44712, 76e310f
 and c691e72 before the stages that those commits change, as its record
-gives. P1 to P3 are kept because they decided the RTL changes
+gives. C4a to C4c ran the clock stage on R20's placement with the
+changes of their record, judged on placement estimates. T9 synthesized and
+floorplanned seven table sizes and forms, as its record gives. R21a ran
+cea7877 with the clock stage of C4c, and its WNS is the clock stage's,
+where it was stopped because the bench failed on that RTL. R21 was
+stopped during the repair of global routing, and its WNS and TNS are the
+repair's last. P6 held the retry decoder registers under the middle of
+the buffer row and was stopped after global placement. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).

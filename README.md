@@ -20,42 +20,48 @@ placed standard cells (light grey) and the clock wiring above the leaf level
 
 ## Status
 
-The RTL changed after release 1.2. A retry now takes any free place of the
-retry table, whatever the order in which the declines of a run arrive, and
-the oldest waiting line is found by a two-stage tree (d57a35d,
-runs/t8_retry_order.rst). On this RTL the workload run gives 402.6 Gb/s at
-its worst window, and `make workload-patterns` gives 402.5 to 402.8 Gb/s for
-all 16 patterns, among them runs of 7 to 10 declines that reach the block
-newest first (390.7 to 399.8 Gb/s on the ring of 866f895) and runs whose
-responses come at random times from 115 to 130 cycles. The bench, coverage,
-mutants, faults, both protocol models, the SEC-DED and mutant proofs and CI
-(.ci/run with an empty HOME on clean clones of b269bde and a133eb9, 26 and
-29 minutes) pass on it.
+The RTL changed after release 1.2. A retry takes any free place of the
+retry table, whatever the order in which the declines of a run arrive
+(d57a35d, runs/t8_retry_order.rst), and the table now has 18 places that
+keep only the transaction ID and node, the line following from the age of
+the place (d8a1012, runs/t9_retry_table_size.rst). On d8a1012 the bench
+passes all 16 runs, and its workload run gives 402.6 Gb/s at its worst
+window. Its two new windows, with accepts answered at 10 cycles and 17 of
+every 340 stashes declined in a run or as a run of 16 and one more, give
+402.9 and 402.8 Gb/s (395.9 and 396.3 Gb/s on d57a35d). `make
+workload-patterns` passes 26 of its 29 patterns. It fails the quick runs
+of 19 per 380 (398.25 Gb/s), 20 per 400 (399.95 Gb/s) and 18 and one more
+per 380 (398.90 Gb/s), which keep more retries in flight than the table
+holds. Coverage (100% of lines, 98.3% of branches), mutants (29 of 30 and
+17 of 20), both protocol models (five runs, no error, and 23 broken copies
+that fail as they should) and CI (.ci/run with an empty HOME on clean
+clones of a2c54c7 and 7e01970, 23 and 26 minutes) pass on it.
 
-Run R20 built d57a35d from a clean checkout with the flow of c691e72 and
-gave **SIGNOFF PASS** with 28 checks (runs/r20_retry_order.rst): setup
-+3.3 ps at SS, hold +1.4 ps at FF and every data pin within the 70 ps slew
-limit, as in release 1.2. The flow now repairs slew by resizing or
-splitting nets before the threshold swaps, and the swaps judge input hold
-at the routed block's own mean clock arrival (doc/spec.rst section 5.7).
-The figures in this README are those of R20 unless a row says otherwise.
+The layout of d8a1012 is not signed off yet. Run R21 (7a043ab, with the
+clock stage of trial C4c) was stopped after global routing, whose repair
+stalled at -74.8 ps on the retry decoder's ecc_valid. Run R22 ran R21's
+clone again from placement with the decoder's result registers held at the
+east end of the buffer row (7e01970), and is still running. The layout
+figures below are those of R20, the signed-off build of d57a35d, whose RTL
+differs from main's in the retry table alone. R20 gave **SIGNOFF PASS**
+with 28 checks (runs/r20_retry_order.rst), but the project's own checks on
+it miss three clock tree targets and the trunk layers, all worse than in
+release 1.2: 15 tree pins of clk over 45 ps at SS and 16 at FF (52.5 ps at
+clk_tap_7_51/A), the clk_ras root input at 68.5 ps, the insertion delay of
+clk at 352.5 ps at SS against 350 ps, and 373.28 um of trunk wire below
+M6. Each stands in signoff/pending with its figure. The clock stage now
+splits the taps into near and far ribs and holds the root buffers, which
+on R20's placement left no tree pin over 45 ps on placement estimates
+(runs/c4_rib_load_trials.rst), but no routed layout has measured it yet.
+Release 1.2 (R18 on 8fa02a2) stays the last release.
 
-The project's own checks on R20 miss three clock tree targets and the trunk
-layers, all worse than in release 1.2: 15 tree pins of clk over 45 ps at SS
-and 16 at FF (52.5 ps at clk_tap_7_51/A), the clk_ras root input at 68.5 ps,
-the insertion delay of clk at 352.5 ps at SS against 350 ps, and 373.28 um
-of trunk wire below M6. Each stands in signoff/pending with its figure, and
-the block is not closed against them. The hand-off views of R20 were built
-by `make views` and read back by `make views-check` (PASS). No `--release`
-run was made on R20, and release 1.2 (R18 on 8fa02a2) stays the last
-release.
-
-The targets are listed below against the measured results of R20.
+The targets are listed below against the measured results. The layout
+rows are those of R20 on d57a35d, and the bench rows those of d8a1012.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, 1 KB messages offered in every cycle, 5% of stashes declined, every line stashed, 15 request credits returned in 5 cycles: declines spread, in pairs, in runs of 8 and of 16 with every response at 130 cycles, and runs of 7 in every 140 arriving newest first and with responses at 115 to 130 cycles | at least 400 Gb/s | 402.6 Gb/s (worst window; 390.7 and 398.0 Gb/s for the last two on 866f895) | R20, signoff bench |
-| Throughput, the same load with declines in runs of 4 to 32 in request order, runs of 7 to 32 newest first and runs of 7 and 16 at random response times | at least 400 Gb/s | 402.5 to 402.8 Gb/s over 16 patterns | RTL of d57a35d, make workload-patterns |
+| Throughput, 1 KB messages offered in every cycle, 5% of stashes declined, every line stashed, 15 request credits returned in 5 cycles: declines spread, in pairs, in runs of 8 and of 16 with every response at 130 cycles, runs of 7 in every 140 arriving newest first and with responses at 115 to 130 cycles, and 17 in every 340 in a run or as 16 and one more, with accepts at 10 cycles | at least 400 Gb/s | 402.6 Gb/s (worst window; the two quick windows 402.9 and 402.8 Gb/s, which gave 395.9 and 396.3 Gb/s on d57a35d) | RTL of d8a1012, signoff bench |
+| Throughput, the same load with declines in runs of 4 to 32 in request order, runs of 7 to 32 newest first, runs of 7 and 16 at random response times and quick runs of 17 to 33 and of 16 or 18 and one more | at least 400 Gb/s | 400.4 to 402.9 Gb/s for 26 of 29 patterns; missed by the quick runs of 19 per 380 (398.25 Gb/s), 20 per 400 (399.95 Gb/s) and 18 and one more per 380 (398.90 Gb/s) | RTL of d8a1012, make workload-patterns |
 | Stash latency | at most 6 cycles | 6 cycles | R20, signoff bench |
 | Setup at SS, TT, FF | 0 ps | met, +3.3 ps at SS, +180.2 ps TT, +256.3 ps FF | R20, signoff slack |
 | Hold at SS, TT and FF | 0 ps | met, +11.9 ps SS, +8.0 ps TT, +1.4 ps FF | R20, signoff slack |
@@ -66,7 +72,7 @@ The targets are listed below against the measured results of R20.
 | Clock trunk layers | M6 and M7 only | 373.28 um of trunk wire below M6 away from pins | R20, report_clock_wire |
 | SLVT share | at most 28% | 10.92% | R20, check_slvt |
 | Routing | no violation | 0 after detailed routing, 865,130 um | R20, signoff routing |
-| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1; 46.0% for R18's netlist, which sized the core, and 46.97% for the netlist of d57a35d in the same outline (within the floorplan check's 1% tolerance) | R20, check_floorplan |
+| Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1; 46.0% for R18's netlist, which sized the core, and 46.95% for the netlist of d8a1012 in the same outline (within the floorplan check's 1% tolerance) | CI on 7e01970, check_floorplan |
 | Units in their floorplan regions | every unit | all 11 units | R20, check_floorplan |
 | Clock pin at the west edge's middle | within 1 um | met | R20, check_floorplan |
 | Static IR drop | 2% per rail | 0.59% VDD, 0.60% VSS | R20, signoff ir |
@@ -74,9 +80,9 @@ The targets are listed below against the measured results of R20.
 | LVS | clean | passed | R20, signoff lvs |
 | RTL against the netlist | match | passed | R20, signoff rtl |
 | Placed cells | about 50,000 | 95,621 cells in the flow's report at detailed placement and 110,713 instances after routing without taps and fill (70,148 synthesized); make cell-counts was not run | R20, flow log and check_slvt |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | R20, signoff mutants |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | RTL of d8a1012, signoff mutants |
 | Deliberate faults | each caught | 4 of 4 | R20, signoff faults |
-| Coverage | 90% lines and branches | 100% lines, 98.3% branches | R20, signoff coverage |
+| Coverage | 90% lines and branches | 100% lines, 98.3% branches | RTL of d8a1012, signoff coverage |
 | Four-state reset check | no unknown control output | passed | R20, check_x_reset |
 | Scan shift through every chain | all chains shift | all 16 chains | R20, check_scan_shift |
 | Hand-off views read back | models match the block | every view read back, model figures within tolerance at SS and FF | R20, make views-check |
@@ -162,11 +168,12 @@ Closed: interface specification, plan, review table and integration notes
 (doc/); Murphi models of the message protocol and the pipeline (make model,
 with broken copies in make model-broken); the full RTL, with retries
 leaving one per cycle, the shortened decline and retire loop (b58b37c to
-8fa02a2) and the retry table taking any free place (866f895, d57a35d); the
-throughput at the required load for every decline pattern and response
-order run; the testbench with its reference model (sixteen runs, the
-workload run at the required load of doc/spec.rst section 11.1 with six
-windows, the cases of the retry table, every protocol counterexample as a
+8fa02a2), the retry table taking any free place (866f895, d57a35d) and its
+18 places that keep the transaction ID and node (d8a1012); the throughput
+at the required load for the bench's eight windows and 26 of the 29
+patterns of make workload-patterns; the testbench with its reference model
+(sixteen runs, the workload run at the required load of doc/spec.rst
+section 11.1 with eight windows, the cases of the retry table, every protocol counterexample as a
 directed case, directed cases for surviving mutants and for the faults the
 bench had missed, and the retirement timing checks of section 11); proofs
 of both SEC-DED codes, of the equivalence of the singles_lost mutant and of
@@ -179,12 +186,15 @@ sign-off of d57a35d (SIGNOFF PASS, R20), with setup, hold and data slew met
 at every corner; clock skew; the unit placement check in CI (doc/spec.rst
 section 6.3); the hand-off views and their read-back.
 
-Open, with their figures in signoff/pending, from R20: clock slew on 15
-tree pins of clk at SS and 16 at FF (52.5 ps at clk_tap_7_51/A) and on the
-clk_ras root input (68.5 ps); the insertion delay of clk at SS (352.5 ps
-against 350 ps); trunk wire below M6 (373.28 um), in short pieces between
-cells of trunk nets. Not done for R20: a `--release` run. The cause of DRT-1231 when a reroute keeps the other
-wires was not found.
+Open: the layout and sign-off of d8a1012 (run R22 running); the rate of
+400 Gb/s for patterns that keep more than 18 retries in flight (three of
+the 29 workload patterns miss it); and, with their figures in
+signoff/pending, from R20: clock slew on 15 tree pins of clk at SS and 16
+at FF (52.5 ps at clk_tap_7_51/A) and on the clk_ras root input (68.5 ps),
+the insertion delay of clk at SS (352.5 ps against 350 ps), and trunk wire
+below M6 (373.28 um), in short pieces between cells of trunk nets. Not
+done for R20: a `--release` run. The cause of DRT-1231 when a reroute
+keeps the other wires was not found.
 
 Known weaknesses: in the sign-off draw, general mutant 11 (bit 1 of
 singles_lost in ras_events, numbered 10 in the draws up to R17) and control
@@ -206,11 +216,18 @@ the skew at FF (75.5 ps in R20) is wider than at SS. A placement region for a un
 stops global placement (trials F1 and F2), so the scheduler is placed by
 its output registers only. Hold is repaired to a 5 ps margin, and the FF
 corner closed at +1.4 ps in R20.
-A run of more than 16 declines whose retries are in flight together finds
-the retry table full, and the retries beyond the 16th wait in their
-entries for 2R + 21 cycles. Runs of 32 in every 640 stashes gave 402.5
-Gb/s, and no longer run or other pattern that keeps more than 16 retries in
-flight was measured. The oldest waiting line reaches cpl_queue at the same
+More than 18 retries in flight together find the retry table full, and
+the retries beyond the 18th wait in their entries for 2R + 21 cycles. With
+accepts at 10 cycles, the quick runs of 19 per 380, 20 per 400 and 18 and
+one more per 380 miss 400 Gb/s (398.25 to 399.95 Gb/s), while 21 per 420,
+22 per 440 and longer runs pass (400.4 to 402.7 Gb/s). A table that never
+fills at the interface's limits would need 131 places, about 2,800 um2 more
+than the fixed outline holds (doc/spec.rst section 5.3), so the
+requirement of 400 Gb/s for any pattern of up to 5% declined lines is met
+only for patterns that keep at most 18 retries in flight. A place keeps
+its line only as its age, so a write complete that came back after its
+entry had been assigned twice more would give the oldest waiting line
+wrongly. The oldest waiting line reaches cpl_queue at the same
 edge as the retire count that passes it, with no spare edge. The newest-first
 and random windows draw each message's queue away from the two before it,
 so that every line is stashed. With queues drawn freely from four, cores
@@ -218,13 +235,17 @@ reached their credit limit of 63 and 519 lines of the newest-first window
 went home as writes. In random
 traffic the bench checks whether a retry took a place only through
 admission with the buffer full, and the exact record edges only in the
-directed cases. Neither protocol model reaches the table-full refusal in its
-main run, and that rule is checked only by a broken pipeline copy with three
-lines open. The pipeline model sends retries in line order only, so the
-comparison of the oldest-line tree is checked by the message model alone.
+directed cases. The message model reaches a full table only in its run
+with two places (stash_messages_full), the pipeline model checks the age
+bound only at sizes below the interface's limit, and it sends retries in
+line order only, so the comparison of the oldest-line tree is checked by
+the message model alone.
 No broken model copy failed the buffer-copy check first
-(doc/protocol_models.rst). The netlist fills the fixed outline to 46.97% by
-the floorplan check's count, 0.03% inside its tolerance. The input hold
+(doc/protocol_models.rst). The netlist fills the fixed outline to 46.95% by
+the floorplan check's count, 0.05% inside its tolerance, and the cell area
+of the flow's synthesis moves by about 100 um2 (0.25%) between RTL forms
+that differ by a few gates, so a later RTL change can miss the tolerance
+without growing the design. The input hold
 goal of the threshold swaps rests on the difference between the flow's and
 sign-off's reference registers in R20 (4.7 ps at FF). The views' SDC files
 take their port budgets from the register nearest the mean of the session
@@ -262,7 +283,7 @@ for the protocol models.
 | `make model`, `make model-broken` | the Murphi protocol models, and their broken copies, each of which must fail (outside CI) |
 | `make formal` | the SEC-DED proofs and the mutant equivalence proofs (tests/formal/) |
 | `make unit` | the RAS event path unit bench |
-| `make workload-patterns` | the workload run at other decline patterns and response orders (16 patterns), failing on any below 400 Gb/s (outside CI) |
+| `make workload-patterns` | the workload run at other decline patterns and response orders (29 patterns), failing on any below 400 Gb/s (outside CI) |
 
 `make views` writes build/flow/views/: stash_engine.odb, stash_engine.gds,
 stash_engine.lef, stash_engine_ss_0p63v_100c.lib and
