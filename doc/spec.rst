@@ -862,6 +862,15 @@ their pins and held there through global placement
 The select logic then gathers in front of them. A placement region for the
 unit stopped global placement in both trials (runs/f1_unit_placement_trials.rst).
 
+The retry decoder's result registers (``ecc_valid`` and ``ecc_info``)
+gather the syndromes of all ten buffer words and feed only the RAS events,
+with a whole cycle to the west edge. Left free, they went beside the RAS
+units at the west end, and the decode of the east words crossed 215 um to
+them (run R21). The same script holds them under the east end of the buffer
+macros, where every word's decode reads the check word and the corrected
+words leave for the flit register, until global placement ends
+(runs/r22_decoder_registers.rst).
+
 The payload bus leaves W at the west end of the row and runs east along the
 south face of the macros and over them on M6. It branches north into each pin
 channel and ends at X1. The write branches thus hang off the transport nets,
@@ -1011,12 +1020,19 @@ The clock enters at the middle of the west edge. A root buffer beside the pin
 drives an M6 spine that runs east along the band under the macro row, between
 two M6 strap pairs, through ten inverting repeaters (INVx13) about 38 um
 apart. The core is
-divided into eight columns of about 50 um. Each column has an M7 rib that
-carries the clock north and south to its taps, with a rib driver for every
-eight taps. Each rib runs in the middle of a gap between two M7 strap pairs:
-columns 0 and 4 lay under a pair in run R12, where no M7 track was left, and
-global routing dropped the rule of clk_rib_0_2 and laid it on M5. Each tap
-drives up to eight leaf drivers.
+divided into eight columns of about 50 um. Each column has M7 ribs that
+carry the clock north and south to its taps. Each tap drives up to eight
+leaf drivers. The taps within 30 um of the spine share a rib seven at a
+time by height, or eight in the far column, and the taps beyond 30 um go to
+ribs of four by distance. A tap that an SRAM tap will join counts twice.
+The far column takes eight to a near rib because its rib drivers load the
+last spine segment, where eleven of them saw 50.1 ps (trial C4a). Each rib runs in the
+middle of a gap between two M7 strap pairs: columns 0 and 4 lay under a
+pair in run R12, where no M7 track was left, and global routing dropped the
+rule of clk_rib_0_2 and laid it on M5. The root buffers of clk and clk_ras
+are placed 20 sites inside the row nearest their pins and held there
+(FIRM), because the legalizer once moved the clk_ras root 31 um from its
+pin (run R20, runs/c4_rib_load_trials.rst).
 
 The far column sets the insertion delay, so its rib drivers hang directly on
 the last spine segment, which the last repeater starts two thirds of the
