@@ -137,10 +137,13 @@ foreach pin_name [dict keys $remaining] {
 # floor. The registers come first, since the repair leaves their threshold
 # as mapped while the logic between them is mostly SLVT already (R14).
 # setup_goal leaves room for the difference between this extraction and
-# sign-off's, which was 1.0 ps on the R9 database.
+# sign-off's, which was 1.0 ps on the R9 database. The limit binds only
+# when the goal is not reached. R20 took 62 swaps from -54.7 ps, and R22's
+# repair rounds started 17.6 ps lower, so the limit is 300. A swap adds
+# one SLVT cell, against a share of 10.9% in R20 and a limit of 28%.
 set setup_goal 3.0
 set setup_swaps 0
-set setup_swap_limit 150
+set setup_swap_limit 300
 set tried [dict create]
 while {[worst max] < $setup_goal && $setup_swaps < $setup_swap_limit} {
   set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
