@@ -35,13 +35,17 @@ per 380 (398.90 Gb/s), which keep more retries in flight than the table
 holds. Coverage (100% of lines, 98.3% of branches), mutants (29 of 30 and
 17 of 20), both protocol models (five runs, no error, and 23 broken copies
 that fail as they should) and CI (.ci/run with an empty HOME on clean
-clones of a2c54c7 and 7e01970, 23 and 26 minutes) pass on it.
+clones of a2c54c7 and 7e01970, 23 and 26 minutes) pass on it. The later
+commits change documents and the threshold swaps after routing (ed5df2c,
+a limit of 300 swaps), which CI does not run.
 
 The layout of d8a1012 is not signed off yet. Run R21 (7a043ab, with the
 clock stage of trial C4c) was stopped after global routing, whose repair
 stalled at -74.8 ps on the retry decoder's ecc_valid. Run R22 ran R21's
 clone again from placement with the decoder's result registers held at the
-east end of the buffer row (7e01970), and is still running. The layout
+east end of the buffer row (7e01970) and the swap limit of ed5df2c, and is
+still running: global routing ended at +0.04 ps setup with no overflow,
+and detailed routing with no violation. The layout
 figures below are those of R20, the signed-off build of d57a35d, whose RTL
 differs from main's in the retry table alone. R20 gave **SIGNOFF PASS**
 with 28 checks (runs/r20_retry_order.rst), but the project's own checks on
