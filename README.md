@@ -13,8 +13,8 @@ as a hard macro (two instances per chip).
 
 ![Routed layout of run R20](runs/pictures/r20_layout.png)
 
-The picture shows the routed block of run R20, the signed-off build of the
-current RTL: the eleven SRAM macros along the north edge (dark grey), the
+The picture shows the routed block of run R20, the signed-off build of
+d57a35d, whose retry table had 16 places: the eleven SRAM macros along the north edge (dark grey), the
 placed standard cells (light grey) and the clock wiring above the leaf level
 (red). The clock wiring alone is in runs/pictures/r20_clock_routed.png.
 
