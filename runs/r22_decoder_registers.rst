@@ -80,6 +80,17 @@ its hold repair ended at +5.0 ps.
 4. Routing and sign-off
 =======================
 
-Detailed routing, the repair rounds, the threshold swaps and sign-off of
-R22 were still running when this record was written, so none of their
-figures is given here.
+Detailed routing ended with no violation. The repair rounds after it
+reported the lines below, with R20's first round for comparison::
+
+   R22  [INFO FLW-0980] Round 1, before repair: setup -48.3 ps, hold -3.7 ps, 440 slew pins over
+   R22  [INFO FLW-0980] Round 1, after routing: setup -22.1 ps, hold 0.5 ps, 0 slew pins over
+   R22  [INFO FLW-0981] ECO round 2: 4567 cells added, 1562 resized or moved, 10852 nets changed
+   R20  [INFO FLW-0980] Round 1, after routing: setup -37.7 ps, hold -1.1 ps, 3 slew pins over
+
+The second round's routing, the net repair, the threshold swaps (with the
+limit of 300 of ed5df2c), the final stage, sign-off and the project's own
+checks had not finished when the session that ran R22 ended, so the layout
+of d8a1012 has no sign-off verdict, clock tree figures after routing or
+picture. The routed figures of R21 and R22 are therefore not in the README
+or in signoff/pending.

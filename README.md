@@ -43,9 +43,12 @@ The layout of d8a1012 is not signed off yet. Run R21 (7a043ab, with the
 clock stage of trial C4c) was stopped after global routing, whose repair
 stalled at -74.8 ps on the retry decoder's ecc_valid. Run R22 ran R21's
 clone again from placement with the decoder's result registers held at the
-east end of the buffer row (7e01970) and the swap limit of ed5df2c, and is
-still running: global routing ended at +0.04 ps setup with no overflow,
-and detailed routing with no violation. The layout
+east end of the buffer row (7e01970) and the swap limit of ed5df2c. Its
+global routing ended at +0.04 ps setup with no overflow, detailed routing
+with no violation, and its first repair round at -22.1 ps setup, +0.5 ps
+hold and no slew pin over (R20: -37.7 ps). Its second round, swaps,
+sign-off and own checks had not finished when this README was written
+(runs/r22_decoder_registers.rst). The layout
 figures below are those of R20, the signed-off build of d57a35d, whose RTL
 differs from main's in the retry table alone. R20 gave **SIGNOFF PASS**
 with 28 checks (runs/r20_retry_order.rst), but the project's own checks on
@@ -190,7 +193,7 @@ sign-off of d57a35d (SIGNOFF PASS, R20), with setup, hold and data slew met
 at every corner; clock skew; the unit placement check in CI (doc/spec.rst
 section 6.3); the hand-off views and their read-back.
 
-Open: the layout and sign-off of d8a1012 (run R22 running); the rate of
+Open: the layout and sign-off of d8a1012 (run R22 unfinished); the rate of
 400 Gb/s for patterns that keep more than 18 retries in flight (three of
 the 29 workload patterns miss it); and, with their figures in
 signoff/pending, from R20: clock slew on 15 tree pins of clk at SS and 16
