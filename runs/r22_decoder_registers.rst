@@ -85,12 +85,19 @@ reported the lines below, with R20's first round for comparison::
 
    R22  [INFO FLW-0980] Round 1, before repair: setup -48.3 ps, hold -3.7 ps, 440 slew pins over
    R22  [INFO FLW-0980] Round 1, after routing: setup -22.1 ps, hold 0.5 ps, 0 slew pins over
-   R22  [INFO FLW-0981] ECO round 2: 4567 cells added, 1562 resized or moved, 10852 nets changed
+   R22  [INFO FLW-0980] Round 2, after routing: setup -34.0 ps, hold 0.6 ps, 0 slew pins over
+   R22  [INFO FLW-0952] Net repair: 0 slew misses, setup -34.0 ps, hold 0.6 ps before
+   R22  [INFO FLW-0997] Threshold swaps: 32 for setup, setup 3.3 ps, hold 0.2 ps after
+   R22  [INFO FLW-0999] Threshold swaps: 7 for hold, setup 3.3 ps, hold 2.1 ps after
+   R22  [INFO FLW-0987] Threshold swaps: 0 for input hold, worst input hold 2.1 ps, setup 3.3 ps, hold 2.1 ps
    R20  [INFO FLW-0980] Round 1, after routing: setup -37.7 ps, hold -1.1 ps, 3 slew pins over
+   R20  [INFO FLW-0997] Threshold swaps: 62 for setup, setup 3.3 ps, hold 1.6 ps after
 
-The second round's routing, the net repair, the threshold swaps (with the
-limit of 300 of ed5df2c), the final stage, sign-off and the project's own
-checks had not finished when the session that ran R22 ended, so the layout
-of d8a1012 has no sign-off verdict, clock tree figures after routing or
-picture. The routed figures of R21 and R22 are therefore not in the README
-or in signoff/pending.
+On the flow's own extraction R22 thus met setup (+3.3 ps) and hold
+(+2.1 ps) with no slew miss, after 32 of the 300 allowed setup swaps. One
+input path stayed below the 8 ps input hold goal (FLW-0988 at
+``u_tracker.east_flit[15]``, 2.1 ps), which no slower threshold raised.
+The final stage, sign-off and the project's own checks had not finished
+when the session that ran R22 ended, so the layout of d8a1012 has no
+sign-off verdict, clock tree figures after routing or picture, and the
+routed figures of R22 are not in signoff/pending.

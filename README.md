@@ -45,10 +45,10 @@ stalled at -74.8 ps on the retry decoder's ecc_valid. Run R22 ran R21's
 clone again from placement with the decoder's result registers held at the
 east end of the buffer row (7e01970) and the swap limit of ed5df2c. Its
 global routing ended at +0.04 ps setup with no overflow, detailed routing
-with no violation, and its first repair round at -22.1 ps setup, +0.5 ps
-hold and no slew pin over (R20: -37.7 ps). Its second round, swaps,
-sign-off and own checks had not finished when this README was written
-(runs/r22_decoder_registers.rst). The layout
+with no violation, and after its repair rounds and 32 threshold swaps the
+flow's own extraction gave setup +3.3 ps and hold +2.1 ps with no slew
+miss. Its final stage, sign-off and own checks had not finished when this
+README was written (runs/r22_decoder_registers.rst). The layout
 figures below are those of R20, the signed-off build of d57a35d, whose RTL
 differs from main's in the retry table alone. R20 gave **SIGNOFF PASS**
 with 28 checks (runs/r20_retry_order.rst), but the project's own checks on
