@@ -50,10 +50,13 @@ proc eco_extract {name} {
   }
 }
 
+source [file join [file dirname [info script]] clock_slew.tcl]
+
 proc eco_summary {label} {
   set slew_pins [sta::max_slew_violation_count]
   utl::info FLW 980 [format "%s: setup %.1f ps, hold %.1f ps, %d slew pins over" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew_pins]
+  clock_slew_summary $label
 }
 
 # ---------------------------------------------------------------------------

@@ -38,6 +38,8 @@ proc slew_misses {} {
 set misses [slew_misses]
 utl::info FLW 952 [format "Net repair: %d slew misses, setup %.1f ps, hold %.1f ps before" \
   [dict size $misses] [worst max] [worst min]]
+source [file join [file dirname [info script]] clock_slew.tcl]
+clock_slew_summary "Net repair, before"
 if {[dict size $misses] == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_route_net.odb
   file copy -force $::env(RESULTS_DIR)/5_2_route.spef $::env(RESULTS_DIR)/5_route_net.spef

@@ -305,4 +305,7 @@ set path_end [lindex [find_timing_paths -path_delay min -from $inputs -group_pat
 utl::info FLW 987 [format "Threshold swaps: %d for input hold, worst input hold %.1f ps, setup %.1f ps, hold %.1f ps" \
   $port_swaps [get_property $path_end slack] [worst max] [worst min]]
 
+source [file join [file dirname [info script]] clock_slew.tcl]
+clock_slew_summary "Threshold swaps, after"
+
 orfs_write_db $::env(RESULTS_DIR)/5_route_swapped.odb

@@ -11,7 +11,7 @@
 set slew_limit_ps      45.0
 set skew_limit_ps      80.0
 set insertion_limit_ps 350.0
-set corners {slow fast}
+set corners {slow typical fast}
 set modes {func shift}
 
 set here [file dirname [file normalize [info script]]]
@@ -86,6 +86,9 @@ switch -- $corner {
   slow {
     set process SS
   }
+  typical {
+    set process TT
+  }
   fast {
     set process FF
   }
@@ -102,7 +105,7 @@ foreach vt {RVT LVT SLVT} {
     asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
     asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
-# The SRAM views are typical only and serve both corners
+# The SRAM views are typical only and serve every corner
 lappend libraries fakeram_256x64.lib fakeram7_64x256.lib
 
 suppress_message STA 1212
