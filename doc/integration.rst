@@ -118,7 +118,9 @@ the block's own tree. The chip's tree drives both pins as ordinary sinks. The
 insertion delay from each pin to the register clock pins in run R22 is listed
 below, with the SDC's aging and OCV derates. The mean is the arrival that
 the sign-off clocks check reports and that the port budgets count from. The
-latest arrival and the skew come from the project's clock tree check. That check does not run at TT.
+latest arrival and the skew come from the project's clock tree check, which
+ran at SS and FF only for R22; it now runs at TT too, but has not run on a
+layout since.
 
 ===========  ======  ==========  ===========  ==========
 Clock        Corner  Mean (ps)   Latest (ps)  Skew (ps)

@@ -1088,7 +1088,8 @@ the last spine segment, which the last repeater starts two thirds of the
 way from column 6 to the far column. Every other column has a column driver
 on the spine, which drives the column's rib drivers beside it. A column
 driver is a BUFx8, or an INVx6 where its segment carries the inverted
-clock, so that every register sees an even number of inversions. A spine
+clock, so that every register sees an even number of inversions; a column
+with eight rib drivers or more gets a BUFx16f or an INVx13 instead. A spine
 segment carries at most two loads besides the next repeater. With the rib
 drivers of two columns on it, R12's far segment carried seven, and their
 inputs saw 69.5 ps of slew.
@@ -1136,6 +1137,10 @@ Before detailed routing, and before each routing pass of the repair stage,
 the trunk's guides on M6 and M7 are widened by two gcells across their
 direction (flow/trunk_guides.tcl). In one-gcell guides the router left M6
 where it was crowded, for up to 22 um of M4 on one tap net (trial E3).
+A trunk net with a guide beyond the box of its pins, widened by three
+gcells, has its guides cut to that box, and gets the whole box on M6 and
+M7 and a stack at each pin's gcell: global routing had taken a spine
+segment to the die's edge and back, 64.7 ps at its load (trial E11).
 
 Wire of a trunk net below M6 counts as the via stack of a pin when both ends
 of the segment lie within 0.5 um of the bounding box of one of the net's

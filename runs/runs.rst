@@ -90,6 +90,8 @@ T10   f03a9c0   bench only        --          --         --        --    --     
 R23   f03a9c0   repair, lost      -13.3       --         -0.2      0     0         --     --          r23_retry_table_20
 E10   9a0a0ed+  clock route only  --          --         --        --    0         --     --          e10_rib_tap_alternation_trial
 R24   64da1a4   signoff, failed   -30.9       -207.3     +2.0      0     0         9.5%   112,901     r24_retry_table_24
+E11   22fe38a   clock probes      --          --         --        --    --        --     --          e11_clock_slew_trial
+R25   f42668c   repair, partial   --          --         --        --    --        --     --          e11_clock_slew_trial
 ====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -134,6 +136,9 @@ The run was lost with its machine during the second round. E10 routed
 the clock nets of R24's clock stage alone, with the rib taps moved by
 scripts/trials/e10, and was judged on the trunk wire below M6. R24 ran
 9a0a0ed and was pulled to 64da1a4 before its second repair round, as its
-record gives. P1 to P3 are kept because they decided the RTL changes
+record gives. R25 rebuilt R24's stages from afb4df0 to the first
+repair round and was pulled to f42668c before its second round; it was
+not taken to sign-off. E11 probed R25's databases and ran the clock stage
+of 22fe38a on R25's placement outside the flow's stages. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).

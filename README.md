@@ -40,17 +40,31 @@ repair round of 64da1a4, which moves each rib's taps 1.5 um west and east
 in turn (trial E10, runs/e10_rib_tap_alternation_trial.rst). Its sign-off
 verdict is **SIGNOFF FAIL**: setup misses by 30.9 ps at SS (24 endpoints,
 the worst from `dma_cpl_valid` to the completion store's address), and two
-pins exceed the 70 ps data slew limit (73.4 and 72.3 ps). Every other
-sign-off check passed. The trunk wire below M6 fell from 434.04 um after
-the first detailed routing to 313.31 um after the second round, and the
-net repair, which routes every signal net again, left 352.57 um on the
-final database, above release 1.2's 328.31 um. These misses stand in
+pins exceed the 70 ps data slew limit (73.4 and 72.3 ps), and three
+register clock pins exceed 45 ps at TT (50.2 ps). Every other sign-off
+check passed. Its clock tree also misses the 45 ps clock path limit at
+tree pins that sign-off does not judge (see Known issues below). The trunk
+wire below M6 fell from 434.04 um after the first detailed routing to
+313.31 um after the second round, and the net repair, which routes every
+signal net again, left 352.57 um on the final database, above release
+1.2's 328.31 um. These misses, other than the known issues, stand in
 signoff/pending with their figures. The last layout that signed off is
 still run R22 of the RTL of d8a1012 with the files of 17ce631 (**SIGNOFF
 PASS**, runs/r22_decoder_registers.rst), and release 1.2 (R18 on 8fa02a2)
-stays the last release. The layout rows below are those of R24 unless
-they name R22, and the figures of this README come from commit 9a0a0ed
-(RTL and bench) and from R24 on 64da1a4 (layout).
+stays the last release. The layout rows below are those of R24 unless they
+name R22, and the figures of this README come from commit 9a0a0ed (RTL and
+bench) and from R24 on 64da1a4 (layout).
+
+The flow has changed since R24, and no complete layout of it exists yet.
+Trial E11 (runs/e11_clock_slew_trial.rst) found why R24's clock tree
+misses its slew limit: global routing takes some trunk nets far round
+(clk_spine_7_net down to the die's bottom edge and back on M7), and every
+later routing keeps those guides. flow/trunk_guides.tcl now cuts such a
+net's guides to the box of its pins (f42668c), and the repair stages log
+the clock path pins over 45 ps (FLW-0975), which the timer's slew report
+leaves out (87e40c4). Run R25 is routing that flow at the time of this
+README; its figures are in runs/e11_clock_slew_trial.rst as far as it
+went.
 
 The targets are listed below against the measured results.
 
@@ -289,6 +303,28 @@ reached. The pipeline model lets only one completion record wait at a time
 and never reaches three retries waiting, and its decision row on the ready
 computation keeps a more cautious rule than the RTL, which selects by the
 actual handshake (doc/protocol_models.rst).
+
+## Known issues
+
+Sign-off's electrical check judges slew against the 70 ps data limit and
+leaves out the SDC's 45 ps limit on clock paths (`set_max_transition
+-clock_path 45`). The clock path pins over that limit on the last complete
+layout of main's RTL (R24) are listed here under the sign-off item they
+belong to, and not in signoff/pending. They are misses.
+
+| Item | Miss | Source |
+|---|---|---|
+| stash_engine:electrical:slew/func/TT | 13 clock path pins over 45 ps; worst clk_repeater_8/A 60.13 ps, clk_column_delay_39/A 55.63 ps | a run of afb4df0 from a clean checkout (R24's flow); the project's own check did not run at TT then |
+| stash_engine:electrical:slew/shift/TT | 13 clock path pins over 45 ps; worst clk_repeater_8/A 60.13 ps, clk_column_delay_39/A 55.63 ps | as above |
+| stash_engine:electrical:slew/func/FF | 14 clock path pins over 45 ps; worst clk_repeater_8/A 61.54 ps, clk_column_delay_39/A 56.44 ps | as above; R24's check_clock_tree also counted 14 at FF |
+| stash_engine:electrical:slew/shift/FF | 14 clock path pins over 45 ps; worst clk_repeater_8/A 61.54 ps, clk_column_delay_39/A 56.44 ps | as above |
+| stash_engine:electrical:slew/func/SS, slew/shift/SS (clock paths) | 29 tree pins over 45 ps; worst clk_repeater_8/A 63.0 ps | R24, check_clock_tree (the two data pins of that item are in signoff/pending) |
+
+clk_repeater_8/A and clk_column_delay_39/A are the two loads of
+clk_spine_7_net, which global routing laid down to the die's bottom edge
+and back up on M7 (trial E11). The flow change of f42668c cuts such
+detours, and check_clock_tree now runs at TT as well as SS and FF; neither
+has been through a complete layout yet, so these misses stand.
 
 ## Use
 
