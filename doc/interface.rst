@@ -307,7 +307,7 @@ means a single-bit error in that bit, which is corrected. Any other syndrome
 is uncorrectable.
 
 An entry is finished by a STASH_ACCEPT, a WRITE_COMPLETE, or an uncorrectable
-metadata word. It is also finished when its retry is sent, if one of the 18
+metadata word. It is also finished when its retry is sent, if one of the 24
 places of the retry table is free, whatever the order of the lines retried
 (specification section 3.3). The retry then waits in that place until its
 WRITE_COMPLETE. Entries retire in assignment
