@@ -11,9 +11,6 @@ set repeater_master INVx13_ASAP7_75t_SL
 set column_inverter INVx6_ASAP7_75t_SL
 set tap_master     BUFx24_ASAP7_75t_SL
 set column_master  BUFx8_ASAP7_75t_SL
-set wide_column_inverter INVx13_ASAP7_75t_SL
-set wide_column_master   BUFx16f_ASAP7_75t_SL
-set wide_column_ribs 8
 set leaf_master    BUFx12f_ASAP7_75t_SL
 set gate_master    ICGx5_ASAP7_75t_SL
 set delay_master   BUFx4_ASAP7_75t_SL
@@ -509,14 +506,7 @@ for {set column 0} {$column < $rib_count} {incr column} {
     set feed [lindex $segment_nets $segment]
   } else {
     set segment [expr {min($repeaters - 1, int(($drop + $rib_x - $root_x) / $segment_length))}]
-    # A column of wide_column_ribs rib drivers or more gets the larger
-    # driver: column 6's INVx6 left 47.1 ps on its nine rib drivers' inputs
-    # at SS in R25's first routing.
-    if {[llength $column_ribs($column)] >= $wide_column_ribs} {
-      set master [expr {$segment % 2 ? $wide_column_inverter : $wide_column_master}]
-    } else {
-      set master [expr {$segment % 2 ? $column_inverter : $column_master}]
-    }
+    set master [expr {$segment % 2 ? $column_inverter : $column_master}]
     set column_driver [buffer_driving clk_column_$column $master $rib_x $spine_y \
       [lindex $segment_nets $segment]]
     set feed [output_net $column_driver clk_column_$column]

@@ -1,6 +1,12 @@
 # ===========================================================================
-# eco_net.tcl : slew misses of the repair rounds, resized or split
+# eco_net.tcl : slew, clock path and setup misses of the repair rounds
 # ===========================================================================
+#
+# The last stage that changes wires. Data slew misses get a larger driver or
+# a split net, clock path pins near the SDC's 45 ps limit a larger driver or
+# a copy of their clock gate, and setup and hold misses the resizer's repair.
+# Every signal net is then routed again, so each repair aims inside its
+# limit by the margin that a new routing takes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_repaired.odb 5_route.sdc
@@ -9,6 +15,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set tech [ord::get_db_tech]
 
+# Nets that the repairs below create or change take placement estimates;
+# every other net keeps the repair rounds' extraction, as in flow/eco.tcl.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
@@ -33,17 +42,17 @@ proc slew_misses {} {
   return $misses
 }
 
-# The script ends early where there is nothing to repair. A return at the
-# top level stops OpenROAD with an error, so it exits instead.
 set misses [slew_misses]
 utl::info FLW 952 [format "Net repair: %d slew misses, setup %.1f ps, hold %.1f ps before" \
   [dict size $misses] [worst max] [worst min]]
 source [file join [file dirname [info script]] clock_slew.tcl]
 clock_slew_summary "Net repair, before"
-if {[dict size $misses] == 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route_net.odb
-  file copy -force $::env(RESULTS_DIR)/5_2_route.spef $::env(RESULTS_DIR)/5_route_net.spef
-  exit
+
+# Every cell's master and location, to find the cells that the repairs
+# below add, resize or move
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # New nets get their guides from an incremental global routing, which
@@ -127,8 +136,169 @@ dict for {pin_name limit} $misses {
   utl::info FLW 960 [format "%s: split by %s at (%.2f, %.2f) um" $pin_name [$split_inst getName] $x $y]
   incr splits
 }
+
+# ---------------------------------------------------------------------------
+# Clock path pins
+# ---------------------------------------------------------------------------
+# A routing of every net moves a clock pin's slew by a few picoseconds
+# (about 5 ps in R14), so a clock net with an input pin over clock_goal_ps
+# is repaired, not only one over the 45 ps limit. On R25's second repair
+# round these were column 6's INVx6, with nine rib drivers at 45.6 ps, and
+# the clock gate copy u_issue.u_gate_write.u_icg_copy_26, an ICGx5 whose
+# ten registers lie 57 um of wire apart (57.6 ps at SS).
+#
+# A buffer or inverter driver takes the next larger size of its function
+# and threshold until every input pin of its net is inside the goal. A
+# clock gate keeps its size: its registers are shared with a new copy of
+# the gate, with the same clock, enable and test enable, the half of them
+# beyond the median along the net's longer side, and each gate stands at
+# the centre of its own half. The registers keep the same number of stages
+# from the root.
+set clock_goal_ps 40.0
+set inverter_sizes {INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set clock_misses [clock_slew_misses $clock_goal_ps]
+set clock_nets [dict create]
+dict for {pin_name slew} $clock_misses {
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  if {$net ne ""} {
+    dict set clock_nets [get_full_name $net] 1
+  }
+}
+
+proc net_worst_slew {net_name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A cell centred on (x, y) in database units, on the row below that point.
+# The legalization below moves it to a free site.
+proc place_centred {inst x y} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_bottom [[$block getCoreArea] yMin]
+  set y_row [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y_row
+  $inst setPlacementStatus PLACED
+}
+
+set gate_copies 0
+foreach net_name [dict keys $clock_nets] {
+  set first_slew [net_worst_slew $net_name]
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    utl::warn FLW 970 "Clock net $net_name has no driver cell, not repaired"
+    continue
+  }
+  set inst [$driver getInst]
+  set cell [get_cells [$inst getName]]
+  set first_master [[$inst getMaster] getName]
+  if {[regexp {^(INVx[0-9]+|BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $first_master -> size vt]} {
+    set sizes [expr {[string match INV* $size] ? $inverter_sizes : $buffer_sizes}]
+    foreach next [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+      set old_master [[$inst getMaster] getName]
+      replace_cell $cell $next$vt
+      if {[worst max] < $setup_floor || [worst min] < $hold_floor} {
+        replace_cell $cell $old_master
+        break
+      }
+      if {[net_worst_slew $net_name] <= $clock_goal_ps} {
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $first_master} {
+      lappend resized $inst
+    }
+    utl::info FLW 925 [format "Clock net %s: %s now %s, %.1f ps before and %.1f ps after on the old wire" \
+      $net_name $first_master [[$inst getMaster] getName] $first_slew [net_worst_slew $net_name]]
+  } elseif {[string match ICG* $first_master]} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [concat [pin_centre $iterm] $iterm]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      utl::warn FLW 926 "Clock net $net_name has [llength $sinks] sink, gate not copied"
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    set copy_name "[$inst getName]_split_$gate_copies"
+    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+    foreach term {CLK ENA SE} {
+      [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "${net_name}_split_$gate_copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $far {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {group gate} [list $near $inst $far $copy] {
+      set cx [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+      place_centred $gate $cx $cy
+    }
+    lappend resized $inst $copy
+    incr gate_copies
+    utl::info FLW 927 [format "Clock net %s: %.1f ps; gate %s copied as %s, %d of %d registers moved to %s" \
+      $net_name $first_slew [$inst getName] $copy_name [llength $far] [llength $sinks] [$copy_net getName]]
+  } else {
+    utl::warn FLW 928 "Clock net $net_name is driven by $first_master, not repaired"
+  }
+}
+utl::info FLW 978 "Net repair: [dict size $clock_nets] clock nets with a pin over $clock_goal_ps ps,\
+ $gate_copies clock gates copied"
+
+# ---------------------------------------------------------------------------
+# Setup and hold
+# ---------------------------------------------------------------------------
+# The second repair round's routing left setup misses (-64.3 ps in R24,
+# -58.9 ps in R25) that the threshold swaps could not take back, since
+# they change no wire. They are repaired here, before the last routing,
+# with the repair rounds' margins.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+utl::info FLW 979 [format "Net repair: setup %.1f ps, hold %.1f ps after the timing repair" \
+  [worst max] [worst min]]
+
+# Every cell that the repairs added, resized or moved is legalized and
+# routed with its nets
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne \
+      [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[lsearch -exact $resized $inst] < 0} {
+      lappend resized $inst
+    }
+  }
+}
 if {[llength $resized] == 0} {
-  utl::warn FLW 956 "Net repair: no driver resized and no net split, database unchanged"
+  utl::warn FLW 956 "Net repair: no cell added, resized or moved, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_route_net.odb
   file copy -force $::env(RESULTS_DIR)/5_2_route.spef $::env(RESULTS_DIR)/5_route_net.spef
   exit
@@ -185,7 +355,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 958 "Net repair: [expr {[llength $resized] - $splits}] drivers resized, $splits nets split,\
+utl::info FLW 958 "Net repair: [llength $resized] cells added, resized or moved, $splits nets split,\
  every signal net routed again"
 
 source [file join [file dirname [info script]] trunk_guides.tcl]
