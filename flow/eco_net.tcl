@@ -150,9 +150,10 @@ dict for {pin_name limit} $misses {
 # A buffer or inverter driver takes the next larger size of its function
 # and threshold until every input pin of its net is inside the goal. A
 # clock gate keeps its size: its registers are shared with a new copy of
-# the gate, with the same clock, enable and test enable, the half of them
-# beyond the median along the net's longer side, and each gate stands at
-# the centre of its own half. The registers keep the same number of stages
+# the gate, with the same clock, enable and test enable. They are cut at
+# the widest gap between them along the net's longer side (copy_26's seven
+# and three registers lie 10 um apart in y), and each gate stands at the
+# centre of its own group. The registers keep the same number of stages
 # from the root.
 set clock_goal_ps 40.0
 set inverter_sizes {INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
@@ -240,9 +241,17 @@ foreach net_name [dict keys $clock_nets] {
     set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
       ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
     set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set near [lrange $sorted 0 [expr {$half - 1}]]
-    set far [lrange $sorted $half end]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set near [lrange $sorted 0 [expr {$cut - 1}]]
+    set far [lrange $sorted $cut end]
     set copy_name "[$inst getName]_split_$gate_copies"
     set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
     foreach term {CLK ENA SE} {
