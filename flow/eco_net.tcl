@@ -15,9 +15,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set tech [ord::get_db_tech]
 
-# Nets that the repairs below create or change take placement estimates;
-# every other net keeps the repair rounds' extraction, as in flow/eco.tcl.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
@@ -287,7 +284,16 @@ utl::info FLW 978 "Net repair: [dict size $clock_nets] clock nets with a pin ove
 # The second repair round's routing left setup misses (-64.3 ps in R24,
 # -58.9 ps in R25) that the threshold swaps could not take back, since
 # they change no wire. They are repaired here, before the last routing,
-# with the repair rounds' margins.
+# with the repair rounds' margins. The resizer needs parasitics for the nets
+# that it changes: as in flow/eco.tcl every net gets placement estimates,
+# and the repair rounds' extraction is read over them again, so that only
+# the nets made or cut above keep estimates. (With the estimates made
+# before the resizing above, insert_buffer stopped on EST-0104,
+# inconsistent parasitics state.)
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_buffer_removal -verbose
