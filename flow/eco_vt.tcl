@@ -130,11 +130,16 @@ foreach pin_name [dict keys $remaining] {
 # ---------------------------------------------------------------------------
 # Setup
 # ---------------------------------------------------------------------------
-# The reroute can also leave the worst path a few picoseconds short. Its
-# capturing and launching registers, and then its cells by falling delay,
-# take a faster threshold, one path at a time, as long as the path's
-# endpoint gains, no other path falls below it and hold stays above its
-# floor. The registers come first, since the repair leaves their threshold
+# The reroute can also leave paths a few picoseconds short. Each endpoint
+# under setup_goal is taken in turn, worst first: the capturing and
+# launching registers of its worst path, and then the path's cells by
+# falling delay, take a faster threshold, one cell at a time, as long as
+# the endpoint gains, worst setup does not fall and hold stays above its
+# floor. An endpoint that no swap improves is passed over, and the next
+# one is taken; R24 and R25 ended their swaps at the first such endpoint
+# (u_tracker.oldest_line[9] in R25, whose cells were SLVT already), with
+# paths of LVT and RVT cells behind it still short.
+# The registers come first, since the repair leaves their threshold
 # as mapped while the logic between them is mostly SLVT already (R14).
 # setup_goal leaves room for the difference between this extraction and
 # sign-off's, which was 1.0 ps on the R9 database. The limit binds only
@@ -145,8 +150,19 @@ set setup_goal 3.0
 set setup_swaps 0
 set setup_swap_limit 300
 set tried [dict create]
-while {[worst max] < $setup_goal && $setup_swaps < $setup_swap_limit} {
-  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+set passed_over [dict create]
+while {$setup_swaps < $setup_swap_limit} {
+  set path_end ""
+  foreach candidate_end [find_timing_paths -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $setup_goal -sort_by_slack] {
+    if {![dict exists $passed_over [get_full_name [get_property $candidate_end endpoint]]]} {
+      set path_end $candidate_end
+      break
+    }
+  }
+  if {$path_end eq ""} {
+    break
+  }
   set endpoint [get_property $path_end endpoint]
   set points [get_property $path_end points]
   set registers [list [get_cells -of_objects $endpoint] \
@@ -164,6 +180,7 @@ while {[worst max] < $setup_goal && $setup_swaps < $setup_swap_limit} {
     }
   }
   set before [get_property $path_end slack]
+  set worst_before [worst max]
   set improved 0
   set candidates [concat $registers [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]]
   foreach cell $candidates {
@@ -176,20 +193,25 @@ while {[worst max] < $setup_goal && $setup_swaps < $setup_swap_limit} {
     }
     dict set tried $inst_name 1
     replace_cell $cell $new_master
-    if {[worst min] < $hold_floor || [worst max] < $before
+    if {[worst min] < $hold_floor || [worst max] < $worst_before
         || [get_property $endpoint slack_max] <= $before} {
       replace_cell $cell $old_master
       continue
     }
-    utl::info FLW 996 [format "%s: %s now %s, setup %.1f ps" $inst_name $old_master $new_master [worst max]]
+    utl::info FLW 996 [format "%s: %s now %s, %.1f ps at %s, setup %.1f ps" $inst_name $old_master \
+      $new_master [get_property $endpoint slack_max] [get_full_name $endpoint] [worst max]]
     incr setup_swaps
     set improved 1
     break
   }
   if {!$improved} {
-    break
+    dict set passed_over [get_full_name $endpoint] 1
   }
 }
+set short_ends [llength [find_timing_paths -path_delay max -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max 0 -sort_by_slack]]
+utl::info FLW 949 [format "Threshold swaps: %d endpoints passed over, %d under 0 ps" \
+  [dict size $passed_over] $short_ends]
 utl::info FLW 997 [format "Threshold swaps: %d for setup, setup %.1f ps, hold %.1f ps after" \
   $setup_swaps [worst max] [worst min]]
 
@@ -208,6 +230,67 @@ proc higher_threshold {master_name} {
   }
   return ""
 }
+
+# ---------------------------------------------------------------------------
+# Clock of a short SRAM endpoint
+# ---------------------------------------------------------------------------
+# A path into an SRAM pin that no swap above could improve is wire: in R25
+# the path from dma_cpl_valid to u_cpl_queue.u_cpl_store.u_ram/addr_in[3]
+# crossed the block on SLVT buffers only (-3.7 ps at sign-off). Each SRAM
+# clock pin has a buffer and a net of its own (flow/post_cts.tcl), so that
+# buffer takes a slower threshold, one step at a time, which delays the
+# clock of that SRAM alone, as long as the endpoint gains, worst setup does
+# not fall (the SRAM's own output paths included) and hold stays above its
+# floor. No wire changes. The project's clock tree check judges the
+# insertion delay and skew that result.
+set sram_clock_swaps 0
+foreach endpoint_name [dict keys $passed_over] {
+  set pin [get_pins -quiet $endpoint_name]
+  if {$pin eq "" || [get_property $pin slack_max] >= $setup_goal} {
+    continue
+  }
+  set sram [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$sram getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set clock_net [[$sram findITerm clk] getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1} {
+    utl::warn FLW 948 "[$sram getName]: clock net [$clock_net getName] has $loads loads, not delayed"
+    continue
+  }
+  set cell [get_cells [$driver getName]]
+  while {[get_property $pin slack_max] < $setup_goal} {
+    set before [get_property $pin slack_max]
+    set worst_before [worst max]
+    set old_master [[$driver getMaster] getName]
+    set new_master [higher_threshold $old_master]
+    if {$new_master eq "" || [$db findMaster $new_master] eq "NULL"} {
+      break
+    }
+    replace_cell $cell $new_master
+    if {[worst min] < $hold_floor || [worst max] < min($worst_before, $setup_goal)
+        || [get_property $pin slack_max] <= $before} {
+      replace_cell $cell $old_master
+      break
+    }
+    incr sram_clock_swaps
+    utl::info FLW 938 [format "%s: %s now %s, %.1f ps at %s, setup %.1f ps" [$driver getName] \
+      $old_master $new_master [get_property $pin slack_max] $endpoint_name [worst max]]
+  }
+}
+set short_ends [llength [find_timing_paths -path_delay max -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max 0 -sort_by_slack]]
+utl::info FLW 939 [format "Threshold swaps: %d on SRAM clocks, %d endpoints under 0 ps, setup %.1f ps, hold %.1f ps" \
+  $sram_clock_swaps $short_ends [worst max] [worst min]]
 
 set hold_goal 2.0
 set hold_swaps 0
