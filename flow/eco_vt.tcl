@@ -70,6 +70,15 @@ proc lower_threshold {master_name} {
   return ""
 }
 
+proc higher_threshold {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master_name]} {
+      return "[string range $master_name 0 end-[string length $from]]$to"
+    }
+  }
+  return ""
+}
+
 set hold_before [worst min]
 set setup_before [worst max]
 set misses [slew_misses]
@@ -216,22 +225,6 @@ utl::info FLW 997 [format "Threshold swaps: %d for setup, setup %.1f ps, hold %.
   $setup_swaps [worst max] [worst min]]
 
 # ---------------------------------------------------------------------------
-# Hold
-# ---------------------------------------------------------------------------
-# The last reroute can also leave a hold path short by a fraction of a
-# picosecond (R16). The cells of the worst hold path take a slower
-# threshold, one at a time, as long as its endpoint gains, worst hold does
-# not fall and setup stays above the lesser of its level and setup_goal.
-proc higher_threshold {master_name} {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$from $master_name]} {
-      return "[string range $master_name 0 end-[string length $from]]$to"
-    }
-  }
-  return ""
-}
-
-# ---------------------------------------------------------------------------
 # Clock of a short SRAM endpoint
 # ---------------------------------------------------------------------------
 # A path into an SRAM pin that no swap above could improve is wire: in R25
@@ -292,6 +285,13 @@ set short_ends [llength [find_timing_paths -path_delay max -group_path_count 100
 utl::info FLW 939 [format "Threshold swaps: %d on SRAM clocks, %d endpoints under 0 ps, setup %.1f ps, hold %.1f ps" \
   $sram_clock_swaps $short_ends [worst max] [worst min]]
 
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+# The last reroute can also leave a hold path short by a fraction of a
+# picosecond (R16). The cells of the worst hold path take a slower
+# threshold, one at a time, as long as its endpoint gains, worst hold does
+# not fall and setup stays above the lesser of its level and setup_goal.
 set hold_goal 2.0
 set hold_swaps 0
 set setup_floor [expr {min([worst max], $setup_goal)}]
@@ -301,11 +301,17 @@ while {[worst min] < $hold_goal && $hold_swaps < 50} {
   set before [get_property $path_end slack]
   set worst_before [worst min]
   set improved 0
+  # The path's points are read before any swap: a swap, even one taken
+  # back, leaves them stale, and reading one then stopped OpenROAD with
+  # a segmentation fault in PathExpanded::expand (R25's threshold swaps).
+  set output_pins {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
+    if {[get_property $pin direction] eq "output"} {
+      lappend output_pins $pin
     }
+  }
+  foreach pin $output_pins {
     set cell [get_cells -of_objects $pin]
     set inst_name [get_full_name $cell]
     set inst [sta::sta_to_db_inst $cell]
@@ -356,11 +362,14 @@ while {$port_swaps < 100} {
   set endpoint [get_property $path_end endpoint]
   set before [get_property $path_end slack]
   set improved 0
+  set output_pins {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-      continue
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      lappend output_pins $pin
     }
+  }
+  foreach pin $output_pins {
     set cell [get_cells -of_objects $pin]
     set inst [sta::sta_to_db_inst $cell]
     set old_master [[$inst getMaster] getName]
