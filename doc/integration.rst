@@ -18,9 +18,10 @@ given in the interface specification, and these notes add what the chip needs
 to place, connect, supply and time the macro.
 
 The figures below come from the routed databases and sign-off runs of runs
-R12, R15, R17 and R22, and each names its run. R17 is the build of release
-1.1, and R22 the signed-off build of the current RTL, whose supply and
-clock figures are given in sections 3 and 4.
+R12, R15, R17, R22 and R25, and each names its run. R17 is the build of
+release 1.1, R22 the signed-off build of the RTL before the retry table
+grew to 24 places, whose supply figures are given in section 3, and R25
+the build of the current RTL, whose clock figures are given in section 4.
 It passes sign-off, while the project's own clock tree and trunk layer
 checks still miss (README). R17 keeps R12's outline, pins and power grid,
 and its clock figures replace the earlier ones. Its spine has ten
@@ -115,27 +116,28 @@ the SRAMs' typical-only views and are estimates.
 
 ``clk`` and ``clk_ras`` are asynchronous to each other, and each pin drives
 the block's own tree. The chip's tree drives both pins as ordinary sinks. The
-insertion delay from each pin to the register clock pins in run R22 is listed
+insertion delay from each pin to the register clock pins in run R25 is listed
 below, with the SDC's aging and OCV derates. The mean is the arrival that
 the sign-off clocks check reports and that the port budgets count from. The
-latest arrival and the skew come from the project's clock tree check, which
-ran at SS and FF only for R22; it now runs at TT too, but has not run on a
-layout since.
+latest arrival and the skew come from the project's clock tree check.
 
 ===========  ======  ==========  ===========  ==========
 Clock        Corner  Mean (ps)   Latest (ps)  Skew (ps)
 ===========  ======  ==========  ===========  ==========
-``clk``      SS      292.4       345.9        43.3
-``clk``      TT      233.3
-``clk``      FF      204.4       260.2        67.9
-``clk_ras``  SS      79.0        89.4         2.6
-``clk_ras``  TT      60.5
-``clk_ras``  FF      50.5        57.1         2.7
+``clk``      SS      295.1       348.6        44.8
+``clk``      TT      234.7       288.4        53.7
+``clk``      FF      204.9       261.7        67.8
+``clk_ras``  SS      77.9        88.1         2.3
+``clk_ras``  TT      59.4        67.2         2.4
+``clk_ras``  FF      49.6        56.1         2.7
 ===========  ======  ==========  ===========  ==========
 
 The clock slew inside the tree is within its 45 ps limit at every pin in
-run R22 (worst 42.6 ps at SS and 40.2 ps at FF), and the insertion delay
-and the skew are within their limits.
+run R25 (worst 41.7 ps at SS, 39.3 ps at TT and 40.2 ps at FF), and the
+insertion delay and the skew are within their limits. The completion
+store's clock buffer (clk_sram_0) is an RVT BUFx12f, two thresholds slower
+than the rest of the tree, so that store's clock arrives later than the
+registers around it.
 
 The Liberty models are written from the routed block with the functional
 SDC's derates already in their delays: 1.113 late and 0.95 early on cells,

@@ -690,20 +690,41 @@ edges and near the mean clock arrival.
 The routed design is repaired on its own extraction in two rounds
 (flow/eco.tcl). Each round repairs slew, setup and hold, legalizes only the
 new and resized cells, and routes every signal net again within the kept
-guides. The last reroute is followed by no repair round, and it moves some
-nets out of the margin they were repaired to. A net left over the slew
-limit lies on a route that the reroute took far round. Its buffer driver is
-resized (flow/eco_net.tcl), and a load still outside 80% of its limit gets a
-BUFx4f halfway between its driver and itself. The new nets get guides from
-an incremental global routing, every signal net is routed again, and the
-result is extracted. The last slew, setup and hold misses are then mended
-by threshold swaps on that extraction (flow/eco_vt.tcl). A swap keeps the
-cell's footprint and pins, so no cell moves and no wire changes. The driver
-of each net over the slew limit is swapped first, and then the registers
-and cells of the worst path while setup is under 3 ps. A swap is kept only
-while hold stays above the lesser of its value before and 5 ps. While hold
-is under 2 ps, the cells of the worst hold path then take a slower
-threshold, as long as setup stays above the lesser of its value and 3 ps.
+guides. The last round's reroute moves some nets out of the margin they
+were repaired to, so the net repair follows it (flow/eco_net.tcl), on the
+second round's extraction:
+
+- A net left over the slew limit lies on a route that the reroute took far
+  round. Its buffer driver is resized, and a load still outside 80% of its
+  limit gets a BUFx4f halfway between its driver and itself.
+- A clock net with an input pin over 40 ps, 5 ps inside the SDC's clock
+  path limit since a reroute moves a clock pin by a few picoseconds, is
+  repaired. A buffer or inverter driver takes the next larger size until
+  every input pin of its net is inside 40 ps. A clock gate keeps its size,
+  and its registers are shared with a new copy of the gate, with the same
+  clock, enable and test enable, cut at the widest gap between them along
+  the net's longer side, each gate at the centre of its group, so that no
+  register gains a stage. The timer's slew report leaves the clock path
+  limit out, so these pins are found by flow/clock_slew.tcl.
+- The resizer then repairs setup and hold with the repair rounds' margins,
+  on placement estimates with the extraction read over them.
+
+The cells that these steps add, resize or move are legalized, the new nets
+get guides from an incremental global routing, every signal net is routed
+again, and the result is extracted. The last slew, setup and hold misses
+are then mended by threshold swaps on that extraction (flow/eco_vt.tcl). A
+swap keeps the cell's footprint and pins, so no cell moves and no wire
+changes. The driver of each net over the slew limit is swapped first. Then
+each endpoint under 3 ps of setup is taken in turn, worst first: the
+registers and then the cells of its worst path take a faster threshold
+while the endpoint gains and worst setup does not fall, and an endpoint
+that no swap improves is passed over. Where such an endpoint is an SRAM
+pin, the buffer on that SRAM's own clock net takes a slower threshold,
+which delays the clock of that SRAM alone, while the endpoint gains and
+worst setup does not fall. A swap is kept only while hold stays above the
+lesser of its value before and 5 ps. While hold is under 2 ps, the cells
+of the worst hold path then take a slower threshold, as long as setup
+stays above the lesser of its value and 3 ps.
 
 The port budgets of the SDC count from the register nearest the mean clock
 arrival, and the SDC that the flow writes keeps the register of the stage
@@ -719,8 +740,11 @@ Step                Slew margin  Setup margin  Hold
 repair round 1      20%          15 ps         5 ps margin
 repair round 2      30%          15 ps         5 ps margin
 net repair          80% of the   no lower      no lower than before or
-                    limit        than before   1 ps
-                                 or 1 ps
+                    limit, and   than before   1 ps while resizing, then
+                    40 ps on     or 1 ps while 5 ps margin (resizer)
+                    clock nets   resizing,
+                                 then 15 ps
+                                 (resizer)
 threshold swaps     the limit    3 ps          no lower than before or
                                                5 ps, then 2 ps goal, and
                                                8 ps from input ports
@@ -734,7 +758,11 @@ at -0.4 ps and one net with 97 um of wire between cells 32 um apart
 came before the net repair, whose reroute left setup at -1.8 ps and two
 loads that even a BUFx24 could not drive through a 100 um route. With the
 net repair first and the split, trial E8 left no slew miss and +3.6 ps
-setup on the same database.
+setup on the same database. In run R25 the net repair took 108 slew misses,
+three clock nets and setup from -58.9 ps to -15.2 ps before its reroute,
+which left setup at -10.2 ps, three slew misses and no clock path pin over
+45 ps; the swaps ended at +3.4 ps, two of them on the clock buffer of the
+completion store (runs/r25_clock_net_repair.rst).
 
 The last stage before the final report checks every cell in a row against
 the row's orientation (flow/eco_rail.tcl). A cell mirrored about the row's
@@ -1088,8 +1116,10 @@ the last spine segment, which the last repeater starts two thirds of the
 way from column 6 to the far column. Every other column has a column driver
 on the spine, which drives the column's rib drivers beside it. A column
 driver is a BUFx8, or an INVx6 where its segment carries the inverted
-clock, so that every register sees an even number of inversions; a column
-with eight rib drivers or more gets a BUFx16f or an INVx13 instead. A spine
+clock, so that every register sees an even number of inversions. A column
+driver whose rib drivers' inputs stand over 40 ps on the routed wires is
+sized up by the net repair (section 5.7); in run R25 column 6's INVx6, with
+nine rib drivers, became an INVx8. A spine
 segment carries at most two loads besides the next repeater. With the rib
 drivers of two columns on it, R12's far segment carried seven, and their
 inputs saw 69.5 ps of slew.

@@ -100,15 +100,27 @@ an ICGx5, 47.0 ps) is not addressed by either change.
 ============================
 
 R25's second round ran with f42668c's trunk guides (the first round ran
-before it). Its result is given below where it was reached in this
-session.
+before it). It cut 20 trunk nets to the box of their pins and reported::
 
-At this commit the second round's detailed routing had not ended.
+   [INFO FLW-0980] Round 2, after routing: setup -58.9 ps, hold 1.3 ps, 108 slew pins over
+   [INFO FLW-0975] Round 2, after routing: 23 clock path pins over 45 ps, worst u_issue.write_payload\[265\]$_DFF_P_/CLK 57.6 ps
 
-6. What was not done
-====================
+check_clock_tree on that database (5_route.odb with 5_2_route.spef) at SS
+put every spine segment at 29 to 37 ps (clk_spine_7_net at 30.1 ps on
+38.3 um of M6), the skew at 50.1 ps and the insertion delay at 351.4 ps.
+Of the pins over 45 ps at SS, seven were on the leaf net of the clock gate
+copy ``u_issue.u_gate_write.u_icg_copy_26`` (ten registers, seven at y 30
+to 38 um and three at y 48 to 51 um, 57.6 ps) and nine on column 6's
+INVx6 (45.6 ps). At TT and FF only the gate copy's net stood over 42 ps
+(49.3 and 46.1 ps). report_clock_wire gave 332.55 um of trunk wire below
+M6.
 
-R25 was not taken through the net repair, the final stage or sign-off,
-and 22fe38a's clock stage was not routed. The clock tree of the current
-flow is therefore not measured on a complete layout, and R24's misses
-stand as known issues in the README.
+6. Outcome
+==========
+
+The detours of the trunk nets were the cause of R24's spine misses, and
+f42668c's cut guides remove them. The clock stage change of 22fe38a was
+taken back at 4fb935b without being routed: the net repair now sizes a
+clock driver on the routed wires (column 6's INVx6 became an INVx8) and
+copies a clock gate whose registers lie apart, and R25 was taken on from
+its second round to sign-off with it (runs/r25_clock_net_repair.rst).

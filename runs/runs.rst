@@ -91,7 +91,8 @@ R23   f03a9c0   repair, lost      -13.3       --         -0.2      0     0      
 E10   9a0a0ed+  clock route only  --          --         --        --    0         --     --          e10_rib_tap_alternation_trial
 R24   64da1a4   signoff, failed   -30.9       -207.3     +2.0      0     0         9.5%   112,901     r24_retry_table_24
 E11   22fe38a   clock probes      --          --         --        --    --        --     --          e11_clock_slew_trial
-R25   f42668c   repair, partial   --          --         --        --    --        --     --          e11_clock_slew_trial
+R25a  78a3455   signoff, stopped  -3.7        --         --        0     0         --     --          r25_clock_net_repair
+R25   4900253   signoff, partial  +3.4        0.0        +2.6      0     0         10.0%  113,130     r25_clock_net_repair
 ====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -137,8 +138,11 @@ the clock nets of R24's clock stage alone, with the rib taps moved by
 scripts/trials/e10, and was judged on the trunk wire below M6. R24 ran
 9a0a0ed and was pulled to 64da1a4 before its second repair round, as its
 record gives. R25 rebuilt R24's stages from afb4df0 to the first
-repair round and was pulled to f42668c before its second round; it was
-not taken to sign-off. E11 probed R25's databases and ran the clock stage
-of 22fe38a on R25's placement outside the flow's stages. P1 to P3 are kept because they decided the RTL changes
+repair round, was pulled to f42668c before its second round and to
+78a3455 and 4900253 for the net repair and the threshold swaps, as its
+record gives. R25a is the sign-off of R25's database with the threshold
+swaps of 78a3455, stopped after its slack check. E11 probed R25's
+databases and ran the clock stage of 22fe38a on R25's placement outside
+the flow's stages. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).

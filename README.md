@@ -11,13 +11,12 @@ order, and completion records leave only after every earlier line is done.
 It is one flat block in ASAP7 at 875 MHz with eleven SRAM macros, delivered
 as a hard macro (two instances per chip).
 
-![Routed layout of run R24](runs/pictures/r24_layout.png)
+![Routed layout of run R25](runs/pictures/r25_layout.png)
 
-The picture shows the routed block of run R24, the layout of main's RTL
-(9a0a0ed) made with the files of 64da1a4, which missed sign-off (see
-below): the eleven SRAM macros along the north edge, the placed standard
-cells and the clock wiring above the leaf level. The clock wiring alone
-is in runs/pictures/r24_clock_routed.png.
+The picture shows the routed block of run R25, the layout of main's RTL
+(9a0a0ed): the eleven SRAM macros along the north edge, the placed standard
+cells and the clock wiring above the leaf level. The clock wiring alone is
+in runs/pictures/r25_clock_routed.png.
 
 ## Status
 
@@ -35,36 +34,29 @@ its lists (lowest 402.26 Gb/s), and no window holds more than 250 of the
 (.ci/run with an empty HOME on a clean clone of 1a55dfc, at 4 threads)
 passed in 37 minutes, with 46.96% in the floorplan check.
 
-Run R24 laid out 9a0a0ed (runs/r24_retry_table_24.rst), with the second
-repair round of 64da1a4, which moves each rib's taps 1.5 um west and east
-in turn (trial E10, runs/e10_rib_tap_alternation_trial.rst). Its sign-off
-verdict is **SIGNOFF FAIL**: setup misses by 30.9 ps at SS (24 endpoints,
-the worst from `dma_cpl_valid` to the completion store's address), and two
-pins exceed the 70 ps data slew limit (73.4 and 72.3 ps), and three
-register clock pins exceed 45 ps at TT (50.2 ps). Every other sign-off
-check passed. Its clock tree also misses the 45 ps clock path limit at
-tree pins that sign-off does not judge (see Known issues below). The trunk
-wire below M6 fell from 434.04 um after the first detailed routing to
-313.31 um after the second round, and the net repair, which routes every
-signal net again, left 352.57 um on the final database, above release
-1.2's 328.31 um. These misses, other than the known issues, stand in
-signoff/pending with their figures. The last layout that signed off is
-still run R22 of the RTL of d8a1012 with the files of 17ce631 (**SIGNOFF
-PASS**, runs/r22_decoder_registers.rst), and release 1.2 (R18 on 8fa02a2)
-stays the last release. The layout rows below are those of R24 unless they
-name R22, and the figures of this README come from commit 9a0a0ed (RTL and
-bench) and from R24 on 64da1a4 (layout).
-
-The flow has changed since R24, and no complete layout of it exists yet.
-Trial E11 (runs/e11_clock_slew_trial.rst) found why R24's clock tree
-misses its slew limit: global routing takes some trunk nets far round
-(clk_spine_7_net down to the die's bottom edge and back on M7), and every
-later routing keeps those guides. flow/trunk_guides.tcl now cuts such a
-net's guides to the box of its pins (f42668c), and the repair stages log
-the clock path pins over 45 ps (FLW-0975), which the timer's slew report
-leaves out (87e40c4). Run R25 is routing that flow at the time of this
-README; its figures are in runs/e11_clock_slew_trial.rst as far as it
-went.
+Run R25 laid out 9a0a0ed (runs/r25_clock_net_repair.rst). Its sign-off
+had not ended at this commit: every check that had ended passed, among
+them slack, electrical, corners, LVS, DRC, IR, rtl, gatesim, bench and
+mutants, and the clocks, routing and faults checks were still running. Setup, hold and data slew are met at every corner, and the
+project's clock tree check passes at SS, TT and FF in both modes: no clock
+path pin over 45 ps (41.7 ps worst, at SS), skew 44.8, 53.7 and 67.8 ps and
+insertion delay 348.6 ps at SS. The trunk wire below M6 is 317.01 um,
+under release 1.2's 328.31 um but not zero, so report_clock_wire still
+fails; that miss stands in signoff/pending. R25's stages ran with files of
+three commits: synthesis to the first repair round with those of afb4df0,
+the second round with those of f42668c, which cuts a trunk net's guides to
+the box of its pins where global routing took it far round, and the net
+repair and threshold swaps with those of 78a3455 and 4900253. The net
+repair now sizes up a clock driver or copies a clock gate where a clock
+pin stands over 40 ps, and runs the resizer's setup and hold repair before
+the last routing; the threshold swaps take every short endpoint in turn,
+and delay the clock of an SRAM whose input path is wire. The stamps of the
+routing and repair-round stages were set to the pulled files' hashes, so
+`make signoff` at main would run the first routing and first round with
+the cut guides and does not rebuild R25 exactly. Release 1.2 (R18 on
+8fa02a2) stays the last release. The layout rows below are those of R25
+unless they name another run, and the figures of this README come from
+commit 9a0a0ed (RTL and bench) and from R25 (layout, files of 4900253).
 
 The targets are listed below against the measured results.
 
@@ -73,30 +65,30 @@ The targets are listed below against the measured results.
 | Throughput, 1 KB messages offered in every cycle, 5% of stashes declined, every line stashed, 15 request credits returned in 5 cycles: declines spread, in pairs, in runs of 8 and of 16 with every response at 130 cycles, runs of 7 in every 140 arriving newest first and with responses at 115 to 130 cycles, and with accepts at 10 cycles 17 in every 340 and 19 in every 380, each in a run or as a run of one fewer and one more | at least 400 Gb/s | 402.6 Gb/s (worst window; the windows of 19 per 380 and 18 and one more per 380 402.6 Gb/s each, which gave 398.25 and 398.90 Gb/s with 18 places) | RTL of 9a0a0ed, signoff bench |
 | Throughput, the same load with declines in runs of 4 to 32 in request order, runs of 7 to 32 newest first, runs of 7 and 16 at random response times and quick runs of 17 to 33 and of 16 or 18 and one more | at least 400 Gb/s | 402.4 to 403.0 Gb/s, all 29 patterns | RTL of 9a0a0ed, make workload-patterns |
 | Throughput, quick order over 743 periodic patterns: runs of 17 to 40, runs of 16 to 26 with one or two more declines, runs of 21 placed across their period, runs of 25 (one more than the retry table's places) across their period, accepts at 1 to 130 cycles, declines and writes at 60 to 130 cycles | at least 400 Gb/s | 402.26 to 403.09 Gb/s, all 743; at most 250 of the 256 entries held in any window | RTL of 9a0a0ed, make workload-sweep |
-| Stash latency | at most 6 cycles | 6 cycles | R24, signoff bench |
-| Setup at SS, TT, FF | 0 ps | missed at SS, -30.9 ps (24 endpoints, dma_cpl_valid to the completion store's address); +118.7 ps TT, +194.0 ps FF (R22: +3.25 ps at SS) | R24, signoff slack |
-| Hold at SS, TT and FF | 0 ps | met, +13.7 ps SS, +8.3 ps TT, +2.0 ps FF | R24, signoff slack |
-| Max transition, data | 70 ps | missed at SS by 2 pins (73.4 ps at u_issue.write_payload[352]/D, 72.3 ps at place83082/A) | R24, signoff electrical |
-| Max transition, clock | 45 ps | missed: 29 tree pins over at SS and 14 at FF (worst 63.0 ps at clk_repeater_8/A), 3 register clock pins at TT (50.2 ps); R22 met it | R24, check_clock_tree and signoff clocks |
-| Clock skew | 80 ps | missed, 88.8 ps SS, 112.8 ps FF (R22: 43.3 and 67.9 ps) | R24, check_clock_tree |
-| Clock insertion delay | 350 ps | missed, 403.3 ps SS (R22: 345.9 ps) | R24, check_clock_tree |
-| Clock trunk layers | M6 and M7 only | 352.57 um of trunk wire below M6 away from pins (missed; release 1.2 had 328.31 um, R22 402.48 um; 313.31 um after R24's second repair round) | R24, report_clock_wire |
-| SLVT share | at most 28% | 9.54% | R24, check_slvt |
-| Routing | no violation | 0 violations, no open or short, 882,302 um | R24, signoff routing |
+| Stash latency | at most 6 cycles | 6 cycles | R25, signoff bench |
+| Setup at SS, TT, FF | 0 ps | +3.4 ps SS (u_pend_buf.capture_data[59] to u_tx_sched.mesh_req_flit[151]; u_tracker.oldest_line[9] +4.7 ps), +146.4 ps TT, +222.4 ps FF (R24: -30.9 ps at SS) | R25, signoff slack |
+| Hold at SS, TT and FF | 0 ps | met, +9.3 ps SS, +6.4 ps TT, +2.6 ps FF | R25, signoff slack |
+| Max transition, data | 70 ps | met, 69.96 ps worst at SS (u_issue.write_payload[352]/D, 0.04 ps inside the limit), 59.1 ps at TT | R25, signoff electrical |
+| Max transition, clock | 45 ps | met at every tree pin: 41.7 ps SS, 39.3 ps TT, 40.2 ps FF worst (clk_ras 28.1 ps) | R25, check_clock_tree and signoff clocks |
+| Clock skew | 80 ps | met, 44.8 ps SS, 53.7 ps TT, 67.8 ps FF | R25, check_clock_tree |
+| Clock insertion delay | 350 ps | met, 348.6 ps SS, 288.4 ps TT, 261.7 ps FF | R25, check_clock_tree |
+| Clock trunk layers | M6 and M7 only | 317.01 um of trunk wire below M6 away from pins, 221.41 um of it on tap nets and 71.24 um on rib nets (missed; release 1.2 had 328.31 um, R24 352.57 um) | R25, report_clock_wire |
+| SLVT share | at most 28% | 9.97% | R25, check_slvt |
+| Routing | no violation | detailed routing ended with 0 violations and 881,418 um of wire; sign-off's routing check had not ended at this commit | R25, signoff routing |
 | Outline | 4:1, 46% starting utilization, die at most 43,000 um2 | 414.72 x 103.68 um die (42,998 um2), 4.000:1; 46.0% for R18's netlist, which sized the core, and 46.96% for the netlist of 9a0a0ed in the same outline (within the floorplan check's 1% tolerance) | CI on 1a55dfc, check_floorplan |
 | Units in their floorplan regions | every unit | all 11 units | R22, check_floorplan |
 | Clock pin at the west edge's middle | within 1 um | met | R22, check_floorplan |
-| Static IR drop | 2% per rail | 0.58% VDD, 0.58% VSS | R24, signoff ir |
-| DRC | no class of error beyond a stock block's | passed | R24, signoff drc |
-| LVS | clean | passed | R24, signoff lvs |
-| RTL against the netlist | match | passed | R24, signoff rtl |
-| Placed cells | about 50,000 | 110,963 instances after routing without taps and fill (69,950 synthesized); make cell-counts was not run | R22, signoff placement figures and check_slvt |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | RTL of 9a0a0ed, signoff mutants (R24 and CI) |
-| Deliberate faults | each caught | 5 of 5 | RTL of 9a0a0ed, signoff faults (R24) |
+| Static IR drop | 2% per rail | 0.57% VDD, 0.57% VSS | R25, signoff ir |
+| DRC | no class of error beyond a stock block's | passed | R25, signoff drc |
+| LVS | clean | passed | R25, signoff lvs |
+| RTL against the netlist | match | passed | R25, signoff rtl |
+| Placed cells | about 50,000 | 113,130 instances after routing without taps and fill (69,950 synthesized for R22's RTL); make cell-counts was not run | R25, check_slvt |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | RTL of 9a0a0ed, signoff mutants (R25 and CI) |
+| Deliberate faults | each caught | 5 of 5 in R24; sign-off's faults check of R25 had not ended at this commit | RTL of 9a0a0ed, signoff faults (R25) |
 | Coverage | 90% lines and branches | 100% lines (734), 98.6% branches (288 of 292) | RTL of 9a0a0ed, signoff coverage |
-| Four-state reset check | no unknown control output | passed | R24, check_x_reset |
-| Scan shift through every chain | all chains shift | all 16 chains | R24, check_scan_shift |
-| Hand-off views read back | models match the block | every view read back, model figures within tolerance at SS and FF (202 figures of 65 ports at each) | R22, make views-check (not run on R24) |
+| Four-state reset check | no unknown control output | passed | R25, check_x_reset |
+| Scan shift through every chain | all chains shift | all 16 chains | R25, check_scan_shift |
+| Hand-off views read back | models match the block | every view read back, model figures within tolerance at SS and FF (202 figures of 65 ports at each) | R22, make views-check (not run on R24 or R25) |
 
 The planned cell count was set before the first synthesis. QUEUES is 96,
 the low end of the accepted range, and no value in the range reaches the
@@ -219,23 +211,18 @@ under the reset rule; constraints for the func and shift modes with every
 exception listed (doc/spec.rst section 9.5); the flow from synthesis to GDS
 with its floorplan, pin, power grid, scan and clock tree scripts; the
 repair rounds after detailed routing, the net repair, the threshold swaps
-and the rail stage after them (doc/spec.rst section 5.7); sign-off of
-d8a1012 (SIGNOFF PASS, R22, the last layout that signed off), with setup, hold, data slew and the clock tree
+and the rail stage after them (doc/spec.rst section 5.7); the layout of
+9a0a0ed (R25, every sign-off check that had ended at this commit passed), with setup, hold, data slew and the clock tree
 targets of slew, skew and insertion delay met at every corner and mode; the
 unit placement check in CI (doc/spec.rst section 6.3); the hand-off views
 and their read-back.
 
-Open, each with its figure in signoff/pending: the layout of 9a0a0ed,
-whose run R24 missed setup at SS (-30.9 ps), the data slew limit at two
-pins, the clock tree's slew, insertion delay and skew, and the trunk wire
-below M6 (352.57 um against release 1.2's 328.31 um). The rib taps moved
-in the second repair round took the trunk wire to 313.31 um, but the net
-repair's new routing of every net raised it again, and that round also
-left the setup miss. Moving the taps in the clock stage instead, and
-keeping the clock wires through the later routings, are the next steps;
-neither was tried. No `--release` run was made, since signoff/pending is
-not empty. The cause of DRT-1231 when a reroute keeps the other wires was
-not found.
+Open, with its figure in signoff/pending: the trunk wire below M6, 317.01
+um on R25 (report_clock_wire fails on any), most of it on tap nets
+(221.41 um) where detailed routing leaves M6 near the taps' input pins.
+No `--release` run was made, since signoff/pending is not empty, and the
+views were not rebuilt or read back on R25. The cause of DRT-1231 when a
+reroute keeps the other wires was not found.
 
 Known weaknesses: in the sign-off draw, general mutant 11 (bit 1 of
 singles_lost in ras_events, numbered 10 in the draws up to R17) and control
@@ -256,7 +243,18 @@ balance of the clock columns works on placement estimates at SS only, so
 the skew at FF (67.9 ps in R22) is wider than at SS. A placement region for a unit
 stops global placement (trials F1 and F2), so the scheduler is placed by
 its output registers only. Hold is repaired to a 5 ps margin, and the FF
-corner closed at +0.9 ps in R22.
+corner closed at +0.9 ps in R22, and R25's swaps ended at +2.6 ps on the
+flow's extraction. R25 does not rebuild exactly from main: its first
+routing and first repair round ran with the trunk guides of afb4df0, and
+the stage stamps were set by hand so that make went on from the net
+repair (runs/r25_clock_net_repair.rst section 1). The completion store's
+clock runs two thresholds slower than the tree's (clk_sram_0 is an RVT
+BUFx12f) so that the path from dma_cpl_valid meets setup; that store's
+clock arrives later than its neighbours', and a later change of the tree
+or of that path must take it into account. The net repair's clock goal of
+40 ps leaves 5 ps for the last routing, which R25 needed in part (41.7 ps
+worst at SS); a BUFx24 tap over the goal (clk_sram_tap_5 at 41.2 ps) has
+no larger size and is left as it is.
 The size of the retry table rests on a count of edges over the
 interface's limits (doc/spec.rst section 5.3), not on a proof over the RTL
 or the models, and it leaves no spare entry: the count allows 255 lines
@@ -308,23 +306,20 @@ actual handshake (doc/protocol_models.rst).
 
 Sign-off's electrical check judges slew against the 70 ps data limit and
 leaves out the SDC's 45 ps limit on clock paths (`set_max_transition
--clock_path 45`). The clock path pins over that limit on the last complete
-layout of main's RTL (R24) are listed here under the sign-off item they
-belong to, and not in signoff/pending. They are misses.
+-clock_path 45`). The project's clock tree check (scripts/check_clock_tree.tcl,
+run by make own-checks) judges that limit at every clock tree pin. On R25
+it passes at SS, TT and FF in both modes, so none of the items below has a
+clock path pin over 45 ps on the current layout:
 
-| Item | Miss | Source |
+| Item | Worst clock path pin on R25 | Source |
 |---|---|---|
-| stash_engine:electrical:slew/func/TT | 13 clock path pins over 45 ps; worst clk_repeater_8/A 60.13 ps, clk_column_delay_39/A 55.63 ps | a run of afb4df0 from a clean checkout (R24's flow); the project's own check did not run at TT then |
-| stash_engine:electrical:slew/shift/TT | 13 clock path pins over 45 ps; worst clk_repeater_8/A 60.13 ps, clk_column_delay_39/A 55.63 ps | as above |
-| stash_engine:electrical:slew/func/FF | 14 clock path pins over 45 ps; worst clk_repeater_8/A 61.54 ps, clk_column_delay_39/A 56.44 ps | as above; R24's check_clock_tree also counted 14 at FF |
-| stash_engine:electrical:slew/shift/FF | 14 clock path pins over 45 ps; worst clk_repeater_8/A 61.54 ps, clk_column_delay_39/A 56.44 ps | as above |
-| stash_engine:electrical:slew/func/SS, slew/shift/SS (clock paths) | 29 tree pins over 45 ps; worst clk_repeater_8/A 63.0 ps | R24, check_clock_tree (the two data pins of that item are in signoff/pending) |
+| stash_engine:electrical:slew/func/TT, slew/shift/TT | 39.3 ps, none over 45 ps | R25, check_clock_tree (typical/func, typical/shift) |
+| stash_engine:electrical:slew/func/FF, slew/shift/FF | 40.2 ps, none over 45 ps | R25, check_clock_tree (fast/func, fast/shift) |
+| stash_engine:electrical:slew/func/SS, slew/shift/SS | 41.7 ps, none over 45 ps | R25, check_clock_tree (slow/func, slow/shift) |
 
-clk_repeater_8/A and clk_column_delay_39/A are the two loads of
-clk_spine_7_net, which global routing laid down to the die's bottom edge
-and back up on M7 (trial E11). The flow change of f42668c cuts such
-detours, and check_clock_tree now runs at TT as well as SS and FF; neither
-has been through a complete layout yet, so these misses stand.
+No known issue is open. The pins that missed on R24 (clk_repeater_8/A and
+clk_column_delay_39/A, up to 61.54 ps) are the loads of clk_spine_7_net,
+which is 39.51 um long on R25, 38.30 um of it on M6.
 
 ## Use
 
