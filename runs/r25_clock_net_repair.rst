@@ -153,9 +153,18 @@ checks ended::
    PASS  drc          3 of 3 items passed, 1683 s
    PASS  rtl          7 of 7 items passed, 1739 s
    PASS  mutants      2 of 2 items passed, 1758 s
+   PASS  clocks       16 of 16 items passed, 3112 s
+   PASS  constrained  19 of 19 items passed, 3112 s
+   PASS  exceptions   3 of 3 items passed, 3112 s
+   PASS  sdc          23 of 23 items passed, 3116 s
+   PASS  routing      5 of 5 items passed, 3596 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 322 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stash_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-At this commit the clocks, routing, faults and record checks had not
-ended. The figures, with R24's, are below.
+The figures, with R24's, are below.
 
 ================================  ==========================  ==========================
 Figure                            R24 (files of 64da1a4)      R25 (files of 4900253)

@@ -92,7 +92,7 @@ E10   9a0a0ed+  clock route only  --          --         --        --    0      
 R24   64da1a4   signoff, failed   -30.9       -207.3     +2.0      0     0         9.5%   112,901     r24_retry_table_24
 E11   22fe38a   clock probes      --          --         --        --    --        --     --          e11_clock_slew_trial
 R25a  78a3455   signoff, stopped  -3.7        --         --        0     0         --     --          r25_clock_net_repair
-R25   4900253   signoff, partial  +3.4        0.0        +2.6      0     0         10.0%  113,130     r25_clock_net_repair
+R25   4900253   signoff, full     +3.4        0.0        +2.6      0     0         10.0%  113,130     r25_clock_net_repair
 ====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
