@@ -98,6 +98,8 @@ E12b  9a0a0ed+  trunk route only  --          --         --        --    508    
 E12c  9a0a0ed+  trunk route only  --          --         --        --    5         --     --          e12_trunk_first_trial
 E12d  9a0a0ed+  trunk route only  --          --         --        --    8         --     --          e12_trunk_first_trial
 E12e  9a0a0ed+  detailed route    --          --         --        --    0         --     --          e12_trunk_first_trial
+R26   e3cc868   signoff, failed   -37.8       -101.3     +2.2      0     0         10.0%  112,524     r26_clean_checkout
+E13c  e3cc868+  net repair, est.  -6.3        --         +5.0      --    --        --     --          r26_clean_checkout
 ====  ========  ================  ==========  =========  ========  ====  ========  =====  ==========  =======================
 
 "between" marks RTL that was being edited while the run started, so it
@@ -152,6 +154,9 @@ the flow's stages. E12a to E12d routed the trunk nets of R25's final
 database alone, with M2 to M5 blocked outside the reach of their pins
 (scripts/trials/e12), and were judged on the trunk wire below M6 and the
 violations left; E12a was stopped by its time limit. E12e routed every
-other net round E12d's trunk, with no extraction or repair. P1 to P3 are kept because they decided the RTL changes
+other net round E12d's trunk, with no extraction or repair. R26 is make
+signoff from a clean clone of e3cc868 on an empty build folder. E13c ran
+R26's net repair outside make with over-buffered chains removed first, and
+its WNS is the resizer's before routing; its routing did not finish. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).

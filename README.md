@@ -41,35 +41,47 @@ project's clock tree check passes at SS, TT and FF in both modes: no clock
 path pin over 45 ps (41.7 ps worst, at SS), skew 44.8, 53.7 and 67.8 ps and
 insertion delay 348.6 ps at SS. The trunk wire below M6 is 317.01 um,
 under release 1.2's 328.31 um but not zero, so report_clock_wire still
-fails; that miss stands in signoff/pending. R25's stages ran with files of
-three commits: synthesis to the first repair round with those of afb4df0,
-the second round with those of f42668c, which cuts a trunk net's guides to
-the box of its pins where global routing took it far round, and the net
-repair and threshold swaps with those of 78a3455 and 4900253. The net
-repair now sizes up a clock driver or copies a clock gate where a clock
-pin stands over 40 ps, and runs the resizer's setup and hold repair before
-the last routing; the threshold swaps take every short endpoint in turn,
-and delay the clock of an SRAM whose input path is wire. The stamps of the
-routing and repair-round stages were set to the pulled files' hashes, so
-`make signoff` at main would run the first routing and first round with
-the cut guides and does not rebuild R25 exactly. Release 1.2 (R18 on
-8fa02a2) stays the last release. The layout rows below are those of R25
-unless they name another run, and the figures of this README come from
-commit 9a0a0ed (RTL and bench) and from R25 (layout, files of 4900253).
+fails; that miss stands in signoff/pending.
+
+R25 is not a layout that `make` builds at any one commit. Its stages ran
+with the flow files of four commits:
+
+| Stages of R25 | Flow files of |
+|---|---|
+| synthesis to the first detailed routing, first repair round | afb4df0 |
+| second repair round and fill | f42668c |
+| net repair | 78a3455 |
+| threshold swaps, rail stage, final stage and GDS, sign-off | 4900253 |
+
+The stamps of the routing and repair-round stages were set by hand to the
+hashes of the later files, so that `make` went on from the net repair. At
+main, those stages hash flow/trunk_guides.tcl and flow/clock_slew.tcl, so
+`make signoff` at main runs the first detailed routing and both repair
+rounds again, with trunk guides cut to their pins' box from the first
+routing on, and does not rebuild R25. Run R26
+(runs/r26_clean_checkout.rst) is `make signoff` from a clean clone of
+e3cc868, whose flow files are main's, on an empty build folder. It
+ran every stage and gave **SIGNOFF FAIL**: setup -37.8 ps at SS (4
+endpoints, dma_cpl_valid to the completion store's address, through a
+chain of seven BUFx2 about 4 um apart that no threshold swap can speed
+up) and data slew 83.55 ps at place82216/A (3 pins over at SS). Its own
+checks give clock insertion 353.0 ps at SS against 350 ps, no clock tree
+pin over 45 ps (40.7 ps worst), skew 47.3, 59.2 and 74.0 ps, and 311.14 um
+of trunk wire below M6. So no layout that make builds at one commit has
+signed off, and the views were not built from R26.
+Release 1.2 (R18 on 8fa02a2) stays the last release. The layout rows below
+are those of R25 unless they name another run, and the figures of this
+README come from commit 9a0a0ed (RTL and bench) and from R25 (layout).
 
 The hand-off views were built from R25's database and read back (run V2,
 runs/v2_views_r25.rst, views scripts of 2c3818c): every model figure lies
 within the check's tolerance at SS and FF, and the check fails on both of
-its bad inputs. Trial E12 (runs/e12_trunk_first_trial.rst,
-scripts/trials/e12) routed R25's trunk nets alone, with M2 to M5 blocked
-outside the reach of their pins: the trunk wire below M6 away from pins
-fell from 317.01 um to 48.89 um with no walls between neighbouring holes
-(5 routing violations left), and to 14.28 um with walls kept clear of the
-cells (8 left, rib wires against the supply straps). Routing every other
-net round that trunk then ended with 0 violations and 15.98 um of trunk
-wire below M6, since the router still moved the trunk nets a little. None
-is zero, and no layout with timing was made with it, so the flow and R25
-are as before.
+its bad inputs. The scripts of trials E10 to E12 (scripts/trials/) are
+outside the build and CI, and each ran on the databases that its run
+record names: E10 (scripts of 1a55dfc) on the clock stage database of
+9a0a0ed, E11 (scripts of 22fe38a) on R25's repair-round databases, E12
+(scripts of 56f1b42) on R25's final database, and E13 (its script added
+with R26's record) on R26's second repair round.
 
 The targets are listed below against the measured results.
 
@@ -225,10 +237,20 @@ exception listed (doc/spec.rst section 9.5); the flow from synthesis to GDS
 with its floorplan, pin, power grid, scan and clock tree scripts; the
 repair rounds after detailed routing, the net repair, the threshold swaps
 and the rail stage after them (doc/spec.rst section 5.7); the layout of
-9a0a0ed (R25, SIGNOFF PASS), with setup, hold, data slew and the clock tree
-targets of slew, skew and insertion delay met at every corner and mode; the
-unit placement check in CI (doc/spec.rst section 6.3); the hand-off views
-and their read-back.
+9a0a0ed (R25, SIGNOFF PASS, stages run with the flow files of four
+commits), with setup, hold, data slew and the clock tree targets of slew,
+skew and insertion delay met at every corner and mode; the unit placement
+check in CI (doc/spec.rst section 6.3); the hand-off views and their
+read-back.
+
+Open: a layout of 9a0a0ed that `make signoff` builds from a clean checkout
+of one commit and that signs off. R25 is not one (see Status), and R26,
+main's flow from a clean clone of e3cc868, fails sign-off on setup and
+data slew and misses the clock insertion delay by 3.0 ps
+(runs/r26_clean_checkout.rst). The setup miss comes from a chain of
+buffers left by repair_design that the net repair may not remove; trial
+E13 (scripts/trials/e13) removed such chains ahead of the net repair and
+reached -6.3 ps before its routing, which did not finish.
 
 Open, with its figure in signoff/pending: the trunk wire below M6, 317.01
 um on R25 (report_clock_wire fails on any), most of it on tap nets
@@ -259,10 +281,7 @@ the skew at FF (67.9 ps in R22) is wider than at SS. A placement region for a un
 stops global placement (trials F1 and F2), so the scheduler is placed by
 its output registers only. Hold is repaired to a 5 ps margin, and the FF
 corner closed at +0.9 ps in R22, and R25's swaps ended at +2.6 ps on the
-flow's extraction. R25 does not rebuild exactly from main: its first
-routing and first repair round ran with the trunk guides of afb4df0, and
-the stage stamps were set by hand so that make went on from the net
-repair (runs/r25_clock_net_repair.rst section 1). The completion store's
+flow's extraction. The completion store's
 clock runs two thresholds slower than the tree's (clk_sram_0 is an RVT
 BUFx12f) so that the path from dma_cpl_valid meets setup; that store's
 clock arrives later than its neighbours', and a later change of the tree
