@@ -135,9 +135,10 @@ its own, outside ``make``, with a step added in front of it:
   repair start.
 - E13c is E13b without those estimates. The resizer then ended at
   -6.3 ps of setup (R26's net repair: -23.6 ps), hold +5.0 ps, with 564
-  cells added, resized or moved. Its detailed routing was still running
-  when the session ended, so no routed figure exists, and its swaps were
-  not run.
+  cells added, resized or moved. It then stopped before its routing, where
+  the script sources flow/trunk_guides.tcl from its own folder, in which
+  no copy had been put, so no routed figure exists and its swaps were not
+  run.
 
 E13c's script is scripts/trials/e13/eco_net_chains.tcl, a copy of
 flow/eco_net.tcl of e3cc868 with the step added; it is outside the build

@@ -157,6 +157,7 @@ violations left; E12a was stopped by its time limit. E12e routed every
 other net round E12d's trunk, with no extraction or repair. R26 is make
 signoff from a clean clone of e3cc868 on an empty build folder. E13c ran
 R26's net repair outside make with over-buffered chains removed first, and
-its WNS is the resizer's before routing; its routing did not finish. P1 to P3 are kept because they decided the RTL changes
+its WNS is the resizer's before routing; it stopped before routing on a
+missing copy of flow/trunk_guides.tcl. P1 to P3 are kept because they decided the RTL changes
 of e6edd22. Cells count placed standard cells without taps and endcaps for
 P4; for P1 to P3 the flow's report counted taps too (about 4,700).

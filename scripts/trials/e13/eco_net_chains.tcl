@@ -5,7 +5,7 @@
 #
 # A copy of flow/eco_net.tcl of e3cc868 with one step added ahead of the
 # incremental global routing. It sources clock_slew.tcl from its own folder,
-# so copy flow/clock_slew.tcl beside it. Run outside make, with the flow's
+# so copy flow/clock_slew.tcl and flow/trunk_guides.tcl beside it. Run outside make, with the flow's
 # ORFS settings and RESULTS_DIR pointing at a folder of its own that holds
 # links to 5_route_repaired.odb, 5_route.sdc and 5_2_route.spef of a build.
 

@@ -250,7 +250,8 @@ data slew and misses the clock insertion delay by 3.0 ps
 (runs/r26_clean_checkout.rst). The setup miss comes from a chain of
 buffers left by repair_design that the net repair may not remove; trial
 E13 (scripts/trials/e13) removed such chains ahead of the net repair and
-reached -6.3 ps before its routing, which did not finish.
+reached -6.3 ps before its routing, which was not run (the trial stopped
+on a missing copy of flow/trunk_guides.tcl).
 
 Open, with its figure in signoff/pending: the trunk wire below M6, 317.01
 um on R25 (report_clock_wire fails on any), most of it on tap nets
